@@ -1,0 +1,466 @@
+Interface of carmine-btb
+========================
+
+carmine-btb answers two fetch-block lookups per cycle from a table of 4,096
+branches and learns from the branch unit through a 16-entry write buffer. This
+document gives what can be seen at its ports and in its ring registers, cycle by
+cycle, so that you can verify the block from it. The reference model
+(``model/btb_ref_model.sv``) follows it line by line.
+
+Conventions
+-----------
+
+All core-domain signals are sampled on the rising edge of ``core_clk``. "Cycle
+*c*" is the clock period that ends with a rising edge, and an event "in cycle
+*c*" takes effect at the edge that ends it. A transfer on a valid/ready port
+happens in cycle *c* when valid and ready are both high in *c*. "The state at
+the start of cycle *c*" is the state after the edge that ends cycle *c* - 1.
+
+Addresses carry bits [47:2] (instructions are four-byte aligned) and block
+addresses bits [47:6]. Below, *a* is a block address seen as a 42-bit vector
+``a[41:0] = addr[47:6]``, and the slot of a branch is ``pc[5:2]``.
+
+Clocks and resets
+-----------------
+
+============= ==== ============================================================
+Port          Dir  Description
+============= ==== ============================================================
+core_clk      in   933 MHz (1.071 ns), clocks everything but the ring node
+ring_clk      in   100 MHz, asynchronous to core_clk, clocks the ring node
+core_rst_n    in   Core reset, active low, asserted asynchronously, at least
+                   four ring_clk cycles long
+ring_rst_n    in   Ring reset, active low, asserted asynchronously, at least
+                   four core_clk cycles long
+============= ==== ============================================================
+
+Each reset is released through a two-stage synchronizer in its own domain. The
+core leaves reset at the second ``core_clk`` edge after ``core_rst_n`` rises.
+``lookup_ready``, ``train_ready``, ``pred_valid`` and ``pred_l0_valid`` fall as
+soon as ``core_rst_n`` is asserted, and ``ring_out_valid`` falls as soon as
+``ring_rst_n`` is asserted, because each is gated with its domain's
+synchronized reset.
+
+Lookup port
+-----------
+
+================== ==== ======= ==============================================
+Port               Dir  Width   Description
+================== ==== ======= ==============================================
+lookup_valid       in   1       A request is presented
+lookup_ready       out  1       The block can take a request in this cycle
+lookup_addr_0      in   [47:6]  Block 0 address
+lookup_addr_1      in   [47:6]  Block 1 address
+lookup_offset_0    in   4       Start slot in block 0
+lookup_offset_1    in   4       Start slot in block 1
+lookup_context     in   8       Context, not used by the base revision
+================== ==== ======= ==============================================
+
+A request carries two blocks. ``lookup_ready`` is high in cycle *c* when the
+core is out of reset, no clear sweep or configuration change is in progress,
+and the request queue holds fewer than two requests at the start of *c*. The
+queue has two entries, so a request presented while ``lookup_ready`` is high is
+never lost. A request accepted in cycle *c* is in the queue from cycle *c* + 1.
+
+Prediction outputs
+------------------
+
+=============== ==== ======= =================================================
+Port            Dir  Width   Description
+=============== ==== ======= =================================================
+pred_valid      out  1       One response, for the oldest request not answered
+pred_hit_N      out  1       Block N holds a predicted-taken branch at or after
+                             its start slot
+pred_offset_N   out  4       Slot of that branch
+pred_type_N     out  3       Type of that branch
+pred_target_N   out  [47:2]  Target of that branch
+=============== ==== ======= =================================================
+
+N is 0 or 1. Every accepted request gets exactly one response, in request order,
+unless a core reset drops it. While ``pred_valid`` is low every other ``pred_*``
+output of this table is 0, and while ``pred_hit_N`` is low the offset, type and
+target of block N are 0. The fetch unit takes a response in the cycle it is
+shown; there is no ready.
+
+Latency
+~~~~~~~
+
+A block issues (reads its bank) in a cycle chosen by the conflict unit, no
+earlier than the cycle after its request was accepted. The response of a
+request is shown in cycle *i* + 4, where *i* is the issue cycle of its
+later block. With the holding register empty a request accepted in cycle *c*
+is answered in cycle *c* + 5. While the holding register is full it is answered
+in *c* + 6, and each cycle that the queue head waits adds one.
+
+L0 prediction outputs
+~~~~~~~~~~~~~~~~~~~~~
+
+================= ==== ======= ================================================
+Port              Dir  Width   Description
+================= ==== ======= ================================================
+pred_l0_valid     out  1       A request was accepted in the cycle before
+pred_l0_hit       out  1       The L0 predicts a taken branch in the request
+                               that follows it
+pred_l0_block     out  1       Block of that branch in the following request
+pred_l0_offset    out  4       Slot of that branch
+pred_l0_type      out  3       Type of that branch
+pred_l0_target    out  [47:2]  Target of that branch
+================= ==== ======= ================================================
+
+``pred_l0_valid`` is high in cycle *c* + 1 exactly when a request was accepted
+in cycle *c*. ``pred_l0_hit`` is then high when ``btb_enable`` and
+``l0_enable`` are set and an L0 entry with key ``lookup_addr_0`` of that request
+is valid at the start of cycle *c*. The other outputs show that entry's fields.
+Outputs are 0 under the same rules as the prediction outputs. The fetch unit
+steers the request that it presents in cycle *c* + 2 with this answer, which
+describes the request it presents in cycle *c* + 1.
+
+Training port
+-------------
+
+================ ==== ======= ================================================
+Port             Dir  Width   Description
+================ ==== ======= ================================================
+train_valid      in   1       An update is presented
+train_ready      out  1       The buffer can take an update in this cycle
+train_pc         in   [47:2]  Address of the resolved branch
+train_target     in   [47:2]  Its target
+train_type       in   3       Its type, stored as given
+train_taken      in   1       Its outcome
+train_context    in   8       Context, not used by the base revision
+================ ==== ======= ================================================
+
+An update accepted in cycle *t* is held in the training input register in cycle
+*t* + 1 and enters the write buffer at the end of *t* + 1. ``train_ready`` is
+high in cycle *t* when the core is out of reset, no clear sweep or
+configuration change is in progress, and the number of free buffer entries at
+the start of *t* is greater than the number of updates (zero or one) waiting in
+the input register. With ``btb_enable`` clear, updates are accepted and
+dropped.
+
+Ring port
+---------
+
+================ ==== ===== ==================================================
+Port             Dir  Width Description
+================ ==== ===== ==================================================
+ring_in_valid    in   1     A frame beat is presented
+ring_in_data     in   8     Beat data
+ring_out_valid   out  1     A frame beat leaves
+ring_out_data    out  8     Beat data, 0 while ring_out_valid is low
+================ ==== ===== ==================================================
+
+A frame is two beats in consecutive ``ring_clk`` cycles, a header and a data
+beat. A cycle with ``ring_in_valid`` low ends any partial frame. Every beat
+leaves on ``ring_out_*`` one ``ring_clk`` cycle after it arrives.
+
+========== ========= =========================================================
+Beat       Bits      Meaning
+========== ========= =========================================================
+header     [7:4]     Hop count: 0 addresses this node, 15 marks a frame that
+                     has been served
+header     [3]       1 for a write, 0 for a read
+header     [2:0]     Register address
+data       [7:0]     Write data, or read data on the way back
+========== ========= =========================================================
+
+A header whose hop count is 15 leaves unchanged. One whose hop count is
+between 1 and 14 leaves with the count decreased by one. One whose hop count
+is 0 is served by this node: it leaves with hop count 15, and its data beat
+leaves with the register's value (a read) or unchanged after being written into
+the register (a write). Writes to read-only or reserved addresses are ignored.
+
+While ``ring_rst_n`` is asserted the node drops the frames it holds and
+``ring_out_valid`` is low. The ring master keeps ``ring_in_valid`` low while
+the reset is asserted and for three ``ring_clk`` cycles after its release.
+
+Configuration registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+======= ================== ====== ======= ======================================
+Address Name               Access Reset   Fields
+======= ================== ====== ======= ======================================
+0       CONTROL            RW     0x03    [0] btb_enable, [1] l0_enable
+1       INDEX_SEED_LOW     RW     0x00    Bank and row seed [7:0]
+2       INDEX_SEED_HIGH    RW     0x00    Bank and row seed [15:8]
+3       TAG_SEED_LOW       RW     0x00    Tag seed [7:0]
+4       TAG_SEED_HIGH      RW     0x00    Tag seed [15:8]
+5       STATUS             RO     --      [7:4] revision (1 for the base),
+                                          [0] reload request from the core
+6       WALK_CONTEXT       --     0x00    Reserved for the final revision
+7       WALK_CONTROL       --     0x00    Reserved for the final revision
+======= ================== ====== ======= ======================================
+
+Unused bits of CONTROL read 0. In the base revision addresses 6 and 7 read 0.
+
+Every write to addresses 0 to 4 changes the configuration toggle at the same
+``ring_clk`` edge. The core synchronizes the toggle in two ``core_clk`` stages
+and, at each change it sees, captures all five registers at once. Frames are at
+least two ``ring_clk`` cycles apart, so the registers hold still for far longer
+than the capture takes. The captured configuration is applied as below.
+
+After ``ring_rst_n`` is released the node changes the toggle once, so the core
+takes the reset values. After ``core_rst_n`` is released the core raises its
+reload request, the node changes the toggle when it sees the request rise, and
+the core drops the request when it captures. During its own reset the core
+follows the toggle without capturing.
+
+Scan ports
+----------
+
+=========== ==== ===== =======================================================
+Port        Dir  Width Description
+=========== ==== ===== =======================================================
+scan_en     in   1     Shift enable, held low in functional operation
+scan_in     in   16    Chain inputs
+scan_out    out  16    Chain outputs
+=========== ==== ===== =======================================================
+
+Chains 0 to 14 hold the ``core_clk`` flip-flops and chain 15 the ``ring_clk``
+ones. The reset synchronizers are not on a chain.
+
+Table
+-----
+
+Hashing
+~~~~~~~
+
+With the index seed *s* and the tag seed *u*::
+
+  index[10:0] = a[10:0] ^ a[21:11] ^ a[32:22] ^ {2'b00, a[41:33]}
+              ^ s[10:0] ^ {6'b0, s[15:11]}
+  bank        = index[2:0]
+  row         = index[10:3]
+  tag[13:0]   = a[24:11] ^ a[38:25] ^ {11'b0, a[41:39]}
+              ^ u[13:0] ^ {12'b0, u[15:14]}
+
+The same function places lookup blocks and training PCs (``a = pc[47:6]``).
+
+Entries
+~~~~~~~
+
+A row holds way 0 in bits [63:0] and way 1 in bits [127:64]. Within a way:
+
+========= ===== ==============================================================
+Bits      Name  Meaning
+========= ===== ==============================================================
+[63]      valid Entry holds a branch
+[62:49]   tag   Tag of the branch's block
+[48:45]   slot  Slot of the branch
+[44:42]   type  Type, as trained
+[41:40]   hyst  Hysteresis, predicted taken when hyst[1] is set
+[39:4]    target Target bits [37:2]
+[3:0]     spare 0 in the base revision
+========= ===== ==============================================================
+
+A way *matches* a branch when it is valid and its tag and slot equal the
+branch's. A target is rebuilt as ``{addr[47:38], target[37:2]}`` from the
+block address of the lookup.
+
+Lookup result
+~~~~~~~~~~~~~
+
+A block with address *a* and start slot *s* reads its row in its issue cycle
+*i* and takes a snapshot of the write-buffer entries whose PC lies in block *a*,
+as they are at the start of cycle *i*. At most one entry exists per PC, so the
+snapshot holds at most one entry per slot. Its candidates are:
+
+* each way that is valid, whose tag equals the block's, whose slot is at least
+  *s*, whose slot has no entry in the snapshot, and whose hyst[1] is set;
+* each snapshot entry whose slot is at least *s* and that is not a kill
+  (below), with the hysteresis it will have when written: ``map[h]``, where *h*
+  is the hysteresis of the way that matches it, or 1 when no way matches or the
+  entry is marked fresh. It is a candidate when that value has bit 1 set.
+
+``pred_hit_N`` is set when there is a candidate, and the result is the
+candidate with the lowest slot. A way candidate shows its own type and target,
+and an entry candidate the entry's. Two candidates never share a slot. With
+``btb_enable`` clear every hit is 0.
+
+Write buffer
+~~~~~~~~~~~~
+
+Each of the 16 entries holds one branch PC and the net effect of the updates
+that it has merged:
+
+================ ============================================================
+Field            Meaning
+================ ============================================================
+pc               Branch address [47:2]
+kill             The entry removes the branch
+fresh            The row's hysteresis is ignored, as if the branch were absent
+map              Hysteresis map, four 2-bit values, ``map[h]`` for h = 0..3
+type, target     From the latest update that is not a kill, target bits [37:2]
+state            Waiting, reading or holding (below)
+================ ============================================================
+
+An update is *far* when ``train_target[47:38]`` differs from
+``train_pc[47:38]``. One update acts on an entry as follows. A far update sets
+kill and fresh and makes the map the identity. Any other update clears kill
+(setting fresh if kill was set), sets type and target, and composes the map
+with one step, ``map'[h] = step(map[h])``, where step is ``min(h + 1, 3)`` when
+taken and ``max(h - 1, 0)`` when not. A new entry starts with kill and fresh
+clear and the identity map, and then takes its first update.
+
+At the end of the cycle in which an update waits in the input register, it
+merges into the entry that holds its PC, or else takes the lowest-numbered free
+entry. If the entry that holds its PC is written to its bank in that same
+cycle, the update takes a new entry instead, because that entry is freed at the
+same edge.
+
+An entry is written into its row by a read-modify-write through its bank's idle
+cycles:
+
+1. Read. In each cycle the buffer offers one read: the first waiting entry at
+   or after the search pointer (wrapping at 15), whose row (bank and row) is
+   not the row of a reading or holding entry, while fewer than two entries are
+   reading or holding. The offer is granted when no lane uses its bank in that
+   cycle and no granted write does. A granted entry becomes reading and the
+   pointer moves to the entry after it.
+2. Hold. A read granted in cycle *r* returns its row at the end of cycle
+   *r* + 2, and the entry is holding from *r* + 3.
+3. Write. In each cycle the buffer offers one write, for the holding entry whose
+   read was granted first. The written row is built from the row as read and
+   the entry as it stands at the start of the write cycle. The offer is granted
+   when no lane uses the bank, and the entry is freed at the end of that cycle.
+
+The written row is built as follows. A kill clears the matching way to all
+zeros, or leaves the row as it was. Otherwise the new way is valid, with the
+PC's tag and slot, the entry's type and target, and hysteresis ``map[h]``, with
+*h* as in the lookup result. It replaces the matching way, or else goes into
+way 0 if invalid, way 1 if invalid, or else the way with the lower hysteresis
+(way 0 on a tie).
+
+Visibility
+~~~~~~~~~~
+
+An update accepted in cycle *t* is seen by every block that issues in cycle
+*t* + 2 or later, and by no block that issues earlier. The row and the snapshot
+are taken in the same cycle, and a bank never reads and writes in one cycle, so
+a block sees each update once, either in its row or in the snapshot.
+
+Conflict unit
+-------------
+
+In each cycle the conflict unit issues up to two blocks, in lanes A and B, from
+the holding register and the queue head, as they are at the start of the cycle.
+
+======================= =========================================================
+State                   Issue
+======================= =========================================================
+holding register full,  The held block issues in lane A. If either of the head's
+head present            blocks is on another bank, the first such block (block 0
+                        before block 1) issues in lane B, the other one goes into
+                        the holding register, and the head leaves the queue.
+                        Otherwise the held block issues alone and the head waits.
+holding register full,  The held block issues alone.
+no head
+holding register empty, Blocks on different banks issue in lanes A and B. Blocks
+head present            on one bank and row share one read. Blocks on one bank
+                        and different rows: block 0 issues in lane A and block 1
+                        goes into the holding register. The head leaves.
+======================= =========================================================
+
+The write buffer uses the banks that the lanes leave idle.
+
+L0
+--
+
+The L0 holds ``L0_ENTRIES`` entries (32 in this revision). Each is keyed by the
+full block-0 address of one request and holds the first predicted-taken branch
+of the request accepted after it: block (0 when block 0 hits, else 1), slot,
+type and target.
+
+In the cycle in which a request's response is shown, the L0 is written with
+the key of the request accepted before it, unless this request is the first
+since the last clear. If the response has a hit, the entry with that key is
+overwritten, or else a new entry is taken: the lowest-numbered invalid one, or
+else the one under the replacement pointer, which then moves on by one. If the
+response has no hit, an entry with that key is invalidated. Nothing is written
+while ``btb_enable`` or ``l0_enable`` is clear. The key is looked up and written
+in the same cycle, so there is never more than one entry per key. A write is
+seen by requests accepted from the next cycle on.
+
+The L0 never changes ``pred_hit_N``, which is always the banks' and the write
+buffer's.
+
+Clear sweep and configuration
+-----------------------------
+
+When the core leaves reset, it writes zero rows into all eight banks in
+parallel, one row a cycle, for 256 cycles, and clears the L0. Both ready outputs
+are low until the sweep ends.
+
+A captured configuration is applied once the core is drained. From the cycle
+after the capture, ``lookup_ready`` and ``train_ready`` are low. The core
+applies the configuration when the queue, the holding register, the lanes, the
+response registers, the training input register and the write buffer are all
+empty. Applying it clears the L0 and, when either seed changes, starts a clear
+sweep. A configuration captured during a sweep is applied at once and the sweep
+goes on. Requests and updates accepted before the capture complete under the
+old configuration, and those accepted after the ready outputs rise again use
+the new one.
+
+Cases where requests meet
+-------------------------
+
+============================================= =================================
+Case                                          Outcome
+============================================= =================================
+A lookup and an update of the same branch     The update is seen by blocks that
+                                              issue from cycle *t* + 2 on
+Two updates to one PC                         Both take effect, in order of
+                                              acceptance, in one entry or in
+                                              two read-modify-writes
+An update to a PC whose entry is written in   It takes a new entry, so it is
+the cycle it waits in the input register      neither lost nor applied twice
+An update merging into an entry that is       It is written with the entry at
+reading or holding                            the write cycle, so it is kept
+Two blocks of one request on one bank         Block 0 first, block 1 a cycle
+                                              later from the holding register
+Two blocks on one bank and row                One read, when the holding
+                                              register is empty
+A held block and a write of its row           The held block takes its row and
+                                              snapshot in its own issue cycle,
+                                              so it sees the update exactly once
+A write-buffer read or write and a lane on    The lane uses the bank and the
+one bank                                      buffer tries again later
+A buffer write and a buffer read on one bank  The write goes first
+Two entries on one row                        One read-modify-write at a time,
+                                              in pointer order
+Two responses for one L0 key in consecutive   One entry, written twice
+cycles
+A configuration change during traffic         Old configuration up to the
+                                              capture, drain, new afterwards
+A core reset in mid-traffic                   Accepted requests and buffered
+                                              updates are dropped, the ready
+                                              outputs fall at once, and a
+                                              request in the first ready cycle
+                                              is served normally
+A ring reset in mid-traffic                   Frames in the node are lost; the
+                                              core drains and takes the reset
+                                              values; lookups go on before and
+                                              after the drain
+============================================= =================================
+
+Throughput
+----------
+
+Two lookups are accepted per cycle, one request of two blocks, while the
+blocks of successive requests fall on different banks. On the sustained
+workload, a request every cycle with one update every four cycles, the
+testbench measures at least 1.8 lookups per cycle.
+
+Final revision
+--------------
+
+The final revision hashes ``lookup_context`` and ``train_context`` to four
+bits, ``context[3:0] ^ context[7:4]``. The hash is XORed into index bits [3:0],
+stored in the spare bits of each entry and compared with the tag, kept with
+each write-buffer entry and each L0 key. An L0 entry is filled only when the
+request and the one before it have the same context hash, and otherwise the
+entry under that key is invalidated, so one context never steers another. A
+walker started through WALK_CONTROL clears one context's entries row by row
+through the write buffer's read-modify-write path. From its start it blocks L0
+fills for that context and clears its L0 entries, and it allows fills again
+only when every block issued before its last row write has left the pipeline.

@@ -56,4 +56,38 @@ package btb_pkg;
 
   localparam logic [7:0] MAP_IDENTITY = 8'b11_10_01_00;
 
+  // one block of a request, hashed at accept
+  typedef struct packed {
+    logic [41:0] address;
+    logic [3:0] start;
+    logic [7:0] bank;
+    logic [7:0] row;
+    logic [13:0] tag;
+  } block_t;
+
+  // request queue entry
+  typedef struct packed {
+    block_t [1:0] blocks;
+    logic same_bank;
+    logic same_row;
+  } request_t;
+
+  // block travelling in lane A or B
+  typedef struct packed {
+    logic valid;
+    logic last;
+    logic block;
+    logic [3:0] start;
+    logic [13:0] tag;
+    logic [41:0] address;
+  } lane_t;
+
+  // prediction for one block
+  typedef struct packed {
+    logic hit;
+    logic [3:0] offset;
+    logic [2:0] kind;
+    logic [45:0] target;
+  } result_t;
+
 endpackage

@@ -1,0 +1,167 @@
+// L0 prediction array
+module btb_l0 #(
+  parameter int ENTRIES = 32
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        cfg_btb_enable,
+  input  logic        cfg_l0_enable,
+  input  logic        clear,
+  input  logic        lookup_fire,
+  input  logic [41:0] lookup_addr0,
+  output logic        l0_valid,
+  output logic        l0_hit,
+  output logic        l0_block,
+  output logic [3:0]  l0_offset,
+  output logic [2:0]  l0_type,
+  output logic [45:0] l0_target,
+  input  logic        write_valid,
+  input  logic [41:0] write_key,
+  input  logic        write_hit,
+  input  logic        write_block,
+  input  logic [3:0]  write_offset,
+  input  logic [2:0]  write_type,
+  input  logic [45:0] write_target
+);
+
+  localparam int POINTER_BITS = $clog2(ENTRIES);
+  localparam logic [POINTER_BITS-1:0] LAST_ENTRY = POINTER_BITS'(ENTRIES - 1);
+
+  typedef struct packed {
+    logic        block;
+    logic [3:0]  offset;
+    logic [2:0]  kind;
+    logic [45:0] target;
+  } payload_t;
+
+  logic [ENTRIES-1:0]      valid_q;
+  logic [41:0]             entry_key [ENTRIES];
+  payload_t                entry_payload [ENTRIES];
+  logic [POINTER_BITS-1:0] pointer_q;
+
+  logic                    read_enable;
+  logic [ENTRIES-1:0]      read_select;
+  logic                    read_hit;
+  payload_t                read_payload;
+  logic                    out_valid_q;
+  logic                    out_hit_q;
+  payload_t                out_payload_q;
+
+  logic                    write_enable;
+  payload_t                write_payload;
+  logic [ENTRIES-1:0]      write_match;
+  logic                    write_found;
+  logic [ENTRIES-1:0]      free_select;
+  logic                    free_found;
+  logic [ENTRIES-1:0]      pointer_select;
+  logic [ENTRIES-1:0]      new_select;
+  logic                    replace;
+  logic [ENTRIES-1:0]      fill;
+  logic [ENTRIES-1:0]      drop;
+
+  // match the lookup key in every entry
+  assign read_enable = lookup_fire & cfg_btb_enable & cfg_l0_enable;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_read
+    assign read_select[entry] = read_enable & valid_q[entry] & (entry_key[entry] == lookup_addr0);
+  end
+
+  // Keys are unique, so at most one entry is selected and a plain AND-OR replaces a priority mux on the input path.
+  always_comb begin
+    read_payload = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      read_payload = read_payload | (entry_payload[entry] & {$bits(payload_t){read_select[entry]}});
+    end
+  end
+
+  assign read_hit = |read_select;
+
+  // register the answer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid_q <= 1'b0;
+      out_hit_q <= 1'b0;
+    end else begin
+      out_valid_q <= lookup_fire;
+      out_hit_q <= read_hit;
+    end
+  end
+
+  // The payload register has no reset. Without a hit it loads zero, and the outputs are gated with the reset below.
+  always_ff @(posedge clk) begin
+    out_payload_q <= read_payload;
+  end
+
+  // The synchronized reset is asserted asynchronously, so the outputs are gated with it to fall at once rather than at the next edge.
+  assign l0_valid = out_valid_q & rst_n;
+  assign l0_hit = out_hit_q & rst_n;
+  assign l0_block = out_payload_q.block & rst_n;
+  assign l0_offset = out_payload_q.offset & {4{rst_n}};
+  assign l0_type = out_payload_q.kind & {3{rst_n}};
+  assign l0_target = out_payload_q.target & {46{rst_n}};
+
+  // match the write key
+  assign write_enable = write_valid & cfg_btb_enable & cfg_l0_enable;
+  assign write_payload = {write_block, write_offset, write_type, write_target};
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_write_match
+    assign write_match[entry] = valid_q[entry] & (entry_key[entry] == write_key);
+  end
+
+  assign write_found = |write_match;
+
+  // The lowest invalid entry is the lowest zero bit of valid_q, isolated as ~v & (v + 1).
+  assign free_select = ~valid_q & (valid_q + ENTRIES'(1));
+  assign free_found = ~&valid_q;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_pointer
+    assign pointer_select[entry] = (pointer_q == POINTER_BITS'(entry));
+  end
+
+  assign new_select = free_found ? free_select : pointer_select;
+  assign replace = write_enable & write_hit & ~write_found & ~free_found;
+
+  // fill on a hit, drop on a miss
+  assign fill = {ENTRIES{write_enable & write_hit}} & (write_found ? write_match : new_select);
+  assign drop = {ENTRIES{write_enable & ~write_hit}} & write_match;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      valid_q <= '0;
+    end else begin
+      valid_q <= (valid_q | fill) & ~drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      pointer_q <= '0;
+    end else if (replace) begin
+      pointer_q <= (pointer_q == LAST_ENTRY) ? '0 : pointer_q + POINTER_BITS'(1);
+    end
+  end
+
+  // Key and payload flops have no reset. An entry is read only through its valid bit, so their contents never reach an output before a fill.
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic        gated_clk;
+    logic [41:0] key_q;
+    payload_t    payload_q;
+
+    btb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fill[entry] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      key_q <= write_key;
+      payload_q <= write_payload;
+    end
+
+    assign entry_key[entry] = key_q;
+    assign entry_payload[entry] = payload_q;
+  end
+
+endmodule

@@ -1,0 +1,474 @@
+carmine-btb design plan
+=======================
+
+carmine-btb is the branch target buffer of the application core. In each cycle
+it takes one request of two 64-byte fetch blocks from the fetch unit and
+answers, for each block, whether it holds a predicted-taken branch at or after
+its start slot, with that branch's slot, type and target. It holds 4,096
+branches in eight single-port SRAM banks, learns from the branch unit through a
+16-entry write buffer, and predicts one request ahead from a small L0 in
+flip-flops. It is one flat block in ASAP7, one instance per core and eight in
+the chip, closed at 933 MHz (1.071 ns) at the SS corner (0.63 V, 100 C) with
+5 % OCV. Hold is closed at FF as well.
+
+Two revisions are built from one floorplan. The base revision leaves the context
+pins unused and is the fallback for the first stepping. The final revision adds
+per-context isolation on the frozen base floorplan.
+
+What can be seen at the ports and in the ring registers, cycle by cycle, is
+given in the interface specification (``doc/interface.rst``). This plan refers
+to its sections by title and does not repeat its rules. Figures marked as
+estimates are plan figures. Each stands until a run recorded in ``runs/``
+measures it.
+
+Pipeline
+--------
+
+A request is accepted in cycle 0 and, with the holding register empty, its
+response is shown in cycle 5. The latency in the other cases is given in
+*Latency* of the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - accept
+     - Both block addresses are hashed to bank, row and tag with the configured
+       seeds, and the request is written into the two-entry request queue.
+       ``lookup_addr_0`` is compared with every L0 key, and the selected entry is
+       registered.
+   * - 1
+     - issue
+     - The conflict unit places up to two blocks on different banks into lanes A
+       and B and drives address, chip enable and write enable of all eight
+       banks. The write buffer is granted the banks left idle. Each lane takes
+       its write-buffer snapshot. ``pred_l0_*`` is driven from the L0 register.
+   * - 2
+     - read
+     - The banks read. In each group of four banks the addressed bank's row is
+       selected for lane A, lane B and the write buffer into the group
+       registers.
+   * - 3
+     - cross
+     - The group data travel to the north band, where the choice between the
+       two groups is registered for each lane.
+   * - 4
+     - compare
+     - For each lane the tags of both ways are compared, branches before the
+       start slot are dropped, the first predicted-taken branch is chosen, its
+       target is rebuilt from address bits [47:38], and the snapshot is merged.
+       The result goes into the half-response register of its request and block.
+   * - 5
+     - respond
+     - Once both halves of the oldest request are in, ``pred_*`` is driven from
+       registers, and the L0 entry keyed by the previous request is filled,
+       updated or invalidated.
+
+Lanes are not tied to block indexes. Each lane carries its block's request,
+block index, start slot, tag, address bits [47:38] and snapshot, so that a held
+block can issue beside any block of the next request. A request is taken in
+every cycle while the blocks fall on different banks, and the sustained rate
+that the workload run must reach is given in *Throughput* of the interface
+specification.
+
+Units
+-----
+
+Conflict unit
+~~~~~~~~~~~~~
+
+The conflict unit applies the address bellow of the interleaved cache in *TFP
+Designed for Tremendous Floating Point*, section *Interleaving Increases
+Bandwidth*, to eight banks. A block that loses a bank conflict waits in the
+holding register and issues first in the next cycle, beside a block of the next
+request on another bank. The issue table is in *Conflict unit* of the interface
+specification. The unit sits on the block's tightest internal path (see `Timing
+budgets`_).
+
+Banks
+~~~~~
+
+Each bank is a ``fakeram_256x128`` macro of 16.72 x 84 um behind the
+``btb_bank_sram`` wrapper. The row format is in *Entries* of the interface
+specification. The macro has no bit mask, so every entry write is a
+read-modify-write of the whole row, made by the write buffer. All signal pins of
+the macro lie on one long edge on M4, with the read data in one half and the
+write data, address, enables and clock in the other.
+
+Crossbar
+~~~~~~~~
+
+The crossbar has three 128-bit read outputs: lane A, lane B and the write
+buffer. The first level (``btb_bank_group``) selects among four banks next to
+the banks and registers the result in the pair channels. The second level
+(``btb_crossbar``) selects between the two groups in the north band. Splitting
+the select across cycles 2 and 3 keeps the SRAM access and the long wire to the
+north band in different cycles.
+
+Write buffer
+~~~~~~~~~~~~
+
+The 16 entries each hold one branch PC and the merged effect of its updates. An
+entry is written by a read through the third crossbar output in an idle cycle of
+its bank and a write-back in a later idle cycle, with one read-modify-write per
+row and at most two in flight. The merge, retire and visibility rules are in
+*Write buffer* and *Visibility* of the interface specification, and the
+``train_ready`` rule in *Training port*.
+
+L0
+~~
+
+The L0 holds ``L0_ENTRIES`` entries in flip-flops. Each is keyed by the block-0
+address of one request and holds the first predicted-taken branch of the request
+after it. It is read from the pins in the accept stage and written in the
+respond stage, where the key is matched and written in the same cycle. The fetch
+unit steers the request after next from ``pred_l0_*``, so a taken branch that
+hits in the L0 costs no bubble. The L0 never changes ``pred_hit_N``. Its rules
+are in *L0* and *L0 prediction outputs* of the interface specification.
+
+Ring and configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ring node (``btb_ring_node``) runs on ``ring_clk`` and holds the five
+configuration registers and the status register. The configuration crosses into
+``core_clk`` as held data qualified by a synchronized toggle
+(``btb_config_sync``). The core applies a captured configuration after it has
+drained, and a seed change then starts a clear sweep. The frame format, the
+registers and the reload after each reset are in *Ring port* and *Configuration
+registers* of the interface specification.
+
+Clear sweep
+~~~~~~~~~~~
+
+After a core reset, and after a seed change, the core writes zero rows to all
+eight banks in parallel, one row per cycle, for 256 cycles, and clears the L0.
+Both ready outputs stay low meanwhile. The rules are in *Clear sweep and
+configuration* of the interface specification.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Clock
+     - Frequency
+     - Source
+   * - ``core_clk``
+     - 933 MHz
+     - The LPDDR5X-7467 controller clock, one eighth of the data rate
+       (7,467 MT/s / 8 = 933.4 MHz, period 1.071 ns). It is shared with the
+       controller so that memory crossings stay synchronous.
+   * - ``ring_clk``
+     - 100 MHz
+     - The register ring, asynchronous to ``core_clk``.
+
+The clocks meet at two places. The configuration registers cross into
+``core_clk`` as held data and are captured when a toggle, taken in through a
+two-stage synchronizer, changes. The core's reload request enters the ring node
+through a two-stage synchronizer. The constraints bound both crossings to one
+core period, so that the held data settle before the toggle is seen.
+
+``core_rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and
+released through a two-stage synchronizer (``btb_reset_sync``) in their own
+domain. The rest of the logic uses synchronous reset from the synchronizer
+output, because no ASAP7 scan flip-flop has an asynchronous reset. Every
+clock-gate enable includes the synchronous reset, so that gated registers are
+reset too. The ready and valid outputs are gated with the synchronized reset and
+fall as soon as the reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Mode
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - low
+     - ``core_clk`` at 933 MHz, ``ring_clk`` at 100 MHz
+   * - ``shift``
+     - high
+     - both at 100 MHz
+
+Every flip-flop is an ASAP7 ``SDFH`` scan flip-flop, except the stages of the
+two reset synchronizers, which are the only non-scan cells. There are 16 chains.
+Chains 0 to 14 hold the ``core_clk`` flip-flops and are balanced within 10 %,
+and chain 15 holds the ``ring_clk`` ones. The scan flip-flops are swapped in
+after the floorplan and the chains are stitched by location after the first
+global placement, so the RTL ties ``scan_out`` low. Clock gates are ASAP7
+``ICG`` cells behind the ``btb_clock_gate`` wrapper, with the test enable on
+``scan_en`` so that every gated register shifts.
+
+Floorplan
+---------
+
+The floorplan follows from the bank row. The banks stand along the south edge
+as four face-to-face pairs, and the logic that they feed fills a band along the
+north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Dimension
+     - Derivation
+   * - Core width 212.76 um
+     - 8 banks x 16.72 um + 4 pair channels x 14 um + 23 um centre gap
+   * - Core height 133.11 um
+     - 84 um banks + 49 um north band, rounded up to 493 rows of 0.27 um
+   * - Aspect ratio 1.60
+     - 212.76 / 133.11
+   * - Core area 28,320 um2
+     - 212.76 x 133.11 um
+   * - Banks 11,236 um2
+     - 8 x 16.72 x 84 um
+   * - Keep-out 944 um2
+     - a sixth of the width by a fifth of the height, 35.5 x 26.6 um
+   * - Placeable area 16,140 um2
+     - core less banks and keep-out
+
+Utilization is standard-cell area over the placeable area. The base revision is
+planned at about 7,200 um2 of cells, 44.6 %, and the final revision at about
+7,800 um2, 48.3 % (both estimates). The outline is fixed at base RTL freeze from
+the measured cell area. The final revision adds about 8 % of logic, so it stays
+at 48 % only if the base measures at most about 7,170 um2 (44.4 %). If the base
+measures more, you must raise the north band before the outline is frozen. Each
+micrometre of height adds 213 um2, about 0.6 points at the final size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Unit
+     - Place
+     - Reason
+   * - Banks
+     - South edge. Pairs 0-1 and 2-3 west of the centre gap, 4-5 and 6-7 east
+       of it, with a 14 um channel inside each pair.
+     - Each bank is oriented with its pins facing the channel and its read data
+       at the north end of that edge, nearest the crossbar. The address and
+       enable pins then lie near the south edge.
+   * - Group registers, first crossbar level, bank drivers
+     - North end of each pair channel.
+     - The 4:1 select sits beside the read-data pins, and the address fan-out
+       starts where the channels meet the north band.
+   * - Write buffer, training input registers
+     - Centre gap.
+     - The ``train_*`` pins are placed on the south edge at the gap, and write
+       data reach all eight banks from the middle of the row. Moving the buffer
+       here relieves the north band.
+   * - Request queue, conflict unit
+     - North band, centre, above the centre gap.
+     - The issue path reaches both halves of the bank row with equal wire.
+   * - L0
+     - North band, west of the centre.
+     - It lies under the ``lookup_*`` and ``pred_l0_*`` pins, because its input
+       path runs from those pins to its register within one budget.
+   * - Second crossbar level, compare stage, response registers
+     - North band, centre.
+     - The group data from both halves meet here, and ``pred_*`` leaves from
+       registers under its pins.
+   * - Ring node, configuration capture, reset synchronizers
+     - West end of the north band.
+     - Next to the ring, clock, reset and scan pins.
+   * - Keep-out
+     - North band, east half, east of the compare stage.
+     - It is reserved for the core's thermal sensor and process-monitor
+       oscillator at the expected hot spot. No cells and no routing on M1 to M5.
+
+The north band is the dense region. With the write buffer in the centre gap it
+is planned at about two thirds of its area in cells (estimate) while the core is
+at 48 %, and the floorplan check measures its density separately from the whole
+core. The SRAM views block M1 to M4 only, so signals can cross the banks on M5
+to M7. They can cross the keep-out on M6 and M7 only.
+
+The pins are 267 on the north edge, 106 on the south edge and 55 on the west
+edge. The east edge has none. Their order is described in the integration
+notes (``doc/integration.rst``).
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Layers
+     - Use
+   * - M1, M2
+     - Rails along every standard-cell row. The rows, and so the rails, are cut
+       at the keep-out.
+   * - M5, M6
+     - Straps where the via stack from the rails to the mesh needs them, and
+       over the banks, which connect through their M4 power pins. None enters
+       the keep-out.
+   * - M8, M9
+     - The mesh that carries the current. No signal uses these layers.
+
+Static drop is judged at SS, where the specification's 3 % of 0.63 V is
+18.9 mV on each rail. Each SRAM is taken at 3.5 mW, which is 5.6 mA at 0.63 V
+and 44 mA for all eight. The standard cells' current comes from the activity of
+the sustained workload run and is not known until that run exists. The feed
+points are modelled as the chip's bumps over the block on M9, each with its
+footprint, and not as the end of every strap, because sources on every strap
+would hide the drop along the mesh. The 3 % is the block's own share from the
+bumps down. Drop above the bumps belongs to the chip.
+
+Timing budgets
+--------------
+
+Every core path has 1,071 ps less 30 ps of setup uncertainty, 1,041 ps, before
+the setup time of its endpoint and the 5 % late derate. The SRAM has a typical
+view only, so its own delays are derated by 10 % in place of 5 %. Port budgets
+are measured from the mean clock arrival at the port registers. The inside
+figures below are plan figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 46
+
+   * - Path
+     - Outside (ps)
+     - Inside (ps)
+     - Derivation
+   * - ``lookup_*`` to the queue, hash and L0 registers
+     - 450
+     - about 530
+     - 1,071 - 450 - 30 = 591, less about 30 of setup and 5 % of the
+       remaining path (about 28)
+   * - Issue, queue and holding register to the bank pins
+     - 
+     - about 740 of logic
+     - 1,041 less about 60 of clock to output, 55 of SRAM setup (50 + 10 %),
+       about 150 for 200 um of buffered wire and 5 % derate
+   * - SRAM read to group register
+     - 
+     - about 240 access
+     - 218 + 10 %, then a 4:1 select and setup, with most of the cycle to spare
+   * - Registers to ``pred_*`` and ``lookup_ready``
+     - 430
+     - about 610
+     - 1,071 - 430 - 30, for clock to output and the wire to the pin
+   * - ``train_*`` to the training input register
+     - 590
+     - about 400
+     - 1,071 - 590 - 30 = 451, less setup and derate
+   * - ``train_ready`` out
+     - 590
+     - about 450
+     - 1,071 - 590 - 30
+   * - ``ring_*`` in and out
+     - 4,500
+     - about 5,470
+     - 10,000 - 4,500 - 30
+
+The issue path is the one that the conflict unit's placement serves. The
+conflict unit sits above the centre gap at about x = 106 um. The farthest bank
+pins are those of banks 0 and 7, about 89 um to the west or east, and with the
+read data facing north their address and enable pins lie within about 6 um of
+the south edge, about 85 um below the band. That is about 175 um of Manhattan
+wire, and the budget allows 200 um. The logic in that path is the bank compare,
+the winner and replay choice, the write-buffer grant for the idle banks and the
+address and enable select for all eight banks. The read stage has a wide margin, so it
+still closes if the real SS access of the SRAM is about twice the typical
+figure (estimate).
+
+SLVT cells are limited to 25 % of all cells, and LVT is used freely.
+
+L0 size
+-------
+
+``L0_ENTRIES`` is 32 in this plan and may be set from 24 to 48. It is chosen by
+two figures that synthesis measures. The first is the slack of the L0 input path
+at SS, which must fit the 530 ps above with a compare of the 42-bit key (46 bits
+in the final revision) against every entry and a select among all entries. The
+second is the cell count. An entry holds 97 flip-flops (101 in the final
+revision) and two key compares, about 60 um2 (estimate), so each step of eight
+entries moves utilization by about three points. At the planned final
+utilization, more than 32 entries fit only if the rest of the logic measures
+below its estimate. Until synthesis reports both figures, 32 is a plan figure.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Base
+     - Final
+     - Status
+   * - Standard cells
+     - about 46,000
+     - about 50,000
+     - estimate
+   * - Standard-cell area
+     - about 7,200 um2
+     - about 7,800 um2
+     - estimate
+   * - Utilization
+     - 44.6 %
+     - 48.3 %
+     - estimate
+   * - L0 flip-flops at 32 entries
+     - 3,104
+     - 3,232
+     - from the entry format
+   * - Banks
+     - 8
+     - 8
+     - fixed
+
+Final revision
+--------------
+
+The final revision hashes ``lookup_context`` and ``train_context`` to four bits.
+The hash joins the bank and row hash in the accept stage, is stored in the four
+spare bits of each entry and joins the tag compare, and it is kept with every
+write-buffer entry and every L0 key. An L0 entry is filled only when a request
+and the one before it share a context hash. A walker, started through the ring,
+clears one context's entries row by row through the write buffer's
+read-modify-write path, clears that context's L0 entries and blocks their fills
+until the walk has left the pipeline. The rules are in *Final revision* of the
+interface specification.
+
+The outline, pin positions, macro placement, keep-out and power grid are taken
+from the base database, and only the standard cells are placed and routed
+again. The sign-off of the final revision compares its placed database with the
+base one. The context term adds one XOR level to the accept stage, inside the
+530 ps input budget, and about 8 % more logic (estimate).
+
+Known weaknesses
+----------------
+
+* The final utilization estimate leaves no margin against 48 %. The outline
+  depends on the base measuring at most 44.4 % at freeze.
+* The north band, at about two thirds cells, is where the second crossbar level
+  and the write-buffer forwarding compete for wire.
+* The SRAM views are typical only (0.7 V, 25 C). Every timing figure through a
+  bank, the hold check into the banks at FF and the SRAM power are estimates.
+* A request without a bank conflict of its own can still take seven cycles.
+  When a request waits because both its blocks fall on the held block's bank,
+  the request behind it, with its blocks on two other banks, is answered seven
+  cycles after it was accepted. The six-cycle latency target is met for a
+  stream without bank conflicts, where the latency is five cycles.
+* The bump positions used for the drop analysis are an assumption until the
+  chip's bump map is known.
+* The fall of the ready and valid outputs at reset assertion is asynchronous and
+  is not timed as a path.
+* The final revision's context hash, walker and L0 fill rule are not built yet.
+
+Verification
+------------
+
+The testbench, the reference model and their runs are described in the
+verification plan (``doc/verification.rst``), and the Murphi models in
+``doc/models.rst``. The review of this plan, with the test or run that covers
+each finding, is in ``doc/design_review.rst``.

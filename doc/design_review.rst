@@ -1,0 +1,205 @@
+carmine-btb design review
+=========================
+
+The plan was reviewed before design work started. It was read three times
+independently, and each read was given only the block's requirements and the
+plan. One read followed ordinary operation, one limits, errors and mode
+changes, and one the budgets. Each worked concrete cases through the plan step
+by step, recomputed its area, pin and timing figures, and reported only faults
+that it could show with a failing case. The plan and the interface
+specification were then fixed. DR-1 to DR-15 come from those reads.
+DR-16 to DR-18 were found later by reading the fixed plan against the final
+revision and the L0 write. A test or run written in the last column is what
+must show the fix. Where that test is not written yet, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - The forward compare was taken once per request. A block held for one
+       cycle then read a row that the write buffer had written and freed in the
+       hold cycle, and the compare stage applied the same update again (a
+       hysteresis of 1 was read as 2 and predicted taken).
+     - Each lane compares its block with the write buffer in the cycle in which
+       that block issues.
+     - forward run (held block whose row is written in the hold cycle), pipeline
+       model
+   * - DR-2
+     - serious
+     - The row to be written was built before the write cycle. An update that
+       merged into the entry while the write waited for an idle bank cycle was
+       lost when the entry was freed.
+     - The row is built from the entry as it stands in the write cycle, the
+       entry is freed at that edge, and an update arriving in that cycle takes
+       a new entry.
+     - forward run (a merge in each cycle of the read-modify-write), message
+       and pipeline models
+   * - DR-3
+     - serious
+     - With read paths tied to block indexes, a held block 1 beside the next
+       request's block 1 needed one read port twice. A same-row pair beside a
+       held block needed three tag compares, and a request answered in two
+       halves had no register to wait in.
+     - Lanes A and B carry their block's request, index, slot, tag and forward
+       result. A half-response register follows the compare stage. A same-row
+       pair shares one read only while the holding register is empty.
+     - conflicts run, workload run (lookups per cycle)
+   * - DR-4
+     - serious
+     - An L0 that answered the current request one cycle later reached the
+       fetch unit after its next request was chosen (450 ps in, 430 ps out and
+       30 ps of uncertainty leave 161 ps for a same-cycle answer), so every
+       taken branch still cost a bubble. Entries written only on taken updates
+       kept predicting after the branch stopped being taken.
+     - The L0 is keyed by a request and predicts the request after it. It is
+       filled, updated and invalidated from the full response and never changes
+       that response.
+     - l0 run (fetch model steering from ``pred_l0_*``, no bubble on an L0
+       hit), placed timing at SS of the L0 input path
+   * - DR-5
+     - serious
+     - Final revision. A walker clear and a write-buffer read-modify-write of
+       the same row restored the cleared entry. The walker also missed the L0,
+       was not part of a drain, and could write back after a seed change had
+       cleared the table.
+     - The walker goes through the write buffer's read-modify-write path under
+       the one-per-row rule, drops that context's buffered updates, clears its
+       L0 entries, finishes within a drain and is cancelled by a clear sweep.
+     - pipeline model, final revision tests of a walk beside same-row updates
+       and beside a seed change (not written yet)
+   * - DR-6
+     - serious
+     - ``core_rst_n`` asserted just after an edge left the registered ready
+       outputs high until the next edge, so a request and an update were
+       accepted into logic in reset and lost.
+     - Both ready outputs are gated with the synchronized core reset and fall
+       at once. A core reset drops accepted requests without a response, and
+       the interface specification states it.
+     - core_reset run (reset at every phase of traffic, a handshake during
+       reset fails the run)
+   * - DR-7
+     - serious
+     - After a core reset that followed an even number of ring writes, the core
+       ran on reset values while the ring read back the programmed ones. A ring
+       reset with the toggle already at 0 left the core on the old values.
+     - After its reset the core asks for a reload, and the ring node answers
+       with a toggle. After its own reset the ring node toggles once. The core
+       captures at every toggle change.
+     - core_reset and ring_reset runs, after an even and an odd number of
+       writes, with a lookup in the first cycle after release
+   * - DR-8
+     - serious
+     - Valid bits behind clock gates whose enables stayed low during reset
+       never took the synchronous reset. After reset the L0 hit on random
+       addresses and ``pred_l0_hit`` was unknown.
+     - Every clock-gate enable includes the synchronous reset, and every hit
+       output is low while its valid is low.
+     - four-state simulation from unknown flip-flops and SRAM words, netlist
+       runs from random start states
+   * - DR-9
+     - serious
+     - The ring has no ready. A frame in the first cycle after ``ring_rst_n``
+       rose met a node still in reset and was lost, and frames for nodes
+       further down the ring were dropped during the reset.
+     - The ring master keeps ``ring_in_valid`` low during the reset and for
+       three ``ring_clk`` cycles after it, and ``ring_out_valid`` is low during
+       the reset.
+     - ring_reset run (the first frame that the rule allows is taken, and no
+       frame leaves during the reset)
+   * - DR-10
+     - minor
+     - A branch whose new target left its PC's bits [47:38] kept its old entry,
+       which went on predicting the old target.
+     - Such an update removes the branch's entry from the banks.
+     - forward run
+   * - DR-11
+     - minor
+     - M1 and M2 rails at the row pitch crossed the 35 x 27 um keep-out about
+       100 times, and the grid is frozen for the final revision.
+     - Rails and straps stop at the keep-out's edges.
+     - floorplan check in CI (no cell and no M1 to M5 shape inside the
+       keep-out)
+   * - DR-12
+     - serious
+     - The plan gave the input paths 600 ps inside. With 450 ps outside that is
+       1,050 ps against the 1,041 ps left after uncertainty, before setup and
+       derate.
+     - The inside budget is about 530 ps, and ``L0_ENTRIES`` is chosen by the
+       L0 input path as well as by the cell count.
+     - placed timing at SS of the input, hash and L0 paths, recorded in
+       ``runs/``
+   * - DR-13
+     - serious
+     - With every unit but the bank drivers in the 49 um north band, the band
+       was at about 77 % cells while the core was at 48 %.
+     - The write buffer and training registers are placed in a 23 um centre
+       gap between the bank pairs, and the floorplan check measures the band's
+       density.
+     - floorplan check in CI, congestion map at global route
+   * - DR-14
+     - minor
+     - With the holding register full, as it stays after a first conflict, a
+       request was answered in cycle 6, and one behind a waiting head in cycle
+       7, while the plan promised one more cycle only for a held block.
+     - Latency is 5 cycles with the holding register empty, 6 while it is full,
+       and one more for each cycle the queue head waits.
+     - every testbench run checks the bound for each request, conflicts run
+       (5 cycles on a stream without conflict)
+   * - DR-15
+     - minor
+     - Static drop was planned at the typical corner. At SS the 3 % limit is
+       18.9 mV and each SRAM draws 5.6 mA.
+     - Drop and power are judged at SS, the corner that the limits set.
+     - sign-off IR drop at SS
+   * - DR-16
+     - serious
+     - Final revision. A request of context A followed by a request of context B
+       filled the L0 entry keyed by the first request with B's branch, so a
+       later lookup in context A was steered by a target learned in context B.
+     - Fixed in the specification. An entry is filled only when the request and
+       its predecessor share a context hash, and otherwise the entry under that
+       key is invalidated.
+     - final revision test (not built yet)
+   * - DR-17
+     - serious
+     - Final revision. Blocks of a context already in the pipeline when a walk
+       starts refilled that context's L0 entries after the walker had cleared
+       them, and the entries survived the walk.
+     - Fixed in the specification. Fills for that context are blocked from the
+       walk's start until every block issued before its last row write has left
+       the pipeline.
+     - final revision test (not built yet)
+   * - DR-18
+     - minor
+     - A loop of one request writes the same L0 key in two consecutive cycles.
+       With the key matched a cycle before the write, the second write missed
+       the entry just taken by the first and took another, leaving two entries
+       with one key.
+     - Fixed in the specification. The key is matched and written in the same
+       cycle.
+     - l0 run (back-to-back writes of one key)
+
+The reads also worked the following cases through and found them sound:
+
+* two blocks on different banks, and a same-bank pair with the holding register
+  empty
+* the two-entry queue with a registered ready at one request per cycle, and the
+  order of responses
+* about 1.97 lookups per cycle with blocks on random banks
+* two PCs on one row written one after the other, and the write buffer keeping
+  up with one update every four cycles
+* the 256-cycle clear sweep and the first access after it, and the drain before
+  a configuration change
+* scan chains split by clock, with the clock-gate test enable
+* the 213 x 133 um outline at 48.3 % (final) and 44.6 % (base), and the fit of
+  the bank row and the keep-out
+* 267 pins on the north edge, 106 on the south and 55 on the west
+* the cell estimates, the 180 um of wire on the issue path, the output and
+  training budgets, and the latency of 5 cycles without conflict

@@ -60,11 +60,11 @@ module btb_control (
     end
   end
 
-  // A sweep that is already running goes on to its last row, because it zeroes every row whatever the seeds are.
+  // A running sweep goes on to its last row, because it zeroes every row whatever the seeds are.
   assign sweep_start = apply & seed_change & ~sweep_q;
   assign sweep_next = sweep_start | (sweep_q & (row_q != LAST_ROW));
 
-  // Reset leaves the sweep running at row 0, so it starts in the first cycle out of reset. The row counter wraps to 0 at the last row and rests there between sweeps.
+  // Reset leaves the sweep running from row 0, so it starts in the first cycle out of reset. The row wraps to 0 after the last one and rests there.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sweep_q <= 1'b1;
@@ -77,7 +77,7 @@ module btb_control (
     end
   end
 
-  // The L0 clear is registered and lands one cycle after the apply, so accepting stays off for that cycle too.
+  // The L0 clear lands one cycle after the apply, so accepting stays off through that cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clear_q <= 1'b1;

@@ -126,6 +126,7 @@ module btb_l0 #(
   assign fill = {ENTRIES{write_enable & write_hit}} & (write_found ? write_match : new_select);
   assign drop = {ENTRIES{write_enable & ~write_hit}} & write_match;
 
+  // update the valid bits
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       valid_q <= '0;
@@ -134,6 +135,7 @@ module btb_l0 #(
     end
   end
 
+  // step the replacement pointer
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       pointer_q <= '0;

@@ -31,7 +31,7 @@ ring_clk      in   100 MHz, asynchronous to core_clk, clocks the ring node
 core_rst_n    in   Core reset, active low, asserted asynchronously, at least
                    four ring_clk cycles long
 ring_rst_n    in   Ring reset, active low, asserted asynchronously, at least
-                   four core_clk cycles long
+                   two ring_clk cycles long
 ============= ==== ============================================================
 
 Each reset is released through a two-stage synchronizer in its own domain. The
@@ -185,8 +185,9 @@ Address Name               Access Reset   Fields
 2       INDEX_SEED_HIGH    RW     0x00    Bank and row seed [15:8]
 3       TAG_SEED_LOW       RW     0x00    Tag seed [7:0]
 4       TAG_SEED_HIGH      RW     0x00    Tag seed [15:8]
-5       STATUS             RO     --      [7:4] revision (1 for the base),
-                                          [0] reload request from the core
+5       STATUS             RO     --      [7:4] revision (1 for the base, 2
+                                          for the final revision), [0] reload
+                                          request from the core
 6       WALK_CONTEXT       --     0x00    Reserved for the final revision
 7       WALK_CONTROL       --     0x00    Reserved for the final revision
 ======= ================== ====== ======= ======================================

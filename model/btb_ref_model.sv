@@ -1,0 +1,891 @@
+// carmine_btb reference model
+package btb_ref_model_pkg;
+  import btb_pkg::*;
+
+  typedef struct packed {
+    logic        lookup_valid;
+    logic [41:0] lookup_addr_0;
+    logic [41:0] lookup_addr_1;
+    logic [3:0]  lookup_offset_0;
+    logic [3:0]  lookup_offset_1;
+    logic [7:0]  lookup_context;
+    logic        train_valid;
+    logic [45:0] train_pc;
+    logic [45:0] train_target;
+    logic [2:0]  train_type;
+    logic        train_taken;
+    logic [7:0]  train_context;
+  } core_inputs_t;
+
+  typedef struct packed {
+    logic        lookup_ready;
+    logic        train_ready;
+    logic        pred_valid;
+    logic        pred_hit_0;
+    logic [3:0]  pred_offset_0;
+    logic [2:0]  pred_type_0;
+    logic [45:0] pred_target_0;
+    logic        pred_hit_1;
+    logic [3:0]  pred_offset_1;
+    logic [2:0]  pred_type_1;
+    logic [45:0] pred_target_1;
+    logic        pred_l0_valid;
+    logic        pred_l0_hit;
+    logic        pred_l0_block;
+    logic [3:0]  pred_l0_offset;
+    logic [2:0]  pred_l0_type;
+    logic [45:0] pred_l0_target;
+  } core_outputs_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic [7:0] data;
+  } ring_outputs_t;
+
+  typedef struct packed {
+    logic        hit;
+    logic [3:0]  offset;
+    logic [2:0]  kind;
+    logic [45:0] target;
+  } block_result_t;
+
+  typedef struct packed {
+    logic [1:0][41:0]     addr;
+    logic [1:0][3:0]      start;
+    logic [1:0][2:0]      bank;
+    logic [1:0][7:0]      row;
+    logic [1:0][13:0]     tag;
+    block_result_t [1:0]  result;
+    logic [1:0]           done;
+    logic                 has_prev;
+    logic [41:0]          prev_key;
+  } request_t;
+
+  typedef struct packed {
+    logic         valid;
+    logic [45:0]  pc;
+    logic         kill;
+    logic         fresh;
+    logic [7:0]   map;
+    logic [2:0]   kind;
+    logic [35:0]  target;
+    logic         busy;
+    logic [63:0]  read_cycle;
+    logic [127:0] row_read;
+  } wb_entry_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic [41:0] key;
+    logic        block;
+    logic [3:0]  slot;
+    logic [2:0]  kind;
+    logic [45:0] target;
+  } l0_entry_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic [45:0] pc;
+    logic [45:0] target;
+    logic [2:0]  kind;
+    logic        taken;
+  } update_t;
+
+  localparam logic [1:0] CONTROL_RESET = 2'b11;
+  localparam int REQUEST_SLOTS = 16;
+
+  class btb_ref_model;
+
+    int l0_entries;
+    bit trace;
+
+    // reset inputs and synchronizers
+    bit core_rst_n;
+    bit ring_rst_n;
+    bit [1:0] core_sync;
+    bit [1:0] ring_sync;
+
+    // ring node
+    logic [1:0]  ring_control;
+    logic [15:0] ring_index_seed;
+    logic [15:0] ring_tag_seed;
+    bit          ring_toggle;
+    bit          ring_first;
+    bit [2:0]    reload_sync;
+    bit          frame_data_next;
+    bit          frame_served;
+    bit          frame_write;
+    bit [2:0]    frame_address;
+    ring_outputs_t ring_out;
+
+    // configuration in the core
+    bit [1:0]    toggle_sync;
+    bit          toggle_seen;
+    bit          reload;
+    bit          core_first;
+    logic [1:0]  control;
+    logic [15:0] index_seed;
+    logic [15:0] tag_seed;
+    bit          pending;
+    logic [1:0]  pending_control;
+    logic [15:0] pending_index_seed;
+    logic [15:0] pending_tag_seed;
+    bit          sweep_active;
+    int          sweep_row;
+
+    // table
+    logic [127:0] sram [BANKS][ROWS];
+
+    // lookup pipeline
+    request_t    requests [REQUEST_SLOTS];
+    int          next_id;
+    int          queue_ids [$];
+    bit          held_valid;
+    int          held_id;
+    int          held_block;
+    longint      response_cycles [$];
+    int          response_ids [$];
+    bit          response_valid;
+    int          response_id;
+
+    // training
+    update_t     input_reg;
+    wb_entry_t   wb [WB_ENTRIES];
+    int          wb_pointer;
+
+    // L0
+    l0_entry_t   l0 [];
+    int          l0_pointer;
+    bit          l0_have_last;
+    logic [41:0] l0_last_key;
+
+    // registered outputs
+    core_outputs_t out_reg;
+    longint        cycle;
+
+    // coverage of corner cases
+    int unsigned coverage [string];
+    int          last_write_bank;
+    int          last_write_row;
+    longint      last_write_cycle;
+
+    function new(int l0_size = 32);
+      l0_entries = l0_size;
+      l0 = new[l0_size];
+      core_rst_n = 0;
+      ring_rst_n = 0;
+      core_sync = 0;
+      ring_sync = 0;
+      ring_toggle = 0;
+      toggle_sync = 0;
+      toggle_seen = 0;
+      foreach (sram[b, r]) sram[b][r] = '0;
+      reset_ring();
+      reset_core();
+      cycle = 0;
+      last_write_cycle = -10;
+    endfunction
+
+    function void note_case(string name);
+      if (coverage.exists(name)) coverage[name]++;
+      else coverage[name] = 1;
+    endfunction
+
+    function int unsigned covered(string name);
+      return coverage.exists(name) ? coverage[name] : 0;
+    endfunction
+
+    // asynchronous assertion of the resets
+    function void set_core_rst_n(bit value);
+      core_rst_n = value;
+      if (!value) core_sync = 0;
+    endfunction
+
+    function void set_ring_rst_n(bit value);
+      ring_rst_n = value;
+      if (!value) ring_sync = 0;
+    endfunction
+
+    function bit core_released();
+      return core_sync[1];
+    endfunction
+
+    function bit ring_released();
+      return ring_sync[1];
+    endfunction
+
+    // outputs, gated with the synchronized resets
+    function core_outputs_t core_outputs();
+      return core_sync[1] ? out_reg : '0;
+    endfunction
+
+    function ring_outputs_t ring_outputs();
+      return ring_sync[1] ? ring_out : '0;
+    endfunction
+
+    // hashing with the applied seeds
+    function logic [2:0] bank_of(logic [41:0] block);
+      logic [10:0] index;
+      index = btb_index(block, index_seed);
+      return index[2:0];
+    endfunction
+
+    function logic [7:0] row_of(logic [41:0] block);
+      logic [10:0] index;
+      index = btb_index(block, index_seed);
+      return index[10:3];
+    endfunction
+
+    function logic [13:0] tag_of(logic [41:0] block);
+      return btb_tag(block, tag_seed);
+    endfunction
+
+    // way fields
+    function logic [63:0] way_of(logic [127:0] row, int way);
+      return way ? row[127:64] : row[63:0];
+    endfunction
+
+    function int matching_way(logic [127:0] row, logic [13:0] tag, logic [3:0] slot);
+      for (int way = 0; way < 2; way++) begin
+        logic [63:0] entry;
+        entry = way_of(row, way);
+        if (entry[WAY_VALID] && entry[WAY_TAG_LSB +: 14] == tag && entry[WAY_SLOT_LSB +: 4] == slot) return way;
+      end
+      return -1;
+    endfunction
+
+    function logic [1:0] written_hyst(wb_entry_t entry, logic [127:0] row, logic [13:0] tag);
+      int way;
+      logic [1:0] hyst;
+      way = matching_way(row, tag, entry.pc[3:0]);
+      hyst = 2'd1;
+      if (way >= 0 && !entry.fresh) begin
+        logic [63:0] bits;
+        bits = way_of(row, way);
+        hyst = bits[WAY_HYST_LSB +: 2];
+      end
+      return map_apply(entry.map, hyst);
+    endfunction
+
+    // ring reset state
+    function void reset_ring();
+      ring_control = CONTROL_RESET;
+      ring_index_seed = '0;
+      ring_tag_seed = '0;
+      ring_first = 1;
+      reload_sync = 0;
+      frame_data_next = 0;
+      frame_served = 0;
+      frame_write = 0;
+      frame_address = 0;
+      ring_out = '0;
+    endfunction
+
+    // core reset state
+    function void clear_l0();
+      foreach (l0[i]) l0[i] = '0;
+      l0_pointer = 0;
+      l0_have_last = 0;
+      l0_last_key = '0;
+    endfunction
+
+    function void reset_core();
+      queue_ids.delete();
+      held_valid = 0;
+      held_id = 0;
+      held_block = 0;
+      response_cycles.delete();
+      response_ids.delete();
+      response_valid = 0;
+      response_id = 0;
+      next_id = 0;
+      input_reg = '0;
+      foreach (wb[i]) wb[i] = '0;
+      wb_pointer = 0;
+      clear_l0();
+      sweep_active = 1;
+      sweep_row = 0;
+      pending = 0;
+      reload = 0;
+      core_first = 1;
+      control = CONTROL_RESET;
+      index_seed = '0;
+      tag_seed = '0;
+      out_reg = '0;
+    endfunction
+
+    function logic [7:0] ring_register(bit [2:0] address);
+      case (address)
+        3'd0: return {6'b0, ring_control};
+        3'd1: return ring_index_seed[7:0];
+        3'd2: return ring_index_seed[15:8];
+        3'd3: return ring_tag_seed[7:0];
+        3'd4: return ring_tag_seed[15:8];
+        3'd5: return {4'd1, 3'b0, reload_sync[1]};
+        default: return 8'h00;
+      endcase
+    endfunction
+
+    // one ring_clk edge
+    function void ring_step(bit in_valid, logic [7:0] in_data);
+      bit in_reset;
+      bit flip;
+      in_reset = !ring_sync[1];
+      ring_sync = ring_rst_n ? {ring_sync[0], 1'b1} : 2'b00;
+      if (in_reset) begin
+        reset_ring();
+        return;
+      end
+
+      // toggle after reset and on a reload request
+      flip = ring_first || (reload_sync[1] && !reload_sync[2]);
+      ring_first = 0;
+
+      // frames
+      ring_out.valid = in_valid;
+      ring_out.data = in_valid ? in_data : 8'h00;
+      if (!in_valid) begin
+        frame_data_next = 0;
+      end else if (!frame_data_next) begin
+        frame_data_next = 1;
+        frame_served = 0;
+        if (in_data[7:4] == 4'd0) begin
+          frame_served = 1;
+          frame_write = in_data[3];
+          frame_address = in_data[2:0];
+          ring_out.data = {4'hf, in_data[3:0]};
+          note_case("ring_frame_served");
+        end else if (in_data[7:4] != 4'hf) begin
+          ring_out.data = {in_data[7:4] - 4'd1, in_data[3:0]};
+          note_case("ring_frame_forwarded");
+        end else begin
+          note_case("ring_frame_passed");
+        end
+      end else begin
+        frame_data_next = 0;
+        if (frame_served && frame_write) begin
+          case (frame_address)
+            3'd0: ring_control = in_data[1:0];
+            3'd1: ring_index_seed[7:0] = in_data;
+            3'd2: ring_index_seed[15:8] = in_data;
+            3'd3: ring_tag_seed[7:0] = in_data;
+            3'd4: ring_tag_seed[15:8] = in_data;
+            default: ;
+          endcase
+          if (frame_address <= 3'd4) flip = 1;
+          note_case("ring_write");
+        end else if (frame_served) begin
+          ring_out.data = ring_register(frame_address);
+          note_case("ring_read");
+        end
+      end
+      if (flip) ring_toggle = !ring_toggle;
+      reload_sync = {reload_sync[1:0], reload};
+    endfunction
+
+    // lookup result of one block in its issue cycle
+    function block_result_t lookup_block(logic [41:0] addr, logic [3:0] start, logic [2:0] bank,
+                                         logic [7:0] row, logic [13:0] tag);
+      block_result_t result;
+      logic [127:0] data;
+      int snapshot [SLOTS];
+      data = sram[bank][row];
+      result = '0;
+      foreach (snapshot[s]) snapshot[s] = -1;
+      foreach (wb[i]) begin
+        if (wb[i].valid && wb[i].pc[45:4] == addr) snapshot[wb[i].pc[3:0]] = i;
+      end
+      if (!control[0]) return result;
+
+      for (int slot = int'(start); slot < SLOTS; slot++) begin
+        if (snapshot[slot] >= 0) begin
+          wb_entry_t entry;
+          logic [1:0] hyst;
+          entry = wb[snapshot[slot]];
+          if (entry.kill) continue;
+          hyst = written_hyst(entry, data, tag);
+          if (hyst[1]) begin
+            result.hit = 1;
+            result.offset = slot[3:0];
+            result.kind = entry.kind;
+            result.target = {addr[41:32], entry.target};
+            note_case("hit_from_buffer");
+            return result;
+          end
+        end else begin
+          for (int way = 0; way < 2; way++) begin
+            logic [63:0] bits;
+            bits = way_of(data, way);
+            if (bits[WAY_VALID] && bits[WAY_TAG_LSB +: 14] == tag && bits[WAY_SLOT_LSB +: 4] == slot[3:0]
+                && bits[WAY_HYST_LSB + 1]) begin
+              result.hit = 1;
+              result.offset = slot[3:0];
+              result.kind = bits[WAY_TYPE_LSB +: 3];
+              result.target = {addr[41:32], bits[WAY_TARGET_LSB +: 36]};
+              note_case("hit_from_row");
+              return result;
+            end
+          end
+        end
+      end
+      return result;
+    endfunction
+
+    // issue one block in a lane
+    function void issue(int id, int block);
+      request_t request;
+      request = requests[id % REQUEST_SLOTS];
+      request.result[block] = lookup_block(request.addr[block], request.start[block], request.bank[block],
+                                           request.row[block], request.tag[block]);
+      request.done[block] = 1;
+      if (last_write_cycle == cycle - 1 && last_write_bank == int'(request.bank[block])
+          && last_write_row == int'(request.row[block]) && held_valid && held_id == id && held_block == block) begin
+        note_case("held_block_row_written_in_hold_cycle");
+      end
+      requests[id % REQUEST_SLOTS] = request;
+      if (request.done == 2'b11) begin
+        response_cycles.push_back(cycle + 4);
+        response_ids.push_back(id);
+      end
+    endfunction
+
+    // build a written row
+    function logic [127:0] written_row(wb_entry_t entry);
+      logic [127:0] row;
+      logic [13:0] tag;
+      logic [63:0] bits;
+      int way;
+      row = entry.row_read;
+      tag = tag_of(entry.pc[45:4]);
+      way = matching_way(row, tag, entry.pc[3:0]);
+      if (entry.kill) begin
+        if (way == 0) row[63:0] = '0;
+        if (way == 1) row[127:64] = '0;
+        return row;
+      end
+      bits = '0;
+      bits[WAY_VALID] = 1;
+      bits[WAY_TAG_LSB +: 14] = tag;
+      bits[WAY_SLOT_LSB +: 4] = entry.pc[3:0];
+      bits[WAY_TYPE_LSB +: 3] = entry.kind;
+      bits[WAY_HYST_LSB +: 2] = written_hyst(entry, row, tag);
+      bits[WAY_TARGET_LSB +: 36] = entry.target;
+      if (way < 0) begin
+        logic [63:0] way0;
+        logic [63:0] way1;
+        way0 = row[63:0];
+        way1 = row[127:64];
+        if (!way0[WAY_VALID]) way = 0;
+        else if (!way1[WAY_VALID]) way = 1;
+        else begin
+          way = (way1[WAY_HYST_LSB +: 2] < way0[WAY_HYST_LSB +: 2]) ? 1 : 0;
+          note_case("write_replaces_valid_way");
+        end
+      end
+      if (way == 0) row[63:0] = bits;
+      else row[127:64] = bits;
+      return row;
+    endfunction
+
+    // one update acting on a buffer entry
+    function void apply_update(int index, update_t update);
+      wb_entry_t entry;
+      entry = wb[index];
+      if (update.target[45:36] != update.pc[45:36]) begin
+        entry.kill = 1;
+        entry.fresh = 1;
+        entry.map = MAP_IDENTITY;
+        note_case("far_update");
+      end else begin
+        if (entry.kill) entry.fresh = 1;
+        entry.kill = 0;
+        entry.kind = update.kind;
+        entry.target = update.target[35:0];
+        for (int h = 0; h < 4; h++) entry.map[2*h +: 2] = hyst_step(entry.map[2*h +: 2], update.taken);
+      end
+      wb[index] = entry;
+    endfunction
+
+    // apply a configuration
+    function void apply_config(logic [1:0] new_control, logic [15:0] new_index_seed, logic [15:0] new_tag_seed,
+                               bit may_sweep);
+      if (may_sweep && (new_index_seed != index_seed || new_tag_seed != tag_seed)) begin
+        sweep_active = 1;
+        sweep_row = 0;
+        note_case("seed_change_sweep");
+      end
+      control = new_control;
+      index_seed = new_index_seed;
+      tag_seed = new_tag_seed;
+      clear_l0();
+      note_case("config_applied");
+    endfunction
+
+    function int free_entries();
+      int count;
+      count = 0;
+      foreach (wb[i]) if (!wb[i].valid) count++;
+      return count;
+    endfunction
+
+    function bit drained();
+      if (queue_ids.size() != 0 || held_valid || response_ids.size() != 0 || response_valid) return 0;
+      if (input_reg.valid) return 0;
+      foreach (wb[i]) if (wb[i].valid) return 0;
+      return 1;
+    endfunction
+
+    // one core_clk edge
+    function void core_step(core_inputs_t in);
+      bit in_reset;
+      bit lookup_fire;
+      bit train_fire;
+      bit capture;
+      bit was_sweeping;
+      bit was_drained;
+      bit [7:0] lane_banks;
+      int write_index;
+      int read_index;
+      core_outputs_t next;
+
+      in_reset = !core_sync[1];
+      core_sync = core_rst_n ? {core_sync[0], 1'b1} : 2'b00;
+
+      // configuration toggle, followed during reset
+      capture = !in_reset && (toggle_sync[1] != toggle_seen);
+      toggle_seen = toggle_sync[1];
+      toggle_sync = {toggle_sync[0], ring_toggle};
+
+      if (in_reset) begin
+        reset_core();
+        cycle++;
+        return;
+      end
+
+      if (core_first) begin
+        reload = 1;
+        core_first = 0;
+      end
+
+      was_drained = drained();
+      lookup_fire = in.lookup_valid && out_reg.lookup_ready;
+      train_fire = in.train_valid && out_reg.train_ready;
+      next = '0;
+
+      // L0 read for the accepted request
+      if (lookup_fire) begin
+        next.pred_l0_valid = 1;
+        if (control == 2'b11) begin
+          foreach (l0[i]) begin
+            if (l0[i].valid && l0[i].key == in.lookup_addr_0) begin
+              next.pred_l0_hit = 1;
+              next.pred_l0_block = l0[i].block;
+              next.pred_l0_offset = l0[i].slot;
+              next.pred_l0_type = l0[i].kind;
+              next.pred_l0_target = l0[i].target;
+              note_case("l0_hit");
+            end
+          end
+        end
+      end
+
+      // conflict unit
+      lane_banks = '0;
+      begin
+        bit head_present;
+        int head_id;
+        request_t head;
+        bit next_held_valid;
+        int next_held_id;
+        int next_held_block;
+        bit pop;
+        head_present = queue_ids.size() != 0;
+        head_id = head_present ? queue_ids[0] : 0;
+        head = requests[head_id % REQUEST_SLOTS];
+        next_held_valid = 0;
+        next_held_id = 0;
+        next_held_block = 0;
+        pop = 0;
+        if (held_valid) begin
+          request_t held;
+          held = requests[held_id % REQUEST_SLOTS];
+          lane_banks[held.bank[held_block]] = 1;
+          issue(held_id, held_block);
+          if (head_present) begin
+            if (head.bank[0] != held.bank[held_block] || head.bank[1] != held.bank[held_block]) begin
+              int lane_block;
+              lane_block = (head.bank[0] != held.bank[held_block]) ? 0 : 1;
+              lane_banks[head.bank[lane_block]] = 1;
+              issue(head_id, lane_block);
+              next_held_valid = 1;
+              next_held_id = head_id;
+              next_held_block = 1 - lane_block;
+              pop = 1;
+              note_case(lane_block == 0 ? "held_beside_block_0" : "held_beside_block_1");
+              if (head.bank[0] == head.bank[1] && head.row[0] == head.row[1]) note_case("same_row_pair_beside_held");
+            end else begin
+              note_case("head_waits");
+            end
+          end else begin
+            note_case("held_issues_alone");
+          end
+        end else if (head_present) begin
+          pop = 1;
+          lane_banks[head.bank[0]] = 1;
+          lane_banks[head.bank[1]] = 1;
+          if (head.bank[0] != head.bank[1]) begin
+            issue(head_id, 0);
+            issue(head_id, 1);
+          end else if (head.row[0] == head.row[1]) begin
+            issue(head_id, 0);
+            issue(head_id, 1);
+            note_case("same_row_pair_shared");
+          end else begin
+            issue(head_id, 0);
+            next_held_valid = 1;
+            next_held_id = head_id;
+            next_held_block = 1;
+            note_case("same_bank_pair_held");
+          end
+        end
+        if (pop) void'(queue_ids.pop_front());
+        held_valid = next_held_valid;
+        held_id = next_held_id;
+        held_block = next_held_block;
+      end
+
+      // write buffer write offer
+      write_index = -1;
+      begin
+        longint oldest;
+        oldest = -1;
+        foreach (wb[i]) begin
+          if (wb[i].valid && wb[i].busy && longint'(wb[i].read_cycle) + 3 <= cycle
+              && (oldest < 0 || longint'(wb[i].read_cycle) < oldest)) begin
+            oldest = longint'(wb[i].read_cycle);
+            write_index = i;
+          end
+        end
+        if (write_index >= 0 && lane_banks[bank_of(wb[write_index].pc[45:4])]) begin
+          write_index = -1;
+          note_case("write_blocked_by_lane");
+        end
+      end
+
+      // write buffer read offer
+      read_index = -1;
+      begin
+        int busy_count;
+        busy_count = 0;
+        foreach (wb[i]) if (wb[i].valid && wb[i].busy) busy_count++;
+        if (busy_count < 2) begin
+          for (int k = 0; k < WB_ENTRIES; k++) begin
+            int i;
+            bit row_taken;
+            i = (wb_pointer + k) % WB_ENTRIES;
+            if (!wb[i].valid || wb[i].busy) continue;
+            row_taken = 0;
+            foreach (wb[j]) begin
+              if (wb[j].valid && wb[j].busy && bank_of(wb[j].pc[45:4]) == bank_of(wb[i].pc[45:4])
+                  && row_of(wb[j].pc[45:4]) == row_of(wb[i].pc[45:4])) row_taken = 1;
+            end
+            if (row_taken) begin
+              note_case("read_waits_for_row");
+              continue;
+            end
+            read_index = i;
+            break;
+          end
+        end
+        if (read_index >= 0) begin
+          logic [2:0] bank;
+          bank = bank_of(wb[read_index].pc[45:4]);
+          if (lane_banks[bank]) begin
+            read_index = -1;
+            note_case("read_blocked_by_lane");
+          end else if (write_index >= 0 && bank_of(wb[write_index].pc[45:4]) == bank) begin
+            read_index = -1;
+            note_case("read_blocked_by_write");
+          end
+        end
+      end
+
+      // training input register into the buffer
+      begin
+        int merge_index;
+        int free_index;
+        merge_index = -1;
+        free_index = -1;
+        foreach (wb[i]) begin
+          if (wb[i].valid && wb[i].pc == input_reg.pc) merge_index = i;
+          if (!wb[i].valid && free_index < 0) free_index = i;
+        end
+
+        // grant the read and the write
+        if (read_index >= 0) begin
+          wb[read_index].busy = 1;
+          wb[read_index].read_cycle = cycle;
+          wb[read_index].row_read = sram[bank_of(wb[read_index].pc[45:4])][row_of(wb[read_index].pc[45:4])];
+          wb_pointer = (read_index + 1) % WB_ENTRIES;
+        end
+        if (write_index >= 0) begin
+          logic [2:0] bank;
+          logic [7:0] row;
+          bank = bank_of(wb[write_index].pc[45:4]);
+          row = row_of(wb[write_index].pc[45:4]);
+          sram[bank][row] = written_row(wb[write_index]);
+          wb[write_index] = '0;
+          last_write_bank = bank;
+          last_write_row = row;
+          last_write_cycle = cycle;
+        end
+
+        if (input_reg.valid && control[0]) begin
+          if (merge_index >= 0 && merge_index == write_index) begin
+            merge_index = -1;
+            note_case("update_in_write_cycle");
+          end
+          if (merge_index >= 0) begin
+            if (wb[merge_index].busy) begin
+              if (longint'(wb[merge_index].read_cycle) + 3 <= cycle) note_case("merge_into_holding");
+              else note_case("merge_into_reading");
+            end else begin
+              note_case("merge_into_waiting");
+            end
+            apply_update(merge_index, input_reg);
+          end else if (free_index < 0) begin
+            note_case("update_lost_buffer_full");
+          end else begin
+            wb[free_index] = '0;
+            wb[free_index].valid = 1;
+            wb[free_index].pc = input_reg.pc;
+            wb[free_index].map = MAP_IDENTITY;
+            apply_update(free_index, input_reg);
+          end
+        end else if (input_reg.valid) begin
+          note_case("update_dropped");
+        end
+      end
+      input_reg = '0;
+      if (train_fire) begin
+        input_reg.valid = 1;
+        input_reg.pc = in.train_pc;
+        input_reg.target = in.train_target;
+        input_reg.kind = in.train_type;
+        input_reg.taken = in.train_taken;
+      end
+
+      // accept a request into the queue
+      if (lookup_fire) begin
+        request_t request;
+        request = '0;
+        request.addr[0] = in.lookup_addr_0;
+        request.addr[1] = in.lookup_addr_1;
+        request.start[0] = in.lookup_offset_0;
+        request.start[1] = in.lookup_offset_1;
+        for (int b = 0; b < 2; b++) begin
+          request.bank[b] = bank_of(request.addr[b]);
+          request.row[b] = row_of(request.addr[b]);
+          request.tag[b] = tag_of(request.addr[b]);
+        end
+        request.has_prev = l0_have_last;
+        request.prev_key = l0_last_key;
+        l0_have_last = 1;
+        l0_last_key = in.lookup_addr_0;
+        requests[next_id % REQUEST_SLOTS] = request;
+        queue_ids.push_back(next_id);
+        next_id++;
+      end
+
+      // L0 write from the response shown in this cycle
+      if (response_valid) begin
+        request_t shown;
+        shown = requests[response_id % REQUEST_SLOTS];
+        if (shown.has_prev && control == 2'b11) begin
+          int found;
+          found = -1;
+          foreach (l0[i]) if (l0[i].valid && l0[i].key == shown.prev_key) found = i;
+          if (shown.result[0].hit || shown.result[1].hit) begin
+            int slot;
+            block_result_t first;
+            first = shown.result[0].hit ? shown.result[0] : shown.result[1];
+            slot = found;
+            if (slot < 0) foreach (l0[i]) if (!l0[i].valid && slot < 0) slot = i;
+            if (slot < 0) begin
+              slot = l0_pointer;
+              l0_pointer = (l0_pointer + 1) % l0_entries;
+              note_case("l0_replace");
+            end
+            if (found >= 0) note_case("l0_overwrite");
+            l0[slot].valid = 1;
+            l0[slot].key = shown.prev_key;
+            l0[slot].block = !shown.result[0].hit;
+            l0[slot].slot = first.offset;
+            l0[slot].kind = first.kind;
+            l0[slot].target = first.target;
+          end else if (found >= 0) begin
+            l0[found].valid = 0;
+            note_case("l0_invalidate");
+          end
+        end
+      end
+
+      // configuration capture and apply
+      was_sweeping = sweep_active;
+      if (pending && was_drained) begin
+        pending = 0;
+        apply_config(pending_control, pending_index_seed, pending_tag_seed, 1);
+        note_case("config_applied_after_drain");
+      end
+      if (capture) begin
+        reload = 0;
+        if (was_sweeping) begin
+          apply_config(ring_control, ring_index_seed, ring_tag_seed, 0);
+          note_case("config_captured_in_sweep");
+        end else begin
+          pending = 1;
+          pending_control = ring_control;
+          pending_index_seed = ring_index_seed;
+          pending_tag_seed = ring_tag_seed;
+          note_case("config_captured");
+        end
+      end
+
+      // clear sweep
+      if (was_sweeping) begin
+        for (int b = 0; b < BANKS; b++) sram[b][sweep_row] = '0;
+        if (sweep_row == ROWS - 1) sweep_active = 0;
+        else sweep_row++;
+      end
+
+      // response register for the next cycle
+      response_valid = 0;
+      if (response_cycles.size() != 0 && response_cycles[0] == cycle + 1) begin
+        request_t shown;
+        void'(response_cycles.pop_front());
+        response_id = response_ids.pop_front();
+        response_valid = 1;
+        shown = requests[response_id % REQUEST_SLOTS];
+        next.pred_valid = 1;
+        next.pred_hit_0 = shown.result[0].hit;
+        next.pred_offset_0 = shown.result[0].offset;
+        next.pred_type_0 = shown.result[0].kind;
+        next.pred_target_0 = shown.result[0].target;
+        next.pred_hit_1 = shown.result[1].hit;
+        next.pred_offset_1 = shown.result[1].offset;
+        next.pred_type_1 = shown.result[1].kind;
+        next.pred_target_1 = shown.result[1].target;
+      end
+
+      // ready outputs for the next cycle
+      next.lookup_ready = !sweep_active && !pending && queue_ids.size() < 2;
+      next.train_ready = !sweep_active && !pending && free_entries() > (input_reg.valid ? 1 : 0);
+      if (!next.lookup_ready && !sweep_active && !pending) note_case("queue_full");
+      if (!next.train_ready && !sweep_active && !pending) note_case("buffer_full");
+      out_reg = next;
+      cycle++;
+    endfunction
+
+  endclass
+
+endpackage

@@ -59,7 +59,7 @@ package btb_ref_model_pkg;
     logic [1:0]           done;
     logic                 has_prev;
     logic [41:0]          prev_key;
-  } request_t;
+  } lookup_request_t;
 
   typedef struct packed {
     logic         valid;
@@ -137,7 +137,7 @@ package btb_ref_model_pkg;
     logic [127:0] sram [BANKS][ROWS];
 
     // lookup pipeline
-    request_t    requests [REQUEST_SLOTS];
+    lookup_request_t    requests [REQUEST_SLOTS];
     int          next_id;
     int          queue_ids [$];
     bit          held_valid;
@@ -433,7 +433,7 @@ package btb_ref_model_pkg;
 
     // issue one block in a lane
     function void issue(int id, int block);
-      request_t request;
+      lookup_request_t request;
       request = requests[id % REQUEST_SLOTS];
       request.result[block] = lookup_block(request.addr[block], request.start[block], request.bank[block],
                                            request.row[block], request.tag[block]);
@@ -594,7 +594,7 @@ package btb_ref_model_pkg;
       begin
         bit head_present;
         int head_id;
-        request_t head;
+        lookup_request_t head;
         bit next_held_valid;
         int next_held_id;
         int next_held_block;
@@ -607,7 +607,7 @@ package btb_ref_model_pkg;
         next_held_block = 0;
         pop = 0;
         if (held_valid) begin
-          request_t held;
+          lookup_request_t held;
           held = requests[held_id % REQUEST_SLOTS];
           lane_banks[held.bank[held_block]] = 1;
           issue(held_id, held_block);
@@ -777,7 +777,7 @@ package btb_ref_model_pkg;
 
       // accept a request into the queue
       if (lookup_fire) begin
-        request_t request;
+        lookup_request_t request;
         request = '0;
         request.addr[0] = in.lookup_addr_0;
         request.addr[1] = in.lookup_addr_1;
@@ -799,7 +799,7 @@ package btb_ref_model_pkg;
 
       // L0 write from the response shown in this cycle
       if (response_valid) begin
-        request_t shown;
+        lookup_request_t shown;
         shown = requests[response_id % REQUEST_SLOTS];
         if (shown.has_prev && control == 2'b11) begin
           int found;
@@ -861,7 +861,7 @@ package btb_ref_model_pkg;
       // response register for the next cycle
       response_valid = 0;
       if (response_cycles.size() != 0 && response_cycles[0] == cycle + 1) begin
-        request_t shown;
+        lookup_request_t shown;
         void'(response_cycles.pop_front());
         response_id = response_ids.pop_front();
         response_valid = 1;

@@ -1,0 +1,40 @@
+# Libraries and settings
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings/common.tcl
+source $flow_dir/settings/floorplan.tcl
+set_thread_count $threads
+
+# Read the stage inputs from the environment
+proc stage_input {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "$name is not set"
+    }
+    return $::env($name)
+}
+set work_dir [stage_input PNR_WORK]
+file mkdir $work_dir
+
+# Read the physical views unless a database brings them
+proc read_physical {} {
+    read_lef $::tech_lef
+    foreach lef $::cell_lefs {
+        read_lef $lef
+    }
+    read_lef $::macro_lef
+}
+
+# Read the slow corner for timing
+proc read_timing {} {
+    foreach lib $::slow_libs {
+        read_liberty $lib
+    }
+    read_liberty $::macro_lib
+    set_dont_use $::dont_use
+}
+
+# Set routing layers and wire values
+proc set_layers {} {
+    source $::rc_script
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}

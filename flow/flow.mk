@@ -1,0 +1,65 @@
+# Layout stages through global placement
+
+PNR_WORK ?= build/pnr_work
+PNR_NETLIST ?= build/carmine_btb/synth/carmine_btb.v
+PNR_SDC ?= constraints/func.sdc
+OPENROAD ?= openroad
+
+PLACE_DIR := $(PNR_WORK)
+PLACE_DEF := $(PNR_WORK)/4_place.def
+PLACE_NETLIST := $(PNR_WORK)/4_place.v
+export CHECK_DEF ?= $(PLACE_DEF)
+
+PNR_SETTINGS := flow/load.tcl flow/settings/common.tcl flow/settings/floorplan.tcl
+PNR_ENV = PNR_WORK=$(PNR_WORK) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC)
+PNR_RUN = @test -n "$(ROUTER)" || { echo "flow.mk: ROUTER names no router"; exit 1; }; \
+	mkdir -p $(PNR_WORK); \
+	echo "flow: $(basename $(notdir $@)) started, log in $(basename $@).log"; start=$$(date +%s); \
+	$(PNR_ENV) $(ROUTER) -log $(basename $@).log $< > /dev/null \
+		|| { tail -n 20 $(basename $@).log; echo "flow: $(basename $(notdir $@)) failed"; exit 1; }; \
+	grep -E '^(floorplan|scan|pdn|place|ir):' $(basename $@).log || true; \
+	echo "flow: $(basename $(notdir $@)) took $$(( $$(date +%s) - start )) s"
+
+.PHONY: floorplan powergrid place check-floorplan-case layout-picture ir-estimate
+
+floorplan: $(PNR_WORK)/1_floorplan.odb
+powergrid: $(PNR_WORK)/3_pdn.odb
+place: $(PLACE_DEF) $(PLACE_NETLIST)
+
+$(PNR_WORK)/1_floorplan.odb: flow/floorplan.tcl $(PNR_SETTINGS) $(PNR_NETLIST)
+	$(PNR_RUN)
+
+$(PNR_WORK)/2_scan.odb: flow/scan_swap.tcl $(PNR_WORK)/1_floorplan.odb $(PNR_SETTINGS)
+	$(PNR_RUN)
+
+$(PNR_WORK)/3_pdn.odb: flow/pdn.tcl $(PNR_WORK)/2_scan.odb flow/settings/pdn.tcl $(PNR_SETTINGS)
+	$(PNR_RUN)
+
+$(PNR_WORK)/4_place.odb $(PLACE_DEF) $(PLACE_NETLIST) &: flow/place.tcl $(PNR_WORK)/3_pdn.odb \
+		flow/scan_stitch.tcl flow/settings/place.tcl $(PNR_SETTINGS) $(PNR_SDC)
+	$(PNR_RUN)
+
+# Estimate the static drop of the grid from the bumps, without a workload
+$(PNR_WORK)/ir_estimate.log: flow/ir_estimate.tcl $(PNR_WORK)/4_place.odb flow/settings/pdn.tcl
+	$(PNR_RUN)
+
+ir-estimate: $(PNR_WORK)/ir_estimate.log
+
+# Show that the floorplan check fails on a pin moved to the east edge
+check-floorplan-case: $(PLACE_DEF)
+	CHECK_DEF=$< CASE_DEF=$(PNR_WORK)/cases/east_pin.def $(OPENROAD) -exit -no_init tests/cases/east_pin.tcl
+	@if CHECK_DEF=$(PNR_WORK)/cases/east_pin.def $(OPENROAD) -exit -no_init \
+			-log $(PNR_WORK)/cases/check_floorplan.log scripts/check_floorplan.tcl > /dev/null; then \
+		echo "check-floorplan-case: the check passed a pin on the east edge"; exit 1; \
+	fi
+	@grep "^check_floorplan: FAIL" $(PNR_WORK)/cases/check_floorplan.log
+	@grep -q "FAIL pin edges: .* 1 east; 1 misplaced (lookup_valid on east)" $(PNR_WORK)/cases/check_floorplan.log || \
+		{ echo "check-floorplan-case: the check failed for another reason"; exit 1; }
+	@test "$$(grep -c '^check_floorplan: FAIL' $(PNR_WORK)/cases/check_floorplan.log)" -eq 1 || \
+		{ echo "check-floorplan-case: the check failed on more than the pin"; exit 1; }
+	@echo "check-floorplan-case: the check failed on the east pin alone, as it must"
+
+# Draw the placed layout for the README
+layout-picture: $(PLACE_DEF)
+	PICTURE_DEF=$< PICTURE_PNG=$(PNR_WORK)/layout.png QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit -no_init scripts/layout_picture.tcl

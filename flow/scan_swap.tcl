@@ -49,6 +49,56 @@ dict for {change count} $swapped {
     puts "scan: $count x $change"
 }
 
+# Put the test enable of every clock gate on scan_en, so that gated flops shift
+# Synthesis ties the test enable of the clock gates that it infers low.
+set gates 0
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    incr gates
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_enable} {
+        continue
+    }
+    set driver NULL
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+    }
+    if {$net ne "NULL" && ($driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]])} {
+        error "clock gate [$inst getName] has its test enable on [$net getName], neither scan_en nor a tie"
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr moved
+}
+puts "scan: $gates clock gates, $moved test enables moved from a tie to scan_en"
+
+# Remove tie cells that no longer drive anything
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])} {
+                odb::dbInst_destroy $inst
+                if {$net ne "NULL"} {
+                    odb::dbNet_destroy $net
+                }
+            }
+            break
+        }
+    }
+}
+
 # Check that no other flop stays without scan
 set plain {}
 set kept {}

@@ -505,6 +505,7 @@ result [expr {$shortest > 0 && $spread <= $scan_balance_limit}] "scan chain bala
 set scan_enable [[$block findBTerm scan_en] getNet]
 set tree_nets [list $scan_enable]
 set reached 0
+set gates_reached 0
 set buffers 0
 set widest 0
 for {set index 0} {$index < [llength $tree_nets]} {incr index} {
@@ -520,12 +521,20 @@ for {set index 0} {$index < [llength $tree_nets]} {incr index} {
             lappend tree_nets [[$inst findITerm Y] getNet]
         } elseif {[[$iterm getMTerm] getName] eq "SE" && [dict exists $scan_flops $inst]} {
             incr reached
+        } elseif {[[$iterm getMTerm] getName] eq "SE" && [string match ICG* [[$inst getMaster] getName]]} {
+            incr gates_reached
         }
     }
 }
-set ok [expr {$reached == [dict size $scan_flops] && $widest <= $scan_enable_fanout}]
-result $ok "scan enable tree" "reaches $reached of [dict size $scan_flops] scan flops through $buffers buffers,\
-    widest net $widest loads (limit $scan_enable_fanout)"
+set gates 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        incr gates
+    }
+}
+set ok [expr {$reached == [dict size $scan_flops] && $gates_reached == $gates && $widest <= $scan_enable_fanout}]
+result $ok "scan enable tree" "reaches $reached of [dict size $scan_flops] scan flops and $gates_reached of $gates\
+    clock gates through $buffers buffers, widest net $widest loads (limit $scan_enable_fanout)"
 
 puts "check_floorplan: $failures of $checks checks failed"
 exit [expr {$failures ? 1 : 0}]

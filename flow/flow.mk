@@ -17,10 +17,10 @@ PNR_RUN = @test -n "$(ROUTER)" || { echo "flow.mk: ROUTER names no router"; exit
 	echo "flow: $(basename $(notdir $@)) started, log in $(basename $@).log"; start=$$(date +%s); \
 	$(PNR_ENV) $(ROUTER) -log $(basename $@).log $< > /dev/null \
 		|| { tail -n 20 $(basename $@).log; echo "flow: $(basename $(notdir $@)) failed"; exit 1; }; \
-	grep -E '^(floorplan|scan|pdn|place|ir):' $(basename $@).log || true; \
+	grep -E '^(floorplan|scan|pdn|place|ir|congestion):' $(basename $@).log || true; \
 	echo "flow: $(basename $(notdir $@)) took $$(( $$(date +%s) - start )) s"
 
-.PHONY: floorplan powergrid place check-floorplan-case layout-picture ir-estimate
+.PHONY: floorplan powergrid place check-floorplan-case layout-picture ir-estimate congestion
 
 floorplan: $(PNR_WORK)/1_floorplan.odb
 powergrid: $(PNR_WORK)/3_pdn.odb
@@ -44,6 +44,12 @@ $(PNR_WORK)/ir_estimate.log: flow/ir_estimate.tcl $(PNR_WORK)/4_place.odb flow/s
 	$(PNR_RUN)
 
 ir-estimate: $(PNR_WORK)/ir_estimate.log
+
+# Route the placed design globally to see its congestion
+$(PNR_WORK)/congestion.log: flow/congestion.tcl $(PNR_WORK)/4_place.odb
+	$(PNR_RUN)
+
+congestion: $(PNR_WORK)/congestion.log
 
 # Show that the floorplan check fails on a pin moved to the east edge
 check-floorplan-case: $(PLACE_DEF)

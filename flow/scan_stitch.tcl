@@ -100,8 +100,9 @@ for {set chain 0} {$chain < $scan_chains_core} {incr chain} {
 }
 lappend chains [end_clear [snake_order $ring_flops $column_dbu]]
 
-# Find the net that a scan input drives, past its port buffer
-proc chain_head {port} {
+# Find the net that a scan input drives, past its port buffer, and give it one if it has none
+proc chain_head {index} {
+    set port "scan_in\[$index\]"
     set net [[$::block findBTerm $port] getNet]
     set loads [$net getITerms]
     if {[llength $loads] == 1} {
@@ -113,24 +114,35 @@ proc chain_head {port} {
     if {[llength $loads]} {
         error "$port already drives logic"
     }
-    return $net
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::port_buffer] scan_input_buffer_$index]
+    set head [odb::dbNet_create $::block scan_input_$index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $head
+    $buffer setDoNotTouch 1
+    return $head
 }
 
-# Find the pin that feeds a scan output, past its port buffer
-proc chain_tail {port} {
-    set net [[$::block findBTerm $port] getNet]
+# Find the pin that feeds a scan output, past its port buffer, and give it one if it has none
+proc chain_tail {index} {
+    set net [[$::block findBTerm "scan_out\[$index\]"] getNet]
     set driver [net_driver $net]
     if {$driver ne "NULL" && [is_repeater [[[$driver getInst] getMaster] getName]]} {
         return [[$driver getInst] findITerm A]
     }
-    return [$::block findBTerm $port]
+    if {$driver ne "NULL"} {
+        $driver disconnect
+    }
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::port_buffer] scan_output_buffer_$index]
+    [$buffer findITerm Y] connect $net
+    $buffer setDoNotTouch 1
+    return [$buffer findITerm A]
 }
 
 # Stitch each chain from scan_in to scan_out
 set lengths {}
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set flops [lindex $chains $chain]
-    set source [chain_head "scan_in\[$chain\]"]
+    set source [chain_head $chain]
     foreach entry $flops {
         set inst [lindex $entry 0]
         set scan_input [$inst findITerm SI]
@@ -138,7 +150,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
         $scan_input connect $source
         set source [[$inst findITerm QN] getNet]
     }
-    set tail [chain_tail "scan_out\[$chain\]"]
+    set tail [chain_tail $chain]
     $tail disconnect
     $tail connect $source
     lappend lengths [llength $flops]

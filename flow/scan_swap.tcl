@@ -5,7 +5,26 @@ read_db $work_dir/1_floorplan.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set scan_enable [[$block findBTerm scan_en] getNet]
+
+# Drive the scan enable from a port buffer of its own, past the one that synthesis gave it
+set port_net [[$block findBTerm scan_en] getNet]
+set port_loads [$port_net getITerms]
+set first_load [lindex $port_loads 0]
+if {[llength $port_loads] == 1 && [regexp {^BUFx} [[[$first_load getInst] getMaster] getName]]} {
+    set enable_buffer [$first_load getInst]
+    set scan_enable [[$enable_buffer findITerm Y] getNet]
+} else {
+    set enable_buffer [odb::dbInst_create $block [$db findMaster $port_buffer] scan_enable_buffer]
+    set scan_enable [odb::dbNet_create $block scan_enable]
+    foreach iterm $port_loads {
+        $iterm disconnect
+        $iterm connect $scan_enable
+    }
+    [$enable_buffer findITerm A] connect $port_net
+    [$enable_buffer findITerm Y] connect $scan_enable
+}
+$enable_buffer setDoNotTouch 1
+puts "scan: scan_en enters through [$enable_buffer getName]"
 
 # Keep the reset synchronizers plain, since they need an asynchronous reset that no scan flop has
 set plain_pattern {^u_(core|ring)_rst_sync\.}

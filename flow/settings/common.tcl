@@ -17,6 +17,7 @@ set tracks_script $platform_dir/openRoad/make_tracks.tcl
 
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
+set port_buffer BUFx2_ASAP7_75t_L
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFF* DHL* DLL* ICG*}
 
 set signal_layers M2-M7

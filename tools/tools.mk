@@ -11,6 +11,11 @@ SLOW_LIBERTY := \
 	$(ASAP7_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 	$(ASAP7_LIB)/fakeram_256x128.lib
 
+# every cell that the layout may add, SLVT flops from timing repair among them
+LAYOUT_LIBERTY := $(filter-out %fakeram_256x128.lib,$(SLOW_LIBERTY)) \
+	$(ASAP7_LIB)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
+	$(ASAP7_LIB)/fakeram_256x128.lib
+
 # versions, hashed into the stage stamps
 SYNTHESIS_VERSION = $(shell gatesyn --version 2>/dev/null | head -n 1)
 ROUTER_VERSION = $(shell laypnr --version 2>/dev/null | head -n 1)
@@ -26,20 +31,14 @@ VERILATE = poppy verilate
 
 # synthesis
 define run_synthesis
-	@echo "synthesis: $(TOP) from $(words $(RTL_FILES)) files, $(THREADS) threads, log in $(SYNTH_DIR)/synth.log"
-	@rm -rf $(SYNTH_DIR)/stages
-	@gatesyn tools/synth.tcl $(TOP) $(SYNTH_DIR) constraints/func.sdc $(THREADS) \
+	@echo "synthesis: $(TOP) from $(words $(RTL_FILES)) files, $(THREADS) threads, log in $(SYNTH_RUN)/synth.log"
+	@rm -rf $(SYNTH_RUN)
+	@mkdir -p $(SYNTH_RUN)
+	@gatesyn tools/synth.tcl $(TOP) $(SYNTH_RUN) constraints/func.sdc $(THREADS) \
 		$(addprefix -L,$(SLOW_LIBERTY)) $(addprefix -I,$(RTL_INCLUDES)) $(RTL_FILES) \
-		> $(SYNTH_DIR)/synth.log 2>&1 \
-		|| { tail -n 40 $(SYNTH_DIR)/synth.log; echo "synthesis: failed"; exit 1; }
-	@grep -E '^synthesis:|FLOW-04[02]' $(SYNTH_DIR)/synth.log
-endef
-
-# odb to DEF and Verilog: $(call export_layout,ODB,DEF,NETLIST)
-define export_layout
-	@echo "export: $(1) to $(2) and $(3)"
-	@LAYOUT_DB=$(1) LAYOUT_DEF=$(2) LAYOUT_NETLIST=$(3) $(ROUTER) tools/hooks/export.tcl > $(basename $(2)).export.log 2>&1 \
-		|| { cat $(basename $(2)).export.log; exit 1; }
+		> $(SYNTH_RUN)/synth.log 2>&1 \
+		|| { tail -n 40 $(SYNTH_RUN)/synth.log; echo "synthesis: failed"; exit 1; }
+	@grep -E '^synthesis:|FLOW-04[02]' $(SYNTH_RUN)/synth.log
 endef
 
 # Equivalence of a netlist to the RTL: $(call run_equivalence,NETLIST)
@@ -50,12 +49,12 @@ define run_equivalence
 	@rm -rf $(EQUIV_DIR)
 	@mkdir -p $(EQUIV_DIR)/in
 	@echo "equivalence: reference without scan_out"
-	@gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBERTY)) --remove-port scan_out \
+	@gatesyn ref --top $(TOP) $(addprefix --lib ,$(LAYOUT_LIBERTY)) --remove-port scan_out \
 		--findings $(EQUIV_DIR)/in/reference.found $(addprefix -I ,$(RTL_INCLUDES)) \
 		-o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 \
 		|| { cat $(EQUIV_DIR)/reference.log; exit 1; }
 	@tclsh tools/strip_ports.tcl $(1) $(EQUIV_DIR)/in/netlist.v $(TOP) scan_out
-	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	@cp -r $(SYNTH_RUN)/stages $(EQUIV_DIR)/in/stages
 	@golden_x=free; \
 	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/reference.found; then \
 		golden_x=dont_care; echo "equivalence: the RTL leaves values open, so golden_x is dont_care"; \
@@ -73,4 +72,4 @@ EQUIV_BUDGET ?= 1200
 empty :=
 space := $(empty) $(empty)
 comma := ,
-LIBERTY_LIST = $(subst $(space),$(comma)$(space),$(strip $(foreach file,$(SLOW_LIBERTY),'$(file)')))
+LIBERTY_LIST = $(subst $(space),$(comma)$(space),$(strip $(foreach file,$(LAYOUT_LIBERTY),'$(file)')))

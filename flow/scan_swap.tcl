@@ -70,6 +70,22 @@ dict for {change count} $swapped {
 
 # Put the test enable of every clock gate on scan_en, so that gated flops shift
 # Synthesis ties the test enable of the clock gates that it infers low.
+set enable_nets [dict create $port_net 1]
+set pending [list $port_net]
+while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^BUFx} [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && ![dict exists $enable_nets $output]} {
+                dict set enable_nets $output 1
+                lappend pending $output
+            }
+        }
+    }
+}
 set gates 0
 set moved 0
 foreach inst [$block getInsts] {
@@ -79,7 +95,7 @@ foreach inst [$block getInsts] {
     incr gates
     set test_enable [$inst findITerm SE]
     set net [$test_enable getNet]
-    if {$net eq $scan_enable} {
+    if {[dict exists $enable_nets $net]} {
         continue
     }
     set driver NULL

@@ -88,9 +88,12 @@ Latency
 A block issues (reads its bank) in a cycle chosen by the conflict unit, no
 earlier than the cycle after its request was accepted. The response of a
 request is shown in cycle *i* + 4, where *i* is the issue cycle of its
-later block. With the holding register empty a request accepted in cycle *c*
-is answered in cycle *c* + 5. While the holding register is full it is answered
-in *c* + 6, and each cycle that the queue head waits adds one.
+later block. A request accepted in cycle *c* is answered in cycle
+*c* + 5 + *h* + *w*, where *h* is 1 when one of its blocks passes through the
+holding register (because the register was full when it issued, or because its
+two blocks fall on one bank in different rows) and *w* is the number of cycles
+from *c* + 1 on in which it waited at the queue head. A conflict-free stream is
+answered in *c* + 5.
 
 L0 prediction outputs
 ~~~~~~~~~~~~~~~~~~~~~
@@ -304,10 +307,10 @@ taken and ``max(h - 1, 0)`` when not. A new entry starts with kill and fresh
 clear and the identity map, and then takes its first update.
 
 At the end of the cycle in which an update waits in the input register, it
-merges into the entry that holds its PC, or else takes the lowest-numbered free
-entry. If the entry that holds its PC is written to its bank in that same
-cycle, the update takes a new entry instead, because that entry is freed at the
-same edge.
+merges into the entry that holds its PC, or else takes the lowest-numbered
+entry that is free at the start of that cycle. If the entry that holds its PC is
+written to its bank in that same cycle, the update takes a new entry instead,
+because that entry is freed at the same edge and is not reused there.
 
 An entry is written into its row by a read-modify-write through its bank's idle
 cycles:
@@ -318,8 +321,8 @@ cycles:
    reading or holding. The offer is granted when no lane uses its bank in that
    cycle and no granted write does. A granted entry becomes reading and the
    pointer moves to the entry after it.
-2. Hold. A read granted in cycle *r* returns its row at the end of cycle
-   *r* + 2, and the entry is holding from *r* + 3.
+2. Hold. A read granted in cycle *r* returns the row as it is in cycle *r* at
+   the end of cycle *r* + 2, and the entry is holding from *r* + 3.
 3. Write. In each cycle the buffer offers one write, for the holding entry whose
    read was granted first. The written row is built from the row as read and
    the entry as it stands at the start of the write cycle. The offer is granted
@@ -428,7 +431,10 @@ A write-buffer read or write and a lane on    The lane uses the bank and the
 one bank                                      buffer tries again later
 A buffer write and a buffer read on one bank  The write goes first
 Two entries on one row                        One read-modify-write at a time,
-                                              in pointer order
+                                              in pointer order, so the order of
+                                              updates to different PCs of one
+                                              row is free (it can decide which
+                                              way a new branch takes)
 Two responses for one L0 key in consecutive   One entry, written twice
 cycles
 A configuration change during traffic         Old configuration up to the
@@ -462,6 +468,14 @@ each write-buffer entry and each L0 key. An L0 entry is filled only when the
 request and the one before it have the same context hash, and otherwise the
 entry under that key is invalidated, so one context never steers another. A
 walker started through WALK_CONTROL clears one context's entries row by row
-through the write buffer's read-modify-write path. From its start it blocks L0
-fills for that context and clears its L0 entries, and it allows fills again
-only when every block issued before its last row write has left the pipeline.
+through the write buffer's read-modify-write path, under the one-per-row rule
+and the limit of two read-modify-writes in flight. Its read offer goes ahead of
+the buffer's, and its writes take their turn in grant order. At its start every
+buffered entry of its context is dropped, including reading and holding ones,
+whose rows are discarded, and updates of that context are dropped while it
+runs. During a walk a lookup of that context can see a row cleared or not (the
+order is free). A drain starts no new walker read and waits for its open
+read-modify-write, a clear sweep ends the walk, and a walk starts only outside a
+drain or a sweep. From its start the walker blocks L0 fills for that context and
+clears its L0 entries, and it allows fills again only when every block issued
+before its last row write has left the pipeline.

@@ -1,0 +1,655 @@
+// carmine-btb training write buffer
+module btb_write_buffer
+  import btb_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic cfg_btb_enable,
+  input  logic [15:0] cfg_index_seed,
+  input  logic [15:0] cfg_tag_seed,
+  input  logic train_valid,
+  input  logic train_taken,
+  input  logic [45:0] train_pc,
+  input  logic [45:0] train_target,
+  input  logic [2:0] train_type,
+  input  logic train_accept,
+  output logic room,
+  output logic empty,
+  input  logic [41:0] query_block [3],
+  output forward_t query_forward [3],
+  output logic read_offer,
+  output logic [2:0] read_bank,
+  output logic [7:0] read_row,
+  input  logic read_grant,
+  output logic write_offer,
+  output logic [2:0] write_bank,
+  output logic [7:0] write_row,
+  output logic [127:0] write_data,
+  input  logic write_grant,
+  input  logic [127:0] read_row_data
+);
+
+  localparam int ENTRIES = WB_ENTRIES;
+
+  // read-modify-write phases
+  localparam logic [1:0] READ_FIRST = 2'd0;
+  localparam logic [1:0] READ_SECOND = 2'd1;
+  localparam logic [1:0] HOLD = 2'd2;
+
+  // one step of every value of a hysteresis map
+  function automatic logic [7:0] map_step(input logic [7:0] map, input logic taken);
+    logic [7:0] stepped;
+    for (int h = 0; h < 4; h++) begin
+      stepped[2*h +: 2] = hyst_step(map[2*h +: 2], taken);
+    end
+    return stepped;
+  endfunction
+
+  // lowest set bit, with the lower bits ORed in doubling steps
+  function automatic logic [ENTRIES-1:0] lowest_set(input logic [ENTRIES-1:0] bits);
+    logic [ENTRIES-1:0] below;
+    below = bits << 1;
+    for (int step = 1; step < ENTRIES; step = step * 2) begin
+      below = below | (below << step);
+    end
+    return bits & ~below;
+  endfunction
+
+  logic input_valid;
+  logic update_valid;
+  logic input_taken;
+  logic [45:0] input_pc;
+  logic [45:0] input_target;
+  logic [2:0] input_type;
+  logic [10:0] input_index;
+  logic input_far;
+
+  logic [ENTRIES-1:0] entry_valid;
+  logic [ENTRIES-1:0] entry_busy;
+  logic [45:0] entry_pc [ENTRIES];
+  logic [10:0] entry_index [ENTRIES];
+  forward_slot_t entry_view [ENTRIES];
+
+  logic [ENTRIES-1:0] match;
+  logic match_any;
+  logic [ENTRIES-1:0] free_first;
+  logic merge_kill;
+  logic merge_fresh;
+  logic [7:0] merge_map;
+  logic merged_kill;
+  logic merged_fresh;
+  logic [7:0] merged_map;
+  logic created_kill;
+  logic created_fresh;
+  logic [7:0] created_map;
+  logic write_hit;
+  logic write_takeover;
+  logic do_allocate;
+  logic [ENTRIES-1:0] entry_allocate;
+  logic [ENTRIES-1:0] entry_release;
+  logic [ENTRIES-1:0] entry_claim;
+
+  logic [1:0] slot_busy;
+  logic [1:0] slot_phase [2];
+  logic [ENTRIES-1:0] slot_entry [2];
+  logic [10:0] slot_index [2];
+  logic [127:0] slot_row [2];
+  logic [1:0] slot_found;
+  logic [1:0] slot_replace_way;
+  logic [1:0] slot_row_hyst [2];
+  logic [13:0] slot_tag [2];
+  logic [3:0] slot_number [2];
+  logic [1:0] slot_kill;
+  logic [1:0] slot_fresh;
+  logic [7:0] slot_map [2];
+  logic [2:0] slot_kind [2];
+  logic [35:0] slot_target [2];
+  logic [1:0] slot_claim;
+  logic [1:0] slot_release;
+  logic [1:0] slot_capture;
+  logic [1:0] holding_soon;
+  logic new_slot;
+  logic oldest;
+
+  logic [ENTRIES-1:0] read_entry;
+  logic [3:0] read_number;
+  logic [3:0] read_after;
+  logic [10:0] read_index;
+  logic [3:0] pointer;
+
+  logic write_slot;
+  logic [ENTRIES-1:0] write_entry;
+  logic [10:0] write_index;
+  logic write_next_slot;
+
+  logic [45:0] claim_pc;
+  forward_slot_t claim_fields;
+  logic [13:0] claim_tag;
+  logic claim_merge;
+
+  logic [3:0] free_number;
+  logic [ENTRIES-1:0] same_slot [2];
+  logic [ENTRIES-1:0] same_read;
+  logic [1:0] new_same_slot;
+  logic new_same_read;
+  logic [3:0] pick_found;
+  logic [ENTRIES-1:0] pick_choice [4];
+  logic [3:0] pick_number [4];
+  logic [10:0] pick_index [4];
+  logic [1:0] grants;
+
+  logic [4:0] free_count;
+  logic allocate_always;
+  logic [4:0] free_after;
+  logic free_extra;
+
+  // training input register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= train_accept;
+    end
+  end
+
+  // The data is consumed in the next cycle, so it loads whenever an update is
+  // presented and the late accept reaches only the valid bit.
+  always_ff @(posedge clk) begin
+    if (train_valid) begin
+      input_taken <= train_taken;
+      input_pc <= train_pc;
+      input_target <= train_target;
+      input_type <= train_type;
+    end
+  end
+
+  // With the buffer disabled the update is dropped as it leaves the register.
+  assign update_valid = input_valid & cfg_btb_enable;
+
+  // hash the waiting update
+  assign input_index = btb_index(input_pc[45:4], cfg_index_seed);
+  assign input_far = input_target[45:36] != input_pc[45:36];
+
+  // find the entry of its PC
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_match
+    assign match[i] = entry_valid[i] & (entry_pc[i] == input_pc);
+  end
+
+  assign match_any = |match;
+  assign free_first = lowest_set(~entry_valid);
+
+  // read the matching entry
+  always_comb begin
+    merge_kill = 1'b0;
+    merge_fresh = 1'b0;
+    merge_map = 8'd0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      merge_kill = merge_kill | (match[i] & entry_view[i].kill);
+      merge_fresh = merge_fresh | (match[i] & entry_view[i].fresh);
+      merge_map = merge_map | ({8{match[i]}} & entry_view[i].map);
+    end
+  end
+
+  // apply the update to that entry and to a new one
+  always_comb begin
+    if (input_far) begin
+      merged_kill = 1'b1;
+      merged_fresh = 1'b1;
+      merged_map = MAP_IDENTITY;
+      created_kill = 1'b1;
+      created_fresh = 1'b1;
+      created_map = MAP_IDENTITY;
+    end else begin
+      merged_kill = 1'b0;
+      merged_fresh = merge_fresh | merge_kill;
+      merged_map = map_step(merge_map, input_taken);
+      created_kill = 1'b0;
+      created_fresh = 1'b0;
+      created_map = map_step(MAP_IDENTITY, input_taken);
+    end
+  end
+
+  // merge or allocate
+  // The entry written in this cycle is freed at this edge, so an update for
+  // its PC takes a new entry when the write is granted and merges otherwise.
+  assign write_hit = update_valid & write_offer & |(match & write_entry);
+  assign write_takeover = write_hit & write_grant;
+  assign do_allocate = update_valid & (~match_any | write_takeover);
+  assign entry_allocate = {ENTRIES{do_allocate}} & free_first;
+  assign entry_release = {ENTRIES{write_grant}} & write_entry;
+  assign entry_claim = {ENTRIES{read_grant}} & read_entry;
+
+  // entry states
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      entry_busy <= '0;
+    end else begin
+      entry_valid <= (entry_valid & ~entry_release) | entry_allocate;
+      entry_busy <= (entry_busy & ~entry_release) | entry_claim;
+    end
+  end
+
+  // entry fields
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic gate_enable;
+    logic entry_clk;
+    logic [45:0] pc;
+    logic [10:0] index;
+    logic kill;
+    logic fresh;
+    logic [7:0] map;
+    logic [2:0] kind;
+    logic [35:0] target;
+
+    // Fields load whatever the grants do. The free entry takes the update as a
+    // new entry and stays invalid unless it is allocated, and an entry that is
+    // freed at this edge may take a merge that nobody reads.
+    assign gate_enable = (update_valid & (match[i] | free_first[i])) | ~rst_n;
+
+    btb_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(gate_enable),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (free_first[i]) begin
+        pc <= input_pc;
+        index <= input_index;
+      end
+    end
+
+    always_ff @(posedge entry_clk) begin
+      if (free_first[i]) begin
+        kill <= created_kill;
+        fresh <= created_fresh;
+        map <= created_map;
+      end else if (match[i]) begin
+        kill <= merged_kill;
+        fresh <= merged_fresh;
+        map <= merged_map;
+      end
+    end
+
+    // A far update keeps the type and target of the last near one.
+    always_ff @(posedge entry_clk) begin
+      if (free_first[i] || !input_far) begin
+        kind <= input_type;
+        target <= input_target[35:0];
+      end
+    end
+
+    assign entry_pc[i] = pc;
+    assign entry_index[i] = index;
+    assign entry_view[i] = '{valid: entry_valid[i], kill: kill, fresh: fresh, map: map, kind: kind, target: target};
+  end
+
+  // forward snapshot for the three blocks
+  for (genvar q = 0; q < 3; q++) begin : g_query
+    btb_wb_forward u_forward (
+      .block(query_block[q]),
+      .entry_pc(entry_pc),
+      .entry_view(entry_view),
+      .forward(query_forward[q])
+    );
+  end
+
+  // read-modify-write slots
+  // A read always goes into a slot that is free at the start of the cycle.
+  assign new_slot = slot_busy[0];
+
+  for (genvar k = 0; k < 2; k++) begin : g_slot_control
+    assign slot_claim[k] = read_grant & (new_slot == 1'(k));
+    assign slot_release[k] = write_grant & (write_slot == 1'(k));
+    assign slot_capture[k] = slot_busy[k] & (slot_phase[k] == READ_SECOND);
+    assign holding_soon[k] = slot_busy[k] & (slot_phase[k] != READ_FIRST);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_busy <= 2'b00;
+    end else begin
+      slot_busy <= (slot_busy & ~slot_release) | slot_claim;
+    end
+  end
+
+  // entry of the granted read
+  always_comb begin
+    claim_pc = '0;
+    claim_fields = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      claim_pc = claim_pc | (read_entry[i] ? entry_pc[i] : '0);
+      claim_fields = claim_fields | (read_entry[i] ? entry_view[i] : '0);
+    end
+  end
+
+  assign claim_tag = btb_tag(claim_pc[45:4], cfg_tag_seed);
+  assign claim_merge = update_valid & |(match & read_entry);
+
+  // Each slot keeps a copy of its entry, updated by the same merges, so that
+  // the written row needs no entry select. A free slot loads the offered
+  // entry in every cycle, so the late read grant only sets it busy.
+  for (genvar k = 0; k < 2; k++) begin : g_slot
+    logic [1:0] phase;
+    logic [ENTRIES-1:0] entry;
+    logic [10:0] index;
+    logic [13:0] tag;
+    logic [3:0] number;
+    logic kill;
+    logic fresh;
+    logic [7:0] map;
+    logic [2:0] kind;
+    logic [35:0] target;
+    logic merged;
+    logic row_enable;
+    logic row_clk;
+    logic [127:0] row;
+    logic found;
+    logic replace_way;
+    logic [1:0] row_hyst;
+    logic found_read;
+    logic replace_read;
+    logic [1:0] row_hyst_read;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        phase <= READ_FIRST;
+      end else if (!slot_busy[k]) begin
+        phase <= READ_FIRST;
+      end else if (phase == READ_FIRST) begin
+        phase <= READ_SECOND;
+      end else if (phase == READ_SECOND) begin
+        phase <= HOLD;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!slot_busy[k]) begin
+        entry <= read_entry;
+        index <= read_index;
+        tag <= claim_tag;
+        number <= claim_pc[3:0];
+      end
+    end
+
+    // follow the merges into the entry
+    assign merged = slot_busy[k] ? (update_valid & |(match & entry)) : claim_merge;
+
+    always_ff @(posedge clk) begin
+      if (merged) begin
+        kill <= merged_kill;
+        fresh <= merged_fresh;
+        map <= merged_map;
+      end else if (!slot_busy[k]) begin
+        kill <= claim_fields.kill;
+        fresh <= claim_fields.fresh;
+        map <= claim_fields.map;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (merged && !input_far) begin
+        kind <= input_type;
+        target <= input_target[35:0];
+      end else if (!slot_busy[k]) begin
+        kind <= claim_fields.kind;
+        target <= claim_fields.target;
+      end
+    end
+
+    // check the row as it returns, two cycles after the grant
+    btb_wb_row_check u_row_check (
+      .row(read_row_data),
+      .tag(tag),
+      .slot(number),
+      .found(found_read),
+      .replace_way(replace_read),
+      .row_hyst(row_hyst_read)
+    );
+
+    assign row_enable = slot_capture[k] | ~rst_n;
+
+    btb_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(row_enable),
+      .test_enable(scan_en),
+      .gated_clk(row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      if (!rst_n) begin
+        row <= '0;
+        found <= 1'b0;
+        replace_way <= 1'b0;
+        row_hyst <= 2'd0;
+      end else begin
+        row <= read_row_data;
+        found <= found_read;
+        replace_way <= replace_read;
+        row_hyst <= row_hyst_read;
+      end
+    end
+
+    assign slot_phase[k] = phase;
+    assign slot_entry[k] = entry;
+    assign slot_index[k] = index;
+    assign slot_tag[k] = tag;
+    assign slot_number[k] = number;
+    assign slot_kill[k] = kill;
+    assign slot_fresh[k] = fresh;
+    assign slot_map[k] = map;
+    assign slot_kind[k] = kind;
+    assign slot_target[k] = target;
+    assign slot_row[k] = row;
+    assign slot_found[k] = found;
+    assign slot_replace_way[k] = replace_way;
+    assign slot_row_hyst[k] = row_hyst;
+  end
+
+  // oldest slot
+  // A write always frees the oldest slot, so the other one takes its place.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      oldest <= 1'b0;
+    end else if (write_grant) begin
+      oldest <= ~oldest;
+    end else if (slot_busy == 2'b00) begin
+      oldest <= 1'b0;
+    end
+  end
+
+  // next write offer
+  assign write_next_slot = oldest ^ write_grant;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_offer <= 1'b0;
+      write_slot <= 1'b0;
+      write_entry <= '0;
+      write_index <= 11'd0;
+    end else begin
+      write_offer <= holding_soon[write_next_slot];
+      write_slot <= write_next_slot;
+      write_entry <= slot_entry[write_next_slot];
+      write_index <= slot_index[write_next_slot];
+    end
+  end
+
+  assign write_bank = write_index[2:0];
+  assign write_row = write_index[10:3];
+
+  // build the written row
+  btb_wb_row_builder u_row_builder (
+    .row(slot_row[write_slot]),
+    .found(slot_found[write_slot]),
+    .replace_way(slot_replace_way[write_slot]),
+    .row_hyst(slot_row_hyst[write_slot]),
+    .tag(slot_tag[write_slot]),
+    .slot(slot_number[write_slot]),
+    .kill(slot_kill[write_slot]),
+    .fresh(slot_fresh[write_slot]),
+    .map(slot_map[write_slot]),
+    .kind(slot_kind[write_slot]),
+    .target(slot_target[write_slot]),
+    .written(write_data)
+  );
+
+  // new entry
+  always_comb begin
+    free_number = 4'd0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      free_number = free_number | ({4{free_first[i]}} & 4'(i));
+    end
+  end
+
+  // compare the rows with the rows in flight
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_row
+    assign same_slot[0][i] = entry_index[i] == slot_index[0];
+    assign same_slot[1][i] = entry_index[i] == slot_index[1];
+    assign same_read[i] = entry_index[i] == read_index;
+  end
+
+  assign new_same_slot[0] = input_index == slot_index[0];
+  assign new_same_slot[1] = input_index == slot_index[1];
+  assign new_same_read = input_index == read_index;
+  assign read_after = read_number + 4'd1;
+
+  // next read offer for each outcome of the two grants
+  // The grants come late in the cycle, so all four offers are chosen ahead
+  // and the grants only select one of them at the edge. The entry that the
+  // waiting update may take is added last, because its allocation waits for
+  // the PC compare.
+  for (genvar g = 0; g < 4; g++) begin : g_pick
+    localparam bit READ_GRANTED = g[1];
+    localparam bit WRITE_GRANTED = g[0];
+    logic allocated;
+    logic [ENTRIES-1:0] released;
+    logic [ENTRIES-1:0] busy_soon;
+    logic [1:0] busy_slots;
+    logic full;
+    logic [ENTRIES-1:0] conflict [2];
+    logic [1:0] new_conflict;
+    logic [ENTRIES-1:0] blocked;
+    logic [ENTRIES-1:0] eligible;
+    logic new_ready;
+    logic [3:0] start;
+    logic found;
+    logic [ENTRIES-1:0] choice;
+    logic [3:0] number;
+    logic [10:0] index;
+    logic [ENTRIES-1:0] from_start;
+    logic [ENTRIES-1:0] below_new;
+    logic [ENTRIES-1:0] ahead_of_new;
+    logic new_first;
+    logic take_new;
+
+    assign allocated = update_valid & (~match_any | (write_hit & WRITE_GRANTED));
+    assign released = WRITE_GRANTED ? write_entry : '0;
+    assign busy_soon = (entry_busy & ~released) | (READ_GRANTED ? read_entry : '0);
+
+    for (genvar k = 0; k < 2; k++) begin : g_busy
+      logic claimed;
+      assign claimed = READ_GRANTED & (new_slot == 1'(k));
+      assign busy_slots[k] = (slot_busy[k] & ~(WRITE_GRANTED & (write_slot == 1'(k)))) | claimed;
+      assign conflict[k] = claimed ? same_read : same_slot[k];
+      assign new_conflict[k] = claimed ? new_same_read : new_same_slot[k];
+    end
+
+    assign full = &busy_slots;
+    assign blocked = ({ENTRIES{busy_slots[0]}} & conflict[0]) | ({ENTRIES{busy_slots[1]}} & conflict[1]);
+    assign eligible = entry_valid & ~released & ~busy_soon & ~blocked & {ENTRIES{~full}};
+    assign new_ready = ~full & ~(busy_slots[0] & new_conflict[0]) & ~(busy_slots[1] & new_conflict[1]);
+    assign start = READ_GRANTED ? read_after : pointer;
+
+    btb_wb_read_pick u_pick (
+      .eligible(eligible),
+      .start(start),
+      .entry_index(entry_index),
+      .found(found),
+      .choice(choice),
+      .number(number),
+      .index(index)
+    );
+
+    // take the new entry when no eligible entry lies between the pointer and it
+    assign from_start = {ENTRIES{1'b1}} << start;
+    assign below_new = ~({ENTRIES{1'b1}} << free_number);
+    assign ahead_of_new = (start <= free_number) ? (from_start & below_new) : (from_start | below_new);
+    assign new_first = ~|(eligible & ahead_of_new);
+    assign take_new = allocated & new_ready & new_first;
+
+    assign pick_found[g] = found | (allocated & new_ready);
+    assign pick_choice[g] = take_new ? free_first : choice;
+    assign pick_number[g] = take_new ? free_number : number;
+    assign pick_index[g] = take_new ? input_index : index;
+  end
+
+  assign grants = {read_grant, write_grant};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_offer <= 1'b0;
+      read_entry <= '0;
+      read_number <= 4'd0;
+      read_index <= 11'd0;
+    end else begin
+      read_offer <= pick_found[grants];
+      read_entry <= pick_choice[grants];
+      read_number <= pick_number[grants];
+      read_index <= pick_index[grants];
+    end
+  end
+
+  assign read_bank = read_index[2:0];
+  assign read_row = read_index[10:3];
+
+  // search pointer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer <= 4'd0;
+    end else if (read_grant) begin
+      pointer <= read_after;
+    end
+  end
+
+  // free entries and room
+  // Room is decided from the count after this edge and the update taken at
+  // it. Only the write grant and the accept are late, so both are applied
+  // last.
+  assign allocate_always = update_valid & ~match_any;
+  assign free_after = free_count - 5'(allocate_always);
+  assign free_extra = write_grant & ~write_hit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_count <= 5'(ENTRIES);
+    end else begin
+      free_count <= free_after + 5'(free_extra);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room <= 1'b1;
+    end else if (free_extra) begin
+      room <= !train_accept || (free_after != 5'd0);
+    end else begin
+      room <= train_accept ? (free_after > 5'd1) : (free_after != 5'd0);
+    end
+  end
+
+  assign empty = ~|entry_valid & ~input_valid;
+
+  // protocol checks
+  a_read_grant: assert property (@(posedge clk) disable iff (!rst_n) read_grant |-> read_offer);
+  a_write_grant: assert property (@(posedge clk) disable iff (!rst_n) write_grant |-> write_offer);
+  a_accept: assert property (@(posedge clk) disable iff (!rst_n) train_accept |-> train_valid);
+  a_one_per_row: assert property (@(posedge clk) disable iff (!rst_n) (&slot_busy) |-> (slot_index[0] != slot_index[1]));
+  a_oldest: assert property (@(posedge clk) disable iff (!rst_n) (|slot_busy) |-> slot_busy[oldest]);
+  a_write_oldest: assert property (@(posedge clk) disable iff (!rst_n) write_offer |-> (write_slot == oldest));
+  a_free_entry: assert property (@(posedge clk) disable iff (!rst_n) do_allocate |-> (|free_first));
+
+endmodule

@@ -95,36 +95,54 @@ proc row_area {x0 y0 x1 y1} {
 }
 
 # Fence the units that have a place of their own in the floorplan
+# A fence keeps every other cell out, so a box that may shrink is cut down to what
+# its share of the members fills at the target, from its anchored edge.
 foreach fence $fences {
-    lassign $fence name prefixes boxes
+    lassign $fence name prefixes anchor boxes
+    set members [unit_cells "^([join $prefixes |])\\."]
+    set member_area 0.0
+    set registers 0
+    foreach inst $members {
+        set member_area [expr {$member_area + [cell_area $inst]}]
+        if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+            incr registers
+        }
+    }
+    if {!$registers} {
+        error "fence $name holds no register of [join $prefixes {, }]"
+    }
+
     set region [odb::dbRegion_create $block $name]
     $region setRegionType EXCLUSIVE
     set free_area 0.0
+    set share [expr {$member_area / $fence_fill_target / [llength $boxes]}]
     foreach box $boxes {
         lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
         set x0 [expr {[$core xMin] + $x0}]
         set y0 [expr {[$core yMin] + $y0}]
         set x1 [expr {[$core xMin] + $x1}]
         set y1 [expr {[$core yMin] + $y1}]
+        set full [row_area $x0 $y0 $x1 $y1]
+        if {$anchor ne "fixed" && $full > $share} {
+            set height [expr {round(($y1 - $y0) * $share / $full)}]
+            switch $anchor {
+                north {set y0 [expr {$y1 - $height}]}
+                middle {
+                    set y0 [expr {($y0 + $y1 - $height) / 2}]
+                    set y1 [expr {$y0 + $height}]
+                }
+                default {error "fence $name has an unknown anchor $anchor"}
+            }
+        }
         odb::dbBox_create $region $x0 $y0 $x1 $y1
         set free_area [expr {$free_area + [row_area $x0 $y0 $x1 $y1]}]
     }
-    set members [unit_cells "^([join $prefixes |])\\."]
-    set member_area 0.0
-    set registers 0
     foreach inst $members {
         $region addInst $inst
-        set member_area [expr {$member_area + [cell_area $inst]}]
-        if {[string match SDF* [[$inst getMaster] getName]] || [string match DFF* [[$inst getMaster] getName]]} {
-            incr registers
-        }
     }
     set fill [expr {$member_area / $free_area}]
     puts [format "place: fence %-12s %5d cells (%d registers), %7.1f um2 in %7.1f um2 of rows, %.0f %% full" \
         $name [llength $members] $registers $member_area $free_area [expr {100 * $fill}]]
-    if {!$registers} {
-        error "fence $name holds no register of [join $prefixes {, }]"
-    }
     if {$fill > $fence_fill_limit} {
         error "fence $name would be [format %.0f [expr {100 * $fill}]] % full; widen it in the settings"
     }

@@ -16,16 +16,17 @@ set band_y $bank_height
 set west_edge_width 12.0
 
 set fences [list \
-    [list west_edge {u_ring u_ring_rst_sync u_core_rst_sync u_cfg} \
-        [list [list 0 $band_y $west_edge_width $core_height]]] \
-    [list write_buffer {u_wbuf} \
+    [list west_edge {u_ring u_ring_rst_sync u_core_rst_sync u_cfg} middle \
+        [list [list 0 $west_pin_start $west_edge_width $west_pin_end]]] \
+    [list write_buffer {u_wbuf} fixed \
         [list [list $gap_x 0 [expr {$gap_x + $centre_gap}] $band_y]]] \
-    [list group_west {u_group_west} \
+    [list group_west {u_group_west} north \
         [list [list $channel_x0 $channel_north_y [expr {$channel_x0 + $pair_channel}] $bank_height] \
               [list $channel_x1 $channel_north_y [expr {$channel_x1 + $pair_channel}] $bank_height]]] \
-    [list group_east {u_group_east} \
+    [list group_east {u_group_east} north \
         [list [list $channel_x2 $channel_north_y [expr {$channel_x2 + $pair_channel}] $bank_height] \
               [list $channel_x3 $channel_north_y [expr {$channel_x3 + $pair_channel}] $bank_height]]]]
+set fence_fill_target 0.60
 set fence_fill_limit 0.80
 
 set pin_guided_units {u_l0 u_queue u_conflict u_xbar u_compare_a u_compare_b u_resp u_ctrl}

@@ -14,8 +14,8 @@ module carmine_btb_tb;
   // ports
   logic        core_clk = 0;
   logic        ring_clk = 0;
-  logic        core_rst_n = 0;
-  logic        ring_rst_n = 0;
+  logic        core_rst_n;
+  logic        ring_rst_n;
   logic        lookup_valid = 0;
   logic        lookup_ready;
   logic [47:6] lookup_addr_0 = '0;
@@ -123,6 +123,9 @@ module carmine_btb_tb;
     logic [3:0]  offset_1;
     longint      at;
     int          latency;
+    int          expect_hits;
+    logic [3:0]  expect_offset_0;
+    logic [3:0]  expect_offset_1;
   } request_item_t;
 
   typedef struct {
@@ -134,8 +137,11 @@ module carmine_btb_tb;
   } update_item_t;
 
   typedef struct {
-    longint cycle;
-    int     latency;
+    longint     cycle;
+    int         latency;
+    int         expect_hits;
+    logic [3:0] expect_offset_0;
+    logic [3:0] expect_offset_1;
   } outstanding_t;
 
   typedef struct {
@@ -153,7 +159,7 @@ module carmine_btb_tb;
 
   bit     lookup_fired;
   bit     train_fired;
-  int     driven_latency;
+  request_item_t driven_request;
   longint lookups_accepted = 0;
   longint updates_accepted = 0;
   longint responses_seen = 0;
@@ -170,12 +176,19 @@ module carmine_btb_tb;
                      entry.inputs.train_type, entry.inputs.train_taken, entry.ring_in_valid, entry.ring_in_data);
   endfunction
 
+  bit failed = 0;
+
+  // The caller stops here, so that nothing is printed after the verdict.
   task automatic fail(string message);
-    $display("[%0t] cycle %0d test %s: %s", $realtime, cyc, test_name, message);
-    $display("recent inputs:");
-    foreach (history[i]) $display("  %s", inputs_text(history[i]));
-    $display("BENCH FAIL");
-    $finish;
+    if (!failed) begin
+      failed = 1;
+      $display("[%0t] cycle %0d test %s: %s", $realtime, cyc, test_name, message);
+      $display("recent inputs:");
+      foreach (history[i]) $display("  %s", inputs_text(history[i]));
+      $display("BENCH FAIL");
+      $finish(0);
+    end
+    forever @(posedge core_clk);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -268,7 +281,9 @@ module carmine_btb_tb;
     train_fired = train_valid && train_ready;
     if (!core_rst_n && (lookup_fired || train_fired)) fail("a transfer was accepted while core_rst_n is low");
     if (lookup_fired) begin
-      outstanding.push_back('{cycle: cyc, latency: driven_latency});
+      outstanding.push_back('{cycle: cyc, latency: driven_request.latency, expect_hits: driven_request.expect_hits,
+                              expect_offset_0: driven_request.expect_offset_0,
+                              expect_offset_1: driven_request.expect_offset_1});
       lookups_accepted++;
     end
     if (train_fired) updates_accepted++;
@@ -379,6 +394,14 @@ module carmine_btb_tb;
       if (outstanding[0].latency != 0 && latency != outstanding[0].latency)
         fail($sformatf("response latency %0d, expected %0d for the request accepted in cycle %0d",
                        latency, outstanding[0].latency, outstanding[0].cycle));
+      if (outstanding[0].expect_hits >= 0) begin
+        if ({pred_hit_0, pred_hit_1} !== outstanding[0].expect_hits[1:0]
+            || (pred_hit_0 === 1'b1 && pred_offset_0 !== outstanding[0].expect_offset_0)
+            || (pred_hit_1 === 1'b1 && pred_offset_1 !== outstanding[0].expect_offset_1))
+          fail($sformatf("directed response: hits %b%b at slots %0d and %0d, expected %b at slots %0d and %0d",
+                         pred_hit_0, pred_hit_1, pred_offset_0, pred_offset_1, outstanding[0].expect_hits[1:0],
+                         outstanding[0].expect_offset_0, outstanding[0].expect_offset_1));
+      end
       void'(outstanding.pop_front());
       responses_seen++;
     end
@@ -406,14 +429,15 @@ module carmine_btb_tb;
       lookup_addr_1 = request_queue[0].addr_1;
       lookup_offset_0 = request_queue[0].offset_0;
       lookup_offset_1 = request_queue[0].offset_1;
-      driven_latency = request_queue[0].latency;
+      driven_request = request_queue[0];
     end else begin
       lookup_valid = 0;
       lookup_addr_0 = rng.next();
       lookup_addr_1 = rng.next();
       lookup_offset_0 = rng.next();
       lookup_offset_1 = rng.next();
-      driven_latency = 0;
+      driven_request.latency = 0;
+      driven_request.expect_hits = -1;
     end
     lookup_context = rng.next();
 
@@ -539,6 +563,9 @@ module carmine_btb_tb;
     item.offset_1 = offset_1[3:0];
     item.at = at;
     item.latency = latency;
+    item.expect_hits = -1;
+    item.expect_offset_0 = 0;
+    item.expect_offset_1 = 0;
     request_queue.push_back(item);
   endfunction
 
@@ -600,6 +627,7 @@ module carmine_btb_tb;
     ring_quiet = 0;
   endtask
 
+  // Drive both resets low at time 0, so that the asynchronous resets see an edge.
   task automatic start_up();
     core_rst_n = 0;
     ring_rst_n = 0;
@@ -625,7 +653,7 @@ module carmine_btb_tb;
     $display("requests %0d, responses %0d, updates %0d", lookups_accepted, responses_seen, updates_accepted);
     $display("FIGURE cycles %0d", cyc);
     $display("BENCH PASS");
-    $finish;
+    $finish(0);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -642,6 +670,22 @@ module carmine_btb_tb;
     return block(bank, row, tag);
   endfunction
 
+  function automatic int count_words(string text);
+    int words;
+    bit in_word;
+    words = 0;
+    in_word = 0;
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] == 8'd32 || text[i] == 8'd9 || text[i] == 8'd10 || text[i] == 8'd13) in_word = 0;
+      else if (!in_word) begin
+        in_word = 1;
+        words++;
+      end
+    end
+    return words;
+  endfunction
+
+  // Some simulators give -1 when a line has fewer fields than the format, so each length has its own format.
   task automatic run_sequence(string path);
     int     file;
     int     line_number;
@@ -663,12 +707,30 @@ module carmine_btb_tb;
         int offset_0;
         int offset_1;
         int latency;
+        int hit_0;
+        int slot_0;
+        int hit_1;
+        int slot_1;
+        int fields;
         string block_0;
         string block_1;
         latency = 0;
-        if ($sscanf(line, "%s %d %s %d %s %d %d", command, at, block_0, offset_0, block_1, offset_1, latency) < 6)
+        fields = count_words(line);
+        case (fields)
+          6: fields = $sscanf(line, "%s %d %s %d %s %d", command, at, block_0, offset_0, block_1, offset_1);
+          7: fields = $sscanf(line, "%s %d %s %d %s %d %d", command, at, block_0, offset_0, block_1, offset_1, latency);
+          11: fields = $sscanf(line, "%s %d %s %d %s %d %d %d %d %d %d", command, at, block_0, offset_0, block_1,
+                               offset_1, latency, hit_0, slot_0, hit_1, slot_1);
+          default: fields = 0;
+        endcase
+        if (fields != 6 && fields != 7 && fields != 11)
           fail($sformatf("%s:%0d: cannot read the line", path, line_number));
         push_request(parse_block(block_0), offset_0, parse_block(block_1), offset_1, base + at, latency);
+        if (fields == 11) begin
+          request_queue[$].expect_hits = {hit_0 != 0, hit_1 != 0};
+          request_queue[$].expect_offset_0 = slot_0[3:0];
+          request_queue[$].expect_offset_1 = slot_1[3:0];
+        end
       end else if (command == "update") begin
         int at;
         int slot;
@@ -676,12 +738,21 @@ module carmine_btb_tb;
         int kind;
         string block_text;
         string reach;
+        int fields;
         logic [45:0] pc;
+        logic [45:0] target;
         kind = 0;
-        if ($sscanf(line, "%s %d %s %d %s %d %d", command, at, block_text, slot, reach, taken, kind) < 6)
-          fail($sformatf("%s:%0d: cannot read the line", path, line_number));
+        fields = count_words(line);
+        if (fields == 6) fields = $sscanf(line, "%s %d %s %d %s %d", command, at, block_text, slot, reach, taken);
+        else if (fields == 7) fields = $sscanf(line, "%s %d %s %d %s %d %d", command, at, block_text, slot, reach, taken, kind);
+        else fields = 0;
+        if (fields != 6 && fields != 7) fail($sformatf("%s:%0d: cannot read the line", path, line_number));
         pc = branch_pc(parse_block(block_text), slot);
-        push_update(pc, reach == "far" ? far(pc) : near(pc), kind, taken != 0, base + at);
+        if (reach == "far") target = far(pc);
+        else if (reach == "near") target = near(pc);
+        else if (reach == "near2") target = near(pc) + 46'h100;
+        else fail($sformatf("%s:%0d: the target must be near, near2 or far", path, line_number));
+        push_update(pc, target, kind, taken != 0, base + at);
       end else if (command == "drain") begin
         drain();
         base = cyc + 4;
@@ -1065,6 +1136,11 @@ module carmine_btb_tb;
 
   task automatic test_forward();
     longint base;
+
+    // counterexamples of the protocol models, on the empty table
+    run_sequence("tests/cases/murphi_held_block_snapshot.seq");
+    run_sequence("tests/cases/murphi_message_write_offer.seq");
+    run_sequence("tests/cases/murphi_write_cycle_merge.seq");
 
     // DR-1: a held block whose row the buffer writes in the hold cycle
     for (int shift = -2; shift <= 3; shift++) begin

@@ -50,9 +50,14 @@ run_one() {
   begin=$(date +%s.%N)
   timeout 120 "$work/obj/carmine_btb_tb" $args +period_ns=1.071 > "$log" 2>&1
   end=$(date +%s.%N)
-  verdict=$(tail -n 1 "$log")
+  # the simulator may print its own summary after the bench's last line
+  verdict=$(grep -v '^- ' "$log" | tail -n 1)
+  case $verdict in
+    "BENCH PASS"|"BENCH FAIL") ;;
+    *) verdict="no verdict" ;;
+  esac
   printf '%-44s %-11s %6.1f s\n' "$args" "$verdict" "$(echo "$end - $begin" | bc)"
-  [ "$verdict" = "BENCH PASS" ]
+  [ "$verdict" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' "$log"
 }
 
 failed=0

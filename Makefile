@@ -10,10 +10,17 @@ SIGNOFF ?= signoff
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place eqcheck early check-floorplan bench model ci signoff clean FORCE
 
-# RTL file list and include folders from design.json
+# RTL file list and include folders from design.json, else from rtl/files.f
 design_field = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open("design.json")).get(sys.argv[1]) or []))' $(1) 2>/dev/null)
+ifneq ($(wildcard design.json),)
+RTL_LIST := design.json
 RTL_FILES := $(call design_field,files)
 RTL_INCLUDES := $(call design_field,inc)
+else
+RTL_LIST := rtl/files.f
+RTL_FILES := $(shell sed -e 's/\#.*//' -e '/^+incdir+/d' rtl/files.f 2>/dev/null)
+RTL_INCLUDES := $(patsubst +incdir+%,%,$(shell grep '^+incdir+' rtl/files.f 2>/dev/null))
+endif
 
 # Content stamp of a stage: $(call content_stamp,STAGE,FILES,TEXT)
 # The stamp is rewritten only when the hash of its files and text changes, so
@@ -33,14 +40,14 @@ all: place
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_RUN := $(SYNTH_DIR)/run
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-SYNTH_INPUTS := design.json $(RTL_FILES) $(foreach dir,$(RTL_INCLUDES),$(wildcard $(dir)/*)) \
+SYNTH_INPUTS := $(RTL_LIST) $(RTL_FILES) $(foreach dir,$(RTL_INCLUDES),$(wildcard $(dir)/*)) \
 	constraints/func.sdc tools/synth.tcl tools/tools.mk
 $(eval $(call content_stamp,synth,$(SYNTH_INPUTS),$(SYNTHESIS_VERSION) $(THREADS)))
 
 # The netlist is replaced only when its content changes, so that the layout
 # stages, which go by file dates, are not redone for an identical netlist.
 $(SYNTH_DIR)/synth.done: $(SYNTH_DIR)/inputs.sha256 $(if $(wildcard $(SYNTH_NETLIST)),,FORCE)
-	@test -n "$(RTL_FILES)" || { echo "synthesis: design.json names no RTL files"; exit 1; }
+	@test -n "$(RTL_FILES)" || { echo "synthesis: $(RTL_LIST) names no RTL files"; exit 1; }
 	$(run_synthesis)
 	@if cmp -s $(SYNTH_RUN)/$(TOP).v $(SYNTH_NETLIST); then \
 		echo "synthesis: netlist unchanged"; \

@@ -51,19 +51,28 @@ $(PNR_WORK)/congestion.log: flow/congestion.tcl $(PNR_WORK)/4_place.odb
 
 congestion: $(PNR_WORK)/congestion.log
 
-# Show that the floorplan check fails on a pin moved to the east edge
+# Show that the floorplan check fails on a pin moved to the east edge, and on nothing else
+# that the unedited layout passes
+CASE_DIR = $(PNR_WORK)/cases
 check-floorplan-case: $(PLACE_DEF)
-	CHECK_DEF=$< CASE_DEF=$(PNR_WORK)/cases/east_pin.def $(OPENROAD) -exit -no_init tests/cases/east_pin.tcl
-	@if CHECK_DEF=$(PNR_WORK)/cases/east_pin.def $(OPENROAD) -exit -no_init \
-			-log $(PNR_WORK)/cases/check_floorplan.log scripts/check_floorplan.tcl > /dev/null; then \
+	@mkdir -p $(CASE_DIR)
+	CHECK_DEF=$< CASE_DEF=$(CASE_DIR)/east_pin.def $(OPENROAD) -exit -no_init tests/cases/east_pin.tcl
+	@CHECK_DEF=$< $(OPENROAD) -exit -no_init -log $(CASE_DIR)/check_unedited.log scripts/check_floorplan.tcl \
+		> /dev/null || true
+	@if CHECK_DEF=$(CASE_DIR)/east_pin.def $(OPENROAD) -exit -no_init \
+			-log $(CASE_DIR)/check_east_pin.log scripts/check_floorplan.tcl > /dev/null; then \
 		echo "check-floorplan-case: the check passed a pin on the east edge"; exit 1; \
 	fi
-	@grep "^check_floorplan: FAIL" $(PNR_WORK)/cases/check_floorplan.log
-	@grep -q "FAIL pin edges: .* 1 east; 1 misplaced (lookup_valid on east)" $(PNR_WORK)/cases/check_floorplan.log || \
-		{ echo "check-floorplan-case: the check failed for another reason"; exit 1; }
-	@test "$$(grep -c '^check_floorplan: FAIL' $(PNR_WORK)/cases/check_floorplan.log)" -eq 1 || \
-		{ echo "check-floorplan-case: the check failed on more than the pin"; exit 1; }
-	@echo "check-floorplan-case: the check failed on the east pin alone, as it must"
+	@grep -c '^check_floorplan: ' $(CASE_DIR)/check_unedited.log > /dev/null || \
+		{ echo "check-floorplan-case: the check did not run on the unedited layout"; exit 1; }
+	@grep '^check_floorplan: FAIL' $(CASE_DIR)/check_unedited.log | sort > $(CASE_DIR)/fails_unedited.txt || true
+	@grep '^check_floorplan: FAIL' $(CASE_DIR)/check_east_pin.log | sort > $(CASE_DIR)/fails_east_pin.txt || true
+	@comm -13 $(CASE_DIR)/fails_unedited.txt $(CASE_DIR)/fails_east_pin.txt > $(CASE_DIR)/fails_new.txt
+	@cat $(CASE_DIR)/fails_new.txt
+	@test "$$(wc -l < $(CASE_DIR)/fails_new.txt)" -eq 1 && \
+		grep -q "FAIL pin edges: .* 1 east; 1 misplaced (lookup_valid on east)" $(CASE_DIR)/fails_new.txt || \
+		{ echo "check-floorplan-case: the edit did not add exactly the east pin failure"; exit 1; }
+	@echo "check-floorplan-case: the check failed on the east pin, as it must"
 
 # Draw the placed layout for the README
 layout-picture: $(PLACE_DEF)

@@ -200,7 +200,7 @@ module carmine_btb_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     inject_error = $test$plusargs("inject_error");
-    period_ps = longint'(period_ns * 1000.0 + 0.5);
+    period_ps = longint'(period_ns * 1000.0);
     core_high_ns = real'(period_ps / 2) / 1000.0;
     core_low_ns = real'(period_ps - period_ps / 2) / 1000.0;
   endtask
@@ -795,7 +795,7 @@ module carmine_btb_tb;
   int              fetch_full_disagree = 0;
   bit              fetch_counting = 0;
 
-  // first taken branch of a two-block request on the loop_branches path
+  // first taken branch of a two-block request on the loop
   function automatic fetch_point_t program_next(fetch_point_t point);
     fetch_point_t next;
     int best;
@@ -969,7 +969,7 @@ module carmine_btb_tb;
     return {code[index].block, slot[3:0]};
   endfunction
 
-  // one fetch block of the loop_branches path
+  // one fetch block of the program path
   function automatic fetch_point_t walk();
     fetch_point_t point;
     code_block_t entry;
@@ -1585,11 +1585,11 @@ module carmine_btb_tb;
     request_queue.delete();
     drain();
     fetch_records.delete();
-    $display("fetch: %0d requests steered by the L0, %0d bubbles, %0d full responses off the loop_branches path",
+    $display("fetch: %0d requests steered by the L0, %0d bubbles, %0d full responses off the loop",
              fetch_steered, fetch_bubbles, fetch_full_disagree);
     if (expect_no_bubbles && fetch_bubbles != 0) fail("taken branches cost bubbles although the L0 holds them");
     if (expect_no_bubbles && fetch_steered == 0) fail("no request was steered by the L0");
-    if (fetch_full_disagree != 0) fail("the full prediction left the trained loop_branches path");
+    if (fetch_full_disagree != 0) fail("the full prediction left the trained loop");
   endtask
 
   task automatic test_l0();

@@ -12,13 +12,16 @@ export CHECK_DEF ?= $(PLACE_DEF)
 
 PNR_SETTINGS := flow/load.tcl flow/settings/common.tcl flow/settings/floorplan.tcl
 PNR_ENV = PNR_WORK=$(PNR_WORK) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC)
-PNR_RUN = @test -n "$(ROUTER)" || { echo "flow.mk: ROUTER names no router"; exit 1; }; \
-	mkdir -p $(PNR_WORK); \
-	echo "flow: $(basename $(notdir $@)) started, log in $(basename $@).log"; start=$$(date +%s); \
-	$(PNR_ENV) $(ROUTER) -log $(basename $@).log $< > /dev/null \
-		|| { tail -n 20 $(basename $@).log; echo "flow: $(basename $(notdir $@)) failed"; exit 1; }; \
-	grep -E '^(floorplan|scan|pdn|place|ir|congestion):' $(basename $@).log || true; \
-	echo "flow: $(basename $(notdir $@)) took $$(( $$(date +%s) - start )) s"
+# Run one stage script: $(call pnr_run,LOG,SCRIPT)
+define pnr_run
+	@test -n "$(ROUTER)" || { echo "flow.mk: ROUTER names no router"; exit 1; }
+	@mkdir -p $(PNR_WORK)
+	@echo "flow: $(notdir $(1)) started, log in $(1).log"; start=$$(date +%s); \
+	$(PNR_ENV) $(ROUTER) -log $(1).log $(2) > /dev/null \
+		|| { tail -n 20 $(1).log; echo "flow: $(notdir $(1)) failed"; exit 1; }; \
+	grep -E '^(floorplan|scan|pdn|place|ir|congestion):' $(1).log || true; \
+	echo "flow: $(notdir $(1)) took $$(( $$(date +%s) - start )) s"
+endef
 
 .PHONY: floorplan powergrid place check-floorplan-case layout-picture ir-estimate congestion
 
@@ -27,29 +30,25 @@ powergrid: $(PNR_WORK)/3_pdn.odb
 place: $(PLACE_DEF) $(PLACE_NETLIST)
 
 $(PNR_WORK)/1_floorplan.odb: flow/floorplan.tcl $(PNR_SETTINGS) $(PNR_NETLIST)
-	$(PNR_RUN)
+	$(call pnr_run,$(basename $@),$<)
 
 $(PNR_WORK)/2_scan.odb: flow/scan_swap.tcl $(PNR_WORK)/1_floorplan.odb $(PNR_SETTINGS)
-	$(PNR_RUN)
+	$(call pnr_run,$(basename $@),$<)
 
 $(PNR_WORK)/3_pdn.odb: flow/pdn.tcl $(PNR_WORK)/2_scan.odb flow/settings/pdn.tcl $(PNR_SETTINGS)
-	$(PNR_RUN)
+	$(call pnr_run,$(basename $@),$<)
 
 $(PNR_WORK)/4_place.odb $(PLACE_DEF) $(PLACE_NETLIST) &: flow/place.tcl $(PNR_WORK)/3_pdn.odb \
 		flow/scan_stitch.tcl flow/settings/place.tcl $(PNR_SETTINGS) $(PNR_SDC)
-	$(PNR_RUN)
+	$(call pnr_run,$(basename $@),$<)
 
 # Estimate the static drop of the grid from the bumps, without a workload
-$(PNR_WORK)/ir_estimate.log: flow/ir_estimate.tcl $(PNR_WORK)/4_place.odb flow/settings/pdn.tcl
-	$(PNR_RUN)
-
-ir-estimate: $(PNR_WORK)/ir_estimate.log
+ir-estimate: flow/ir_estimate.tcl $(PNR_WORK)/4_place.odb flow/settings/pdn.tcl
+	$(call pnr_run,$(PNR_WORK)/ir_estimate,$<)
 
 # Route the placed design globally to see its congestion
-$(PNR_WORK)/congestion.log: flow/congestion.tcl $(PNR_WORK)/4_place.odb
-	$(PNR_RUN)
-
-congestion: $(PNR_WORK)/congestion.log
+congestion: flow/congestion.tcl $(PNR_WORK)/4_place.odb
+	$(call pnr_run,$(PNR_WORK)/congestion,$<)
 
 # Show that the floorplan check fails on a pin moved to the east edge, and on nothing else
 # that the unedited layout passes

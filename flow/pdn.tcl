@@ -10,7 +10,8 @@ add_global_connection -net $ground_net -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power $power_net -ground $ground_net
 
-# Rails on the rows, straps for the vias, and the M8 and M9 mesh
+# Lay rails on the rows, straps for the vias, and the M8 and M9 mesh
+# Give the V6 and V8 arrays wider cut pitches, because the default arrays break the deck's cut spacing.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins

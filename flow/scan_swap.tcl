@@ -6,7 +6,7 @@ read_db $work_dir/1_floorplan.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# Drive the scan enable from a port buffer of its own, past the one that synthesis gave it
+# Drive the scan enable through one port buffer, the one from synthesis where it has one
 set port_net [[$block findBTerm scan_en] getNet]
 set port_loads [$port_net getITerms]
 set first_load [lindex $port_loads 0]

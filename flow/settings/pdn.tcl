@@ -2,7 +2,6 @@ set power_net VDD
 set ground_net VSS
 
 set rail_width 0.018
-set rail_pitch [expr {2 * $row_height}]
 
 set m5_width 0.120
 set m5_spacing 0.072

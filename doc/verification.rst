@@ -276,9 +276,11 @@ first comparison on, which supports DR-8 at the ports.
 Every failing run stops at the first of the differences below, all in the
 timing of a configuration change. To find what lies behind the first one, a
 copy of the model with all four taken the RTL's way was run outside the
-repository: every run then passed, and so did the random test at seeds 3 to 5,
-so the lookup path, the write buffer, the L0 and the ring frames agree with the
-model cycle for cycle. Each difference is open against the RTL and stays in the
+repository. No output then differed in any run or in the random test at seeds
+3 to 5, so the lookup path, the write buffer, the L0 and the ring frames agree
+with the model cycle for cycle. The config run then stopped only on its own
+check that a capture during a sweep is applied at once, which that copy no
+longer does. Each difference is open against the RTL and stays in the
 runs until it is settled. The cycles given for D2 to D4 come from that copy,
 with the differences before them taken the RTL's way.
 

@@ -113,7 +113,6 @@ module carmine_btb_tb;
   logic [15:0] index_seed = '0;
   logic [15:0] tag_seed = '0;
 
-  // ---------------------------------------------------------------------------
   // stimulus queues
 
   typedef struct {
@@ -165,7 +164,6 @@ module carmine_btb_tb;
   longint responses_seen = 0;
   bit     injected = 0;
 
-  // ---------------------------------------------------------------------------
   // failure report
 
   function automatic string inputs_text(history_t entry);
@@ -191,7 +189,6 @@ module carmine_btb_tb;
     forever @(posedge core_clk);
   endtask
 
-  // ---------------------------------------------------------------------------
   // clocks
 
   task automatic read_options();
@@ -224,7 +221,6 @@ module carmine_btb_tb;
     join_none
   endtask
 
-  // ---------------------------------------------------------------------------
   // model stepping
 
   function automatic core_inputs_t pin_inputs();
@@ -298,7 +294,6 @@ module carmine_btb_tb;
     cyc++;
   end
 
-  // ---------------------------------------------------------------------------
   // comparison with the model
 
   string mismatches;
@@ -355,7 +350,6 @@ module carmine_btb_tb;
 
   `undef BENCH_CHECK
 
-  // ---------------------------------------------------------------------------
   // checks that do not use the model
 
   task automatic check_rules();
@@ -410,7 +404,6 @@ module carmine_btb_tb;
                      outstanding[0].cycle, MAX_LATENCY));
   endtask
 
-  // ---------------------------------------------------------------------------
   // driver
 
   bit fetch_on = 0;
@@ -464,7 +457,6 @@ module carmine_btb_tb;
     -> compared;
   end
 
-  // ---------------------------------------------------------------------------
   // ring master
 
   typedef struct {
@@ -531,7 +523,6 @@ module carmine_btb_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------
   // helpers for tests
 
   task automatic cycles(int count);
@@ -656,7 +647,6 @@ module carmine_btb_tb;
     $finish(0);
   endtask
 
-  // ---------------------------------------------------------------------------
   // directed sequences from tests/cases
 
   function automatic logic [41:0] parse_block(string text);
@@ -764,7 +754,6 @@ module carmine_btb_tb;
     drain();
   endtask
 
-  // ---------------------------------------------------------------------------
   // fetch model for the L0
 
   typedef struct packed {
@@ -855,7 +844,6 @@ module carmine_btb_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------
   // workload: a loop_branches of loops and calls
 
   typedef struct {
@@ -1069,7 +1057,6 @@ module carmine_btb_tb;
     expect_case("hit_from_buffer");
   endtask
 
-  // ---------------------------------------------------------------------------
   // conflicts
 
   task automatic test_conflicts();
@@ -1125,7 +1112,6 @@ module carmine_btb_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------
   // write buffer forwarding
 
   // one not-taken update leaves the branch in its row with hysteresis 0
@@ -1270,7 +1256,6 @@ module carmine_btb_tb;
     run_sequence("tests/cases/forward_far.seq");
   endtask
 
-  // ---------------------------------------------------------------------------
   // back-pressure
 
   task automatic test_backpressure();
@@ -1318,7 +1303,6 @@ module carmine_btb_tb;
     drain();
   endtask
 
-  // ---------------------------------------------------------------------------
   // core reset
 
   task automatic traffic_burst(int count, int bank_spread);
@@ -1422,7 +1406,6 @@ module carmine_btb_tb;
     for (int i = 0; i < count; i++) push_request(blocks[i % 4], 0, blocks[i % 4] + 42'd1, 0);
   endtask
 
-  // ---------------------------------------------------------------------------
   // ring reset
 
   task automatic test_ring_reset();
@@ -1469,7 +1452,6 @@ module carmine_btb_tb;
     expect_case("seed_change_sweep");
   endtask
 
-  // ---------------------------------------------------------------------------
   // configuration
 
   task automatic test_config();
@@ -1537,7 +1519,6 @@ module carmine_btb_tb;
     drain();
   endtask
 
-  // ---------------------------------------------------------------------------
   // L0
 
   // a loop of taken branches, each request steered by the L0 answer of the one before
@@ -1634,7 +1615,6 @@ module carmine_btb_tb;
     run_sequence("tests/cases/l0_same_key.seq");
   endtask
 
-  // ---------------------------------------------------------------------------
   // mixed random traffic
 
   task automatic test_random();
@@ -1678,7 +1658,6 @@ module carmine_btb_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------
   // run
 
   initial begin

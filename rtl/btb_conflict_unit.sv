@@ -32,6 +32,7 @@ module btb_conflict_unit
 );
 
   logic held_valid;
+  logic held_steer;
   logic held_index;
   block_t held;
   block_t head_block [2];
@@ -69,15 +70,19 @@ module btb_conflict_unit
   assign pop = head_valid && !head_waits;
   assign hold_load = lane_b_first || lane_b_second || (!held_valid && head_valid && split);
 
-  // holding register
+  // Keep a second copy of the valid bit to steer the 860-bit lane A muxes,
+  // so that their fanout stays off the bank address and enable path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
+      held_steer <= 1'b0;
     end else begin
       held_valid <= hold_load;
+      held_steer <= hold_load;
     end
   end
 
+  // holding register
   always_ff @(posedge clk) begin
     if (hold_load) begin
       held <= lane_b_second ? head_block[0] : head_block[1];
@@ -95,14 +100,14 @@ module btb_conflict_unit
   always_comb begin
     issue_lane[0].valid = held_valid || head_valid;
     issue_lane[0].last = held_valid;
-    issue_lane[0].block = held_valid ? held_index : 1'b0;
-    issue_lane[0].start = held_valid ? held.start : head_block[0].start;
-    issue_lane[0].tag = held_valid ? held.tag : head_block[0].tag;
-    issue_lane[0].address = held_valid ? held.address : head_block[0].address;
+    issue_lane[0].block = held_steer ? held_index : 1'b0;
+    issue_lane[0].start = held_steer ? held.start : head_block[0].start;
+    issue_lane[0].tag = held_steer ? held.tag : head_block[0].tag;
+    issue_lane[0].address = held_steer ? held.address : head_block[0].address;
   end
 
   assign issue_bank[0] = select_held | ({8{!held_valid && head_valid}} & head_block[0].bank);
-  assign issue_forward[0] = held_valid ? query_forward[0] : query_forward[1];
+  assign issue_forward[0] = held_steer ? query_forward[0] : query_forward[1];
 
   // lane B: a head block beside the held one, or head block 1 of a pair
   always_comb begin

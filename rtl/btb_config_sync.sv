@@ -19,7 +19,6 @@ module btb_config_sync (
   logic        toggle_sync;
   logic        toggle_seen_q;
   logic        toggle_change;
-  logic        capture_q;
   logic        btb_enable_q;
   logic        l0_enable_q;
   logic [15:0] index_seed_q;
@@ -44,13 +43,11 @@ module btb_config_sync (
   // capture the held registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      capture_q <= 1'b0;
       btb_enable_q <= 1'b1;
       l0_enable_q <= 1'b1;
       index_seed_q <= 16'h0000;
       tag_seed_q <= 16'h0000;
     end else begin
-      capture_q <= toggle_change;
       if (toggle_change) begin
         btb_enable_q <= config_control[0];
         l0_enable_q <= config_control[1];
@@ -75,7 +72,7 @@ module btb_config_sync (
     end
   end
 
-  assign capture = capture_q;
+  assign capture = toggle_change & rst_n;
   assign captured_btb_enable = btb_enable_q;
   assign captured_l0_enable = l0_enable_q;
   assign captured_index_seed = index_seed_q;

@@ -25,7 +25,6 @@ module btb_control (
   logic        sweep_q;
   logic [7:0]  row_q;
   logic        accept_q;
-  logic        clear_q;
   logic        btb_enable_q;
   logic        l0_enable_q;
   logic [15:0] index_seed_q;
@@ -40,7 +39,7 @@ module btb_control (
   // apply a captured configuration once drained
   assign apply = pending_q & drained;
   assign seed_change = (captured_index_seed != index_seed_q) | (captured_tag_seed != tag_seed_q);
-  assign pending_next = (pending_q | capture) & ~apply;
+  assign pending_next = capture | (pending_q & ~apply);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -77,14 +76,12 @@ module btb_control (
     end
   end
 
-  // The L0 clear lands one cycle after the apply, so accepting stays off through that cycle.
+  // accept only when nothing is pending
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      clear_q <= 1'b1;
       accept_q <= 1'b0;
     end else begin
-      clear_q <= apply;
-      accept_q <= ~pending_next & ~sweep_next & ~apply;
+      accept_q <= ~pending_next & ~sweep_next;
     end
   end
 
@@ -95,7 +92,7 @@ module btb_control (
   assign accept_enable = accept_q;
   assign sweep_active = sweep_q;
   assign sweep_row = row_q;
-  assign l0_clear = clear_q;
-  assign first_clear = clear_q;
+  assign l0_clear = apply;
+  assign first_clear = apply;
 
 endmodule

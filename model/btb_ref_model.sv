@@ -272,6 +272,7 @@ package btb_ref_model_pkg;
       ring_control = CONTROL_RESET;
       ring_index_seed = '0;
       ring_tag_seed = '0;
+      ring_toggle = 0;
       ring_first = 1;
       reload_sync = 0;
       frame_data_next = 0;
@@ -509,7 +510,7 @@ package btb_ref_model_pkg;
     // apply a configuration
     function void apply_config(logic [1:0] new_control, logic [15:0] new_index_seed, logic [15:0] new_tag_seed,
                                bit may_sweep);
-      if (may_sweep && (new_index_seed != index_seed || new_tag_seed != tag_seed)) begin
+      if (may_sweep && !sweep_active && (new_index_seed != index_seed || new_tag_seed != tag_seed)) begin
         sweep_active = 1;
         sweep_row = 0;
         note_case("seed_change_sweep");
@@ -839,16 +840,12 @@ package btb_ref_model_pkg;
       end
       if (capture) begin
         reload = 0;
-        if (was_sweeping) begin
-          apply_config(ring_control, ring_index_seed, ring_tag_seed, 0);
-          note_case("config_captured_in_sweep");
-        end else begin
-          pending = 1;
-          pending_control = ring_control;
-          pending_index_seed = ring_index_seed;
-          pending_tag_seed = ring_tag_seed;
-          note_case("config_captured");
-        end
+        pending = 1;
+        pending_control = ring_control;
+        pending_index_seed = ring_index_seed;
+        pending_tag_seed = ring_tag_seed;
+        if (was_sweeping) note_case("config_captured_in_sweep");
+        else note_case("config_captured");
       end
 
       // clear sweep

@@ -92,7 +92,8 @@ later block. A request accepted in cycle *c* is answered in cycle
 *c* + 5 + *h* + *w*, where *h* is 1 when one of its blocks passes through the
 holding register (because the register was full when it issued, or because its
 two blocks fall on one bank in different rows) and *w* is the number of cycles
-from *c* + 1 on in which it waited at the queue head. A conflict-free stream is
+from *c* + 1 on that it stayed in the queue, behind another request or at the
+head. A conflict-free stream is
 answered in *c* + 5.
 
 L0 prediction outputs
@@ -203,7 +204,8 @@ and, at each change it sees, captures all five registers at once. Frames are at
 least two ``ring_clk`` cycles apart, so the registers hold still for far longer
 than the capture takes. The captured configuration is applied as below.
 
-After ``ring_rst_n`` is released the node changes the toggle once, so the core
+The ring reset clears the toggle, which is a change when it was set, and after
+``ring_rst_n`` is released the node changes the toggle once more, so the core
 takes the reset values. After ``core_rst_n`` is released the core raises its
 reload request, the node changes the toggle when it sees the request rise, and
 the core drops the request when it captures. During its own reset the core
@@ -397,11 +399,13 @@ are low until the sweep ends.
 
 A captured configuration is applied once the core is drained. From the cycle
 after the capture, ``lookup_ready`` and ``train_ready`` are low. The core
-applies the configuration when the queue, the holding register, the lanes, the
-response registers, the training input register and the write buffer are all
-empty. Applying it clears the L0 and, when either seed changes, starts a clear
-sweep. A configuration captured during a sweep is applied at once and the sweep
-goes on. Requests and updates accepted before the capture complete under the
+applies the configuration in the first cycle that starts with the queue, the
+holding register, the lanes, the response registers, the training input
+register and the write buffer all empty, and the ready outputs can be high
+again from the next cycle. Applying it clears the L0 at the end of that cycle
+and, when either seed changes and no sweep is running, starts a clear sweep. A
+running sweep does not delay the apply, and it goes on to its last row. A
+capture in the cycle of an apply is kept for the next one. Requests and updates accepted before the capture complete under the
 old configuration, and those accepted after the ready outputs rise again use
 the new one.
 

@@ -63,8 +63,6 @@ module carmine_btb
   logic ring_reset_n;
 
   // ring and configuration
-  logic ring_valid;
-  logic [7:0] ring_data;
   logic config_toggle;
   logic [7:0] config_control;
   logic [7:0] config_index_seed_low;
@@ -179,8 +177,8 @@ module carmine_btb
     .scan_en(scan_en),
     .in_valid(ring_in_valid),
     .in_data(ring_in_data),
-    .out_valid(ring_valid),
-    .out_data(ring_data),
+    .out_valid(ring_out_valid),
+    .out_data(ring_out_data),
     .reload_request(reload_request),
     .config_toggle(config_toggle),
     .config_control(config_control),
@@ -189,9 +187,6 @@ module carmine_btb
     .config_tag_seed_low(config_tag_seed_low),
     .config_tag_seed_high(config_tag_seed_high)
   );
-
-  assign ring_out_valid = ring_valid && ring_reset_n;
-  assign ring_out_data = ring_data & {8{ring_reset_n}};
 
   btb_config_sync u_cfg (
     .clk(core_clk),

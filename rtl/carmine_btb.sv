@@ -472,6 +472,10 @@ module carmine_btb
   assign pred_l0_type = l0_type & {3{rst_n}};
   assign pred_l0_target = l0_target & {46{rst_n}};
 
+  // The synchronized reset rises only while the ready, valid and response
+  // registers are low, so its clocked path to these ports changes no output.
+  a_release_quiet: assert property (@(posedge core_clk) !rst_n |=> !accept_enable && !response_valid && !response[0].hit && !response[1].hit && !l0_valid);
+
   // Scan chains are stitched in the layout, where scan_out is reconnected.
   assign scan_out = 16'h0000;
 

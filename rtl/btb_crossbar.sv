@@ -62,7 +62,7 @@ module btb_crossbar
       .gated_clk(compare_clock)
     );
 
-    // read stage, beside the SRAM access
+    // read stage
     always_ff @(posedge read_clock) begin
       read_lane <= issue_lane[index];
       read_east <= issue_east[index];
@@ -72,7 +72,7 @@ module btb_crossbar
       end
     end
 
-    // cross stage, beside the group registers
+    // cross stage
     always_ff @(posedge cross_clock) begin
       cross_lane <= read_lane;
       cross_east <= read_east;
@@ -82,7 +82,7 @@ module btb_crossbar
       end
     end
 
-    // compare stage, second level select into the lane row
+    // compare stage, with the second-level select of the row
     always_ff @(posedge compare_clock) begin
       compare_lane <= cross_lane;
       compare_forward <= cross_forward;

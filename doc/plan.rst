@@ -218,28 +218,30 @@ north edge.
 
    * - Dimension
      - Derivation
-   * - Core width 212.76 um
-     - 8 banks x 16.72 um + 4 pair channels x 14 um + 23 um centre gap
-   * - Core height 133.11 um
-     - 84 um banks + 49 um north band, rounded up to 493 rows of 0.27 um
+   * - Core width 240.79 um
+     - 8 banks x 16.72 um + 4 pair channels x 19 um + 31 um centre gap,
+       rounded up to 4,459 sites of 0.054 um
+   * - Core height 150.66 um
+     - 84 um banks + 66.5 um north band, rounded up to 558 rows of 0.27 um
    * - Aspect ratio 1.60
-     - 212.76 / 133.11
-   * - Core area 28,320 um2
-     - 212.76 x 133.11 um
+     - 240.79 / 150.66
+   * - Core area 36,277 um2
+     - 240.79 x 150.66 um
    * - Banks 11,236 um2
      - 8 x 16.72 x 84 um
-   * - Keep-out 944 um2
-     - a sixth of the width by a fifth of the height, 35.5 x 26.6 um
-   * - Placeable area 16,140 um2
+   * - Keep-out 1,209 um2
+     - a sixth of the width by a fifth of the height, 40.1 x 30.1 um
+   * - Placeable area 23,832 um2
      - core less banks and keep-out
 
-Utilization is standard-cell area over the placeable area. The base revision is
-planned at about 7,200 um2 of cells, 44.6 %, and the final revision at about
-7,800 um2, 48.3 % (both estimates). The outline is fixed at base RTL freeze from
-the measured cell area. The final revision adds about 8 % of logic, so it stays
-at 48 % only if the base measures at most about 7,170 um2 (44.4 %). If the base
-measures more, you must raise the north band before the outline is frozen. Each
-micrometre of height adds 213 um2, about 0.6 points at the final size.
+Utilization is standard-cell area over the placeable area. The outline is
+derived from the measured cell area of the placed base revision, about
+10,600 um2 (44.5 %), rather than from the first estimate, which the base
+exceeded by about half. The final revision adds about 8 % of logic, about
+11,450 um2, which puts it at 48 %. The pair channels and the centre gap grow
+with the north band in the same proportion, so that the units placed there keep
+their share of the area at the 1.6:1 aspect ratio. Each micrometre of north band
+adds 241 um2, about half a point at the final size.
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +252,7 @@ micrometre of height adds 213 um2, about 0.6 points at the final size.
      - Reason
    * - Banks
      - South edge. Pairs 0-1 and 2-3 west of the centre gap, 4-5 and 6-7 east
-       of it, with a 14 um channel inside each pair.
+       of it, with a 19 um channel inside each pair.
      - Each bank is oriented with its pins facing the channel and its read data
        at the north end of that edge, nearest the crossbar. The address and
        enable pins then lie near the south edge.

@@ -4,9 +4,9 @@ set site_width 0.054
 set bank_count 8
 set bank_width 16.720
 set bank_height 84.000
-set pair_channel 14.000
-set centre_gap 23.000
-set north_band 49.000
+set pair_channel 19.000
+set centre_gap 31.000
+set north_band 66.500
 set die_margin 2.160
 set macro_halo 1.080
 

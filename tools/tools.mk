@@ -29,6 +29,12 @@ ROUTER = laypnr -exit -no_init -threads $(THREADS)
 SIMULATE = poppy sim
 VERILATE = poppy verilate
 
+# simulator, for the own checks, which start every register and memory at X:
+# $(CHECK_SIMULATE) -f FILES.f --top TOP, and for netlists with the kit's cell
+# models, whose specify blocks are left out, $(CHECK_SIMULATE_GATES)
+CHECK_SIMULATE = poppy sim --threads $(THREADS)
+CHECK_SIMULATE_GATES = poppy sim --threads $(THREADS) -nospecify
+
 # synthesis
 define run_synthesis
 	@echo "synthesis: $(TOP) from $(words $(RTL_FILES)) files, $(THREADS) threads, log in $(SYNTH_RUN)/synth.log"

@@ -18,8 +18,6 @@ set west_edge_width 12.0
 set fences [list \
     [list west_edge {u_ring u_ring_rst_sync u_core_rst_sync u_cfg} middle \
         [list [list 0 $west_pin_start $west_edge_width $west_pin_end]]] \
-    [list write_buffer {u_wbuf} fixed \
-        [list [list $gap_x 0 [expr {$gap_x + $centre_gap}] $band_y]]] \
     [list group_west {u_group_west} north \
         [list [list $channel_x0 $channel_north_y [expr {$channel_x0 + $pair_channel}] $bank_height] \
               [list $channel_x1 $channel_north_y [expr {$channel_x1 + $pair_channel}] $bank_height]]] \

@@ -9,8 +9,6 @@ module btb_conflict_unit
   input  logic head_valid,
   input  request_t head,
   output logic pop,
-  output logic [41:0] query_block [3],
-  input  forward_t query_forward [3],
   input  logic read_offer,
   input  logic [2:0] read_bank,
   input  logic [7:0] read_row,
@@ -26,7 +24,6 @@ module btb_conflict_unit
   output logic [127:0] bank_write_data,
   output lane_t issue_lane [2],
   output logic [7:0] issue_bank [2],
-  output forward_t issue_forward [2],
   output logic [7:0] read_select,
   output logic idle
 );
@@ -70,7 +67,7 @@ module btb_conflict_unit
   assign pop = head_valid && !head_waits;
   assign hold_load = lane_b_first || lane_b_second || (!held_valid && head_valid && split);
 
-  // Keep a second copy of the valid bit to steer the 860-bit lane A muxes,
+  // Keep a second copy of the valid bit to steer the 61-bit lane A muxes,
   // so that their fanout stays off the bank address and enable path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -107,7 +104,6 @@ module btb_conflict_unit
   end
 
   assign issue_bank[0] = select_held | ({8{!held_valid && head_valid}} & head_block[0].bank);
-  assign issue_forward[0] = held_steer ? query_forward[0] : query_forward[1];
 
   // lane B: a head block beside the held one, or head block 1 of a pair
   always_comb begin
@@ -120,12 +116,6 @@ module btb_conflict_unit
   end
 
   assign issue_bank[1] = ({8{lane_b_first}} & head_block[0].bank) | select_second;
-  assign issue_forward[1] = lane_b_first ? query_forward[1] : query_forward[2];
-
-  // write-buffer snapshot queries
-  assign query_block[0] = held.address;
-  assign query_block[1] = head_block[0].address;
-  assign query_block[2] = head_block[1].address;
 
   // grant the buffer the banks the lanes leave idle
   always_comb begin

@@ -7,12 +7,13 @@ module btb_crossbar
   input  logic scan_en,
   input  lane_t issue_lane [2],
   input  logic issue_east [2],
-  input  forward_t issue_forward [2],
   input  logic issue_read_east,
   input  logic [127:0] west_row [2],
   input  logic [127:0] east_row [2],
   input  logic [127:0] west_read_row,
   input  logic [127:0] east_read_row,
+  output logic [41:0] query_block [2],
+  input  forward_t query_forward [2],
   output lane_t lane [2],
   output logic [127:0] row [2],
   output forward_t forward [2],
@@ -31,7 +32,6 @@ module btb_crossbar
     lane_t compare_lane;
     logic read_east;
     logic cross_east;
-    forward_t read_forward;
     forward_t cross_forward;
     forward_t compare_forward;
     logic [127:0] compare_row;
@@ -66,17 +66,20 @@ module btb_crossbar
     always_ff @(posedge read_clock) begin
       read_lane <= issue_lane[index];
       read_east <= issue_east[index];
-      read_forward <= issue_forward[index];
       if (!rst_n) begin
         read_lane.valid <= 1'b0;
       end
     end
 
+    // The write buffer takes the snapshot from the read stage's block, as the
+    // buffer stood at the start of the issue cycle.
+    assign query_block[index] = read_lane.address;
+
     // cross stage
     always_ff @(posedge cross_clock) begin
       cross_lane <= read_lane;
       cross_east <= read_east;
-      cross_forward <= read_forward;
+      cross_forward <= query_forward[index];
       if (!rst_n) begin
         cross_lane.valid <= 1'b0;
       end

@@ -16,8 +16,8 @@ module btb_write_buffer
   input  logic train_accept,
   output logic room,
   output logic empty,
-  input  logic [41:0] query_block [3],
-  output forward_t query_forward [3],
+  input  logic [41:0] query_block [2],
+  output forward_t query_forward [2],
   output logic read_offer,
   output logic [2:0] read_bank,
   output logic [7:0] read_row,
@@ -70,6 +70,7 @@ module btb_write_buffer
   logic [45:0] entry_pc [ENTRIES];
   logic [10:0] entry_index [ENTRIES];
   forward_slot_t entry_view [ENTRIES];
+  forward_slot_t entry_past [ENTRIES];
 
   logic [ENTRIES-1:0] match;
   logic match_any;
@@ -77,6 +78,8 @@ module btb_write_buffer
   logic merge_kill;
   logic merge_fresh;
   logic [7:0] merge_map;
+  logic [2:0] merge_kind;
+  logic [35:0] merge_target;
   logic merged_kill;
   logic merged_fresh;
   logic [7:0] merged_map;
@@ -85,10 +88,16 @@ module btb_write_buffer
   logic [7:0] created_map;
   logic write_hit;
   logic write_takeover;
+  logic do_merge;
   logic do_allocate;
   logic [ENTRIES-1:0] entry_allocate;
   logic [ENTRIES-1:0] entry_release;
   logic [ENTRIES-1:0] entry_claim;
+  logic [ENTRIES-1:0] entry_change;
+
+  logic [ENTRIES-1:0] changed_entry;
+  logic changed_valid;
+  forward_slot_t changed_fields;
 
   logic [1:0] slot_busy;
   logic [1:0] slot_phase [2];
@@ -184,10 +193,14 @@ module btb_write_buffer
     merge_kill = 1'b0;
     merge_fresh = 1'b0;
     merge_map = 8'd0;
+    merge_kind = 3'd0;
+    merge_target = 36'd0;
     for (int i = 0; i < ENTRIES; i++) begin
       merge_kill = merge_kill | (match[i] & entry_view[i].kill);
       merge_fresh = merge_fresh | (match[i] & entry_view[i].fresh);
       merge_map = merge_map | ({8{match[i]}} & entry_view[i].map);
+      merge_kind = merge_kind | ({3{match[i]}} & entry_view[i].kind);
+      merge_target = merge_target | ({36{match[i]}} & entry_view[i].target);
     end
   end
 
@@ -215,10 +228,12 @@ module btb_write_buffer
   // its PC takes a new entry when the write is granted and merges otherwise.
   assign write_hit = update_valid & write_offer & |(match & write_entry);
   assign write_takeover = write_hit & write_grant;
+  assign do_merge = update_valid & match_any & ~write_takeover;
   assign do_allocate = update_valid & (~match_any | write_takeover);
   assign entry_allocate = {ENTRIES{do_allocate}} & free_first;
   assign entry_release = {ENTRIES{write_grant}} & write_entry;
   assign entry_claim = {ENTRIES{read_grant}} & read_entry;
+  assign entry_change = ({ENTRIES{do_merge}} & match) | entry_allocate;
 
   // entry states
   always_ff @(posedge clk) begin
@@ -287,12 +302,45 @@ module btb_write_buffer
     assign entry_view[i] = '{valid: entry_valid[i], kill: kill, fresh: fresh, map: map, kind: kind, target: target};
   end
 
-  // forward snapshot for the three blocks
-  for (genvar q = 0; q < 3; q++) begin : g_query
+  // snapshot undo register
+  // The lanes compare in the cycle after their issue cycle, against the
+  // entries as they stood at its start, so the entry that a merge or an
+  // allocation changed at the last edge is shown with its previous fields.
+  // An entry freed by a write needs no undo, because the write was granted
+  // only on a bank that no lane used, and so no lane block of that cycle
+  // lies in its PC's block. PCs never change on a valid entry.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      changed_entry <= '0;
+    end else begin
+      changed_entry <= entry_change;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update_valid) begin
+      changed_valid <= do_merge;
+      changed_fields <= '{valid: 1'b1, kill: merge_kill, fresh: merge_fresh, map: merge_map, kind: merge_kind, target: merge_target};
+    end
+  end
+
+  // entries at the start of the previous cycle
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_past
+    always_comb begin
+      entry_past[i] = entry_view[i];
+      if (changed_entry[i]) begin
+        entry_past[i] = changed_fields;
+        entry_past[i].valid = changed_valid;
+      end
+    end
+  end
+
+  // snapshot for the two lanes
+  for (genvar q = 0; q < 2; q++) begin : g_query
     btb_wb_forward u_forward (
       .block(query_block[q]),
       .entry_pc(entry_pc),
-      .entry_view(entry_view),
+      .entry_view(entry_past),
       .forward(query_forward[q])
     );
   end

@@ -96,8 +96,6 @@ module carmine_btb
   logic head_valid;
   request_t head;
   logic pop;
-  logic [41:0] query_block [3];
-  forward_t query_forward [3];
   logic read_offer;
   logic [2:0] read_bank;
   logic [7:0] read_row;
@@ -109,7 +107,6 @@ module carmine_btb
   logic write_grant;
   lane_t issue_lane [2];
   logic [7:0] issue_bank [2];
-  forward_t issue_forward [2];
   logic [7:0] read_select;
 
   // banks and crossbar
@@ -123,6 +120,8 @@ module carmine_btb
   logic [127:0] west_read_row;
   logic [127:0] east_read_row;
   logic issue_east [2];
+  logic [41:0] query_block [2];
+  forward_t query_forward [2];
   lane_t lane [2];
   logic [127:0] lane_row [2];
   forward_t lane_forward [2];
@@ -317,8 +316,6 @@ module carmine_btb
     .head_valid(head_valid),
     .head(head),
     .pop(pop),
-    .query_block(query_block),
-    .query_forward(query_forward),
     .read_offer(read_offer),
     .read_bank(read_bank),
     .read_row(read_row),
@@ -334,7 +331,6 @@ module carmine_btb
     .bank_write_data(bank_write_data),
     .issue_lane(issue_lane),
     .issue_bank(issue_bank),
-    .issue_forward(issue_forward),
     .read_select(read_select),
     .idle(conflict_idle)
   );
@@ -388,12 +384,13 @@ module carmine_btb
     .scan_en(scan_en),
     .issue_lane(issue_lane),
     .issue_east(issue_east),
-    .issue_forward(issue_forward),
     .issue_read_east(|read_select[7:4]),
     .west_row(west_row),
     .east_row(east_row),
     .west_read_row(west_read_row),
     .east_read_row(east_read_row),
+    .query_block(query_block),
+    .query_forward(query_forward),
     .lane(lane),
     .row(lane_row),
     .forward(lane_forward),

@@ -135,11 +135,12 @@ train_context    in   8       Context, not used by the base revision
 ================ ==== ======= ================================================
 
 An update accepted in cycle *t* is held in the training input register in cycle
-*t* + 1 and enters the write buffer at the end of *t* + 1. ``train_ready`` is
-high in cycle *t* when the core is out of reset, no clear sweep or
-configuration change is in progress, and the number of free buffer entries at
-the start of *t* is greater than the number of updates (zero or one) waiting in
-the input register. With ``btb_enable`` clear, updates are accepted and
+*t* + 1, where its PC is compared with the buffer's entries, waits in the match
+register in cycle *t* + 2 and enters the write buffer at the end of *t* + 2.
+``train_ready`` is high in cycle *t* when the core is out of reset, no clear
+sweep or configuration change is in progress, and the number of free buffer
+entries at the start of *t* is greater than the number of updates (zero to two)
+waiting in the input and match registers. With ``btb_enable`` clear, updates are accepted and
 dropped.
 
 Ring port
@@ -308,7 +309,7 @@ with one step, ``map'[h] = step(map[h])``, where step is ``min(h + 1, 3)`` when
 taken and ``max(h - 1, 0)`` when not. A new entry starts with kill and fresh
 clear and the identity map, and then takes its first update.
 
-At the end of the cycle in which an update waits in the input register, it
+At the end of the cycle in which an update waits in the match register, it
 merges into the entry that holds its PC, or else takes the lowest-numbered
 entry that is free at the start of that cycle. If the entry that holds its PC is
 written to its bank in that same cycle, the update takes a new entry instead,
@@ -341,7 +342,7 @@ Visibility
 ~~~~~~~~~~
 
 An update accepted in cycle *t* is seen by every block that issues in cycle
-*t* + 2 or later, and by no block that issues earlier. The row and the snapshot
+*t* + 3 or later, and by no block that issues earlier. The row and the snapshot
 are taken in the same cycle, and a bank never reads and writes in one cycle, so
 a block sees each update once, either in its row or in the snapshot.
 
@@ -401,7 +402,7 @@ A captured configuration is applied once the core is drained. From the cycle
 after the capture, ``lookup_ready`` and ``train_ready`` are low. The core
 applies the configuration in the first cycle that starts with the queue, the
 holding register, the lanes, the response registers, the training input
-register and the write buffer all empty, and the ready outputs can be high
+and match registers and the write buffer all empty, and the ready outputs can be high
 again from the next cycle. Applying it clears the L0 at the end of that cycle
 and, when either seed changes and no sweep is running, starts a clear sweep. A
 running sweep does not delay the apply, and it goes on to its last row. A
@@ -416,12 +417,12 @@ Cases where requests meet
 Case                                          Outcome
 ============================================= =================================
 A lookup and an update of the same branch     The update is seen by blocks that
-                                              issue from cycle *t* + 2 on
+                                              issue from cycle *t* + 3 on
 Two updates to one PC                         Both take effect, in order of
                                               acceptance, in one entry or in
                                               two read-modify-writes
 An update to a PC whose entry is written in   It takes a new entry, so it is
-the cycle it waits in the input register      neither lost nor applied twice
+the cycle it waits in the match register      neither lost nor applied twice
 An update merging into an entry that is       It is written with the entry at
 reading or holding                            the write cycle, so it is kept
 Two blocks of one request on one bank         Block 0 first, block 1 a cycle

@@ -150,6 +150,7 @@ package btb_ref_model_pkg;
 
     // training
     update_t     input_reg;
+    update_t     match_reg;
     wb_entry_t   wb [WB_ENTRIES];
     int          wb_pointer;
 
@@ -301,6 +302,7 @@ package btb_ref_model_pkg;
       response_id = 0;
       next_id = 0;
       input_reg = '0;
+      match_reg = '0;
       foreach (wb[i]) wb[i] = '0;
       wb_pointer = 0;
       clear_l0();
@@ -531,7 +533,7 @@ package btb_ref_model_pkg;
 
     function bit drained();
       if (queue_ids.size() != 0 || held_valid || response_ids.size() != 0 || response_valid) return 0;
-      if (input_reg.valid) return 0;
+      if (input_reg.valid || match_reg.valid) return 0;
       foreach (wb[i]) if (wb[i].valid) return 0;
       return 1;
     endfunction
@@ -711,14 +713,14 @@ package btb_ref_model_pkg;
         end
       end
 
-      // training input register into the buffer
+      // match register into the buffer
       begin
         int merge_index;
         int free_index;
         merge_index = -1;
         free_index = -1;
         foreach (wb[i]) begin
-          if (wb[i].valid && wb[i].pc == input_reg.pc) merge_index = i;
+          if (wb[i].valid && wb[i].pc == match_reg.pc) merge_index = i;
           if (!wb[i].valid && free_index < 0) free_index = i;
         end
 
@@ -741,7 +743,7 @@ package btb_ref_model_pkg;
           last_write_cycle = cycle;
         end
 
-        if (input_reg.valid && control[0]) begin
+        if (match_reg.valid && control[0]) begin
           if (merge_index >= 0 && merge_index == write_index) begin
             merge_index = -1;
             note_case("update_in_write_cycle");
@@ -753,20 +755,21 @@ package btb_ref_model_pkg;
             end else begin
               note_case("merge_into_waiting");
             end
-            apply_update(merge_index, input_reg);
+            apply_update(merge_index, match_reg);
           end else if (free_index < 0) begin
             note_case("update_lost_buffer_full");
           end else begin
             wb[free_index] = '0;
             wb[free_index].valid = 1;
-            wb[free_index].pc = input_reg.pc;
+            wb[free_index].pc = match_reg.pc;
             wb[free_index].map = MAP_IDENTITY;
-            apply_update(free_index, input_reg);
+            apply_update(free_index, match_reg);
           end
-        end else if (input_reg.valid) begin
+        end else if (match_reg.valid) begin
           note_case("update_dropped");
         end
       end
+      match_reg = input_reg;
       input_reg = '0;
       if (train_fire) begin
         input_reg.valid = 1;
@@ -876,7 +879,7 @@ package btb_ref_model_pkg;
 
       // ready outputs for the next cycle
       next.lookup_ready = !sweep_active && !pending && queue_ids.size() < 2;
-      next.train_ready = !sweep_active && !pending && free_entries() > (input_reg.valid ? 1 : 0);
+      next.train_ready = !sweep_active && !pending && free_entries() > (input_reg.valid ? 1 : 0) + (match_reg.valid ? 1 : 0);
       if (!next.lookup_ready && !sweep_active && !pending) note_case("queue_full");
       if (!next.train_ready && !sweep_active && !pending) note_case("buffer_full");
       out_reg = next;

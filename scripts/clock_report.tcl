@@ -1,0 +1,198 @@
+# Clock insertion and skew report
+
+set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+source $flow_dir/settings/common.tcl
+
+proc stop {message} {
+    puts "clock_report: FAIL $message"
+    exit 1
+}
+foreach name {CLOCK_DEF CLOCK_SDC CLOCK_CORNER CLOCK_RESULT} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        stop "$name is not set"
+    }
+}
+foreach name {CLOCK_DEF CLOCK_SDC} {
+    if {![file exists $::env($name)]} {
+        stop "$::env($name) does not exist"
+    }
+}
+set corner $::env(CLOCK_CORNER)
+if {$corner ni {SS TT FF}} {
+    stop "corner $corner is not SS, TT or FF"
+}
+
+# Read the layout
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+read_lef $macro_lef
+read_def $::env(CLOCK_DEF)
+set block [ord::get_db_block]
+
+# Decide between a routed layout and a placed one
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+set propagate [expr {$routed || ([info exists ::env(CLOCK_PROPAGATE)] && $::env(CLOCK_PROPAGATE) eq "1")}]
+
+# An ideal clock reaches every sink at its edge, so there is nothing to measure
+if {!$propagate} {
+    set result [open $::env(CLOCK_RESULT) w]
+    puts $result "FAIL $corner ideal clocks, no tree"
+    close $result
+    stop "$corner: $::env(CLOCK_DEF) is not routed, so its clocks are ideal and give no insertion delay or skew to judge"
+}
+set ::clock_tree_built 1
+
+# Read the cells of one corner. The SRAM has a single view for every corner.
+set libs {}
+foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+        set found [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]
+        if {[llength $found] != 1} {
+            stop "[llength $found] Liberty files for $group $vt at $corner"
+        }
+        lappend libs {*}$found
+    }
+}
+foreach lib $libs {
+    read_liberty $lib
+}
+read_liberty $macro_lib
+read_sdc $::env(CLOCK_SDC)
+if {$routed} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    set layout "routed, extracted parasitics"
+} else {
+    source $rc_script
+    estimate_parasitics -placement
+    set layout "placed, clocks propagated on estimated wires"
+}
+puts "clock_report: $::env(CLOCK_DEF) at $corner ($layout)"
+
+# Find the registers on port paths, from the ports that carry budgets
+set inputs [get_ports -quiet {lookup_* train_* ring_in_*} -filter "direction == input"]
+set outputs [get_ports -quiet {lookup_ready train_ready pred_* ring_out_*} -filter "direction == output"]
+set flops [dict create]
+foreach cell [all_registers -cells -edge_triggered] {
+    if {![get_property $cell is_macro]} {
+        dict set flops [get_full_name $cell] 1
+    }
+}
+set port_cells [dict create]
+foreach cell [concat [get_fanout -from $inputs -flat -endpoints_only -only_cells] \
+        [get_fanin -to $outputs -flat -startpoints_only -only_cells]] {
+    set name [get_full_name $cell]
+    if {[dict exists $flops $name]} {
+        dict set port_cells $name 1
+    }
+}
+puts "clock_report: [dict size $port_cells] registers on port paths"
+if {![dict size $port_cells]} {
+    stop "no register found on a port path"
+}
+
+# Latency of a clock pin, midway between its early and late rising arrival
+proc latency {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq "" || $early < -1e20 || $late > 1e20} {
+        return ""
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+set limit_share [expr {[info exists ::env(CLOCK_LIMIT_SHARE)] ? $::env(CLOCK_LIMIT_SHARE) : 0.05}]
+set limit_floor [expr {[info exists ::env(CLOCK_LIMIT_PS)] ? $::env(CLOCK_LIMIT_PS) : 30.0}]
+set result [open $::env(CLOCK_RESULT) w]
+set failures 0
+
+foreach clock {core_clk ring_clk} {
+    set period [get_property [get_clocks $clock] period]
+    set bar [expr {max($limit_share * $period, $limit_floor)}]
+
+    # Gather every flop clock pin of this clock, without macros and clock gates
+    set sinks [dict create]
+    set missing 0
+    foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
+        set cell [get_cells -of_objects $pin]
+        if {![dict exists $flops [get_full_name $cell]]} {
+            continue
+        }
+        set value [latency $pin]
+        if {$value eq ""} {
+            incr missing
+            continue
+        }
+        dict set sinks [get_full_name $cell] $value
+    }
+    if {$missing || ![dict size $sinks]} {
+        stop "$clock: $missing clock pins without an arrival, [dict size $sinks] with one"
+    }
+    set values [dict values $sinks]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    puts [format "clock_report: %s %s: %d registers, insertion %.1f ps mean (%.1f to %.1f), skew %.1f ps" \
+        $corner $clock [llength $values] $mean $low $high [expr {$high - $low}]]
+    puts $result [format "%s %s registers %d insertion_mean_ps %.1f insertion_min_ps %.1f insertion_max_ps %.1f skew_ps %.1f" \
+        $corner $clock [llength $values] $mean $low $high [expr {$high - $low}]]
+
+    # Hold the port registers and the SRAM clock pins to the mean
+    set groups [dict create]
+    dict for {name value} $sinks {
+        if {[dict exists $port_cells $name]} {
+            dict set groups "port registers" $name $value
+        }
+    }
+    if {$clock eq "core_clk"} {
+        foreach pin [get_pins -quiet -hierarchical g_bank*/clk] {
+            set value [latency $pin]
+            if {$value eq ""} {
+                stop "SRAM pin [get_full_name $pin] has no arrival"
+            }
+            dict set groups "SRAM pins" [get_full_name $pin] $value
+        }
+        if {[dict size [dict get $groups "SRAM pins"]] != 8} {
+            stop "[dict size [dict get $groups {SRAM pins}]] SRAM clock pins found, not 8"
+        }
+    }
+    dict for {group members} $groups {
+        set worst 0.0
+        set worst_name ""
+        set over 0
+        set group_values [dict values $members]
+        dict for {name value} $members {
+            set offset [expr {abs($value - $mean)}]
+            if {$offset > $bar} {
+                incr over
+            }
+            if {$offset >= $worst} {
+                set worst $offset
+                set worst_name $name
+            }
+        }
+        set verdict [expr {$over ? "FAIL" : "PASS"}]
+        if {$over} {
+            incr failures
+        }
+        set line [format "%s %s %s: %d, insertion %.1f to %.1f ps, worst %.1f ps from the mean at %s, limit %.1f ps, %d over" \
+            $corner $clock $group [dict size $members] [tcl::mathfunc::min {*}$group_values] \
+            [tcl::mathfunc::max {*}$group_values] $worst $worst_name $bar $over]
+        puts "clock_report: $verdict $line"
+        puts $result "$verdict $line"
+    }
+}
+close $result
+
+if {$failures} {
+    puts "clock_report: FAIL $corner: $failures groups off the mean"
+    exit 1
+}
+puts "clock_report: PASS $corner"

@@ -1,0 +1,116 @@
+# Own checks
+
+CHECKS_DIR := build/checks
+FINAL_NETLIST ?= $(BUILD)/final/$(TOP).v
+FINAL_DEF ?= $(BUILD)/final/$(TOP).def
+
+# The final layout once it exists, else the placed one
+CHECKED_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(PLACE_NETLIST))
+CHECKED_DEF ?= $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(PLACE_DEF))
+SCAN_CHAIN_LIST ?= $(PLACE_DIR)/scan_chains.txt
+
+.PHONY: own-checks scan-sim xprop-sim vt-share clock-report \
+	scan-sim-bad xprop-sim-bad vt-share-bad clock-report-bad
+
+own-checks:
+	@failed=0; \
+	for check in scan-sim xprop-sim vt-share clock-report; do \
+		if $(MAKE) --no-print-directory $$check; then \
+			echo "own-checks: $$check passed"; \
+		else \
+			echo "own-checks: $$check FAILED"; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "own-checks: $$((4 - failed)) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Kit cell models under the flavour names of the netlist. The kit ships RVT
+# models only, and the flavours share their function.
+KIT_CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+CELL_MODELS := $(CHECKS_DIR)/cells/asap7sc7p5t_L.v $(CHECKS_DIR)/cells/asap7sc7p5t_SL.v
+$(CHECKS_DIR)/cells/asap7sc7p5t_%.v:
+	@test -n "$(KIT_CELL_MODELS)" || { echo "checks: no cell models under $(FLOW_HOME)"; exit 1; }
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(KIT_CELL_MODELS) > $@
+
+CHECK_ENV = OPENROAD="$(OPENROAD)" SIMULATE_RTL="$(CHECK_SIMULATE)" \
+	SIMULATE_GATES="$(CHECK_SIMULATE_GATES)" CELL_MODELS="$(CELL_MODELS)"
+
+# scan shift through every chain
+scan-sim: $(CELL_MODELS)
+	$(CHECK_ENV) scripts/scan_shift.sh $(CHECKED_NETLIST) $(SCAN_CHAIN_LIST) $(CHECKS_DIR)/scan
+
+# Two flops of chain 3 swapped in a copy of the netlist must fail that chain alone
+scan-sim-bad: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)/scan-bad
+	tclsh tests/cases/scan_swapped_flops.tcl $(CHECKED_NETLIST) $(SCAN_CHAIN_LIST) \
+		$(CHECKS_DIR)/scan-bad/swapped.v 3 100,400
+	@if $(CHECK_ENV) scripts/scan_shift.sh $(CHECKS_DIR)/scan-bad/swapped.v $(SCAN_CHAIN_LIST) \
+			$(CHECKS_DIR)/scan-bad/run > $(CHECKS_DIR)/scan-bad/run.log 2>&1; then \
+		cat $(CHECKS_DIR)/scan-bad/run.log; \
+		echo "scan-sim-bad: the check passed a netlist with swapped flops"; exit 1; \
+	fi; \
+	cat $(CHECKS_DIR)/scan-bad/run.log
+	@grep -q '^scan_shift: chain 3 length .* FAIL' $(CHECKS_DIR)/scan-bad/run.log && \
+		grep -q '^scan_shift: 15 passed, 1 failed$$' $(CHECKS_DIR)/scan-bad/run.log || \
+		{ echo "scan-sim-bad: the check did not fail on chain 3 alone"; exit 1; }
+	@echo "scan-sim-bad: the check failed on chain 3, as it must"
+
+# four states from X on the RTL, the synthesized netlist and the layout netlist
+xprop-sim: $(CELL_MODELS)
+	$(CHECK_ENV) scripts/xprop.sh rtl $(CHECKS_DIR)/xprop/rtl $(RTL_FILES)
+	$(CHECK_ENV) scripts/xprop.sh gates $(CHECKS_DIR)/xprop/synth $(SYNTH_NETLIST)
+	$(CHECK_ENV) scripts/xprop.sh gates $(CHECKS_DIR)/xprop/layout $(CHECKED_NETLIST)
+
+# The half-response valid without its reset must leave controls unknown
+XPROP_BAD_DIR := $(CHECKS_DIR)/xprop-bad
+xprop-sim-bad:
+	@rm -rf $(XPROP_BAD_DIR) && mkdir -p $(XPROP_BAD_DIR)
+	cp -r rtl $(XPROP_BAD_DIR)/rtl
+	patch -s -d $(XPROP_BAD_DIR) -p1 < tests/cases/xprop_half_valid_no_reset.patch
+	@if $(CHECK_ENV) scripts/xprop.sh rtl $(XPROP_BAD_DIR)/run $(addprefix $(XPROP_BAD_DIR)/,$(RTL_FILES)) \
+			> $(XPROP_BAD_DIR)/run.log 2>&1; then \
+		cat $(XPROP_BAD_DIR)/run.log; \
+		echo "xprop-sim-bad: the check passed a valid flop without its reset"; exit 1; \
+	fi; \
+	cat $(XPROP_BAD_DIR)/run.log
+	@grep -q '^xprop: power-up .* known controls FAIL' $(XPROP_BAD_DIR)/run.log || \
+		{ echo "xprop-sim-bad: the check did not find the unknown controls after power-up"; exit 1; }
+	@echo "xprop-sim-bad: the check failed on the unknown controls, as it must"
+
+# SLVT share of the layout netlist
+vt-share:
+	tclsh scripts/vt_share.tcl $(CHECKED_NETLIST)
+
+vt-share-bad:
+	@if tclsh scripts/vt_share.tcl tests/cases/vt_share_over.v; then \
+		echo "vt-share-bad: the check passed 40 % SLVT"; exit 1; \
+	fi
+	@echo "vt-share-bad: the check failed on 40 % SLVT, as it must"
+
+# clock insertion and skew at each corner, one corner a session
+CLOCK_CORNERS := SS TT FF
+CLOCK_SDC ?= constraints/func.sdc
+clock_run = mkdir -p $(2) && CLOCK_DEF=$(CHECKED_DEF) CLOCK_SDC=$(CLOCK_SDC) CLOCK_CORNER=$(1) \
+	CLOCK_RESULT=$(2)/$(1).txt $(3) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	-log $(2)/$(1).log scripts/clock_report.tcl > /dev/null 2>&1; status=$$?; \
+	grep '^clock_report:' $(2)/$(1).log || tail -n 5 $(2)/$(1).log
+
+clock-report:
+	@failed=0; \
+	for corner in $(CLOCK_CORNERS); do \
+		$(call clock_run,$$corner,$(CHECKS_DIR)/clock,); \
+		test $$status -eq 0 || failed=$$((failed + 1)); \
+	done; \
+	echo "clock-report: $$((3 - failed)) corners passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# A limit of 1 ps must fail the ring_clk port registers, which meet the
+# specification's limit. The clocks are propagated on the placed layout too,
+# so that the target can run before the layout is routed.
+clock-report-bad:
+	@$(call clock_run,SS,$(CHECKS_DIR)/clock-bad,CLOCK_PROPAGATE=1 CLOCK_LIMIT_SHARE=0 CLOCK_LIMIT_PS=1); \
+	if [ $$status -eq 0 ]; then echo "clock-report-bad: the report passed a 1 ps limit"; exit 1; fi
+	@grep -q '^clock_report: FAIL SS ring_clk port registers: .* limit 1.0 ps' $(CHECKS_DIR)/clock-bad/SS.log || \
+		{ echo "clock-report-bad: the report did not hold the ring_clk port registers to the tightened limit"; exit 1; }
+	@echo "clock-report-bad: the report failed on the tightened limit, as it must"

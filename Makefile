@@ -124,3 +124,4 @@ clean:
 	rm -rf $(BUILD) build/signoff-bench
 
 FORCE:
+-include scripts/checks.mk

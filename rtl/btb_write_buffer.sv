@@ -57,13 +57,25 @@ module btb_write_buffer
   endfunction
 
   logic input_valid;
-  logic update_valid;
   logic input_taken;
   logic [45:0] input_pc;
   logic [45:0] input_target;
   logic [2:0] input_type;
-  logic [10:0] input_index;
-  logic input_far;
+  logic [ENTRIES-1:0] input_hit;
+  logic [ENTRIES-1:0] input_kept;
+  logic input_kept_any;
+  logic input_same;
+
+  logic match_valid;
+  logic update_valid;
+  logic match_taken;
+  logic [45:0] match_pc;
+  logic [35:0] match_target;
+  logic [2:0] match_type;
+  logic [10:0] match_index;
+  logic match_far;
+  logic [ENTRIES-1:0] match;
+  logic match_none;
 
   logic [ENTRIES-1:0] entry_valid;
   logic [ENTRIES-1:0] entry_busy;
@@ -72,8 +84,6 @@ module btb_write_buffer
   forward_slot_t entry_view [ENTRIES];
   forward_slot_t entry_past [ENTRIES];
 
-  logic [ENTRIES-1:0] match;
-  logic match_any;
   logic [ENTRIES-1:0] free_first;
   logic merge_kill;
   logic merge_fresh;
@@ -152,6 +162,9 @@ module btb_write_buffer
   logic allocate_always;
   logic [4:0] free_after;
   logic free_extra;
+  logic room_if_none;
+  logic room_if_accept;
+  logic room_if_free;
 
   // training input register
   always_ff @(posedge clk) begin
@@ -162,7 +175,7 @@ module btb_write_buffer
     end
   end
 
-  // The data is consumed in the next cycle, so it loads whenever an update is
+  // The data is moved on in the next cycle, so it loads whenever an update is
   // presented and the late accept reaches only the valid bit.
   always_ff @(posedge clk) begin
     if (train_valid) begin
@@ -173,19 +186,43 @@ module btb_write_buffer
     end
   end
 
-  // With the buffer disabled the update is dropped as it leaves the register.
-  assign update_valid = input_valid & cfg_btb_enable;
-
-  // hash the waiting update
-  assign input_index = btb_index(input_pc[45:4], cfg_index_seed);
-  assign input_far = input_target[45:36] != input_pc[45:36];
-
-  // find the entry of its PC
-  for (genvar i = 0; i < ENTRIES; i++) begin : g_match
-    assign match[i] = entry_valid[i] & (entry_pc[i] == input_pc);
+  // compare the waiting PC with every entry
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_compare
+    assign input_hit[i] = entry_valid[i] & (entry_pc[i] == input_pc);
   end
 
-  assign match_any = |match;
+  // Correct the match for the edge that ends this cycle: an entry freed by a
+  // granted write loses its bit, and the entry that the update ahead
+  // allocates gains one when the two PCs are equal.
+  assign input_kept = input_hit & ~entry_release;
+  assign input_kept_any = |(input_hit & ~write_entry) | (~write_grant & |(input_hit & write_entry));
+  assign input_same = input_pc == match_pc;
+
+  // match register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      match_valid <= 1'b0;
+    end else begin
+      match_valid <= input_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (input_valid) begin
+      match_taken <= input_taken;
+      match_pc <= input_pc;
+      match_target <= input_target[35:0];
+      match_type <= input_type;
+      match_index <= btb_index(input_pc[45:4], cfg_index_seed);
+      match_far <= input_target[45:36] != input_pc[45:36];
+      match <= input_kept | (entry_allocate & {ENTRIES{input_same}});
+      match_none <= ~input_kept_any & ~(do_allocate & input_same);
+    end
+  end
+
+  // With the buffer disabled the update is dropped as it leaves the register.
+  assign update_valid = match_valid & cfg_btb_enable;
+
   assign free_first = lowest_set(~entry_valid);
 
   // read the matching entry
@@ -206,7 +243,7 @@ module btb_write_buffer
 
   // apply the update to that entry and to a new one
   always_comb begin
-    if (input_far) begin
+    if (match_far) begin
       merged_kill = 1'b1;
       merged_fresh = 1'b1;
       merged_map = MAP_IDENTITY;
@@ -216,10 +253,10 @@ module btb_write_buffer
     end else begin
       merged_kill = 1'b0;
       merged_fresh = merge_fresh | merge_kill;
-      merged_map = map_step(merge_map, input_taken);
+      merged_map = map_step(merge_map, match_taken);
       created_kill = 1'b0;
       created_fresh = 1'b0;
-      created_map = map_step(MAP_IDENTITY, input_taken);
+      created_map = map_step(MAP_IDENTITY, match_taken);
     end
   end
 
@@ -228,8 +265,8 @@ module btb_write_buffer
   // its PC takes a new entry when the write is granted and merges otherwise.
   assign write_hit = update_valid & write_offer & |(match & write_entry);
   assign write_takeover = write_hit & write_grant;
-  assign do_merge = update_valid & match_any & ~write_takeover;
-  assign do_allocate = update_valid & (~match_any | write_takeover);
+  assign do_merge = update_valid & ~match_none & ~write_takeover;
+  assign do_allocate = update_valid & (match_none | write_takeover);
   assign entry_allocate = {ENTRIES{do_allocate}} & free_first;
   assign entry_release = {ENTRIES{write_grant}} & write_entry;
   assign entry_claim = {ENTRIES{read_grant}} & read_entry;
@@ -272,8 +309,8 @@ module btb_write_buffer
 
     always_ff @(posedge entry_clk) begin
       if (free_first[i]) begin
-        pc <= input_pc;
-        index <= input_index;
+        pc <= match_pc;
+        index <= match_index;
       end
     end
 
@@ -291,9 +328,9 @@ module btb_write_buffer
 
     // A far update keeps the type and target of the last near one.
     always_ff @(posedge entry_clk) begin
-      if (free_first[i] || !input_far) begin
-        kind <= input_type;
-        target <= input_target[35:0];
+      if (free_first[i] || !match_far) begin
+        kind <= match_type;
+        target <= match_target;
       end
     end
 
@@ -439,9 +476,9 @@ module btb_write_buffer
     end
 
     always_ff @(posedge clk) begin
-      if (merged && !input_far) begin
-        kind <= input_type;
-        target <= input_target[35:0];
+      if (merged && !match_far) begin
+        kind <= match_type;
+        target <= match_target;
       end else if (!slot_busy[k]) begin
         kind <= claim_fields.kind;
         target <= claim_fields.target;
@@ -560,9 +597,9 @@ module btb_write_buffer
     assign same_read[i] = entry_index[i] == read_index;
   end
 
-  assign new_same_slot[0] = input_index == slot_index[0];
-  assign new_same_slot[1] = input_index == slot_index[1];
-  assign new_same_read = input_index == read_index;
+  assign new_same_slot[0] = match_index == slot_index[0];
+  assign new_same_slot[1] = match_index == slot_index[1];
+  assign new_same_read = match_index == read_index;
   assign read_after = read_number + 4'd1;
 
   // next read offer for each outcome of the two grants
@@ -594,7 +631,7 @@ module btb_write_buffer
     logic new_first;
     logic take_new;
 
-    assign allocated = update_valid & (~match_any | (write_hit & WRITE_GRANTED));
+    assign allocated = update_valid & (match_none | (write_hit & WRITE_GRANTED));
     assign released = WRITE_GRANTED ? write_entry : '0;
     assign busy_soon = (entry_busy & ~released) | (READ_GRANTED ? read_entry : '0);
 
@@ -632,7 +669,7 @@ module btb_write_buffer
     assign pick_found[g] = found | (allocated & new_ready);
     assign pick_choice[g] = take_new ? free_first : choice;
     assign pick_number[g] = take_new ? free_number : number;
-    assign pick_index[g] = take_new ? input_index : index;
+    assign pick_index[g] = take_new ? match_index : index;
   end
 
   assign grants = {read_grant, write_grant};
@@ -664,12 +701,15 @@ module btb_write_buffer
   end
 
   // free entries and room
-  // Room is decided from the count after this edge and the update taken at
-  // it. Only the write grant and the accept are late, so both are applied
-  // last.
-  assign allocate_always = update_valid & ~match_any;
+  // Room is decided from the count after this edge against the updates in
+  // both registers after it. Only the write grant and the accept are late, so
+  // the compares are made for each of their values and they select last.
+  assign allocate_always = update_valid & match_none;
   assign free_after = free_count - 5'(allocate_always);
   assign free_extra = write_grant & ~write_hit;
+  assign room_if_none = free_after > 5'(input_valid);
+  assign room_if_accept = free_after > 5'(input_valid) + 5'd1;
+  assign room_if_free = free_after >= 5'(input_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -683,13 +723,13 @@ module btb_write_buffer
     if (!rst_n) begin
       room <= 1'b1;
     end else if (free_extra) begin
-      room <= !train_accept || (free_after != 5'd0);
+      room <= train_accept ? room_if_none : room_if_free;
     end else begin
-      room <= train_accept ? (free_after > 5'd1) : (free_after != 5'd0);
+      room <= train_accept ? room_if_accept : room_if_none;
     end
   end
 
-  assign empty = ~|entry_valid & ~input_valid;
+  assign empty = ~|entry_valid & ~input_valid & ~match_valid;
 
   // protocol checks
   a_read_grant: assert property (@(posedge clk) disable iff (!rst_n) read_grant |-> read_offer);
@@ -699,5 +739,11 @@ module btb_write_buffer
   a_oldest: assert property (@(posedge clk) disable iff (!rst_n) (|slot_busy) |-> slot_busy[oldest]);
   a_write_oldest: assert property (@(posedge clk) disable iff (!rst_n) write_offer |-> (write_slot == oldest));
   a_free_entry: assert property (@(posedge clk) disable iff (!rst_n) do_allocate |-> (|free_first));
+  a_match_none: assert property (@(posedge clk) disable iff (!rst_n) match_valid |-> (match_none == !(|match)));
+
+  // The registered match must equal a compare with the entries of this cycle.
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_match_check
+    a_match_exact: assert property (@(posedge clk) disable iff (!rst_n) match_valid |-> (match[i] == (entry_valid[i] && entry_pc[i] == match_pc)));
+  end
 
 endmodule

@@ -106,7 +106,6 @@ module btb_write_buffer
   logic [ENTRIES-1:0] entry_change;
 
   logic [ENTRIES-1:0] changed_entry;
-  logic changed_valid;
   forward_slot_t changed_fields;
 
   logic [1:0] slot_busy;
@@ -356,20 +355,13 @@ module btb_write_buffer
 
   always_ff @(posedge clk) begin
     if (update_valid) begin
-      changed_valid <= do_merge;
-      changed_fields <= '{valid: 1'b1, kill: merge_kill, fresh: merge_fresh, map: merge_map, kind: merge_kind, target: merge_target};
+      changed_fields <= '{valid: do_merge, kill: merge_kill, fresh: merge_fresh, map: merge_map, kind: merge_kind, target: merge_target};
     end
   end
 
   // entries at the start of the previous cycle
   for (genvar i = 0; i < ENTRIES; i++) begin : g_past
-    always_comb begin
-      entry_past[i] = entry_view[i];
-      if (changed_entry[i]) begin
-        entry_past[i] = changed_fields;
-        entry_past[i].valid = changed_valid;
-      end
-    end
+    assign entry_past[i] = changed_entry[i] ? changed_fields : entry_view[i];
   end
 
   // snapshot for the two lanes

@@ -33,6 +33,20 @@ proc read_timing {} {
     set_dont_use $::dont_use
 }
 
+# Read the slow and fast corners, the SRAM's one view in both
+proc read_corners {} {
+    define_corners slow fast
+    foreach lib $::slow_libs {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::fast_libs {
+        read_liberty -corner fast $lib
+    }
+    read_liberty -corner slow $::macro_lib
+    read_liberty -corner fast $::macro_lib
+    set_dont_use $::dont_use
+}
+
 # Set routing layers and wire values
 proc set_layers {} {
     source $::rc_script

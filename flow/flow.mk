@@ -1,17 +1,21 @@
-# Layout stages through global placement
+# Layout stages
 
 PNR_WORK ?= build/pnr_work
 PNR_NETLIST ?= build/carmine_btb/synth/carmine_btb.v
 PNR_SDC ?= constraints/func.sdc
+PNR_FINAL ?= build/carmine_btb/final
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 
 PLACE_DIR := $(PNR_WORK)
 PLACE_DEF := $(PNR_WORK)/4_place.def
 PLACE_NETLIST := $(PNR_WORK)/4_place.v
+FINAL_DEF := $(PNR_FINAL)/carmine_btb.def
+FINAL_GDS := $(PNR_FINAL)/carmine_btb.gds
 export CHECK_DEF ?= $(PLACE_DEF)
 
 PNR_SETTINGS := flow/load.tcl flow/settings/common.tcl flow/settings/floorplan.tcl
-PNR_ENV = PNR_WORK=$(PNR_WORK) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC)
+PNR_ENV = PNR_WORK=$(PNR_WORK) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_FINAL=$(PNR_FINAL)
 # Run one stage script: $(call pnr_run,LOG,SCRIPT)
 define pnr_run
 	@test -n "$(ROUTER)" || { echo "flow.mk: ROUTER names no router"; exit 1; }
@@ -19,11 +23,11 @@ define pnr_run
 	@echo "flow: $(notdir $(1)) started, log in $(1).log"; start=$$(date +%s); \
 	$(PNR_ENV) $(ROUTER) -log $(1).log $(2) > /dev/null \
 		|| { tail -n 20 $(1).log; echo "flow: $(notdir $(1)) failed"; exit 1; }; \
-	grep -E '^(floorplan|scan|pdn|place|ir|congestion):' $(1).log || true; \
+	grep -E '^(floorplan|scan|pdn|place|ir|congestion|cts|route|eco):' $(1).log || true; \
 	echo "flow: $(notdir $(1)) took $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: floorplan powergrid place check-floorplan-case layout-picture ir-estimate congestion
+.PHONY: floorplan powergrid place cts route eco gds check-floorplan-case layout-picture final-picture ir-estimate congestion
 
 floorplan: $(PNR_WORK)/1_floorplan.odb
 powergrid: $(PNR_WORK)/3_pdn.odb
@@ -42,12 +46,36 @@ $(PNR_WORK)/4_place.odb $(PLACE_DEF) $(PLACE_NETLIST) &: flow/place.tcl $(PNR_WO
 		flow/scan_stitch.tcl flow/settings/place.tcl $(PNR_SETTINGS) $(PNR_SDC)
 	$(call pnr_run,$(basename $@),$<)
 
+cts: $(PNR_WORK)/5_cts.odb
+route: $(PNR_WORK)/6_route.odb
+eco: $(PNR_WORK)/7_eco.odb
+gds: $(FINAL_GDS)
+
+$(PNR_WORK)/5_cts.odb: flow/cts.tcl $(PNR_WORK)/4_place.odb flow/settings/cts.tcl $(PNR_SETTINGS) $(PNR_SDC)
+	$(call pnr_run,$(basename $@),$<)
+
+$(PNR_WORK)/6_route.odb: flow/route.tcl $(PNR_WORK)/5_cts.odb flow/write_final.tcl flow/settings/route.tcl \
+		flow/settings/cts.tcl $(PNR_SETTINGS) $(PNR_SDC)
+	$(call pnr_run,$(basename $@),$<)
+
+# The ECO stage rewrites the final layout, netlist and DEF in $(PNR_FINAL).
+$(PNR_WORK)/7_eco.odb: flow/eco.tcl $(PNR_WORK)/6_route.odb flow/write_final.tcl flow/settings/route.tcl \
+		flow/settings/cts.tcl $(PNR_SETTINGS) $(PNR_SDC)
+	$(call pnr_run,$(basename $@),$<)
+
+# Stream the final DEF with the cells' own layouts
+$(FINAL_GDS): flow/stream_gds.py $(PNR_WORK)/7_eco.odb flow/settings/common.tcl
+	@echo "gds: streaming $(FINAL_DEF)"
+	@FLOW_HOME=$(FLOW_HOME) $(KLAYOUT) -zz -r $< -rd def_=$(FINAL_DEF) -rd gds=$@ -rd settings=flow/settings/common.tcl \
+		> $(PNR_WORK)/gds.log 2>&1 || { tail -n 20 $(PNR_WORK)/gds.log; echo "gds: failed"; exit 1; }
+	@grep '^gds:' $(PNR_WORK)/gds.log
+
 # Estimate the static drop of the grid from the bumps, without a workload
 ir-estimate: flow/ir_estimate.tcl $(PNR_WORK)/4_place.odb flow/settings/pdn.tcl
 	$(call pnr_run,$(PNR_WORK)/ir_estimate,$<)
 
 # Route the placed design globally to see its congestion
-congestion: flow/congestion.tcl $(PNR_WORK)/4_place.odb
+congestion: flow/congestion.tcl $(PNR_WORK)/4_place.odb flow/settings/route.tcl
 	$(call pnr_run,$(PNR_WORK)/congestion,$<)
 
 # Show that the floorplan check fails on a pin moved to the east edge, and on nothing else
@@ -72,6 +100,11 @@ check-floorplan-case: $(PLACE_DEF)
 		grep -q "FAIL pin edges: .* 1 east; 1 misplaced (lookup_valid on east)" $(CASE_DIR)/fails_new.txt || \
 		{ echo "check-floorplan-case: the edit did not add exactly the east pin failure"; exit 1; }
 	@echo "check-floorplan-case: the check failed on the east pin, as it must"
+
+# Draw the final layout
+final-picture: $(PNR_WORK)/7_eco.odb
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(PNR_WORK)/final_layout.png QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit -no_init scripts/layout_picture.tcl
 
 # Draw the placed layout for the README
 layout-picture: $(PLACE_DEF)

@@ -682,6 +682,8 @@ module carmine_btb_tb;
     string  line;
     string  command;
     longint base;
+    int unsigned counts_at_start [string];
+    counts_at_start = model.coverage;
     file = $fopen(path, "r");
     if (file == 0) fail($sformatf("cannot open %s", path));
     $display("cycle %0d: sequence %s", cyc, path);
@@ -746,6 +748,13 @@ module carmine_btb_tb;
       end else if (command == "drain") begin
         drain();
         base = cyc + 4;
+      end else if (command == "expect") begin
+        string name;
+        if ($sscanf(line, "%s %s", command, name) != 2) fail($sformatf("%s:%0d: cannot read the line", path, line_number));
+        drain();
+        base = cyc + 4;
+        if (model.covered(name) <= (counts_at_start.exists(name) ? counts_at_start[name] : 0))
+          fail($sformatf("%s:%0d: the sequence did not reach the case %s", path, line_number, name));
       end else begin
         fail($sformatf("%s:%0d: unknown command %s", path, line_number, command));
       end

@@ -1263,6 +1263,65 @@ module carmine_btb_tb;
 
     // far targets and merges from a directed file
     run_sequence("tests/cases/forward_far.seq");
+
+    // every snapshot slot in both lanes and every issue shape
+    snapshot_slots();
+  endtask
+
+  // Both banks stay busy, so the entries stay in the buffer while their blocks pass through every lane shape.
+  task automatic snapshot_stream(logic [41:0] paired, logic [41:0] beside, logic [41:0] partner, int slot,
+                                 longint base);
+    logic [41:0] first [12];
+    logic [41:0] second [12];
+    first = '{beside, paired, block(2, 170), beside, block(2, 172), beside, partner, beside, beside, paired,
+              beside, block(3, 176)};
+    second = '{paired, beside, paired, block(2, 171), beside, paired, beside, paired, block(3, 174), partner,
+               block(3, 175), paired};
+    for (int k = 0; k < 12; k++) begin
+      int start;
+      start = (k % 3 == 0) ? 0 : (k % 3 == 1) ? slot : (slot == 15 ? 15 : slot + 1);
+      push_request(first[k], k % 2 == 0 ? start : 0, second[k], k % 2 == 1 ? start : 0, base + k);
+    end
+  endtask
+
+  task automatic snapshot_slots();
+    longint base;
+    for (int slot = 0; slot < 16; slot++) begin
+      logic [41:0] paired;
+      logic [41:0] beside;
+      logic [45:0] paired_pc;
+      logic [45:0] beside_pc;
+      paired = block(2, 100 + slot, 3);
+      beside = block(3, 100 + slot, 3);
+      paired_pc = branch_pc(paired, slot);
+      beside_pc = branch_pc(beside, slot);
+
+      // a new branch seen only in the snapshot
+      base = cyc + 4;
+      push_update(paired_pc, near(paired_pc), slot % 8, 1, base);
+      push_update(beside_pc, near(beside_pc), (slot + 3) % 8, 1, base + 1);
+      snapshot_stream(paired, beside, block(2, 100 + slot, 4), slot, base + 2);
+      drain();
+
+      // a not-taken update in the snapshot overrides the taken way in the row
+      base = cyc + 4;
+      push_update(paired_pc, near(paired_pc) + 46'h20, 7 - slot % 8, 0, base);
+      push_update(beside_pc, near(beside_pc) + 46'h20, slot % 8, 0, base + 1);
+      snapshot_stream(paired, beside, block(2, 100 + slot, 4), slot, base + 2);
+      drain();
+
+      // a kill in the snapshot hides the way, and a near update after it starts afresh
+      push_update(paired_pc, near(paired_pc), 1, 1);
+      push_update(beside_pc, near(beside_pc), 2, 1);
+      drain();
+      base = cyc + 4;
+      push_update(paired_pc, far(paired_pc), 3, 1, base);
+      push_update(beside_pc, far(beside_pc), 4, 1, base + 1);
+      if (slot % 2 == 1) push_update(beside_pc, near(beside_pc) + 46'h40, 5, 1, base + 6);
+      snapshot_stream(paired, beside, block(2, 100 + slot, 4), slot, base + 2);
+      drain();
+    end
+    expect_case("hit_from_buffer");
   endtask
 
   // back-pressure

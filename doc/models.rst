@@ -58,7 +58,10 @@ In each lane's issue cycle the model builds what the block sees of each of its
 PCs from the row and the write-buffer snapshot of that cycle, as the section
 Lookup result states. It compares that view (valid, hysteresis and target) with
 a reference that applies each accepted update one by one, two cycles after its
-acceptance, as the section Visibility states. A view that differs means an
+acceptance. The block has one more register stage on the training input (the
+match register), so its updates are seen three cycles after acceptance, as the
+section Visibility states. The extra stage only delays every update by one
+cycle and changes no order, so the model keeps a single input register. A view that differs means an
 update was seen twice, lost or seen too early.
 
 ============================ ===================================================

@@ -45,13 +45,15 @@ response is shown in cycle 5. The latency in the other cases is given in
      - issue
      - The conflict unit places up to two blocks on different banks into lanes A
        and B and drives address, chip enable and write enable of all eight
-       banks. The write buffer is granted the banks left idle. Each lane takes
-       its write-buffer snapshot. ``pred_l0_*`` is driven from the L0 register.
+       banks. The write buffer is granted the banks left idle. ``pred_l0_*`` is
+       driven from the L0 register.
    * - 2
      - read
      - The banks read. In each group of four banks the addressed bank's row is
        selected for lane A, lane B and the write buffer into the group
-       registers.
+       registers. Each lane's block is compared with the write-buffer entries as
+       they stood at the start of cycle 1, so the snapshot is the one of its
+       issue cycle, and the snapshot is registered.
    * - 3
      - cross
      - The group data travel to the north band, where the choice between the
@@ -67,6 +69,18 @@ response is shown in cycle 5. The latency in the other cases is given in
      - Once both halves of the oldest request are in, ``pred_*`` is driven from
        registers, and the L0 entry keyed by the previous request is filled,
        updated or invalidated.
+
+The snapshot is taken a cycle after the issue to keep the comparison of 16
+entries off the issue path. The buffer keeps the previous fields of the one
+entry that a merge or an allocation changed at the last edge, and the
+comparison uses them in place of that entry. No other change can reach a
+snapshot: the only other change, an entry freed by its write, happens on a bank
+that no lane uses in that cycle, so no lane block can match it.
+
+Training updates pass an input register, where their PC is compared with the
+16 entries, and a match register, from which they merge or take a new entry.
+The comparison is registered so that the merge, the new-entry choice and the
+next read offer start from flip-flops.
 
 Lanes are not tied to block indexes. Each lane carries its block's request,
 block index, start slot, tag, address bits [47:38] and snapshot, so that a held

@@ -283,7 +283,45 @@ layout, so this report adds the SRAM pins and a figure at each corner.
 
 The placed layout has no clock tree, and its ideal clocks have no insertion
 delay or skew to measure. The report therefore fails on it at every corner,
-and will measure once the final layout exists.
+and will measure once the final layout exists. A layout that has a tree but no
+routes can be timed on estimated wires with ``CLOCK_PROPAGATE=1`` on the make
+command line.
+
+That was done on the layout after the clock tree stage of the same flow run
+(its database written to DEF, SHA-256 prefix ``d22667d2``). The port registers
+are within the limit at every corner, but four of the eight SRAM clock pins
+are clocked too late:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - core_clk mean
+     - Port registers, worst offset
+     - SRAM pins
+     - SRAM pins, worst offset
+     - ring_clk port registers, worst offset
+   * - SS
+     - 377.2 ps
+     - 31.9 ps
+     - 411.3 to 528.2 ps
+     - 151.0 ps, 4 over
+     - 2.1 ps
+   * - TT
+     - 306.4 ps
+     - 26.2 ps
+     - 338.2 to 445.1 ps
+     - 138.6 ps, 4 over
+     - 1.3 ps
+   * - FF
+     - 266.8 ps
+     - 23.0 ps
+     - 296.9 to 398.3 ps
+     - 131.5 ps, 4 over
+     - 1.5 ps
+
+These figures rest on estimated wires and on the SRAM's typical-only view, so
+they are estimates until the routed layout is measured.
 
 The failing case (``make clock-report-bad``) propagates the clocks on the
 placed layout, without a tree, and sets the limit to 1 ps by the variables

@@ -67,7 +67,6 @@ foreach lib $libs {
 read_liberty $macro_lib
 read_sdc $::env(CLOCK_SDC)
 if {$routed} {
-    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     set layout "routed, extracted parasitics"
 } else {

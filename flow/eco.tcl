@@ -76,7 +76,13 @@ dict for {name terms} $after {
     }
 }
 puts "eco: $unrouted nets changed and are routed again"
+file delete $work_dir/reports/eco_congestion.rpt
 global_route -end_incremental -congestion_report_file $work_dir/reports/eco_congestion.rpt
+set overflow [overflow_count $work_dir/reports/eco_congestion.rpt]
+puts "eco: global route overflow on $overflow gcell edges"
+if {$overflow > 0} {
+    error "the ECO left global-route overflow on $overflow gcell edges"
+}
 
 # Route the changed nets
 detailed_route -output_drc $work_dir/reports/route_drc.rpt \

@@ -101,9 +101,9 @@ check-floorplan-case: $(PLACE_DEF)
 		{ echo "check-floorplan-case: the edit did not add exactly the east pin failure"; exit 1; }
 	@echo "check-floorplan-case: the check failed on the east pin, as it must"
 
-# Draw the final layout
-final-picture: $(PNR_WORK)/7_eco.odb
-	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(PNR_WORK)/final_layout.png QT_QPA_PLATFORM=offscreen \
+# Draw the final layout as it stands, without building it
+final-picture:
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(PNR_WORK)/final_layout.png PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -exit -no_init scripts/layout_picture.tcl
 
 # Draw the placed layout for the README

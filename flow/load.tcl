@@ -52,3 +52,19 @@ proc set_layers {} {
     source $::rc_script
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
+
+# Count the overflowing gcell edges in a congestion report
+# The router writes the report only when some edge overflows, so a stale copy is
+# removed before each route, and a missing report counts as none only with routes.
+proc overflow_count {report_file} {
+    if {![grt::have_routes]} {
+        error "global routing left no routes"
+    }
+    if {![file exists $report_file]} {
+        return 0
+    }
+    set report [open $report_file]
+    set count [regexp -all -line {^violation type: } [read $report]]
+    close $report
+    return $count
+}

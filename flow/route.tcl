@@ -14,22 +14,38 @@ set_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
 # Route globally
-# The stage stops here on any overflow, since detailed routing would not finish.
+# The router may end with a little overflow and no error, so the stage counts it
+# and stops, since detailed routing is started only on a clean global route.
 set_global_routing_layer_adjustment $route_bottom_layer-$route_top_layer $layer_adjustment
+file delete $work_dir/reports/route_congestion.rpt $work_dir/reports/route_congestion_repair.rpt
 global_route -congestion_iterations $congestion_iterations \
     -congestion_report_file $work_dir/reports/route_congestion.rpt -verbose
+set overflow [overflow_count $work_dir/reports/route_congestion.rpt]
+puts "route: global route overflow on $overflow gcell edges"
+if {$overflow > 0} {
+    error "global routing left overflow on $overflow gcell edges"
+}
 write_db $work_dir/6_1_global.odb
 
 # Repair timing on the global routes
 estimate_parasitics -global_routing
 puts [format "route: global routes, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps at the fast corner" \
     [worst_slack -max] [sta::total_negative_slack -max] [worst_slack -min -corner fast]]
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
-global_route -end_incremental -congestion_report_file $work_dir/reports/route_congestion_repair.rpt
+
+# Route globally again around the repaired cells
+# An incremental update left single-track overflow at the bank edges after the
+# hold buffers went in, and a full route with its congestion rounds clears it.
+global_route -congestion_iterations $congestion_iterations \
+    -congestion_report_file $work_dir/reports/route_congestion_repair.rpt -verbose
+set overflow [overflow_count $work_dir/reports/route_congestion_repair.rpt]
+puts "route: global route overflow on $overflow gcell edges after repair"
+if {$overflow > 0} {
+    error "global routing left overflow on $overflow gcell edges after the timing repair"
+}
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
     puts [format "route: %s corner after repair, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \

@@ -17,7 +17,11 @@ read_lef $macro_lef
 read_def $::env(PICTURE_DEF)
 
 # Draw cells, banks, pins and blockages without the supply grid
-save_image -width 1200 \
+set width 1200
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width \
     -display_option {{Nets/Power} false} \
     -display_option {{Nets/Ground} false} \
     -display_option {{Instances/Physical/*} false} \

@@ -115,10 +115,14 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# whole sign-off
-signoff:
-	@echo "signoff: the flow has no routing stage yet, so there is no routed design to sign off"
-	@exit 1
+# whole sign-off, on the streamed layout after the ECO
+POWER_SOURCES_MATCH = import sys, tomllib; \
+	read = lambda path: tomllib.load(open(path, "rb"))["power"]["sources"]; \
+	sys.exit(read("signoff/$(TOP).toml") != read("flow/power_sources.toml"))
+signoff: $(FINAL_GDS)
+	@$(PYTHON) -c '$(POWER_SOURCES_MATCH)' || \
+		{ echo "signoff: the [power] sources differ from flow/power_sources.toml"; exit 1; }
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS)
 
 clean:
 	rm -rf $(BUILD) build/signoff-bench

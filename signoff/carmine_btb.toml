@@ -8,6 +8,158 @@ synth = "build/carmine_btb/synth/carmine_btb.v"
 def = "build/carmine_btb/final/carmine_btb.def"
 gds = "build/carmine_btb/final/carmine_btb.gds"
 
+# Supply feed points under the bumps, copied from flow/power_sources.toml, which the grid
+# stage generates and holds to the grid it builds. Copy it again after a change of the grid.
+[power]
+sources.VDD = [
+    ["M9", 23.160, 11.490],
+    ["M9", 23.160, 15.490],
+    ["M9", 23.160, 19.490],
+    ["M9", 23.160, 23.490],
+    ["M9", 103.160, 11.490],
+    ["M9", 103.160, 15.490],
+    ["M9", 103.160, 19.490],
+    ["M9", 103.160, 23.490],
+    ["M9", 183.160, 11.490],
+    ["M9", 183.160, 15.490],
+    ["M9", 183.160, 19.490],
+    ["M9", 183.160, 23.490],
+    ["M9", 63.160, 51.490],
+    ["M9", 63.160, 55.490],
+    ["M9", 63.160, 59.490],
+    ["M9", 63.160, 63.490],
+    ["M9", 143.160, 51.490],
+    ["M9", 143.160, 55.490],
+    ["M9", 143.160, 59.490],
+    ["M9", 143.160, 63.490],
+    ["M9", 223.160, 51.490],
+    ["M9", 223.160, 55.490],
+    ["M9", 223.160, 59.490],
+    ["M9", 223.160, 63.490],
+    ["M9", 23.160, 91.490],
+    ["M9", 23.160, 95.490],
+    ["M9", 23.160, 99.490],
+    ["M9", 23.160, 103.490],
+    ["M9", 103.160, 91.490],
+    ["M9", 103.160, 95.490],
+    ["M9", 103.160, 99.490],
+    ["M9", 103.160, 103.490],
+    ["M9", 183.160, 91.490],
+    ["M9", 183.160, 95.490],
+    ["M9", 183.160, 99.490],
+    ["M9", 183.160, 103.490],
+    ["M9", 63.160, 131.490],
+    ["M9", 63.160, 135.490],
+    ["M9", 63.160, 139.490],
+    ["M9", 63.160, 143.490],
+    ["M9", 143.160, 131.490],
+    ["M9", 143.160, 135.490],
+    ["M9", 143.160, 139.490],
+    ["M9", 143.160, 143.490],
+    ["M9", 223.160, 131.490],
+    ["M9", 223.160, 135.490],
+    ["M9", 223.160, 139.490],
+    ["M9", 223.160, 143.490],
+]
+sources.VSS = [
+    ["M9", 67.160, 11.490],
+    ["M9", 67.160, 15.490],
+    ["M9", 67.160, 19.490],
+    ["M9", 67.160, 23.490],
+    ["M9", 59.160, 11.490],
+    ["M9", 59.160, 15.490],
+    ["M9", 59.160, 19.490],
+    ["M9", 59.160, 23.490],
+    ["M9", 147.160, 11.490],
+    ["M9", 147.160, 15.490],
+    ["M9", 147.160, 19.490],
+    ["M9", 147.160, 23.490],
+    ["M9", 139.160, 11.490],
+    ["M9", 139.160, 15.490],
+    ["M9", 139.160, 19.490],
+    ["M9", 139.160, 23.490],
+    ["M9", 227.160, 11.490],
+    ["M9", 227.160, 15.490],
+    ["M9", 227.160, 19.490],
+    ["M9", 227.160, 23.490],
+    ["M9", 219.160, 11.490],
+    ["M9", 219.160, 15.490],
+    ["M9", 219.160, 19.490],
+    ["M9", 219.160, 23.490],
+    ["M9", 27.160, 51.490],
+    ["M9", 27.160, 55.490],
+    ["M9", 27.160, 59.490],
+    ["M9", 27.160, 63.490],
+    ["M9", 19.160, 51.490],
+    ["M9", 19.160, 55.490],
+    ["M9", 19.160, 59.490],
+    ["M9", 19.160, 63.490],
+    ["M9", 107.160, 51.490],
+    ["M9", 107.160, 55.490],
+    ["M9", 107.160, 59.490],
+    ["M9", 107.160, 63.490],
+    ["M9", 99.160, 51.490],
+    ["M9", 99.160, 55.490],
+    ["M9", 99.160, 59.490],
+    ["M9", 99.160, 63.490],
+    ["M9", 187.160, 51.490],
+    ["M9", 187.160, 55.490],
+    ["M9", 187.160, 59.490],
+    ["M9", 187.160, 63.490],
+    ["M9", 179.160, 51.490],
+    ["M9", 179.160, 55.490],
+    ["M9", 179.160, 59.490],
+    ["M9", 179.160, 63.490],
+    ["M9", 67.160, 91.490],
+    ["M9", 67.160, 95.490],
+    ["M9", 67.160, 99.490],
+    ["M9", 67.160, 103.490],
+    ["M9", 59.160, 91.490],
+    ["M9", 59.160, 95.490],
+    ["M9", 59.160, 99.490],
+    ["M9", 59.160, 103.490],
+    ["M9", 147.160, 91.490],
+    ["M9", 147.160, 95.490],
+    ["M9", 147.160, 99.490],
+    ["M9", 147.160, 103.490],
+    ["M9", 139.160, 91.490],
+    ["M9", 139.160, 95.490],
+    ["M9", 139.160, 99.490],
+    ["M9", 139.160, 103.490],
+    ["M9", 227.160, 91.490],
+    ["M9", 227.160, 95.490],
+    ["M9", 227.160, 99.490],
+    ["M9", 227.160, 103.490],
+    ["M9", 219.160, 91.490],
+    ["M9", 219.160, 95.490],
+    ["M9", 219.160, 99.490],
+    ["M9", 219.160, 103.490],
+    ["M9", 27.160, 131.490],
+    ["M9", 27.160, 135.490],
+    ["M9", 27.160, 139.490],
+    ["M9", 27.160, 143.490],
+    ["M9", 19.160, 131.490],
+    ["M9", 19.160, 135.490],
+    ["M9", 19.160, 139.490],
+    ["M9", 19.160, 143.490],
+    ["M9", 107.160, 131.490],
+    ["M9", 107.160, 135.490],
+    ["M9", 107.160, 139.490],
+    ["M9", 107.160, 143.490],
+    ["M9", 99.160, 131.490],
+    ["M9", 99.160, 135.490],
+    ["M9", 99.160, 139.490],
+    ["M9", 99.160, 143.490],
+    ["M9", 187.160, 131.490],
+    ["M9", 187.160, 135.490],
+    ["M9", 187.160, 139.490],
+    ["M9", 187.160, 143.490],
+    ["M9", 179.160, 131.490],
+    ["M9", 179.160, 135.490],
+    ["M9", 179.160, 139.490],
+    ["M9", 179.160, 143.490],
+]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

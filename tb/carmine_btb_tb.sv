@@ -474,7 +474,7 @@ module carmine_btb_tb;
   always @(negedge ring_clk) begin
     if (ring_quiet) begin
       ring_in_valid = 0;
-      ring_in_data = 0;
+      ring_in_data = rng.next();
       ring_beat = 0;
       ring_gap = 0;
     end else if (ring_beat == 1) begin
@@ -537,12 +537,22 @@ module carmine_btb_tb;
     return {block_address, slot[3:0]};
   endfunction
 
+  // Mix every PC bit into every target bit, because the bench's blocks share most of their high bits.
+  function automatic logic [35:0] target_bits(logic [45:0] pc, logic [63:0] salt);
+    logic [63:0] mixed;
+    mixed = {18'b0, pc} ^ salt;
+    mixed = (mixed ^ (mixed >> 30)) * 64'hbf58_476d_1ce4_e5b9;
+    mixed = (mixed ^ (mixed >> 27)) * 64'h94d0_49bb_1331_11eb;
+    mixed = mixed ^ (mixed >> 31);
+    return mixed[35:0];
+  endfunction
+
   function automatic logic [45:0] near(logic [45:0] pc);
-    return near_target(pc, {pc[31:0] ^ 32'h5a5a_0f0f, pc[3:0]} + 36'h40);
+    return near_target(pc, target_bits(pc, 64'h5a5a_0f0f_3c3c_0001));
   endfunction
 
   function automatic logic [45:0] far(logic [45:0] pc);
-    return far_target(pc, {pc[31:0] ^ 32'h0f0f_5a5a, pc[3:0]} + 36'h80);
+    return far_target(pc, target_bits(pc, 64'h0f0f_5a5a_c3c3_0002));
   endfunction
 
   function automatic void push_request(logic [41:0] addr_0, int offset_0, logic [41:0] addr_1, int offset_1,
@@ -1349,7 +1359,7 @@ module carmine_btb_tb;
     // updates on every cycle to PCs spread over all banks
     for (int i = 0; i < 200; i++) begin
       logic [45:0] pc;
-      pc = branch_pc(block(rng.below(8), rng.below(256), rng.below(4)), rng.below(16));
+      pc = branch_pc(block(rng.below(8), rng.below(256), rng.below(4), rng.below(1 << 17)), rng.below(16));
       push_update(pc, rng.chance(5) ? far(pc) : near(pc), rng.below(8), rng.chance(60));
       if (rng.chance(50)) push_request(block(rng.below(8), rng.below(8)), 0, block(rng.below(8), rng.below(8)), 0);
     end
@@ -1483,10 +1493,16 @@ module carmine_btb_tb;
     ring_idle();
     wait_ready();
 
-    for (int writes = 1; writes <= 2; writes++) begin
-      // loop_branches the registers with an odd or even number of writes
+    for (int writes = 1; writes <= 3; writes++) begin
+      // program the registers with an odd or even number of writes, and every register in the last round
       ring_write(0, 8'h01);
       if (writes == 2) ring_write(3, 8'h5c);
+      if (writes == 3) begin
+        ring_write(1, 8'ha5);
+        ring_write(2, 8'h3c);
+        ring_write(3, 8'hc3);
+        ring_write(4, 8'h5a);
+      end
       ring_idle();
       wait_ready();
       for (int address = 0; address < 8; address++) ring_read(address);
@@ -1501,7 +1517,7 @@ module carmine_btb_tb;
       wait (ring_beat == 1);
       @(posedge ring_clk);
       #(1.0);
-      ring_reset_pulse(writes == 1 ? 20.5 : 35.0);
+      ring_reset_pulse(writes == 2 ? 35.0 : 20.5 + 3.0 * writes);
       frame_queue.delete();
 
       // DR-9: a frame in the third cycle after the release is taken
@@ -1688,7 +1704,7 @@ module carmine_btb_tb;
   task automatic test_random();
     logic [41:0] pool [24];
     int resets;
-    for (int i = 0; i < 24; i++) pool[i] = block(rng.below(8), rng.below(6), 1 + rng.below(3), 3 + i % 2);
+    for (int i = 0; i < 24; i++) pool[i] = block(rng.below(8), rng.below(6), 1 + rng.below(3), i < 12 ? 3 + i % 2 : rng.below(1 << 17));
     resets = 0;
     for (int i = 0; i < 7000; i++) begin
       if (rng.chance(85) && request_queue.size() < 3) begin

@@ -1350,6 +1350,9 @@ module carmine_btb_tb;
     drain();
     expect_case("buffer_full");
 
+    // a kill in every entry beside merges into the other entries
+    kill_beside_merges();
+
     // a full request queue: every head waits behind a held block on its bank
     base = cyc + 4;
     for (int i = 0; i < 30; i++) push_request(block(2, 2 * i), 0, block(2, 2 * i + 1), 0, base + i);
@@ -1379,6 +1382,41 @@ module carmine_btb_tb;
       if (i % 2 == 1) cycles(1);
     end
     drain();
+  endtask
+
+  // Lanes on bank 7 keep every entry waiting, so the kill stays in its entry while the other PCs merge.
+  task automatic kill_beside_merges();
+    logic [45:0] pcs [16];
+    logic [45:0] killed_pc;
+    longint base;
+    for (int i = 0; i < 16; i++) pcs[i] = branch_pc(block(7, 200 + i, 8), i);
+    killed_pc = branch_pc(block(7, 220, 8), 3);
+
+    // train every branch to hysteresis 3
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 16; i++) push_update(pcs[i], near(pcs[i]), 2, 1);
+      push_update(killed_pc, near(killed_pc), 2, 1);
+      drain();
+    end
+
+    for (int kill = 0; kill < 16; kill++) begin
+      base = cyc + 4;
+      for (int k = 0; k < 48 + 2 * kill; k++) begin
+        logic [41:0] busy;
+        busy = (k % 4 == 3) ? pcs[k % 16][45:4] : block(7, 230 + k % 8, 9);
+        push_request(busy, 0, busy, 0, base + k);
+      end
+      for (int i = 0; i < kill; i++) push_update(pcs[i], near(pcs[i]), 3, 1, base + i);
+      push_update(killed_pc, far(killed_pc), 4, 1, base + kill);
+      for (int i = 0; i < kill; i++) push_update(pcs[i], near(pcs[i]), 3, 0, base + kill + 1 + i);
+      for (int i = kill + 1; i < 16; i++) push_update(pcs[i], near(pcs[i]), 5, 0, base + kill + 1 + i);
+      drain();
+      for (int i = 0; i < 16; i++) push_request(pcs[i][45:4], 0, block(3, 200 + i, 8), 0);
+      push_update(killed_pc, near(killed_pc), 2, 1);
+      push_update(killed_pc, near(killed_pc), 2, 1);
+      for (int i = 0; i < 16; i++) push_update(pcs[i], near(pcs[i]), 2, 1);
+      drain();
+    end
   endtask
 
   // core reset

@@ -47,9 +47,9 @@ Results
 -------
 
 The figures below come from one run of ``make own-checks`` and of the four
-failing-case targets at commit 33ad6f7, on the placed layout whose netlist has
-the SHA-256 prefix ``e098be66`` (53,865 standard cells, 10,908 scan flops) and
-on the synthesized netlist ``a02bf260``.
+failing-case targets at commit 56090b4. They read the final layout of one flow
+run (netlist SHA-256 prefix ``2a514faa``, DEF ``f1b18123``), with the chain
+list and the synthesized netlist (``a02bf260``) of the same run.
 
 .. list-table::
    :header-rows: 1
@@ -66,15 +66,15 @@ on the synthesized netlist ``a02bf260``.
    * - four-state, synthesized netlist
      - pass
      - 3 runs, 12 judged items
-   * - four-state, placed netlist
+   * - four-state, final netlist
      - pass
      - 3 runs, 12 judged items
    * - SLVT share
      - pass
-     - 3,254 of 53,865 cells, 6.04 %
+     - 1,851 of 68,353 cells, 2.71 %
    * - clock report
-     - fail
-     - not measured, the placed layout has ideal clocks
+     - pass
+     - worst port register 22.5 ps from the mean, at SS
 
 Scan shift
 ----------
@@ -220,7 +220,7 @@ and must be known whenever their hit is high.
      - 459
      - pass
 
-The three netlists gave the same counts. The failing case
+The RTL and both netlists gave the same counts. The failing case
 (``tests/cases/xprop_half_valid_no_reset.patch``) removes the reset of
 ``half_valid`` in the response unit, in a copy of the RTL. The register then
 holds X after every reset, so the response unit never reports idle, and
@@ -254,7 +254,8 @@ standard cell by the suffix of its name (``_ASAP7_75t_SL`` for SLVT). Tap,
 fill and decap cells and the SRAMs are not counted. The script fails on a
 statement that it can't read, a cell of an unknown library or more than one
 module, and when SLVT is over 25 % of the standard cells, the limit of the
-specification. The placed netlist has 3,254 SLVT cells in 53,865 (6.04 %).
+specification. The final netlist has 1,851 SLVT cells in 68,353 (2.71 %), and
+the placed netlist of the same run had 3,254 in 53,865 (6.04 %).
 
 The failing case (``tests/cases/vt_share_over.v``) has two SLVT cells in five
 (40 %). The check counts cells, not area.
@@ -281,72 +282,49 @@ command sets it for ASAP7: 53.6 ps for core_clk and 500 ps for ring_clk. The
 sign-off command holds the port registers to the same limit on the final
 layout, so this report adds the SRAM pins and a figure at each corner.
 
-The placed layout has no clock tree, and its ideal clocks have no insertion
-delay or skew to measure. The report therefore fails on it at every corner,
-and will measure once the final layout exists. A layout that has a tree but no
-routes can be timed on estimated wires with ``CLOCK_PROPAGATE=1`` on the make
-command line.
-
-That was done on the layout after the clock tree stage of the same flow run
-(its database written to DEF, SHA-256 prefix ``d22667d2``). The port registers
-are within the limit at every corner, but four of the eight SRAM clock pins
-are clocked too late:
+The final layout meets the limit at every corner:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
      - core_clk mean
+     - core_clk skew
      - Port registers, worst offset
-     - SRAM pins
      - SRAM pins, worst offset
      - ring_clk port registers, worst offset
    * - SS
-     - 377.2 ps
-     - 31.9 ps
-     - 411.3 to 528.2 ps
-     - 151.0 ps, 4 over
-     - 2.1 ps
+     - 176.9 ps
+     - 58.9 ps
+     - 22.5 ps
+     - 11.1 ps
+     - 2.5 ps
    * - TT
-     - 306.4 ps
-     - 26.2 ps
-     - 338.2 to 445.1 ps
-     - 138.6 ps, 4 over
-     - 1.3 ps
+     - 130.2 ps
+     - 42.3 ps
+     - 15.6 ps
+     - 8.9 ps
+     - 2.2 ps
    * - FF
-     - 266.8 ps
-     - 23.0 ps
-     - 296.9 to 398.3 ps
-     - 131.5 ps, 4 over
-     - 1.5 ps
+     - 104.0 ps
+     - 32.9 ps
+     - 12.6 ps
+     - 7.8 ps
+     - 2.1 ps
 
-These figures rest on estimated wires and on the SRAM's typical-only view, so
-they are estimates until the routed layout is measured.
+The SRAM view is typical only, so its clock pin load is the same at every
+corner. A layout that is not routed has ideal clocks, which have no insertion
+delay or skew to measure, so the report fails on it. A layout that has a tree
+but no routes can be timed on estimated wires with ``CLOCK_PROPAGATE=1`` on
+the make command line. Those wires take the platform's values, which are far
+more resistive than the routed clock nets: on the layout after the clock tree
+of the same run they put the SRAM pins up to 151 ps after the mean, against
+11.1 ps once routed. Use them only to find gross faults.
 
-The failing case (``make clock-report-bad``) propagates the clocks on the
-placed layout, without a tree, and sets the limit to 1 ps by the variables
-``CLOCK_LIMIT_SHARE`` and ``CLOCK_LIMIT_PS``. The ring_clk port registers,
-which meet their 500 ps limit in the same layout, then fail:
+The failing case (``make clock-report-bad``) sets the limit to 1 ps by the
+variables ``CLOCK_LIMIT_SHARE`` and ``CLOCK_LIMIT_PS``, and propagates the
+clocks also on a layout that is not routed, so that the target runs before
+the final layout exists. On the final layout, 36 of the 51 ring_clk port
+registers are then over the limit (2.5 ps at worst), where they pass at 500 ps.
 
-.. list-table::
-   :header-rows: 1
-
-   * - SS, placed, propagated clocks
-     - Worst offset from the mean
-     - Specification's limit
-     - Limit of 1 ps
-   * - ring_clk port registers (51)
-     - 28.7 ps
-     - pass
-     - fail, 51 over
-   * - core_clk port registers (576)
-     - 3,041.4 ps
-     - fail
-     - fail
-   * - SRAM clock pins (8)
-     - 2,840.9 ps
-     - fail
-     - fail
-
-The core_clk figures only show that the placed layout has no tree. The report
-does not check clock slew, hold or setup, or the ``shift`` mode.
+The report does not check clock slew, hold or setup, or the ``shift`` mode.

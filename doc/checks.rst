@@ -2,12 +2,13 @@ Own checks
 ==========
 
 carmine-btb is signed off by the ``signoff`` command, which times, simulates
-and verifies the routed block. Four properties of the block fall outside it:
+and verifies the routed block. Three properties of the block fall outside it:
 that every scan chain shifts, that no control output is unknown after a reset,
-that SLVT cells stay within their share, and how far the clock tree places the
-port registers and the SRAM clock pins from the mean arrival at each corner.
-The project checks these with its own scripts in ``scripts/``, which you run
-with make from the top of the checkout.
+and that SLVT cells stay within their share. A fourth script reports how far
+the clock tree places the port registers and the SRAM clock pins from the mean
+arrival at each corner. The command holds the port registers to the same
+limit, but not the SRAM pins. The project runs these scripts from
+``scripts/``, with make from the top of the checkout.
 
 .. list-table::
    :header-rows: 1
@@ -179,8 +180,7 @@ of the three is run three times, with a different first reset
 After each reset the bench presents a lookup in half of the cycles, with
 block 0 at one of 16 addresses and block 1 at the next, and an update in a
 quarter of them, to one of 272 branch addresses, so that lookups hit what was
-trained. It also sends a read and a write of
-CONTROL on the ring. The core reset is held for eight ``ring_clk`` cycles and
+trained. It also sends a read and a write of CONTROL on the ring. The core reset is held for eight ``ring_clk`` cycles and
 the ring reset for three.
 
 The control outputs are ``lookup_ready``, ``train_ready``, ``pred_valid``,

@@ -226,7 +226,7 @@ The RTL and both netlists gave the same counts. The failing case
 holds X after every reset, so the response unit never reports idle, and
 ``lookup_ready`` and ``train_ready`` stay unknown::
 
-  xprop: power-up           known controls FAIL (996 unknown), zero rules PASS (0 broken), 1328 core and 140 ring samples
+  xprop: power-up: known controls FAIL (996 unknown), zero rules PASS (0 broken), 1328 core and 140 ring samples
 
 Note that a single reset from power-up does not make the block known. The
 runs that start with one reset show it:

@@ -74,7 +74,7 @@ xprop-sim-bad:
 		echo "xprop-sim-bad: the check passed a valid flop without its reset"; exit 1; \
 	fi; \
 	cat $(XPROP_BAD_DIR)/run.log
-	@grep -q '^xprop: power-up .* known controls FAIL' $(XPROP_BAD_DIR)/run.log || \
+	@grep -q '^xprop: power-up: known controls FAIL' $(XPROP_BAD_DIR)/run.log || \
 		{ echo "xprop-sim-bad: the check did not find the unknown controls after power-up"; exit 1; }
 	@echo "xprop-sim-bad: the check failed on the unknown controls, as it must"
 

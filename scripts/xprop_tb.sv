@@ -332,15 +332,15 @@ module xprop_tb;
       string name;
       name = phases[index];
       if (core_samples[name] == 0 && ring_samples[name] == 0) begin
-        $display("xprop: %-18s not judged, %0d samples with unknown core controls%s", name,
+        $display("xprop: %s: not judged, %0d samples with unknown core controls%s", name,
                  unknown_seen.exists(name) ? unknown_seen[name] : 0,
                  unknown_seen.exists(name) ? $sformatf(", the first at %.3f ns", first_unknown[name]) : "");
         continue;
       end
-      $display("xprop: %-18s known controls %s (%0d unknown), zero rules %s (%0d broken), %0d core and %0d ring samples",
+      $display("xprop: %s: known controls %s (%0d unknown), zero rules %s (%0d broken), %0d core and %0d ring samples",
                name, unknown_errors[name] == 0 ? "PASS" : "FAIL", unknown_errors[name],
                zero_errors[name] == 0 ? "PASS" : "FAIL", zero_errors[name], core_samples[name], ring_samples[name]);
-      $display("xprop: %-18s %0d responses, %0d hits, %0d L0 hits, %0d ring beats", name,
+      $display("xprop: %s: %0d responses, %0d hits, %0d L0 hits, %0d ring beats", name,
                responses[name], hits[name], l0_hits[name], ring_beats[name]);
       if (unknown_errors[name] == 0) passed += 1; else failed += 1;
       if (zero_errors[name] == 0) passed += 1; else failed += 1;

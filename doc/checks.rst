@@ -270,7 +270,7 @@ with the clock tree marked as built and extracts the parasitics with the
 platform's rules, as the flow does. For each clock it takes the latency of
 every flop clock pin (without the SRAMs and the clock gates) midway between
 its early and late rising arrival, and reports their mean, range and skew.
-Then it holds two groups to the mean:
+Then it reports two groups against the mean and holds the second to it:
 
 * the registers on port paths, found in the fan-out of the ``lookup_*``,
   ``train_*`` and ``ring_in_*`` inputs and the fan-in of ``lookup_ready``,
@@ -280,7 +280,9 @@ Then it holds two groups to the mean:
 The limit is the larger of 5 % of the period and 30 ps, as the sign-off
 command sets it for ASAP7: 53.6 ps for core_clk and 500 ps for ring_clk. The
 sign-off command holds the port registers to the same limit on the final
-layout, so this report adds the SRAM pins and a figure at each corner.
+layout, so the report only prints them (marked INFO) and judges the SRAM pins,
+with a figure at each corner. The failing case (a 1 ps limit) fails on the
+SRAM pins.
 
 The final layout meets the limit at every corner:
 

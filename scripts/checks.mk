@@ -105,12 +105,12 @@ clock-report:
 	echo "clock-report: $$((3 - failed)) corners passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# A limit of 1 ps must fail the ring_clk port registers, which meet the
-# specification's limit. The clocks are propagated on the placed layout too,
-# so that the target can run before the layout is routed.
+# A limit of 1 ps must fail the SRAM clock pins, which meet the specification's
+# limit. The clocks are propagated on the placed layout too, so that the target
+# can run before the layout is routed.
 clock-report-bad:
 	@$(call clock_run,SS,$(CHECKS_DIR)/clock-bad,CLOCK_PROPAGATE=1 CLOCK_LIMIT_SHARE=0 CLOCK_LIMIT_PS=1); \
 	if [ $$status -eq 0 ]; then echo "clock-report-bad: the report passed a 1 ps limit"; exit 1; fi
-	@grep -q '^clock_report: FAIL SS ring_clk port registers: .* limit 1.0 ps' $(CHECKS_DIR)/clock-bad/SS.log || \
-		{ echo "clock-report-bad: the report did not hold the ring_clk port registers to the tightened limit"; exit 1; }
+	@grep -q '^clock_report: FAIL SS core_clk SRAM pins: .* limit 1.0 ps' $(CHECKS_DIR)/clock-bad/SS.log || \
+		{ echo "clock-report-bad: the report did not hold the SRAM clock pins to the tightened limit"; exit 1; }
 	@echo "clock-report-bad: the report failed on the tightened limit, as it must"

@@ -144,7 +144,7 @@ foreach clock {core_clk ring_clk} {
     puts $result [format "%s %s registers %d insertion_mean_ps %.1f insertion_min_ps %.1f insertion_max_ps %.1f skew_ps %.1f" \
         $corner $clock [llength $values] $mean $low $high [expr {$high - $low}]]
 
-    # Hold the port registers and the SRAM clock pins to the mean
+    # Report the port registers and hold the SRAM clock pins to the mean
     set groups [dict create]
     dict for {name value} $sinks {
         if {[dict exists $port_cells $name]} {
@@ -178,8 +178,12 @@ foreach clock {core_clk ring_clk} {
                 set worst_name $name
             }
         }
+        # Port registers are only reported, because the sign-off clocks check
+        # judges them against the same bar.
         set verdict [expr {$over ? "FAIL" : "PASS"}]
-        if {$over} {
+        if {$group eq "port registers"} {
+            set verdict INFO
+        } elseif {$over} {
             incr failures
         }
         set line [format "%s %s %s: %d, insertion %.1f to %.1f ps, worst %.1f ps from the mean at %s, limit %.1f ps, %d over" \

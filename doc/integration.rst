@@ -90,12 +90,14 @@ between them, so you need no relation between the two.
 Resets
 ------
 
-``core_rst_n`` and ``ring_rst_n`` are active low and can each be asserted alone,
-at any time and with no relation to either clock. The block synchronizes the
+``core_rst_n`` and ``ring_rst_n`` are active low. Assert both at power-up,
+because the core takes its configuration from the ring node's registers, which
+hold nothing until the ring reset. After that each can be asserted alone, at
+any time and with no relation to either clock. The block synchronizes the
 release. Hold each reset for at least the width given in *Clocks and resets* of
-the interface specification. Note that each width is counted in cycles of the
-other domain's clock. The core reset, for example, must last long enough for
-the ring node to see the core's reload request fall and rise again.
+the interface specification. The core reset must last four ring_clk cycles, so
+that the ring node sees the core's reload request fall and rise again, and the
+ring reset two ring_clk cycles, so that the node's flip-flops take it.
 What each reset does in mid-traffic is given in *Cases where requests meet*.
 
 A core reset drops every accepted request without a response and every buffered

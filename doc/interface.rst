@@ -34,7 +34,10 @@ ring_rst_n    in   Ring reset, active low, asserted asynchronously, at least
                    two ring_clk cycles long
 ============= ==== ============================================================
 
-Each reset is released through a two-stage synchronizer in its own domain. The
+At power-up both resets must be asserted, because the core takes its
+configuration from the ring node's registers. After that each reset can be
+asserted alone. Each reset is released through a two-stage synchronizer in its
+own domain. The
 core leaves reset at the second ``core_clk`` edge after ``core_rst_n`` rises.
 ``lookup_ready``, ``train_ready``, ``pred_valid`` and ``pred_l0_valid`` fall as
 soon as ``core_rst_n`` is asserted, and ``ring_out_valid`` falls as soon as

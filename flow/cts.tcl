@@ -2,10 +2,9 @@
 
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 source $flow_dir/settings/cts.tcl
-set sdc [stage_input PNR_SDC]
 read_db $work_dir/4_place.odb
 read_corners
-read_sdc $sdc
+read_modes
 set_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
@@ -153,7 +152,7 @@ detailed_placement
 # The constraints set the port delays from the mean clock arrival once the tree
 # is built, so they are read again here.
 set ::clock_tree_built 1
-read_sdc $sdc
+read_constraints
 estimate_parasitics -placement
 report_clock_skew -digits 1
 puts [format "cts: after the tree, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
@@ -173,8 +172,8 @@ file mkdir $work_dir/reports
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $work_dir/reports/cts_setup.rpt
 report_checks -path_delay min -group_path_count 10 -corner fast -digits 1 > $work_dir/reports/cts_hold.rpt
 report_clock_skew -digits 1 > $work_dir/reports/cts_skew.rpt
-foreach corner {slow fast} {
-    puts [format "cts: %s corner, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \
+foreach corner $scenes {
+    puts [format "cts: %s, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \
         [worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
         [worst_slack -min -corner $corner]]
 }

@@ -3,13 +3,12 @@
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 source $flow_dir/settings/cts.tcl
 source $flow_dir/settings/route.tcl
-set sdc [stage_input PNR_SDC]
 set final_dir [stage_input PNR_FINAL]
 file mkdir $final_dir $work_dir/reports
 read_db $work_dir/6_route.odb
 read_corners
 set ::clock_tree_built 1
-read_sdc $sdc
+read_modes
 set_layers
 set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
@@ -17,14 +16,14 @@ set block [ord::get_db_block]
 proc read_extraction {name} {
     extract_parasitics -ext_model_file $::extraction_rules
     write_spef $::work_dir/$name.spef
-    foreach corner {slow fast} {
+    foreach corner $::scenes {
         read_spef -corner $corner $::work_dir/$name.spef
     }
 }
 
 proc report_corners {label} {
-    foreach corner {slow fast} {
-        puts [format "eco: %s, %s corner, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $label $corner \
+    foreach corner $::scenes {
+        puts [format "eco: %s, %s, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $label $corner \
             [worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
             [worst_slack -min -corner $corner]]
     }

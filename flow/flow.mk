@@ -3,6 +3,7 @@
 PNR_WORK ?= build/pnr_work
 PNR_NETLIST ?= build/carmine_btb/synth/carmine_btb.v
 PNR_SDC ?= constraints/func.sdc
+PNR_SHIFT_SDC ?= constraints/shift.sdc
 PNR_FINAL ?= build/carmine_btb/final
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
@@ -15,7 +16,8 @@ FINAL_GDS := $(PNR_FINAL)/carmine_btb.gds
 export CHECK_DEF ?= $(PLACE_DEF)
 
 PNR_SETTINGS := flow/load.tcl flow/settings/common.tcl flow/settings/floorplan.tcl
-PNR_ENV = PNR_WORK=$(PNR_WORK) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_FINAL=$(PNR_FINAL)
+PNR_ENV = PNR_WORK=$(PNR_WORK) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_SHIFT_SDC=$(PNR_SHIFT_SDC) \
+	PNR_FINAL=$(PNR_FINAL)
 # Run one stage script: $(call pnr_run,LOG,SCRIPT)
 define pnr_run
 	@test -n "$(ROUTER)" || { echo "flow.mk: ROUTER names no router"; exit 1; }
@@ -51,16 +53,16 @@ route: $(PNR_WORK)/6_route.odb
 eco: $(PNR_WORK)/7_eco.odb
 gds: $(FINAL_GDS)
 
-$(PNR_WORK)/5_cts.odb: flow/cts.tcl $(PNR_WORK)/4_place.odb flow/settings/cts.tcl $(PNR_SETTINGS) $(PNR_SDC)
+$(PNR_WORK)/5_cts.odb: flow/cts.tcl $(PNR_WORK)/4_place.odb flow/settings/cts.tcl $(PNR_SETTINGS) $(PNR_SDC) $(PNR_SHIFT_SDC)
 	$(call pnr_run,$(basename $@),$<)
 
 $(PNR_WORK)/6_route.odb: flow/route.tcl $(PNR_WORK)/5_cts.odb flow/write_final.tcl flow/settings/route.tcl \
-		flow/settings/cts.tcl $(PNR_SETTINGS) $(PNR_SDC)
+		flow/settings/cts.tcl $(PNR_SETTINGS) $(PNR_SDC) $(PNR_SHIFT_SDC)
 	$(call pnr_run,$(basename $@),$<)
 
 # The ECO stage rewrites the final layout, netlist and DEF in $(PNR_FINAL).
 $(PNR_WORK)/7_eco.odb: flow/eco.tcl $(PNR_WORK)/6_route.odb flow/write_final.tcl flow/settings/route.tcl \
-		flow/settings/cts.tcl $(PNR_SETTINGS) $(PNR_SDC)
+		flow/settings/cts.tcl $(PNR_SETTINGS) $(PNR_SDC) $(PNR_SHIFT_SDC)
 	$(call pnr_run,$(basename $@),$<)
 
 # Stream the final DEF with the cells' own layouts

@@ -47,6 +47,27 @@ proc read_corners {} {
     set_dont_use $::dont_use
 }
 
+# Name the scenes, functional then shift, each at the slow and the fast corner
+set scenes {slow fast shift_slow shift_fast}
+
+# Read both modes, with the shift mode timed at both corners too
+# The scenes slow and fast of define_corners become those of the functional mode.
+proc read_modes {} {
+    read_constraints
+    define_scene shift_slow -mode shift -liberty [concat $::slow_libs [list $::macro_lib]]
+    define_scene shift_fast -mode shift -liberty [concat $::fast_libs [list $::macro_lib]]
+    set_mode func
+}
+
+# Read the constraints of both modes, again after the clock tree
+proc read_constraints {} {
+    set_mode func
+    read_sdc [stage_input PNR_SDC]
+    set_mode shift
+    read_sdc [stage_input PNR_SHIFT_SDC]
+    set_mode func
+}
+
 # Set routing layers and wire values
 proc set_layers {} {
     source $::rc_script

@@ -3,13 +3,12 @@
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 source $flow_dir/settings/cts.tcl
 source $flow_dir/settings/route.tcl
-set sdc [stage_input PNR_SDC]
 set final_dir [stage_input PNR_FINAL]
 file mkdir $final_dir $work_dir/reports
 read_db $work_dir/5_cts.odb
 read_corners
 set ::clock_tree_built 1
-read_sdc $sdc
+read_modes
 set_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
@@ -47,8 +46,8 @@ if {$overflow > 0} {
     error "global routing left overflow on $overflow gcell edges after the timing repair"
 }
 estimate_parasitics -global_routing
-foreach corner {slow fast} {
-    puts [format "route: %s corner after repair, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \
+foreach corner $scenes {
+    puts [format "route: %s after repair, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \
         [worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
         [worst_slack -min -corner $corner]]
 }

@@ -157,6 +157,29 @@ source $flow_dir/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 write_db $work_dir/4_2_scan.odb
 
+# Buffer every port afresh
+# Timing repair removed about half of the port buffers from synthesis, and sign-off
+# wants one at each port. The router keeps the buffers of buffer_ports, so those of
+# synthesis are replaced by them. Kept scan and enable buffers stay as they are.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+        continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        lappend port_buffers [sta::find_instance [$inst getName]]
+    }
+}
+remove_buffers $port_buffers
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+puts "place: [llength $port_buffers] port buffers from synthesis replaced"
+
 # Repair slew, load and fanout
 # The fanout limit is the flow's own, not the constraints', and it is what gives
 # scan_en its buffer tree, because the functional mode holds scan_en constant.

@@ -1,4 +1,4 @@
-set layer_adjustment 0.10
+set layer_adjustment 0.0
 set congestion_iterations 100
 set route_bottom_layer M2
 set route_top_layer M7

@@ -450,9 +450,23 @@ module carmine_btb_tb;
     train_context = rng.next();
   endtask
 
+  // applies that took a configuration while a newer ring write waited for its capture
+  int unsigned applies_seen = 0;
+  int          applies_behind_ring = 0;
+
+  task automatic watch_applies();
+    int unsigned applies;
+    applies = model.covered("config_applied");
+    if (applies != applies_seen && (model.ring_control != model.control || model.ring_index_seed != model.index_seed
+                                    || model.ring_tag_seed != model.tag_seed))
+      applies_behind_ring++;
+    applies_seen = applies;
+  endtask
+
   always @(negedge core_clk) begin
     compare_outputs();
     check_rules();
+    watch_applies();
     drive();
     -> compared;
   end
@@ -1632,6 +1646,9 @@ module carmine_btb_tb;
     wait_ready();
     expect_case("config_captured_in_sweep");
 
+    // a second write that lands while the core drains for the first one
+    config_write_in_drain();
+
     // frames for other nodes and served frames back to back
     for (int hop = 1; hop < 16; hop++) ring_frame_push(hop, hop % 2, 0, 8'h80 + hop, 0);
     ring_frame_push(0, 0, 0, 8'h00, 0);
@@ -1639,6 +1656,54 @@ module carmine_btb_tb;
     ring_idle();
     traffic_burst(100, 8);
     drain();
+  endtask
+
+  // The drain after the first write grows by one row write per round and the second write comes one to three ring
+  // cycles later, so that in some rounds the core applies the first write between the second write and its capture.
+  // The second write changes a seed or clears btb_enable, so an apply that took it early shows.
+  task automatic config_write_in_drain();
+    int behind_at_start;
+    behind_at_start = applies_behind_ring;
+    for (int round = 0; round < 108; round++) begin
+      logic [41:0] trained [4];
+
+      // train four blocks under the seeds of this round
+      for (int b = 0; b < 4; b++) begin
+        logic [45:0] pc;
+        trained[b] = block(b, 90 + b, 12);
+        pc = branch_pc(trained[b], 2 + b);
+        push_update(pc, near(pc), b, 1);
+        push_update(pc, near(pc), b, 1);
+      end
+      drain();
+
+      // lanes on bank 0 hold the entries of one bank 0 row, which then take four cycles each in the drain
+      for (int i = 0; i < 60; i++) push_request(trained[0], 0, trained[1 + i % 3], 0);
+      cycles(6);
+      for (int i = 0; i < (round / 3) % 12; i++) begin
+        logic [45:0] pc;
+        pc = branch_pc(block(0, 95, 14), i);
+        push_update(pc, near(pc), i % 8, 1);
+      end
+      cycles(2);
+      ring_frame_push(0, 1, 0, 8'h03, round / 36);
+      case (round % 3)
+        0: ring_write(1, 8'(round * 7 + 1));
+        1: ring_write(4, 8'(round * 5 + 2));
+        default: ring_write(0, 8'h02);
+      endcase
+      ring_idle();
+      drain();
+      if (round % 3 == 2) begin
+        ring_write(0, 8'h03);
+        ring_idle();
+      end
+      wait_ready();
+      request_queue.delete();
+      drain();
+    end
+    $display("config: %0d applies took a configuration behind a newer ring write", applies_behind_ring - behind_at_start);
+    if (applies_behind_ring == behind_at_start) fail("no apply fell between a ring write and its capture");
   endtask
 
   // L0

@@ -34,12 +34,22 @@ module btb_wb_row_builder
   end
 
   // A kill with no matching way leaves the row as it was read.
+  // Place the way with constant part-selects. Yosys writes a variable one back
+  // as a part-select at a negative offset, which Verilator then misreads.
   always_comb begin
     written = row;
     if (!kill) begin
-      written[64*replace_way +: 64] = new_way;
+      if (replace_way) begin
+        written[127:64] = new_way;
+      end else begin
+        written[63:0] = new_way;
+      end
     end else if (found) begin
-      written[64*replace_way +: 64] = 64'd0;
+      if (replace_way) begin
+        written[127:64] = 64'd0;
+      end else begin
+        written[63:0] = 64'd0;
+      end
     end
   end
 

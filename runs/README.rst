@@ -1,0 +1,81 @@
+Layout runs
+===========
+
+Each row is one run of the layout stages on the netlist that synthesis gave at
+the time. The RTL changed between some runs, so the cell counts differ. Setup
+figures are at the slow corner (SS) and hold figures at the fast corner (FF),
+both in the functional mode unless noted. Placement figures are on estimated
+wires, routed figures on extracted wires. Overflow is in overflowing gcell
+edges of the last global route, except where the router's track total is
+given. Area is standard-cell area without taps and fill, with its share of the
+23,832 um2 of core less banks and keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - r01
+     - placement, new outline
+     - -182.0
+     - -4,164.5
+     - -7.3 (SS)
+     - not routed
+     - not routed
+     - 10,562 (44.3 %)
+   * - r02
+     - global route, stopped
+     - 13.4 (tree)
+     - 0 (tree)
+     - 6.0 (tree)
+     - 43,264 tracks
+     - not routed
+     - 8,907 at placement
+   * - r03
+     - routing
+     - 51.6
+     - 0
+     - 1.9
+     - not counted
+     - 0
+     - not measured
+   * - r04
+     - ECO and GDS
+     - 54.2
+     - 0
+     - 6.9
+     - 9 edges, not checked then
+     - 0
+     - 10,320 (43.3 %)
+   * - r05
+     - routing, from the r04 tree
+     - 56.7
+     - 0
+     - 5.2
+     - 0
+     - 0
+     - not measured
+   * - r06
+     - ECO and GDS
+     - 56.1
+     - 0
+     - 6.9 (also in shift mode)
+     - 0
+     - 0
+     - 10,268 (43.1 %)
+
+The records below explain the runs that changed the flow:
+
+* ``r02_fenced_write_buffer.rst``: the write buffer fence and the congestion
+  over banks 3 and 4.
+* ``r04_first_route.rst``: the first routed layouts and the choice of the bank
+  clock leaf.
+* ``r05_overflow_check.rst``: the overflow check and the layer reserve.
+* ``r06_shift_mode_and_ports.rst``: the sign-off findings on r04 and the run
+  that answered them.

@@ -1,0 +1,70 @@
+r06: shift-mode hold and port buffers
+======================================
+
+Sign-off's slack, electrical and clocks checks on the final layout of r04
+failed in two places:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed
+           fail port_buffers: 226 ports meet logic with no buffer or pad between:
+           core_rst_n, lookup_addr_1[10], lookup_addr_1[11], ... and 221 more
+   FAIL  slack        39 of 42 items passed
+           fail hold/shift/SS: -0.039002 ns (at least 0), scan_in[2] to
+           u_l0.g_entry[27].payload_q[10]$_DFF_P_/SI; 7 of 23239 endpoints miss
+           fail hold/shift/FF: -0.031167 ns (at least 0), scan_in[2] to
+           u_l0.g_entry[27].payload_q[10]$_DFF_P_/SI; 9 of 23239 endpoints miss
+   PASS  clocks       16 of 16 items passed
+
+The stages had timed the functional mode alone. Its constraints remove the hold
+check from ``scan_in`` and to ``scan_out``, so the first flop of each chain
+was never padded. The stages from the clock tree on now read both modes and
+time the shift mode in two more scenes (``shift_slow``, ``shift_fast``), and
+every repair covers all four. On the r04 layout a hold repair in that setup
+found 8 endpoints and added 55 buffers.
+
+Timing repair had also removed about half of the port buffers that synthesis
+had placed. Placement now replaces the single-load port buffers of synthesis
+(16 on this netlist) with those of ``buffer_ports``, which the later repairs
+keep, and so buffers every port.
+
+The first try of r06 stopped at the new overflow check with 4 edges, at the
+corners of the keep-out and of bank 4. The router reported them as over the
+reserved capacity with free tracks (``GRT-9010``). The reserve was removed, the
+global route then ended with none, and detailed routing stayed clean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - r04
+     - r06
+   * - setup slack, func SS (ns)
+     - 0.066
+     - 0.061
+   * - hold slack, func FF (ns)
+     - 0.006
+     - 0.006
+   * - hold slack, shift SS (ns)
+     - -0.039
+     - 0.015
+   * - hold slack, shift FF (ns)
+     - -0.031
+     - 0.006
+   * - ports without a buffer
+     - 226
+     - 0
+   * - clock slew at TT (ps)
+     - 33.2
+     - see below
+   * - port-register skew, core_clk at SS (ns)
+     - 0.026 (limit 0.054)
+     - see below
+
+The r04 worst setup path runs from the conflict unit's holding register
+(``u_conflict.held``) to the address pins of bank 6, which is the one-cycle
+bank issue path that the plan names as the block's tightest.
+
+The clocks check on r06 took over 40 minutes and had not ended when this record
+was written. Its figures are in the sign-off run of the layout that
+``make signoff`` builds.

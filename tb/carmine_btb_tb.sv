@@ -1320,17 +1320,31 @@ module carmine_btb_tb;
       paired_pc = branch_pc(paired, slot);
       beside_pc = branch_pc(beside, slot);
 
-      // a new branch seen only in the snapshot
+      // a new branch seen only in the snapshot, written with hysteresis 3
       base = cyc + 4;
       push_update(paired_pc, near(paired_pc), slot % 8, 1, base);
       push_update(beside_pc, near(beside_pc), (slot + 3) % 8, 1, base + 1);
+      push_update(paired_pc, near(paired_pc), slot % 8, 1, base + 2);
+      push_update(beside_pc, near(beside_pc), (slot + 3) % 8, 1, base + 3);
       snapshot_stream(paired, beside, block(2, 100 + slot, 4), slot, base + 2);
       drain();
 
-      // a not-taken update in the snapshot overrides the taken way in the row
+      // a not-taken update in the snapshot over hysteresis 3 still predicts taken
       base = cyc + 4;
       push_update(paired_pc, near(paired_pc) + 46'h20, 7 - slot % 8, 0, base);
       push_update(beside_pc, near(beside_pc) + 46'h20, slot % 8, 0, base + 1);
+      snapshot_stream(paired, beside, block(2, 100 + slot, 4), slot, base + 2);
+      drain();
+
+      // a taken update in the snapshot over hysteresis 0 does not predict taken yet
+      push_update(paired_pc, near(paired_pc), 1, 0);
+      push_update(beside_pc, near(beside_pc), 2, 0);
+      push_update(paired_pc, near(paired_pc), 1, 0);
+      push_update(beside_pc, near(beside_pc), 2, 0);
+      drain();
+      base = cyc + 4;
+      push_update(paired_pc, near(paired_pc) + 46'h60, 6, 1, base);
+      push_update(beside_pc, near(beside_pc) + 46'h60, 6, 1, base + 1);
       snapshot_stream(paired, beside, block(2, 100 + slot, 4), slot, base + 2);
       drain();
 
@@ -1366,6 +1380,9 @@ module carmine_btb_tb;
 
     // a kill in every entry beside merges into the other entries
     kill_beside_merges();
+
+    // every buffer entry with every slot in both lanes
+    entry_slots();
 
     // a full request queue: every head waits behind a held block on its bank
     base = cyc + 4;
@@ -1417,18 +1434,62 @@ module carmine_btb_tb;
       base = cyc + 4;
       for (int k = 0; k < 48 + 2 * kill; k++) begin
         logic [41:0] busy;
-        busy = (k % 4 == 3) ? pcs[k % 16][45:4] : block(7, 230 + k % 8, 9);
+        busy = (k % 2 == 1) ? pcs[(k / 2) % 16][45:4] : block(7, 230 + k % 8, 9);
         push_request(busy, 0, busy, 0, base + k);
       end
       for (int i = 0; i < kill; i++) push_update(pcs[i], near(pcs[i]), 3, 1, base + i);
       push_update(killed_pc, far(killed_pc), 4, 1, base + kill);
       for (int i = 0; i < kill; i++) push_update(pcs[i], near(pcs[i]), 3, 0, base + kill + 1 + i);
-      for (int i = kill + 1; i < 16; i++) push_update(pcs[i], near(pcs[i]), 5, 0, base + kill + 1 + i);
+      // In odd rounds two entries stay free, so that far updates can merge into the entries after the kill.
+      for (int i = kill + 1; i < (kill % 2 == 1 ? 14 : 16); i++) push_update(pcs[i], near(pcs[i]), 5, 0, base + kill + 1 + i);
+      if (kill % 2 == 1) for (int i = kill + 1; i < 14; i++) push_update(pcs[i], far(pcs[i]), 6, 1, base + 32 + i);
       drain();
+
+      // A merged kill must clear its way. A branch left behind would take the place of a cold branch's eviction, so
+      // the cold branch would be lost and its next taken update would predict taken at once.
+      if (kill % 2 == 1) begin
+        for (int i = kill + 1; i < 14; i++) begin
+          logic [45:0] cold;
+          logic [45:0] hot;
+          cold = branch_pc(block(7, 200 + i, 30), (i + 1) % 16);
+          hot = branch_pc(block(7, 200 + i, 31), (i + 2) % 16);
+          push_update(cold, near(cold), 1, 0);
+          drain();
+          push_update(hot, near(hot), 2, 1);
+          drain();
+          push_update(cold, near(cold), 1, 1);
+          drain();
+          push_request(cold[45:4], 0, hot[45:4], 0);
+          push_update(cold, far(cold), 1, 1);
+          push_update(hot, far(hot), 1, 1);
+          drain();
+        end
+      end
       for (int i = 0; i < 16; i++) push_request(pcs[i][45:4], 0, block(3, 200 + i, 8), 0);
       push_update(killed_pc, near(killed_pc), 2, 1);
       push_update(killed_pc, near(killed_pc), 2, 1);
       for (int i = 0; i < 16; i++) push_update(pcs[i], near(pcs[i]), 2, 1);
+      drain();
+    end
+  endtask
+
+  // Entry e takes slot (e + round) % 16, and lanes on bank 7 keep all sixteen entries waiting while their blocks issue.
+  task automatic entry_slots();
+    longint base;
+    for (int round = 0; round < 16; round++) begin
+      logic [41:0] blocks [16];
+      base = cyc + 4;
+      for (int e = 0; e < 16; e++) begin
+        logic [45:0] pc;
+        blocks[e] = block(7, 100 + e, 20 + round);
+        pc = branch_pc(blocks[e], (e + round) % 16);
+        push_update(pc, near(pc), e % 8, 1, base + e);
+      end
+      for (int k = 0; k < 52; k++) begin
+        logic [41:0] busy;
+        busy = k < 18 ? block(7, 240 + k % 8, 9) : blocks[(k + round) % 16];
+        push_request(busy, 0, busy, 0, base + k);
+      end
       drain();
     end
   endtask

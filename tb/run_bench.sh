@@ -3,7 +3,8 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=$root/build/tb_work/bench
+# BENCH_WORK moves the build and the logs elsewhere
+work=${BENCH_WORK:-$root/build/tb_work/bench}
 mkdir -p "$work/logs"
 cd "$root"
 

@@ -543,8 +543,11 @@ module carmine_btb_tb;
     repeat (count) @(compared);
   endtask
 
+  // Spread the small tag numbers of the tests over all 14 tag bits. The odd multiplier keeps them distinct.
   function automatic logic [41:0] block(int bank, int row, int tag = 1, int high = 5);
-    return make_block(bank, row, tag[13:0], high[16:0], index_seed, tag_seed);
+    logic [13:0] spread;
+    spread = (tag[13:0] * 14'h2f5b) ^ 14'h1a63;
+    return make_block(bank, row, spread, high[16:0], index_seed, tag_seed);
   endfunction
 
   function automatic logic [45:0] branch_pc(logic [41:0] block_address, int slot);

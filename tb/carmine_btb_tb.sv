@@ -550,6 +550,20 @@ module carmine_btb_tb;
     return make_block(bank, row, spread, high[16:0], index_seed, tag_seed);
   endfunction
 
+  // Random stimulus draws one value a statement, because simulators may evaluate the arguments of a call in any
+  // order and would then follow different random streams.
+  function automatic logic [41:0] random_block(int banks, int rows, int tags = 1, bit random_high = 0);
+    int bank;
+    int row;
+    int tag;
+    int high;
+    bank = rng.below(banks);
+    row = rng.below(rows);
+    tag = tags > 1 ? rng.below(tags) : 1;
+    high = random_high ? rng.below(1 << 17) : 5;
+    return block(bank, row, tag, high);
+  endfunction
+
   function automatic logic [45:0] branch_pc(logic [41:0] block_address, int slot);
     return {block_address, slot[3:0]};
   endfunction
@@ -587,6 +601,18 @@ module carmine_btb_tb;
     request_queue.push_back(item);
   endfunction
 
+  function automatic void push_random_request(int banks, int rows, longint at = 0);
+    logic [41:0] first;
+    logic [41:0] second;
+    int          first_slot;
+    int          second_slot;
+    first = random_block(banks, rows);
+    first_slot = rng.below(16);
+    second = random_block(banks, rows);
+    second_slot = rng.below(16);
+    push_request(first, first_slot, second, second_slot, at);
+  endfunction
+
   function automatic void push_update(logic [45:0] pc, logic [45:0] target, int kind, bit taken, longint at = 0);
     update_item_t item;
     item.pc = pc;
@@ -595,6 +621,19 @@ module carmine_btb_tb;
     item.taken = taken;
     item.at = at;
     update_queue.push_back(item);
+  endfunction
+
+  function automatic void push_random_update(logic [41:0] branch_block, int far_percent, int taken_percent,
+                                             longint at = 0);
+    logic [45:0] pc;
+    bit          far_away;
+    int          kind;
+    bit          taken;
+    pc = branch_pc(branch_block, rng.below(16));
+    far_away = rng.chance(far_percent);
+    kind = rng.below(8);
+    taken = rng.chance(taken_percent);
+    push_update(pc, far_away ? far(pc) : near(pc), kind, taken, at);
   endfunction
 
   task automatic wait_ready(int limit = 3000);
@@ -1133,16 +1172,8 @@ module carmine_btb_tb;
       int banks;
       banks = 2 + round;
       for (int i = 0; i < 300; i++) begin
-        int bank_0;
-        int bank_1;
-        bank_0 = rng.below(banks);
-        bank_1 = rng.below(banks);
-        push_request(block(bank_0, rng.below(4)), rng.below(16), block(bank_1, rng.below(4)), rng.below(16));
-        if (rng.chance(25)) begin
-          logic [45:0] pc;
-          pc = branch_pc(block(rng.below(banks), rng.below(4)), rng.below(16));
-          push_update(pc, near(pc), rng.below(8), rng.chance(70), cyc + i);
-        end
+        push_random_request(banks, 4);
+        if (rng.chance(25)) push_random_update(random_block(banks, 4), 0, 70, cyc + i);
       end
       drain();
     end
@@ -1300,10 +1331,31 @@ module carmine_btb_tb;
                                  longint base);
     logic [41:0] first [12];
     logic [41:0] second [12];
-    first = '{beside, paired, block(2, 170), beside, block(2, 172), beside, partner, beside, beside, paired,
-              beside, block(3, 176)};
-    second = '{paired, beside, paired, block(2, 171), beside, paired, beside, paired, block(3, 174), partner,
-               block(3, 175), paired};
+    // Set the blocks one by one, because Verilator 5.046 gave 0 for block() calls inside an assignment pattern.
+    first[0] = beside;
+    second[0] = paired;
+    first[1] = paired;
+    second[1] = beside;
+    first[2] = block(2, 170);
+    second[2] = paired;
+    first[3] = beside;
+    second[3] = block(2, 171);
+    first[4] = block(2, 172);
+    second[4] = beside;
+    first[5] = beside;
+    second[5] = paired;
+    first[6] = partner;
+    second[6] = beside;
+    first[7] = beside;
+    second[7] = paired;
+    first[8] = beside;
+    second[8] = block(3, 174);
+    first[9] = paired;
+    second[9] = partner;
+    first[10] = beside;
+    second[10] = block(3, 175);
+    first[11] = block(3, 176);
+    second[11] = paired;
     for (int k = 0; k < 12; k++) begin
       int start;
       start = (k % 3 == 0) ? 0 : (k % 3 == 1) ? slot : (slot == 15 ? 15 : slot + 1);
@@ -1395,24 +1447,15 @@ module carmine_btb_tb;
 
     // updates on every cycle to PCs spread over all banks
     for (int i = 0; i < 200; i++) begin
-      logic [45:0] pc;
-      pc = branch_pc(block(rng.below(8), rng.below(256), rng.below(4), rng.below(1 << 17)), rng.below(16));
-      push_update(pc, rng.chance(5) ? far(pc) : near(pc), rng.below(8), rng.chance(60));
-      if (rng.chance(50)) push_request(block(rng.below(8), rng.below(8)), 0, block(rng.below(8), rng.below(8)), 0);
+      push_random_update(random_block(8, 256, 4, 1), 5, 60);
+      if (rng.chance(50)) push_random_request(8, 8);
     end
     drain();
 
     // bursts and gaps on both ports
     for (int i = 0; i < 1500; i++) begin
-      if (rng.chance(60)) begin
-        push_request(block(rng.below(8), rng.below(6)), rng.below(16), block(rng.below(8), rng.below(6)),
-                     rng.below(16), cyc + 2 + (i / 2) + rng.below(3));
-      end
-      if (rng.chance(45)) begin
-        logic [45:0] pc;
-        pc = branch_pc(block(rng.below(8), rng.below(6)), rng.below(16));
-        push_update(pc, near(pc), rng.below(8), rng.chance(70), cyc + 2 + (i / 2));
-      end
+      if (rng.chance(60)) push_random_request(8, 6, cyc + 2 + (i / 2) + rng.below(3));
+      if (rng.chance(45)) push_random_update(random_block(8, 6), 0, 70, cyc + 2 + (i / 2));
       if (i % 2 == 1) cycles(1);
     end
     drain();
@@ -1501,13 +1544,8 @@ module carmine_btb_tb;
 
   task automatic traffic_burst(int count, int bank_spread);
     for (int i = 0; i < count; i++) begin
-      logic [45:0] pc;
-      push_request(block(rng.below(bank_spread), rng.below(4)), rng.below(16),
-                   block(rng.below(bank_spread), rng.below(4)), rng.below(16));
-      if (i % 2 == 0) begin
-        pc = branch_pc(block(rng.below(bank_spread), rng.below(4)), rng.below(16));
-        push_update(pc, near(pc), rng.below(8), rng.chance(75));
-      end
+      push_random_request(bank_spread, 4);
+      if (i % 2 == 0) push_random_update(random_block(bank_spread, 4), 0, 75);
     end
   endtask
 
@@ -1871,32 +1909,63 @@ module carmine_btb_tb;
   task automatic test_random();
     logic [41:0] pool [24];
     int resets;
-    for (int i = 0; i < 24; i++) pool[i] = block(rng.below(8), rng.below(6), 1 + rng.below(3), i < 12 ? 3 + i % 2 : rng.below(1 << 17));
+    for (int i = 0; i < 24; i++) begin
+      int bank;
+      int row;
+      int tag;
+      int high;
+      bank = rng.below(8);
+      row = rng.below(6);
+      tag = 1 + rng.below(3);
+      high = i < 12 ? 3 + i % 2 : rng.below(1 << 17);
+      pool[i] = block(bank, row, tag, high);
+    end
     resets = 0;
     for (int i = 0; i < 7000; i++) begin
       if (rng.chance(85) && request_queue.size() < 3) begin
         logic [41:0] first;
+        logic [41:0] second;
+        int          first_slot;
+        int          second_slot;
         first = pool[rng.below(24)];
-        push_request(first, rng.below(16), rng.chance(50) ? first + 42'd1 : pool[rng.below(24)], rng.below(16));
+        first_slot = rng.below(16);
+        second = rng.chance(50) ? first + 42'd1 : pool[rng.below(24)];
+        second_slot = rng.below(16);
+        push_request(first, first_slot, second, second_slot);
       end
       if (rng.chance(30) && update_queue.size() < 2) begin
-        logic [45:0] pc;
-        pc = branch_pc(pool[rng.below(24)] + 42'(rng.chance(30)), rng.below(16));
-        push_update(pc, rng.chance(6) ? far(pc) : near(pc), rng.below(8), rng.chance(65));
+        logic [41:0] chosen;
+        chosen = pool[rng.below(24)];
+        if (rng.chance(30)) chosen = chosen + 42'd1;
+        push_random_update(chosen, 6, 65);
       end
       if (rng.chance(1) && frame_queue.size() == 0) begin
         case (rng.below(6))
           0: ring_write(0, rng.chance(70) ? 8'h03 : 8'(rng.below(4)));
-          1: ring_write(1 + rng.below(4), rng.next());
+          1: begin
+            int address;
+            address = 1 + rng.below(4);
+            ring_write(address, rng.next());
+          end
           2: ring_read(rng.below(8));
-          3: ring_frame_push(1 + rng.below(15), rng.below(2), rng.below(8), rng.next());
+          3: begin
+            int hop;
+            int write;
+            int address;
+            hop = 1 + rng.below(15);
+            write = rng.below(2);
+            address = rng.below(8);
+            ring_frame_push(hop, write, address, rng.next());
+          end
           default: ring_read(0);
         endcase
       end
       if ((i == 2500 || i == 5000) && resets < 2) begin
         resets++;
         if (i == 2500) begin
-          core_reset_pulse(real'(rng.below(1000)) / 1000.0, 41.0 + rng.below(10));
+          real phase;
+          phase = real'(rng.below(1000)) / 1000.0;
+          core_reset_pulse(phase, 41.0 + rng.below(10));
         end else begin
           ring_idle();
           ring_reset_pulse(20.5 + rng.below(30));

@@ -56,15 +56,19 @@ global route then ended with none, and detailed routing stayed clean.
      - 0
    * - clock slew at TT (ps)
      - 33.2
-     - see below
+     - 33.7
    * - port-register skew, core_clk at SS (ns)
      - 0.026 (limit 0.054)
-     - see below
+     - 0.022 (limit 0.054)
+   * - clock latency, core_clk at SS (ns)
+     - 0.285
+     - 0.303
 
 The r04 worst setup path runs from the conflict unit's holding register
 (``u_conflict.held``) to the address pins of bank 6, which is the one-cycle
 bank issue path that the plan names as the block's tightest.
 
-The clocks check on r06 took over 40 minutes and had not ended when this record
-was written. Its figures are in the sign-off run of the layout that
-``make signoff`` builds.
+On r06 the slack, electrical and clocks checks all passed (42, 13 and 16
+items). The worst setup path of r06 runs from ``lookup_addr_0[6]`` into the L0
+output register, 61 ps inside the period, and the worst hold slack is 6 ps at
+FF, on a scan path of the ring node. The clocks check took 39 minutes.

@@ -3,9 +3,11 @@ Verification of carmine-btb
 
 carmine-btb is verified at its top level by a self-checking testbench
 (``tb/carmine_btb_tb.sv``) that runs the RTL beside a cycle-accurate reference
-model (``model/btb_ref_model.sv``). Both were written from the interface
-specification alone, without reading the RTL. The model gives the value of
-every output in every cycle, and the bench stops at the first difference.
+model (``model/btb_ref_model.sv``). Both were first written from the interface
+specification alone, without reading the RTL. Later tests answer mutants that
+survived the sign-off check, and they too check only the ports against the
+model. The model gives the value of every output in every cycle, and the bench
+stops at the first difference.
 
 Running the bench
 -----------------
@@ -13,8 +15,8 @@ Running the bench
 ``tb/run_bench.sh`` builds the bench with the RTL of ``rtl/files.f``, the
 behavioural models in ``tb/models`` and the reference model, runs every test,
 prints one line per run with its verdict and time, and then runs the error
-injection, which must fail. Logs go to ``build/tb_work/bench/logs``. A single
-run takes plusargs:
+injection, which must fail. Logs go to ``build/tb_work/bench/logs``, or to
+``$BENCH_WORK/logs`` when you set ``BENCH_WORK``. A single run takes plusargs:
 
 ================== ===========================================================
 Plusarg            Meaning
@@ -101,10 +103,9 @@ specification before it is a fault of either side.
 * The ready outputs are low from the cycle after the capture. The
   configuration is applied at the end of the first later cycle that starts
   with the queue, the holding register, the lanes, the response register, the
-  training input register and the write buffer empty. The ready outputs rise
-  in the cycle after that, or 256 cycles later when a seed changed.
-* A configuration captured while a sweep runs is applied at the capture edge,
-  and the sweep goes on without starting again.
+  training input and match registers and the write buffer empty, also while a
+  sweep runs. The ready outputs rise in the cycle after that, or 256 cycles
+  later when a seed changed.
 * The sweep writes rows 0 to 255 in the first 256 cycles out of reset, so the
   ready outputs first rise in the 257th cycle.
 * After a core reset the reload request rises at the end of the first cycle
@@ -114,17 +115,9 @@ specification before it is a fault of either side.
   shows the second flip-flop.
 * The ring node leaves its reset at the second ``ring_clk`` edge after the
   release and changes the toggle at the end of its first cycle out of reset.
-  The toggle keeps its level through the reset.
 * Every clear of the L0 also returns its replacement pointer to entry 0.
-* With ``btb_enable`` clear an update is dropped when it leaves the training
-  input register, so it never takes a buffer entry.
-
-The latency formula of the specification counts only the cycles in which a
-request waits at the queue head. A request accepted behind a head that waits
-also loses that cycle, because it reaches the head one cycle later. The model
-follows the issue rules of the conflict unit, which give 7 cycles for the third
-request of the waiting-head case in ``tests/cases/conflict_pairs.seq`` where the
-formula gives 6.
+* With ``btb_enable`` clear an update is dropped when it leaves the match
+  register, so it never takes a buffer entry.
 
 Tests
 -----
@@ -153,21 +146,32 @@ conflicts      Directed pairs from ``tests/cases/conflict_pairs.seq``, each with
                spacings, and 600 random requests over two and three banks with
                updates.
 forward        The three base-revision counterexamples of the Murphi models, on the
-               empty table. DR-1: a held block whose row the buffer writes in the
-               hold cycle, at six offsets around the exact one, from a row with
-               hysteresis 0 so that a second application of the update would
-               predict taken. DR-2: a second update to the same PC in each cycle
-               from the first one's input cycle to four cycles after its write, with
-               the write held back by lanes on its bank. DR-10: far updates alone, merged before and after near ones
-               and twice, with lookups before and after the write, and the
-               sequence in ``tests/cases/forward_far.seq``. A lookup of a branch at
-               every distance from 4 cycles before to 9 after its update, alone and
-               in a stream. Two updates to one PC at every spacing from 1 to 12
-               cycles. Three PCs on one row.
+               empty table, each as found and replayed around its critical cycle.
+               DR-1: a held block whose row the buffer writes in the hold cycle, at
+               six offsets around the exact one, from a row with hysteresis 0 so
+               that a second application of the update would predict taken. DR-2:
+               a second update to the same PC in each cycle from the first one's
+               input cycle to four cycles after its write, with the write held
+               back by lanes on its bank. DR-10: far updates alone, merged before
+               and after near ones and twice, with lookups before and after the
+               write, and the sequence in ``tests/cases/forward_far.seq``. A lookup
+               of a branch at every distance from 4 cycles before to 9 after its
+               update, alone and in a stream. Two updates to one PC at every
+               spacing from 1 to 12 cycles. Three PCs on one row. Then every one
+               of the 16 slots with a new branch, a not-taken update over
+               hysteresis 3, a taken update over hysteresis 0 and a kill, each in
+               the buffer while its block passes through both lanes as a same-row
+               pair, as block 0 or block 1 beside a held block and as the held
+               block itself, with start slots before, at and after the branch.
 backpressure   A full write buffer (24 updates on one bank while the lanes keep that
-               bank busy), a full request queue (every head waits behind the held
-               bank), updates in every cycle over all banks, and bursts with gaps on
-               both ports.
+               bank busy). All 16 entries held by the lanes while a far update takes
+               each entry in turn and the other entries merge, in half of the rounds
+               with far updates merged into the entries after the kill and the rows
+               checked afterwards for a branch that should have left. All 16 entries
+               holding every slot in turn, looked up in both lanes while they wait.
+               A full request queue (every head waits behind the held bank), updates
+               in every cycle over all banks with random high address bits, and
+               bursts with gaps on both ports.
 core_reset     DR-6: eight core resets in mid-traffic, asserted at 0 to 0.999 of a
                clock cycle and at different points of the traffic, with requests and
                updates presented throughout the reset. A lookup and an update wait
@@ -181,13 +185,18 @@ ring_reset     Frames with every hop count and reads of all eight addresses. DR-
                ring reset between the header and data beats of a write, so that the
                frame is lost and nothing leaves during the reset, then a read in the
                third cycle after the release, which must be taken. DR-7: after one
-               and after two writes the core drains and takes the reset values,
-               which includes a seed change and its sweep, while lookups go on.
+               and after two writes, and after writes to all five registers, the
+               core drains and takes the reset values, which includes a seed change
+               and its sweep, while lookups go on. The ring master drives random
+               data whenever ``ring_in_valid`` is low.
 config         Each seed register written in mid-traffic (drain, apply, sweep),
                ``btb_enable`` and ``l0_enable`` in all four settings and back, a
                rewrite of the same value, writes to the read-only and reserved
-               addresses, a write during the sweep, frames for other nodes and served
-               frames back to back.
+               addresses, a write during the sweep. Then 108 rounds of a control
+               write followed one to three ring cycles later by a seed or control
+               write, with a drain that grows round by round, so that some applies
+               fall between the second write and its capture (the run fails if none
+               does). Frames for other nodes and served frames back to back.
 l0             DR-4: a fetch model presents one request per cycle and chooses each
                next request from the ``pred_l0_*`` answer, following a trained loop
                of taken branches. It counts a bubble whenever the answer does not
@@ -197,10 +206,10 @@ l0             DR-4: a fetch model presents one request per cycle and chooses ea
                replacement. DR-18: one key written by two responses in consecutive
                cycles, a hit followed by a miss, from ``tests/cases/l0_same_key.seq``
                and from directed requests.
-random         Two seeds of mixed traffic over 24 blocks: lookups in 85 % of cycles,
-               updates in 30 % with 6 % far, occasional ring writes that change
-               enables and seeds, reads and frames for other nodes, one core reset
-               and one ring reset.
+random         Two seeds of mixed traffic over 24 blocks, half of them with random
+               high address bits: lookups in 85 % of cycles, updates in 30 % with
+               6 % far, occasional ring writes that change enables and seeds, reads
+               and frames for other nodes, one core reset and one ring reset.
 ============== ========================================================================
 
 The runs of ``design.json`` are these ten, with the random test at seeds 1
@@ -212,8 +221,10 @@ Directed sequences
 Files in ``tests/cases`` with the ``.seq`` suffix hold directed sequences, one
 command a line, ``#`` starting a comment. A block is written
 ``BANK:ROW:TAG`` and is built from those fields under the seeds in force, so
-that a sequence states the conflict it wants and not an address. Cycles count
-from the start of the file or from the last ``drain``.
+that a sequence states the conflict it wants and not an address. ``TAG`` is a
+small number, which the bench spreads over all 14 tag bits so that every bit
+of the tag compare changes in some test. Cycles count from the start of the
+file or from the last ``drain``.
 
 =============================================== ==========================================
 Command                                         Meaning
@@ -227,10 +238,19 @@ Command                                         Meaning
                                                 targets in its 256 GiB window, ``far`` is
                                                 one outside it
 ``drain``                                       Wait until everything has completed
+``expect CASE``                                 Drain, then fail unless the reference
+                                                model reached ``CASE`` while the file ran
 =============================================== ==========================================
 
 The counterexamples of the Murphi models are kept as ``murphi_*.seq`` beside
-their traces and state the hits that their traces expect.
+their traces. Their critical cycle depends on the visibility of an update,
+which moved when the training path gained its match register, so each file
+replays its trace with the update or the request moved over a few cycles on
+fresh rows. The reference model decides the hits of the requests beside the
+update, ``expect`` requires the case that the trace is about, and a request
+after the drain must show a fixed result. You can therefore keep the files
+when the buffer's timing changes again, as long as the replays still bracket
+the critical cycle. A failing ``expect`` tells you that they no longer do.
 
 Error injection
 ~~~~~~~~~~~~~~~
@@ -240,74 +260,192 @@ The run ``+test=random +seed=1 +inject_error`` inverts bit 0 of the expected
 end with ``BENCH FAIL`` at that cycle, and ``tb/run_bench.sh`` fails when it
 does not. It is not one of the runs of ``design.json``.
 
+Review findings and model counterexamples
+-----------------------------------------
+
+Every finding of the design review that the bench can see has a run aimed
+at it. The findings about the layout, timing and
+supply are checked by the sign-off command and the floorplan check, not by
+the bench.
+
+========== ============== ===================================================
+Finding    Run            How the run shows the fix
+========== ============== ===================================================
+DR-1       forward        Held block whose row is written in the hold cycle,
+                          at six offsets, and ``murphi_held_block_snapshot``.
+                          The model must reach the hold-cycle write.
+DR-2       forward        Second update in every cycle of the first one's
+                          read-modify-write, ``murphi_message_write_offer``
+                          and ``murphi_write_cycle_merge``. The model must
+                          reach merges into reading and holding entries and
+                          an update in its entry's write cycle.
+DR-3       conflicts      Held block 1 beside the next head's block 1, and a
+                          same-row pair beside a held block, with latencies.
+                          The workload run measures the lookups per cycle.
+DR-4       l0             Fetch model steered by ``pred_l0_*``, no bubble on
+                          two loops that fit the L0.
+DR-5       none           Final revision, not built.
+DR-6       core_reset     Eight resets at phases 0 to 0.999 of a cycle in
+                          traffic, no transfer during the reset, and both
+                          transfers taken in the first ready cycle.
+DR-7       core_reset,    Core and ring resets after one and after two ring
+           ring_reset     writes, with the L0 turned off by the writes.
+DR-8       every run      Outputs compared through every reset, and the zero
+                          rule of each hit output. The four-state part is
+                          left to the four-state simulation.
+DR-9       ring_reset     Frame cut by the ring reset, nothing leaves during
+                          it, and a read in the third cycle after release.
+DR-10      forward        Far updates alone, merged and repeated, and
+                          ``forward_far.seq``.
+DR-11      none           Keep-out rails, checked by the floorplan check.
+DR-12      none           Input path budget, checked by placed timing.
+DR-13      none           North band density, checked by the floorplan check.
+DR-14      every run      Latency of 5 to 8 cycles on every response, and
+                          exact latencies in the conflicts run (5 cycles on a
+                          stream without conflict).
+DR-15      none           IR drop at SS, checked by sign-off.
+DR-16      none           Final revision, not built.
+DR-17      none           Final revision, not built.
+DR-18      l0             One key written by two responses in consecutive
+                          cycles, from ``l0_same_key.seq`` and directly.
+========== ============== ===================================================
+
+The protocol models gave five counterexamples. The three of the base revision
+run in the forward run: ``murphi_held_block_snapshot``,
+``murphi_message_write_offer`` and ``murphi_write_cycle_merge``. The two walker
+counterexamples, ``murphi_walker_drain_sweep`` and
+``murphi_walker_row_collision``, belong to the final revision and are not run.
+
 Results
 -------
 
-The table gives the runs on the RTL of commit 4972a5e, built with
-``tb/run_bench.sh`` in Verilator. The simulator of ``tools/README.rst`` gives
-the same verdicts at the same cycles. The error injection ended in
-``BENCH FAIL`` at cycle 600, as it must.
+The table gives the runs of ``tb/run_bench.sh`` at commit ed9f7af of the bench
+in Verilator, with the time of each run and the cycles that it printed. All
+ten runs took 1.8 s together, and the error injection ended in ``BENCH FAIL``
+at cycle 600, as it must. The simulator of ``tools/README.rst`` gives the same
+verdicts and ends every run in the same cycle.
 
-============================== ======= ===== ============================================
-Run                            Verdict Time  First difference
-============================== ======= ===== ============================================
-``+test=workload +seed=1``     pass    0.2 s
-``+test=conflicts +seed=1``    pass    0.0 s
-``+test=forward +seed=1``      pass    0.0 s
-``+test=backpressure +seed=1`` pass    0.1 s
-``+test=core_reset +seed=1``   fail    0.1 s cycle 3442, ``lookup_ready`` 1, expected 0
-``+test=ring_reset +seed=1``   fail    0.0 s cycle 1229, both ready outputs 1, expected 0
-``+test=config +seed=1``       fail    0.0 s cycle 351, both ready outputs 1, expected 0
-``+test=l0 +seed=1``           pass    0.1 s
-``+test=random +seed=1``       fail    0.0 s cycle 930, both ready outputs 1, expected 0
-``+test=random +seed=2``       fail    0.0 s cycle 342, both ready outputs 1, expected 0
-============================== ======= ===== ============================================
+============================== ======= ===== =======
+Run                            Verdict Time  Cycles
+============================== ======= ===== =======
+``+test=workload +seed=1``     pass    0.2 s 13,841
+``+test=conflicts +seed=1``    pass    0.0 s 1,379
+``+test=forward +seed=1``      pass    0.1 s 4,989
+``+test=backpressure +seed=1`` pass    0.2 s 8,338
+``+test=core_reset +seed=1``   pass    0.1 s 5,329
+``+test=ring_reset +seed=1``   pass    0.1 s 4,586
+``+test=config +seed=1``       pass    0.5 s 35,923
+``+test=l0 +seed=1``           pass    0.1 s 2,931
+``+test=random +seed=1``       pass    0.1 s 7,451
+``+test=random +seed=2``       pass    0.2 s 7,685
+============================== ======= ===== =======
 
 The workload run measured ``FIGURE lookups_per_cycle 2.000`` over 12,000
 cycles. Its requests pair consecutive blocks of the program path, which almost
 never share a bank, so the holding register, once filled, stays full and no
 head ever waits. The L0 run steered 786 requests of the 12-request loop and
 591 of the 9-request loop from the L0 with no bubble, and the 40-request loop,
-which does not fit, cost a bubble on nearly every request.
+which does not fit, cost a bubble on nearly every request. In the config run
+10 of the 108 rounds applied a configuration while a newer ring write waited
+for its capture.
 
-In the four-state simulator the passing runs show no unknown output from the
-first comparison on, which supports DR-8 at the ports.
+Two faults of the bench itself were found while the runs were compared with
+the simulator of ``tools/README.rst``. Several calls drew two random values
+among their arguments, whose order of evaluation the language leaves open, so
+the random runs followed different streams in the two simulators. Verilator
+5.046 also gave 0 for ``block()`` calls inside an assignment pattern, so the
+snapshot stream of the forward run used address 0 for its filler blocks. Both
+are mended, and random draws must stay one to a statement.
 
-Every failing run stops at the first of the differences below, all in the
-timing of a configuration change. To find what lies behind the first one, a
-copy of the model with all four taken the RTL's way was run outside the
-repository. No output then differed in any run or in the random test at seeds
-3 to 5, so the lookup path, the write buffer, the L0 and the ring frames agree
-with the model cycle for cycle. The config run then stopped only on its own
-check that a capture during a sweep is applied at once, which that copy no
-longer does. Each difference is open against the RTL and stays in the
-runs until it is settled. The cycles given for D2 to D4 come from that copy,
-with the differences before them taken the RTL's way.
+The four differences in the timing of a configuration change that stopped five
+runs on the first RTL (commit 4972a5e) were settled by later changes to the
+specification, the model and the RTL, and every run has passed since.
 
-==== ====================================================== =====================================================
-ID   Seen in the RTL                                        Specification
-==== ====================================================== =====================================================
-D1   The ready outputs fall in the fourth core cycle after  Two synchronizer stages, capture at the change they
-     the one in which the ring toggle changes (config run,  show, ready low from the cycle after the capture: low
-     toggle changed in cycle 348, ready low from 352).      from the third cycle (351).
-D2   After an apply that starts no sweep, the ready outputs The ready outputs are high once no configuration
-     rise two cycles after the first cycle that starts      change is in progress, so one cycle after the apply.
-     drained (random run, seed 2: drained at 355, ready at
-     357, expected 356). With a sweep both agree.
-D3   A configuration captured during a sweep is applied in  Applied at once. Seen only when the capture falls in
-     the next cycle, and the ready outputs rise one cycle   the last cycles of the sweep (random run, seed 1:
-     after the sweep ends (cycle 3638, expected 3637).      cycle 3637).
-D4   The ring reset clears the toggle, so that with the     The toggle changes on a write to addresses 0 to 4 and
-     toggle at 1 the core captures and drains during the    once after the release. A change during the reset is
-     ring reset (ring_reset run, ready low at 1583).        not among them.
-==== ====================================================== =====================================================
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
 
-The other checks were seen to fail on bad inputs outside the repository: a
-directed latency or hit changed in a copy of a sequence file, and stand-ins for
-the RTL that kept a ready output high during the core reset, left a block
-payload set without its hit, raised ``ring_out_valid`` during the ring reset or
-dropped a response. With the model comparison switched off, each of these was
-reported by its own check. The check of ``pred_l0_valid`` was not seen to fail.
+The sign-off command measures coverage over all ten runs and draws mutants
+from the RTL as Yosys reads it. The figures below come from
+``signoff run signoff/carmine_btb.toml --only lock,design,bench,coverage,mutants``
+at commit ed9f7af (draw 1) and the same mutant check with ``--seed 2``
+(draw 2). The ten runs took 2.5 s of simulation there.
+
+=========================== ================= ============== ======
+Check                       Draw 1            Draw 2         Bar
+=========================== ================= ============== ======
+Lines                       590 of 590                       90 %
+Branches                    232 of 232                       90 %
+Mutants over all modules    28 of 30          30 of 30       26
+Mutants in control logic    19 of 20          20 of 20       14
+=========================== ================= ============== ======
+
+No code is excluded from coverage. Every survivor of draw 1 changes no output,
+as argued below, so no test can catch it. The check could not prove them
+within its time limit. In this run it proved one more such mutant, the reset
+term of the east group's lane A clock-gate enable, which an earlier run of the
+same draw had left undecided.
+
+========================================= ===================================================
+Survivor (draw 1)                         Why no output changes
+========================================= ===================================================
+Bit 67 of the cleared way 1 in the row    The bit is the constant 0 of the cleared way, so
+builder stuck at 0                        the mutant writes the same value.
+Second stage of the toggle synchronizer   The stage feeds only the last-seen flip-flop and
+inverted                                  the change detector, which sees both inverted and
+                                          so the same changes. The synchronized core reset
+                                          masks the capture in the first cycles.
+Half-response register left out of the    While the half register is full, the other block
+response unit's idle flag                 of its request is in the holding register or the
+                                          crossbar, so the core is not drained anyway.
+========================================= ===================================================
+
+Earlier draws found weaker tests, which were then improved. Each survivor
+below is now caught by the run named, except those of the last two rows, which
+change no output. These draws ran on the RTL of commits 165eb6b and fad47f4,
+with the row builder left out of the draw for the reason in the next section,
+and on the current RTL with the earlier bench.
+
+========================================= ===================================================
+Survivor                                  Outcome
+========================================= ===================================================
+A west group row bit stuck at 1           Every near target had that bit set. Targets now
+                                          mix all PC bits (all runs).
+Seed register without its reset           The ring master drove 0 while idle. It now drives
+                                          random data, and the ring reset test writes every
+                                          register before a reset (ring_reset).
+A capture register loaded in every cycle  A second ring write now lands while the core
+(tag seed, ``btb_enable``)                drains for the first (config).
+One entry's kill read by the other        A kill now sits in each entry while the others
+entries' merges                           merge (backpressure).
+Kill bit not set when a far update        Far updates now merge into every entry index, and
+merges into entry 9                       the row is checked for the branch (backpressure).
+Fresh bit of lane B slot 8 stuck at 1     The snapshot test now trains to hysteresis 3 and
+                                          0 before the opposite update (forward).
+Slot bit 0 of entry 5 in the lane A       Every entry now holds every slot in turn while its
+snapshot                                  block issues in both lanes (backpressure).
+A way 0 tag bit cleared when way 1 is     Test tags now use all 14 bits, and
+removed                                   ``forward_far.seq`` removes way 1 beside a live
+                                          way 0 (forward).
+Kill bit of lane B slot 6 stuck at 0      No output changes: a kill always comes with the
+                                          identity map and the fresh bit, which already
+                                          make the entry no candidate.
+Load enable of the training input data    No output changes: the data is read only in the
+(two mutants)                             cycle after an accepted update, so extra loads are
+                                          never used.
+========================================= ===================================================
+
+Row builder and the mutant check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the RTL before commit 5b30072, most runs failed with no mutant on, because
+the row builder placed the written way with ``written[64*replace_way +: 64]``.
+Yosys writes that back as a part-select with a start of -64, which Verilator
+5.046 reads as a start of 0, so a branch written into way 1 was lost. The same
+netlist passed every run in the simulator of ``tools/README.rst``, and a
+ten-line module that selects 128 bits from a 64-bit vector at start -64 shows
+the difference between the two simulators. The row builder now uses constant
+part-selects. Keep in mind that a variable part-select into a wider vector can
+break the mutant check in the same way.
 
 Not covered
 -----------

@@ -86,9 +86,9 @@ early: $(PLACE_DEF)
 check-floorplan: $(PLACE_DEF)
 	CHECK_DEF=$(PLACE_DEF) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
-# testbench, design checks and mutants on the RTL
+# testbench, design checks, coverage and mutants on the RTL
 bench:
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff-bench
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 # protocol models, outside CI
 model:

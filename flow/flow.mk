@@ -5,6 +5,7 @@ PNR_NETLIST ?= build/carmine_btb/synth/carmine_btb.v
 PNR_SDC ?= constraints/func.sdc
 PNR_SHIFT_SDC ?= constraints/shift.sdc
 PNR_FINAL ?= build/carmine_btb/final
+PNR_BASE ?= build/carmine_btb/base
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
@@ -17,7 +18,7 @@ export CHECK_DEF ?= $(PLACE_DEF)
 
 PNR_SETTINGS := flow/load.tcl flow/settings/common.tcl flow/settings/floorplan.tcl
 PNR_ENV = PNR_WORK=$(PNR_WORK) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_SHIFT_SDC=$(PNR_SHIFT_SDC) \
-	PNR_FINAL=$(PNR_FINAL)
+	PNR_FINAL=$(PNR_FINAL) PNR_BASE=$(PNR_BASE)
 # Run one stage script: $(call pnr_run,LOG,SCRIPT)
 define pnr_run
 	@test -n "$(ROUTER)" || { echo "flow.mk: ROUTER names no router"; exit 1; }
@@ -25,11 +26,11 @@ define pnr_run
 	@echo "flow: $(notdir $(1)) started, log in $(1).log"; start=$$(date +%s); \
 	$(PNR_ENV) $(ROUTER) -log $(1).log $(2) > /dev/null \
 		|| { tail -n 20 $(1).log; echo "flow: $(notdir $(1)) failed"; exit 1; }; \
-	grep -E '^(floorplan|scan|pdn|place|ir|congestion|cts|route|eco):' $(1).log || true; \
+	grep -E '^(floorplan|scan|pdn|base|place|ir|congestion|cts|route|eco):' $(1).log || true; \
 	echo "flow: $(notdir $(1)) took $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: floorplan powergrid place cts route eco gds check-floorplan-case layout-picture final-picture ir-estimate congestion
+.PHONY: floorplan powergrid base-floorplan place cts route eco gds check-floorplan-case layout-picture final-picture ir-estimate congestion
 
 floorplan: $(PNR_WORK)/1_floorplan.odb
 powergrid: $(PNR_WORK)/3_pdn.odb
@@ -47,6 +48,13 @@ $(PNR_WORK)/3_pdn.odb: flow/pdn.tcl $(PNR_WORK)/2_scan.odb flow/settings/pdn.tcl
 $(PNR_WORK)/4_place.odb $(PLACE_DEF) $(PLACE_NETLIST) &: flow/place.tcl $(PNR_WORK)/3_pdn.odb \
 		flow/scan_stitch.tcl flow/settings/place.tcl $(PNR_SETTINGS) $(PNR_SDC)
 	$(call pnr_run,$(basename $@),$<)
+
+# The final revision starts from this database: outline, pins, banks, keep-out,
+# taps and grid, without the base revision's logic.
+base-floorplan: $(PNR_BASE)/base_floorplan.odb
+
+$(PNR_BASE)/base_floorplan.odb: flow/base_floorplan.tcl $(PNR_WORK)/3_pdn.odb $(PNR_SETTINGS)
+	$(call pnr_run,$(PNR_WORK)/3_base,$<)
 
 cts: $(PNR_WORK)/5_cts.odb
 route: $(PNR_WORK)/6_route.odb

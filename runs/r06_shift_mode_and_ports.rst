@@ -72,3 +72,39 @@ On r06 the slack, electrical and clocks checks all passed (42, 13 and 16
 items). The worst setup path of r06 runs from ``lookup_addr_0[6]`` into the L0
 output register, 61 ps inside the period, and the worst hold slack is 6 ps at
 FF, on a scan path of the ring node. The clocks check took 39 minutes.
+
+The whole sign-off then ran on the r06 layout (``make signoff``, 62 minutes).
+Every check that applies passed except ``record``:
+
+.. code-block:: text
+
+   PASS  routing      5 of 5 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for carmine_btb: run once with --record, and commit it
+   SIGNOFF FAIL carmine_btb (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r06
+   * - router violations
+     - 0
+   * - DRC violations (stock markers not judged)
+     - 0 (85,061)
+   * - signal wire length
+     - 701,199 um, 848,468 vias
+   * - static drop, VDD and VSS
+     - 1.30 % and 0.86 % (limit 3 %)
+   * - power at SS, of which the banks
+     - 63.6 mW, 49.7 mW
+   * - placed cells, cell area
+     - 68,478, 10,268 um2
+
+The record check needs a whole run with ``--record``, whose row in
+``runs/signoff.csv`` is then committed. That run was not made here, so the
+layout is not signed off yet. The DRC deck ran on 80 of the die's 400 windows,
+and the SRAM power and every path through a bank rest on the SRAM's typical
+view, so those figures are estimates.

@@ -275,10 +275,11 @@ adds 241 um2, about half a point at the final size.
      - The 4:1 select sits beside the read-data pins, and the address fan-out
        starts where the channels meet the north band.
    * - Write buffer, training input registers
-     - Centre gap.
+     - Centre gap and the north band above it, placed by timing.
      - The ``train_*`` pins are placed on the south edge at the gap, and write
-       data reach all eight banks from the middle of the row. Moving the buffer
-       here relieves the north band.
+       data reach all eight banks from the middle of the row. A fence that
+       held the buffer inside the gap overflowed global routing over banks 3
+       and 4 (run r02), so the placer is left to spread it upward.
    * - Request queue, conflict unit
      - North band, centre, above the centre gap.
      - The issue path reaches both halves of the bank row with equal wire.
@@ -298,10 +299,8 @@ adds 241 um2, about half a point at the final size.
      - It is reserved for the core's thermal sensor and process-monitor
        oscillator at the expected hot spot. No cells and no routing on M1 to M5.
 
-The north band is the dense region. With the write buffer in the centre gap it
-is planned at about two thirds of its area in cells (estimate) while the core is
-at 48 %, and the floorplan check measures its density separately from the whole
-core. The SRAM views block M1 to M4 only, so signals can cross the banks on M5
+The north band is the dense region, and the floorplan check measures its
+density separately from the whole core. The SRAM views block M1 to M4 only, so signals can cross the banks on M5
 to M7. They can cross the keep-out on M6 and M7 only.
 
 The pins are 267 on the north edge, 106 on the south edge and 55 on the west
@@ -464,8 +463,8 @@ base one. The context term adds one XOR level to the accept stage, inside the
 Known weaknesses
 ----------------
 
-* The final utilization estimate leaves no margin against 48 %. The outline
-  depends on the base measuring at most 44.4 % at freeze.
+* The base measures 43.1 % routed (run r06), so the final revision's 8 % more
+  logic (estimate) comes to about 46.5 %, inside 48 % with little margin.
 * The north band, at about two thirds cells, is where the second crossbar level
   and the write-buffer forwarding compete for wire.
 * The SRAM views are typical only (0.7 V, 25 C). Every timing figure through a

@@ -223,17 +223,26 @@ them is an estimate. This holds for the Liberty arcs through the banks, the
 timing of the read and issue stages, hold into the banks at FF, and the SRAM
 power, which is taken as 3.5 mW per bank.
 
-Not yet verified
+What is verified
 ----------------
 
-No run recorded in ``runs/`` shows the following yet:
+The whole sign-off run on the routed base layout (run r06 in ``runs/``) passed
+every check that applies to the block: the testbench on the RTL and on both
+netlists, coverage, mutants, equivalence, crossings, timing in both modes at
+SS, TT and FF, slew, capacitance and fanout, placement, grid, routing, power,
+static IR drop, DRC and LVS. Its record check needs a committed
+``runs/signoff.csv``, which a run with ``--record`` writes. The project's own
+scan shift, four-state, SLVT and clock checks pass on the same layout
+(``doc/checks.rst``).
 
-* the block's timing at SS and FF, its area, utilization and clock insertion
-  delay, and whether the port budgets above are met
-* static IR drop, which also assumes bump positions over the block until the
-  chip's bump map is known
-* DRC and LVS of the merged GDS
-* the testbench runs, the four-state simulation and the scan shift simulation
+Not verified:
+
+* any figure through the SRAMs beyond their typical view, which makes the
+  timing of the read and issue stages, hold into the banks and the SRAM power
+  estimates
+* static IR drop against the chip's real bump map, since the feed points
+  assume 16 um bumps at a 40 um pitch over the block
+* DRC on every window of the die, since the sign-off deck samples 80 of 400
 * that the LEF leaves the keep-out open on M1 to M5 for the sensor
 * release of both resets together in either order, which no run is aimed at
 * the fall of the ready and valid outputs at reset assertion, which is an

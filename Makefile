@@ -122,7 +122,10 @@ POWER_SOURCES_MATCH = import sys, tomllib; \
 signoff: $(FINAL_GDS)
 	@$(PYTHON) -c '$(POWER_SOURCES_MATCH)' || \
 		{ echo "signoff: the [power] sources differ from flow/power_sources.toml"; exit 1; }
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS)
+	@status=0; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD) build/signoff-bench

@@ -69,6 +69,14 @@ given. Area is standard-cell area without taps and fill, with its share of the
      - 0
      - 0
      - 10,268 (43.1 %)
+   * - r07
+     - whole sign-off of r06 with the record
+     - 61.4
+     - 0
+     - 6.5 (FF)
+     - 0
+     - 0
+     - 10,268 (43.1 %)
 
 The records below explain the runs that changed the flow:
 
@@ -79,3 +87,5 @@ The records below explain the runs that changed the flow:
 * ``r05_overflow_check.rst``: the overflow check and the layer reserve.
 * ``r06_shift_mode_and_ports.rst``: the sign-off findings on r04 and the run
   that answered them.
+* ``r07_signoff_record.rst``: the whole sign-off of r06 with ``--record``,
+  which ended in SIGNOFF PASS.

@@ -8,7 +8,7 @@ SIGNOFF ?= signoff
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place eqcheck early check-floorplan bench model ci signoff clean FORCE
+.PHONY: all synth floorplan place equivalence early check-floorplan bench model ci signoff clean FORCE
 
 # RTL file list and include folders from design.json, else from rtl/files.f
 design_field = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open("design.json")).get(sys.argv[1]) or []))' $(1) 2>/dev/null)
@@ -75,7 +75,7 @@ endif
 
 # equivalence of the last placed netlist to the RTL
 EQUIV_DIR := $(BUILD)/equivalence
-eqcheck: $(PLACE_NETLIST) $(SYNTH_NETLIST)
+equivalence: $(PLACE_NETLIST) $(SYNTH_NETLIST)
 	$(call run_equivalence,$(PLACE_NETLIST))
 
 # constraints and taps on the placed design
@@ -96,7 +96,7 @@ model:
 
 # Every check of a landing. Steps after a failed layout stage are counted as
 # failed without running, because they would only repeat that stage.
-CI_STEPS := bench synth place eqcheck early check-floorplan
+CI_STEPS := bench synth place equivalence early check-floorplan
 ci:
 	@passed=0; failed=0; layout=ok; \
 	for step in $(CI_STEPS); do \

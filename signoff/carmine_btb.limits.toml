@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size ceiling, twice the base estimate of 46,000 cells
-cells = 92000
+# planned size of the base, 46,000 cells; synthesis may give at most 1.5 times this
+cells = 46000
 
 [limits]
 ir_drop_pct = 3
@@ -83,3 +83,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_lookups_per_cycle"
 min = 1.8
+
+# outline fixed at base RTL freeze: die 245.106 x 154.98 um, shared by both revisions
+[[goal]]
+figure = "die_area_um2"
+max = 37990

@@ -36,7 +36,7 @@ Layout runs are recorded in `runs/`. Sign-off figures come from the whole
 | Lookup latency, conflict-free | <= 6 cycles | 5 cycles | every bench run, each request |
 | Utilization, base (final) | about 44 % (48 %) | 43.1 % routed | r06 |
 | SLVT share | <= 25 % of cells | 2.71 % | `make vt-share`, r06 |
-| Synthesized cells | planned 46,000, at most 138,000 | 46,081 | sign-off size, r06 |
+| Synthesized cells | planned 46,000, at most 69,000 | 46,081 | sign-off size, r06 |
 | Lines and branches covered | >= 90 % | 100 %, 100 % | sign-off coverage |
 | Mutants caught, all and control | >= 85 %, >= 70 % | 93.3 %, 90 % | sign-off mutants |
 | Router DRC, DRC, LVS | none | 0, 0, clean | sign-off, r06 |

@@ -196,8 +196,10 @@ Address Name               Access Reset   Fields
 5       STATUS             RO     --      [7:4] revision (1 for the base, 2
                                           for the final revision), [0] reload
                                           request from the core
-6       WALK_CONTEXT       --     0x00    Reserved for the final revision
-7       WALK_CONTROL       --     0x00    Reserved for the final revision
+6       WALK_CONTEXT       RW     0x00    Final revision: context whose entries
+                                          the next walk clears
+7       WALK_CONTROL       RW     0x00    Final revision: [0] start on a write
+                                          of 1, reads 1 while a walk runs
 ======= ================== ====== ======= ======================================
 
 Unused bits of CONTROL read 0. In the base revision addresses 6 and 7 read 0.
@@ -469,21 +471,138 @@ testbench measures at least 1.8 lookups per cycle.
 Final revision
 --------------
 
-The final revision hashes ``lookup_context`` and ``train_context`` to four
-bits, ``context[3:0] ^ context[7:4]``. The hash is XORed into index bits [3:0],
-stored in the spare bits of each entry and compared with the tag, kept with
-each write-buffer entry and each L0 key. An L0 entry is filled only when the
-request and the one before it have the same context hash, and otherwise the
-entry under that key is invalidated, so one context never steers another. A
-walker started through WALK_CONTROL clears one context's entries row by row
-through the write buffer's read-modify-write path, under the one-per-row rule
-and the limit of two read-modify-writes in flight. Its read offer goes ahead of
-the buffer's, and its writes take their turn in grant order. At its start every
-buffered entry of its context is dropped, including reading and holding ones,
-whose rows are discarded, and updates of that context are dropped while it
-runs. During a walk a lookup of that context can see a row cleared or not (the
-order is free). A drain starts no new walker read and waits for its open
-read-modify-write, a clear sweep ends the walk, and a walk starts only outside a
-drain or a sweep. From its start the walker blocks L0 fills for that context and
-clears its L0 entries, and it allows fills again only when every block issued
-before its last row write has left the pipeline.
+The final revision isolates contexts from each other. Everything above holds
+for it, with the changes in this section. STATUS reads revision 2.
+
+Context hash
+~~~~~~~~~~~~
+
+A request's blocks and an update each carry the hash of their context field::
+
+  hash[3:0] = context[3:0] ^ context[7:4]
+
+``lookup_context`` gives the hash of both blocks of a request and
+``train_context`` that of an update. The hash joins the table as follows.
+
+========================= =====================================================
+Where                     Change
+========================= =====================================================
+Index                     ``index[3:0]`` is XORed with the hash, so one PC in
+                          two contexts lies in two different rows
+Entry bits [3:0]          Hold the hash of the context that trained the branch
+Way match                 Valid, tag, slot and bits [3:0] equal the branch's
+                          (for a lookup candidate: tag and bits [3:0] equal
+                          the block's)
+Write buffer              An entry holds one PC of one context. An update
+                          merges into the entry with its PC and its hash, and a
+                          snapshot takes the entries of the block's address
+                          and hash
+Row build                 The new way is written with the entry's hash in bits
+                          [3:0]
+L0 key                    Block-0 address and hash of a request. A lookup
+                          matches both
+========================= =====================================================
+
+L0 across a context change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the cycle in which a request's response is shown, the L0 write of the base
+revision is made only when the request and the one accepted before it have the
+same hash. When the hashes differ, the entry with the earlier request's key is
+invalidated instead, so one context never steers a fetch of another.
+
+Walker
+~~~~~~
+
+The walker clears every entry of one context from the banks. You start it
+through the ring: write the context into WALK_CONTEXT, then write 1 to
+WALK_CONTROL. WALK_CONTROL[0] reads 1 from that write until the walk has ended
+and the core has seen the start request fall. While it reads 1, writes to
+WALK_CONTEXT and WALK_CONTROL are ignored. Writes to addresses 6 and 7 do not
+change the configuration toggle.
+
+The start request is a level in the ring node, set by the write and cleared
+when the node sees the core's busy flag high. It crosses into ``core_clk``
+through a two-stage synchronizer, and the busy flag crosses back the same way.
+WALK_CONTROL[0] reads the request or the synchronized busy flag. The core
+takes the request in the first cycle *c* in which it sees the request high,
+its busy flag is low, and no drain and no clear sweep is running. A drain runs
+from the cycle after a capture up to its apply. In cycle *c* the core copies
+WALK_CONTEXT and sets its busy flag at the end of the cycle. The busy flag falls
+at the end of the first cycle after the walk's end in which the request is seen
+low. A core reset clears the busy flag and drops a walk. A ring reset clears the
+request and leaves a running walk to finish.
+
+At the end of cycle *c*:
+
+* every write-buffer entry of the walked hash is freed, whether waiting,
+  reading or holding, and the rows read for such entries are discarded;
+* every L0 entry of the walked hash is invalidated.
+
+The walk runs from cycle *c* + 1. An update of the walked hash that waits in
+the match register in any cycle from *c* to the cycle of the walker's last row
+write is dropped.
+
+The walker visits the 2,048 rows bank by bank, row *k* being bank ``k[10:8]``
+and row ``k[7:0]``, from *k* = 0 to 2,047. Each row takes one read-modify-write
+through the write buffer's read and write offers:
+
+1. Read. In each cycle the walker's read offer, for its next row, goes ahead of
+   the buffer's, when the walker has a row left, no drain is running, that row
+   is not the row of a reading or holding entry or walker row, and fewer than
+   two read-modify-writes (buffer entries and walker rows together) are reading
+   or holding. Otherwise the buffer makes its own offer as in the base
+   revision, skipping also the rows of reading or holding walker rows. An offer
+   is granted under the base rules. A granted walker row is reading, and the
+   walker moves to the next row.
+2. Hold. The row returns as in the base revision, and the walker row is holding
+   from *r* + 3.
+3. Write. Walker rows take their turn with the buffer's holding entries in the
+   order their reads were granted. The written row is the row as read, with
+   each way that is valid and holds the walked hash in bits [3:0] set to all
+   zeros. The row is written even when nothing in it changes.
+
+The walk ends at the end of cycle *w* + 6, where *w* is the cycle of the write
+of row 2,047. From cycle *c* to that end, every L0 write of a key with the
+walked hash invalidates that key's entry instead of filling or updating it.
+Every block issued before the last row write has then left the pipeline, so no
+response read from a row before it was cleared refills the L0.
+
+A drain starts no walker read, and the core counts a walker row that is reading
+or holding as not drained. After the apply, the walk goes on with its next row,
+unless the apply starts a clear sweep, which ends the walk in the apply cycle.
+A clear sweep after a core reset has dropped the walk already.
+
+The walker uses only the banks' idle cycles, so it takes no lookup bandwidth.
+During a walk, a lookup of the walked context can find an entry in a row that
+is not yet cleared; the order of lookups and walker writes on one row follows
+the rules above.
+
+Cases where requests meet, final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================================= =================================
+Case                                          Outcome
+============================================= =================================
+One PC trained in two contexts                Two entries in two rows, each
+                                              seen only by its own context
+A lookup in context A of a branch trained in  No hit, in the banks, the write
+context B                                     buffer and the L0
+Two requests of different hashes in a row     The L0 entry keyed by the first
+                                              is invalidated, not filled
+A walk and a buffer read-modify-write of one  One at a time: the later read is
+row                                           offered only after the earlier
+                                              write
+A walk and an update of the walked context    The update is dropped until the
+                                              walker's last row write
+A walk and a configuration change             The walk pauses for the drain and
+                                              goes on after the apply, or ends
+                                              when the apply starts a sweep
+A walk and a core reset                       The walk is dropped, the busy
+                                              flag clears, and the sweep
+                                              clears every row
+A walk and a ring reset                       The walk finishes, and
+                                              WALK_CONTROL[0] reads the busy
+                                              flag
+A start while a walk runs                     Ignored
+============================================= =================================

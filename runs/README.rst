@@ -2,7 +2,8 @@ Layout runs
 ===========
 
 Each row is one run of the layout stages on the netlist that synthesis gave at
-the time. The RTL changed between some runs, so the cell counts differ. Setup
+the time, for the base revision (``carmine_btb``) or the final revision
+(``carmine_btb_final``). The RTL changed between some runs, so the cell counts differ. Setup
 figures are at the slow corner (SS) and hold figures at the fast corner (FF),
 both in the functional mode unless noted. Placement figures are on estimated
 wires, routed figures on extracted wires. Overflow is in overflowing gcell
@@ -14,6 +15,7 @@ given. Area is standard-cell area without taps and fill, with its share of the
    :header-rows: 1
 
    * - Run
+     - Level
      - Stage reached
      - WNS (ps)
      - TNS (ps)
@@ -22,6 +24,7 @@ given. Area is standard-cell area without taps and fill, with its share of the
      - DRC
      - Area (um2)
    * - r01
+     - base
      - placement, new outline
      - -182.0
      - -4,164.5
@@ -30,6 +33,7 @@ given. Area is standard-cell area without taps and fill, with its share of the
      - not routed
      - 10,562 (44.3 %)
    * - r02
+     - base
      - global route, stopped
      - 13.4 (tree)
      - 0 (tree)
@@ -38,6 +42,7 @@ given. Area is standard-cell area without taps and fill, with its share of the
      - not routed
      - 8,907 at placement
    * - r03
+     - base
      - routing
      - 51.6
      - 0
@@ -46,6 +51,7 @@ given. Area is standard-cell area without taps and fill, with its share of the
      - 0
      - not measured
    * - r04
+     - base
      - ECO and GDS
      - 54.2
      - 0
@@ -54,6 +60,7 @@ given. Area is standard-cell area without taps and fill, with its share of the
      - 0
      - 10,320 (43.3 %)
    * - r05
+     - base
      - routing, from the r04 tree
      - 56.7
      - 0
@@ -62,6 +69,7 @@ given. Area is standard-cell area without taps and fill, with its share of the
      - 0
      - not measured
    * - r06
+     - base
      - ECO and GDS
      - 56.1
      - 0
@@ -70,6 +78,7 @@ given. Area is standard-cell area without taps and fill, with its share of the
      - 0
      - 10,268 (43.1 %)
    * - r07
+     - base
      - whole sign-off of r06 with the record
      - 61.4
      - 0

@@ -24,7 +24,7 @@ given. Area is standard-cell area without taps and fill, with its share of the
      - DRC
      - Area (um2)
    * - r01
-     - base
+     - carmine_btb
      - placement, new outline
      - -182.0
      - -4,164.5
@@ -33,7 +33,7 @@ given. Area is standard-cell area without taps and fill, with its share of the
      - not routed
      - 10,562 (44.3 %)
    * - r02
-     - base
+     - carmine_btb
      - global route, stopped
      - 13.4 (tree)
      - 0 (tree)
@@ -42,7 +42,7 @@ given. Area is standard-cell area without taps and fill, with its share of the
      - not routed
      - 8,907 at placement
    * - r03
-     - base
+     - carmine_btb
      - routing
      - 51.6
      - 0
@@ -51,7 +51,7 @@ given. Area is standard-cell area without taps and fill, with its share of the
      - 0
      - not measured
    * - r04
-     - base
+     - carmine_btb
      - ECO and GDS
      - 54.2
      - 0
@@ -60,7 +60,7 @@ given. Area is standard-cell area without taps and fill, with its share of the
      - 0
      - 10,320 (43.3 %)
    * - r05
-     - base
+     - carmine_btb
      - routing, from the r04 tree
      - 56.7
      - 0
@@ -69,7 +69,7 @@ given. Area is standard-cell area without taps and fill, with its share of the
      - 0
      - not measured
    * - r06
-     - base
+     - carmine_btb
      - ECO and GDS
      - 56.1
      - 0
@@ -78,7 +78,7 @@ given. Area is standard-cell area without taps and fill, with its share of the
      - 0
      - 10,268 (43.1 %)
    * - r07
-     - base
+     - carmine_btb
      - whole sign-off of r06 with the record
      - 61.4
      - 0

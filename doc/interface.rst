@@ -471,8 +471,9 @@ testbench measures at least 1.8 lookups per cycle.
 Final revision
 --------------
 
-The final revision isolates contexts from each other. Everything above holds
-for it, with the changes in this section. STATUS reads revision 2.
+The final revision isolates contexts from each other by a hash of their
+context fields. Everything above holds for it, with the changes in this
+section. STATUS reads revision 2.
 
 Context hash
 ~~~~~~~~~~~~
@@ -509,12 +510,15 @@ L0 across a context change
 In the cycle in which a request's response is shown, the L0 write of the base
 revision is made only when the request and the one accepted before it have the
 same hash. When the hashes differ, the entry with the earlier request's key is
-invalidated instead, so one context never steers a fetch of another.
+invalidated instead, so an entry only ever predicts a request of its own
+context. ``pred_l0_*`` in cycle *c* + 1 describes the request that followed the
+key's request in that context: when the fetch unit presents a request of
+another context in cycle *c* + 1, it must not steer with that answer.
 
 Walker
 ~~~~~~
 
-The walker clears every entry of one context from the banks. You start it
+The walker clears every entry of one context hash from the banks. You start it
 through the ring: write the context into WALK_CONTEXT, then write 1 to
 WALK_CONTROL. WALK_CONTROL[0] reads 1 from that write until the walk has ended
 and the core has seen the start request fall. While it reads 1, writes to
@@ -527,34 +531,38 @@ through a two-stage synchronizer, and the busy flag crosses back the same way.
 WALK_CONTROL[0] reads the request or the synchronized busy flag. The core
 takes the request in the first cycle *c* in which it sees the request high,
 its busy flag is low, and no drain and no clear sweep is running. A drain runs
-from the cycle after a capture up to its apply. In cycle *c* the core copies
-WALK_CONTEXT and sets its busy flag at the end of the cycle. The busy flag falls
-at the end of the first cycle after the walk's end in which the request is seen
-low. A core reset clears the busy flag and drops a walk. A ring reset clears the
-request and leaves a running walk to finish.
+from the cycle after a capture up to its apply. At the end of cycle *c* the
+core sets its busy flag and copies the hash of WALK_CONTEXT into its walk
+register. WALK_CONTEXT is held data: it cannot change from the start write
+until the busy flag has fallen, so the copy needs no synchronizer. Everything
+below uses the walk register, from cycle *c* + 1 on.
 
-At the end of cycle *c*:
+At the end of cycle *c* + 1:
 
 * every write-buffer entry of the walked hash is freed, whether waiting,
-  reading or holding, and the rows read for such entries are discarded;
+  reading or holding, and the rows read for such entries are discarded (a
+  write granted in that cycle is made);
 * every L0 entry of the walked hash is invalidated.
 
-The walk runs from cycle *c* + 1. An update of the walked hash that waits in
-the match register in any cycle from *c* to the cycle of the walker's last row
-write is dropped.
+The walker offers reads from cycle *c* + 2. An update of the walked hash that
+waits in the match register in any cycle from *c* + 1 up to the walker's last
+row write, or up to the walk's end when a sweep ends it, is dropped.
 
 The walker visits the 2,048 rows bank by bank, row *k* being bank ``k[10:8]``
 and row ``k[7:0]``, from *k* = 0 to 2,047. Each row takes one read-modify-write
-through the write buffer's read and write offers:
+through the write buffer's read and write offers. At most two
+read-modify-writes are reading or holding at a time, buffer entries and walker
+rows together, and at most one of them is a walker row, so the buffer always
+keeps one for training.
 
 1. Read. In each cycle the walker's read offer, for its next row, goes ahead of
-   the buffer's, when the walker has a row left, no drain is running, that row
-   is not the row of a reading or holding entry or walker row, and fewer than
-   two read-modify-writes (buffer entries and walker rows together) are reading
-   or holding. Otherwise the buffer makes its own offer as in the base
-   revision, skipping also the rows of reading or holding walker rows. An offer
-   is granted under the base rules. A granted walker row is reading, and the
-   walker moves to the next row.
+   the buffer's, when the walker has a row left, no drain is running, no walker
+   row is reading or holding, that row is not the row of a reading or holding
+   entry, and fewer than two read-modify-writes are reading or holding.
+   Otherwise the buffer makes its own offer as in the base revision, counting
+   walker rows in the limit of two and skipping the row of a reading or holding
+   walker row. An offer is granted under the base rules. A granted walker row
+   is reading, and the walker moves to the next row.
 2. Hold. The row returns as in the base revision, and the walker row is holding
    from *r* + 3.
 3. Write. Walker rows take their turn with the buffer's holding entries in the
@@ -562,21 +570,39 @@ through the write buffer's read and write offers:
    each way that is valid and holds the walked hash in bits [3:0] set to all
    zeros. The row is written even when nothing in it changes.
 
+A row therefore takes at least four cycles, and a walk at least 8,192 cycles
+(8.8 us). Like the buffer, the walker waits while lanes use its bank, so a
+stream that reads one bank in every cycle holds the walk on that bank until the
+stream moves on.
+
 The walk ends at the end of cycle *w* + 6, where *w* is the cycle of the write
-of row 2,047. From cycle *c* to that end, every L0 write of a key with the
-walked hash invalidates that key's entry instead of filling or updating it.
-Every block issued before the last row write has then left the pipeline, so no
+of row 2,047, or in the apply cycle of a configuration that starts a clear
+sweep. From cycle *c* + 1 to that end, every L0 write of a key with the walked
+hash invalidates that key's entry instead of filling or updating it. Every
+block issued before the last row write has then left the pipeline, so no
 response read from a row before it was cleared refills the L0.
 
 A drain starts no walker read, and the core counts a walker row that is reading
 or holding as not drained. After the apply, the walk goes on with its next row,
-unless the apply starts a clear sweep, which ends the walk in the apply cycle.
-A clear sweep after a core reset has dropped the walk already.
+unless the apply starts a clear sweep, which ends the walk.
+
+A core reset clears the busy flag and drops the walk. If the ring node had not
+yet seen the busy flag, its request is still high, and the core takes it again
+after the clear sweep. A ring reset clears the request and WALK_CONTEXT and
+leaves a running walk to go on. A start still waiting in the core when the ring
+reset comes can be lost or taken with WALK_CONTEXT's reset value, so the ring
+master writes the walk again after a ring reset.
 
 The walker uses only the banks' idle cycles, so it takes no lookup bandwidth.
 During a walk, a lookup of the walked context can find an entry in a row that
 is not yet cleared; the order of lookups and walker writes on one row follows
 the rules above.
+
+Isolation is by the context hash, so contexts whose fields have the same hash
+(0x12 and 0x21, for example) share entries, and a walk clears both. Contexts
+that must be isolated from each other need different hashes, at most 16 at a
+time. Contexts still compete for entries: one context's training can replace
+another's way in a row and another's L0 entry.
 
 Cases where requests meet, final revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -584,10 +610,10 @@ Cases where requests meet, final revision
 ============================================= =================================
 Case                                          Outcome
 ============================================= =================================
-One PC trained in two contexts                Two entries in two rows, each
-                                              seen only by its own context
+One PC trained in two contexts of           Two entries in two rows, each
+different hashes                              seen only by its own context
 A lookup in context A of a branch trained in  No hit, in the banks, the write
-context B                                     buffer and the L0
+context B of another hash                     buffer and the L0
 Two requests of different hashes in a row     The L0 entry keyed by the first
                                               is invalidated, not filled
 A walk and a buffer read-modify-write of one  One at a time: the later read is
@@ -600,9 +626,13 @@ A walk and a configuration change             The walk pauses for the drain and
                                               when the apply starts a sweep
 A walk and a core reset                       The walk is dropped, the busy
                                               flag clears, and the sweep
-                                              clears every row
-A walk and a ring reset                       The walk finishes, and
+                                              clears every row. A request not
+                                              yet seen taken starts the walk
+                                              again after the sweep
+A walk and a ring reset                       The walk goes on, and
                                               WALK_CONTROL[0] reads the busy
-                                              flag
+                                              flag, unless the reset values'
+                                              apply starts a sweep (seeds that
+                                              were not zero), which ends it
 A start while a walk runs                     Ignored
 ============================================= =================================

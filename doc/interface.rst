@@ -253,17 +253,17 @@ Entries
 
 A row holds way 0 in bits [63:0] and way 1 in bits [127:64]. Within a way:
 
-========= ===== ==============================================================
-Bits      Name  Meaning
-========= ===== ==============================================================
-[63]      valid Entry holds a branch
-[62:49]   tag   Tag of the branch's block
-[48:45]   slot  Slot of the branch
-[44:42]   type  Type, as trained
-[41:40]   hyst  Hysteresis, predicted taken when hyst[1] is set
+========= ====== =============================================================
+Bits      Name   Meaning
+========= ====== =============================================================
+[63]      valid  Entry holds a branch
+[62:49]   tag    Tag of the branch's block
+[48:45]   slot   Slot of the branch
+[44:42]   type   Type, as trained
+[41:40]   hyst   Hysteresis, predicted taken when hyst[1] is set
 [39:4]    target Target bits [37:2]
-[3:0]     spare 0 in the base revision
-========= ===== ==============================================================
+[3:0]     spare  0 in the base revision, the context hash in the final
+========= ====== =============================================================
 
 A way *matches* a branch when it is valid and its tag and slot equal the
 branch's. A target is rebuilt as ``{addr[47:38], target[37:2]}`` from the
@@ -610,7 +610,7 @@ Cases where requests meet, final revision
 ============================================= =================================
 Case                                          Outcome
 ============================================= =================================
-One PC trained in two contexts of           Two entries in two rows, each
+One PC trained in two contexts of             Two entries in two rows, each
 different hashes                              seen only by its own context
 A lookup in context A of a branch trained in  No hit, in the banks, the write
 context B of another hash                     buffer and the L0

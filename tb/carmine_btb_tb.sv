@@ -749,7 +749,12 @@ module carmine_btb_tb;
     string  command;
     longint base;
     int unsigned counts_at_start [string];
+    string  folder;
     counts_at_start = model.coverage;
+    // Take the sequences from the folder that +cases names, because a patched copy
+    // of the project runs from the project's root beside the unpatched tests/cases.
+    if ($value$plusargs("cases=%s", folder) && path.substr(0, 10) == "tests/cases")
+      path = {folder, path.substr(11, path.len() - 1)};
     file = $fopen(path, "r");
     if (file == 0) fail($sformatf("cannot open %s", path));
     $display("cycle %0d: sequence %s", cyc, path);

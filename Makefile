@@ -1,14 +1,60 @@
 # carmine-btb build
 
 TOP := carmine_btb
-BUILD := build/$(TOP)
+FINAL_LEVEL := carmine_btb_final
+LEVEL ?= $(TOP)
+BUILD := build/$(LEVEL)
 THREADS := 4
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place equivalence early check-floorplan bench model ci signoff clean FORCE
+.PHONY: all synth floorplan place equivalence early check-floorplan bench model ci signoff signoff-level \
+	compare-floorplans compare-floorplans-case clean FORCE
+
+# Each level is built with LEVEL set to its name: the base revision
+# (carmine_btb, the default) or the final one (carmine_btb_final, also through
+# the final-TARGET names below). The top module is carmine_btb in both.
+ifeq ($(filter $(LEVEL),$(TOP) $(FINAL_LEVEL)),)
+$(error LEVEL is $(LEVEL), not $(TOP) or $(FINAL_LEVEL))
+endif
+
+# Content stamp of a stage: $(call content_stamp,STAGE,FILES,TEXT)
+# The stamp is rewritten only when the hash of its files and text changes, so
+# a stage is redone on a change of content and never on a new date alone. Each
+# run hashes into a file of its own, because the levels' makes run side by side.
+define content_stamp
+$(BUILD)/$(1)/inputs.sha256: $(2) FORCE
+	@mkdir -p $$(@D)
+	@new=$$$$(mktemp $$@.XXXXXX); { sha256sum $(2); echo '$(3)'; } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# Copy the sources for the final revision and apply its patch
+# The copy is redone when the patch or any copied file changes in content. Make
+# reads the file list of the copy's design.json from design.mk, so it builds
+# that file first and then starts again.
+FINAL_SOURCE := build/$(FINAL_LEVEL)/src
+FINAL_PATCH := eco/$(FINAL_LEVEL).patch
+ifeq ($(LEVEL),$(FINAL_LEVEL))
+DESIGN_JSON := $(BUILD)/design.json
+COPIED := design.json $(sort $(shell find rtl model tb tests -type f 2>/dev/null))
+$(eval $(call content_stamp,copy,$(FINAL_PATCH) scripts/copy_design.py $(COPIED),))
+
+$(BUILD)/design.mk: $(BUILD)/copy/inputs.sha256 $(if $(wildcard $(FINAL_SOURCE)/design.json),,FORCE)
+	@echo "copy: rtl, model, tb, tests and design.json to $(FINAL_SOURCE), patched with $(FINAL_PATCH)"
+	@rm -rf $(FINAL_SOURCE) $(DESIGN_JSON) && mkdir -p $(FINAL_SOURCE)
+	@cp -r rtl model tb tests design.json $(FINAL_SOURCE)/
+	@patch -p1 -d $(FINAL_SOURCE) --no-backup-if-mismatch -r - < $(FINAL_PATCH) \
+		|| { echo "copy: $(FINAL_PATCH) does not apply"; exit 1; }
+	@$(PYTHON) scripts/copy_design.py $(FINAL_SOURCE) $(FINAL_SOURCE)/design.json $(DESIGN_JSON) $@ \
+		+cases=$(FINAL_SOURCE)/tests/cases
+
+include $(BUILD)/design.mk
+RTL_LIST := $(DESIGN_JSON)
+else
+DESIGN_JSON := design.json
 
 # RTL file list and include folders from design.json, else from rtl/files.f
 design_field = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open("design.json")).get(sys.argv[1]) or []))' $(1) 2>/dev/null)
@@ -21,16 +67,7 @@ RTL_LIST := rtl/files.f
 RTL_FILES := $(shell sed -e 's/\#.*//' -e '/^+incdir+/d' rtl/files.f 2>/dev/null)
 RTL_INCLUDES := $(patsubst +incdir+%,%,$(shell grep '^+incdir+' rtl/files.f 2>/dev/null))
 endif
-
-# Content stamp of a stage: $(call content_stamp,STAGE,FILES,TEXT)
-# The stamp is rewritten only when the hash of its files and text changes, so
-# a stage is redone on a change of content and never on a new date alone.
-define content_stamp
-$(BUILD)/$(1)/inputs.sha256: $(2) FORCE
-	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
-endef
+endif
 
 include tools/tools.mk
 
@@ -78,57 +115,110 @@ EQUIV_DIR := $(BUILD)/equivalence
 equivalence: $(PLACE_NETLIST) $(SYNTH_NETLIST)
 	$(call run_equivalence,$(PLACE_NETLIST))
 
+# Sign-off configuration and result folders of the level
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+LEVEL_SUFFIX := $(if $(filter $(LEVEL),$(FINAL_LEVEL)),-final)
+
 # constraints and taps on the placed design
-early: $(PLACE_DEF)
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --early $(PLACE_DEF)
+early: $(PLACE_DEF) $(DESIGN_JSON)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACE_DEF) $(if $(LEVEL_SUFFIX),--out build/signoff-final-early)
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(PLACE_DEF)
 	CHECK_DEF=$(PLACE_DEF) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
 # testbench, design checks, coverage and mutants on the RTL
-bench:
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-bench
+bench: $(DESIGN_JSON)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants \
+		--out build/signoff$(LEVEL_SUFFIX)-bench
 
 # protocol models, outside CI
 model:
 	$(MAKE) -C murphi
 
-# Every check of a landing. Steps after a failed layout stage are counted as
-# failed without running, because they would only repeat that stage.
-CI_STEPS := bench synth place equivalence early check-floorplan
-ci:
-	@passed=0; failed=0; layout=ok; \
-	for step in $(CI_STEPS); do \
-		start=$$(date +%s); \
-		if [ $$layout != ok ] && [ $$step != bench ]; then \
-			result="not run, $$layout failed"; \
-		elif $(MAKE) --no-print-directory $$step; then \
-			result=passed; \
-		else \
-			result=FAILED; \
-			case $$step in synth|place) layout=$$step ;; esac; \
-		fi; \
-		echo "ci: $$step $$result ($$(( $$(date +%s) - start )) s)"; \
-		if [ "$$result" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+# Build a target of the final revision: make final-TARGET
+# The layout targets first bring the base floorplan up to date, from which the
+# final revision starts. Note that final-picture is the base revision's own.
+FINAL_SOURCE_TARGETS := copy synth bench clean
+final-%:
+	@case " $(FINAL_SOURCE_TARGETS) " in *" $* "*) ;; \
+		*) $(MAKE) --no-print-directory LEVEL=$(TOP) base-floorplan ;; esac
+	@$(MAKE) --no-print-directory LEVEL=$(FINAL_LEVEL) $*
 
-# whole sign-off, on the streamed layout after the ECO
+ifeq ($(LEVEL),$(FINAL_LEVEL))
+copy: $(BUILD)/design.mk
+endif
+
+# Compare the frozen floorplan of the two revisions' placed layouts, and of their
+# final layouts once both exist
+BASE_LAYOUTS := build/pnr_work/4_place.def build/$(TOP)/final/$(TOP).def
+FINAL_LAYOUTS := build/pnr_final/4_place.def build/$(FINAL_LEVEL)/final/$(TOP).def
+COMPARE_DIR := build/compare
+compare_run = COMPARE_BASE=$(1) COMPARE_FINAL=$(2) $(OPENROAD) -exit -no_init -log $(COMPARE_DIR)/$(3).log \
+	scripts/compare_floorplans.tcl > /dev/null; status=$$?; grep '^compare: [PF]' $(COMPARE_DIR)/$(3).log; \
+	grep '^compare: .* items differ' $(COMPARE_DIR)/$(3).log || echo "compare: $(3) did not finish"
+
+compare-floorplans:
+	@mkdir -p $(COMPARE_DIR)
+	@for file in $(firstword $(BASE_LAYOUTS)) $(firstword $(FINAL_LAYOUTS)); do \
+		test -f $$file || { echo "compare-floorplans: $$file is missing; make place final-place writes it"; exit 1; }; \
+	done
+	@echo "compare-floorplans: placed layouts"
+	@$(call compare_run,$(firstword $(BASE_LAYOUTS)),$(firstword $(FINAL_LAYOUTS)),placed); exit $$status
+	@if [ -f $(lastword $(BASE_LAYOUTS)) ] && [ -f $(lastword $(FINAL_LAYOUTS)) ]; then \
+		echo "compare-floorplans: final layouts"; \
+		$(call compare_run,$(lastword $(BASE_LAYOUTS)),$(lastword $(FINAL_LAYOUTS)),final); exit $$status; \
+	else \
+		echo "compare-floorplans: the final layouts were not compared, since one is not built"; \
+	fi
+
+# Show that the comparison fails on a final layout with one bank moved by one site
+compare-floorplans-case:
+	@mkdir -p $(COMPARE_DIR)
+	MOVE_DEF=$(firstword $(FINAL_LAYOUTS)) MOVE_BANK=3 MOVED_DEF=$(COMPARE_DIR)/moved_bank.def \
+		$(OPENROAD) -exit -no_init -log $(COMPARE_DIR)/moved_bank_edit.log tests/cases/moved_bank.tcl > /dev/null \
+		|| { tail -n 5 $(COMPARE_DIR)/moved_bank_edit.log; exit 1; }
+	@grep '^moved_bank:' $(COMPARE_DIR)/moved_bank_edit.log
+	@{ $(call compare_run,$(firstword $(BASE_LAYOUTS)),$(COMPARE_DIR)/moved_bank.def,moved_bank); } > /dev/null; \
+	if [ $$status -eq 0 ]; then echo "compare-floorplans-case: the comparison passed a moved bank"; exit 1; fi
+	@grep '^compare: FAIL' $(COMPARE_DIR)/moved_bank.log
+	@test "$$(grep -c '^compare: FAIL' $(COMPARE_DIR)/moved_bank.log)" -eq 1 && \
+		grep -q '^compare: FAIL bank g_bank\\\[3\\\]' $(COMPARE_DIR)/moved_bank.log || \
+		{ echo "compare-floorplans-case: the comparison did not fail on bank 3 alone"; exit 1; }
+	@echo "compare-floorplans-case: the comparison failed on the moved bank, as it must"
+
+# Every check of a landing, for both revisions side by side
+ci:
+	@MAKE="$(MAKE)" BASE_LEVEL=$(TOP) FINAL_LEVEL=$(FINAL_LEVEL) bash scripts/ci.sh
+
+# Whole sign-off of both revisions, one after the other, on the streamed layouts
+# after the ECO, each with its own checks, and the comparison of the layouts.
+# With SIGNOFF_DRY=1 the builds, sign-off runs and checks are printed, not run.
+dry_run = $(if $(SIGNOFF_DRY),echo "signoff-dry:")
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory LEVEL=$(TOP) signoff-level || status=1; \
+	$(dry_run) $(MAKE) --no-print-directory LEVEL=$(TOP) base-floorplan || status=1; \
+	$(MAKE) --no-print-directory LEVEL=$(FINAL_LEVEL) signoff-level || status=1; \
+	$(dry_run) $(MAKE) --no-print-directory compare-floorplans || status=1; \
+	if [ $$status -eq 0 ]; then echo "signoff: both revisions passed"; else echo "signoff: FAILED"; fi; \
+	exit $$status
+
 POWER_SOURCES_MATCH = import sys, tomllib; \
 	read = lambda path: tomllib.load(open(path, "rb"))["power"]["sources"]; \
-	sys.exit(read("signoff/$(TOP).toml") != read("flow/power_sources.toml"))
-signoff: $(FINAL_GDS)
+	sys.exit(read("$(SIGNOFF_CONFIG)") != read("flow/power_sources.toml"))
+signoff-level:
+	@$(dry_run) $(MAKE) --no-print-directory gds
 	@$(PYTHON) -c '$(POWER_SOURCES_MATCH)' || \
-		{ echo "signoff: the [power] sources differ from flow/power_sources.toml"; exit 1; }
+		{ echo "signoff: the [power] sources of $(SIGNOFF_CONFIG) differ from flow/power_sources.toml"; exit 1; }
 	@status=0; \
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(dry_run) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(dry_run) $(MAKE) --no-print-directory own-checks || status=1; \
+	echo "signoff: $(LEVEL) $$(if [ $$status -eq 0 ]; then echo passed; else echo FAILED; fi)"; \
 	exit $$status
 
 clean:
-	rm -rf $(BUILD) build/signoff-bench
+	rm -rf $(BUILD) build/signoff$(LEVEL_SUFFIX)-bench
 
 FORCE:
 -include scripts/checks.mk

@@ -1,11 +1,13 @@
 # Layout stages
 
-PNR_WORK ?= build/pnr_work
-PNR_NETLIST ?= build/carmine_btb/synth/carmine_btb.v
+# Each level has its own work folder, and the final revision starts from the
+# base revision's floorplan database
+PNR_WORK ?= $(if $(filter $(LEVEL),$(FINAL_LEVEL)),build/pnr_final,build/pnr_work)
+PNR_NETLIST ?= $(BUILD)/synth/$(TOP).v
 PNR_SDC ?= constraints/func.sdc
 PNR_SHIFT_SDC ?= constraints/shift.sdc
-PNR_FINAL ?= build/carmine_btb/final
-PNR_BASE ?= build/carmine_btb/base
+PNR_FINAL ?= $(BUILD)/final
+PNR_BASE ?= build/$(TOP)/base
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
@@ -36,13 +38,34 @@ floorplan: $(PNR_WORK)/1_floorplan.odb
 powergrid: $(PNR_WORK)/3_pdn.odb
 place: $(PLACE_DEF) $(PLACE_NETLIST)
 
+ifeq ($(LEVEL),$(FINAL_LEVEL))
+# Take the frozen floorplan and grid from the base floorplan database, and
+# compare the result with it item by item
+$(PNR_WORK)/1_floorplan.odb: flow/final_floorplan.tcl $(PNR_BASE)/base_floorplan.def $(PNR_SETTINGS) \
+		flow/settings/pdn.tcl $(PNR_NETLIST) scripts/compare_floorplans.tcl
+	$(call pnr_run,$(basename $@),$<)
+	@COMPARE_BASE=$(PNR_BASE)/base_floorplan.def COMPARE_FINAL=$(PNR_WORK)/1_floorplan.def \
+		$(OPENROAD) -exit -no_init -log $(PNR_WORK)/1_compare.log scripts/compare_floorplans.tcl > /dev/null \
+		|| { grep '^compare: FAIL' $(PNR_WORK)/1_compare.log; rm -f $@; echo "flow: the final floorplan differs from the base"; exit 1; }
+	@grep '^compare: .* items differ' $(PNR_WORK)/1_compare.log
+
+# Skip the power-grid stage, since the grid came with the base floorplan
+$(PNR_WORK)/3_pdn.odb: $(PNR_WORK)/2_scan.odb
+	@echo "flow: the grid is the base floorplan's, so $@ is a copy of $<"
+	@cp $< $@
+
+$(PNR_BASE)/base_floorplan.def:
+	@echo "flow: $@ is missing; make base-floorplan writes it from the base revision"
+	@exit 1
+else
 $(PNR_WORK)/1_floorplan.odb: flow/floorplan.tcl $(PNR_SETTINGS) $(PNR_NETLIST)
 	$(call pnr_run,$(basename $@),$<)
 
-$(PNR_WORK)/2_scan.odb: flow/scan_swap.tcl $(PNR_WORK)/1_floorplan.odb $(PNR_SETTINGS)
-	$(call pnr_run,$(basename $@),$<)
-
 $(PNR_WORK)/3_pdn.odb: flow/pdn.tcl $(PNR_WORK)/2_scan.odb flow/settings/pdn.tcl $(PNR_SETTINGS)
+	$(call pnr_run,$(basename $@),$<)
+endif
+
+$(PNR_WORK)/2_scan.odb: flow/scan_swap.tcl $(PNR_WORK)/1_floorplan.odb $(PNR_SETTINGS)
 	$(call pnr_run,$(basename $@),$<)
 
 $(PNR_WORK)/4_place.odb $(PLACE_DEF) $(PLACE_NETLIST) &: flow/place.tcl $(PNR_WORK)/3_pdn.odb \
@@ -51,10 +74,16 @@ $(PNR_WORK)/4_place.odb $(PLACE_DEF) $(PLACE_NETLIST) &: flow/place.tcl $(PNR_WO
 
 # The final revision starts from this database: outline, pins, banks, keep-out,
 # taps and grid, without the base revision's logic.
+ifeq ($(LEVEL),$(FINAL_LEVEL))
+base-floorplan:
+	@echo "base-floorplan: a stage of the base revision; run it without LEVEL"
+	@exit 1
+else
 base-floorplan: $(PNR_BASE)/base_floorplan.odb
 
 $(PNR_BASE)/base_floorplan.odb: flow/base_floorplan.tcl $(PNR_WORK)/3_pdn.odb $(PNR_SETTINGS)
 	$(call pnr_run,$(PNR_WORK)/3_base,$<)
+endif
 
 cts: $(PNR_WORK)/5_cts.odb
 route: $(PNR_WORK)/6_route.odb

@@ -1,6 +1,6 @@
 # Own checks
 
-CHECKS_DIR := build/checks
+CHECKS_DIR := build/checks$(LEVEL_SUFFIX)
 FINAL_NETLIST ?= $(BUILD)/final/$(TOP).v
 FINAL_DEF ?= $(BUILD)/final/$(TOP).def
 

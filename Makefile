@@ -201,20 +201,20 @@ signoff:
 	$(dry_run) $(MAKE) --no-print-directory LEVEL=$(TOP) base-floorplan || status=1; \
 	$(MAKE) --no-print-directory LEVEL=$(FINAL_LEVEL) signoff-level || status=1; \
 	$(dry_run) $(MAKE) --no-print-directory compare-floorplans || status=1; \
-	if [ $$status -eq 0 ]; then echo "signoff: both revisions passed"; else echo "signoff: FAILED"; fi; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAILED"; elif [ -z "$(SIGNOFF_DRY)" ]; then echo "signoff: both revisions passed"; fi; \
 	exit $$status
 
 POWER_SOURCES_MATCH = import sys, tomllib; \
 	read = lambda path: tomllib.load(open(path, "rb"))["power"]["sources"]; \
 	sys.exit(read("$(SIGNOFF_CONFIG)") != read("flow/power_sources.toml"))
 signoff-level:
-	@$(dry_run) $(MAKE) --no-print-directory gds
+	@$(dry_run) $(MAKE) --no-print-directory LEVEL=$(LEVEL) gds
 	@$(PYTHON) -c '$(POWER_SOURCES_MATCH)' || \
 		{ echo "signoff: the [power] sources of $(SIGNOFF_CONFIG) differ from flow/power_sources.toml"; exit 1; }
 	@status=0; \
 	$(dry_run) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
-	$(dry_run) $(MAKE) --no-print-directory own-checks || status=1; \
-	echo "signoff: $(LEVEL) $$(if [ $$status -eq 0 ]; then echo passed; else echo FAILED; fi)"; \
+	$(dry_run) $(MAKE) --no-print-directory LEVEL=$(LEVEL) own-checks || status=1; \
+	echo "signoff: $(LEVEL) $(if $(SIGNOFF_DRY),commands printed,$$(if [ $$status -eq 0 ]; then echo passed; else echo FAILED; fi))"; \
 	exit $$status
 
 clean:

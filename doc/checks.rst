@@ -31,9 +31,14 @@ limit, but not the SRAM pins. The project runs these scripts from
    * - ``make own-checks``
      - the four checks above
      -
+   * - ``make compare-floorplans``
+     - frozen floorplan of the final revision against the base
+     - ``make compare-floorplans-case``
 
 Each failing-case target passes only when its check fails on the bad input,
-and on the expected item. Outputs go to ``build/checks/``.
+and on the expected item. Outputs go to ``build/checks/``, and to
+``build/checks-final/`` for the final revision, whose checks you run with
+``LEVEL=carmine_btb_final`` or as ``make final-own-checks``.
 
 The checks read the final layout (``build/carmine_btb/final/``) once it
 exists, and the placed layout (``build/pnr_work/4_place.*``) until then. You
@@ -330,3 +335,42 @@ the final layout exists. On the final layout, 36 of the 51 ring_clk port
 registers are then over the limit (2.5 ps at worst), where they pass at 500 ps.
 
 The report does not check clock slew, hold or setup, or the ``shift`` mode.
+
+Floorplan comparison
+--------------------
+
+The hand-off asks that both revisions have the same outline, pins and macro
+placement. ``scripts/compare_floorplans.tcl`` reads two DEF files, the base
+revision's as ``COMPARE_BASE`` and the final revision's as ``COMPARE_FINAL``,
+each into a database of its own. It prints one line for each item and ends
+non-zero when any item differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Compared
+   * - outline
+     - die and core area
+   * - pin shapes and layers
+     - every shape of every pin, supply pins included
+   * - pin order
+     - the signal pins along each edge, one line an edge
+   * - banks
+     - location, orientation and status, one line a bank
+   * - taps and end caps
+     - name, location, orientation and status
+   * - keep-out
+     - placement blockages, and routing obstructions with their layers
+   * - grid
+     - the special wires of each layer, and the vias of each cut layer
+
+``make compare-floorplans`` compares the placed layouts
+(``build/pnr_work/4_place.def`` and ``build/pnr_final/4_place.def``), and the
+final layouts of ``build/carmine_btb/final/`` and
+``build/carmine_btb_final/final/`` when both exist. The stage that builds the
+final revision's floorplan runs the same script against the base floorplan
+database. ``make compare-floorplans-case`` moves bank 3 of the final placed
+layout east by one site (``tests/cases/moved_bank.tcl``) and passes only when
+the comparison fails on that bank alone.
+

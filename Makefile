@@ -132,3 +132,4 @@ clean:
 
 FORCE:
 -include scripts/checks.mk
+-include flow/views.mk

@@ -222,3 +222,4 @@ clean:
 
 FORCE:
 -include scripts/checks.mk
+-include flow/views.mk

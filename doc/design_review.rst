@@ -9,7 +9,9 @@ by step, recomputed its area, pin and timing figures, and reported only faults
 that it could show with a failing case. The plan and the interface
 specification were then fixed. DR-1 to DR-15 come from those reads.
 DR-16 to DR-18 were found later by reading the fixed plan against the final
-revision and the L0 write. A test or run written in the last column is what
+revision and the L0 write. DR-19 to DR-29 come from one more independent read
+of the final revision's specification, made after it was written in full, in
+the same way as the first reads. A test or run written in the last column is what
 must show the fix. Where that test is not written yet, the row says so.
 
 .. list-table::
@@ -166,7 +168,7 @@ must show the fix. Where that test is not written yet, the row says so.
      - Fixed in the specification. An entry is filled only when the request and
        its predecessor share a context hash, and otherwise the entry under that
        key is invalidated.
-     - final revision test (not built yet)
+     - final revision test FINAL_DR16
    * - DR-17
      - serious
      - Final revision. Blocks of a context already in the pipeline when a walk
@@ -175,7 +177,7 @@ must show the fix. Where that test is not written yet, the row says so.
      - Fixed in the specification. Fills for that context are blocked from the
        walk's start until every block issued before its last row write has left
        the pipeline.
-     - final revision test (not built yet)
+     - final revision test FINAL_DR17
    * - DR-18
      - minor
      - A loop of one request writes the same L0 key in two consecutive cycles.
@@ -185,6 +187,90 @@ must show the fix. Where that test is not written yet, the row says so.
      - Fixed in the specification. The key is matched and written in the same
        cycle.
      - l0 run (back-to-back writes of one key)
+   * - DR-19
+     - serious
+     - Isolation was stated per context, but the table holds only a 4-bit hash of
+       the 8-bit field. Contexts 0x12 and 0x21 have one hash and share every
+       entry, and a walk of one clears the other.
+     - The specification states that isolation is by the hash, gives the
+       example, and limits isolated contexts to 16 with different hashes.
+     - documented limit. FINAL_ISOLATION uses contexts of different hashes and
+       checks that two of one hash share
+   * - DR-20
+     - serious
+     - ``pred_l0_*`` answers in cycle *c* + 1 for the request after the key's.
+       A fetch unit that switched context in *c* + 1 steered with a target of
+       the old context.
+     - The fetch unit must not steer with that answer across a change of
+       context, as the interface specification now states.
+     - documented rule of the interface. FINAL_DR16 checks that the bench's
+       fetch model never uses it
+   * - DR-21
+     - serious
+     - WALK_CONTEXT crossed into the core on every use. A ring reset during a
+       walk changed the walked hash in mid-walk.
+     - The core copies the hash into its walk register at the end of the taking
+       cycle and uses only the copy. A ring reset clears the request and
+       WALK_CONTEXT and leaves a running walk to go on.
+     - FINAL_WALK_RING_RESET
+   * - DR-22
+     - serious
+     - Walker rows could take both read-modify-write slots, and an update stream
+       waited for the whole walk, overflowing the match register's back
+       pressure budget.
+     - At most one read-modify-write is a walker row, so training always keeps a
+       slot.
+     - FINAL_WALK_FULL (updates of other contexts go on during the walk and
+       each is seen in the banks)
+   * - DR-23
+     - minor
+     - A stream that reads one bank in every cycle holds the walk on that bank,
+       because the walker uses only idle cycles.
+     - Not changed, by design: lookups keep their bandwidth. The specification
+       states the effect.
+     - documented, not tested
+   * - DR-24
+     - minor
+     - The limit of two read-modify-writes was worded per source, which allowed
+       two buffer entries and one walker row at once.
+     - The limit counts buffer entries and walker rows together.
+     - FINAL_WALK_FULL (the bench counts reading and holding rows)
+   * - DR-25
+     - serious
+     - Freeing several buffer entries of the walked hash in one cycle was not
+       covered by the snapshot rule, so a snapshot taken in that cycle could
+       forward a freed entry.
+     - Every entry of the walked hash is freed at the end of cycle *c* + 1, and
+       updates of that hash are dropped from then on.
+     - FINAL_WALK_START (a full buffer of the walked hash at the start)
+   * - DR-26
+     - minor
+     - A buffer write granted in the cycle in which its entry was freed by the
+       walk was left undefined.
+     - That write is made. The walker later clears the row, since its rows are
+       all visited after *c* + 1.
+     - FINAL_WALK_START
+   * - DR-27
+     - minor
+     - A core reset during a walk lost a start that the ring node had not yet seen
+       taken.
+     - The request is still high in the ring node, and the core takes it again
+       after the clear sweep.
+     - FINAL_WALK_CORE_RESET
+   * - DR-28
+     - minor
+     - A ring reset loads the reset values, and an apply of seeds that were not
+       zero starts a clear sweep, which the specification did not relate to a
+       running walk.
+     - A sweep-starting apply ends the walk, since the sweep clears every row.
+     - FINAL_WALK_RING_RESET
+   * - DR-29
+     - minor
+     - Contexts compete for the 4,096 entries, so one context's training can
+       replace another's way and L0 entry.
+     - Not changed. The specification states it, and isolation covers what is
+       seen, not capacity.
+     - documented, not tested
 
 The reads also worked the following cases through and found them sound:
 

@@ -191,15 +191,27 @@ compare-floorplans-case:
 ci:
 	@MAKE="$(MAKE)" BASE_LEVEL=$(TOP) FINAL_LEVEL=$(FINAL_LEVEL) bash scripts/ci.sh
 
-# Whole sign-off of both revisions, one after the other, on the streamed layouts
-# after the ECO, each with its own checks, and the comparison of the layouts.
-# With SIGNOFF_DRY=1 the builds, sign-off runs and checks are printed, not run.
+# Whole sign-off of both revisions side by side, on the streamed layouts after
+# the ECO, each with its own checks, then the comparison of the layouts. The
+# base floorplan that the final layout starts from is built first. Each level's
+# output goes to build/signoff-logs/LEVEL.log and is printed when it ends.
+# SIGNOFF_FLAGS is passed to each sign-off run (for example --record or
+# --release). With SIGNOFF_DRY=1 the builds, sign-off runs and checks are
+# printed, not run.
+SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS := build/signoff-logs
 dry_run = $(if $(SIGNOFF_DRY),echo "signoff-dry:")
 signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	$(MAKE) --no-print-directory LEVEL=$(TOP) signoff-level || status=1; \
 	$(dry_run) $(MAKE) --no-print-directory LEVEL=$(TOP) base-floorplan || status=1; \
-	$(MAKE) --no-print-directory LEVEL=$(FINAL_LEVEL) signoff-level || status=1; \
+	jobs=""; \
+	for level in $(TOP) $(FINAL_LEVEL); do \
+		$(MAKE) --no-print-directory LEVEL=$$level signoff-level > $(SIGNOFF_LOGS)/$$level.log 2>&1 & \
+		jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	for level in $(TOP) $(FINAL_LEVEL); do sed "s/^/$$level| /" $(SIGNOFF_LOGS)/$$level.log; done; \
 	$(dry_run) $(MAKE) --no-print-directory compare-floorplans || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAILED"; elif [ -z "$(SIGNOFF_DRY)" ]; then echo "signoff: both revisions passed"; fi; \
 	exit $$status
@@ -212,7 +224,7 @@ signoff-level:
 	@$(PYTHON) -c '$(POWER_SOURCES_MATCH)' || \
 		{ echo "signoff: the [power] sources of $(SIGNOFF_CONFIG) differ from flow/power_sources.toml"; exit 1; }
 	@status=0; \
-	$(dry_run) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(dry_run) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(dry_run) $(MAKE) --no-print-directory LEVEL=$(LEVEL) own-checks || status=1; \
 	echo "signoff: $(LEVEL) $(if $(SIGNOFF_DRY),commands printed,$$(if [ $$status -eq 0 ]; then echo passed; else echo FAILED; fi))"; \
 	exit $$status

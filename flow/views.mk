@@ -161,3 +161,32 @@ views-case: views-$(VIEW_FIRST)
 		{ cat $(CASE_VIEW_DIR)/unknown_port.log; echo "views-case: the constraints check did not fail"; exit 1; }
 	@grep '^check_sdc: FAIL' $(CASE_VIEW_DIR)/unknown_port.log
 	@echo "views-case: the constraints check fails on an unknown port, as it must"
+
+# Layout picture of the level's final layout, for the documents
+# The PNG is committed, so it is written straight into doc/ and redrawn when the
+# final DEF or a drawing script changes in content.
+PICTURE_DIR := $(BUILD)/picture
+PICTURE_PNG := doc/layout_$(LEVEL).png
+PICTURE_INPUTS := $(FINAL_DEF) scripts/layout_picture.tcl scripts/layout_picture.py flow/settings/common.tcl
+.PHONY: doc-picture
+
+doc-picture: $(PICTURE_PNG)
+
+$(PICTURE_DIR)/inputs.sha256: FORCE
+	@test -s $(FINAL_DEF) || { echo "doc-picture: $(FINAL_DEF) is missing; make $(if $(LEVEL_SUFFIX),final-)gds builds it"; exit 1; }
+	@mkdir -p $(@D)
+	@new=$$(mktemp $@.XXXXXX); sha256sum $(PICTURE_INPUTS) > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "doc-picture: inputs changed"; fi
+
+$(PICTURE_PNG): $(PICTURE_DIR)/inputs.sha256
+	@echo "doc-picture: reading $(FINAL_DEF), log in $(PICTURE_DIR)/shapes.log"
+	@PICTURE_DEF=$(FINAL_DEF) PICTURE_SHAPES=$(PICTURE_DIR)/shapes.txt $(OPENROAD) -exit -no_init \
+		-log $(PICTURE_DIR)/shapes.log scripts/layout_picture.tcl > /dev/null \
+		|| { tail -n 20 $(PICTURE_DIR)/shapes.log; echo "doc-picture: reading the layout failed"; exit 1; }
+	@grep '^layout_picture:' $(PICTURE_DIR)/shapes.log
+	@$(KLAYOUT) -zz -r scripts/layout_picture.py -rd shapes=$(PICTURE_DIR)/shapes.txt -rd png=$@ \
+		-rd title="$(LEVEL), final layout" > $(PICTURE_DIR)/draw.log 2>&1; status=$$?; \
+		grep '^layout_picture:' $(PICTURE_DIR)/draw.log; \
+		if [ $$status -ne 0 ] || ! grep -q '^layout_picture: wrote' $(PICTURE_DIR)/draw.log; then \
+			tail -n 20 $(PICTURE_DIR)/draw.log; rm -f $@; echo "doc-picture: drawing failed"; exit 1; \
+		fi

@@ -1,9 +1,10 @@
 # Hand-off views
 
 # Levels and their layouts
-# The final revision is one more entry: VIEW_LEVELS = carmine_btb carmine_btb_final
-VIEW_LEVELS ?= carmine_btb
-VIEW_DESIGN := carmine_btb
+# Rules are made for both levels, and make views builds the views of LEVEL. The
+# final level's views are also compared with the base level's.
+VIEW_LEVELS := $(TOP) $(FINAL_LEVEL)
+VIEW_DESIGN := $(TOP)
 VIEW_SPEF_CORNERS := SS TT FF
 VIEW_MODEL_CORNERS := SS FF
 VIEW_MODES := func shift
@@ -18,7 +19,7 @@ VIEW_LIBERTY_FF := $(wildcard $(VIEW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_LVT_FF_nld
 
 .PHONY: views views-case views-compare $(addprefix views-,$(VIEW_LEVELS))
 
-views: $(addprefix views-,$(VIEW_LEVELS)) $(if $(word 2,$(VIEW_LEVELS)),views-compare)
+views: views-$(LEVEL) $(if $(filter $(LEVEL),$(FINAL_LEVEL)),views-compare)
 
 # Run one view script in the router: $(call view_run,LEVEL,LOG,SCRIPT,VARIABLES)
 define view_run
@@ -45,15 +46,15 @@ VIEW_FILES_$(1) := $$(addprefix $$(VIEW_DIR_$(1))/$(VIEW_DESIGN),.gds .lef .v _p
 views-$(1): $$(VIEW_FILES_$(1)) $$(VIEW_DIR_$(1))/abstract.checked $$(VIEW_DIR_$(1))/constraints.checked
 	@cd $$(VIEW_DIR_$(1)) && ls -l $$(notdir $$(VIEW_FILES_$(1))) | awk '{ printf "views: $(1) %-28s %12d bytes\n", $$$$9, $$$$5 }'
 
-# The layout is stamped by size and date, and the stamp is rewritten only when
-# they change. The layout files are never prerequisites, because their own
-# rules would rebuild the whole flow.
+# The layout is stamped by the hash of its files, and the stamp is rewritten
+# only when their content changes. The layout files are never prerequisites,
+# because their own rules would rebuild the whole flow.
 $$(VIEW_DIR_$(1))/layout.stamp: FORCE
 	@mkdir -p $$(@D)
 	@for file in $$(VIEW_LAYOUT_$(1)); do \
 		test -s $$$$file || { echo "views: level $(1) has no routed layout ($$$$file is missing)"; exit 1; }; \
 	done
-	@stat -c '%n %s %Y' $$(VIEW_LAYOUT_$(1)) > $$@.new
+	@sha256sum $$(VIEW_LAYOUT_$(1)) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "views: $(1) layout changed"; fi
 
 $$(VIEW_DIR_$(1))/$(VIEW_DESIGN).gds: $$(VIEW_DIR_$(1))/layout.stamp
@@ -110,12 +111,9 @@ endef
 $(foreach level,$(VIEW_LEVELS),$(eval $(call view_rules,$(level))))
 
 # Outline, pins and obstructions must agree between the revisions
-VIEW_FIRST := $(firstword $(VIEW_LEVELS))
+VIEW_FIRST := $(TOP)
 views-compare: $(foreach level,$(VIEW_LEVELS),build/$(level)/views/$(VIEW_DESIGN).lef)
-	@for level in $(wordlist 2,$(words $(VIEW_LEVELS)),$(VIEW_LEVELS)); do \
-		$(PYTHON) scripts/compare_abstracts.py build/$(VIEW_FIRST)/views/$(VIEW_DESIGN).lef \
-			build/$$level/views/$(VIEW_DESIGN).lef || exit 1; \
-	done
+	$(PYTHON) scripts/compare_abstracts.py $^
 
 # Show that each view check fails on a faulty copy of the first level's views
 CASE_VIEWS := build/$(VIEW_FIRST)/views

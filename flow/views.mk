@@ -166,7 +166,7 @@ views-case: views-$(VIEW_FIRST)
 PICTURE_DIR := $(BUILD)/picture
 PICTURE_PNG := doc/layout_$(LEVEL).png
 PICTURE_INPUTS := $(FINAL_DEF) scripts/layout_picture.tcl scripts/layout_picture.py flow/settings/common.tcl
-.PHONY: doc-picture
+.PHONY: doc-picture integration-tables
 
 doc-picture: $(PICTURE_PNG)
 
@@ -188,3 +188,23 @@ $(PICTURE_PNG): $(PICTURE_DIR)/inputs.sha256
 		if [ $$status -ne 0 ] || ! grep -q '^layout_picture: wrote' $(PICTURE_DIR)/draw.log; then \
 			tail -n 20 $(PICTURE_DIR)/draw.log; rm -f $@; echo "doc-picture: drawing failed"; exit 1; \
 		fi
+
+# Floorplan tables of the integration notes, from the base floorplan database
+# and the final layouts of TABLES_LEVELS. TABLES_RUN names the layout run.
+TABLES_LEVELS ?= $(TOP)
+TABLES_RUN ?= the layout at commit $(shell git describe --always --dirty 2>/dev/null)
+TABLES_DIR := build/tables
+integration-tables: base-floorplan scripts/integration_tables.tcl
+	@mkdir -p $(TABLES_DIR)
+	@for level in $(TABLES_LEVELS); do \
+		TABLES_MODE=layout TABLES_LEVEL=$$level TABLES_DEF=build/$$level/final/$(TOP).def \
+			TABLES_OUT=$(TABLES_DIR)/$$level.tsv $(OPENROAD) -exit -no_init -log $(TABLES_DIR)/$$level.log \
+			scripts/integration_tables.tcl > /dev/null; status=$$?; \
+		grep '^integration_tables:' $(TABLES_DIR)/$$level.log; \
+		if [ $$status -ne 0 ]; then tail -n 5 $(TABLES_DIR)/$$level.log; exit 1; fi; \
+	done
+	@TABLES_MODE=floorplan TABLES_DEF=$(PNR_BASE)/base_floorplan.def TABLES_DOC=doc/integration.rst \
+		TABLES_RUN='$(TABLES_RUN)' TABLES_USE="$(foreach level,$(TABLES_LEVELS),$(TABLES_DIR)/$(level).tsv)" \
+		$(OPENROAD) -exit -no_init -log $(TABLES_DIR)/floorplan.log scripts/integration_tables.tcl > /dev/null; \
+		status=$$?; grep '^integration_tables:' $(TABLES_DIR)/floorplan.log; \
+		if [ $$status -ne 0 ]; then tail -n 5 $(TABLES_DIR)/floorplan.log; exit 1; fi

@@ -142,10 +142,8 @@ check-floorplan-case: $(PLACE_DEF)
 
 # Draw the final layout as it stands, without building it
 final-picture:
-	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(PNR_WORK)/final_layout.png PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
-		$(OPENROAD) -exit -no_init scripts/layout_picture.tcl
+	$(call draw_picture,$(FINAL_DEF),$(PNR_WORK)/final_layout.png,$(PNR_WORK)/picture,$(LEVEL) final layout)
 
 # Draw the placed layout for the README
 layout-picture: $(PLACE_DEF)
-	PICTURE_DEF=$< PICTURE_PNG=$(PNR_WORK)/layout.png QT_QPA_PLATFORM=offscreen \
-		$(OPENROAD) -exit -no_init scripts/layout_picture.tcl
+	$(call draw_picture,$<,$(PNR_WORK)/layout.png,$(PNR_WORK)/picture,$(LEVEL) placed layout)

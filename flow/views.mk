@@ -165,6 +165,7 @@ views-case: views-$(VIEW_FIRST)
 # final DEF or a drawing script changes in content.
 PICTURE_DIR := $(BUILD)/picture
 PICTURE_PNG := doc/layout_$(LEVEL).png
+PICTURE_TITLE := $(LEVEL) final layout
 PICTURE_INPUTS := $(FINAL_DEF) scripts/layout_picture.tcl scripts/layout_picture.py flow/settings/common.tcl
 .PHONY: doc-picture integration-tables
 
@@ -173,21 +174,27 @@ doc-picture: $(PICTURE_PNG)
 $(PICTURE_DIR)/inputs.sha256: FORCE
 	@test -s $(FINAL_DEF) || { echo "doc-picture: $(FINAL_DEF) is missing; make $(if $(LEVEL_SUFFIX),final-)gds builds it"; exit 1; }
 	@mkdir -p $(@D)
-	@new=$$(mktemp $@.XXXXXX); sha256sum $(PICTURE_INPUTS) > $$new; \
+	@new=$$(mktemp $@.XXXXXX); { sha256sum $(PICTURE_INPUTS); echo '$(PICTURE_TITLE)'; } > $$new; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "doc-picture: inputs changed"; fi
 
 $(PICTURE_PNG): $(PICTURE_DIR)/inputs.sha256
-	@echo "doc-picture: reading $(FINAL_DEF), log in $(PICTURE_DIR)/shapes.log"
-	@PICTURE_DEF=$(FINAL_DEF) PICTURE_SHAPES=$(PICTURE_DIR)/shapes.txt $(OPENROAD) -exit -no_init \
-		-log $(PICTURE_DIR)/shapes.log scripts/layout_picture.tcl > /dev/null \
-		|| { tail -n 20 $(PICTURE_DIR)/shapes.log; echo "doc-picture: reading the layout failed"; exit 1; }
-	@grep '^layout_picture:' $(PICTURE_DIR)/shapes.log
-	@$(KLAYOUT) -zz -r scripts/layout_picture.py -rd shapes=$(PICTURE_DIR)/shapes.txt -rd png=$@ \
-		-rd title="$(LEVEL), final layout" > $(PICTURE_DIR)/draw.log 2>&1; status=$$?; \
-		grep '^layout_picture:' $(PICTURE_DIR)/draw.log; \
-		if [ $$status -ne 0 ] || ! grep -q '^layout_picture: wrote' $(PICTURE_DIR)/draw.log; then \
-			tail -n 20 $(PICTURE_DIR)/draw.log; rm -f $@; echo "doc-picture: drawing failed"; exit 1; \
+	$(call draw_picture,$(FINAL_DEF),$@,$(PICTURE_DIR),$(PICTURE_TITLE))
+
+# Draw one DEF: $(call draw_picture,DEF,PNG,WORK,TITLE)
+define draw_picture
+	@mkdir -p $(3)
+	@echo "picture: reading $(1), log in $(3)/shapes.log"
+	@PICTURE_DEF=$(1) PICTURE_SHAPES=$(3)/shapes.txt $(OPENROAD) -exit -no_init \
+		-log $(3)/shapes.log scripts/layout_picture.tcl > /dev/null \
+		|| { tail -n 20 $(3)/shapes.log; echo "picture: reading the layout failed"; exit 1; }
+	@grep '^layout_picture:' $(3)/shapes.log
+	@$(KLAYOUT) -zz -r scripts/layout_picture.py -rd shapes=$(3)/shapes.txt -rd png=$(2) \
+		-rd title="$(4)" > $(3)/draw.log 2>&1; status=$$?; \
+		grep '^layout_picture:' $(3)/draw.log; \
+		if [ $$status -ne 0 ] || ! grep -q '^layout_picture: wrote' $(3)/draw.log; then \
+			tail -n 20 $(3)/draw.log; rm -f $(2); echo "picture: drawing failed"; exit 1; \
 		fi
+endef
 
 # Floorplan tables of the integration notes, from the base floorplan database
 # and the final layouts of TABLES_LEVELS. TABLES_RUN names the layout run.

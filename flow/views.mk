@@ -1,9 +1,10 @@
 # Hand-off views
 
 # Levels and their layouts
-# The final revision is one more entry: VIEW_LEVELS = carmine_btb carmine_btb_final
-VIEW_LEVELS ?= carmine_btb
-VIEW_DESIGN := carmine_btb
+# Rules are made for both levels, and make views builds the views of LEVEL. The
+# final level's views are also compared with the base level's.
+VIEW_LEVELS := $(TOP) $(FINAL_LEVEL)
+VIEW_DESIGN := $(TOP)
 VIEW_SPEF_CORNERS := SS TT FF
 VIEW_MODEL_CORNERS := SS FF
 VIEW_MODES := func shift
@@ -18,7 +19,7 @@ VIEW_LIBERTY_FF := $(wildcard $(VIEW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_LVT_FF_nld
 
 .PHONY: views views-case views-compare $(addprefix views-,$(VIEW_LEVELS))
 
-views: $(addprefix views-,$(VIEW_LEVELS)) $(if $(word 2,$(VIEW_LEVELS)),views-compare)
+views: views-$(LEVEL) $(if $(filter $(LEVEL),$(FINAL_LEVEL)),views-compare)
 
 # Run one view script in the router: $(call view_run,LEVEL,LOG,SCRIPT,VARIABLES)
 define view_run
@@ -45,15 +46,15 @@ VIEW_FILES_$(1) := $$(addprefix $$(VIEW_DIR_$(1))/$(VIEW_DESIGN),.gds .lef .v _p
 views-$(1): $$(VIEW_FILES_$(1)) $$(VIEW_DIR_$(1))/abstract.checked $$(VIEW_DIR_$(1))/constraints.checked
 	@cd $$(VIEW_DIR_$(1)) && ls -l $$(notdir $$(VIEW_FILES_$(1))) | awk '{ printf "views: $(1) %-28s %12d bytes\n", $$$$9, $$$$5 }'
 
-# The layout is stamped by size and date, and the stamp is rewritten only when
-# they change. The layout files are never prerequisites, because their own
-# rules would rebuild the whole flow.
+# The layout is stamped by the hash of its files, and the stamp is rewritten
+# only when their content changes. The layout files are never prerequisites,
+# because their own rules would rebuild the whole flow.
 $$(VIEW_DIR_$(1))/layout.stamp: FORCE
 	@mkdir -p $$(@D)
 	@for file in $$(VIEW_LAYOUT_$(1)); do \
 		test -s $$$$file || { echo "views: level $(1) has no routed layout ($$$$file is missing)"; exit 1; }; \
 	done
-	@stat -c '%n %s %Y' $$(VIEW_LAYOUT_$(1)) > $$@.new
+	@sha256sum $$(VIEW_LAYOUT_$(1)) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "views: $(1) layout changed"; fi
 
 $$(VIEW_DIR_$(1))/$(VIEW_DESIGN).gds: $$(VIEW_DIR_$(1))/layout.stamp
@@ -110,12 +111,9 @@ endef
 $(foreach level,$(VIEW_LEVELS),$(eval $(call view_rules,$(level))))
 
 # Outline, pins and obstructions must agree between the revisions
-VIEW_FIRST := $(firstword $(VIEW_LEVELS))
+VIEW_FIRST := $(TOP)
 views-compare: $(foreach level,$(VIEW_LEVELS),build/$(level)/views/$(VIEW_DESIGN).lef)
-	@for level in $(wordlist 2,$(words $(VIEW_LEVELS)),$(VIEW_LEVELS)); do \
-		$(PYTHON) scripts/compare_abstracts.py build/$(VIEW_FIRST)/views/$(VIEW_DESIGN).lef \
-			build/$$level/views/$(VIEW_DESIGN).lef || exit 1; \
-	done
+	$(PYTHON) scripts/compare_abstracts.py $^
 
 # Show that each view check fails on a faulty copy of the first level's views
 CASE_VIEWS := build/$(VIEW_FIRST)/views
@@ -161,3 +159,59 @@ views-case: views-$(VIEW_FIRST)
 		{ cat $(CASE_VIEW_DIR)/unknown_port.log; echo "views-case: the constraints check did not fail"; exit 1; }
 	@grep '^check_sdc: FAIL' $(CASE_VIEW_DIR)/unknown_port.log
 	@echo "views-case: the constraints check fails on an unknown port, as it must"
+
+# Layout picture of the level's final layout, for the documents
+# The PNG is committed, so it is written straight into doc/ and redrawn when the
+# final DEF or a drawing script changes in content.
+PICTURE_DIR := $(BUILD)/picture
+PICTURE_PNG := doc/layout_$(LEVEL).png
+PICTURE_TITLE := $(LEVEL) final layout
+PICTURE_INPUTS := $(FINAL_DEF) scripts/layout_picture.tcl scripts/layout_picture.py flow/settings/common.tcl
+.PHONY: doc-picture integration-tables
+
+doc-picture: $(PICTURE_PNG)
+
+$(PICTURE_DIR)/inputs.sha256: FORCE
+	@test -s $(FINAL_DEF) || { echo "doc-picture: $(FINAL_DEF) is missing; make $(if $(LEVEL_SUFFIX),final-)gds builds it"; exit 1; }
+	@mkdir -p $(@D)
+	@new=$$(mktemp $@.XXXXXX); { sha256sum $(PICTURE_INPUTS); echo '$(PICTURE_TITLE)'; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "doc-picture: inputs changed"; fi
+
+$(PICTURE_PNG): $(PICTURE_DIR)/inputs.sha256
+	$(call draw_picture,$(FINAL_DEF),$@,$(PICTURE_DIR),$(PICTURE_TITLE))
+
+# Draw one DEF: $(call draw_picture,DEF,PNG,WORK,TITLE)
+define draw_picture
+	@mkdir -p $(3)
+	@echo "picture: reading $(1), log in $(3)/shapes.log"
+	@PICTURE_DEF=$(1) PICTURE_SHAPES=$(3)/shapes.txt $(OPENROAD) -exit -no_init \
+		-log $(3)/shapes.log scripts/layout_picture.tcl > /dev/null \
+		|| { tail -n 20 $(3)/shapes.log; echo "picture: reading the layout failed"; exit 1; }
+	@grep '^layout_picture:' $(3)/shapes.log
+	@$(KLAYOUT) -zz -r scripts/layout_picture.py -rd shapes=$(3)/shapes.txt -rd png=$(2) \
+		-rd title="$(4)" > $(3)/draw.log 2>&1; status=$$?; \
+		grep '^layout_picture:' $(3)/draw.log; \
+		if [ $$status -ne 0 ] || ! grep -q '^layout_picture: wrote' $(3)/draw.log; then \
+			tail -n 20 $(3)/draw.log; rm -f $(2); echo "picture: drawing failed"; exit 1; \
+		fi
+endef
+
+# Floorplan tables of the integration notes, from the base floorplan database
+# and the final layouts of TABLES_LEVELS. TABLES_RUN names the layout run.
+TABLES_LEVELS ?= $(TOP)
+TABLES_RUN ?= the layout at commit $(shell git describe --always --dirty 2>/dev/null)
+TABLES_DIR := build/tables
+integration-tables: base-floorplan scripts/integration_tables.tcl
+	@mkdir -p $(TABLES_DIR)
+	@for level in $(TABLES_LEVELS); do \
+		TABLES_MODE=layout TABLES_LEVEL=$$level TABLES_DEF=build/$$level/final/$(TOP).def \
+			TABLES_OUT=$(TABLES_DIR)/$$level.tsv $(OPENROAD) -exit -no_init -log $(TABLES_DIR)/$$level.log \
+			scripts/integration_tables.tcl > /dev/null; status=$$?; \
+		grep '^integration_tables:' $(TABLES_DIR)/$$level.log; \
+		if [ $$status -ne 0 ]; then tail -n 5 $(TABLES_DIR)/$$level.log; exit 1; fi; \
+	done
+	@TABLES_MODE=floorplan TABLES_DEF=$(PNR_BASE)/base_floorplan.def TABLES_DOC=doc/integration.rst \
+		TABLES_RUN='$(TABLES_RUN)' TABLES_USE="$(foreach level,$(TABLES_LEVELS),$(TABLES_DIR)/$(level).tsv)" \
+		$(OPENROAD) -exit -no_init -log $(TABLES_DIR)/floorplan.log scripts/integration_tables.tcl > /dev/null; \
+		status=$$?; grep '^integration_tables:' $(TABLES_DIR)/floorplan.log; \
+		if [ $$status -ne 0 ]; then tail -n 5 $(TABLES_DIR)/floorplan.log; exit 1; fi

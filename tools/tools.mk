@@ -88,16 +88,16 @@ LIBERTY_LIST = $(subst $(space),$(comma)$(space),$(strip $(foreach file,$(LAYOUT
 define run_mutant_proof
 	@rm -rf $(1)/in $(1)/work $(1)/*.log $(1)/job.yaml $(1)/report.json $(1)/result.txt
 	@mkdir -p $(1)/in $(1)/work
-	@gatesyn ref --top $(TOP) $(addprefix --lib ,$(call mutant_liberty,$(2))) --remove-port scan_out \
+	@gatesyn ref --top $(TOP) $(addprefix --lib ,$(LAYOUT_LIBERTY)) --remove-port scan_out \
 		--findings $(1)/in/golden.found -o $(1)/in/golden.v $(2) > $(1)/golden.log 2>&1 \
 		|| { cat $(1)/golden.log; echo "mutant proof: the RTL can't be read"; exit 1; }
-	@gatesyn ref --top $(TOP) $(addprefix --lib ,$(call mutant_liberty,$(2))) --remove-port scan_out \
+	@gatesyn ref --top $(TOP) $(addprefix --lib ,$(LAYOUT_LIBERTY)) --remove-port scan_out \
 		--findings $(1)/work/mutant.found -o $(1)/work/mutant.v $(3) > $(1)/mutant.log 2>&1 \
 		|| { cat $(1)/mutant.log; echo "mutant proof: the mutated copy can't be read"; exit 1; }
 	@yosys -q -l $(1)/lower.log -p "read_verilog -sv -icells $(1)/work/mutant.v; hierarchy -top $(TOP); \
 		techmap; setundef -zero; opt_clean; write_verilog -noattr -noexpr $(1)/in/candidate.v" > /dev/null \
 		|| { tail -n 20 $(1)/lower.log; echo "mutant proof: the mutated copy can't be lowered"; exit 1; }
-	@sed -e "s|@LIBERTY@|$(call liberty_list,$(call mutant_liberty,$(2)))|" -e "s|@BUDGET@|$(MUTANT_BUDGET)|" \
+	@sed -e "s|@LIBERTY@|$(call liberty_list,$(LAYOUT_LIBERTY))|" -e "s|@BUDGET@|$(MUTANT_BUDGET)|" \
 		-e "s|@THREADS@|$(THREADS)|" tools/mutant_proof.yaml.in > $(1)/job.yaml
 	@cd $$(realpath $(1)) && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 		grep -E 'Verdict|Found difference' run.log || tail -n 5 run.log; \
@@ -112,6 +112,3 @@ endef
 
 MUTANT_BUDGET ?= 1800
 liberty_list = $(subst $(space),$(comma)$(space),$(strip $(foreach file,$(1),'$(file)')))
-
-# Leave out the SRAM's Liberty where its model stands among the files.
-mutant_liberty = $(if $(filter %fakeram_256x128.v,$(1)),$(filter-out %fakeram_256x128.lib,$(LAYOUT_LIBERTY)),$(LAYOUT_LIBERTY))

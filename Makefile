@@ -222,4 +222,5 @@ clean:
 
 FORCE:
 -include scripts/checks.mk
+include scripts/mutants.mk
 -include flow/views.mk

@@ -379,25 +379,67 @@ Mutants over all modules    28 of 30          30 of 30       26
 Mutants in control logic    19 of 20          20 of 20       14
 =========================== ================= ============== ======
 
-No code is excluded from coverage. Every survivor of draw 1 changes no output,
-as argued below, so no test can catch it. The check could not prove them
-within its time limit. In this run it proved one more such mutant, the reset
-term of the east group's lane A clock-gate enable, which an earlier run of the
-same draw had left undecided.
+No code is excluded from coverage. The check could not prove the survivors of
+draw 1 within its time limit, and it proves the reset term of the east group's
+lane A clock-gate enable in some runs of the draw and not in others. The rerun
+of the draw in run r10 left that mutant as a fourth survivor.
 
-========================================= ===================================================
-Survivor (draw 1)                         Why no output changes
-========================================= ===================================================
-Bit 67 of the cleared way 1 in the row    The bit is the constant 0 of the cleared way, so
-builder stuck at 0                        the mutant writes the same value.
-Second stage of the toggle synchronizer   The stage feeds only the last-seen flip-flop and
-inverted                                  the change detector, which sees both inverted and
-                                          so the same changes. The synchronized core reset
-                                          masks the capture in the first cycles.
-Half-response register left out of the    While the half register is full, the other block
-response unit's idle flag                 of its request is in the holding register or the
-                                          crossbar, so the core is not drained anyway.
-========================================= ===================================================
+Each survivor is therefore proved with the equivalence tool, by
+``make mutant-proofs``. The target copies the RTL, applies the mutant's patch
+from ``tests/mutants``, and proves the mutated copy equal to the RTL from a
+reset of both domains, for every input sequence, with ``scan_en`` at 0. The
+banks are compared at their pins. The target fails unless every proof ends
+equal, and a proof that runs out of time counts as not proved. Its failing
+case, ``make mutant-proofs-bad``, runs the same proof on an observable mutant
+(the last-seen flip-flop of the toggle synchronizer inverted) and passes only
+when the proof finds a difference. The results come from run r10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor (draw 1)
+     - Patch
+     - Proof (r10)
+     - Why no output changes
+   * - Bit 67 of the cleared way in the row builder stuck at 0
+     - ``row_builder_bit67``
+     - equal, 32 s
+     - Bit 67 is spare bit 3 of way 1. Every write leaves it as read or sets
+       it to 0, and no output reads it.
+   * - Second stage of the toggle synchronizer inverted
+     - ``toggle_sync_inverted``
+     - equal, 15 s
+     - The last-seen flip-flop and the change detector see both values
+       inverted, so they find the same changes. The synchronized core reset
+       masks the capture in the first cycles.
+   * - Half-response register left out of the response unit's idle flag
+     - ``response_idle_without_half``
+     - not proved, no answer after 1,537 s
+     - While the half register is full, the other block of its request is in
+       the queue, the holding register or the crossbar, so the core is not
+       drained anyway.
+   * - Reset term of the east group's lane A clock-gate enable stuck at 0
+     - ``east_gate_a_without_reset``
+     - not proved, no answer after 1,450 s
+     - The group register is loaded before any lane reads it.
+
+The row builder mutant changes the write data of a bank whenever way 0 is
+cleared and the spare bit was read as 1, so a proof with the banks compared at
+their pins must fail. Its proof therefore takes bit 67 of every bank apart
+from the SRAM in both copies (``spare_bit_golden.patch`` and
+``spare_bit_mutant.patch``). The write data bit is dropped, and the read data
+bit comes from an input of its own in each copy, so the proof covers every
+value that the spare bits could hold in either design.
+
+Two survivors are still open, and ``make mutant-proofs`` fails on them. The
+idle flag mutant needs the invariant that a full half register comes with a
+block of its request in the queue, the holding register or the crossbar. The
+clock-gate mutant leaves the east group's lane A register at its power-up
+value through the reset, and its proof needs the fact that no lane reads that
+register before a bank read loads it. For both, the equivalence tool found no
+relation between the registers of the two copies before its budget ran out,
+and it found no input sequence on which the copies differ. No test can catch
+either mutant if the arguments above hold, so both stay listed as survivors.
 
 Earlier draws found weaker tests, which were then improved. Each survivor
 below is now caught by the run named, except those of the last two rows, which

@@ -98,3 +98,6 @@ The records below explain the runs that changed the flow:
   that answered them.
 * ``r07_signoff_record.rst``: the whole sign-off of r06 with ``--record``,
   which ended in SIGNOFF PASS.
+* ``r10_mutant_proofs.rst``: the survivors of the sign-off mutant check of
+  draw 1, each proved equal to the RTL or left open with its reason. It is a
+  run of the RTL checks, not of the layout, so it has no row above.

@@ -81,7 +81,9 @@ way at 1,450 s. The tool named the enable pin of that clock gate as the one
 point that differs, which it does in every reset cycle, but it found no input
 sequence that carries the difference to a port. The group register then holds
 its power-up value instead of 0 until the first read of an east bank in lane A,
-and the proof needs the fact that no lane uses it before that read. The failing case ended with
+and the proof needs the fact that no lane uses it before that read. A second
+attempt, with every library clock gate read as a load enable of its registers,
+which claims less, ended with no answer after 686 s of a 900 s budget. The failing case ended with
 ``mutant proof: differs`` and ``make mutant-proofs-bad`` passed, as it must.
 
 Not checked

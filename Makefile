@@ -234,4 +234,5 @@ clean:
 
 FORCE:
 -include scripts/checks.mk
+include scripts/mutants.mk
 -include flow/views.mk

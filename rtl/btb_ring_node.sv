@@ -13,7 +13,10 @@ module btb_ring_node (
   output logic [7:0] config_index_seed_low,
   output logic [7:0] config_index_seed_high,
   output logic [7:0] config_tag_seed_low,
-  output logic [7:0] config_tag_seed_high
+  output logic [7:0] config_tag_seed_high,
+  input  logic       walk_busy,
+  output logic       walk_request,
+  output logic [7:0] walk_context
 );
 
   localparam int SEEDS = 4;
@@ -24,8 +27,10 @@ module btb_ring_node (
   localparam logic [2:0] ADDRESS_TAG_SEED_LOW = 3'd3;
   localparam logic [2:0] ADDRESS_TAG_SEED_HIGH = 3'd4;
   localparam logic [2:0] ADDRESS_STATUS = 3'd5;
+  localparam logic [2:0] ADDRESS_WALK_CONTEXT = 3'd6;
+  localparam logic [2:0] ADDRESS_WALK_CONTROL = 3'd7;
   localparam logic [3:0] HOP_SERVED = 4'hf;
-  localparam logic [3:0] REVISION = 4'h1;
+  localparam logic [3:0] REVISION = 4'h2;
   localparam logic [1:0] CONTROL_RESET = 2'b11;
 
   logic       data_phase_q;
@@ -42,6 +47,11 @@ module btb_ring_node (
   logic [1:0] control_q;
   logic [7:0] seed_q [SEEDS];
   logic [SEEDS-1:0] seed_write;
+  logic [7:0] walk_context_q;
+  logic       walk_request_q;
+  logic       walk_busy_sync;
+  logic       walk_status;
+  logic       walk_write;
 
   logic       header_beat;
   logic       data_beat;
@@ -60,6 +70,15 @@ module btb_ring_node (
     .d   (reload_request),
     .q   (reload_sync)
   );
+
+  // synchronize the core's walk busy flag
+  btb_sync u_busy_sync (
+    .clk (clk),
+    .d   (walk_busy),
+    .q   (walk_busy_sync)
+  );
+
+  assign walk_status = walk_request_q | walk_busy_sync;
 
   // split beats into header and data
   assign header_beat = in_valid & ~data_phase_q;
@@ -101,6 +120,8 @@ module btb_ring_node (
       ADDRESS_TAG_SEED_LOW: read_data = seed_q[2];
       ADDRESS_TAG_SEED_HIGH: read_data = seed_q[3];
       ADDRESS_STATUS: read_data = {REVISION, 3'b000, reload_sync};
+      ADDRESS_WALK_CONTEXT: read_data = walk_context_q;
+      ADDRESS_WALK_CONTROL: read_data = {7'b0, walk_status};
       default: read_data = 8'h00;
     endcase
   end
@@ -165,6 +186,28 @@ module btb_ring_node (
     assign seed_q[index] = value_q;
   end
 
+  // write the walk registers, held while a walk is asked for or runs
+  assign walk_write = data_beat & serve_q & serve_write_q & ~walk_status;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_context_q <= 8'h00;
+    end else if (walk_write && serve_address_q == ADDRESS_WALK_CONTEXT) begin
+      walk_context_q <= in_data;
+    end
+  end
+
+  // raise the start request, and drop it once the core is busy
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_request_q <= 1'b0;
+    end else if (walk_busy_sync) begin
+      walk_request_q <= 1'b0;
+    end else if (walk_write && serve_address_q == ADDRESS_WALK_CONTROL && in_data[0]) begin
+      walk_request_q <= 1'b1;
+    end
+  end
+
   // toggle on a write, after reset and on a reload request
   assign reload_rise = reload_sync & ~reload_seen_q;
   assign toggle_flip = config_write | ~started_q | reload_rise;
@@ -187,5 +230,7 @@ module btb_ring_node (
   assign config_index_seed_high = seed_q[1];
   assign config_tag_seed_low = seed_q[2];
   assign config_tag_seed_high = seed_q[3];
+  assign walk_request = walk_request_q;
+  assign walk_context = walk_context_q;
 
 endmodule

@@ -8,6 +8,7 @@
     "rtl/btb_ring_node.sv",
     "rtl/btb_config_sync.sv",
     "rtl/btb_control.sv",
+    "rtl/btb_walker.sv",
     "rtl/btb_l0.sv",
     "rtl/btb_wb_forward.sv",
     "rtl/btb_wb_row_check.sv",

@@ -6,6 +6,7 @@ module btb_compare
   input  logic valid,
   input  logic [3:0] start,
   input  logic [13:0] tag,
+  input  logic [3:0] hash,
   input  logic [9:0] target_high,
   input  logic [127:0] row,
   input  forward_t forward,
@@ -38,10 +39,10 @@ module btb_compare
     end
   end
 
-  // tag compare and slot decode of both ways
+  // tag and context compare and slot decode of both ways
   for (genvar index = 0; index < 2; index++) begin : g_way
     assign way[index] = row[64*index +: 64];
-    assign way_matches[index] = way[index][WAY_VALID] && (way[index][WAY_TAG_LSB +: 14] == tag);
+    assign way_matches[index] = way[index][WAY_VALID] && (way[index][WAY_TAG_LSB +: 14] == tag) && (way[index][WAY_HASH_LSB +: 4] == hash);
     assign way_taken[index] = way[index][WAY_HYST_LSB + 1];
 
     always_comb begin

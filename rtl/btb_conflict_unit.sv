@@ -100,6 +100,7 @@ module btb_conflict_unit
     issue_lane[0].block = held_steer ? held_index : 1'b0;
     issue_lane[0].start = held_steer ? held.start : head_block[0].start;
     issue_lane[0].tag = held_steer ? held.tag : head_block[0].tag;
+    issue_lane[0].hash = held_steer ? held.hash : head_block[0].hash;
     issue_lane[0].address = held_steer ? held.address : head_block[0].address;
   end
 
@@ -112,6 +113,7 @@ module btb_conflict_unit
     issue_lane[1].block = !lane_b_first;
     issue_lane[1].start = lane_b_first ? head_block[0].start : head_block[1].start;
     issue_lane[1].tag = lane_b_first ? head_block[0].tag : head_block[1].tag;
+    issue_lane[1].hash = head_block[0].hash;
     issue_lane[1].address = lane_b_first ? head_block[0].address : head_block[1].address;
   end
 

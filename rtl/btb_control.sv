@@ -16,7 +16,10 @@ module btb_control (
   output logic        sweep_active,
   output logic [7:0]  sweep_row,
   output logic        l0_clear,
-  output logic        first_clear
+  output logic        first_clear,
+  output logic        drain,
+  output logic        drain_next,
+  output logic        sweep_start
 );
 
   localparam logic [7:0] LAST_ROW = 8'hff;
@@ -32,7 +35,6 @@ module btb_control (
 
   logic        apply;
   logic        seed_change;
-  logic        sweep_start;
   logic        sweep_next;
   logic        pending_next;
 
@@ -94,5 +96,7 @@ module btb_control (
   assign sweep_row = row_q;
   assign l0_clear = apply;
   assign first_clear = apply;
+  assign drain = pending_q;
+  assign drain_next = pending_next;
 
 endmodule

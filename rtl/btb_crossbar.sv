@@ -13,6 +13,7 @@ module btb_crossbar
   input  logic [127:0] west_read_row,
   input  logic [127:0] east_read_row,
   output logic [41:0] query_block [2],
+  output logic [3:0] query_hash [2],
   input  forward_t query_forward [2],
   output lane_t lane [2],
   output logic [127:0] row [2],
@@ -74,6 +75,7 @@ module btb_crossbar
     // The write buffer takes the snapshot from the read stage's block, as the
     // buffer stood at the start of the issue cycle.
     assign query_block[index] = read_lane.address;
+    assign query_hash[index] = read_lane.hash;
 
     // cross stage
     always_ff @(posedge cross_clock) begin

@@ -10,6 +10,7 @@ module btb_l0 #(
   input  logic        clear,
   input  logic        lookup_fire,
   input  logic [41:0] lookup_addr0,
+  input  logic [7:0]  lookup_context,
   output logic        l0_valid,
   output logic        l0_hit,
   output logic        l0_block,
@@ -18,11 +19,15 @@ module btb_l0 #(
   output logic [45:0] l0_target,
   input  logic        write_valid,
   input  logic [41:0] write_key,
+  input  logic [3:0]  write_key_hash,
   input  logic        write_hit,
   input  logic        write_block,
   input  logic [3:0]  write_offset,
   input  logic [2:0]  write_type,
-  input  logic [45:0] write_target
+  input  logic [45:0] write_target,
+  input  logic        walk_clear,
+  input  logic        walk_block,
+  input  logic [3:0]  walk_hash
 );
 
   localparam int POINTER_BITS = $clog2(ENTRIES);
@@ -37,10 +42,13 @@ module btb_l0 #(
 
   logic [ENTRIES-1:0]      valid_q;
   logic [41:0]             entry_key [ENTRIES];
+  logic [3:0]              entry_hash [ENTRIES];
   payload_t                entry_payload [ENTRIES];
   logic [POINTER_BITS-1:0] pointer_q;
 
   logic                    read_enable;
+  logic [ENTRIES-1:0]      read_key_match;
+  logic [ENTRIES-1:0]      read_hash_match;
   logic [ENTRIES-1:0]      read_select;
   logic                    read_hit;
   payload_t                read_payload;
@@ -49,6 +57,8 @@ module btb_l0 #(
   payload_t                out_payload_q;
 
   logic                    write_enable;
+  logic                    write_blocked;
+  logic                    write_fill;
   payload_t                write_payload;
   logic [ENTRIES-1:0]      write_match;
   logic                    write_found;
@@ -59,12 +69,17 @@ module btb_l0 #(
   logic                    replace;
   logic [ENTRIES-1:0]      fill;
   logic [ENTRIES-1:0]      drop;
+  logic [ENTRIES-1:0]      walk_drop;
 
   // match the lookup key in every entry
   assign read_enable = lookup_fire & cfg_btb_enable & cfg_l0_enable;
 
+  // The stored hash is compared with the two context halves XORed into it,
+  // beside the address compare, so the key compare does not get deeper.
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_read
-    assign read_select[entry] = read_enable & valid_q[entry] & (entry_key[entry] == lookup_addr0);
+    assign read_key_match[entry] = entry_key[entry] == lookup_addr0;
+    assign read_hash_match[entry] = (entry_hash[entry] ^ lookup_context[3:0]) == lookup_context[7:4];
+    assign read_select[entry] = read_enable & valid_q[entry] & read_key_match[entry] & read_hash_match[entry];
   end
 
   // Keys are unique, so at most one entry is selected and a plain AND-OR replaces a priority mux on the input path.
@@ -106,8 +121,13 @@ module btb_l0 #(
   assign write_payload = {write_block, write_offset, write_type, write_target};
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_write_match
-    assign write_match[entry] = valid_q[entry] & (entry_key[entry] == write_key);
+    assign write_match[entry] = valid_q[entry] & (entry_key[entry] == write_key) & (entry_hash[entry] == write_key_hash);
   end
+
+  // A walk turns every write of its context into an invalidation until its
+  // last rows have left the pipeline.
+  assign write_blocked = walk_block & (write_key_hash == walk_hash);
+  assign write_fill = write_hit & ~write_blocked;
 
   assign write_found = |write_match;
 
@@ -120,18 +140,25 @@ module btb_l0 #(
   end
 
   assign new_select = free_found ? free_select : pointer_select;
-  assign replace = write_enable & write_hit & ~write_found & ~free_found;
+  assign replace = write_enable & write_fill & ~write_found & ~free_found;
 
   // fill on a hit, drop on a miss
-  assign fill = {ENTRIES{write_enable & write_hit}} & (write_found ? write_match : new_select);
-  assign drop = {ENTRIES{write_enable & ~write_hit}} & write_match;
+  assign fill = {ENTRIES{write_enable & write_fill}} & (write_found ? write_match : new_select);
+  assign drop = {ENTRIES{write_enable & ~write_fill}} & write_match;
+
+  // invalidate the walked context a cycle after the walk's start
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_walk_drop
+    assign walk_drop[entry] = walk_clear & (entry_hash[entry] == walk_hash);
+  end
 
   // update the valid bits
+  // A fill can take an entry of the walked context as its new entry, so it
+  // goes ahead of the walk's clear.
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       valid_q <= '0;
     end else begin
-      valid_q <= (valid_q | fill) & ~drop;
+      valid_q <= (valid_q & ~drop & ~walk_drop) | fill;
     end
   end
 
@@ -148,6 +175,7 @@ module btb_l0 #(
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic        gated_clk;
     logic [41:0] key_q;
+    logic [3:0]  hash_q;
     payload_t    payload_q;
 
     btb_clock_gate u_gate (
@@ -159,10 +187,12 @@ module btb_l0 #(
 
     always_ff @(posedge gated_clk) begin
       key_q <= write_key;
+      hash_q <= write_key_hash;
       payload_q <= write_payload;
     end
 
     assign entry_key[entry] = key_q;
+    assign entry_hash[entry] = hash_q;
     assign entry_payload[entry] = payload_q;
   end
 

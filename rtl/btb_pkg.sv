@@ -14,6 +14,10 @@ package btb_pkg;
   localparam int WAY_TYPE_LSB = 42;
   localparam int WAY_HYST_LSB = 40;
   localparam int WAY_TARGET_LSB = 4;
+  localparam int WAY_HASH_LSB = 0;
+
+  // walker rows, bank by bank
+  localparam int WALK_ROWS = BANKS * ROWS;
 
   // one slot of a write-buffer snapshot
   typedef struct packed {
@@ -41,6 +45,11 @@ package btb_pkg;
     return folded ^ seed[13:0] ^ {12'b0, seed[15:14]};
   endfunction
 
+  // context hash, joined to index bits [3:0]
+  function automatic logic [3:0] btb_context_hash(input logic [7:0] context_field);
+    return context_field[3:0] ^ context_field[7:4];
+  endfunction
+
   // one hysteresis step
   function automatic logic [1:0] hyst_step(input logic [1:0] hyst, input logic taken);
     if (taken) begin
@@ -63,6 +72,7 @@ package btb_pkg;
     logic [7:0] bank;
     logic [7:0] row;
     logic [13:0] tag;
+    logic [3:0] hash;
   } block_t;
 
   // request queue entry
@@ -79,6 +89,7 @@ package btb_pkg;
     logic block;
     logic [3:0] start;
     logic [13:0] tag;
+    logic [3:0] hash;
     logic [41:0] address;
   } lane_t;
 

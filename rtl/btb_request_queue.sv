@@ -11,6 +11,7 @@ module btb_request_queue
   input  logic [41:0] address_1,
   input  logic [3:0] offset_0,
   input  logic [3:0] offset_1,
+  input  logic [7:0] context_field,
   input  logic pop,
   output logic room,
   output logic head_valid,
@@ -18,6 +19,7 @@ module btb_request_queue
   output logic idle
 );
 
+  logic [3:0] hash;
   logic [10:0] index_0;
   logic [10:0] index_1;
   logic [10:0] index_difference;
@@ -28,27 +30,31 @@ module btb_request_queue
   logic head_valid_next;
   logic tail_valid_next;
 
-  // hash both blocks
-  assign index_0 = btb_index(address_0, index_seed);
-  assign index_1 = btb_index(address_1, index_seed);
+  // hash both blocks, with the context in index bits [3:0]
+  assign hash = btb_context_hash(context_field);
+  assign index_0 = btb_index(address_0, index_seed) ^ {7'b0, hash};
+  assign index_1 = btb_index(address_1, index_seed) ^ {7'b0, hash};
 
   always_comb begin
     incoming.blocks[0].address = address_0;
     incoming.blocks[0].start = offset_0;
     incoming.blocks[0].row = index_0[10:3];
     incoming.blocks[0].tag = btb_tag(address_0, tag_seed);
+    incoming.blocks[0].hash = hash;
     incoming.blocks[1].address = address_1;
     incoming.blocks[1].start = offset_1;
     incoming.blocks[1].row = index_1[10:3];
     incoming.blocks[1].tag = btb_tag(address_1, tag_seed);
+    incoming.blocks[1].hash = hash;
     for (int number = 0; number < BANKS; number++) begin
       incoming.blocks[0].bank[number] = (index_0[2:0] == number[2:0]);
       incoming.blocks[1].bank[number] = (index_1[2:0] == number[2:0]);
     end
   end
 
-  // Compare the folded addresses without the seed, which cancels out of the
-  // difference, to keep the seed XOR off the pin-to-flag path.
+  // Compare the folded addresses without the seed and the context hash, which
+  // both blocks share and which cancel out of the difference, to keep them off
+  // the pin-to-flag path.
   assign index_difference = btb_index(address_0 ^ address_1, 16'h0000);
   assign incoming.same_bank = (index_difference[2:0] == 3'b000);
   assign incoming.same_row = (index_difference == 11'h000);

@@ -9,11 +9,13 @@ module btb_response
   input  logic lane_last [2],
   input  logic lane_block [2],
   input  logic [41:0] lane_address [2],
+  input  logic [3:0] lane_hash [2],
   input  result_t lane_result [2],
   output logic pred_valid,
   output result_t pred [2],
   output logic write_valid,
   output logic [41:0] write_key,
+  output logic [3:0] write_key_hash,
   output logic write_hit,
   output logic write_block,
   output logic [3:0] write_offset,
@@ -25,6 +27,7 @@ module btb_response
   logic half_valid;
   logic half_block;
   logic [41:0] half_address;
+  logic [3:0] half_hash;
   result_t half_result;
   logic respond;
   logic pair;
@@ -34,9 +37,13 @@ module btb_response
   logic [1:0] from_b;
   result_t next_pred [2];
   logic [41:0] next_address;
+  logic [3:0] next_hash;
   logic [41:0] response_address;
+  logic [3:0] response_hash;
   logic previous_valid;
   logic [41:0] previous_address;
+  logic [3:0] previous_hash;
+  logic same_hash;
 
   // A lane marked last completes its request: lane A with the half register,
   // or lane B with lane A in the same cycle.
@@ -53,6 +60,7 @@ module btb_response
   end
 
   assign next_address = ({42{from_half[0]}} & half_address) | ({42{from_a[0]}} & lane_address[0]) | ({42{from_b[0]}} & lane_address[1]);
+  assign next_hash = ({4{from_half[0]}} & half_hash) | ({4{from_a[0]}} & lane_hash[0]) | ({4{from_b[0]}} & lane_hash[1]);
 
   // half-response register
   always_ff @(posedge clk) begin
@@ -67,6 +75,7 @@ module btb_response
     if (load_half) begin
       half_block <= lane_last[0] ? lane_block[1] : lane_block[0];
       half_address <= lane_last[0] ? lane_address[1] : lane_address[0];
+      half_hash <= lane_last[0] ? lane_hash[1] : lane_hash[0];
       half_result <= lane_last[0] ? lane_result[1] : lane_result[0];
     end
   end
@@ -87,6 +96,7 @@ module btb_response
   always_ff @(posedge clk) begin
     if (respond) begin
       response_address <= next_address;
+      response_hash <= next_hash;
     end
   end
 
@@ -104,13 +114,18 @@ module btb_response
   always_ff @(posedge clk) begin
     if (pred_valid) begin
       previous_address <= response_address;
+      previous_hash <= response_hash;
     end
   end
 
   // L0 write in the response cycle
+  // A request of another context than the one before it turns the write into
+  // an invalidation, so that one context never steers another's fetch.
+  assign same_hash = response_hash == previous_hash;
   assign write_valid = pred_valid && previous_valid;
   assign write_key = previous_address;
-  assign write_hit = pred[0].hit || pred[1].hit;
+  assign write_key_hash = previous_hash;
+  assign write_hit = (pred[0].hit || pred[1].hit) && same_hash;
   assign write_block = !pred[0].hit && pred[1].hit;
   assign write_offset = pred[0].hit ? pred[0].offset : pred[1].offset;
   assign write_type = pred[0].hit ? pred[0].kind : pred[1].kind;

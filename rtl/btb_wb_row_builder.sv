@@ -8,6 +8,7 @@ module btb_wb_row_builder
   input  logic [1:0] row_hyst,
   input  logic [13:0] tag,
   input  logic [3:0] slot,
+  input  logic [3:0] hash,
   input  logic kill,
   input  logic fresh,
   input  logic [7:0] map,
@@ -22,7 +23,7 @@ module btb_wb_row_builder
   // take the row's hysteresis through the map
   assign new_hyst = map_apply(map, fresh ? 2'd1 : row_hyst);
 
-  // assemble the new way, spare bits zero
+  // assemble the new way, with the context hash in the spare bits
   always_comb begin
     new_way = 64'd0;
     new_way[WAY_VALID] = 1'b1;
@@ -31,6 +32,7 @@ module btb_wb_row_builder
     new_way[WAY_TYPE_LSB +: 3] = kind;
     new_way[WAY_HYST_LSB +: 2] = new_hyst;
     new_way[WAY_TARGET_LSB +: 36] = target;
+    new_way[WAY_HASH_LSB +: 4] = hash;
   end
 
   // A kill with no matching way leaves the row as it was read.

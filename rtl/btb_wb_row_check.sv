@@ -5,6 +5,7 @@ module btb_wb_row_check
   input  logic [127:0] row,
   input  logic [13:0] tag,
   input  logic [3:0] slot,
+  input  logic [3:0] hash,
   output logic found,
   output logic replace_way,
   output logic [1:0] row_hyst
@@ -23,7 +24,7 @@ module btb_wb_row_check
   for (genvar w = 0; w < 2; w++) begin : g_way
     assign way_valid[w] = way[w][WAY_VALID];
     assign way_hyst[w] = way[w][WAY_HYST_LSB +: 2];
-    assign way_match[w] = way_valid[w] & (way[w][WAY_TAG_LSB +: 14] == tag) & (way[w][WAY_SLOT_LSB +: 4] == slot);
+    assign way_match[w] = way_valid[w] & (way[w][WAY_TAG_LSB +: 14] == tag) & (way[w][WAY_SLOT_LSB +: 4] == slot) & (way[w][WAY_HASH_LSB +: 4] == hash);
   end
 
   assign found = |way_match;

@@ -13,10 +13,12 @@ module btb_write_buffer
   input  logic [45:0] train_pc,
   input  logic [45:0] train_target,
   input  logic [2:0] train_type,
+  input  logic [7:0] train_context,
   input  logic train_accept,
   output logic room,
   output logic empty,
   input  logic [41:0] query_block [2],
+  input  logic [3:0] query_hash [2],
   output forward_t query_forward [2],
   output logic read_offer,
   output logic [2:0] read_bank,
@@ -27,10 +29,18 @@ module btb_write_buffer
   output logic [7:0] write_row,
   output logic [127:0] write_data,
   input  logic write_grant,
-  input  logic [127:0] read_row_data
+  input  logic [127:0] read_row_data,
+  input  logic drain_next,
+  input  logic walk_clear,
+  input  logic walk_cancel,
+  input  logic [3:0] walk_hash,
+  output logic walk_rows_running,
+  output logic walk_rows_done
 );
 
   localparam int ENTRIES = WB_ENTRIES;
+  localparam logic [10:0] LAST_WALK_ROW = 11'(WALK_ROWS - 1);
+  localparam logic [10:0] LAST_WALK_INDEX = {LAST_WALK_ROW[7:0], LAST_WALK_ROW[10:8]};
 
   // read-modify-write phases
   localparam logic [1:0] READ_FIRST = 2'd0;
@@ -44,6 +54,16 @@ module btb_write_buffer
       stepped[2*h +: 2] = hyst_step(map[2*h +: 2], taken);
     end
     return stepped;
+  endfunction
+
+  // number of set bits
+  function automatic logic [4:0] count_set(input logic [ENTRIES-1:0] bits);
+    logic [4:0] total;
+    total = 5'd0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      total = total + 5'(bits[i]);
+    end
+    return total;
   endfunction
 
   // lowest set bit, with the lower bits ORed in doubling steps
@@ -61,6 +81,8 @@ module btb_write_buffer
   logic [45:0] input_pc;
   logic [45:0] input_target;
   logic [2:0] input_type;
+  logic [7:0] input_context;
+  logic [3:0] input_hash;
   logic [ENTRIES-1:0] input_hit;
   logic [ENTRIES-1:0] input_kept;
   logic input_kept_any;
@@ -72,17 +94,26 @@ module btb_write_buffer
   logic [45:0] match_pc;
   logic [35:0] match_target;
   logic [2:0] match_type;
+  logic [3:0] match_hash;
   logic [10:0] match_index;
   logic match_far;
   logic [ENTRIES-1:0] match;
   logic match_none;
+  logic walk_drop;
+  logic match_dropped;
 
   logic [ENTRIES-1:0] entry_valid;
   logic [ENTRIES-1:0] entry_busy;
   logic [45:0] entry_pc [ENTRIES];
+  logic [3:0] entry_hash [ENTRIES];
   logic [10:0] entry_index [ENTRIES];
   forward_slot_t entry_view [ENTRIES];
   forward_slot_t entry_past [ENTRIES];
+  forward_slot_t entry_shown [ENTRIES];
+  logic [ENTRIES-1:0] walk_free;
+  logic [ENTRIES-1:0] walk_freed;
+  logic [4:0] walk_count;
+  logic write_walked;
 
   logic [ENTRIES-1:0] free_first;
   logic merge_kill;
@@ -109,6 +140,10 @@ module btb_write_buffer
   forward_slot_t changed_fields;
 
   logic [1:0] slot_busy;
+  logic [1:0] slot_walker;
+  logic [3:0] slot_hash [2];
+  logic [1:0] slot_discard;
+  logic claim_discard;
   logic [1:0] slot_phase [2];
   logic [ENTRIES-1:0] slot_entry [2];
   logic [10:0] slot_index [2];
@@ -130,6 +165,7 @@ module btb_write_buffer
   logic new_slot;
   logic oldest;
 
+  logic read_walker;
   logic [ENTRIES-1:0] read_entry;
   logic [3:0] read_number;
   logic [3:0] read_after;
@@ -142,6 +178,7 @@ module btb_write_buffer
   logic write_next_slot;
 
   logic [45:0] claim_pc;
+  logic [3:0] claim_hash;
   forward_slot_t claim_fields;
   logic [13:0] claim_tag;
   logic claim_merge;
@@ -152,10 +189,13 @@ module btb_write_buffer
   logic [1:0] new_same_slot;
   logic new_same_read;
   logic [3:0] pick_found;
+  logic [3:0] pick_walker;
   logic [ENTRIES-1:0] pick_choice [4];
   logic [3:0] pick_number [4];
   logic [10:0] pick_index [4];
   logic [1:0] grants;
+  logic walk_left;
+  logic [10:0] walk_row;
 
   logic [4:0] free_count;
   logic allocate_always;
@@ -182,12 +222,15 @@ module btb_write_buffer
       input_pc <= train_pc;
       input_target <= train_target;
       input_type <= train_type;
+      input_context <= train_context;
     end
   end
 
-  // compare the waiting PC with every entry
+  assign input_hash = btb_context_hash(input_context);
+
+  // compare the waiting PC and context with every entry
   for (genvar i = 0; i < ENTRIES; i++) begin : g_compare
-    assign input_hit[i] = entry_valid[i] & (entry_pc[i] == input_pc);
+    assign input_hit[i] = entry_valid[i] & (entry_pc[i] == input_pc) & (entry_hash[i] == input_hash);
   end
 
   // Correct the match for the edge that ends this cycle: an entry freed by a
@@ -195,7 +238,7 @@ module btb_write_buffer
   // allocates gains one when the two PCs are equal.
   assign input_kept = input_hit & ~entry_release;
   assign input_kept_any = |(input_hit & ~write_entry) | (~write_grant & |(input_hit & write_entry));
-  assign input_same = input_pc == match_pc;
+  assign input_same = (input_pc == match_pc) & (input_hash == match_hash);
 
   // match register
   always_ff @(posedge clk) begin
@@ -212,15 +255,20 @@ module btb_write_buffer
       match_pc <= input_pc;
       match_target <= input_target[35:0];
       match_type <= input_type;
-      match_index <= btb_index(input_pc[45:4], cfg_index_seed);
+      match_hash <= input_hash;
+      match_index <= btb_index(input_pc[45:4], cfg_index_seed) ^ {7'b0, input_hash};
       match_far <= input_target[45:36] != input_pc[45:36];
       match <= input_kept | (entry_allocate & {ENTRIES{input_same}});
       match_none <= ~input_kept_any & ~(do_allocate & input_same);
     end
   end
 
-  // With the buffer disabled the update is dropped as it leaves the register.
-  assign update_valid = match_valid & cfg_btb_enable;
+  // With the buffer disabled the update is dropped as it leaves the register,
+  // and so is an update of the walked context from the walk's clear cycle to
+  // its last row write.
+  assign walk_drop = walk_clear | walk_rows_running;
+  assign match_dropped = walk_drop & (match_hash == walk_hash);
+  assign update_valid = match_valid & cfg_btb_enable & ~match_dropped;
 
   assign free_first = lowest_set(~entry_valid);
 
@@ -269,6 +317,11 @@ module btb_write_buffer
   assign entry_allocate = {ENTRIES{do_allocate}} & free_first;
   assign entry_release = {ENTRIES{write_grant}} & write_entry;
   assign entry_claim = {ENTRIES{read_grant}} & read_entry;
+
+  // free every entry of the walked context in the walk's clear cycle
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_walk_free
+    assign walk_free[i] = walk_clear & entry_valid[i] & (entry_hash[i] == walk_hash);
+  end
   assign entry_change = ({ENTRIES{do_merge}} & match) | entry_allocate;
 
   // entry states
@@ -277,8 +330,8 @@ module btb_write_buffer
       entry_valid <= '0;
       entry_busy <= '0;
     end else begin
-      entry_valid <= (entry_valid & ~entry_release) | entry_allocate;
-      entry_busy <= (entry_busy & ~entry_release) | entry_claim;
+      entry_valid <= (entry_valid & ~entry_release & ~walk_free) | entry_allocate;
+      entry_busy <= ((entry_busy & ~entry_release) | entry_claim) & ~walk_free;
     end
   end
 
@@ -287,6 +340,7 @@ module btb_write_buffer
     logic gate_enable;
     logic entry_clk;
     logic [45:0] pc;
+    logic [3:0] hash;
     logic [10:0] index;
     logic kill;
     logic fresh;
@@ -309,6 +363,7 @@ module btb_write_buffer
     always_ff @(posedge entry_clk) begin
       if (free_first[i]) begin
         pc <= match_pc;
+        hash <= match_hash;
         index <= match_index;
       end
     end
@@ -334,6 +389,7 @@ module btb_write_buffer
     end
 
     assign entry_pc[i] = pc;
+    assign entry_hash[i] = hash;
     assign entry_index[i] = index;
     assign entry_view[i] = '{valid: entry_valid[i], kill: kill, fresh: fresh, map: map, kind: kind, target: target};
   end
@@ -344,12 +400,15 @@ module btb_write_buffer
   // allocation changed at the last edge is shown with its previous fields.
   // An entry freed by a write needs no undo, because the write was granted
   // only on a bank that no lane used, and so no lane block of that cycle
-  // lies in its PC's block. PCs never change on a valid entry.
+  // lies in its PC's block. An entry freed by a walk's clear is shown valid
+  // once more. PCs never change on a valid entry.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       changed_entry <= '0;
+      walk_freed <= '0;
     end else begin
       changed_entry <= entry_change;
+      walk_freed <= walk_free;
     end
   end
 
@@ -361,14 +420,21 @@ module btb_write_buffer
 
   // entries at the start of the previous cycle
   for (genvar i = 0; i < ENTRIES; i++) begin : g_past
-    assign entry_past[i] = changed_entry[i] ? changed_fields : entry_view[i];
+    always_comb begin
+      entry_shown[i] = entry_view[i];
+      entry_shown[i].valid = entry_valid[i] | walk_freed[i];
+    end
+
+    assign entry_past[i] = changed_entry[i] ? changed_fields : entry_shown[i];
   end
 
   // snapshot for the two lanes
   for (genvar q = 0; q < 2; q++) begin : g_query
     btb_wb_forward u_forward (
       .block(query_block[q]),
+      .block_hash(query_hash[q]),
       .entry_pc(entry_pc),
+      .entry_hash(entry_hash),
       .entry_view(entry_past),
       .forward(query_forward[q])
     );
@@ -376,10 +442,14 @@ module btb_write_buffer
 
   // read-modify-write slots
   // A read always goes into a slot that is free at the start of the cycle.
+  // A walk's clear drops the slots of its context's entries, and the read
+  // granted for such an entry in that cycle.
   assign new_slot = slot_busy[0];
+  assign claim_discard = walk_clear & ~read_walker & (claim_hash == walk_hash);
 
   for (genvar k = 0; k < 2; k++) begin : g_slot_control
-    assign slot_claim[k] = read_grant & (new_slot == 1'(k));
+    assign slot_discard[k] = walk_clear & slot_busy[k] & ~slot_walker[k] & (slot_hash[k] == walk_hash);
+    assign slot_claim[k] = read_grant & ~claim_discard & (new_slot == 1'(k));
     assign slot_release[k] = write_grant & (write_slot == 1'(k));
     assign slot_capture[k] = slot_busy[k] & (slot_phase[k] == READ_SECOND);
     assign holding_soon[k] = slot_busy[k] & (slot_phase[k] != READ_FIRST);
@@ -389,16 +459,18 @@ module btb_write_buffer
     if (!rst_n) begin
       slot_busy <= 2'b00;
     end else begin
-      slot_busy <= (slot_busy & ~slot_release) | slot_claim;
+      slot_busy <= (slot_busy & ~slot_release & ~slot_discard) | slot_claim;
     end
   end
 
   // entry of the granted read
   always_comb begin
     claim_pc = '0;
+    claim_hash = '0;
     claim_fields = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       claim_pc = claim_pc | (read_entry[i] ? entry_pc[i] : '0);
+      claim_hash = claim_hash | (read_entry[i] ? entry_hash[i] : '0);
       claim_fields = claim_fields | (read_entry[i] ? entry_view[i] : '0);
     end
   end
@@ -409,9 +481,13 @@ module btb_write_buffer
   // Each slot keeps a copy of its entry, updated by the same merges, so that
   // the written row needs no entry select. A free slot loads the offered
   // entry in every cycle, so the late read grant only sets it busy.
+  // A walker row is held as a kill that matches no way, so the row builder
+  // writes back the row as captured, with the walked context's ways cleared.
   for (genvar k = 0; k < 2; k++) begin : g_slot
     logic [1:0] phase;
+    logic walker;
     logic [ENTRIES-1:0] entry;
+    logic [3:0] hash;
     logic [10:0] index;
     logic [13:0] tag;
     logic [3:0] number;
@@ -430,6 +506,7 @@ module btb_write_buffer
     logic found_read;
     logic replace_read;
     logic [1:0] row_hyst_read;
+    logic [127:0] row_read;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -445,7 +522,9 @@ module btb_write_buffer
 
     always_ff @(posedge clk) begin
       if (!slot_busy[k]) begin
+        walker <= read_walker;
         entry <= read_entry;
+        hash <= claim_hash;
         index <= read_index;
         tag <= claim_tag;
         number <= claim_pc[3:0];
@@ -461,7 +540,7 @@ module btb_write_buffer
         fresh <= merged_fresh;
         map <= merged_map;
       end else if (!slot_busy[k]) begin
-        kill <= claim_fields.kill;
+        kill <= claim_fields.kill | read_walker;
         fresh <= claim_fields.fresh;
         map <= claim_fields.map;
       end
@@ -482,10 +561,18 @@ module btb_write_buffer
       .row(read_row_data),
       .tag(tag),
       .slot(number),
+      .hash(hash),
       .found(found_read),
       .replace_way(replace_read),
       .row_hyst(row_hyst_read)
     );
+
+    // clear the walked context's ways of a walker row
+    for (genvar w = 0; w < 2; w++) begin : g_walk_way
+      logic cleared;
+      assign cleared = walker & read_row_data[64*w + WAY_VALID] & (read_row_data[64*w + WAY_HASH_LSB +: 4] == walk_hash);
+      assign row_read[64*w +: 64] = read_row_data[64*w +: 64] & {64{~cleared}};
+    end
 
     assign row_enable = slot_capture[k] | ~rst_n;
 
@@ -503,14 +590,16 @@ module btb_write_buffer
         replace_way <= 1'b0;
         row_hyst <= 2'd0;
       end else begin
-        row <= read_row_data;
-        found <= found_read;
+        row <= row_read;
+        found <= found_read & ~walker;
         replace_way <= replace_read;
         row_hyst <= row_hyst_read;
       end
     end
 
     assign slot_phase[k] = phase;
+    assign slot_walker[k] = walker;
+    assign slot_hash[k] = hash;
     assign slot_entry[k] = entry;
     assign slot_index[k] = index;
     assign slot_tag[k] = tag;
@@ -527,11 +616,14 @@ module btb_write_buffer
   end
 
   // oldest slot
-  // A write always frees the oldest slot, so the other one takes its place.
+  // A write always frees the oldest slot, so the other one takes its place,
+  // and so does a walk's clear that drops the oldest slot.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       oldest <= 1'b0;
     end else if (write_grant) begin
+      oldest <= ~oldest;
+    end else if (slot_discard[oldest]) begin
       oldest <= ~oldest;
     end else if (slot_busy == 2'b00) begin
       oldest <= 1'b0;
@@ -539,7 +631,7 @@ module btb_write_buffer
   end
 
   // next write offer
-  assign write_next_slot = oldest ^ write_grant;
+  assign write_next_slot = oldest ^ (write_grant | slot_discard[oldest]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -548,7 +640,7 @@ module btb_write_buffer
       write_entry <= '0;
       write_index <= 11'd0;
     end else begin
-      write_offer <= holding_soon[write_next_slot];
+      write_offer <= holding_soon[write_next_slot] & ~slot_discard[write_next_slot];
       write_slot <= write_next_slot;
       write_entry <= slot_entry[write_next_slot];
       write_index <= slot_index[write_next_slot];
@@ -566,6 +658,7 @@ module btb_write_buffer
     .row_hyst(slot_row_hyst[write_slot]),
     .tag(slot_tag[write_slot]),
     .slot(slot_number[write_slot]),
+    .hash(slot_hash[write_slot]),
     .kill(slot_kill[write_slot]),
     .fresh(slot_fresh[write_slot]),
     .map(slot_map[write_slot]),
@@ -598,10 +691,17 @@ module btb_write_buffer
   // The grants come late in the cycle, so all four offers are chosen ahead
   // and the grants only select one of them at the edge. The entry that the
   // waiting update may take is added last, because its allocation waits for
-  // the PC compare.
+  // the PC compare. The walker's next row goes ahead of every entry.
   for (genvar g = 0; g < 4; g++) begin : g_pick
     localparam bit READ_GRANTED = g[1];
     localparam bit WRITE_GRANTED = g[0];
+    logic walker_granted;
+    logic walker_left;
+    logic [10:0] walker_row;
+    logic [10:0] walker_index;
+    logic [1:0] walker_conflict;
+    logic [1:0] walker_busy;
+    logic walker_offer;
     logic allocated;
     logic [ENTRIES-1:0] released;
     logic [ENTRIES-1:0] busy_soon;
@@ -627,19 +727,28 @@ module btb_write_buffer
     assign released = WRITE_GRANTED ? write_entry : '0;
     assign busy_soon = (entry_busy & ~released) | (READ_GRANTED ? read_entry : '0);
 
+    // walker row after this edge
+    assign walker_granted = READ_GRANTED & read_walker;
+    assign walker_left = ~walk_cancel & (walk_clear | (walk_left & ~(walker_granted & (walk_row == LAST_WALK_ROW))));
+    assign walker_row = walk_clear ? 11'd0 : (walker_granted ? walk_row + 11'd1 : walk_row);
+    assign walker_index = {walker_row[7:0], walker_row[10:8]};
+
     for (genvar k = 0; k < 2; k++) begin : g_busy
       logic claimed;
-      assign claimed = READ_GRANTED & (new_slot == 1'(k));
-      assign busy_slots[k] = (slot_busy[k] & ~(WRITE_GRANTED & (write_slot == 1'(k)))) | claimed;
+      assign claimed = READ_GRANTED & ~claim_discard & (new_slot == 1'(k));
+      assign busy_slots[k] = (slot_busy[k] & ~slot_discard[k] & ~(WRITE_GRANTED & (write_slot == 1'(k)))) | claimed;
       assign conflict[k] = claimed ? same_read : same_slot[k];
       assign new_conflict[k] = claimed ? new_same_read : new_same_slot[k];
+      assign walker_conflict[k] = busy_slots[k] & (walker_index == (claimed ? read_index : slot_index[k]));
+      assign walker_busy[k] = busy_slots[k] & (claimed ? read_walker : slot_walker[k]);
     end
 
     assign full = &busy_slots;
     assign blocked = ({ENTRIES{busy_slots[0]}} & conflict[0]) | ({ENTRIES{busy_slots[1]}} & conflict[1]);
-    assign eligible = entry_valid & ~released & ~busy_soon & ~blocked & {ENTRIES{~full}};
+    assign eligible = entry_valid & ~released & ~busy_soon & ~blocked & ~walk_free & {ENTRIES{~full}};
     assign new_ready = ~full & ~(busy_slots[0] & new_conflict[0]) & ~(busy_slots[1] & new_conflict[1]);
-    assign start = READ_GRANTED ? read_after : pointer;
+    assign start = (READ_GRANTED & ~read_walker) ? read_after : pointer;
+    assign walker_offer = walker_left & ~drain_next & ~full & ~|walker_busy & ~|walker_conflict;
 
     btb_wb_read_pick u_pick (
       .eligible(eligible),
@@ -658,10 +767,11 @@ module btb_write_buffer
     assign new_first = ~|(eligible & ahead_of_new);
     assign take_new = allocated & new_ready & new_first;
 
-    assign pick_found[g] = found | (allocated & new_ready);
-    assign pick_choice[g] = take_new ? free_first : choice;
+    assign pick_found[g] = walker_offer | found | (allocated & new_ready);
+    assign pick_walker[g] = walker_offer;
+    assign pick_choice[g] = walker_offer ? '0 : (take_new ? free_first : choice);
     assign pick_number[g] = take_new ? free_number : number;
-    assign pick_index[g] = take_new ? match_index : index;
+    assign pick_index[g] = walker_offer ? walker_index : (take_new ? match_index : index);
   end
 
   assign grants = {read_grant, write_grant};
@@ -669,11 +779,13 @@ module btb_write_buffer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_offer <= 1'b0;
+      read_walker <= 1'b0;
       read_entry <= '0;
       read_number <= 4'd0;
       read_index <= 11'd0;
     end else begin
       read_offer <= pick_found[grants];
+      read_walker <= pick_walker[grants];
       read_entry <= pick_choice[grants];
       read_number <= pick_number[grants];
       read_index <= pick_index[grants];
@@ -687,18 +799,40 @@ module btb_write_buffer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pointer <= 4'd0;
-    end else if (read_grant) begin
+    end else if (read_grant && !read_walker) begin
       pointer <= read_after;
     end
   end
+
+  // walker rows
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_left <= 1'b0;
+      walk_row <= 11'd0;
+    end else if (walk_cancel) begin
+      walk_left <= 1'b0;
+      walk_row <= 11'd0;
+    end else if (walk_clear) begin
+      walk_left <= 1'b1;
+      walk_row <= 11'd0;
+    end else if (read_grant && read_walker) begin
+      walk_left <= walk_row != LAST_WALK_ROW;
+      walk_row <= walk_row + 11'd1;
+    end
+  end
+
+  assign walk_rows_running = walk_left | (|(slot_busy & slot_walker));
+  assign walk_rows_done = write_grant & slot_walker[write_slot] & (write_index == LAST_WALK_INDEX);
 
   // free entries and room
   // Room is decided from the count after this edge against the updates in
   // both registers after it. Only the write grant and the accept are late, so
   // the compares are made for each of their values and they select last.
   assign allocate_always = update_valid & match_none;
-  assign free_after = free_count - 5'(allocate_always);
-  assign free_extra = write_grant & ~write_hit;
+  assign walk_count = count_set(walk_free);
+  assign write_walked = |(walk_free & write_entry);
+  assign free_after = free_count - 5'(allocate_always) + walk_count;
+  assign free_extra = write_grant & ~write_hit & ~write_walked;
   assign room_if_none = free_after > 5'(input_valid);
   assign room_if_accept = free_after > 5'(input_valid) + 5'd1;
   assign room_if_free = free_after >= 5'(input_valid);
@@ -721,13 +855,14 @@ module btb_write_buffer
     end
   end
 
-  assign empty = ~|entry_valid & ~input_valid & ~match_valid;
+  assign empty = ~|entry_valid & ~input_valid & ~match_valid & ~|slot_busy;
 
   // protocol checks
   a_read_grant: assert property (@(posedge clk) disable iff (!rst_n) read_grant |-> read_offer);
   a_write_grant: assert property (@(posedge clk) disable iff (!rst_n) write_grant |-> write_offer);
   a_accept: assert property (@(posedge clk) disable iff (!rst_n) train_accept |-> train_valid);
   a_one_per_row: assert property (@(posedge clk) disable iff (!rst_n) (&slot_busy) |-> (slot_index[0] != slot_index[1]));
+  a_walker_read: assert property (@(posedge clk) disable iff (!rst_n) (read_offer && read_walker) |-> (read_entry == '0));
   a_oldest: assert property (@(posedge clk) disable iff (!rst_n) (|slot_busy) |-> slot_busy[oldest]);
   a_write_oldest: assert property (@(posedge clk) disable iff (!rst_n) write_offer |-> (write_slot == oldest));
   a_free_entry: assert property (@(posedge clk) disable iff (!rst_n) do_allocate |-> (|free_first));
@@ -735,7 +870,7 @@ module btb_write_buffer
 
   // The registered match must equal a compare with the entries of this cycle.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_match_check
-    a_match_exact: assert property (@(posedge clk) disable iff (!rst_n) match_valid |-> (match[i] == (entry_valid[i] && entry_pc[i] == match_pc)));
+    a_match_exact: assert property (@(posedge clk) disable iff (!rst_n) (match_valid && !match_dropped) |-> (match[i] == (entry_valid[i] && entry_pc[i] == match_pc && entry_hash[i] == match_hash)));
   end
 
 endmodule

@@ -15,9 +15,7 @@ module carmine_btb
   input  logic [47:6] lookup_addr_1,
   input  logic [3:0] lookup_offset_0,
   input  logic [3:0] lookup_offset_1,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic [7:0] lookup_context,
-  // verilator lint_on UNUSEDSIGNAL
 
   output logic pred_valid,
   output logic pred_hit_0,
@@ -42,9 +40,7 @@ module carmine_btb
   input  logic [47:2] train_target,
   input  logic [2:0] train_type,
   input  logic train_taken,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic [7:0] train_context,
-  // verilator lint_on UNUSEDSIGNAL
 
   input  logic ring_in_valid,
   input  logic [7:0] ring_in_data,
@@ -85,6 +81,19 @@ module carmine_btb
   logic l0_clear;
   logic first_clear;
   logic drained;
+  logic drain;
+  logic drain_next;
+  logic sweep_start;
+
+  // walker
+  logic walk_request;
+  logic [7:0] walk_context;
+  logic walk_busy;
+  logic walk_clear;
+  logic walk_block;
+  logic [3:0] walk_hash;
+  logic walk_rows_running;
+  logic walk_rows_done;
 
   // handshakes
   logic lookup_fire;
@@ -121,6 +130,7 @@ module carmine_btb
   logic [127:0] east_read_row;
   logic issue_east [2];
   logic [41:0] query_block [2];
+  logic [3:0] query_hash [2];
   forward_t query_forward [2];
   lane_t lane [2];
   logic [127:0] lane_row [2];
@@ -132,11 +142,13 @@ module carmine_btb
   logic lane_last [2];
   logic lane_block [2];
   logic [41:0] lane_address [2];
+  logic [3:0] lane_hash [2];
   result_t lane_result [2];
   logic response_valid;
   result_t response [2];
   logic l0_write_valid;
   logic [41:0] l0_write_key;
+  logic [3:0] l0_write_key_hash;
   logic l0_write_hit;
   logic l0_write_block;
   logic [3:0] l0_write_offset;
@@ -184,7 +196,10 @@ module carmine_btb
     .config_index_seed_low(config_index_seed_low),
     .config_index_seed_high(config_index_seed_high),
     .config_tag_seed_low(config_tag_seed_low),
-    .config_tag_seed_high(config_tag_seed_high)
+    .config_tag_seed_high(config_tag_seed_high),
+    .walk_busy(walk_busy),
+    .walk_request(walk_request),
+    .walk_context(walk_context)
   );
 
   btb_config_sync u_cfg (
@@ -223,7 +238,27 @@ module carmine_btb
     .sweep_active(sweep_active),
     .sweep_row(sweep_row),
     .l0_clear(l0_clear),
-    .first_clear(first_clear)
+    .first_clear(first_clear),
+    .drain(drain),
+    .drain_next(drain_next),
+    .sweep_start(sweep_start)
+  );
+
+  // context walker
+  btb_walker u_walk (
+    .clk(core_clk),
+    .rst_n(rst_n),
+    .walk_request(walk_request),
+    .walk_context(walk_context),
+    .drain(drain),
+    .sweep_active(sweep_active),
+    .sweep_start(sweep_start),
+    .rows_running(walk_rows_running),
+    .rows_done(walk_rows_done),
+    .busy(walk_busy),
+    .clear(walk_clear),
+    .block(walk_block),
+    .hash(walk_hash)
   );
 
   // Both ready outputs take the synchronized reset, so they fall at once
@@ -244,6 +279,7 @@ module carmine_btb
     .address_1(lookup_addr_1),
     .offset_0(lookup_offset_0),
     .offset_1(lookup_offset_1),
+    .context_field(lookup_context),
     .pop(pop),
     .room(queue_room),
     .head_valid(head_valid),
@@ -262,6 +298,7 @@ module carmine_btb
     .clear(l0_clear),
     .lookup_fire(lookup_fire),
     .lookup_addr0(lookup_addr_0),
+    .lookup_context(lookup_context),
     .l0_valid(l0_valid),
     .l0_hit(l0_hit),
     .l0_block(l0_block),
@@ -270,11 +307,15 @@ module carmine_btb
     .l0_target(l0_target),
     .write_valid(l0_write_valid),
     .write_key(l0_write_key),
+    .write_key_hash(l0_write_key_hash),
     .write_hit(l0_write_hit),
     .write_block(l0_write_block),
     .write_offset(l0_write_offset),
     .write_type(l0_write_type),
-    .write_target(l0_write_target)
+    .write_target(l0_write_target),
+    .walk_clear(walk_clear),
+    .walk_block(walk_block),
+    .walk_hash(walk_hash)
   );
 
   // training write buffer
@@ -290,10 +331,12 @@ module carmine_btb
     .train_pc(train_pc),
     .train_target(train_target),
     .train_type(train_type),
+    .train_context(train_context),
     .train_accept(train_accept),
     .room(buffer_room),
     .empty(buffer_empty),
     .query_block(query_block),
+    .query_hash(query_hash),
     .query_forward(query_forward),
     .read_offer(read_offer),
     .read_bank(read_bank),
@@ -304,7 +347,13 @@ module carmine_btb
     .write_row(write_row),
     .write_data(write_data),
     .write_grant(write_grant),
-    .read_row_data(read_row_data)
+    .read_row_data(read_row_data),
+    .drain_next(drain_next),
+    .walk_clear(walk_clear),
+    .walk_cancel(sweep_start),
+    .walk_hash(walk_hash),
+    .walk_rows_running(walk_rows_running),
+    .walk_rows_done(walk_rows_done)
   );
 
   // issue stage
@@ -390,6 +439,7 @@ module carmine_btb
     .west_read_row(west_read_row),
     .east_read_row(east_read_row),
     .query_block(query_block),
+    .query_hash(query_hash),
     .query_forward(query_forward),
     .lane(lane),
     .row(lane_row),
@@ -404,6 +454,7 @@ module carmine_btb
     .valid(lane[0].valid),
     .start(lane[0].start),
     .tag(lane[0].tag),
+    .hash(lane[0].hash),
     .target_high(lane[0].address[41:32]),
     .row(lane_row[0]),
     .forward(lane_forward[0]),
@@ -415,6 +466,7 @@ module carmine_btb
     .valid(lane[1].valid),
     .start(lane[1].start),
     .tag(lane[1].tag),
+    .hash(lane[1].hash),
     .target_high(lane[1].address[41:32]),
     .row(lane_row[1]),
     .forward(lane_forward[1]),
@@ -427,6 +479,7 @@ module carmine_btb
     assign lane_last[index] = lane[index].last;
     assign lane_block[index] = lane[index].block;
     assign lane_address[index] = lane[index].address;
+    assign lane_hash[index] = lane[index].hash;
   end
 
   btb_response u_resp (
@@ -437,11 +490,13 @@ module carmine_btb
     .lane_last(lane_last),
     .lane_block(lane_block),
     .lane_address(lane_address),
+    .lane_hash(lane_hash),
     .lane_result(lane_result),
     .pred_valid(response_valid),
     .pred(response),
     .write_valid(l0_write_valid),
     .write_key(l0_write_key),
+    .write_key_hash(l0_write_key_hash),
     .write_hit(l0_write_hit),
     .write_block(l0_write_block),
     .write_offset(l0_write_offset),

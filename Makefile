@@ -69,6 +69,23 @@ RTL_INCLUDES := $(patsubst +incdir+%,%,$(shell grep '^+incdir+' rtl/files.f 2>/d
 endif
 endif
 
+# constraints of the level
+# The final revision reads its own crossings after the base revision's
+# constraints. Synthesis and the layout read one file a mode, so the two are
+# joined under build/, and the copy is rewritten only when its content changes.
+ifeq ($(LEVEL),$(FINAL_LEVEL))
+FUNC_SDC := $(BUILD)/constraints/func.sdc
+SHIFT_SDC := $(BUILD)/constraints/shift.sdc
+
+$(BUILD)/constraints/%.sdc: constraints/%.sdc constraints/%_final.sdc FORCE
+	@mkdir -p $(@D)
+	@new=$$(mktemp $@.XXXXXX); cat constraints/$*.sdc constraints/$*_final.sdc > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "constraints: $@ joined"; fi
+else
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+endif
+
 include tools/tools.mk
 
 all: place
@@ -78,7 +95,7 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_RUN := $(SYNTH_DIR)/run
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_INPUTS := $(RTL_LIST) $(RTL_FILES) $(foreach dir,$(RTL_INCLUDES),$(wildcard $(dir)/*)) \
-	constraints/func.sdc tools/synth.tcl tools/tools.mk
+	$(FUNC_SDC) tools/synth.tcl tools/tools.mk
 $(eval $(call content_stamp,synth,$(SYNTH_INPUTS),$(SYNTHESIS_VERSION) $(THREADS)))
 
 # The netlist is replaced only when its content changes, so that the layout

@@ -84,7 +84,8 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func.sdc",
+      "constraints/func_final.sdc"
     ]
   },
   "goal": null,

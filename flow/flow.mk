@@ -4,8 +4,8 @@
 # base revision's floorplan database
 PNR_WORK ?= $(if $(filter $(LEVEL),$(FINAL_LEVEL)),build/pnr_final,build/pnr_work)
 PNR_NETLIST ?= $(BUILD)/synth/$(TOP).v
-PNR_SDC ?= constraints/func.sdc
-PNR_SHIFT_SDC ?= constraints/shift.sdc
+PNR_SDC ?= $(FUNC_SDC)
+PNR_SHIFT_SDC ?= $(SHIFT_SDC)
 PNR_FINAL ?= $(BUILD)/final
 PNR_BASE ?= build/$(TOP)/base
 OPENROAD ?= openroad

@@ -172,11 +172,11 @@ sources.VSS = [
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/func_final.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift.sdc", "constraints/shift_final.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
@@ -206,11 +206,24 @@ to = ["u_ring.u_reload_sync.*"]
 reason = "the reload request is raised on core_clk after a core reset and held until the capture, and the ring node samples it through a two-stage synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.*"]
+to = ["u_walk.u_request_sync.*"]
+reason = "the walk start request is a level on ring_clk, held until the ring node sees the core's busy flag, and the core samples it through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.*"]
+to = ["u_walk.*"]
+reason = "WALK_CONTEXT holds still from the start write until the busy flag has fallen, and the walk register loads its hash only in the cycle that the synchronized start request is taken"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_walk.*"]
+to = ["u_ring.u_busy_sync.*"]
+reason = "the walk busy flag is raised on core_clk at the start and held until the walk has ended and the request is seen low, and the ring node samples it through a two-stage synchronizer"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain"
-
-[[allow]]
-what = "unread_input"
-names = ["lookup_context", "train_context"]
-reason = "the base revision leaves the context fields unused and keeps the pins, so that the final revision changes no pin"

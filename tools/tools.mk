@@ -40,7 +40,7 @@ define run_synthesis
 	@echo "synthesis: $(TOP) from $(words $(RTL_FILES)) files, $(THREADS) threads, log in $(SYNTH_RUN)/synth.log"
 	@rm -rf $(SYNTH_RUN)
 	@mkdir -p $(SYNTH_RUN)
-	@gatesyn tools/synth.tcl $(TOP) $(SYNTH_RUN) constraints/func.sdc $(THREADS) \
+	@gatesyn tools/synth.tcl $(TOP) $(SYNTH_RUN) $(FUNC_SDC) $(THREADS) \
 		$(addprefix -L,$(SLOW_LIBERTY)) $(addprefix -I,$(RTL_INCLUDES)) $(RTL_FILES) \
 		> $(SYNTH_RUN)/synth.log 2>&1 \
 		|| { tail -n 40 $(SYNTH_RUN)/synth.log; echo "synthesis: failed"; exit 1; }

@@ -30,4 +30,4 @@ set fence_fill_limit 0.80
 set pin_guided_units {u_l0 u_queue u_conflict u_xbar u_compare_a u_compare_b u_resp u_ctrl}
 
 set scan_column_width 10.0
-set scan_sync_pattern {^u_cfg\.u_toggle_sync\.|^u_ring\.u_reload_sync\.}
+set scan_sync_pattern {^u_cfg\.u_toggle_sync\.|^u_ring\.u_reload_sync\.|^u_ring\.u_busy_sync\.|^u_walk\.u_request_sync\.}

@@ -76,16 +76,19 @@ proc snake_order {flops column_width} {
 set column_dbu [expr {round($scan_column_width * $dbu)}]
 
 # Keep every chain from ending on a synchronizer
+# Move the synchronizer stages at the end of a chain to its start, in their
+# order. The base revision's chains end on one stage at most, and they come out
+# as before, while a chain of the final revision can end on two.
 proc end_clear {chain} {
-    set last [expr {[llength $chain] - 1}]
-    while {$last > 0 && [regexp $::scan_sync_pattern [[lindex $chain $last 0] getName]]} {
-        set chain [lreplace $chain [expr {$last - 1}] $last [lindex $chain $last] [lindex $chain [expr {$last - 1}]]]
-        incr last -1
+    set stages {}
+    while {[llength $chain] && [regexp $::scan_sync_pattern [[lindex $chain end 0] getName]]} {
+        set stages [linsert $stages 0 [lindex $chain end]]
+        set chain [lrange $chain 0 end-1]
     }
-    if {[regexp $::scan_sync_pattern [[lindex $chain end 0] getName]]} {
+    if {![llength $chain]} {
         error "a chain holds only synchronizer flops"
     }
-    return $chain
+    return [concat $stages $chain]
 }
 
 # Cut the core flops into chains of equal length

@@ -51,10 +51,10 @@ module btb_l0 #(
   logic [ENTRIES-1:0]      read_hash_match;
   logic [ENTRIES-1:0]      read_select;
   logic                    read_hit;
-  payload_t                read_payload;
   logic                    out_valid_q;
   logic                    out_hit_q;
-  payload_t                out_payload_q;
+  logic [ENTRIES-1:0]      out_select_q;
+  payload_t                out_payload;
 
   logic                    write_enable;
   logic                    write_blocked;
@@ -68,6 +68,8 @@ module btb_l0 #(
   logic [ENTRIES-1:0]      new_select;
   logic                    replace;
   logic [ENTRIES-1:0]      fill;
+  logic [ENTRIES-1:0]      fill_late_q;
+  payload_t                fill_payload_q;
   logic [ENTRIES-1:0]      drop;
   logic [ENTRIES-1:0]      walk_drop;
 
@@ -82,39 +84,41 @@ module btb_l0 #(
     assign read_select[entry] = read_enable & valid_q[entry] & read_key_match[entry] & read_hash_match[entry];
   end
 
-  // Keys are unique, so at most one entry is selected and a plain AND-OR replaces a priority mux on the input path.
-  always_comb begin
-    read_payload = '0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      read_payload = read_payload | (entry_payload[entry] & {$bits(payload_t){read_select[entry]}});
-    end
-  end
-
   assign read_hit = |read_select;
 
   // register the answer
+  // Only the one-hot select is registered from the pins, and the fields are
+  // read through it in the next cycle, which keeps the wide select off the
+  // input path. The fields of a fill are written a cycle after its key for the
+  // same reason, so they still show the entry at the start of the lookup cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
       out_hit_q <= 1'b0;
+      out_select_q <= '0;
     end else begin
       out_valid_q <= lookup_fire;
       out_hit_q <= read_hit;
+      out_select_q <= read_select;
     end
   end
 
-  // The payload register has no reset. Without a hit it loads zero, and the outputs are gated with the reset below.
-  always_ff @(posedge clk) begin
-    out_payload_q <= read_payload;
+  // Keys are unique, so at most one entry is selected and a plain AND-OR
+  // replaces a priority mux. Without a hit the select is zero, and so are the fields.
+  always_comb begin
+    out_payload = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      out_payload = out_payload | (entry_payload[entry] & {$bits(payload_t){out_select_q[entry]}});
+    end
   end
 
   // The synchronized reset is asserted asynchronously, so the outputs are gated with it to fall at once rather than at the next edge.
   assign l0_valid = out_valid_q & rst_n;
   assign l0_hit = out_hit_q & rst_n;
-  assign l0_block = out_payload_q.block & rst_n;
-  assign l0_offset = out_payload_q.offset & {4{rst_n}};
-  assign l0_type = out_payload_q.kind & {3{rst_n}};
-  assign l0_target = out_payload_q.target & {46{rst_n}};
+  assign l0_block = out_payload.block & rst_n;
+  assign l0_offset = out_payload.offset & {4{rst_n}};
+  assign l0_type = out_payload.kind & {3{rst_n}};
+  assign l0_target = out_payload.target & {46{rst_n}};
 
   // match the write key
   assign write_enable = write_valid & cfg_btb_enable & cfg_l0_enable;
@@ -171,9 +175,26 @@ module btb_l0 #(
     end
   end
 
+  // hold a fill's fields for their write a cycle later
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_late_q <= '0;
+    end else begin
+      fill_late_q <= fill;
+    end
+  end
+
+  // The fields load on every write, since the fill decision comes late.
+  always_ff @(posedge clk) begin
+    if (write_enable) begin
+      fill_payload_q <= write_payload;
+    end
+  end
+
   // Key and payload flops have no reset. An entry is read only through its valid bit, so their contents never reach an output before a fill.
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic        gated_clk;
+    logic        payload_clk;
     logic [41:0] key_q;
     logic [3:0]  hash_q;
     payload_t    payload_q;
@@ -188,7 +209,17 @@ module btb_l0 #(
     always_ff @(posedge gated_clk) begin
       key_q <= write_key;
       hash_q <= write_key_hash;
-      payload_q <= write_payload;
+    end
+
+    btb_clock_gate u_payload_gate (
+      .clk         (clk),
+      .enable      (fill_late_q[entry] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (payload_clk)
+    );
+
+    always_ff @(posedge payload_clk) begin
+      payload_q <= fill_payload_q;
     end
 
     assign entry_key[entry] = key_q;

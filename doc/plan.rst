@@ -460,6 +460,15 @@ again. The sign-off of the final revision compares its placed database with the
 base one. The context term adds one XOR level to the accept stage, inside the
 530 ps input budget, and about 8 % more logic (estimate).
 
+In the final revision the L0 registers only its one-hot select from the pins.
+The entry fields are read through the registered select in cycle 1 and reach
+``pred_l0_*`` through an AND-OR of all entries, within the 610 ps of the
+output budget. The fields of a fill are written a cycle after its key, so a
+lookup still shows its entry as it stood in the lookup cycle. This takes the
+select of the 54 field bits among all entries off the input path, which missed
+the period after placement in the first layout of the final revision (run
+r11).
+
 Known weaknesses
 ----------------
 
@@ -478,7 +487,8 @@ Known weaknesses
   chip's bump map is known.
 * The fall of the ready and valid outputs at reset assertion is asynchronous and
   is not timed as a path.
-* The final revision's context hash, walker and L0 fill rule are not built yet.
+* The final revision has one layout (run r11) and is not signed off. No
+  testbench of its own has run on it yet.
 
 Verification
 ------------

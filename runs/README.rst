@@ -86,6 +86,15 @@ given. Area is standard-cell area without taps and fill, with its share of the
      - 0
      - 0
      - 10,268 (43.1 %)
+   * - r11
+     - carmine_btb_final
+     - ECO and GDS
+     - 21.3
+     - 0
+     - 7.7 (6.3 in shift)
+     - 0
+     - 0 (router)
+     - 10,811 (45.4 %)
 
 The records below explain the runs that changed the flow:
 
@@ -98,3 +107,6 @@ The records below explain the runs that changed the flow:
   that answered them.
 * ``r07_signoff_record.rst``: the whole sign-off of r06 with ``--record``,
   which ended in SIGNOFF PASS.
+* ``r11_final_first_placement.rst``: the first layout of the final revision,
+  its walk crossings, the L0 select registered off the input path and the
+  scan-chain ends at the walk's synchronizers.

@@ -124,6 +124,21 @@ netlist placed by the same stages in this tree.
      -
      - 45.4 %, 52.3 %
 
+After the ECO the worst setup paths at SS run from the lookup pins into the
+request queue (``lookup_addr_0[17]`` to ``u_queue.head[31]``, +21.3 ps), where
+the context hash joins the bank and row hash, and into the L0 hit register
+(``lookup_addr_0[44]`` to ``u_l0.out_hit_q``, +23.2 ps).
+
+The sign-off slack check on the final layout (``--only slack``, own folder)
+passed all 42 items:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 1302 s
+   setup/func/SS: 0.027594 ns (at least 0), lookup_addr_0[17] to u_queue.head[31]$_DFFE_PP_/D
+   hold/func/FF: 0.007222 ns (at least 0), u_wbuf.match_target[19]$_DFFE_PP_/QN to u_wbuf.input_target[37]$_DFFE_PP_/SI
+   hold/shift/FF: 0.004507 ns (at least 0), scan_in[15] to u_ring.u_busy_sync.stage1_q$_DFF_P_/SI
+
 The routed cell area is 10,811 um2 of the 23,832 um2, at the specification's
 48 % with 2.6 points to spare. The placed netlist is equivalent to the patched
 RTL (equivalence check, exit 0), and the early sign-off on the placed DEF

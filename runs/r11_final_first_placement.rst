@@ -139,6 +139,11 @@ passed all 42 items:
    hold/func/FF: 0.007222 ns (at least 0), u_wbuf.match_target[19]$_DFFE_PP_/QN to u_wbuf.input_target[37]$_DFFE_PP_/SI
    hold/shift/FF: 0.004507 ns (at least 0), scan_in[15] to u_ring.u_busy_sync.stage1_q$_DFF_P_/SI
 
+The sign-off clocks check (``--only clocks``, own folder, 2,620 s) passed all
+16 items: clock slew 34.0 ps at TT (limit 60 ps), port-register skew of
+``core_clk`` 21.4 ps at SS (limit 53.6 ps), and a ``core_clk`` latency of
+334 ps at SS.
+
 The routed cell area is 10,811 um2 of the 23,832 um2, at the specification's
 48 % with 2.6 points to spare. The placed netlist is equivalent to the patched
 RTL (equivalence check, exit 0), and the early sign-off on the placed DEF

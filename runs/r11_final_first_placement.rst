@@ -42,9 +42,9 @@ bit with the same gates as in the base, and the hash compare lies beside it.
 The base netlist, placed by the same stages, misses on the same path by
 30.7 ps. The difference lies in the select net, which spans the L0 array. The
 last OR of the compare drove 23.5 fF and three buffers carried the select to
-the field bits (214 ps, against 156 ps in the base). The bank issue path was not near the top (+102 ps
-at ``ce_in`` of bank 7), because the context hash is folded into the bank
-select at accept and registered in the queue.
+the field bits (214 ps, against 156 ps in the base). The bank issue path was
+not near the top (+102 ps at ``ce_in`` of bank 7), because the context hash is
+folded into the bank select at accept and registered in the queue.
 
 The L0 now registers only its one-hot select from the pins. The fields are read
 through the registered select in cycle 1 and go to ``pred_l0_*`` through an

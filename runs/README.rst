@@ -86,6 +86,15 @@ given. Area is standard-cell area without taps and fill, with its share of the
      - 0
      - 0
      - 10,268 (43.1 %)
+   * - r11
+     - carmine_btb_final
+     - ECO and GDS
+     - 21.3
+     - 0
+     - 7.7 (6.3 in shift)
+     - 0
+     - 0 (router)
+     - 10,811 (45.4 %)
 
 The records below explain the runs that changed the flow:
 
@@ -101,3 +110,6 @@ The records below explain the runs that changed the flow:
 * ``r10_mutant_proofs.rst``: the survivors of the sign-off mutant check of
   draw 1, each proved equal to the RTL or left open with its reason. It is a
   run of the RTL checks, not of the layout, so it has no row above.
+* ``r11_final_first_placement.rst``: the first layout of the final revision,
+  its walk crossings, the L0 select registered off the input path and the
+  scan-chain ends at the walk's synchronizers.

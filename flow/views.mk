@@ -8,6 +8,11 @@ VIEW_DESIGN := $(TOP)
 VIEW_SPEF_CORNERS := SS TT FF
 VIEW_MODEL_CORNERS := SS FF
 VIEW_MODES := func shift
+
+# Constraints of each level: the final revision's are the base's joined with its
+# own, as the final level's make writes them under build/
+VIEW_SDC_$(TOP) := constraints
+VIEW_SDC_$(FINAL_LEVEL) := build/$(FINAL_LEVEL)/constraints
 STA ?= sta
 
 VIEW_PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -26,8 +31,8 @@ define view_run
 	@test -n "$(ROUTER)" || { echo "views.mk: ROUTER names no router"; exit 1; }
 	@mkdir -p build/$(1)/views/logs build/$(1)/views/work
 	@echo "views: $(1) $(notdir $(3)) started, log in $(2)"; start=$$(date +%s); \
-	FLOW_HOME=$(FLOW_HOME) PNR_WORK=build/$(1)/views/work PNR_SDC=constraints/func.sdc \
-		PNR_SHIFT_SDC=constraints/shift.sdc VIEW_DIR=build/$(1)/views \
+	FLOW_HOME=$(FLOW_HOME) PNR_WORK=build/$(1)/views/work PNR_SDC=$(VIEW_SDC_$(1))/func.sdc \
+		PNR_SHIFT_SDC=$(VIEW_SDC_$(1))/shift.sdc VIEW_DIR=build/$(1)/views \
 		VIEW_LAYOUT=build/$(1)/final/$(VIEW_DESIGN).odb $(4) \
 		$(ROUTER) -log $(2) $(3) > /dev/null \
 		|| { tail -n 20 $(2); echo "views: $(1) $(notdir $(3)) failed"; exit 1; }; \
@@ -78,7 +83,7 @@ $$(foreach corner,$(VIEW_SPEF_CORNERS),$$(VIEW_DIR_$(1))/$(VIEW_DESIGN)_$$(corne
 	$$(call view_run,$(1),$$(VIEW_DIR_$(1))/logs/parasitics.log,$$<,VIEW_CORNERS="$(VIEW_SPEF_CORNERS)")
 
 $$(foreach mode,$(VIEW_MODES),$$(VIEW_DIR_$(1))/$(VIEW_DESIGN)_$$(mode).sdc) &: flow/views/constraints.tcl \
-		$$(VIEW_DIR_$(1))/$(VIEW_DESIGN)_SS.spef constraints/func.sdc constraints/shift.sdc flow/load.tcl
+		$$(VIEW_DIR_$(1))/$(VIEW_DESIGN)_SS.spef $$(VIEW_SDC_$(1))/func.sdc $$(VIEW_SDC_$(1))/shift.sdc flow/load.tcl
 	$$(call view_run,$(1),$$(VIEW_DIR_$(1))/logs/constraints.log,$$<,VIEW_SPEF=$$(VIEW_DIR_$(1))/$(VIEW_DESIGN)_SS.spef)
 
 # The functional mode at SS is also timed on the extracted wires. The shift
@@ -97,7 +102,7 @@ $$(VIEW_DIR_$(1))/constraints.checked: $$(foreach mode,$(VIEW_MODES),$$(VIEW_DIR
 	@touch $$@
 
 # The timing models read the functional constraints without their drivers
-$$(VIEW_DIR_$(1))/work/func_undriven.sdc: constraints/func.sdc
+$$(VIEW_DIR_$(1))/work/func_undriven.sdc: $$(VIEW_SDC_$(1))/func.sdc
 	@mkdir -p $$(@D)
 	sed '/^[[:space:]]*set_driving_cell/d' $$< > $$@
 	@! grep -n set_driving_cell $$@ || { echo "views: $$@ still sets a driving cell"; exit 1; }

@@ -227,3 +227,14 @@ reason = "the walk busy flag is raised on core_clk at the start and held until t
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain"
+
+# final revision's own targets: about 50,000 synthesized cells, and 48 % of the
+# core less the eight banks (11,235.8 um2) and the keep-out (1,209.0 um2)
+[[goal]]
+figure = "synth_cells"
+max = 50000
+
+[[goal]]
+figure = "utilization_pct"
+value = "cell_area_um2 / (core_area_um2 - 12444.8) * 100"
+max = 48

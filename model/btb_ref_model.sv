@@ -55,15 +55,18 @@ package btb_ref_model_pkg;
     logic [1:0][2:0]      bank;
     logic [1:0][7:0]      row;
     logic [1:0][13:0]     tag;
+    logic [3:0]           hash;
     block_result_t [1:0]  result;
     logic [1:0]           done;
     logic                 has_prev;
     logic [41:0]          prev_key;
+    logic [3:0]           prev_hash;
   } lookup_request_t;
 
   typedef struct packed {
     logic         valid;
     logic [45:0]  pc;
+    logic [3:0]   hash;
     logic         kill;
     logic         fresh;
     logic [7:0]   map;
@@ -77,6 +80,7 @@ package btb_ref_model_pkg;
   typedef struct packed {
     logic        valid;
     logic [41:0] key;
+    logic [3:0]  hash;
     logic        block;
     logic [3:0]  slot;
     logic [2:0]  kind;
@@ -86,13 +90,32 @@ package btb_ref_model_pkg;
   typedef struct packed {
     logic        valid;
     logic [45:0] pc;
+    logic [3:0]  hash;
     logic [45:0] target;
     logic [2:0]  kind;
     logic        taken;
   } update_t;
 
+  // one walker row reading or holding
+  typedef struct packed {
+    logic         valid;
+    logic [2:0]   bank;
+    logic [7:0]   row;
+    logic [10:0]  number;
+    logic [63:0]  read_cycle;
+    logic [127:0] row_read;
+  } walk_row_t;
+
   localparam logic [1:0] CONTROL_RESET = 2'b11;
+  localparam logic [3:0] REVISION = 4'd2;
   localparam int REQUEST_SLOTS = 16;
+  localparam int WALK_ROWS = BANKS * ROWS;
+  localparam int WALK_TAIL = 6;
+
+  // context hash of the final revision
+  function automatic logic [3:0] context_hash(logic [7:0] context_field);
+    return context_field[3:0] ^ context_field[7:4];
+  endfunction
 
   class btb_ref_model;
 
@@ -117,6 +140,9 @@ package btb_ref_model_pkg;
     bit          frame_write;
     bit [2:0]    frame_address;
     ring_outputs_t ring_out;
+    logic [7:0]  ring_walk_context;
+    bit          ring_walk_request;
+    bit [1:0]    busy_sync;
 
     // configuration in the core
     bit [1:0]    toggle_sync;
@@ -132,6 +158,18 @@ package btb_ref_model_pkg;
     logic [15:0] pending_tag_seed;
     bit          sweep_active;
     int          sweep_row;
+
+    // walker
+    bit [1:0]    walk_request_sync;
+    bit          walk_busy;
+    bit          walk_running;
+    logic [3:0]  walk_hash;
+    int          walk_next_row;
+    walk_row_t   walk_rows [2];
+    bit          walk_clear_due;
+    bit          walk_written_all;
+    longint      walk_last_write;
+    longint      walk_start_cycle;
 
     // table
     logic [127:0] sram [BANKS][ROWS];
@@ -159,6 +197,7 @@ package btb_ref_model_pkg;
     int          l0_pointer;
     bit          l0_have_last;
     logic [41:0] l0_last_key;
+    logic [3:0]  l0_last_hash;
 
     // registered outputs
     core_outputs_t out_reg;
@@ -180,6 +219,8 @@ package btb_ref_model_pkg;
       ring_toggle = 0;
       toggle_sync = 0;
       toggle_seen = 0;
+      busy_sync = 0;
+      walk_request_sync = 0;
       foreach (sram[b, r]) sram[b][r] = '0;
       reset_ring();
       reset_core();
@@ -224,16 +265,20 @@ package btb_ref_model_pkg;
       return ring_sync[1] ? ring_out : '0;
     endfunction
 
-    // hashing with the applied seeds
-    function logic [2:0] bank_of(logic [41:0] block);
+    // hashing with the applied seeds and the context hash
+    function logic [10:0] index_of(logic [41:0] block, logic [3:0] hash);
+      return btb_index(block, index_seed) ^ {7'b0, hash};
+    endfunction
+
+    function logic [2:0] bank_of(logic [41:0] block, logic [3:0] hash);
       logic [10:0] index;
-      index = btb_index(block, index_seed);
+      index = index_of(block, hash);
       return index[2:0];
     endfunction
 
-    function logic [7:0] row_of(logic [41:0] block);
+    function logic [7:0] row_of(logic [41:0] block, logic [3:0] hash);
       logic [10:0] index;
-      index = btb_index(block, index_seed);
+      index = index_of(block, hash);
       return index[10:3];
     endfunction
 
@@ -246,11 +291,12 @@ package btb_ref_model_pkg;
       return way ? row[127:64] : row[63:0];
     endfunction
 
-    function int matching_way(logic [127:0] row, logic [13:0] tag, logic [3:0] slot);
+    function int matching_way(logic [127:0] row, logic [13:0] tag, logic [3:0] slot, logic [3:0] hash);
       for (int way = 0; way < 2; way++) begin
         logic [63:0] entry;
         entry = way_of(row, way);
-        if (entry[WAY_VALID] && entry[WAY_TAG_LSB +: 14] == tag && entry[WAY_SLOT_LSB +: 4] == slot) return way;
+        if (entry[WAY_VALID] && entry[WAY_TAG_LSB +: 14] == tag && entry[WAY_SLOT_LSB +: 4] == slot
+            && entry[3:0] == hash) return way;
       end
       return -1;
     endfunction
@@ -258,7 +304,7 @@ package btb_ref_model_pkg;
     function logic [1:0] written_hyst(wb_entry_t entry, logic [127:0] row, logic [13:0] tag);
       int way;
       logic [1:0] hyst;
-      way = matching_way(row, tag, entry.pc[3:0]);
+      way = matching_way(row, tag, entry.pc[3:0], entry.hash);
       hyst = 2'd1;
       if (way >= 0 && !entry.fresh) begin
         logic [63:0] bits;
@@ -281,6 +327,8 @@ package btb_ref_model_pkg;
       frame_write = 0;
       frame_address = 0;
       ring_out = '0;
+      ring_walk_context = '0;
+      ring_walk_request = 0;
     endfunction
 
     // core reset state
@@ -289,6 +337,19 @@ package btb_ref_model_pkg;
       l0_pointer = 0;
       l0_have_last = 0;
       l0_last_key = '0;
+      l0_last_hash = '0;
+    endfunction
+
+    function void clear_walk();
+      walk_busy = 0;
+      walk_running = 0;
+      walk_hash = '0;
+      walk_next_row = 0;
+      walk_rows[0] = '0;
+      walk_rows[1] = '0;
+      walk_clear_due = 0;
+      walk_written_all = 0;
+      walk_last_write = 0;
     endfunction
 
     function void reset_core();
@@ -306,6 +367,7 @@ package btb_ref_model_pkg;
       foreach (wb[i]) wb[i] = '0;
       wb_pointer = 0;
       clear_l0();
+      clear_walk();
       sweep_active = 1;
       sweep_row = 0;
       pending = 0;
@@ -324,7 +386,9 @@ package btb_ref_model_pkg;
         3'd2: return ring_index_seed[15:8];
         3'd3: return ring_tag_seed[7:0];
         3'd4: return ring_tag_seed[15:8];
-        3'd5: return {4'd1, 3'b0, reload_sync[1]};
+        3'd5: return {REVISION, 3'b0, reload_sync[1]};
+        3'd6: return ring_walk_context;
+        3'd7: return {7'b0, ring_walk_request || busy_sync[1]};
         default: return 8'h00;
       endcase
     endfunction
@@ -333,8 +397,13 @@ package btb_ref_model_pkg;
     function void ring_step(bit in_valid, logic [7:0] in_data);
       bit in_reset;
       bit flip;
+      bit busy_seen;
       in_reset = !ring_sync[1];
       ring_sync = ring_rst_n ? {ring_sync[0], 1'b1} : 2'b00;
+
+      // The busy synchronizer has no reset and keeps sampling through the ring reset.
+      busy_seen = busy_sync[1];
+      busy_sync = {busy_sync[0], walk_busy};
       if (in_reset) begin
         reset_ring();
         return;
@@ -373,8 +442,11 @@ package btb_ref_model_pkg;
             3'd2: ring_index_seed[15:8] = in_data;
             3'd3: ring_tag_seed[7:0] = in_data;
             3'd4: ring_tag_seed[15:8] = in_data;
+            3'd6: if (!ring_walk_request && !busy_seen) ring_walk_context = in_data;
+            3'd7: if (!ring_walk_request && !busy_seen && in_data[0]) ring_walk_request = 1;
             default: ;
           endcase
+          if (frame_address >= 3'd6 && (ring_walk_request || busy_seen)) note_case("walk_write_ignored");
           if (frame_address <= 3'd4) flip = 1;
           note_case("ring_write");
         end else if (frame_served) begin
@@ -383,12 +455,16 @@ package btb_ref_model_pkg;
         end
       end
       if (flip) ring_toggle = !ring_toggle;
+      if (busy_seen && ring_walk_request) begin
+        ring_walk_request = 0;
+        note_case("walk_request_cleared");
+      end
       reload_sync = {reload_sync[1:0], reload};
     endfunction
 
     // lookup result of one block in its issue cycle
     function block_result_t lookup_block(logic [41:0] addr, logic [3:0] start, logic [2:0] bank,
-                                         logic [7:0] row, logic [13:0] tag);
+                                         logic [7:0] row, logic [13:0] tag, logic [3:0] hash);
       block_result_t result;
       logic [127:0] data;
       int snapshot [SLOTS];
@@ -396,7 +472,7 @@ package btb_ref_model_pkg;
       result = '0;
       foreach (snapshot[s]) snapshot[s] = -1;
       foreach (wb[i]) begin
-        if (wb[i].valid && wb[i].pc[45:4] == addr) snapshot[wb[i].pc[3:0]] = i;
+        if (wb[i].valid && wb[i].pc[45:4] == addr && wb[i].hash == hash) snapshot[wb[i].pc[3:0]] = i;
       end
       if (!control[0]) return result;
 
@@ -420,7 +496,7 @@ package btb_ref_model_pkg;
             logic [63:0] bits;
             bits = way_of(data, way);
             if (bits[WAY_VALID] && bits[WAY_TAG_LSB +: 14] == tag && bits[WAY_SLOT_LSB +: 4] == slot[3:0]
-                && bits[WAY_HYST_LSB + 1]) begin
+                && bits[3:0] == hash && bits[WAY_HYST_LSB + 1]) begin
               result.hit = 1;
               result.offset = slot[3:0];
               result.kind = bits[WAY_TYPE_LSB +: 3];
@@ -439,8 +515,9 @@ package btb_ref_model_pkg;
       lookup_request_t request;
       request = requests[id % REQUEST_SLOTS];
       request.result[block] = lookup_block(request.addr[block], request.start[block], request.bank[block],
-                                           request.row[block], request.tag[block]);
+                                           request.row[block], request.tag[block], request.hash);
       request.done[block] = 1;
+      if (walk_running && walk_hash == request.hash) note_case("walked_context_lookup_in_walk");
       if (last_write_cycle == cycle - 1 && last_write_bank == int'(request.bank[block])
           && last_write_row == int'(request.row[block]) && held_valid && held_id == id && held_block == block) begin
         note_case("held_block_row_written_in_hold_cycle");
@@ -460,7 +537,7 @@ package btb_ref_model_pkg;
       int way;
       row = entry.row_read;
       tag = tag_of(entry.pc[45:4]);
-      way = matching_way(row, tag, entry.pc[3:0]);
+      way = matching_way(row, tag, entry.pc[3:0], entry.hash);
       if (entry.kill) begin
         if (way == 0) row[63:0] = '0;
         if (way == 1) row[127:64] = '0;
@@ -473,6 +550,7 @@ package btb_ref_model_pkg;
       bits[WAY_TYPE_LSB +: 3] = entry.kind;
       bits[WAY_HYST_LSB +: 2] = written_hyst(entry, row, tag);
       bits[WAY_TARGET_LSB +: 36] = entry.target;
+      bits[3:0] = entry.hash;
       if (way < 0) begin
         logic [63:0] way0;
         logic [63:0] way1;
@@ -487,6 +565,20 @@ package btb_ref_model_pkg;
       end
       if (way == 0) row[63:0] = bits;
       else row[127:64] = bits;
+      return row;
+    endfunction
+
+    // a walker row as written: every valid way of the walked hash cleared
+    function logic [127:0] walked_row(logic [127:0] row);
+      for (int way = 0; way < 2; way++) begin
+        logic [63:0] bits;
+        bits = way_of(row, way);
+        if (bits[WAY_VALID] && bits[3:0] == walk_hash) begin
+          if (way == 0) row[63:0] = '0;
+          else row[127:64] = '0;
+          note_case("walk_clears_way");
+        end
+      end
       return row;
     endfunction
 
@@ -531,11 +623,33 @@ package btb_ref_model_pkg;
       return count;
     endfunction
 
-    function bit drained();
+    // The bench waits for its own traffic with the walker's rows left out.
+    function bit drained(bit with_walker = 1);
       if (queue_ids.size() != 0 || held_valid || response_ids.size() != 0 || response_valid) return 0;
       if (input_reg.valid || match_reg.valid) return 0;
       foreach (wb[i]) if (wb[i].valid) return 0;
+      if (with_walker) foreach (walk_rows[i]) if (walk_rows[i].valid) return 0;
       return 1;
+    endfunction
+
+    // row of a read-modify-write in flight
+    function bit row_in_flight(logic [2:0] bank, logic [7:0] row);
+      foreach (wb[j]) begin
+        if (wb[j].valid && wb[j].busy && bank_of(wb[j].pc[45:4], wb[j].hash) == bank
+            && row_of(wb[j].pc[45:4], wb[j].hash) == row) return 1;
+      end
+      foreach (walk_rows[j]) begin
+        if (walk_rows[j].valid && walk_rows[j].bank == bank && walk_rows[j].row == row) return 1;
+      end
+      return 0;
+    endfunction
+
+    function int rmw_in_flight();
+      int count;
+      count = 0;
+      foreach (wb[i]) if (wb[i].valid && wb[i].busy) count++;
+      foreach (walk_rows[i]) if (walk_rows[i].valid) count++;
+      return count;
     endfunction
 
     // one core_clk edge
@@ -546,9 +660,17 @@ package btb_ref_model_pkg;
       bit capture;
       bit was_sweeping;
       bit was_drained;
+      bit walk_seen;
+      bit walk_take;
+      bit walk_busy_fall;
+      bit walk_drop;
+      bit walk_l0_block;
+      logic [3:0] walked_hash;
       bit [7:0] lane_banks;
       int write_index;
+      int write_walk;
       int read_index;
+      bit read_walk;
       core_outputs_t next;
 
       in_reset = !core_sync[1];
@@ -559,7 +681,12 @@ package btb_ref_model_pkg;
       toggle_seen = toggle_sync[1];
       toggle_sync = {toggle_sync[0], ring_toggle};
 
+      // walk request, also followed during reset
+      walk_seen = walk_request_sync[1];
+      walk_request_sync = {walk_request_sync[0], ring_walk_request};
+
       if (in_reset) begin
+        if (walk_running) note_case("walk_dropped_by_core_reset");
         reset_core();
         cycle++;
         return;
@@ -575,12 +702,21 @@ package btb_ref_model_pkg;
       train_fire = in.train_valid && out_reg.train_ready;
       next = '0;
 
+      // walker start and the windows of its L0 block and update drop, which open in the cycle after the start
+      walk_take = walk_seen && !walk_busy && !pending && !sweep_active;
+      walk_busy_fall = walk_busy && !walk_running && !walk_seen;
+      walked_hash = walk_hash;
+      walk_l0_block = walk_running;
+      walk_drop = walk_running && !walk_written_all;
+      if (walk_seen && !walk_take && !walk_busy && (pending || sweep_active)) note_case("walk_start_waits");
+      if (walk_running && pending) note_case("walk_paused_by_drain");
+
       // L0 read for the accepted request
       if (lookup_fire) begin
         next.pred_l0_valid = 1;
         if (control == 2'b11) begin
           foreach (l0[i]) begin
-            if (l0[i].valid && l0[i].key == in.lookup_addr_0) begin
+            if (l0[i].valid && l0[i].key == in.lookup_addr_0 && l0[i].hash == context_hash(in.lookup_context)) begin
               next.pred_l0_hit = 1;
               next.pred_l0_block = l0[i].block;
               next.pred_l0_offset = l0[i].slot;
@@ -657,10 +793,12 @@ package btb_ref_model_pkg;
         held_block = next_held_block;
       end
 
-      // write buffer write offer
+      // write offer: the holding entry or walker row whose read was granted first
       write_index = -1;
+      write_walk = -1;
       begin
         longint oldest;
+        logic [2:0] bank;
         oldest = -1;
         foreach (wb[i]) begin
           if (wb[i].valid && wb[i].busy && longint'(wb[i].read_cycle) + 3 <= cycle
@@ -669,46 +807,78 @@ package btb_ref_model_pkg;
             write_index = i;
           end
         end
-        if (write_index >= 0 && lane_banks[bank_of(wb[write_index].pc[45:4])]) begin
+        foreach (walk_rows[i]) begin
+          if (walk_rows[i].valid && longint'(walk_rows[i].read_cycle) + 3 <= cycle
+              && (oldest < 0 || longint'(walk_rows[i].read_cycle) < oldest)) begin
+            oldest = longint'(walk_rows[i].read_cycle);
+            write_walk = i;
+            write_index = -1;
+          end
+        end
+        if (write_index >= 0) bank = bank_of(wb[write_index].pc[45:4], wb[write_index].hash);
+        if (write_walk >= 0) bank = walk_rows[write_walk].bank;
+        if ((write_index >= 0 || write_walk >= 0) && lane_banks[bank]) begin
+          if (write_walk >= 0) note_case("walk_write_blocked_by_lane");
+          else note_case("write_blocked_by_lane");
           write_index = -1;
-          note_case("write_blocked_by_lane");
+          write_walk = -1;
         end
       end
 
-      // write buffer read offer
+      // read offer: the walker's next row goes ahead of the buffer's entries
       read_index = -1;
+      read_walk = 0;
       begin
         int busy_count;
-        busy_count = 0;
-        foreach (wb[i]) if (wb[i].valid && wb[i].busy) busy_count++;
-        if (busy_count < 2) begin
+        logic [2:0] bank;
+        logic [2:0] walk_bank;
+        logic [7:0] walk_row;
+        bit walk_offer;
+        busy_count = rmw_in_flight();
+        walk_bank = walk_next_row / ROWS;
+        walk_row = walk_next_row % ROWS;
+        walk_offer = 0;
+        if (walk_running && cycle >= walk_start_cycle + 2 && walk_next_row < WALK_ROWS && !pending
+            && !walk_rows[0].valid && !walk_rows[1].valid && busy_count < 2) begin
+          if (row_in_flight(walk_bank, walk_row)) note_case("walk_waits_for_row");
+          else walk_offer = 1;
+        end
+        if (walk_offer) begin
+          read_walk = 1;
+          bank = walk_bank;
+        end else if (busy_count < 2) begin
           for (int k = 0; k < WB_ENTRIES; k++) begin
             int i;
-            bit row_taken;
+            bit walker_row;
             i = (wb_pointer + k) % WB_ENTRIES;
             if (!wb[i].valid || wb[i].busy) continue;
-            row_taken = 0;
-            foreach (wb[j]) begin
-              if (wb[j].valid && wb[j].busy && bank_of(wb[j].pc[45:4]) == bank_of(wb[i].pc[45:4])
-                  && row_of(wb[j].pc[45:4]) == row_of(wb[i].pc[45:4])) row_taken = 1;
+            walker_row = 0;
+            foreach (walk_rows[j]) begin
+              if (walk_rows[j].valid && walk_rows[j].bank == bank_of(wb[i].pc[45:4], wb[i].hash)
+                  && walk_rows[j].row == row_of(wb[i].pc[45:4], wb[i].hash)) walker_row = 1;
             end
-            if (row_taken) begin
-              note_case("read_waits_for_row");
+            if (row_in_flight(bank_of(wb[i].pc[45:4], wb[i].hash), row_of(wb[i].pc[45:4], wb[i].hash))) begin
+              note_case(walker_row ? "read_waits_for_walker_row" : "read_waits_for_row");
               continue;
             end
             read_index = i;
             break;
           end
+          if (read_index >= 0) bank = bank_of(wb[read_index].pc[45:4], wb[read_index].hash);
         end
-        if (read_index >= 0) begin
-          logic [2:0] bank;
-          bank = bank_of(wb[read_index].pc[45:4]);
+        if (read_walk || read_index >= 0) begin
+          bit write_on_bank;
+          write_on_bank = 0;
+          if (write_index >= 0 && bank_of(wb[write_index].pc[45:4], wb[write_index].hash) == bank) write_on_bank = 1;
+          if (write_walk >= 0 && walk_rows[write_walk].bank == bank) write_on_bank = 1;
           if (lane_banks[bank]) begin
+            note_case(read_walk ? "walk_read_blocked_by_lane" : "read_blocked_by_lane");
             read_index = -1;
-            note_case("read_blocked_by_lane");
-          end else if (write_index >= 0 && bank_of(wb[write_index].pc[45:4]) == bank) begin
+            read_walk = 0;
+          end else if (write_on_bank) begin
+            note_case(read_walk ? "walk_read_blocked_by_write" : "read_blocked_by_write");
             read_index = -1;
-            note_case("read_blocked_by_write");
+            read_walk = 0;
           end
         end
       end
@@ -720,7 +890,7 @@ package btb_ref_model_pkg;
         merge_index = -1;
         free_index = -1;
         foreach (wb[i]) begin
-          if (wb[i].valid && wb[i].pc == match_reg.pc) merge_index = i;
+          if (wb[i].valid && wb[i].pc == match_reg.pc && wb[i].hash == match_reg.hash) merge_index = i;
           if (!wb[i].valid && free_index < 0) free_index = i;
         end
 
@@ -728,22 +898,47 @@ package btb_ref_model_pkg;
         if (read_index >= 0) begin
           wb[read_index].busy = 1;
           wb[read_index].read_cycle = cycle;
-          wb[read_index].row_read = sram[bank_of(wb[read_index].pc[45:4])][row_of(wb[read_index].pc[45:4])];
+          wb[read_index].row_read = sram[bank_of(wb[read_index].pc[45:4], wb[read_index].hash)]
+                                        [row_of(wb[read_index].pc[45:4], wb[read_index].hash)];
           wb_pointer = (read_index + 1) % WB_ENTRIES;
+        end
+        if (read_walk) begin
+          int free_row;
+          free_row = walk_rows[0].valid ? 1 : 0;
+          walk_rows[free_row].valid = 1;
+          walk_rows[free_row].bank = walk_next_row / ROWS;
+          walk_rows[free_row].row = walk_next_row % ROWS;
+          walk_rows[free_row].number = walk_next_row;
+          walk_rows[free_row].read_cycle = cycle;
+          walk_rows[free_row].row_read = sram[walk_next_row / ROWS][walk_next_row % ROWS];
+          walk_next_row++;
+          if (capture) note_case("walk_read_in_capture_cycle");
+          note_case("walk_row_read");
         end
         if (write_index >= 0) begin
           logic [2:0] bank;
           logic [7:0] row;
-          bank = bank_of(wb[write_index].pc[45:4]);
-          row = row_of(wb[write_index].pc[45:4]);
+          bank = bank_of(wb[write_index].pc[45:4], wb[write_index].hash);
+          row = row_of(wb[write_index].pc[45:4], wb[write_index].hash);
           sram[bank][row] = written_row(wb[write_index]);
           wb[write_index] = '0;
           last_write_bank = bank;
           last_write_row = row;
           last_write_cycle = cycle;
         end
+        if (write_walk >= 0) begin
+          sram[walk_rows[write_walk].bank][walk_rows[write_walk].row] = walked_row(walk_rows[write_walk].row_read);
+          if (walk_rows[write_walk].number == WALK_ROWS - 1) begin
+            walk_written_all = 1;
+            walk_last_write = cycle;
+          end
+          walk_rows[write_walk] = '0;
+          note_case("walk_row_written");
+        end
 
-        if (match_reg.valid && control[0]) begin
+        if (match_reg.valid && control[0] && walk_drop && match_reg.hash == walked_hash) begin
+          note_case("walk_update_dropped");
+        end else if (match_reg.valid && control[0]) begin
           if (merge_index >= 0 && merge_index == write_index) begin
             merge_index = -1;
             note_case("update_in_write_cycle");
@@ -762,6 +957,7 @@ package btb_ref_model_pkg;
             wb[free_index] = '0;
             wb[free_index].valid = 1;
             wb[free_index].pc = match_reg.pc;
+            wb[free_index].hash = match_reg.hash;
             wb[free_index].map = MAP_IDENTITY;
             apply_update(free_index, match_reg);
           end
@@ -774,6 +970,7 @@ package btb_ref_model_pkg;
       if (train_fire) begin
         input_reg.valid = 1;
         input_reg.pc = in.train_pc;
+        input_reg.hash = context_hash(in.train_context);
         input_reg.target = in.train_target;
         input_reg.kind = in.train_type;
         input_reg.taken = in.train_taken;
@@ -787,15 +984,18 @@ package btb_ref_model_pkg;
         request.addr[1] = in.lookup_addr_1;
         request.start[0] = in.lookup_offset_0;
         request.start[1] = in.lookup_offset_1;
+        request.hash = context_hash(in.lookup_context);
         for (int b = 0; b < 2; b++) begin
-          request.bank[b] = bank_of(request.addr[b]);
-          request.row[b] = row_of(request.addr[b]);
+          request.bank[b] = bank_of(request.addr[b], request.hash);
+          request.row[b] = row_of(request.addr[b], request.hash);
           request.tag[b] = tag_of(request.addr[b]);
         end
         request.has_prev = l0_have_last;
         request.prev_key = l0_last_key;
+        request.prev_hash = l0_last_hash;
         l0_have_last = 1;
         l0_last_key = in.lookup_addr_0;
+        l0_last_hash = request.hash;
         requests[next_id % REQUEST_SLOTS] = request;
         queue_ids.push_back(next_id);
         next_id++;
@@ -807,9 +1007,19 @@ package btb_ref_model_pkg;
         shown = requests[response_id % REQUEST_SLOTS];
         if (shown.has_prev && control == 2'b11) begin
           int found;
+          bit may_fill;
           found = -1;
-          foreach (l0[i]) if (l0[i].valid && l0[i].key == shown.prev_key) found = i;
-          if (shown.result[0].hit || shown.result[1].hit) begin
+          foreach (l0[i]) if (l0[i].valid && l0[i].key == shown.prev_key && l0[i].hash == shown.prev_hash) found = i;
+          may_fill = 1;
+          if (shown.hash != shown.prev_hash) begin
+            may_fill = 0;
+            note_case("l0_context_change");
+          end
+          if (walk_l0_block && shown.prev_hash == walked_hash) begin
+            may_fill = 0;
+            note_case("l0_write_in_walk");
+          end
+          if (may_fill && (shown.result[0].hit || shown.result[1].hit)) begin
             int slot;
             block_result_t first;
             first = shown.result[0].hit ? shown.result[0] : shown.result[1];
@@ -823,6 +1033,7 @@ package btb_ref_model_pkg;
             if (found >= 0) note_case("l0_overwrite");
             l0[slot].valid = 1;
             l0[slot].key = shown.prev_key;
+            l0[slot].hash = shown.prev_hash;
             l0[slot].block = !shown.result[0].hit;
             l0[slot].slot = first.offset;
             l0[slot].kind = first.kind;
@@ -830,9 +1041,50 @@ package btb_ref_model_pkg;
           end else if (found >= 0) begin
             l0[found].valid = 0;
             note_case("l0_invalidate");
+            if (!may_fill) note_case(shown.hash != shown.prev_hash ? "l0_context_change_invalidate"
+                                                                   : "l0_walk_fill_blocked");
           end
         end
       end
+
+      // In the cycle after the start, drop the walked context's buffer entries and L0 entries.
+      if (walk_clear_due) begin
+        walk_clear_due = 0;
+        foreach (wb[i]) begin
+          if (wb[i].valid && wb[i].hash == walk_hash) begin
+            note_case(wb[i].busy ? "walk_frees_busy_entry" : "walk_frees_waiting_entry");
+            wb[i] = '0;
+          end
+        end
+        foreach (l0[i]) begin
+          if (l0[i].valid && l0[i].hash == walk_hash) begin
+            l0[i].valid = 0;
+            note_case("walk_clears_l0_entry");
+          end
+        end
+        if (rmw_in_flight() != 0) note_case("walk_start_beside_rmw");
+      end
+
+      // walker start, finish and busy flag
+      if (walk_take) begin
+        if (capture) note_case("walk_start_in_capture_cycle");
+        walk_busy = 1;
+        walk_running = 1;
+        walk_hash = context_hash(ring_walk_context);
+        walk_next_row = 0;
+        walk_clear_due = 1;
+        walk_written_all = 0;
+        walk_start_cycle = cycle;
+        note_case("walk_started");
+      end else if (walk_running && walk_written_all && cycle == walk_last_write + WALK_TAIL) begin
+        walk_running = 0;
+        note_case("walk_finished");
+      end
+      if (walk_busy_fall) begin
+        walk_busy = 0;
+        note_case("walk_busy_fell");
+      end
+      if (capture && walk_running && rmw_in_flight() != 0) note_case("walk_row_in_flight_at_capture");
 
       // configuration capture and apply
       was_sweeping = sweep_active;
@@ -840,6 +1092,12 @@ package btb_ref_model_pkg;
         pending = 0;
         apply_config(pending_control, pending_index_seed, pending_tag_seed, 1);
         note_case("config_applied_after_drain");
+        if (walk_running && sweep_active && !was_sweeping) begin
+          walk_running = 0;
+          note_case("walk_ended_by_sweep");
+        end else if (walk_running) begin
+          note_case("walk_resumes_after_apply");
+        end
       end
       if (capture) begin
         reload = 0;

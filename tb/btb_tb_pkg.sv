@@ -28,12 +28,13 @@ package btb_tb_pkg;
     endfunction
   endclass
 
-  // block address with a chosen bank, row and tag under the given seeds
+  // block address with a chosen bank, row and tag under the given seeds and context hash
   function automatic logic [41:0] make_block(int bank, int row, logic [13:0] tag, logic [16:0] high,
-                                             logic [15:0] index_seed, logic [15:0] tag_seed);
+                                             logic [15:0] index_seed, logic [15:0] tag_seed,
+                                             logic [3:0] hash = 4'h0);
     logic [41:0] block;
     logic [10:0] index;
-    index = {row[7:0], bank[2:0]};
+    index = {row[7:0], bank[2:0]} ^ {7'b0, hash};
     block = '0;
     block[41:25] = high;
     block[24:11] = tag ^ block[38:25] ^ {11'b0, block[41:39]} ^ tag_seed[13:0] ^ {12'b0, tag_seed[15:14]};
@@ -42,16 +43,20 @@ package btb_tb_pkg;
     return block;
   endfunction
 
-  function automatic int bank_of_block(logic [41:0] block, logic [15:0] index_seed);
+  function automatic int bank_of_block(logic [41:0] block, logic [15:0] index_seed, logic [3:0] hash = 4'h0);
     logic [10:0] index;
-    index = btb_index(block, index_seed);
+    index = btb_index(block, index_seed) ^ {7'b0, hash};
     return int'(index[2:0]);
   endfunction
 
-  function automatic int row_of_block(logic [41:0] block, logic [15:0] index_seed);
+  function automatic int row_of_block(logic [41:0] block, logic [15:0] index_seed, logic [3:0] hash = 4'h0);
     logic [10:0] index;
-    index = btb_index(block, index_seed);
+    index = btb_index(block, index_seed) ^ {7'b0, hash};
     return int'(index[10:3]);
+  endfunction
+
+  function automatic logic [3:0] hash_of(logic [7:0] context_field);
+    return context_field[3:0] ^ context_field[7:4];
   endfunction
 
   // targets in the same 256 GiB window as the branch, or outside it

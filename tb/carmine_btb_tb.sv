@@ -113,6 +113,9 @@ module carmine_btb_tb;
   logic [15:0] index_seed = '0;
   logic [15:0] tag_seed = '0;
 
+  // context of the requests and updates that the tests push, and of the blocks that they build
+  logic [7:0]  bench_context = '0;
+
   // stimulus queues
 
   typedef struct {
@@ -120,6 +123,8 @@ module carmine_btb_tb;
     logic [41:0] addr_1;
     logic [3:0]  offset_0;
     logic [3:0]  offset_1;
+    logic [7:0]  context_field;
+    bit          hold;
     longint      at;
     int          latency;
     int          expect_hits;
@@ -132,6 +137,7 @@ module carmine_btb_tb;
     logic [45:0] target;
     logic [2:0]  kind;
     logic        taken;
+    logic [7:0]  context_field;
     longint      at;
   } update_item_t;
 
@@ -141,6 +147,7 @@ module carmine_btb_tb;
     int         expect_hits;
     logic [3:0] expect_offset_0;
     logic [3:0] expect_offset_1;
+    logic [3:0] hash;
   } outstanding_t;
 
   typedef struct {
@@ -158,6 +165,8 @@ module carmine_btb_tb;
 
   bit     lookup_fired;
   bit     train_fired;
+  logic [3:0] accepted_hash;
+  bit     trained_targets [logic [39:0]];
   request_item_t driven_request;
   longint lookups_accepted = 0;
   longint updates_accepted = 0;
@@ -279,10 +288,15 @@ module carmine_btb_tb;
     if (lookup_fired) begin
       outstanding.push_back('{cycle: cyc, latency: driven_request.latency, expect_hits: driven_request.expect_hits,
                               expect_offset_0: driven_request.expect_offset_0,
-                              expect_offset_1: driven_request.expect_offset_1});
+                              expect_offset_1: driven_request.expect_offset_1,
+                              hash: hash_of(lookup_context)});
       lookups_accepted++;
+      accepted_hash = hash_of(lookup_context);
     end
-    if (train_fired) updates_accepted++;
+    if (train_fired) begin
+      updates_accepted++;
+      if (train_target[47:38] == train_pc[47:38]) trained_targets[{hash_of(train_context), train_target[37:2]}] = 1;
+    end
     entry.cycle = cyc;
     entry.inputs = pin_inputs();
     entry.core_rst_n = core_rst_n;
@@ -343,6 +357,9 @@ module carmine_btb_tb;
     end
     if (mismatches != "") begin
       $display("cycle %0d: outputs differ from the reference model", cyc);
+      $display("model: walk busy %0d running %0d started in cycle %0d, row %0d, free entries %0d, pending %0d",
+               model.walk_busy, model.walk_running, model.walk_start_cycle, model.walk_next_row,
+               model.free_entries(), model.pending);
       $write("%s", mismatches);
       fail("mismatch with the reference model");
     end
@@ -378,6 +395,9 @@ module carmine_btb_tb;
     if (core_rst_n && pred_l0_valid !== lookup_fired)
       fail($sformatf("pred_l0_valid is %b but a request was %0s accepted in the cycle before",
                      pred_l0_valid, lookup_fired ? "" : "not"));
+    if (pred_l0_hit === 1'b1 && !trained_targets.exists({accepted_hash, pred_l0_target[37:2]}))
+      fail($sformatf("the L0 shows target %h, which no update of context hash %h carried", pred_l0_target,
+                     accepted_hash));
 
     // one response per request, in order, within the latency bound
     if (pred_valid === 1'b1) begin
@@ -396,6 +416,12 @@ module carmine_btb_tb;
                          pred_hit_0, pred_hit_1, pred_offset_0, pred_offset_1, outstanding[0].expect_hits[1:0],
                          outstanding[0].expect_offset_0, outstanding[0].expect_offset_1));
       end
+      if (pred_hit_0 === 1'b1 && !trained_targets.exists({outstanding[0].hash, pred_target_0[37:2]}))
+        fail($sformatf("block 0 shows target %h, which no update of context hash %h carried",
+                       pred_target_0, outstanding[0].hash));
+      if (pred_hit_1 === 1'b1 && !trained_targets.exists({outstanding[0].hash, pred_target_1[37:2]}))
+        fail($sformatf("block 1 shows target %h, which no update of context hash %h carried",
+                       pred_target_1, outstanding[0].hash));
       void'(outstanding.pop_front());
       responses_seen++;
     end
@@ -408,20 +434,73 @@ module carmine_btb_tb;
 
   bit fetch_on = 0;
 
+  // Bank hold: requests whose two blocks share one bank and row keep that bank busy until a release cycle, which
+  // is counted from the walker's start or from a configuration capture as the model predicts them.
+  localparam int HOLD_OFF = 0;
+  localparam int HOLD_ON = 1;
+  localparam int HOLD_UNTIL_WALK = 2;
+  localparam int HOLD_UNTIL_CAPTURE = 3;
+
+  int          hold_mode = HOLD_OFF;
+  int          hold_offset = 0;
+  longint      hold_release = -1;
+  logic [41:0] hold_block;
+
+  // first cycle in which the held bank must be free, or -1 while unknown
+  function automatic longint hold_release_cycle();
+    longint now;
+    now = model.cycle;
+    if (hold_release >= 0) return hold_release;
+    if (hold_mode == HOLD_UNTIL_WALK) begin
+      if (model.walk_busy) return now;
+      if (model.walk_request_sync == 2'b11) return now + hold_offset;
+      if (model.walk_request_sync == 2'b01) return now + 1 + hold_offset;
+      if (model.walk_request_sync == 2'b00 && model.ring_walk_request) return now + 2 + hold_offset;
+    end
+    if (hold_mode == HOLD_UNTIL_CAPTURE) begin
+      if (model.pending) return now;
+      if (model.toggle_sync[1] != model.toggle_seen) return now + hold_offset;
+      if (model.toggle_sync[0] != model.toggle_sync[1]) return now + 1 + hold_offset;
+      if (model.ring_toggle != model.toggle_sync[0]) return now + 2 + hold_offset;
+    end
+    return -1;
+  endfunction
+
+  // A request presented now issues in the next cycle.
+  function automatic bit hold_present();
+    if (hold_mode == HOLD_OFF) return 0;
+    if (hold_mode == HOLD_ON) return 1;
+    hold_release = hold_release_cycle();
+    return hold_release < 0 || model.cycle + 1 < hold_release;
+  endfunction
+
   task automatic drive();
+    bit holding;
     if (fetch_on) begin
       fetch_step();
-    end else if (lookup_fired && request_queue.size() != 0) begin
+    end else if (lookup_fired && request_queue.size() != 0 && !driven_request.hold) begin
       void'(request_queue.pop_front());
     end
     if (train_fired && update_queue.size() != 0) void'(update_queue.pop_front());
 
-    if (request_queue.size() != 0 && request_queue[0].at <= cyc) begin
+    holding = hold_present();
+    if (holding) begin
+      lookup_valid = 1;
+      lookup_addr_0 = hold_block;
+      lookup_addr_1 = hold_block;
+      lookup_offset_0 = 0;
+      lookup_offset_1 = 0;
+      lookup_context = 8'h00;
+      driven_request = '{default: 0};
+      driven_request.hold = 1;
+      driven_request.expect_hits = -1;
+    end else if (request_queue.size() != 0 && request_queue[0].at <= cyc) begin
       lookup_valid = 1;
       lookup_addr_0 = request_queue[0].addr_0;
       lookup_addr_1 = request_queue[0].addr_1;
       lookup_offset_0 = request_queue[0].offset_0;
       lookup_offset_1 = request_queue[0].offset_1;
+      lookup_context = request_queue[0].context_field;
       driven_request = request_queue[0];
     end else begin
       lookup_valid = 0;
@@ -429,10 +508,10 @@ module carmine_btb_tb;
       lookup_addr_1 = rng.next();
       lookup_offset_0 = rng.next();
       lookup_offset_1 = rng.next();
+      lookup_context = rng.next();
       driven_request.latency = 0;
       driven_request.expect_hits = -1;
     end
-    lookup_context = rng.next();
 
     if (update_queue.size() != 0 && update_queue[0].at <= cyc) begin
       train_valid = 1;
@@ -440,14 +519,15 @@ module carmine_btb_tb;
       train_target = update_queue[0].target;
       train_type = update_queue[0].kind;
       train_taken = update_queue[0].taken;
+      train_context = update_queue[0].context_field;
     end else begin
       train_valid = 0;
       train_pc = rng.next();
       train_target = rng.next();
       train_type = rng.next();
       train_taken = rng.next();
+      train_context = rng.next();
     end
-    train_context = rng.next();
   endtask
 
   // applies that took a configuration while a newer ring write waited for its capture
@@ -528,6 +608,86 @@ module carmine_btb_tb;
     ring_frame_push(0, 0, address, rng.next());
   endfunction
 
+  // served reads as they leave the ring
+  bit          ring_out_data_next = 0;
+  bit          ring_out_read = 0;
+  logic [2:0]  ring_out_address = '0;
+  logic [7:0]  ring_read_value [8];
+  int unsigned ring_reads_returned = 0;
+
+  always @(negedge ring_clk) begin
+    if (ring_out_valid !== 1'b1) begin
+      ring_out_data_next = 0;
+    end else if (!ring_out_data_next) begin
+      ring_out_data_next = 1;
+      ring_out_read = ring_out_data[7:4] == 4'hf && ring_out_data[3] == 1'b0;
+      ring_out_address = ring_out_data[2:0];
+    end else begin
+      ring_out_data_next = 0;
+      if (ring_out_read) begin
+        ring_read_value[ring_out_address] = ring_out_data;
+        ring_reads_returned++;
+      end
+    end
+  end
+
+  // read one register and wait until its value has left the ring
+  task automatic ring_read_back(int address, output logic [7:0] value);
+    int unsigned returned_at_start;
+    int waited;
+    ring_idle();
+    returned_at_start = ring_reads_returned;
+    ring_read(address);
+    waited = 0;
+    while (ring_reads_returned == returned_at_start) begin
+      @(compared);
+      if (++waited > 500) fail($sformatf("the read of ring register %0d did not come back", address));
+    end
+    value = ring_read_value[address];
+  endtask
+
+  // walker control through the ring
+  task automatic walk_request(logic [7:0] context_field);
+    ring_write(6, context_field);
+    ring_write(7, 8'h01);
+  endtask
+
+  task automatic walk_start(logic [7:0] context_field);
+    int waited;
+    walk_request(context_field);
+    waited = 0;
+    while (!model.walk_busy) begin
+      @(compared);
+      if (++waited > 3000) fail("the walk did not start");
+    end
+    $display("cycle %0d: walk of context %h, hash %h, started", cyc, context_field, hash_of(context_field));
+  endtask
+
+  // Poll WALK_CONTROL[0] until it reads 0, and return how many polls read 1.
+  task automatic walk_wait_end(output int busy_reads, input int limit = 20000);
+    logic [7:0] value;
+    longint start;
+    start = cyc;
+    busy_reads = 0;
+    forever begin
+      ring_read_back(7, value);
+      if (value[0] !== 1'b1) break;
+      busy_reads++;
+      if (cyc - start > limit) fail("WALK_CONTROL[0] did not fall");
+      cycles(16);
+    end
+    $display("cycle %0d: WALK_CONTROL[0] reads 0 after %0d polls that read 1", cyc, busy_reads);
+  endtask
+
+  // Present a request that expects the given hits, and check them when it is answered.
+  function automatic void push_checked(logic [41:0] addr_0, int offset_0, logic [41:0] addr_1, int offset_1,
+                                       bit hit_0, int slot_0, bit hit_1, int slot_1);
+    push_request(addr_0, offset_0, addr_1, offset_1);
+    request_queue[$].expect_hits = {hit_0, hit_1};
+    request_queue[$].expect_offset_0 = slot_0[3:0];
+    request_queue[$].expect_offset_1 = slot_1[3:0];
+  endfunction
+
   task automatic ring_idle();
     int waited;
     waited = 0;
@@ -547,7 +707,7 @@ module carmine_btb_tb;
   function automatic logic [41:0] block(int bank, int row, int tag = 1, int high = 5);
     logic [13:0] spread;
     spread = (tag[13:0] * 14'h2f5b) ^ 14'h1a63;
-    return make_block(bank, row, spread, high[16:0], index_seed, tag_seed);
+    return make_block(bank, row, spread, high[16:0], index_seed, tag_seed, hash_of(bench_context));
   endfunction
 
   // Random stimulus draws one value a statement, because simulators may evaluate the arguments of a call in any
@@ -578,12 +738,13 @@ module carmine_btb_tb;
     return mixed[35:0];
   endfunction
 
+  // The context joins the salt, so that one PC trained in two contexts has two targets.
   function automatic logic [45:0] near(logic [45:0] pc);
-    return near_target(pc, target_bits(pc, 64'h5a5a_0f0f_3c3c_0001));
+    return near_target(pc, target_bits(pc, 64'h5a5a_0f0f_3c3c_0001 ^ {bench_context, 40'b0}));
   endfunction
 
   function automatic logic [45:0] far(logic [45:0] pc);
-    return far_target(pc, target_bits(pc, 64'h0f0f_5a5a_c3c3_0002));
+    return far_target(pc, target_bits(pc, 64'h0f0f_5a5a_c3c3_0002 ^ {bench_context, 40'b0}));
   endfunction
 
   function automatic void push_request(logic [41:0] addr_0, int offset_0, logic [41:0] addr_1, int offset_1,
@@ -593,6 +754,8 @@ module carmine_btb_tb;
     item.addr_1 = addr_1;
     item.offset_0 = offset_0[3:0];
     item.offset_1 = offset_1[3:0];
+    item.context_field = bench_context;
+    item.hold = 0;
     item.at = at;
     item.latency = latency;
     item.expect_hits = -1;
@@ -619,6 +782,7 @@ module carmine_btb_tb;
     item.target = target;
     item.kind = kind[2:0];
     item.taken = taken;
+    item.context_field = bench_context;
     item.at = at;
     update_queue.push_back(item);
   endfunction
@@ -648,7 +812,7 @@ module carmine_btb_tb;
   task automatic drain(int limit = 3000);
     int waited;
     waited = 0;
-    while (request_queue.size() != 0 || update_queue.size() != 0 || outstanding.size() != 0 || !model.drained()
+    while (request_queue.size() != 0 || update_queue.size() != 0 || outstanding.size() != 0 || !model.drained(0)
            || lookup_ready !== 1'b1) begin
       @(compared);
       if (++waited > limit) fail("traffic did not drain");
@@ -811,6 +975,10 @@ module carmine_btb_tb;
         else if (reach == "near2") target = near(pc) + 46'h100;
         else fail($sformatf("%s:%0d: the target must be near, near2 or far", path, line_number));
         push_update(pc, target, kind, taken != 0, base + at);
+      end else if (command == "context") begin
+        int value;
+        if ($sscanf(line, "%s %h", command, value) != 2) fail($sformatf("%s:%0d: cannot read the line", path, line_number));
+        bench_context = value[7:0];
       end else if (command == "drain") begin
         drain();
         base = cyc + 4;
@@ -827,6 +995,7 @@ module carmine_btb_tb;
     end
     $fclose(file);
     drain();
+    bench_context = '0;
   endtask
 
   // fetch model for the L0
@@ -1978,6 +2147,494 @@ module carmine_btb_tb;
     end
   endtask
 
+  // final revision: contexts
+
+  localparam logic [7:0] CONTEXT_A = 8'h21;
+  localparam logic [7:0] CONTEXT_A_ALIAS = 8'h12;
+  localparam logic [7:0] CONTEXT_B = 8'h94;
+  localparam logic [7:0] CONTEXT_C = 8'h37;
+
+  task automatic train_hot(logic [45:0] pc, int kind);
+    push_update(pc, near(pc), kind, 1);
+    push_update(pc, near(pc), kind, 1);
+  endtask
+
+  // Context A never sees what context B trained, in the banks, the write buffer or the L0.
+  task automatic test_isolation();
+    logic [41:0] row_a [8];
+    logic [41:0] row_b [8];
+    logic [41:0] key_block;
+    logic [41:0] taken_block;
+    logic [45:0] pc;
+    longint base;
+
+    // blocks of A and B on one bank, row and tag, so that only the entry's hash tells them apart
+    for (int i = 0; i < 8; i++) begin
+      bench_context = CONTEXT_B;
+      row_b[i] = block(i, 20 + 3 * i, 40 + i);
+      bench_context = CONTEXT_A;
+      row_a[i] = block(i, 20 + 3 * i, 40 + i);
+    end
+
+    // banks: B's branch at slot i + 2 and A's at slot i + 5 share each row
+    bench_context = CONTEXT_B;
+    for (int i = 0; i < 8; i++) train_hot(branch_pc(row_b[i], i + 2), i);
+    drain();
+    bench_context = CONTEXT_A;
+    for (int i = 0; i < 8; i++) push_checked(row_a[i], 0, row_b[i], 0, 0, 0, 0, 0);
+    drain();
+    for (int i = 0; i < 8; i++) train_hot(branch_pc(row_a[i], i + 5), 7 - i);
+    drain();
+    for (int i = 0; i < 8; i++) push_checked(row_a[i], 0, row_a[i], i + 3, 1, i + 5, 1, i + 5);
+    bench_context = CONTEXT_A_ALIAS;
+    for (int i = 0; i < 8; i++) push_checked(row_a[i], 0, row_b[i], 0, 1, i + 5, 0, 0);
+    bench_context = CONTEXT_B;
+    for (int i = 0; i < 8; i++) push_checked(row_b[i], 0, row_a[i], 0, 1, i + 2, 0, 0);
+    drain();
+    $display("cycle %0d: isolation in the banks checked", cyc);
+
+    // write buffer: B's new branch at slot 1 waits while lanes of both contexts keep its bank busy
+    for (int i = 0; i < 8; i++) begin
+      base = cyc + 4;
+      bench_context = CONTEXT_B;
+      pc = branch_pc(row_b[i], 1);
+      push_update(pc, near(pc), 6, 1, base);
+      for (int k = 0; k < 16; k++) begin
+        bench_context = (k % 2 == 0) ? CONTEXT_A : CONTEXT_B;
+        if (k % 2 == 0) push_checked(row_a[i], 0, row_a[i], 0, 1, i + 5, 1, i + 5);
+        else push_request(row_b[i], 0, row_b[i], 0, base + k);
+        request_queue[$].at = base + k;
+      end
+      drain();
+      bench_context = CONTEXT_B;
+      push_checked(row_b[i], 0, row_a[i], 0, 1, 1, 0, 0);
+      drain();
+    end
+    expect_case("hit_from_buffer");
+
+    // one PC in both contexts: a far update in B merges into no entry of A
+    for (int i = 0; i < 4; i++) begin
+      logic [41:0] shared;
+      bench_context = 8'h00;
+      shared = block(i, 60 + i, 50 + i);
+      base = cyc + 4;
+      bench_context = CONTEXT_A;
+      pc = branch_pc(shared, 9);
+      push_update(pc, near(pc), 1, 1, base);
+      bench_context = CONTEXT_B;
+      push_update(pc, far(pc), 1, 1, base + 1 + i);
+      bench_context = CONTEXT_A;
+      push_update(pc, near(pc), 1, 1, base + 2 + i);
+      drain();
+      push_checked(shared, 0, shared + 42'd1, 0, 1, 9, 0, 0);
+      bench_context = CONTEXT_B;
+      push_checked(shared, 0, shared + 42'd1, 0, 0, 0, 0, 0);
+      drain();
+    end
+
+    // L0: B fills the key of its request, and A's request with the same address does not find it
+    bench_context = CONTEXT_B;
+    key_block = block(3, 90, 60);
+    taken_block = block(5, 91, 61);
+    train_hot(branch_pc(taken_block, 4), 2);
+    drain();
+    for (int round = 0; round < 4; round++) begin
+      base = cyc + 4;
+      bench_context = CONTEXT_B;
+      push_request(key_block, 0, key_block + 42'd1, 0, base);
+      push_request(taken_block, 0, taken_block + 42'd1, 0, base + 1);
+      push_request(key_block, 0, key_block + 42'd1, 0, base + 10);
+      bench_context = CONTEXT_A;
+      push_request(key_block, 0, key_block + 42'd1, 0, base + 11 + round);
+      push_request(taken_block, 0, key_block, 0, base + 20);
+      drain();
+    end
+    expect_case("l0_hit");
+    bench_context = '0;
+  endtask
+
+  // DR-16: the L0 across a change of context
+  task automatic test_l0_switch();
+    logic [41:0] key_block;
+    logic [41:0] taken_a;
+    logic [41:0] taken_b;
+    longint base;
+    key_block = block(2, 110, 70);
+    bench_context = CONTEXT_A;
+    taken_a = block(4, 111, 71);
+    train_hot(branch_pc(taken_a, 6), 3);
+    bench_context = CONTEXT_B;
+    taken_b = block(6, 112, 72);
+    train_hot(branch_pc(taken_b, 2), 5);
+    drain();
+    for (int gap = 1; gap <= 6; gap++) begin
+      // A fills the key with its own branch
+      base = cyc + 4;
+      bench_context = CONTEXT_A;
+      push_request(key_block, 0, key_block + 42'd1, 0, base);
+      push_request(taken_a, 0, taken_a + 42'd1, 0, base + 1);
+      push_request(key_block, 0, key_block + 42'd1, 0, base + 8);
+      push_request(taken_a, 0, taken_a + 42'd1, 0, base + 9);
+      drain();
+
+      // B's request after A's key invalidates it, and A's next request of the key misses
+      base = cyc + 4;
+      bench_context = CONTEXT_A;
+      push_request(key_block, 0, key_block + 42'd1, 0, base);
+      bench_context = CONTEXT_B;
+      push_request(taken_b, 0, taken_b + 42'd1, 0, base + gap);
+      bench_context = CONTEXT_A;
+      push_request(key_block, 0, key_block + 42'd1, 0, base + gap + 4);
+      push_request(key_block, 0, key_block + 42'd1, 0, base + gap + 7);
+      drain();
+
+      // the reverse: A's response after B's key
+      base = cyc + 4;
+      bench_context = CONTEXT_B;
+      push_request(key_block, 0, key_block + 42'd1, 0, base);
+      bench_context = CONTEXT_A;
+      push_request(taken_a, 0, taken_a + 42'd1, 0, base + gap);
+      bench_context = CONTEXT_B;
+      push_request(key_block, 0, key_block + 42'd1, 0, base + gap + 6);
+      drain();
+    end
+    expect_case("l0_context_change_invalidate");
+    bench_context = '0;
+  endtask
+
+  // a loop of taken branches in one context, each block jumping to the next
+  task automatic context_loop(logic [7:0] context_field, int first_row, output logic [41:0] blocks [6]);
+    bench_context = context_field;
+    for (int i = 0; i < 6; i++) blocks[i] = block(i + 1, first_row + i, 80 + i);
+    for (int i = 0; i < 6; i++) begin
+      logic [45:0] pc;
+      logic [45:0] target;
+      pc = branch_pc(blocks[i], 3 + i);
+      target = {blocks[(i + 1) % 6], 4'(i % 3)};
+      push_update(pc, target, 1, 1);
+      push_update(pc, target, 1, 1);
+    end
+    drain();
+  endtask
+
+  // DR-17: responses of blocks already in the pipeline when a walk starts must not refill the walked context's L0
+  task automatic test_l0_walk();
+    logic [41:0] loop_a [6];
+    logic [41:0] loop_b [6];
+    int busy_reads;
+    context_loop(CONTEXT_A, 130, loop_a);
+    context_loop(CONTEXT_B, 140, loop_b);
+
+    // fill B's and then A's keys
+    bench_context = CONTEXT_B;
+    for (int i = 0; i < 24; i++) push_request(loop_b[i % 6], 0, loop_b[i % 6] + 42'd1, 0);
+    drain();
+    bench_context = CONTEXT_A;
+    for (int i = 0; i < 24; i++) push_request(loop_a[i % 6], 0, loop_a[i % 6] + 42'd1, 0);
+    drain();
+
+    // start a walk of A while A's loop runs, and keep it running through the first rows
+    walk_request(CONTEXT_A);
+    for (int i = 0; i < 400 && !(model.walk_busy && cyc > model.walk_start_cycle + 60); i++) begin
+      if (request_queue.size() < 2) push_request(loop_a[i % 6], 0, loop_a[i % 6] + 42'd1, 0);
+      cycles(1);
+    end
+    if (!model.walk_busy) fail("the walk did not start");
+    drain();
+    expect_case("walk_clears_l0_entry");
+    expect_case("l0_walk_fill_blocked");
+
+    // A's keys miss while the walk runs, and B's still hit
+    for (int i = 0; i < 6; i++) push_request(loop_a[i], 0, loop_b[i], 0, cyc + 4 + 3 * i);
+    drain();
+    bench_context = CONTEXT_B;
+    for (int i = 0; i < 12; i++) push_request(loop_b[i % 6], 0, loop_b[i % 6] + 42'd1, 0);
+    drain();
+
+    // after the walk A's loop finds nothing, in the banks or the L0
+    walk_wait_end(busy_reads);
+    bench_context = CONTEXT_A;
+    for (int i = 0; i < 12; i++) push_checked(loop_a[i % 6], 0, loop_a[i % 6] + 42'd1, 0, 0, 0, 0, 0);
+    drain();
+    bench_context = '0;
+  endtask
+
+  // murphi_walker_row_collision: the walker and a buffer read-modify-write of one row, at offsets around the
+  // walker's start cycle. Blocks X of context 0 and 1 lie on bank 0, row 0.
+  task automatic test_walker_row_collision();
+    logic [41:0] block_0;
+    logic [41:0] block_1;
+    logic [45:0] pc_a;
+    logic [45:0] pc_b;
+    for (int offset = -2; offset <= 2; offset++) begin
+      bench_context = 8'h00;
+      block_0 = block(0, 0, 90);
+      hold_block = block(0, 7, 91);
+      pc_a = branch_pc(block_0, 0);
+      bench_context = 8'h01;
+      block_1 = block(0, 0, 92);
+      pc_b = branch_pc(block_1, 1);
+
+      // row 0 holds both branches
+      bench_context = 8'h00;
+      train_hot(pc_a, 2);
+      bench_context = 8'h01;
+      train_hot(pc_b, 2);
+      drain();
+
+      // PC B's not-taken update with target T1 waits while lanes keep bank 0 busy
+      hold_mode = HOLD_ON;
+      push_update(pc_b, near(pc_b) + 46'h100, 2, 0);
+      cycles(8);
+      hold_offset = offset;
+      hold_release = -1;
+      hold_mode = HOLD_UNTIL_WALK;
+      walk_request(8'h00);
+      while (!model.walk_busy) cycles(1);
+      cycles(30);
+      hold_mode = HOLD_OFF;
+      drain();
+      $display("cycle %0d: walker start at cycle %0d, bank 0 released at cycle %0d", cyc, model.walk_start_cycle,
+               hold_release);
+
+      // PC A is cleared, PC B keeps hysteresis 2 and target T1
+      bench_context = 8'h01;
+      push_checked(block_1, 0, block_1, 0, 1, 1, 1, 1);
+      bench_context = 8'h00;
+      push_checked(block_0, 0, block_0, 0, 0, 0, 0, 0);
+      drain();
+
+      // end the walk with a core reset
+      core_reset_pulse(0.5, 45.0);
+      request_queue.delete();
+      update_queue.delete();
+      wait_ready();
+    end
+    expect_case("walk_waits_for_row");
+    expect_case("walk_start_beside_rmw");
+    expect_case("read_waits_for_walker_row");
+    bench_context = '0;
+  endtask
+
+  // murphi_walker_drain_sweep: a seed change captured while the walker's row 0 read-modify-write is open
+  task automatic test_walker_drain_sweep();
+    int busy_reads;
+    for (int offset = 0; offset <= 3; offset++) begin
+      logic [41:0] block_1;
+      logic [45:0] pc_b;
+      bench_context = 8'h01;
+      block_1 = block(0, 0, 93);
+      pc_b = branch_pc(block_1, 1);
+      push_update(pc_b, near(pc_b), 2, 1);
+      drain();
+      bench_context = 8'h00;
+      hold_block = block(0, 9, 94);
+
+      // the walker waits for bank 0 until the cycle of the capture plus the offset
+      hold_mode = HOLD_ON;
+      walk_start(8'h00);
+      cycles(4);
+      hold_offset = offset;
+      hold_release = -1;
+      hold_mode = HOLD_UNTIL_CAPTURE;
+      ring_write(1, 8'(8'h31 + 8'h10 * offset));
+      while (!model.pending) cycles(1);
+      hold_mode = HOLD_OFF;
+      $display("cycle %0d: seed change captured, bank 0 released at cycle %0d", cyc, hold_release);
+      ring_idle();
+      wait_ready();
+
+      // the sweep has cleared row 0 and ended the walk
+      bench_context = 8'h01;
+      block_1 = block(0, 0, 93);
+      push_checked(block_1, 0, block_1, 0, 0, 0, 0, 0);
+      drain();
+      walk_wait_end(busy_reads);
+    end
+    expect_case("walk_read_in_capture_cycle");
+    expect_case("walk_row_in_flight_at_capture");
+    expect_case("walk_ended_by_sweep");
+    ring_write(1, 8'h00);
+    ring_idle();
+    wait_ready();
+    bench_context = '0;
+  endtask
+
+  // branches of one context on every bank, the first and last rows included
+  task automatic train_spread(logic [7:0] context_field, int salt, output logic [41:0] blocks [16]);
+    bench_context = context_field;
+    for (int i = 0; i < 16; i++) begin
+      int row;
+      row = (i == 0) ? 0 : (i == 15) ? 255 : 16 * i + salt;
+      blocks[i] = block(i % 8, row, 100 + salt + i);
+      train_hot(branch_pc(blocks[i], i), i % 8);
+    end
+    drain();
+  endtask
+
+  // Lookups and updates of the walked and other contexts go on while the walk runs.
+  task automatic walk_traffic(logic [41:0] walked [16], logic [41:0] other [16], logic [7:0] walked_context,
+                              logic [7:0] other_context);
+    if (request_queue.size() < 2 && rng.chance(70)) begin
+      int pick;
+      pick = rng.below(16);
+      bench_context = rng.chance(40) ? walked_context : rng.chance(50) ? other_context : 8'h00;
+      if (bench_context == walked_context) push_request(walked[pick], 0, other[15 - pick], 0);
+      else push_request(other[pick], 0, walked[15 - pick], 0);
+    end
+    if (update_queue.size() < 1 && rng.chance(20)) begin
+      int pick;
+      logic [45:0] pc;
+      pick = 8 + rng.below(8);
+      bench_context = rng.chance(50) ? walked_context : other_context;
+      pc = branch_pc(bench_context == walked_context ? walked[pick] : other[pick], (pick + 5) % 16);
+      push_update(pc, near(pc), pick % 8, rng.chance(70));
+    end
+  endtask
+
+  // a walk of all 2,048 rows beside traffic, with WALK_CONTROL[0] polled until it falls
+  task automatic test_walk_full();
+    logic [41:0] walked [16];
+    logic [41:0] other [16];
+    logic [7:0] value;
+    int polls_busy;
+    int ignored_before;
+    train_spread(CONTEXT_C, 1, walked);
+    train_spread(CONTEXT_B, 2, other);
+    walk_request(CONTEXT_C);
+    polls_busy = 0;
+    ignored_before = model.covered("walk_write_ignored");
+    while (1) begin
+      repeat (24) begin
+        walk_traffic(walked, other, CONTEXT_C, CONTEXT_B);
+        cycles(1);
+      end
+      if (frame_queue.size() == 0 && ring_beat == 0) begin
+        // a start while the walk runs is ignored
+        if (polls_busy == 3) walk_request(CONTEXT_B);
+        ring_read_back(7, value);
+        if (value[0] !== 1'b1) break;
+        polls_busy++;
+      end
+      if (cyc > 40000) fail("the walk did not end");
+    end
+    $display("cycle %0d: WALK_CONTROL[0] fell after %0d polls that read 1", cyc, polls_busy);
+    if (polls_busy < 10) fail("WALK_CONTROL[0] read 1 in too few polls");
+    if (model.covered("walk_write_ignored") == ignored_before) fail("no start was ignored during the walk");
+    expect_case("walk_finished");
+    expect_case("walk_clears_way");
+    expect_case("walk_update_dropped");
+    expect_case("walked_context_lookup_in_walk");
+    request_queue.delete();
+    update_queue.delete();
+    drain();
+
+    // the walked context's branches trained before the walk are gone, the others remain
+    for (int i = 0; i < 8; i++) begin
+      bench_context = CONTEXT_C;
+      push_checked(walked[i], 0, walked[i], 0, 0, 0, 0, 0);
+      bench_context = CONTEXT_B;
+      push_checked(other[i], 0, other[i], 0, 1, i, 1, i);
+    end
+    drain();
+    bench_context = '0;
+  endtask
+
+  // a walk against a drain, a configuration change, a ring reset, a clear sweep and a core reset
+  task automatic test_walk_meets();
+    logic [41:0] walked [16];
+    logic [41:0] other [16];
+    logic [7:0] value;
+    int busy_reads;
+    train_spread(CONTEXT_C, 3, walked);
+    train_spread(CONTEXT_B, 4, other);
+
+    // a drain for a rewrite of the same value, then l0_enable off and on, then a ring reset
+    walk_start(CONTEXT_C);
+    for (int step = 0; step < 4; step++) begin
+      repeat (400) begin
+        walk_traffic(walked, other, CONTEXT_C, CONTEXT_B);
+        cycles(1);
+      end
+      case (step)
+        0: ring_write(0, 8'h03);
+        1: ring_write(0, 8'h01);
+        2: ring_write(0, 8'h03);
+        default: begin
+          ring_idle();
+          ring_reset_pulse(25.0);
+          // the first access after the ring reset, in the third ring cycle
+          ring_read(7);
+          ring_read(6);
+        end
+      endcase
+      ring_idle();
+    end
+    expect_case("walk_paused_by_drain");
+    expect_case("walk_resumes_after_apply");
+    walk_wait_end(busy_reads);
+    request_queue.delete();
+    update_queue.delete();
+    drain();
+
+    // a seed change ends the walk with its sweep
+    walk_start(CONTEXT_C);
+    repeat (300) begin
+      walk_traffic(walked, other, CONTEXT_C, CONTEXT_B);
+      cycles(1);
+    end
+    ring_write(3, 8'h6d);
+    ring_idle();
+    request_queue.delete();
+    update_queue.delete();
+    wait_ready();
+    walk_wait_end(busy_reads);
+    expect_case("walk_ended_by_sweep");
+
+    // a core reset drops the walk, and a walk requested during the sweep waits for its end
+    train_spread(CONTEXT_C, 5, walked);
+    train_spread(CONTEXT_B, 6, other);
+    walk_start(CONTEXT_C);
+    repeat (200) begin
+      walk_traffic(walked, other, CONTEXT_C, CONTEXT_B);
+      cycles(1);
+    end
+    core_reset_pulse(0.3, 43.0);
+    request_queue.delete();
+    update_queue.delete();
+    walk_request(CONTEXT_B);
+    begin
+      logic [45:0] pc;
+      bench_context = CONTEXT_C;
+      pc = branch_pc(walked[3], 2);
+      push_request(walked[3], 0, other[4], 0);
+      push_update(pc, near(pc), 3, 1);
+      @(compared);
+      while (lookup_ready !== 1'b1) begin
+        if (lookup_valid !== 1'b1 || train_valid !== 1'b1) fail("the first request is not waiting for ready");
+        @(compared);
+      end
+      @(compared);
+      if (!lookup_fired || !train_fired) fail("the first ready cycle after the reset did not take both transfers");
+    end
+    expect_case("walk_dropped_by_core_reset");
+    expect_case("walk_start_waits");
+    ring_read_back(7, value);
+    repeat (600) begin
+      walk_traffic(other, walked, CONTEXT_B, CONTEXT_C);
+      cycles(1);
+    end
+    core_reset_pulse(0.8, 44.0);
+    request_queue.delete();
+    update_queue.delete();
+    wait_ready();
+    walk_wait_end(busy_reads);
+    ring_write(3, 8'h00);
+    ring_idle();
+    wait_ready();
+    bench_context = '0;
+  endtask
+
   // run
 
   initial begin
@@ -1987,18 +2644,41 @@ module carmine_btb_tb;
     $display("test %s, seed %0d, core period %.3f ns", test_name, seed, period_ns);
     run_clocks();
     start_up();
-    case (test_name)
-      "workload": test_workload();
-      "conflicts": test_conflicts();
-      "forward": test_forward();
-      "backpressure": test_backpressure();
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
-      "config": test_config();
-      "l0": test_l0();
-      "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // a comma-separated list runs its tests one after the other
+    begin
+      string names [$];
+      int from;
+      from = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          names.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+      end
+      foreach (names[n]) begin
+        $display("cycle %0d: test %s", cyc, names[n]);
+        case (names[n])
+          "workload": test_workload();
+          "conflicts": test_conflicts();
+          "forward": test_forward();
+          "backpressure": test_backpressure();
+          "core_reset": test_core_reset();
+          "ring_reset": test_ring_reset();
+          "config": test_config();
+          "l0": test_l0();
+          "random": test_random();
+          "isolation": test_isolation();
+          "l0_switch": test_l0_switch();
+          "l0_walk": test_l0_walk();
+          "walker_row_collision": test_walker_row_collision();
+          "walker_drain_sweep": test_walker_drain_sweep();
+          "walk_full": test_walk_full();
+          "walk_meets": test_walk_meets();
+          default: fail($sformatf("unknown test %s", names[n]));
+        endcase
+        drain();
+      end
+    end
     finish_test();
   end
 

@@ -832,7 +832,7 @@ module btb_write_buffer
   assign walk_count = count_set(walk_free);
   assign write_walked = |(walk_free & write_entry);
   assign free_after = free_count - 5'(allocate_always) + walk_count;
-  assign free_extra = write_grant & ~write_hit & ~write_walked;
+  assign free_extra = write_grant & ~slot_walker[write_slot] & ~write_hit & ~write_walked;
   assign room_if_none = free_after > 5'(input_valid);
   assign room_if_accept = free_after > 5'(input_valid) + 5'd1;
   assign room_if_free = free_after >= 5'(input_valid);

@@ -72,7 +72,9 @@
       "+test=config +seed=1",
       "+test=l0 +seed=1",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=context +seed=1",
+      "+test=walker +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

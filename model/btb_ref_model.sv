@@ -398,13 +398,14 @@ package btb_ref_model_pkg;
       bit in_reset;
       bit flip;
       bit busy_seen;
+      bit walk_ignored;
       in_reset = !ring_sync[1];
       ring_sync = ring_rst_n ? {ring_sync[0], 1'b1} : 2'b00;
 
       // The busy synchronizer has no reset and keeps sampling through the ring reset.
       busy_seen = busy_sync[1];
-      busy_sync = {busy_sync[0], walk_busy};
       if (in_reset) begin
+        busy_sync = {busy_sync[0], walk_busy};
         reset_ring();
         return;
       end
@@ -436,17 +437,18 @@ package btb_ref_model_pkg;
       end else begin
         frame_data_next = 0;
         if (frame_served && frame_write) begin
+          walk_ignored = ring_walk_request || busy_seen;
           case (frame_address)
             3'd0: ring_control = in_data[1:0];
             3'd1: ring_index_seed[7:0] = in_data;
             3'd2: ring_index_seed[15:8] = in_data;
             3'd3: ring_tag_seed[7:0] = in_data;
             3'd4: ring_tag_seed[15:8] = in_data;
-            3'd6: if (!ring_walk_request && !busy_seen) ring_walk_context = in_data;
-            3'd7: if (!ring_walk_request && !busy_seen && in_data[0]) ring_walk_request = 1;
+            3'd6: if (!walk_ignored) ring_walk_context = in_data;
+            3'd7: if (!walk_ignored && in_data[0]) ring_walk_request = 1;
             default: ;
           endcase
-          if (frame_address >= 3'd6 && (ring_walk_request || busy_seen)) note_case("walk_write_ignored");
+          if (frame_address >= 3'd6 && walk_ignored) note_case("walk_write_ignored");
           if (frame_address <= 3'd4) flip = 1;
           note_case("ring_write");
         end else if (frame_served) begin
@@ -460,6 +462,7 @@ package btb_ref_model_pkg;
         note_case("walk_request_cleared");
       end
       reload_sync = {reload_sync[1:0], reload};
+      busy_sync = {busy_sync[0], walk_busy};
     endfunction
 
     // lookup result of one block in its issue cycle

@@ -1264,7 +1264,12 @@ module carmine_btb_tb;
     return point;
   endfunction
 
+  // contexts of the workload in turn, each for one slice of cycles
+  localparam int WORKLOAD_SLICE = 700;
+  localparam logic [7:0] WORKLOAD_CONTEXTS [4] = '{8'h00, 8'h21, 8'h5c, 8'h12};
+
   task automatic test_workload();
+    int     switches;
     longint window_start;
     longint window_cycles;
     longint accepted_start;
@@ -1277,10 +1282,17 @@ module carmine_btb_tb;
     $display("workload: %0d code blocks, %0d warm-up and %0d measured cycles", code.size(), warmup, measured);
     window_start = 0;
     accepted_start = 0;
+    switches = 0;
     for (int c = 0; c < warmup + measured; c++) begin
       if (c == warmup) begin
         window_start = cyc;
         accepted_start = lookups_accepted;
+      end
+
+      // switch among three contexts, two of them with a shared hash
+      if (c % WORKLOAD_SLICE == WORKLOAD_SLICE - 1) begin
+        bench_context = WORKLOAD_CONTEXTS[(c / WORKLOAD_SLICE + 1) % 4];
+        switches++;
       end
       while (request_queue.size() < 4) begin
         fetch_point_t first;
@@ -1300,10 +1312,13 @@ module carmine_btb_tb;
     window_cycles = cyc - window_start;
     lookups_per_cycle = 2.0 * real'(lookups_accepted - accepted_start) / real'(window_cycles);
     $display("measured %0d requests in %0d cycles", lookups_accepted - accepted_start, window_cycles);
+    $display("%0d context switches", switches);
     $display("FIGURE lookups_per_cycle %.3f", lookups_per_cycle);
     request_queue.delete();
+    bench_context = '0;
     expect_case("hit_from_row");
     expect_case("hit_from_buffer");
+    expect_case("l0_context_change");
   endtask
 
   // conflicts
@@ -2080,6 +2095,9 @@ module carmine_btb_tb;
 
   // mixed random traffic
 
+  // two contexts of one hash and one of another
+  localparam logic [7:0] RANDOM_CONTEXTS [4] = '{8'h00, 8'h46, 8'h64, 8'hb9};
+
   task automatic test_random();
     logic [41:0] pool [24];
     int resets;
@@ -2096,6 +2114,7 @@ module carmine_btb_tb;
     end
     resets = 0;
     for (int i = 0; i < 7000; i++) begin
+      if (rng.chance(20)) bench_context = RANDOM_CONTEXTS[rng.below(4)];
       if (rng.chance(85) && request_queue.size() < 3) begin
         logic [41:0] first;
         logic [41:0] second;
@@ -2114,8 +2133,9 @@ module carmine_btb_tb;
         push_random_update(chosen, 6, 65);
       end
       if (rng.chance(1) && frame_queue.size() == 0) begin
-        case (rng.below(6))
+        case (rng.below(7))
           0: ring_write(0, rng.chance(70) ? 8'h03 : 8'(rng.below(4)));
+          5: walk_request(RANDOM_CONTEXTS[rng.below(4)]);
           1: begin
             int address;
             address = 1 + rng.below(4);
@@ -2150,6 +2170,7 @@ module carmine_btb_tb;
       if (i % 1000 == 0) $display("cycle %0d: %0d requests, %0d updates", cyc, lookups_accepted, updates_accepted);
       cycles(1);
     end
+    bench_context = '0;
   endtask
 
   // final revision: contexts
@@ -2679,6 +2700,22 @@ module carmine_btb_tb;
           "walker_drain_sweep": test_walker_drain_sweep();
           "walk_full": test_walk_full();
           "walk_meets": test_walk_meets();
+          "context": begin
+            test_isolation();
+            drain();
+            test_l0_switch();
+            drain();
+            test_l0_walk();
+          end
+          "walker": begin
+            test_walker_row_collision();
+            drain();
+            test_walker_drain_sweep();
+            drain();
+            test_walk_full();
+            drain();
+            test_walk_meets();
+          end
           default: fail($sformatf("unknown test %s", names[n]));
         endcase
         drain();

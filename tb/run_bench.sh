@@ -19,6 +19,8 @@ runs=(
   "+test=l0 +seed=1"
   "+test=random +seed=1"
   "+test=random +seed=2"
+  "+test=context +seed=1"
+  "+test=walker +seed=1"
 )
 
 # this run corrupts one expected value and must fail

@@ -10,7 +10,7 @@ CHECKED_DEF ?= $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(PLACE_DEF))
 SCAN_CHAIN_LIST ?= $(PLACE_DIR)/scan_chains.txt
 
 .PHONY: own-checks scan-sim xprop-sim vt-share clock-report \
-	scan-sim-bad xprop-sim-bad vt-share-bad clock-report-bad
+	scan-sim-bad xprop-sim-bad vt-share-bad clock-report-bad bench-broken
 
 own-checks:
 	@failed=0; \
@@ -114,3 +114,7 @@ clock-report-bad:
 	@grep -q '^clock_report: FAIL SS core_clk SRAM pins: .* limit 1.0 ps' $(CHECKS_DIR)/clock-bad/SS.log || \
 		{ echo "clock-report-bad: the report did not hold the SRAM clock pins to the tightened limit"; exit 1; }
 	@echo "clock-report-bad: the report failed on the tightened limit, as it must"
+
+# Broken copies of the RTL from tests/cases, each of which its bench test must fail
+bench-broken:
+	SIMULATE="$(SIMULATE)" tb/run_broken.sh

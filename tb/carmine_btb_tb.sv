@@ -2227,7 +2227,7 @@ module carmine_btb_tb;
       push_update(pc, near(pc), 6, 1, base);
       for (int k = 0; k < 16; k++) begin
         bench_context = (k % 2 == 0) ? CONTEXT_A : CONTEXT_B;
-        if (k % 2 == 0) push_checked(row_a[i], 0, row_a[i], 0, 1, i + 5, 1, i + 5);
+        if (k % 2 == 0) push_checked(row_b[i], 0, row_a[i], 0, 0, 0, 1, i + 5);
         else push_request(row_b[i], 0, row_b[i], 0, base + k);
         request_queue[$].at = base + k;
       end
@@ -2484,6 +2484,39 @@ module carmine_btb_tb;
     ring_idle();
     wait_ready();
     bench_context = '0;
+    walker_drain_idle();
+  endtask
+
+  // murphi_walker_drain_sweep without lanes: the capture falls on each cycle of a walker row's read-modify-write
+  task automatic walker_drain_idle();
+    logic [41:0] rows [32];
+    for (int gap = 0; gap < 8; gap++) begin
+      bench_context = 8'h01;
+      for (int r = 0; r < 32; r++) begin
+        logic [45:0] pc;
+        rows[r] = block(0, r, 95);
+        pc = branch_pc(rows[r], 1);
+        push_update(pc, near(pc), 2, 1);
+      end
+      drain();
+      walk_start(8'h00);
+      cycles(gap);
+      ring_write(1, 8'(8'h51 + 8'h08 * gap));
+      ring_idle();
+      wait_ready();
+
+      // no branch of row 0 to 31 survives the sweep
+      bench_context = 8'h01;
+      for (int r = 0; r < 32; r++) begin
+        rows[r] = block(0, r, 95);
+        push_checked(rows[r], 0, rows[r], 0, 0, 0, 0, 0);
+      end
+      drain();
+    end
+    ring_write(1, 8'h00);
+    ring_idle();
+    wait_ready();
+    bench_context = '0;
   endtask
 
   // branches of one context on every bank, the first and last rows included
@@ -2511,7 +2544,8 @@ module carmine_btb_tb;
     if (update_queue.size() < 1 && rng.chance(20)) begin
       int pick;
       logic [45:0] pc;
-      pick = 8 + rng.below(8);
+      // Block 15 lies on the last row of the walk, which must keep its branch until the walker clears it.
+      pick = 8 + rng.below(7);
       bench_context = rng.chance(50) ? walked_context : other_context;
       pc = branch_pc(bench_context == walked_context ? walked[pick] : other[pick], (pick + 5) % 16);
       push_update(pc, near(pc), pick % 8, rng.chance(70));
@@ -2562,6 +2596,11 @@ module carmine_btb_tb;
       bench_context = CONTEXT_B;
       push_checked(other[i], 0, other[i], 0, 1, i, 1, i);
     end
+
+    // Blocks 8 to 15 took updates after the last row write, so the model alone decides them. Each starts at
+    // its first branch's slot, which no later update precedes.
+    bench_context = CONTEXT_C;
+    for (int i = 8; i < 16; i++) push_request(walked[i], i, walked[i], i);
     drain();
     bench_context = '0;
   endtask

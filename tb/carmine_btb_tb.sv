@@ -2386,13 +2386,20 @@ module carmine_btb_tb;
   endtask
 
   // murphi_walker_row_collision: the walker and a buffer read-modify-write of one row, at offsets around the
-  // walker's start cycle. Blocks X of context 0 and 1 lie on bank 0, row 0.
+  // walker's start cycle. Blocks X of context 0 and 1 lie on bank 0, row 0. The second pass adds a second update in
+  // flight, and the third walks context 1, whose updates the walk's clear then drops.
   task automatic test_walker_row_collision();
     logic [41:0] block_0;
     logic [41:0] block_1;
     logic [45:0] pc_a;
     logic [45:0] pc_b;
-    for (int offset = -2; offset <= 2; offset++) begin
+    for (int round = 0; round < 15; round++) begin
+      int offset;
+      bit walk_b;
+      bit two_rows;
+      offset = round % 5 - 2;
+      two_rows = round >= 5;
+      walk_b = round >= 10;
       bench_context = 8'h00;
       block_0 = block(0, 0, 90);
       hold_block = block(0, 7, 91);
@@ -2408,14 +2415,17 @@ module carmine_btb_tb;
       train_hot(pc_b, 2);
       drain();
 
-      // PC B's not-taken update with target T1 waits while lanes keep bank 0 busy
+      // PC B's not-taken update with target T1 waits while lanes keep bank 0 busy. From the second pass a new
+      // branch of context 1 on row 5 waits before it, so that both read slots can be in flight at the walk's start.
       hold_mode = HOLD_ON;
+      bench_context = 8'h01;
+      if (two_rows) push_update(branch_pc(block(0, 5, 93), 4), near(branch_pc(block(0, 5, 93), 4)), 3, 1);
       push_update(pc_b, near(pc_b) + 46'h100, 2, 0);
       cycles(8);
       hold_offset = offset;
       hold_release = -1;
       hold_mode = HOLD_UNTIL_WALK;
-      walk_request(8'h00);
+      walk_request(walk_b ? 8'h01 : 8'h00);
       while (!model.walk_busy) cycles(1);
       cycles(30);
       hold_mode = HOLD_OFF;
@@ -2423,11 +2433,26 @@ module carmine_btb_tb;
       $display("cycle %0d: walker start at cycle %0d, bank 0 released at cycle %0d", cyc, model.walk_start_cycle,
                hold_release);
 
-      // PC A is cleared, PC B keeps hysteresis 2 and target T1
+      // The walked branch is cleared. PC B keeps hysteresis 2 and target T1 when it survives.
       bench_context = 8'h01;
-      push_checked(block_1, 0, block_1, 0, 1, 1, 1, 1);
+      if (walk_b) push_checked(block_1, 0, block_1, 0, 0, 0, 0, 0);
+      else push_checked(block_1, 0, block_1, 0, 1, 1, 1, 1);
       bench_context = 8'h00;
-      push_checked(block_0, 0, block_0, 0, 0, 0, 0, 0);
+      if (walk_b) push_checked(block_0, 0, block_0, 0, 1, 0, 1, 0);
+      else push_checked(block_0, 0, block_0, 0, 0, 0, 0, 0);
+      drain();
+
+      // Fill the buffer with updates of the other context while lanes hold bank 0, so that an entry that the
+      // walk's clear left busy shows as one entry too few.
+      hold_mode = HOLD_ON;
+      bench_context = walk_b ? 8'h00 : 8'h01;
+      for (int k = 0; k < 18; k++) begin
+        logic [45:0] pc;
+        pc = branch_pc(block(0, 20 + k, 96), 3);
+        push_update(pc, near(pc), 1, 1);
+      end
+      cycles(40);
+      hold_mode = HOLD_OFF;
       drain();
 
       // end the walk with a core reset
@@ -2439,6 +2464,8 @@ module carmine_btb_tb;
     expect_case("walk_waits_for_row");
     expect_case("walk_start_beside_rmw");
     expect_case("read_waits_for_walker_row");
+    expect_case("walk_frees_busy_entry");
+    expect_case("walk_frees_waiting_entry");
     bench_context = '0;
   endtask
 
@@ -2553,18 +2580,54 @@ module carmine_btb_tb;
   endtask
 
   // a walk of all 2,048 rows beside traffic, with WALK_CONTROL[0] polled until it falls
+  // An update of the walked context kept just after the last row write trains a branch that a request issued
+  // at w + 2 hits, and the response at w + 6 must still invalidate its L0 key instead of filling it.
+  task automatic walk_tail_probe();
+    logic [41:0] key_block;
+    logic [41:0] taken_block;
+    logic [45:0] pc;
+    longint read_cycle;
+    longint offset;
+    request_queue.delete();
+    update_queue.delete();
+    drain();
+    bench_context = CONTEXT_C;
+    key_block = block(4, 200, 97);
+    taken_block = block(2, 201, 98);
+    while (model.walk_next_row < 2048) cycles(1);
+    read_cycle = -1;
+    foreach (model.walk_rows[i]) if (model.walk_rows[i].valid && model.walk_rows[i].number == 2047) read_cycle = model.walk_rows[i].read_cycle;
+    if (read_cycle < 0) fail("the walker's last row is not in flight");
+    offset = cyc - model.cycle;
+    pc = branch_pc(taken_block, 5);
+    push_update(pc, near(pc), 4, 1, read_cycle + 2 + offset);
+    push_request(key_block, 0, key_block, 0, read_cycle + 3 + offset);
+    push_request(taken_block, 0, taken_block, 0, read_cycle + 4 + offset);
+    push_request(key_block, 0, key_block, 0, read_cycle + 40 + offset);
+    drain();
+    if (model.walk_last_write != read_cycle + 3) fail("the last row was not written three cycles after its read");
+    $display("cycle %0d: last row written in cycle %0d, L0 write of the key at the end of the walk", cyc,
+             model.walk_last_write);
+  endtask
+
   task automatic test_walk_full();
     logic [41:0] walked [16];
     logic [41:0] other [16];
     logic [7:0] value;
+    bit tail_probed;
     int polls_busy;
     int ignored_before;
     train_spread(CONTEXT_C, 1, walked);
     train_spread(CONTEXT_B, 2, other);
     walk_request(CONTEXT_C);
     polls_busy = 0;
+    tail_probed = 0;
     ignored_before = model.covered("walk_write_ignored");
     while (1) begin
+      if (!tail_probed && model.walk_next_row >= 2000) begin
+        walk_tail_probe();
+        tail_probed = 1;
+      end
       repeat (24) begin
         walk_traffic(walked, other, CONTEXT_C, CONTEXT_B);
         cycles(1);

@@ -924,6 +924,7 @@ package btb_ref_model_pkg;
           bank = bank_of(wb[write_index].pc[45:4], wb[write_index].hash);
           row = row_of(wb[write_index].pc[45:4], wb[write_index].hash);
           sram[bank][row] = written_row(wb[write_index]);
+          if (walk_clear_due && wb[write_index].hash == walk_hash) note_case("walk_clear_in_write_cycle");
           wb[write_index] = '0;
           last_write_bank = bank;
           last_write_row = row;

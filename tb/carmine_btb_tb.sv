@@ -2397,9 +2397,9 @@ module carmine_btb_tb;
       int offset;
       bit walk_b;
       bit two_rows;
-      offset = round % 5 - 2;
       two_rows = round >= 5;
       walk_b = round >= 10;
+      offset = round % 5 - 2;
       bench_context = 8'h00;
       block_0 = block(0, 0, 90);
       hold_block = block(0, 7, 91);
@@ -2668,6 +2668,65 @@ module carmine_btb_tb;
     bench_context = '0;
   endtask
 
+  // DR-25: a walk starts with the buffer full of the walked context's entries while lookups of their blocks go on
+  task automatic test_walk_start();
+    logic [41:0] blocks [16];
+    int freed_before;
+    bench_context = CONTEXT_C;
+    for (int i = 0; i < 16; i++) blocks[i] = block(0, 40 + i, 99);
+    for (int round = 0; round < 3; round++) begin
+      freed_before = model.covered("walk_frees_waiting_entry");
+
+      // Lookups of the blocks keep bank 0 busy, so that the entries wait, and go on over the walk's start.
+      for (int i = 0; i < 17; i++) begin
+        logic [45:0] pc;
+        pc = branch_pc(blocks[i % 16], i < 16 ? 7 : 8);
+        push_update(pc, near(pc), 2, 1, cyc + 4);
+      end
+      for (int k = 0; k < 40 + round; k++) begin
+        if (k == 20) walk_request(CONTEXT_C);
+        if (request_queue.size() < 2) push_request(blocks[k % 16], 0, blocks[k % 16], 0);
+        cycles(1);
+      end
+      while (!model.walk_busy || cyc < model.walk_start_cycle + 20) begin
+        if (request_queue.size() < 2) push_request(blocks[cyc % 16], 0, blocks[cyc % 16], 0);
+        cycles(1);
+      end
+      drain();
+      if (model.covered("walk_frees_waiting_entry") < freed_before + 16) fail("the walk's start did not free 16 entries");
+
+      // end the walk with a core reset
+      core_reset_pulse(0.2, 44.0);
+      request_queue.delete();
+      update_queue.delete();
+      wait_ready();
+    end
+
+    // DR-26: updates of the walked context in every cycle, so that a write of one of their entries is granted in
+    // the cycle in which the walk frees it
+    for (int round = 0; round < 4; round++) begin
+      for (int k = 0; k < 60 + 3 * round; k++) begin
+        logic [45:0] pc;
+        if (k == 20) walk_request(CONTEXT_C);
+        if (update_queue.size() < 2) begin
+          pc = branch_pc(block(k % 8, 60 + k % 5, 99), k % 16);
+          push_update(pc, near(pc), 1, 1);
+        end
+        cycles(1);
+      end
+      while (!model.walk_busy) cycles(1);
+      cycles(10);
+      update_queue.delete();
+      drain();
+      core_reset_pulse(0.7, 41.0);
+      request_queue.delete();
+      update_queue.delete();
+      wait_ready();
+    end
+    expect_case("walk_clear_in_write_cycle");
+    bench_context = '0;
+  endtask
+
   // a walk against a drain, a configuration change, a ring reset, a clear sweep and a core reset
   task automatic test_walk_meets();
     logic [41:0] walked [16];
@@ -2757,6 +2816,42 @@ module carmine_btb_tb;
     update_queue.delete();
     wait_ready();
     walk_wait_end(busy_reads);
+
+    // DR-27: a core reset just after the start, before the ring node has seen the busy flag, so that the core
+    // takes the start again after the sweep
+    begin
+      int started;
+      started = model.covered("walk_started");
+      walk_request(CONTEXT_B);
+      while (!model.walk_busy) cycles(1);
+      if (!model.ring_walk_request) fail("the ring node saw the busy flag before the reset");
+      core_reset_pulse(0.6, 42.0);
+      wait_ready();
+      while (model.covered("walk_started") == started + 1) begin
+        cycles(1);
+        if (cyc > 200000) fail("the start was not taken again after the core reset");
+      end
+      $display("cycle %0d: the start was taken again after the core reset", cyc);
+      repeat (300) begin
+        walk_traffic(other, walked, CONTEXT_B, CONTEXT_C);
+        cycles(1);
+      end
+    end
+
+    // DR-28: a ring reset while the seeds are not zero applies the reset values, whose sweep ends the walk
+    begin
+      int ended;
+      ended = model.covered("walk_ended_by_sweep");
+      request_queue.delete();
+      update_queue.delete();
+      drain();
+      ring_idle();
+      ring_reset_pulse(23.0);
+      ring_read(7);
+      wait_ready();
+      walk_wait_end(busy_reads);
+      if (model.covered("walk_ended_by_sweep") == ended) fail("the ring reset's sweep did not end the walk");
+    end
     ring_write(3, 8'h00);
     ring_idle();
     wait_ready();
@@ -2802,6 +2897,7 @@ module carmine_btb_tb;
           "walker_drain_sweep": test_walker_drain_sweep();
           "walk_full": test_walk_full();
           "walk_meets": test_walk_meets();
+          "walk_start": test_walk_start();
           "context": begin
             test_isolation();
             drain();
@@ -2815,6 +2911,8 @@ module carmine_btb_tb;
             test_walker_drain_sweep();
             drain();
             test_walk_full();
+            drain();
+            test_walk_start();
             drain();
             test_walk_meets();
           end

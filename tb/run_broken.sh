@@ -17,6 +17,7 @@ cases=(
   "bench_walker_row_collision walker_row_collision"
   "bench_walker_drain_sweep walker_drain_sweep"
   "bench_walk_full_last_row walk_full"
+  "bench_walk_start_snapshot walk_start"
   "bench_walk_meets_drain walk_meets"
   "bench_workload_lookup_index workload"
 )

@@ -74,8 +74,9 @@ must show the fix. Where that test is not written yet, the row says so.
      - The walker goes through the write buffer's read-modify-write path under
        the one-per-row rule, drops that context's buffered updates, clears its
        L0 entries, finishes within a drain and is cancelled by a clear sweep.
-     - pipeline model, final revision tests of a walk beside same-row updates
-       and beside a seed change (not written yet)
+     - pipeline model, walker run (``murphi_walker_row_collision`` and
+       ``murphi_walker_drain_sweep`` replayed, a full walk beside traffic, a
+       walk against drains, sweeps and both resets)
    * - DR-6
      - serious
      - ``core_rst_n`` asserted just after an edge left the registered ready
@@ -168,7 +169,8 @@ must show the fix. Where that test is not written yet, the row says so.
      - Fixed in the specification. An entry is filled only when the request and
        its predecessor share a context hash, and otherwise the entry under that
        key is invalidated.
-     - final revision test FINAL_DR16
+     - context run, l0_switch test (two contexts on one L0 key at six
+       spacings, in both orders)
    * - DR-17
      - serious
      - Final revision. Blocks of a context already in the pipeline when a walk
@@ -177,7 +179,9 @@ must show the fix. Where that test is not written yet, the row says so.
      - Fixed in the specification. Fills for that context are blocked from the
        walk's start until every block issued before its last row write has left
        the pipeline.
-     - final revision test FINAL_DR17
+     - context run, l0_walk test (a walk started while the walked context's
+       loop fills the L0, then lookups of its keys during and after the walk),
+       and walk_full test (a response at the walk's last cycle)
    * - DR-18
      - minor
      - A loop of one request writes the same L0 key in two consecutive cycles.
@@ -194,8 +198,8 @@ must show the fix. Where that test is not written yet, the row says so.
        entry, and a walk of one clears the other.
      - The specification states that isolation is by the hash, gives the
        example, and limits isolated contexts to 16 with different hashes.
-     - documented limit. FINAL_ISOLATION uses contexts of different hashes and
-       checks that two of one hash share
+     - documented limit. The isolation test uses contexts of different hashes
+       and checks that two of one hash (0x21 and 0x12) share
    * - DR-20
      - serious
      - ``pred_l0_*`` answers in cycle *c* + 1 for the request after the key's.
@@ -203,8 +207,10 @@ must show the fix. Where that test is not written yet, the row says so.
        the old context.
      - The fetch unit must not steer with that answer across a change of
        context, as the interface specification now states.
-     - documented rule of the interface. FINAL_DR16 checks that the bench's
-       fetch model never uses it
+     - documented rule of the interface, which binds the fetch unit outside
+       the block. The l0_switch test compares ``pred_l0_*`` with the model for
+       a request of another context in *c* + 1. The bench's fetch model (l0
+       run) keeps one context, so no test steers across a change
    * - DR-21
      - serious
      - WALK_CONTEXT crossed into the core on every use. A ring reset during a
@@ -212,7 +218,9 @@ must show the fix. Where that test is not written yet, the row says so.
      - The core copies the hash into its walk register at the end of the taking
        cycle and uses only the copy. A ring reset clears the request and
        WALK_CONTEXT and leaves a running walk to go on.
-     - FINAL_WALK_RING_RESET
+     - walker run, walk_meets test (a ring reset in mid-walk with WALK_CONTROL
+       and WALK_CONTEXT read in the first cycle allowed, while lookups of the
+       walked context are compared with the model)
    * - DR-22
      - serious
      - Walker rows could take both read-modify-write slots, and an update stream
@@ -220,21 +228,24 @@ must show the fix. Where that test is not written yet, the row says so.
        pressure budget.
      - At most one read-modify-write is a walker row, so training always keeps a
        slot.
-     - FINAL_WALK_FULL (updates of other contexts go on during the walk and
-       each is seen in the banks)
+     - walker run, walk_full test (updates of the other contexts go on during
+       the walk, ``train_ready`` and every lookup are compared with the model)
    * - DR-23
      - minor
      - A stream that reads one bank in every cycle holds the walk on that bank,
        because the walker uses only idle cycles.
      - Not changed, by design: lookups keep their bandwidth. The specification
        states the effect.
-     - documented, not tested
+     - walker run, walker_row_collision test (lanes on bank 0 hold the
+       walker's row 0 read until they stop)
    * - DR-24
      - minor
      - The limit of two read-modify-writes was worded per source, which allowed
        two buffer entries and one walker row at once.
      - The limit counts buffer entries and walker rows together.
-     - FINAL_WALK_FULL (the bench counts reading and holding rows)
+     - walker run (the model counts buffer entries and walker rows together,
+       and every output is compared with it), walker_row_collision test (two
+       entries in flight at the walk's start)
    * - DR-25
      - serious
      - Freeing several buffer entries of the walked hash in one cycle was not
@@ -242,28 +253,32 @@ must show the fix. Where that test is not written yet, the row says so.
        forward a freed entry.
      - Every entry of the walked hash is freed at the end of cycle *c* + 1, and
        updates of that hash are dropped from then on.
-     - FINAL_WALK_START (a full buffer of the walked hash at the start)
+     - walker run, walk_start test (a full buffer of the walked hash at the
+       start, beside lookups of its blocks)
    * - DR-26
      - minor
      - A buffer write granted in the cycle in which its entry was freed by the
        walk was left undefined.
      - That write is made. The walker later clears the row, since its rows are
        all visited after *c* + 1.
-     - FINAL_WALK_START
+     - walker run, walk_start test (updates of the walked hash in every cycle
+       around the start, the case required in the model)
    * - DR-27
      - minor
      - A core reset during a walk lost a start that the ring node had not yet seen
        taken.
      - The request is still high in the ring node, and the core takes it again
        after the clear sweep.
-     - FINAL_WALK_CORE_RESET
+     - walker run, walk_meets test (a core reset before the ring node sees the
+       busy flag, then the start taken again after the sweep)
    * - DR-28
      - minor
      - A ring reset loads the reset values, and an apply of seeds that were not
        zero starts a clear sweep, which the specification did not relate to a
        running walk.
      - A sweep-starting apply ends the walk, since the sweep clears every row.
-     - FINAL_WALK_RING_RESET
+     - walker run, walk_meets test (a ring reset with seeds that are not zero
+       ends the walk)
    * - DR-29
      - minor
      - Contexts compete for the 4,096 entries, so one context's training can

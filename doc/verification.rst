@@ -119,6 +119,24 @@ specification before it is a fault of either side.
 * With ``btb_enable`` clear an update is dropped when it leaves the match
   register, so it never takes a buffer entry.
 
+The final revision adds these readings of the walker.
+
+* The start request passes two ``core_clk`` flip-flops, which also sample
+  during the core reset. The core takes it at the end of the first cycle in
+  which the second one is high, the busy flag is low, no capture waits for its
+  apply and no sweep runs.
+* The busy flag passes two ``ring_clk`` flip-flops that have no reset and keep
+  sampling through the ring reset. A read of WALK_CONTROL returns the request
+  and the second flip-flop as they stand before the ``ring_clk`` edge that
+  takes the data beat, like every other register.
+* An update of the walked hash is dropped when it leaves the match register in
+  any cycle from *c* + 1 up to and including the cycle of the last row write.
+* The busy flag falls at the end of the first cycle after the walk's end in
+  which the synchronized request is low, so at the earliest at the end of
+  *w* + 7.
+* The bench waits for its own traffic with the walker's rows left out, so
+  that a test can go on while a walk runs. The apply still counts them.
+
 Tests
 -----
 
@@ -133,10 +151,13 @@ workload       A program of seven functions with inner loops, forward branches, 
                and returns, and one function in another 256 GiB window, is walked to
                give the fetch blocks. A request of two blocks is presented in every
                cycle and one update every four cycles, taken from the branches
-               resolved eight blocks earlier. After 1,500 cycles of warm-up, 12,000
-               cycles are measured and ``FIGURE lookups_per_cycle`` is printed. The
-               limits hold it to at least 1.8. This run also gives the activity for
-               power.
+               resolved eight blocks earlier. Every 700 cycles the program moves to
+               the next of four contexts (0x00, 0x21, 0x5c and 0x12, of which 0x21
+               and 0x12 share a hash), so each context learns the program in its own
+               rows and the L0 sees a change of hash at every switch. After 1,500
+               cycles of warm-up, 12,000 cycles are measured and
+               ``FIGURE lookups_per_cycle`` is printed. The limits hold it to at
+               least 1.8. This run also gives the activity for power.
 conflicts      Directed pairs from ``tests/cases/conflict_pairs.seq``, each with its
                latency: blocks on different banks (5 cycles), one bank and row (one
                shared read, 5 cycles), one bank and two rows (6), a held stream (6
@@ -209,11 +230,94 @@ l0             DR-4: a fetch model presents one request per cycle and chooses ea
 random         Two seeds of mixed traffic over 24 blocks, half of them with random
                high address bits: lookups in 85 % of cycles, updates in 30 % with
                6 % far, occasional ring writes that change enables and seeds, reads
-               and frames for other nodes, one core reset and one ring reset.
+               and frames for other nodes, walks of random contexts, one core reset
+               and one ring reset. In 20 % of cycles the context changes to one of
+               four (0x00, 0x46, 0x64 and 0xb9, of which 0x46 and 0x64 share a
+               hash).
+context        The final revision's isolation, DR-16 and DR-17, as the three tests
+               below in one run.
+walker         The walker tests below in one run, about 38,000 cycles.
 ============== ========================================================================
 
-The runs of ``design.json`` are these ten, with the random test at seeds 1
-and 2.
+The runs of ``design.json`` are these twelve, with the random test at seeds 1
+and 2. The tests of the context and walker runs can also be run alone, with
+their own names as ``+test``.
+
+==================== ==================================================================
+Test                 What it does and checks
+==================== ==================================================================
+isolation            Blocks of contexts A (0x21) and B (0x94) are built on one bank, row
+                     and tag, so that only the entry's hash tells them apart. Banks: B
+                     trains a branch in each of eight rows, A looks the rows up and must
+                     miss, then A trains its own and each context sees only its own,
+                     also through A's alias 0x12. Write buffer: B's new branch waits in
+                     the buffer while requests of both contexts keep its bank busy, and
+                     A's requests for B's block must miss in the snapshot. One PC in
+                     both contexts, with a far update of B between two of A's. L0: B
+                     fills a key, and A's request with the same address must not get
+                     B's answer.
+l0_switch            DR-16. A fills an L0 key with its branch. Then a request of B follows
+                     A's key request at spacings of 1 to 6 cycles, which must invalidate
+                     the entry instead of filling it, and A's next request of the key
+                     must miss in the L0. The same with A and B swapped.
+l0_walk              DR-17. Two loops of taken branches fill the L0 in A and in B. A walk
+                     of A starts while A's loop runs, so that responses of A's blocks
+                     issued before the start arrive after the L0 clear and must not
+                     refill it. A's keys and B's are then looked up during the walk,
+                     and after the walk A must find nothing in the banks.
+walker_row_collision ``murphi_walker_row_collision`` replayed: branches of contexts 0 and 1
+                     share bank 0, row 0, a not-taken update of context 1's branch waits
+                     while lanes hold bank 0, and the bank is released at five offsets
+                     around the walk's start, so that the walker's row 0 read meets the
+                     buffer's read-modify-write of that row. Context 0's branch must be
+                     gone and context 1's must show the update once. A second pass adds
+                     an update on row 5 ahead of it, so that both read slots are in
+                     flight at the start, and a third pass walks context 1, whose
+                     updates the walk's clear drops. After each round 18 updates of the
+                     context not walked fill the buffer while lanes hold bank 0, so that
+                     an entry left behind by the clear shows in ``train_ready``.
+walker_drain_sweep   ``murphi_walker_drain_sweep`` replayed: a walk starts, lanes hold
+                     bank 0 and release it at four offsets from a seed change's capture,
+                     so that the walker's row 0 read falls into the capture cycle and
+                     the drain. Then, without lanes, the seed change follows the walk's
+                     start at eight spacings over 32 rows of context 1, so that the
+                     capture falls on every cycle of a walker row's read-modify-write.
+                     No branch may survive the sweep, and the walk must end with it.
+walk_full            A walk of all 2,048 rows while lookups and updates of the walked
+                     context, another context and context 0 go on, with branches on every
+                     bank and on the first and last rows. WALK_CONTROL is polled until
+                     it reads 0, a start written during the walk must be ignored, and
+                     afterwards the walked context's branches must be gone and the other
+                     context's must remain. Near the end the traffic stops, an update of
+                     the walked context is accepted so that it is kept just after the
+                     last row write, and a request issued at *w* + 2 hits its branch. Its
+                     response at *w* + 6, the walk's last cycle, must invalidate the
+                     previous request's L0 key instead of filling it.
+walk_start           DR-25: the buffer holds 16 entries of the walked context, and a 17th
+                     update waits, while lookups of their blocks keep bank 0 busy over the
+                     walk's start. Every entry must be freed in one cycle, and lookups
+                     from then on must not see them. DR-26: updates of the walked context
+                     in every cycle, so that a write of one of their entries is granted
+                     in the cycle in which the walk frees it. Each walk is ended by a core
+                     reset.
+walk_meets           A walk against a drain for a rewrite of CONTROL, ``l0_enable`` off and
+                     on again, and a ring reset followed by reads of WALK_CONTROL and
+                     WALK_CONTEXT in the first cycle that the ring master may use. Then a
+                     seed change whose sweep ends the walk, and a core reset in mid-walk
+                     with a new start written during the sweep, a lookup and an update
+                     taken in the first ready cycle after the reset, and a second core
+                     reset while that walk runs. DR-27: a core reset right after a start,
+                     before the ring node has seen the busy flag, after which the start
+                     must be taken again after the sweep. DR-28: a ring reset while the
+                     seeds are not zero, whose apply of the reset values starts a sweep
+                     that must end the walk.
+==================== ==================================================================
+
+Every test of the final revision also requires, through the model's case
+counts, the corner cases that it is written for: a lookup of the walked
+context during the walk, an update dropped by the walk, a walker read in the
+capture cycle, a walker row in flight at a capture, a walk ended by a sweep
+and so on.
 
 Directed sequences
 ~~~~~~~~~~~~~~~~~~
@@ -237,6 +341,8 @@ Command                                         Meaning
                                                 slot. ``near`` and ``near2`` are two
                                                 targets in its 256 GiB window, ``far`` is
                                                 one outside it
+``context VALUE``                               Set the context field, in hex, of the
+                                                requests and updates that follow
 ``drain``                                       Wait until everything has completed
 ``expect CASE``                                 Drain, then fail unless the reference
                                                 model reached ``CASE`` while the file ran
@@ -259,6 +365,42 @@ The run ``+test=random +seed=1 +inject_error`` inverts bit 0 of the expected
 ``pred_target_0`` in the first cycle after cycle 600 with a response. It must
 end with ``BENCH FAIL`` at that cycle, and ``tb/run_bench.sh`` fails when it
 does not. It is not one of the runs of ``design.json``.
+
+Broken copies
+~~~~~~~~~~~~~
+
+Each test of the final revision has been seen to fail on a copy of the RTL
+with one small fault, kept as a patch in ``tests/cases``. ``make
+bench-broken`` runs ``tb/run_broken.sh``, which copies ``rtl/``, applies each
+patch, runs its test in the simulator of ``tools/README.rst`` and fails unless
+every run ends with ``BENCH FAIL``. A patch that no longer applies also fails
+it, so you must rebase the patches when the RTL changes under them.
+
+================================= ========================================= ====================
+Patch                             Fault                                     Test
+================================= ========================================= ====================
+``bench_isolation_way_hash``      Lane tag compare ignores the hash         isolation
+``bench_isolation_snapshot_hash`` Write-buffer snapshot ignores the hash    isolation
+``bench_isolation_l0_hash``       L0 lookup ignores the hash                isolation
+``bench_l0_switch_fill``          L0 filled across a change of hash         l0_switch
+``bench_l0_walk_fill``            L0 fills of the walked hash not blocked   l0_walk
+``bench_walker_row_collision``    Walker reads the row of a buffer          walker_row_collision
+                                  read-modify-write in flight
+``bench_walker_drain_sweep``      Drain leaves out walker rows in flight    walker_drain_sweep
+``bench_walk_full_last_row``      Walk ends one row short                   walk_full
+``bench_walk_start_snapshot``     Entries freed by the clear missing from   walk_start
+                                  the snapshot of the clear cycle
+``bench_walk_meets_drain``        Walker reads during a drain               walk_meets
+``bench_workload_lookup_index``   Lookup index without the hash             workload
+================================= ========================================= ====================
+
+Three copies passed the first version of their tests, which were then
+improved. The isolation test looked up only context A's own blocks beside B's
+buffered entry, so the snapshot never met an entry of the other hash. The full
+walk did not look up its last row, where the other context's traffic had also
+replaced the walked branch. The drain test held the walker's bank with lanes,
+whose responses kept the core from draining until the walker's write had
+been made, so it now also runs without lanes.
 
 Review findings and model counterexamples
 -----------------------------------------
@@ -284,7 +426,10 @@ DR-3       conflicts      Held block 1 beside the next head's block 1, and a
                           The workload run measures the lookups per cycle.
 DR-4       l0             Fetch model steered by ``pred_l0_*``, no bubble on
                           two loops that fit the L0.
-DR-5       none           Final revision, not built.
+DR-5       walker         ``murphi_walker_row_collision`` and
+                          ``murphi_walker_drain_sweep`` replayed, a full
+                          walk beside traffic, and a walk against drains,
+                          sweeps and both resets.
 DR-6       core_reset     Eight resets at phases 0 to 0.999 of a cycle in
                           traffic, no transfer during the reset, and both
                           transfers taken in the first ready cycle.
@@ -304,58 +449,101 @@ DR-14      every run      Latency of 5 to 8 cycles on every response, and
                           exact latencies in the conflicts run (5 cycles on a
                           stream without conflict).
 DR-15      none           IR drop at SS, checked by sign-off.
-DR-16      none           Final revision, not built.
-DR-17      none           Final revision, not built.
+DR-16      context        Requests of two contexts on one L0 key at six
+                          spacings, in both orders (l0_switch).
+DR-17      context        A walk started while the walked context's loop
+                          fills the L0 (l0_walk).
 DR-18      l0             One key written by two responses in consecutive
                           cycles, from ``l0_same_key.seq`` and directly.
+DR-19      context        Contexts 0x21 and 0x12 share entries, 0x94 sees
+                          none of them (isolation).
+DR-20      context        ``pred_l0_*`` after a change of context compared
+                          with the model (l0_switch). The rule binds the
+                          fetch unit, which the bench does not model across
+                          a change.
+DR-21      walker         Ring reset in mid-walk, the walk goes on with its
+                          copied hash (walk_meets).
+DR-22      walker         Updates of other contexts during a full walk
+                          (walk_full).
+DR-23      walker         Lanes hold the walker's row 0 read
+                          (walker_row_collision).
+DR-24      walker         Two buffer entries in flight at a walk's start
+                          (walker_row_collision).
+DR-25      walker         A full buffer of the walked hash at the start
+                          (walk_start).
+DR-26      walker         A write granted in the clear cycle (walk_start).
+DR-27      walker         Core reset before the ring node sees the busy
+                          flag (walk_meets).
+DR-28      walker         Ring reset with seeds that are not zero
+                          (walk_meets).
+DR-29      none           Capacity shared between contexts, documented.
 ========== ============== ===================================================
 
 The protocol models gave five counterexamples. The three of the base revision
 run in the forward run: ``murphi_held_block_snapshot``,
 ``murphi_message_write_offer`` and ``murphi_write_cycle_merge``. The two walker
-counterexamples, ``murphi_walker_drain_sweep`` and
-``murphi_walker_row_collision``, belong to the final revision and are not run.
+counterexamples run in the walker run as the tests walker_row_collision and
+walker_drain_sweep. Their traces (``tests/cases/murphi_walker_*.txt``) place
+the walker's read in one exact cycle, which the bench reaches by holding bank 0
+with lanes and releasing it at a few offsets around that cycle.
 
 Results
 -------
 
-The table gives the runs of ``tb/run_bench.sh`` at commit ed9f7af of the bench
-in Verilator, with the time of each run and the cycles that it printed. All
-ten runs took 1.8 s together, and the error injection ended in ``BENCH FAIL``
-at cycle 600, as it must. The simulator of ``tools/README.rst`` gives the same
-verdicts and ends every run in the same cycle.
+The table gives the runs of ``tb/run_bench.sh`` in Verilator on the final
+revision at commit 34b2163, with the time of each run and the cycles that it
+printed. All twelve runs took 3.4 s together, and the error injection ended
+in ``BENCH FAIL`` at cycle 600, as it must. The simulator of
+``tools/README.rst`` gives the same verdicts and ends every run in the same
+cycle, and ``make bench-broken`` caught all eleven broken copies at the same
+commit.
 
 ============================== ======= ===== =======
 Run                            Verdict Time  Cycles
 ============================== ======= ===== =======
-``+test=workload +seed=1``     pass    0.2 s 13,841
-``+test=conflicts +seed=1``    pass    0.0 s 1,379
+``+test=workload +seed=1``     pass    0.4 s 13,841
+``+test=conflicts +seed=1``    pass    0.1 s 1,371
 ``+test=forward +seed=1``      pass    0.1 s 4,989
-``+test=backpressure +seed=1`` pass    0.2 s 8,338
+``+test=backpressure +seed=1`` pass    0.2 s 8,392
 ``+test=core_reset +seed=1``   pass    0.1 s 5,329
-``+test=ring_reset +seed=1``   pass    0.1 s 4,586
-``+test=config +seed=1``       pass    0.5 s 35,923
+``+test=ring_reset +seed=1``   pass    0.1 s 4,571
+``+test=config +seed=1``       pass    0.7 s 35,931
 ``+test=l0 +seed=1``           pass    0.1 s 2,931
-``+test=random +seed=1``       pass    0.1 s 7,451
-``+test=random +seed=2``       pass    0.2 s 7,685
+``+test=random +seed=1``       pass    0.2 s 7,560
+``+test=random +seed=2``       pass    0.2 s 7,426
+``+test=context +seed=1``      pass    0.2 s 9,672
+``+test=walker +seed=1``       pass    0.7 s 38,021
 ============================== ======= ===== =======
 
 The workload run measured ``FIGURE lookups_per_cycle 2.000`` over 12,000
-cycles. Its requests pair consecutive blocks of the program path, which almost
-never share a bank, so the holding register, once filled, stays full and no
-head ever waits. The L0 run steered 786 requests of the 12-request loop and
-591 of the 9-request loop from the L0 with no bubble, and the 40-request loop,
-which does not fit, cost a bubble on nearly every request. In the config run
-10 of the 108 rounds applied a configuration while a newer ring write waited
-for its capture.
+cycles, with 19 context switches. Its requests pair consecutive blocks of the
+program path, which almost never share a bank, so the holding register, once
+filled, stays full and no head ever waits. A switch moves the program to other
+rows, but both blocks of a request take the same hash into index bits [2:0],
+so their banks still differ. The L0 run steered 786 requests of the 12-request
+loop and 591 of the 9-request loop from the L0 with no bubble, and the
+40-request loop, which does not fit, cost a bubble on nearly every request. In
+the config run 10 of the 108 rounds applied a configuration while a newer ring
+write waited for its capture.
 
-Two faults of the bench itself were found while the runs were compared with
-the simulator of ``tools/README.rst``. Several calls drew two random values
-among their arguments, whose order of evaluation the language leaves open, so
-the random runs followed different streams in the two simulators. Verilator
-5.046 also gave 0 for ``block()`` calls inside an assignment pattern, so the
-snapshot stream of the forward run used address 0 for its filler blocks. Both
-are mended, and random draws must stay one to a statement.
+The first runs on the final RTL found one fault in it. The write of a walker
+row was counted as a freed buffer entry, so the free count rose by one on
+every walker row, wrapped after 16 rows and took ``train_ready`` low in
+mid-walk with the buffer empty. The walker tests and the config run showed
+it, the config run because its writes to the addresses that the base revision
+reserved now start a walk. Commit 7395a50 leaves walker writes out of the
+count. They also found one fault in the model, which read WALK_CONTROL with
+the busy flag as it stood after the ``ring_clk`` edge of the data beat instead
+of before it, unlike every other register.
+
+Two faults of the bench itself were found while the base revision's runs were
+compared with the simulator of ``tools/README.rst``. Several calls drew two
+random values among their arguments, whose order of evaluation the language
+leaves open, so the random runs followed different streams in the two
+simulators. Verilator 5.046 also gave 0 for ``block()`` calls inside an
+assignment pattern, so the snapshot stream of the forward run used address 0
+for its filler blocks. Both are mended, and random draws must stay one to a
+statement.
 
 The four differences in the timing of a configuration change that stopped five
 runs on the first RTL (commit 4972a5e) were settled by later changes to the
@@ -364,29 +552,31 @@ specification, the model and the RTL, and every run has passed since.
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-The sign-off command measures coverage over all ten runs and draws mutants
+The sign-off command measures coverage over all twelve runs and draws mutants
 from the RTL as Yosys reads it. The figures below come from
-``signoff run signoff/carmine_btb.toml --only lock,design,bench,coverage,mutants``
-at commit ed9f7af (draw 1) and the same mutant check with ``--seed 2``
-(draw 2). The ten runs took 2.5 s of simulation there.
+``signoff run signoff/carmine_btb.toml --only lock,design,bench,coverage,mutants -j 4``
+on the final revision at commit 34b2163 (draw 1) and the same run with
+``--seed 2`` (draw 2). The twelve runs took 4.0 s of simulation there. The
+base revision's figures, from commit ed9f7af, are given beside them.
 
-=========================== ================= ============== ======
-Check                       Draw 1            Draw 2         Bar
-=========================== ================= ============== ======
-Lines                       590 of 590                       90 %
-Branches                    232 of 232                       90 %
-Mutants over all modules    28 of 30          30 of 30       26
-Mutants in control logic    19 of 20          20 of 20       14
-=========================== ================= ============== ======
+=========================== ============= ============= ============= ======
+Check                       Final, draw 1 Final, draw 2 Base, draw 1  Bar
+=========================== ============= ============= ============= ======
+Lines                       679 of 679                  590 of 590    90 %
+Branches                    274 of 274                  232 of 232    90 %
+Mutants over all modules    28 of 30      30 of 30      28 of 30      26
+Mutants in control logic    19 of 20      20 of 20      19 of 20      14
+=========================== ============= ============= ============= ======
 
-No code is excluded from coverage. Every survivor of draw 1 changes no output,
-as argued below, so no test can catch it. The check could not prove them
-within its time limit. In this run it proved one more such mutant, the reset
-term of the east group's lane A clock-gate enable, which an earlier run of the
-same draw had left undecided.
+No code is excluded from coverage. Draw 2 left no survivor, after the check
+had proved two control mutants to change no output and drawn others in their
+place. Every survivor of draw 1 on the final revision changes no output, as
+argued below, so no test can catch it. The check could not prove them within
+its time limit. The first two are the base revision's survivors. The third was
+proved once on the base revision and is undecided here.
 
 ========================================= ===================================================
-Survivor (draw 1)                         Why no output changes
+Survivor (final, draw 1)                  Why no output changes
 ========================================= ===================================================
 Bit 67 of the cleared way 1 in the row    The bit is the constant 0 of the cleared way, so
 builder stuck at 0                        the mutant writes the same value.
@@ -394,16 +584,35 @@ Second stage of the toggle synchronizer   The stage feeds only the last-seen fli
 inverted                                  the change detector, which sees both inverted and
                                           so the same changes. The synchronized core reset
                                           masks the capture in the first cycles.
-Half-response register left out of the    While the half register is full, the other block
-response unit's idle flag                 of its request is in the holding register or the
-                                          crossbar, so the core is not drained anyway.
+Reset term of the east group's lane A     The gate loads the group's lane A read register,
+clock-gate enable stuck at 0              which has no reset and is used only in the cycle
+                                          after a read of the group, which loads it. The
+                                          value loaded in reset is never used. The bank
+                                          group is the base revision's.
 ========================================= ===================================================
 
-Earlier draws found weaker tests, which were then improved. Each survivor
-below is now caught by the run named, except those of the last two rows, which
-change no output. These draws ran on the RTL of commits 165eb6b and fad47f4,
-with the row builder left out of the draw for the reason in the next section,
-and on the current RTL with the earlier bench.
+An earlier run of draw 1 on the final revision, at commit 04dcfa1, found
+weaker tests of the walker, which were then improved. Both survivors are now
+caught by the test named.
+
+========================================= ===================================================
+Survivor                                  Outcome
+========================================= ===================================================
+The walk's clear drops the read slots of  The row collision test only ever had one entry in
+the other contexts (the hash compare of   flight, in slot 0, at the start. It now adds a
+slot 1 inverted)                          second one, and fills the buffer afterwards, where
+                                          the lost entry would show (walker_row_collision).
+Bit 1 of the walk's tail counter stuck at The tail then lasts four cycles instead of six.
+0                                         The full walk now trains a branch just after the
+                                          last row write, whose response at *w* + 6 must not
+                                          fill the L0 (walk_full).
+========================================= ===================================================
+
+The base revision's earlier draws found the weaker tests below, which were then
+improved. Each survivor is now caught by the run named, except those of the
+last two rows, which change no output. These draws ran on the RTL of commits
+165eb6b and fad47f4, with the row builder left out of the draw for the reason
+in the next section, and on the base RTL with the earlier bench.
 
 ========================================= ===================================================
 Survivor                                  Outcome
@@ -450,10 +659,22 @@ break the mutant check in the same way.
 Not covered
 -----------
 
-* The final revision (context hashing, the walker, DR-5, DR-16 and DR-17) has
-  no test, since the base RTL has no such function. The two walker
-  counterexamples of the Murphi models (``murphi_walker_drain_sweep`` and
-  ``murphi_walker_row_collision``) belong to it and are not run.
+* A start still waiting in the core when a ring reset comes is not tested,
+  because the specification lets it be lost or taken with WALK_CONTEXT's reset
+  value. The ring master's rewrite after the ring reset is not modelled.
+* The fetch unit's rule of DR-20, never to steer with ``pred_l0_*`` across a
+  change of context, binds a unit outside the block. The bench's fetch model
+  keeps one context.
+* The walker's row order and its row writes are seen only through lookups,
+  ``train_ready`` and WALK_CONTROL. A row written at another time shows only
+  where a lookup of the walked context meets that row near its write, and the
+  end of the walk only where a response or a WALK_CONTROL read falls in its
+  last cycles, as the walk_full test arranges once.
+* A walk is ended by a core reset in most walker tests, so the full walk of all
+  2,048 rows runs twice per walker run (walk_full, and the first walk of
+  walk_meets). The random runs start walks that last past their end.
+* The broken copies run in the simulator of ``tools/README.rst`` only, not in
+  Verilator.
 * Scan shift and ``scan_out`` are left to the scan simulation, and the
   four-state check of DR-8 to the four-state run. The bench only compares the
   outputs through the resets.

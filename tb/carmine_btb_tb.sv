@@ -2526,8 +2526,9 @@ module carmine_btb_tb;
         push_update(pc, near(pc), 2, 1);
       end
       drain();
+      // Steps of 11 cycles move the capture across ring edges onto each phase of the walker's four-cycle rows.
       walk_start(8'h00);
-      cycles(gap);
+      cycles(11 * gap);
       ring_write(1, 8'(8'h51 + 8'h08 * gap));
       ring_idle();
       wait_ready();

@@ -115,6 +115,9 @@ clock-report-bad:
 		{ echo "clock-report-bad: the report did not hold the SRAM clock pins to the tightened limit"; exit 1; }
 	@echo "clock-report-bad: the report failed on the tightened limit, as it must"
 
-# Broken copies of the RTL from tests/cases, each of which its bench test must fail
-bench-broken:
-	SIMULATE="$(SIMULATE)" tb/run_broken.sh
+# Broken copies of the RTL from tests/cases, each of which its bench test must fail.
+# The final level runs them on its patched copy of the sources.
+FINAL_BUILD := $(filter $(LEVEL),$(FINAL_LEVEL))
+bench-broken: $(if $(FINAL_BUILD),$(BUILD)/design.mk)
+	SIMULATE="$(SIMULATE)" $(if $(FINAL_BUILD),BENCH_ROOT=$(FINAL_SOURCE) BENCH_WORK=$(BUILD)/tb_work/broken) \
+		tb/run_broken.sh

@@ -2,9 +2,10 @@
 # Broken copies of the RTL against their tests
 set -u
 
-root=$(cd "$(dirname "$0")/.." && pwd)
+# BENCH_ROOT names another tree with rtl, model, tb and tests, such as a level's patched copy
+root=$(cd "${BENCH_ROOT:-$(dirname "$0")/..}" && pwd)
 : "${SIMULATE:?SIMULATE names no simulator}"
-work=${BENCH_WORK:-$root/build/tb_work/broken}
+work=${BENCH_WORK:-$(pwd)/build/tb_work/broken}
 cd "$root"
 
 # patch in tests/cases and the test that must fail on it

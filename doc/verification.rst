@@ -236,7 +236,7 @@ random         Two seeds of mixed traffic over 24 blocks, half of them with rand
                hash).
 context        The final revision's isolation, DR-16 and DR-17, as the three tests
                below in one run.
-walker         The walker tests below in one run, about 38,000 cycles.
+walker         The walker tests below in one run, about 38,200 cycles.
 ============== ========================================================================
 
 The runs of ``design.json`` are these twelve, with the random test at seeds 1
@@ -373,26 +373,30 @@ Each test of the final revision has been seen to fail on a copy of the RTL
 with one small fault, kept as a patch in ``tests/cases``. ``make
 bench-broken`` runs ``tb/run_broken.sh``, which copies ``rtl/``, applies each
 patch, runs its test in the simulator of ``tools/README.rst`` and fails unless
-every run ends with ``BENCH FAIL``. A patch that no longer applies also fails
-it, so you must rebase the patches when the RTL changes under them.
+every run ends with ``BENCH FAIL``. The table gives the cycle at which each
+test stopped at commit 5c35738. A patch that no longer applies also fails it,
+so you must rebase the patches when the RTL changes under them. With
+``LEVEL=carmine_btb_final`` the target runs them on the level's patched copy
+of the sources. That form has not been run yet, because the sources of this
+checkout are the final revision's own.
 
-================================= ========================================= ====================
-Patch                             Fault                                     Test
-================================= ========================================= ====================
-``bench_isolation_way_hash``      Lane tag compare ignores the hash         isolation
-``bench_isolation_snapshot_hash`` Write-buffer snapshot ignores the hash    isolation
-``bench_isolation_l0_hash``       L0 lookup ignores the hash                isolation
-``bench_l0_switch_fill``          L0 filled across a change of hash         l0_switch
-``bench_l0_walk_fill``            L0 fills of the walked hash not blocked   l0_walk
-``bench_walker_row_collision``    Walker reads the row of a buffer          walker_row_collision
+================================= ========================================= ==================== ======
+Patch                             Fault                                     Test                 Cycle
+================================= ========================================= ==================== ======
+``bench_isolation_way_hash``      Lane tag compare ignores the hash         isolation            342
+``bench_isolation_snapshot_hash`` Write-buffer snapshot ignores the hash    isolation            413
+``bench_isolation_l0_hash``       L0 lookup ignores the hash                isolation            407
+``bench_l0_switch_fill``          L0 filled across a change of hash         l0_switch            356
+``bench_l0_walk_fill``            L0 fills of the walked hash not blocked   l0_walk              480
+``bench_walker_row_collision``    Walker reads the row of a buffer          walker_row_collision 1,526
                                   read-modify-write in flight
-``bench_walker_drain_sweep``      Drain leaves out walker rows in flight    walker_drain_sweep
-``bench_walk_full_last_row``      Walk ends one row short                   walk_full
-``bench_walk_start_snapshot``     Entries freed by the clear missing from   walk_start
+``bench_walker_drain_sweep``      Drain leaves out walker rows in flight    walker_drain_sweep   2,644
+``bench_walk_full_last_row``      Walk ends one row short                   walk_full            9,125
+``bench_walk_start_snapshot``     Entries freed by the clear missing from   walk_start           393
                                   the snapshot of the clear cycle
-``bench_walk_meets_drain``        Walker reads during a drain               walk_meets
-``bench_workload_lookup_index``   Lookup index without the hash             workload
-================================= ========================================= ====================
+``bench_walk_meets_drain``        Walker reads during a drain               walk_meets           2,182
+``bench_workload_lookup_index``   Lookup index without the hash             workload             1,062
+================================= ========================================= ==================== ======
 
 Three copies passed the first version of their tests, which were then
 improved. The isolation test looked up only context A's own blocks beside B's
@@ -491,8 +495,8 @@ Results
 -------
 
 The table gives the runs of ``tb/run_bench.sh`` in Verilator on the final
-revision at commit 34b2163, with the time of each run and the cycles that it
-printed. All twelve runs took 3.4 s together, and the error injection ended
+revision at commit 5c35738, with the time of each run and the cycles that it
+printed. All twelve runs took 2.6 s together, and the error injection ended
 in ``BENCH FAIL`` at cycle 600, as it must. The simulator of
 ``tools/README.rst`` gives the same verdicts and ends every run in the same
 cycle, and ``make bench-broken`` caught all eleven broken copies at the same
@@ -501,18 +505,18 @@ commit.
 ============================== ======= ===== =======
 Run                            Verdict Time  Cycles
 ============================== ======= ===== =======
-``+test=workload +seed=1``     pass    0.4 s 13,841
-``+test=conflicts +seed=1``    pass    0.1 s 1,371
+``+test=workload +seed=1``     pass    0.3 s 13,841
+``+test=conflicts +seed=1``    pass    0.0 s 1,371
 ``+test=forward +seed=1``      pass    0.1 s 4,989
-``+test=backpressure +seed=1`` pass    0.2 s 8,392
+``+test=backpressure +seed=1`` pass    0.1 s 8,392
 ``+test=core_reset +seed=1``   pass    0.1 s 5,329
 ``+test=ring_reset +seed=1``   pass    0.1 s 4,571
-``+test=config +seed=1``       pass    0.7 s 35,931
-``+test=l0 +seed=1``           pass    0.1 s 2,931
+``+test=config +seed=1``       pass    0.4 s 35,931
+``+test=l0 +seed=1``           pass    0.0 s 2,931
 ``+test=random +seed=1``       pass    0.2 s 7,560
 ``+test=random +seed=2``       pass    0.2 s 7,426
-``+test=context +seed=1``      pass    0.2 s 9,672
-``+test=walker +seed=1``       pass    0.7 s 38,021
+``+test=context +seed=1``      pass    0.1 s 9,672
+``+test=walker +seed=1``       pass    0.7 s 38,226
 ============================== ======= ===== =======
 
 The workload run measured ``FIGURE lookups_per_cycle 2.000`` over 12,000
@@ -553,10 +557,11 @@ Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
 The sign-off command measures coverage over all twelve runs and draws mutants
-from the RTL as Yosys reads it. The figures below come from
-``signoff run signoff/carmine_btb.toml --only lock,design,bench,coverage,mutants -j 4``
-on the final revision at commit 34b2163 (draw 1) and the same run with
-``--seed 2`` (draw 2). The twelve runs took 4.0 s of simulation there. The
+from the RTL as Yosys reads it. The figures below come from ``make bench``,
+which runs
+``signoff run signoff/carmine_btb.toml --only lock,design,bench,coverage,mutants -j 4``,
+on the final revision at commit 5c35738 (draw 1), and the same run with
+``--seed 2`` (draw 2). The twelve runs took 3.2 s of simulation there. The
 base revision's figures, from commit ed9f7af, are given beside them.
 
 =========================== ============= ============= ============= ======
@@ -570,10 +575,11 @@ Mutants in control logic    19 of 20      20 of 20      19 of 20      14
 
 No code is excluded from coverage. Draw 2 left no survivor, after the check
 had proved two control mutants to change no output and drawn others in their
-place. Every survivor of draw 1 on the final revision changes no output, as
-argued below, so no test can catch it. The check could not prove them within
-its time limit. The first two are the base revision's survivors. The third was
-proved once on the base revision and is undecided here.
+place. In draw 1 it proved one, the reset term of the east group's lane A
+clock-gate enable, which an earlier run of the same draw at commit 34b2163
+had left as a survivor. Every survivor of draw 1 changes no output, as argued
+below, so no test can catch it. The check could not prove them within its
+time limit. All three are the base revision's survivors of its draw 1.
 
 ========================================= ===================================================
 Survivor (final, draw 1)                  Why no output changes
@@ -584,16 +590,17 @@ Second stage of the toggle synchronizer   The stage feeds only the last-seen fli
 inverted                                  the change detector, which sees both inverted and
                                           so the same changes. The synchronized core reset
                                           masks the capture in the first cycles.
-Reset term of the east group's lane A     The gate loads the group's lane A read register,
-clock-gate enable stuck at 0              which has no reset and is used only in the cycle
-                                          after a read of the group, which loads it. The
-                                          value loaded in reset is never used. The bank
-                                          group is the base revision's.
+Half-response register left out of the    While the half register is full, the other block
+response unit's idle flag                 of its request is in the holding register or the
+                                          crossbar, so the core is not drained anyway.
 ========================================= ===================================================
 
 An earlier run of draw 1 on the final revision, at commit 04dcfa1, found
 weaker tests of the walker, which were then improved. Both survivors are now
-caught by the test named.
+caught by the test named. The reset term of the east group's clock-gate
+enable, left undecided at commit 34b2163, loads the lane A read register,
+which has no reset and is used only in the cycle after a read of its group,
+which loads it.
 
 ========================================= ===================================================
 Survivor                                  Outcome

@@ -1,6 +1,7 @@
 # Clock tree
 
 source [file join [file dirname [file normalize [info script]]] load.tcl]
+source $flow_dir/settings/place.tcl
 source $flow_dir/settings/cts.tcl
 read_db $work_dir/4_place.odb
 read_corners
@@ -153,6 +154,10 @@ detailed_placement
 # is built, so they are read again here.
 set ::clock_tree_built 1
 read_constraints
+estimate_parasitics -placement
+
+# Stitch the scan chains again by clock leaf, ahead of hold repair
+source $flow_dir/scan_order.tcl
 estimate_parasitics -placement
 report_clock_skew -digits 1
 puts [format "cts: after the tree, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \

@@ -61,7 +61,8 @@ route: $(PNR_WORK)/6_route.odb
 eco: $(PNR_WORK)/7_eco.odb
 gds: $(FINAL_GDS)
 
-$(PNR_WORK)/5_cts.odb: flow/cts.tcl $(PNR_WORK)/4_place.odb flow/settings/cts.tcl $(PNR_SETTINGS) $(PNR_SDC) $(PNR_SHIFT_SDC)
+$(PNR_WORK)/5_cts.odb: flow/cts.tcl $(PNR_WORK)/4_place.odb flow/scan_order.tcl flow/settings/cts.tcl \
+		flow/settings/place.tcl $(PNR_SETTINGS) $(PNR_SDC) $(PNR_SHIFT_SDC)
 	$(call pnr_run,$(basename $@),$<)
 
 $(PNR_WORK)/6_route.odb: flow/route.tcl $(PNR_WORK)/5_cts.odb flow/write_final.tcl flow/settings/route.tcl \

@@ -7,7 +7,8 @@ FINAL_DEF ?= $(BUILD)/final/$(TOP).def
 # The final layout once it exists, else the placed one
 CHECKED_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(PLACE_NETLIST))
 CHECKED_DEF ?= $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(PLACE_DEF))
-SCAN_CHAIN_LIST ?= $(PLACE_DIR)/scan_chains.txt
+# The clock tree stage stitches the chains again, so the final layout has an order of its own
+SCAN_CHAIN_LIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(PLACE_DIR)/scan_chains_tree.txt,$(PLACE_DIR)/scan_chains.txt)
 
 .PHONY: own-checks scan-sim xprop-sim vt-share clock-report \
 	scan-sim-bad xprop-sim-bad vt-share-bad clock-report-bad

@@ -9,6 +9,8 @@ set clock_max_slew 50
 set clock_slew_limit 60
 set macro_clock_pin clk
 
+set scan_latency_window 4.0
+
 set setup_margin 10
 set hold_margin 3
 set hold_buffer_percent 40

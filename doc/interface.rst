@@ -196,8 +196,10 @@ Address Name               Access Reset   Fields
 5       STATUS             RO     --      [7:4] revision (1 for the base, 2
                                           for the final revision), [0] reload
                                           request from the core
-6       WALK_CONTEXT       --     0x00    Reserved for the final revision
-7       WALK_CONTROL       --     0x00    Reserved for the final revision
+6       WALK_CONTEXT       RW     0x00    Final revision: context whose entries
+                                          the next walk clears
+7       WALK_CONTROL       RW     0x00    Final revision: [0] start on a write
+                                          of 1, reads 1 while a walk runs
 ======= ================== ====== ======= ======================================
 
 Unused bits of CONTROL read 0. In the base revision addresses 6 and 7 read 0.
@@ -251,17 +253,17 @@ Entries
 
 A row holds way 0 in bits [63:0] and way 1 in bits [127:64]. Within a way:
 
-========= ===== ==============================================================
-Bits      Name  Meaning
-========= ===== ==============================================================
-[63]      valid Entry holds a branch
-[62:49]   tag   Tag of the branch's block
-[48:45]   slot  Slot of the branch
-[44:42]   type  Type, as trained
-[41:40]   hyst  Hysteresis, predicted taken when hyst[1] is set
+========= ====== =============================================================
+Bits      Name   Meaning
+========= ====== =============================================================
+[63]      valid  Entry holds a branch
+[62:49]   tag    Tag of the branch's block
+[48:45]   slot   Slot of the branch
+[44:42]   type   Type, as trained
+[41:40]   hyst   Hysteresis, predicted taken when hyst[1] is set
 [39:4]    target Target bits [37:2]
-[3:0]     spare 0 in the base revision
-========= ===== ==============================================================
+[3:0]     spare  0 in the base revision, the context hash in the final
+========= ====== =============================================================
 
 A way *matches* a branch when it is valid and its tag and slot equal the
 branch's. A target is rebuilt as ``{addr[47:38], target[37:2]}`` from the
@@ -469,21 +471,168 @@ testbench measures at least 1.8 lookups per cycle.
 Final revision
 --------------
 
-The final revision hashes ``lookup_context`` and ``train_context`` to four
-bits, ``context[3:0] ^ context[7:4]``. The hash is XORed into index bits [3:0],
-stored in the spare bits of each entry and compared with the tag, kept with
-each write-buffer entry and each L0 key. An L0 entry is filled only when the
-request and the one before it have the same context hash, and otherwise the
-entry under that key is invalidated, so one context never steers another. A
-walker started through WALK_CONTROL clears one context's entries row by row
-through the write buffer's read-modify-write path, under the one-per-row rule
-and the limit of two read-modify-writes in flight. Its read offer goes ahead of
-the buffer's, and its writes take their turn in grant order. At its start every
-buffered entry of its context is dropped, including reading and holding ones,
-whose rows are discarded, and updates of that context are dropped while it
-runs. During a walk a lookup of that context can see a row cleared or not (the
-order is free). A drain starts no new walker read and waits for its open
-read-modify-write, a clear sweep ends the walk, and a walk starts only outside a
-drain or a sweep. From its start the walker blocks L0 fills for that context and
-clears its L0 entries, and it allows fills again only when every block issued
-before its last row write has left the pipeline.
+The final revision isolates contexts from each other by a hash of their
+context fields. Everything above holds for it, with the changes in this
+section. STATUS reads revision 2.
+
+Context hash
+~~~~~~~~~~~~
+
+A request's blocks and an update each carry the hash of their context field::
+
+  hash[3:0] = context[3:0] ^ context[7:4]
+
+``lookup_context`` gives the hash of both blocks of a request and
+``train_context`` that of an update. The hash joins the table as follows.
+
+========================= =====================================================
+Where                     Change
+========================= =====================================================
+Index                     ``index[3:0]`` is XORed with the hash, so one PC in
+                          two contexts lies in two different rows
+Entry bits [3:0]          Hold the hash of the context that trained the branch
+Way match                 Valid, tag, slot and bits [3:0] equal the branch's
+                          (for a lookup candidate: tag and bits [3:0] equal
+                          the block's)
+Write buffer              An entry holds one PC of one context. An update
+                          merges into the entry with its PC and its hash, and a
+                          snapshot takes the entries of the block's address
+                          and hash
+Row build                 The new way is written with the entry's hash in bits
+                          [3:0]
+L0 key                    Block-0 address and hash of a request. A lookup
+                          matches both
+========================= =====================================================
+
+L0 across a context change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the cycle in which a request's response is shown, the L0 write of the base
+revision is made only when the request and the one accepted before it have the
+same hash. When the hashes differ, the entry with the earlier request's key is
+invalidated instead, so an entry only ever predicts a request of its own
+context. ``pred_l0_*`` in cycle *c* + 1 describes the request that followed the
+key's request in that context: when the fetch unit presents a request of
+another context in cycle *c* + 1, it must not steer with that answer.
+
+Walker
+~~~~~~
+
+The walker clears every entry of one context hash from the banks. You start it
+through the ring: write the context into WALK_CONTEXT, then write 1 to
+WALK_CONTROL. WALK_CONTROL[0] reads 1 from that write until the walk has ended
+and the core has seen the start request fall. While it reads 1, writes to
+WALK_CONTEXT and WALK_CONTROL are ignored. Writes to addresses 6 and 7 do not
+change the configuration toggle.
+
+The start request is a level in the ring node, set by the write and cleared
+when the node sees the core's busy flag high. It crosses into ``core_clk``
+through a two-stage synchronizer, and the busy flag crosses back the same way.
+WALK_CONTROL[0] reads the request or the synchronized busy flag. The core
+takes the request in the first cycle *c* in which it sees the request high,
+its busy flag is low, and no drain and no clear sweep is running. A drain runs
+from the cycle after a capture up to its apply. At the end of cycle *c* the
+core sets its busy flag and copies the hash of WALK_CONTEXT into its walk
+register. WALK_CONTEXT is held data: it cannot change from the start write
+until the busy flag has fallen, so the copy needs no synchronizer. Everything
+below uses the walk register, from cycle *c* + 1 on.
+
+At the end of cycle *c* + 1:
+
+* every write-buffer entry of the walked hash is freed, whether waiting,
+  reading or holding, and the rows read for such entries are discarded (a
+  write granted in that cycle is made);
+* every L0 entry of the walked hash is invalidated.
+
+The walker offers reads from cycle *c* + 2. An update of the walked hash that
+waits in the match register in any cycle from *c* + 1 up to the walker's last
+row write, or up to the walk's end when a sweep ends it, is dropped.
+
+The walker visits the 2,048 rows bank by bank, row *k* being bank ``k[10:8]``
+and row ``k[7:0]``, from *k* = 0 to 2,047. Each row takes one read-modify-write
+through the write buffer's read and write offers. At most two
+read-modify-writes are reading or holding at a time, buffer entries and walker
+rows together, and at most one of them is a walker row, so the buffer always
+keeps one for training.
+
+1. Read. In each cycle the walker's read offer, for its next row, goes ahead of
+   the buffer's, when the walker has a row left, no drain is running, no walker
+   row is reading or holding, that row is not the row of a reading or holding
+   entry, and fewer than two read-modify-writes are reading or holding.
+   Otherwise the buffer makes its own offer as in the base revision, counting
+   walker rows in the limit of two and skipping the row of a reading or holding
+   walker row. An offer is granted under the base rules. A granted walker row
+   is reading, and the walker moves to the next row.
+2. Hold. The row returns as in the base revision, and the walker row is holding
+   from *r* + 3.
+3. Write. Walker rows take their turn with the buffer's holding entries in the
+   order their reads were granted. The written row is the row as read, with
+   each way that is valid and holds the walked hash in bits [3:0] set to all
+   zeros. The row is written even when nothing in it changes.
+
+A row therefore takes at least four cycles, and a walk at least 8,192 cycles
+(8.8 us). Like the buffer, the walker waits while lanes use its bank, so a
+stream that reads one bank in every cycle holds the walk on that bank until the
+stream moves on.
+
+The walk ends at the end of cycle *w* + 6, where *w* is the cycle of the write
+of row 2,047, or in the apply cycle of a configuration that starts a clear
+sweep. From cycle *c* + 1 to that end, every L0 write of a key with the walked
+hash invalidates that key's entry instead of filling or updating it. Every
+block issued before the last row write has then left the pipeline, so no
+response read from a row before it was cleared refills the L0.
+
+A drain starts no walker read, and the core counts a walker row that is reading
+or holding as not drained. After the apply, the walk goes on with its next row,
+unless the apply starts a clear sweep, which ends the walk.
+
+A core reset clears the busy flag and drops the walk. If the ring node had not
+yet seen the busy flag, its request is still high, and the core takes it again
+after the clear sweep. A ring reset clears the request and WALK_CONTEXT and
+leaves a running walk to go on. A start still waiting in the core when the ring
+reset comes can be lost or taken with WALK_CONTEXT's reset value, so the ring
+master writes the walk again after a ring reset.
+
+The walker uses only the banks' idle cycles, so it takes no lookup bandwidth.
+During a walk, a lookup of the walked context can find an entry in a row that
+is not yet cleared; the order of lookups and walker writes on one row follows
+the rules above.
+
+Isolation is by the context hash, so contexts whose fields have the same hash
+(0x12 and 0x21, for example) share entries, and a walk clears both. Contexts
+that must be isolated from each other need different hashes, at most 16 at a
+time. Contexts still compete for entries: one context's training can replace
+another's way in a row and another's L0 entry.
+
+Cases where requests meet, final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================================= =================================
+Case                                          Outcome
+============================================= =================================
+One PC trained in two contexts of             Two entries in two rows, each
+different hashes                              seen only by its own context
+A lookup in context A of a branch trained in  No hit, in the banks, the write
+context B of another hash                     buffer and the L0
+Two requests of different hashes in a row     The L0 entry keyed by the first
+                                              is invalidated, not filled
+A walk and a buffer read-modify-write of one  One at a time: the later read is
+row                                           offered only after the earlier
+                                              write
+A walk and an update of the walked context    The update is dropped until the
+                                              walker's last row write
+A walk and a configuration change             The walk pauses for the drain and
+                                              goes on after the apply, or ends
+                                              when the apply starts a sweep
+A walk and a core reset                       The walk is dropped, the busy
+                                              flag clears, and the sweep
+                                              clears every row. A request not
+                                              yet seen taken starts the walk
+                                              again after the sweep
+A walk and a ring reset                       The walk goes on, and
+                                              WALK_CONTROL[0] reads the busy
+                                              flag, unless the reset values'
+                                              apply starts a sweep (seeds that
+                                              were not zero), which ends it
+A start while a walk runs                     Ignored
+============================================= =================================

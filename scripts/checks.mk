@@ -11,7 +11,7 @@ CHECKED_DEF ?= $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(PLACE_DEF))
 SCAN_CHAIN_LIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(PLACE_DIR)/scan_chains_tree.txt,$(PLACE_DIR)/scan_chains.txt)
 
 .PHONY: own-checks scan-sim xprop-sim vt-share clock-report \
-	scan-sim-bad xprop-sim-bad vt-share-bad clock-report-bad
+	scan-sim-bad xprop-sim-bad vt-share-bad clock-report-bad clock-report-unrouted-bad
 
 own-checks:
 	@failed=0; \
@@ -115,3 +115,17 @@ clock-report-bad:
 	@grep -q '^clock_report: FAIL SS core_clk SRAM pins: .* limit 1.0 ps' $(CHECKS_DIR)/clock-bad/SS.log || \
 		{ echo "clock-report-bad: the report did not hold the SRAM clock pins to the tightened limit"; exit 1; }
 	@echo "clock-report-bad: the report failed on the tightened limit, as it must"
+
+# A routed layout whose SRAM clock nets lost their wires must fail, and not time them as zero
+UNROUTED_DEF := $(CHECKS_DIR)/clock-unrouted/unrouted_bank_clocks.def
+clock-report-unrouted-bad:
+	@mkdir -p $(CHECKS_DIR)/clock-unrouted
+	CLOCK_DEF=$(CHECKED_DEF) CASE_DEF=$(UNROUTED_DEF) $(OPENROAD) -exit -no_init \
+		-log $(CHECKS_DIR)/clock-unrouted/case.log tests/cases/unrouted_bank_clocks.tcl > /dev/null
+	@grep '^unrouted_bank_clocks:' $(CHECKS_DIR)/clock-unrouted/case.log
+	@$(call clock_run,SS,$(CHECKS_DIR)/clock-unrouted,CLOCK_DEF=$(UNROUTED_DEF)); \
+	if [ $$status -eq 0 ]; then echo "clock-report-unrouted-bad: the report passed unrouted SRAM clock nets"; exit 1; fi
+	@grep -q '^clock_report: FAIL SS: 8 nets with loads have no extracted parasitics' \
+		$(CHECKS_DIR)/clock-unrouted/SS.log || \
+		{ echo "clock-report-unrouted-bad: the report did not fail on the eight SRAM clock nets"; exit 1; }
+	@echo "clock-report-unrouted-bad: the report failed on the unrouted SRAM clock nets, as it must"

@@ -2,6 +2,7 @@
 
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/settings/common.tcl
+source $flow_dir/settings/cts.tcl
 
 proc stop {message} {
     puts "clock_report: FAIL $message"
@@ -67,7 +68,50 @@ foreach lib $libs {
 read_liberty $macro_lib
 read_sdc $::env(CLOCK_SDC)
 if {$routed} {
+    # Extraction keeps its results in the database, and the timer sees them only
+    # through a SPEF. Without one every wire times as zero.
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    set spef [file rootname $::env(CLOCK_RESULT)].spef
+    write_spef $spef
+    read_spef $spef
+
+    # Count the drivers without parasitics that have loads, since a driver
+    # without loads (an unread input, an unused carry) has no wire to extract
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [split [sta::redirect_string_end] \n]
+    set first [lsearch -regexp $annotation {^Found \d+ unannotated drivers}]
+    set partial [lsearch -inline -regexp $annotation {^Found \d+ partially unannotated drivers}]
+    if {$first < 0 || $partial eq ""} {
+        stop "the parasitic annotation report can't be read"
+    }
+    regexp {(\d+)} [lindex $annotation $first] -> unannotated
+    regexp {(\d+)} $partial -> partly
+    if {$partly} {
+        stop "$corner: $partly nets have parasitics on only some of their loads"
+    }
+    set missing {}
+    foreach name [lrange $annotation [expr {$first + 1}] [expr {$first + $unannotated}]] {
+        set name [string trim $name]
+        # Take a port's net by the port's name, which the DEF gives it
+        if {[llength [get_pins -quiet $name]] == 1} {
+            set net [get_nets -quiet -of_objects [get_pins $name]]
+        } elseif {[llength [get_ports -quiet $name]] == 1} {
+            set net [get_nets -quiet $name]
+        } else {
+            stop "the unannotated driver $name can't be found"
+        }
+        if {[llength $net] && [llength [concat \
+                [get_pins -quiet -of_objects $net -filter "direction == input"] \
+                [get_ports -quiet -of_objects $net -filter "direction == output"]]]} {
+            lappend missing [get_full_name $net]
+        }
+    }
+    if {[llength $missing]} {
+        stop "$corner: [llength $missing] nets with loads have no extracted parasitics, so their wires\
+            would time as zero: [lrange $missing 0 4]"
+    }
+    puts "clock_report: $unannotated drivers without parasitics, none with loads"
     set layout "routed, extracted parasitics"
 } else {
     source $rc_script
@@ -152,7 +196,7 @@ foreach clock {core_clk ring_clk} {
         }
     }
     if {$clock eq "core_clk"} {
-        foreach pin [get_pins -quiet -hierarchical g_bank*/clk] {
+        foreach pin [get_pins -quiet -hierarchical g_bank*/$macro_clock_pin] {
             set value [latency $pin]
             if {$value eq ""} {
                 stop "SRAM pin [get_full_name $pin] has no arrival"
@@ -161,6 +205,34 @@ foreach clock {core_clk ring_clk} {
         }
         if {[dict size [dict get $groups "SRAM pins"]] != 8} {
             stop "[dict size [dict get $groups {SRAM pins}]] SRAM clock pins found, not 8"
+        }
+
+        # Hold each bank to the registers on its address and read data
+        dict for {name value} [dict get $groups "SRAM pins"] {
+            set bank [get_cells -of_objects [get_pins $name]]
+            set inputs [get_pins -of_objects $bank -filter "direction == input && lib_pin_name != $macro_clock_pin"]
+            set outputs [get_pins -of_objects $bank -filter "direction == output"]
+            set neighbours [dict create]
+            foreach cell [concat [get_fanin -to $inputs -flat -startpoints_only -only_cells] \
+                    [get_fanout -from $outputs -flat -endpoints_only -only_cells]] {
+                set cell_name [get_full_name $cell]
+                if {[dict exists $sinks $cell_name]} {
+                    dict set neighbours $cell_name [dict get $sinks $cell_name]
+                }
+            }
+            if {![dict size $neighbours]} {
+                stop "$name: no register found on the bank's address or read data"
+            }
+            set local [expr {[tcl::mathop::+ {*}[dict values $neighbours]] / [dict size $neighbours]}]
+            set offset [expr {$value - $local}]
+            set verdict [expr {abs($offset) > $bar ? "FAIL" : "PASS"}]
+            if {$verdict eq "FAIL"} {
+                incr failures
+            }
+            set line [format "%s %s bank %s: insertion %.1f ps, %+.1f ps from the mean, %+.1f ps from its %d address and read registers (%.1f ps), limit %.1f ps" \
+                $corner $clock $name $value [expr {$value - $mean}] $offset [dict size $neighbours] $local $bar]
+            puts "clock_report: $verdict $line"
+            puts $result "$verdict $line"
         }
     }
     dict for {group members} $groups {

@@ -27,7 +27,7 @@ limit, but not the SRAM pins. The project runs these scripts from
      - ``make vt-share-bad``
    * - ``make clock-report``
      - clock insertion delay and skew at SS, TT and FF
-     - ``make clock-report-bad``
+     - ``make clock-report-bad``, ``make clock-report-unrouted-bad``
    * - ``make own-checks``
      - the four checks above
      -
@@ -81,6 +81,12 @@ list and the synthesized netlist (``a02bf260``) of the same run.
    * - clock report
      - pass
      - worst port register 22.5 ps from the mean, at SS
+
+The final layout of run r08 (netlist ``a2394190``, DEF ``cf9ca6ab``, with the
+chain list of the same run) was checked in part. The scan shift check passed
+all 16 chains in their leaf order, the SLVT check counted 4,259 SLVT cells in
+59,394 (7.17 %), and the clock report passed at every corner with the
+figures below. The four-state runs were not repeated on it.
 
 Scan shift
 ----------
@@ -272,24 +278,32 @@ Clock insertion and skew
 corner a session (SS, TT and FF Liberty of the LVT and SLVT cells, and the one
 view of the SRAM at every corner). On a routed layout it reads the constraints
 with the clock tree marked as built and extracts the parasitics with the
-platform's rules, as the flow does. For each clock it takes the latency of
-every flop clock pin (without the SRAMs and the clock gates) midway between
-its early and late rising arrival, and reports their mean, range and skew.
-Then it reports two groups against the mean and holds the second to it:
+platform's rules, as the flow does. It writes them to a SPEF beside its result
+and reads that back, because the timer sees extracted wires only through a
+SPEF. It then fails if any net with loads has no parasitics, since that wire
+would time as zero. For each clock it takes the latency of every flop clock
+pin (without the SRAMs and the clock gates) midway between its early and
+late rising arrival, and reports their mean, range and skew. Then it reports
+these groups against the mean:
 
 * the registers on port paths, found in the fan-out of the ``lookup_*``,
   ``train_*`` and ``ring_in_*`` inputs and the fan-in of ``lookup_ready``,
   ``train_ready``, ``pred_*`` and ``ring_out_*`` (627 registers);
-* the eight SRAM clock pins, against the core_clk mean.
+* the eight SRAM clock pins, against the core_clk mean;
+* each bank on a line of its own, against the core_clk mean and against the
+  mean of the registers on its address and read data (the fan-in of the
+  bank's inputs and the fan-out of its outputs).
 
 The limit is the larger of 5 % of the period and 30 ps, as the sign-off
 command sets it for ASAP7: 53.6 ps for core_clk and 500 ps for ring_clk. The
 sign-off command holds the port registers to the same limit on the final
-layout, so the report only prints them (marked INFO) and judges the SRAM pins,
-with a figure at each corner. The failing case (a 1 ps limit) fails on the
-SRAM pins.
+layout, so the report only prints them (marked INFO). It judges the SRAM pins
+against the core_clk mean and each bank against its own registers, with a
+figure at each corner. The failing cases fail on a 1 ps limit and on a layout
+whose SRAM clock nets have lost their wires.
 
-The final layout meets the limit at every corner:
+The final layout of run r08 meets the limit at every corner
+(``runs/r09_sram_clock_feed.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -299,40 +313,55 @@ The final layout meets the limit at every corner:
      - core_clk skew
      - Port registers, worst offset
      - SRAM pins, worst offset
+     - Banks, offset from own registers
      - ring_clk port registers, worst offset
    * - SS
-     - 176.9 ps
-     - 58.9 ps
-     - 22.5 ps
-     - 11.1 ps
-     - 2.5 ps
+     - 288.5 ps
+     - 43.4 ps
+     - 25.2 ps
+     - 23.4 ps
+     - -21.7 to -0.7 ps
+     - 2.0 ps
    * - TT
-     - 130.2 ps
-     - 42.3 ps
-     - 15.6 ps
-     - 8.9 ps
-     - 2.2 ps
+     - 217.2 ps
+     - 36.3 ps
+     - 18.7 ps
+     - 16.8 ps
+     - -13.9 to +0.6 ps
+     - 2.7 ps
    * - FF
-     - 104.0 ps
-     - 32.9 ps
-     - 12.6 ps
-     - 7.8 ps
-     - 2.1 ps
+     - 176.9 ps
+     - 33.3 ps
+     - 14.4 ps
+     - 12.8 ps
+     - -9.7 to +1.5 ps
+     - 2.9 ps
+
+The four east banks are the early ones at every corner. The report's figures
+for layouts up to r07 were made without the extracted wires, which it did not
+then read into the timer, so they can't be compared with these.
 
 The SRAM view is typical only, so its clock pin load is the same at every
 corner. A layout that is not routed has ideal clocks, which have no insertion
 delay or skew to measure, so the report fails on it. A layout that has a tree
 but no routes can be timed on estimated wires with ``CLOCK_PROPAGATE=1`` on
 the make command line. Those wires take the platform's values, which are far
-more resistive than the routed clock nets: on the layout after the clock tree
-of the same run they put the SRAM pins up to 151 ps after the mean, against
-11.1 ps once routed. Use them only to find gross faults.
+more resistive than the routed clock nets, so use them only to find gross
+faults.
 
 The failing case (``make clock-report-bad``) sets the limit to 1 ps by the
 variables ``CLOCK_LIMIT_SHARE`` and ``CLOCK_LIMIT_PS``, and propagates the
 clocks also on a layout that is not routed, so that the target runs before
-the final layout exists. On the final layout, 36 of the 51 ring_clk port
-registers are then over the limit (2.5 ps at worst), where they pass at 500 ps.
+the final layout exists. On the final layout of r08, every bank but bank 0
+and 10 of the 51 ring_clk port registers are then over the limit too (2.0 ps
+at worst), where they pass at 500 ps.
+
+The second failing case (``make clock-report-unrouted-bad``) removes the wires
+of the eight SRAM clock nets from a copy of the final DEF
+(``tests/cases/unrouted_bank_clocks.tcl``) and keeps every other route. It
+passes only when the report stops on those eight nets at SS::
+
+  clock_report: FAIL SS: 8 nets with loads have no extracted parasitics, so their wires would time as zero: clknet_leaf_156_core_clk clknet_leaf_157_core_clk clknet_leaf_158_core_clk clknet_leaf_159_core_clk clknet_leaf_70_core_clk
 
 The report does not check clock slew, hold or setup, or the ``shift`` mode.
 

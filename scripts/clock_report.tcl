@@ -268,7 +268,7 @@ foreach clock {core_clk ring_clk} {
 close $result
 
 if {$failures} {
-    puts "clock_report: FAIL $corner: $failures groups off the mean"
+    puts "clock_report: FAIL $corner: $failures groups or banks off their mean"
     exit 1
 }
 puts "clock_report: PASS $corner"

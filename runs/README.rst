@@ -86,6 +86,24 @@ given. Area is standard-cell area without taps and fill, with its share of the
      - 0
      - 0
      - 10,268 (43.1 %)
+   * - r08
+     - carmine_btb
+     - ECO and GDS, chains by clock leaf, banks on the register tree
+     - 46.7
+     - 0
+     - 7.8 (also in shift mode)
+     - 0
+     - 0 (router only)
+     - 9,519 (39.9 %)
+   * - r09
+     - carmine_btb
+     - sign-off of r08: slack, electrical, clocks, power, placement, routing, equivalence, structure
+     - 58.5
+     - 0
+     - 6.9
+     - 0
+     - not run
+     - 9,519 (39.9 %)
 
 The records below explain the runs that changed the flow:
 
@@ -98,3 +116,7 @@ The records below explain the runs that changed the flow:
   that answered them.
 * ``r07_signoff_record.rst``: the whole sign-off of r06 with ``--record``,
   which ended in SIGNOFF PASS.
+* ``r08_scan_by_leaf.rst``: the scan chains stitched again by clock leaf
+  after the tree, and what it did to hold buffers, area and power.
+* ``r09_sram_clock_feed.rst``: the banks' clock from the register tree, the
+  clock report's missing wires, and the sign-off checks of r08.

@@ -133,7 +133,8 @@ Sign-off checks of r08
 
 Each group of checks ran in a folder of its own with ``signoff run
 signoff/carmine_btb.toml -j 4 --only GROUP --out FOLDER`` on the final
-layout, its GDS and the synthesized netlist of r08. All passed:
+layout, its GDS and the synthesized netlist of r08. All passed, and the kit
+has no antenna rules:
 
 .. code-block:: text
 
@@ -145,6 +146,11 @@ layout, its GDS and the synthesized netlist of r08. All passed:
    PASS  routing      5 of 5 items passed, 1288 s
    PASS  structure    7 of 7 items passed, 97 s
    PASS  equiv        6 of 6 items passed, 140 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  crossings    6 of 6 items passed, 141 s
+   PASS  parasitics   3 of 3 items passed, 588 s
+   PASS  gatesim      20 of 20 items passed, 310 s
+   PASS  lvs          7 of 7 items passed, 194 s
 
 .. list-table::
    :header-rows: 1
@@ -186,10 +192,11 @@ its own extraction, the report gives 297.4 ps too (in a copy of the script
 run outside make), so the difference is in the extraction, not in how the
 report takes the mean.
 
-No violation was left for the ECO stage to close. Not run on r08: DRC, LVS,
-antenna, IR drop, the bench on the final netlist (gatesim), the RTL match
-(rtl), crossings, the constraint checks (sdc, constrained, exceptions) and the
-record. The record check compares a whole run with ``runs/signoff.csv``,
+No violation was left for the ECO stage to close. Not run on r08: DRC, IR
+drop, the RTL match (rtl), the constraint checks (sdc, constrained,
+exceptions), and the project checks (lock, design, bench, coverage, mutants,
+size, frozen, macros, grid, corners, rebuilt, levels, goals, faults and
+record). The record check compares a whole run with ``runs/signoff.csv``,
 which holds the r07 figures. Cell area (-7.3 %), setup slack (-4.7 %) and
 hold slack (+6.6 %) now differ from it by more than 2 %, so a whole sign-off
 of this layout must be run with ``--record`` before the base can be signed off

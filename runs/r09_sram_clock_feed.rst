@@ -151,6 +151,7 @@ has no antenna rules:
    PASS  parasitics   3 of 3 items passed, 588 s
    PASS  gatesim      20 of 20 items passed, 310 s
    PASS  lvs          7 of 7 items passed, 194 s
+   PASS  ir           2 of 2 items passed, 789 s
 
 .. list-table::
    :header-rows: 1
@@ -167,6 +168,9 @@ has no antenna rules:
    * - power on the workload (mW)
      - 63.6
      - 63.7
+   * - static IR drop, worst rail (%)
+     - 1.30
+     - 1.25
    * - placed cells, cell area (um2)
      - 68,478, 10,268
      - 59,394, 9,519
@@ -192,8 +196,8 @@ its own extraction, the report gives 297.4 ps too (in a copy of the script
 run outside make), so the difference is in the extraction, not in how the
 report takes the mean.
 
-No violation was left for the ECO stage to close. Not run on r08: DRC, IR
-drop, the RTL match (rtl), the constraint checks (sdc, constrained,
+No violation was left for the ECO stage to close. Not run on r08: DRC, the
+RTL match (rtl), the constraint checks (sdc, constrained,
 exceptions), and the project checks (lock, design, bench, coverage, mutants,
 size, frozen, macros, grid, corners, rebuilt, levels, goals, faults and
 record). The record check compares a whole run with ``runs/signoff.csv``,

@@ -152,6 +152,7 @@ has no antenna rules:
    PASS  gatesim      20 of 20 items passed, 310 s
    PASS  lvs          7 of 7 items passed, 194 s
    PASS  ir           2 of 2 items passed, 789 s
+   PASS  drc          3 of 3 items passed, 1482 s
 
 .. list-table::
    :header-rows: 1
@@ -177,6 +178,9 @@ has no antenna rules:
    * - signal wire length (um), vias
      - 701,199, 848,468
      - 701,285, 816,465
+   * - DRC violations (stock markers not judged), on 80 of 400 windows
+     - 0 (85,061)
+     - 0 (86,221)
    * - clock latency, core_clk at SS (ns)
      - 0.303
      - 0.297
@@ -196,8 +200,9 @@ its own extraction, the report gives 297.4 ps too (in a copy of the script
 run outside make), so the difference is in the extraction, not in how the
 report takes the mean.
 
-No violation was left for the ECO stage to close. Not run on r08: DRC, the
-RTL match (rtl), the constraint checks (sdc, constrained,
+No violation was left for the ECO stage to close. The DRC deck ran on 80 of
+the die's 400 windows, as in r07, so the other 320 are unchecked. Not run on
+r08: the RTL match (rtl), the constraint checks (sdc, constrained,
 exceptions), and the project checks (lock, design, bench, coverage, mutants,
 size, frozen, macros, grid, corners, rebuilt, levels, goals, faults and
 record). The record check compares a whole run with ``runs/signoff.csv``,

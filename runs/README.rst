@@ -97,7 +97,7 @@ given. Area is standard-cell area without taps and fill, with its share of the
      - 9,519 (39.9 %)
    * - r09
      - carmine_btb
-     - sign-off checks of r08, all but rtl, the constraint and project checks
+     - sign-off checks of r08, all but rtl and the project checks
      - 58.5
      - 0
      - 6.9

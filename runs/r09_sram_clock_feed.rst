@@ -153,6 +153,9 @@ has no antenna rules:
    PASS  lvs          7 of 7 items passed, 194 s
    PASS  ir           2 of 2 items passed, 789 s
    PASS  drc          3 of 3 items passed, 1482 s
+   PASS  exceptions   3 of 3 items passed, 1978 s
+   PASS  constrained  19 of 19 items passed, 1978 s
+   PASS  sdc          21 of 21 items passed, 1979 s
 
 .. list-table::
    :header-rows: 1
@@ -202,10 +205,9 @@ report takes the mean.
 
 No violation was left for the ECO stage to close. The DRC deck ran on 80 of
 the die's 400 windows, as in r07, so the other 320 are unchecked. Not run on
-r08: the RTL match (rtl), the constraint checks (sdc, constrained,
-exceptions), and the project checks (lock, design, bench, coverage, mutants,
-size, frozen, macros, grid, corners, rebuilt, levels, goals, faults and
-record). The record check compares a whole run with ``runs/signoff.csv``,
+r08: the RTL match (rtl) and the project checks (lock, design, bench,
+coverage, mutants, size, frozen, macros, grid, corners, rebuilt, levels,
+goals, faults and record). The record check compares a whole run with ``runs/signoff.csv``,
 which holds the r07 figures. Cell area (-7.3 %), setup slack (-4.7 %) and
 hold slack (+6.6 %) now differ from it by more than 2 %, so a whole sign-off
 of this layout must be run with ``--record`` before the base can be signed off

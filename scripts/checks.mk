@@ -132,7 +132,11 @@ clock-report-unrouted-bad:
 
 # Broken copies of the RTL from tests/cases, each of which its bench test must fail.
 # The final level runs them on its patched copy of the sources.
+# The script and the copies come with the final revision's patch, so the base
+# level has none and fails.
 FINAL_BUILD := $(filter $(LEVEL),$(FINAL_LEVEL))
+BROKEN_SCRIPT := $(if $(FINAL_BUILD),$(FINAL_SOURCE)/tb/run_broken.sh,tb/run_broken.sh)
 bench-broken: $(if $(FINAL_BUILD),$(BUILD)/design.mk)
-	SIMULATE="$(SIMULATE)" $(if $(FINAL_BUILD),BENCH_ROOT=$(FINAL_SOURCE) BENCH_WORK=$(BUILD)/tb_work/broken) \
-		tb/run_broken.sh
+	@test -f $(BROKEN_SCRIPT) || { echo "bench-broken: $(LEVEL) has no broken copies, $(BROKEN_SCRIPT) is missing"; exit 1; }
+	SIMULATE="$(SIMULATE)" $(if $(FINAL_BUILD),BENCH_ROOT=$(abspath $(FINAL_SOURCE)) BENCH_WORK=$(abspath $(BUILD)/tb_work/broken)) \
+		bash $(BROKEN_SCRIPT)

@@ -49,13 +49,14 @@ chain() {
 chain final "$final" copy
 copied=$?
 
-# Run the benches beside synthesis, and the base floorplan that the final layout starts from
+# Run the benches beside synthesis, with the final revision's broken copies after its
+# bench, and the base floorplan that the final layout starts from
 chain base "$base" bench &
 base_bench=$!
 if [ $copied -eq 0 ]; then
-    chain final "$final" bench &
+    chain final "$final" bench bench-broken &
 else
-    skip final-bench final-copy &
+    { skip final-bench final-copy; skip final-bench-broken final-copy; } &
 fi
 final_bench=$!
 chain base "$base" synth base-floorplan &

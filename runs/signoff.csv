@@ -30,4 +30,5 @@ carmine_btb_final,power_mw,64.3051
 carmine_btb_final,setup_slack_ns,0.086291
 carmine_btb_final,synth_cells,49199
 carmine_btb_final,timed_endpoints,48654
+carmine_btb_final,utilization_pct,42.5505
 carmine_btb_final,wire_length_um,794133

@@ -156,7 +156,7 @@ model:
 # Build a target of the final revision: make final-TARGET
 # The layout targets first bring the base floorplan up to date, from which the
 # final revision starts. Note that final-picture is the base revision's own.
-FINAL_SOURCE_TARGETS := copy synth bench clean
+FINAL_SOURCE_TARGETS := copy synth bench bench-broken clean
 final-%:
 	@case " $(FINAL_SOURCE_TARGETS) " in *" $* "*) ;; \
 		*) $(MAKE) --no-print-directory LEVEL=$(TOP) base-floorplan ;; esac

@@ -370,15 +370,16 @@ Broken copies
 ~~~~~~~~~~~~~
 
 Each test of the final revision has been seen to fail on a copy of the RTL
-with one small fault, kept as a patch in ``tests/cases``. ``make
-bench-broken`` runs ``tb/run_broken.sh``, which copies ``rtl/``, applies each
-patch, runs its test in the simulator of ``tools/README.rst`` and fails unless
-every run ends with ``BENCH FAIL``. The table gives the cycle at which each
-test stopped at commit 5c35738. A patch that no longer applies also fails it,
-so you must rebase the patches when the RTL changes under them. With
-``LEVEL=carmine_btb_final`` the target runs them on the level's patched copy
-of the sources. That form has not been run yet, because the sources of this
-checkout are the final revision's own.
+with one small fault, kept as a patch in ``tests/cases`` of the final
+revision's patch. ``make final-bench-broken`` (or ``make
+LEVEL=carmine_btb_final bench-broken``) runs ``tb/run_broken.sh`` of the
+level's patched copy of the sources, which copies its ``rtl/``, applies each
+fault patch, runs its test in the simulator of ``tools/README.rst`` and fails
+unless every run ends with ``BENCH FAIL``. The base level has no broken copies,
+and the target fails there. The table gives the cycle at which each test
+stopped, the same at commit 5c35738 of the final sources and in the continuous
+integration at commit d20ab10. A patch that no longer applies also fails the
+target, so you must rebase the patches when the RTL changes under them.
 
 ================================= ========================================= ==================== ======
 Patch                             Fault                                     Test                 Cycle

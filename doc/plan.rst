@@ -472,8 +472,10 @@ r11).
 Known weaknesses
 ----------------
 
-* The base measures 43.1 % routed (run r06), so the final revision's 8 % more
-  logic (estimate) comes to about 46.5 %, inside 48 % with little margin.
+* The routed base measures 39.9 % and the routed final revision 42.6 % (the
+  layouts of release 1.0, run r12), under the 48 % for which the outline was
+  sized. The margin came from fewer hold buffers once the scan chains were
+  stitched by clock leaf (run r08).
 * The north band, at about two thirds cells, is where the second crossbar level
   and the write-buffer forwarding compete for wire.
 * The SRAM views are typical only (0.7 V, 25 C). Every timing figure through a
@@ -487,8 +489,9 @@ Known weaknesses
   chip's bump map is known.
 * The fall of the ready and valid outputs at reset assertion is asynchronous and
   is not timed as a path.
-* The final revision has one layout (run r11) and is not signed off. No
-  testbench of its own has run on it yet.
+* Isolation is by the 4-bit context hash, so contexts with equal hashes share
+  entries (review finding DR-19), and the fetch unit must not steer with
+  ``pred_l0_*`` across a context change (DR-20), which the block can't check.
 
 Verification
 ------------

@@ -113,6 +113,24 @@ given. Area is standard-cell area without taps and fill, with its share of the
      - 0
      - 0 (router)
      - 10,811 (45.4 %)
+   * - r12
+     - carmine_btb
+     - release sign-off, SIGNOFF PASS
+     - 58.5
+     - 0
+     - 6.9
+     - 0
+     - 0
+     - 9,519 (39.9 %)
+   * - r12
+     - carmine_btb_final
+     - release sign-off, SIGNOFF PASS
+     - 86.3
+     - 0
+     - 5.9
+     - 0
+     - 0
+     - 10,141 (42.6 %)
 
 The records below explain the runs that changed the flow:
 
@@ -135,3 +153,6 @@ The records below explain the runs that changed the flow:
 * ``r11_final_first_placement.rst``: the first layout of the final revision,
   its walk crossings, the L0 select registered off the input path and the
   scan-chain ends at the walk's synchronizers.
+* ``r12_release.rst``: release 1.0, the whole sign-off of both revisions with
+  the release bars from a clean clone, the record runs before it, a second
+  draw of DRC windows and mutants, and the hand-off views.

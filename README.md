@@ -5,58 +5,100 @@ carmine-btb is the branch target buffer of an application core. It answers two
 256x128 SRAM banks, learns from the branch unit through a 16-entry write buffer
 that uses the banks' idle cycles, and predicts one request ahead from a
 32-entry L0 in flip-flops. It is one flat block in ASAP7, timed at 933 MHz
-(1.071 ns) at the slow corner (SS, 0.63 V, 100 C) with 5 % OCV. This
-repository holds the base revision, which ignores the context fields.
+(1.071 ns) at the slow corner (SS, 0.63 V, 100 C) with 5 % OCV.
 
-![Final layout of run r06](doc/layout.png)
+![Final revision, routed layout, release 1.0](doc/layout_carmine_btb_final.png)
 
 The banks stand along the south edge as four face-to-face pairs with their read
 data toward the north. The write buffer sits at the centre gap next to the
 training pins, and the lookup pipeline, crossbar, compare stage and L0 fill the
 north band under the lookup and prediction pins. The keep-out of the thermal
-sensor lies in the east half of the north band.
+sensor lies in the east half of the north band. The picture of the base
+revision is `doc/layout_carmine_btb.png`.
+
+## Revisions
+
+Both revisions have one outline, one set of pins, one bank placement, one
+keep-out and one power grid. The final revision is built from the base
+revision's floorplan database and places and routes only its standard cells.
+
+| Level | Content | Sources | Sign-off |
+|---|---|---|---|
+| `carmine_btb` | base revision, the fallback of the first stepping; the context fields are unused | `rtl/`, `model/`, `tb/`, `tests/` | `signoff/carmine_btb.toml` |
+| `carmine_btb_final` | final revision: contexts isolated by a 4-bit hash, the walker and its ring registers WALK_CONTEXT and WALK_CONTROL, STATUS revision 2 | the base sources with `eco/carmine_btb_final.patch` applied by make | `signoff/carmine_btb_final.toml` |
+
+## Release 1.0
+
+Release 1.0 is commit d20ab10. In a clean clone, `make signoff
+SIGNOFF_FLAGS=--release` built both levels to GDS from empty and ran the whole
+sign-off of each with the release bars, the own checks and the comparison of
+the two layouts (run r12, `runs/r12_release.rst`). The base revision passed.
+The final revision failed only the record check, since its utilization figure
+was missing from `runs/signoff.csv`. That figure was recorded in d20ab10, and
+the final revision's whole sign-off ran again with the release bars on the same
+build. Besides that figure, d20ab10 differs from the commit of the first run
+(36f60fc) only in the make target and CI step of the final revision's broken
+copies, which no sign-off run reads.
+
+The last lines of the two runs:
+
+    SIGNOFF PASS carmine_btb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS carmine_btb_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 ## Targets and results
 
-Layout runs are recorded in `runs/`. Sign-off figures come from the whole
-`signoff` run on the final layout of run r06 (commit 937e568, RTL as of
-5b30072); figures that rest on the SRAM's typical-only view are estimates.
+The figures come from the release run r12 unless another run is named. Figures
+that rest on the SRAM's typical-only view (timing through a bank, hold into the
+banks, SRAM power and the drop it draws) are estimates.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Setup at SS, func | slack >= 0 at 1.071 ns | +61 ps | sign-off, r06 |
-| Hold at SS, TT, FF, func | slack >= 0 | +15, +12, +6.5 ps | sign-off, r06 |
-| Hold at SS, TT, FF, shift (100 MHz) | slack >= 0 | +15, +12, +6.5 ps | sign-off, r06 |
-| Port budgets (450, 430, 590 ps; ring 4.5 ns) | as constrained | met | sign-off sdc and slack, r06 |
-| Clock slew at TT | <= 60 ps | 33.7 ps | sign-off clocks, r06 |
-| Port-register skew, core_clk | <= 53.6 ps | 22.2 ps | sign-off clocks, r06 |
-| Static IR drop per rail at SS | <= 3 % | 1.30 % VDD, 0.86 % VSS | sign-off ir, r06 (estimate) |
-| Power, sustained workload | none | 63.6 mW | sign-off power, r06 (estimate) |
-| Sustained lookups per cycle | >= 1.8 | 2.000 | bench run `test=workload` |
-| Lookup latency, conflict-free | <= 6 cycles | 5 cycles | every bench run, each request |
-| Utilization, base (final) | about 44 % (48 %) | 43.1 % routed | r06 |
-| SLVT share | <= 25 % of cells | 2.71 % | `make vt-share`, r06 |
-| Synthesized cells | planned 46,000, at most 69,000 | 46,081 | sign-off size, r06 |
-| Lines and branches covered | >= 90 % | 100 %, 100 % | sign-off coverage |
-| Mutants caught, all and control | >= 85 %, >= 70 % | 93.3 %, 90 % | sign-off mutants |
-| Router DRC, DRC, LVS | none | 0, 0, clean | sign-off, r06 |
-| Signals on M1 to M7 only | M8 and M9 power | met | sign-off routing, r06 |
+| Target | Limit | `carmine_btb` | `carmine_btb_final` | Source |
+|---|---|---|---|---|
+| Setup at SS, func | slack >= 0 at 1.071 ns | +58.5 ps | +86.3 ps | sign-off slack |
+| Setup at TT and FF, func | slack >= 0 | +207.1, +269.4 ps | +232.7, +283.3 ps | sign-off slack |
+| Hold at SS, TT, FF, func | slack >= 0 | +20.6, +11.8, +6.9 ps | +23.4, +12.5, +5.9 ps | sign-off slack |
+| Hold at SS, TT, FF, shift (100 MHz) | slack >= 0 | +20.6, +11.8, +6.9 ps | +23.4, +12.5, +5.9 ps | sign-off slack |
+| Port budgets (450, 430, 590 ps; ring 4.5 ns) | as constrained | met | met | sign-off sdc, constrained, slack |
+| Clock slew at TT | <= 60 ps | 33.6 ps | 33.8 ps | sign-off clocks |
+| Port-register skew, core_clk | <= 53.6 ps | 25.6 ps | 23.1 ps | sign-off clocks |
+| SRAM clock pins from the mean, SS | <= 53.6 ps | 23.4 ps | 6.9 ps | `make clock-report` |
+| Static IR drop per rail at SS | <= 3 % | 1.25 % VDD, 0.85 % VSS | 1.23 % VDD, 0.85 % VSS | sign-off ir (estimate) |
+| Power, sustained workload | none | 63.7 mW | 64.3 mW | sign-off power (estimate) |
+| Sustained lookups per cycle | >= 1.8 | 2.000 | 2.000, with context switches and walks | bench `workload` |
+| Lookup latency, conflict-free | <= 6 cycles | 5 cycles | 5 cycles | every bench run, each request |
+| Utilization (floorplan check) | about 44 % (base), 48 % (final) | 39.9 % | 42.6 % | `doc/integration.rst` |
+| SLVT share | <= 25 % of cells | 7.17 % | 3.99 % | `make vt-share` |
+| Synthesized cells | planned 46,000 (base), 50,000 (final); at most 69,000 | 46,081 | 49,199 | sign-off size |
+| Die area | <= 37,990 um2 | 37,986.5 um2 | 37,986.5 um2 | sign-off goals |
+| Lines and branches covered | >= 90 % | 100 %, 100 % (590 lines, 232 branches) | 100 %, 100 % (679 lines, 274 branches) | sign-off coverage |
+| Mutants caught, all and control, draw 1 | >= 85 %, >= 70 % | 93.3 %, 95 % | 93.3 %, 95 % | sign-off mutants |
+| Mutants caught, draw 2 (`--seed 2`) | >= 85 %, >= 70 % | 100 %, 100 % | 100 %, 100 % | run r12 |
+| DRC, second draw of windows (`--seed 2`) | none | 0 | 0 | run r12 |
+| Router DRC, DRC, LVS | none | 0, 0, clean | 0, 0, clean | sign-off routing, drc, lvs |
+| Signals on M1 to M7 only | M8 and M9 power | met | met | sign-off routing |
+| Frozen floorplan against the base | unchanged | | 0 of 34 items differ; sign-off frozen passes | `make compare-floorplans`, sign-off frozen |
 
 ## Status
 
-The RTL is frozen at commit 5b30072. From here on an RTL change needs a reason
-from a report, a review finding or a failing test. The outline is 245.106 x
-154.98 um (die) and 240.786 x 150.66 um (core), sized from the placed cell area
-of the first netlist at 48 % with the final revision's 8 % more logic and
-1.6:1; the base measures 43.1 % routed. `make base-floorplan` saves the outline,
-pins, banks, keep-out, taps and grid that the final revision starts from.
+Closed: both revisions at SIGNOFF PASS in the release run, with the own checks
+of `doc/checks.rst` and the floorplan comparison passing. The runs table and
+the records of each run that decided something are in `runs/`.
 
-The base revision is signed off: the whole sign-off run r07 on the final
-layout of r06 ended in SIGNOFF PASS and wrote `runs/signoff.csv`
-(`runs/r07_signoff_record.rst`). DRC ran on 80 of the die's 400 windows, and
-figures through the SRAMs rest on their typical view. The final revision
-(context isolation) is not built, so the comparison of the two placed databases
-has not been made.
+Open, and not signed off by any run:
+
+* DRC ran on 80 of the die's 400 windows in each sign-off run, and on a second
+  draw of 80 windows with `--seed 2`. Windows in neither draw were never
+  checked.
+* Two mutants of the base revision's draw 1 (the idle flag of the response unit
+  and the reset term of the east group's lane A clock gate) are argued to change
+  no output but were not proved: the equivalence tool gave no answer within its
+  budget (run r10). `make mutant-proofs` fails on them for that reason.
+* The SRAM views are typical only, so every figure through a bank is an
+  estimate, and the drop analysis assumes the bump positions of
+  `doc/integration.rst`.
+* Review finding DR-20 binds the fetch unit outside the block and is not tested
+  at the block's ports.
+* The LEF abstract blocks every layer over the whole die, the keep-out
+  included, so the integrator takes the keep-out from `doc/integration.rst`.
 
 ## Using it
 
@@ -64,12 +106,19 @@ The test command, which the continuous integration runs, is
 
     make ci
 
-It runs the sign-off command's design, bench, coverage and mutant checks,
-synthesis, the layout through global placement, equivalence of the placed
-netlist to the RTL, the early sign-off on the placed layout and the floorplan
-check (about 15 minutes). `make` builds through placement, `make gds` through
-the final layout and GDS, `make signoff` runs the whole sign-off and the own
-checks of `doc/checks.rst` (about an hour), and `make model` runs the Murphi
+It runs, for both levels side by side, the sign-off command's design, bench,
+coverage and mutant checks, synthesis, the layout through global placement,
+equivalence of the placed netlist to the RTL, the early sign-off on the placed
+layout and the floorplan check, and then compares the two placed floorplans
+(about 12 minutes on a clean clone). Each make target builds the base revision,
+and `make final-TARGET` (or `LEVEL=carmine_btb_final`) the final one. `make`
+builds through placement and `make gds` through the final layout and GDS.
+`make signoff` builds both levels and runs the whole sign-off of each side by
+side, with the own checks of `doc/checks.rst` and the comparison of the layouts
+(about 90 minutes). `SIGNOFF_FLAGS` passes flags such as `--release` to the
+sign-off runs. `make views` and `make final-views` write the hand-off views of
+`doc/integration.rst`, `make mutant-proofs` runs the equivalence proofs of the
+surviving mutants (about an hour, outside CI), and `make model` runs the Murphi
 protocol models (outside CI; it needs the Debian package `rumur`).
 
 You need the installed `signoff` command, which is the project's sign-off, the

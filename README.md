@@ -63,7 +63,7 @@ banks, SRAM power and the drop it draws) are estimates.
 | SRAM clock pins from the mean, SS | <= 53.6 ps | 23.4 ps | 6.9 ps | `make clock-report` |
 | Static IR drop per rail at SS | <= 3 % | 1.25 % VDD, 0.85 % VSS | 1.23 % VDD, 0.85 % VSS | sign-off ir (estimate) |
 | Power, sustained workload | none | 63.7 mW | 64.3 mW | sign-off power (estimate) |
-| Sustained lookups per cycle | >= 1.8 | 2.000 | 2.000, with context switches and walks | bench `workload` |
+| Sustained lookups per cycle | >= 1.8 | 2.000 | 2.000, with context switches | bench `workload` |
 | Lookup latency, conflict-free | <= 6 cycles | 5 cycles | 5 cycles | every bench run, each request |
 | Utilization (floorplan check) | about 44 % (base), 48 % (final) | 39.9 % | 42.6 % | `doc/integration.rst` |
 | SLVT share | <= 25 % of cells | 7.17 % | 3.99 % | `make vt-share` |
@@ -80,8 +80,9 @@ banks, SRAM power and the drop it draws) are estimates.
 ## Status
 
 Closed: both revisions at SIGNOFF PASS in the release run, with the own checks
-of `doc/checks.rst` and the floorplan comparison passing. The runs table and
-the records of each run that decided something are in `runs/`.
+of `doc/checks.rst` and the floorplan comparison passing, and the hand-off
+views of both levels built and checked in the release clone. The runs table
+and the records of each run that decided something are in `runs/`.
 
 Open, and not signed off by any run:
 
@@ -99,6 +100,14 @@ Open, and not signed off by any run:
   at the block's ports.
 * The LEF abstract blocks every layer over the whole die, the keep-out
   included, so the integrator takes the keep-out from `doc/integration.rst`.
+* The `scan_en` buffer tree ends with a net of 67 loads after the repairs of
+  the later stages, against the placement stage's limit of 24. Shift timing is
+  met at every corner.
+* 483 scan hops of the base revision are still short of the hold margin after
+  the tree and take hold buffers. They lie in the write buffer's twice-gated
+  clock branches (run r08).
+* The timing models were not read path by path or in a chip-level timer, and
+  the faulty-copy checks of the views ran on the base revision's views only.
 
 ## Using it
 

@@ -47,7 +47,7 @@ All runs used the repository's thread count of four for the layout stages and
    * - 5
      - d20ab10, build of step 3
      - ``make final-signoff-level SIGNOFF_FLAGS=--release``
-     - SIGNOFF PASS, 30 passed, in 3,266 s of sign-off; every figure equal to step 3's
+     - SIGNOFF PASS, 30 passed, every figure equal to step 3's; own checks 4 of 4; 3,986 s in all
    * - 6
      - 36f60fc, build of step 3
      - ``signoff run signoff/LEVEL.toml --seed 2 --only drc,mutants`` for

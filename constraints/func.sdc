@@ -23,9 +23,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM has a typical view only, so its own delays get 10 % in place of 5 %.
+# The SRAM has a typical view only, so its own delays get 10 % in place of 5 %,
+# and its setup and hold checks 10 % more: 50 ps each become 55 ps. The timer
+# applies the late check factor to the setup check and the early one to the
+# hold check, so both are 1.10.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x128]
 
 # drivers and loads
 set clocks [get_ports {core_clk ring_clk}]

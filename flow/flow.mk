@@ -1,8 +1,9 @@
 # Layout stages
 
-# Each level has its own work folder, and the final revision starts from the
+# Each level has its own work folder (PNR_WORK_LEVEL in the Makefile), and the
+# final revision and the fast speed grade start from the
 # base revision's floorplan database
-PNR_WORK ?= $(if $(filter $(LEVEL),$(FINAL_LEVEL)),build/pnr_final,build/pnr_work)
+PNR_WORK ?= $(PNR_WORK_$(LEVEL))
 PNR_NETLIST ?= $(BUILD)/synth/$(TOP).v
 PNR_SDC ?= $(FUNC_SDC)
 PNR_SHIFT_SDC ?= $(SHIFT_SDC)
@@ -38,7 +39,7 @@ floorplan: $(PNR_WORK)/1_floorplan.odb
 powergrid: $(PNR_WORK)/3_pdn.odb
 place: $(PLACE_DEF) $(PLACE_NETLIST)
 
-ifeq ($(LEVEL),$(FINAL_LEVEL))
+ifneq ($(PATCHED),)
 # Take the frozen floorplan and grid from the base floorplan database, and
 # compare the result with it item by item
 $(PNR_WORK)/1_floorplan.odb: flow/final_floorplan.tcl $(PNR_BASE)/base_floorplan.def $(PNR_SETTINGS) \
@@ -74,7 +75,7 @@ $(PNR_WORK)/4_place.odb $(PLACE_DEF) $(PLACE_NETLIST) &: flow/place.tcl $(PNR_WO
 
 # The final revision starts from this database: outline, pins, banks, keep-out,
 # taps and grid, without the base revision's logic.
-ifeq ($(LEVEL),$(FINAL_LEVEL))
+ifneq ($(PATCHED),)
 base-floorplan:
 	@echo "base-floorplan: a stage of the base revision; run it without LEVEL"
 	@exit 1

@@ -131,12 +131,12 @@ clock-report-unrouted-bad:
 	@echo "clock-report-unrouted-bad: the report failed on the unrouted SRAM clock nets, as it must"
 
 # Broken copies of the RTL from tests/cases, each of which its bench test must fail.
-# The final level runs them on its patched copy of the sources.
+# The final revision and the fast speed grade run them on their patched copies of the sources.
 # The script and the copies come with the final revision's patch, so the base
 # level has none and fails.
-FINAL_BUILD := $(filter $(LEVEL),$(FINAL_LEVEL))
-BROKEN_SCRIPT := $(if $(FINAL_BUILD),$(FINAL_SOURCE)/tb/run_broken.sh,tb/run_broken.sh)
+FINAL_BUILD := $(PATCHED)
+BROKEN_SCRIPT := $(if $(FINAL_BUILD),$(PATCHED_SOURCE)/tb/run_broken.sh,tb/run_broken.sh)
 bench-broken: $(if $(FINAL_BUILD),$(BUILD)/design.mk)
 	@test -f $(BROKEN_SCRIPT) || { echo "bench-broken: $(LEVEL) has no broken copies, $(BROKEN_SCRIPT) is missing"; exit 1; }
-	SIMULATE="$(SIMULATE)" $(if $(FINAL_BUILD),BENCH_ROOT=$(abspath $(FINAL_SOURCE)) BENCH_WORK=$(abspath $(BUILD)/tb_work/broken)) \
+	SIMULATE="$(SIMULATE)" $(if $(FINAL_BUILD),BENCH_ROOT=$(abspath $(PATCHED_SOURCE)) BENCH_WORK=$(abspath $(BUILD)/tb_work/broken)) \
 		bash $(BROKEN_SCRIPT)

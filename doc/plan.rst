@@ -340,9 +340,10 @@ Timing budgets
 
 Every core path has 1,071 ps less 30 ps of setup uncertainty, 1,041 ps, before
 the setup time of its endpoint and the 5 % late derate. The SRAM has a typical
-view only, so its own delays are derated by 10 % in place of 5 %. Port budgets
-are measured from the mean clock arrival at the port registers. The inside
-figures below are plan figures.
+view only, so its own delays are derated by 10 % in place of 5 %, and its setup
+and hold checks are raised by 10 % in both modes, from 50 ps to 55 ps at the
+bank pins. Port budgets are measured from the mean clock arrival at the port
+registers. The inside figures below are plan figures.
 
 .. list-table::
    :header-rows: 1
@@ -412,34 +413,54 @@ below its estimate. Until synthesis reports both figures, 32 is a plan figure.
 Sizes
 -----
 
+The plan columns hold the plan's estimates, and the r12 columns the figures
+measured on the routed layouts of release 1.0 (run r12). The planned area is
+the first estimate, which the base exceeded by about half (see `Floorplan`_),
+while the planned utilization is the one for which the outline was sized.
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 28 18 18 18 18
 
    * - Figure
-     - Base
-     - Final
-     - Status
-   * - Standard cells
-     - about 46,000
-     - about 50,000
-     - estimate
+     - Base, plan
+     - Base, r12
+     - Final, plan
+     - Final, r12
+   * - Standard cells, synthesized
+     - about 46,000 (estimate)
+     - 46,081
+     - about 50,000 (estimate)
+     - 49,199
+   * - Standard cells, placed and routed
+     -
+     - 59,394
+     -
+     - 63,338
    * - Standard-cell area
-     - about 7,200 um2
-     - about 7,800 um2
-     - estimate
+     - about 7,200 um2 (estimate)
+     - 9,519 um2
+     - about 7,800 um2 (estimate)
+     - 10,141 um2
    * - Utilization
-     - 44.6 %
-     - 48.3 %
-     - estimate
+     - 44.6 % (estimate)
+     - 39.9 %
+     - 48.3 % (estimate)
+     - 42.55 %
    * - L0 flip-flops at 32 entries
-     - 3,104
-     - 3,232
-     - from the entry format
+     - 3,104, from the entry format
+     - not counted
+     - 3,232, from the entry format
+     - not counted
    * - Banks
      - 8
      - 8
-     - fixed
+     - 8
+     - 8
+
+The synthesized cells are the sign-off size check's count. The placed and
+routed cells and the area leave out taps, fill and decaps, and utilization is
+that area over the 23,832 um2 of core less banks and keep-out.
 
 Final revision
 --------------
@@ -475,11 +496,14 @@ Known weaknesses
 * The routed base measures 39.9 % and the routed final revision 42.6 % (the
   layouts of release 1.0, run r12), under the 48 % for which the outline was
   sized. The margin came from fewer hold buffers once the scan chains were
-  stitched by clock leaf (run r08).
+  stitched by clock leaf (run r08), and the final revision adds about 6.5 % of
+  cell area to the base rather than 8 %.
 * The north band, at about two thirds cells, is where the second crossbar level
   and the write-buffer forwarding compete for wire.
 * The SRAM views are typical only (0.7 V, 25 C). Every timing figure through a
   bank, the hold check into the banks at FF and the SRAM power are estimates.
+  The slack figures of release 1.0 (run r12) were timed with the SRAM's setup
+  and hold checks at 50 ps, before the 10 % derate of those checks.
 * A request without a bank conflict of its own can still take seven cycles.
   When a request waits because both its blocks fall on the held block's bank,
   the request behind it, with its blocks on two other banks, is answered seven

@@ -49,7 +49,9 @@ The last lines of the two runs:
 
 The figures come from the release run r12 unless another run is named. Figures
 that rest on the SRAM's typical-only view (timing through a bank, hold into the
-banks, SRAM power and the drop it draws) are estimates.
+banks, SRAM power and the drop it draws) are estimates. The slack figures were
+timed before the SRAM's setup and hold checks were derated by 10 % (commit
+5ff768b).
 
 | Target | Limit | `carmine_btb` | `carmine_btb_final` | Source |
 |---|---|---|---|---|
@@ -65,7 +67,7 @@ banks, SRAM power and the drop it draws) are estimates.
 | Power, sustained workload | none | 63.7 mW | 64.3 mW | sign-off power (estimate) |
 | Sustained lookups per cycle | >= 1.8 | 2.000 | 2.000, with context switches | bench `workload` |
 | Lookup latency, conflict-free | <= 6 cycles | 5 cycles | 5 cycles | every bench run, each request |
-| Utilization (floorplan check) | about 44 % (base), 48 % (final) | 39.9 % | 42.6 % | `doc/integration.rst` |
+| Utilization (floorplan check) | about 44 % (base), 48 % (final) | 39.9 %, not met | 42.6 %, not met | `doc/integration.rst` |
 | SLVT share | <= 25 % of cells | 7.17 % | 3.99 % | `make vt-share` |
 | Synthesized cells | planned 46,000 (base), 50,000 (final); at most 69,000 | 46,081 | 49,199 | sign-off size |
 | Die area | <= 37,990 um2 | 37,986.5 um2 | 37,986.5 um2 | sign-off goals |
@@ -86,6 +88,14 @@ and the records of each run that decided something are in `runs/`.
 
 Open, and not signed off by any run:
 
+* Utilization is below its target in both revisions (run r12). The final
+  revision is at 42.6 % against the specification's 48 %, and the base at
+  39.9 % against about 44 %. The outline was fixed at RTL freeze from the area
+  of r06, whose layout held 13,233 hold buffers. Stitching the scan chains by
+  clock leaf in r08 brought them down to 4,487, and the final revision came in
+  at about 6.5 % more cell area than the base, against the 8 % of the plan. The
+  outline is frozen, and no logic is added to reach a size. The item is listed
+  in `tb/pending` under the key `utilization`.
 * DRC ran on 80 of the die's 400 windows in each sign-off run, and on a second
   draw of 80 windows with `--seed 2`. Windows in neither draw were never
   checked.
@@ -108,6 +118,9 @@ Open, and not signed off by any run:
   clock branches (run r08).
 * The timing models were not read path by path or in a chip-level timer, and
   the faulty-copy checks of the views ran on the base revision's views only.
+
+The project's open items for the sign-off command are listed in `tb/pending`,
+which is locked with the testbench. No `signoff/pending` is kept.
 
 ## Using it
 

@@ -155,4 +155,5 @@ The records below explain the runs that changed the flow:
   scan-chain ends at the walk's synchronizers.
 * ``r12_release.rst``: release 1.0, the whole sign-off of both revisions with
   the release bars from a clean clone, the record runs before it, a second
-  draw of DRC windows and mutants, and the hand-off views.
+  draw of DRC windows and mutants, the hand-off views, and a repeat of the
+  release from a clean clone as a new user would run it.

@@ -58,6 +58,11 @@ All runs used the repository's thread count of four for the layout stages and
      - ``make views`` and ``make final-views``
      - all 12 files of each level written, every views check passed, the two
        abstracts identical (430 pins, 13 obstruction layers), 325 s
+   * - 8
+     - clean clone of 409466d
+     - ``make signoff SIGNOFF_FLAGS=--release``
+     - SIGNOFF PASS for both levels. Own checks 4 of 4 for each level, 0 of 34
+       floorplan items differ, 82 minutes in all.
 
 Step 1 failed because the sign-off command refuses ``--record`` together with
 ``--release``:
@@ -183,6 +188,61 @@ functional SDC timed alone at SS had a worst setup slack of 52.2 ps (base) and
 timing models were written in sessions with 58.9 and 251.5 ps (base) and 84.8
 and 259.3 ps (final) of setup slack.
 
+Repeat from a clean clone
+-------------------------
+
+Step 8 repeated the release as a new user would run it. A fresh clone of
+409466d was built from an empty ``build/`` and signed off by ``make signoff
+SIGNOFF_FLAGS=--release`` alone, with the Makefile's four threads for each
+level on a host of 15 cores. It took 82 minutes of wall time. 409466d differs
+from d20ab10 in the documents, the removed picture of r06 and the make target
+of the final revision's broken copies, and a sign-off run reads none of them.
+
+Both levels ended in SIGNOFF PASS, the base with 28 checks passed and the
+final revision with 29. The lock check was not applicable in either, since
+the clone had no locked files beside it to compare with, so each level passed
+one check fewer than in steps 3 and 5. The own checks passed 4 of 4 on each
+level, and the floorplan comparison found 0 of 34 items differing. The
+figures equal those of the release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``carmine_btb``, step 3
+     - ``carmine_btb``, step 8
+     - ``carmine_btb_final``, step 5
+     - ``carmine_btb_final``, step 8
+   * - setup slack at SS, func (ps)
+     - +58.5
+     - +58.5
+     - +86.3
+     - +86.3
+   * - hold slack at FF, func (ps)
+     - +6.9
+     - +6.9
+     - +5.9
+     - +5.9
+   * - power on the workload (mW)
+     - 63.7
+     - 63.7
+     - 64.3
+     - 64.3
+   * - cell area (um2)
+     - 9,519
+     - 9,519
+     - 10,141
+     - 10,141
+   * - utilization, the final revision's goal (%)
+     -
+     -
+     - 42.55
+     - 42.55
+
+The repeat predates the derate of the SRAM's setup and hold checks (commit
+5ff768b), so its slack figures, like those of the release, were timed with
+those checks at 50 ps.
+
 Not checked
 -----------
 
@@ -195,3 +255,5 @@ Not checked
 * The two mutants of the base revision's draw 1 that the equivalence tool did
   not decide in run r10 stay unproved. The final revision's draw 1 survivors
   were not given to the equivalence tool.
+* The locked files in step 8, where the lock check was not applicable. Steps 3
+  and 5 passed it, and no locked file changed between d20ab10 and 409466d.

@@ -45,6 +45,11 @@ The last lines of the two runs:
     SIGNOFF PASS carmine_btb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS carmine_btb_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+The release run was repeated from a clean clone of 409466d, which differs from
+d20ab10 only in documents and the broken-copies target. Run as a new user
+would, `make signoff SIGNOFF_FLAGS=--release` passed both levels again with the
+same slack, power and area figures, in 82 minutes (run r12, step 8).
+
 ## Targets and results
 
 The figures come from the release run r12 unless another run is named. Figures

@@ -33,7 +33,7 @@ define pnr_run
 	echo "flow: $(notdir $(1)) took $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: floorplan powergrid base-floorplan place cts route eco gds check-floorplan-case layout-picture final-picture ir-estimate congestion
+.PHONY: floorplan powergrid base-floorplan place cts route eco gds check-floorplan-case layout-picture final-picture ir-estimate congestion paths
 
 floorplan: $(PNR_WORK)/1_floorplan.odb
 powergrid: $(PNR_WORK)/3_pdn.odb
@@ -149,3 +149,13 @@ final-picture:
 # Draw the placed layout for the README
 layout-picture: $(PLACE_DEF)
 	$(call draw_picture,$<,$(PNR_WORK)/layout.png,$(PNR_WORK)/picture,$(LEVEL) placed layout)
+
+# Sort the worst setup paths at the slow corner by unit and by kind
+# PATHS_DB names another stage's database, placed ones on estimated wires.
+PATHS_DB ?= $(PNR_WORK)/4_place.odb
+PATHS_OUT ?= $(PNR_WORK)/reports/worst_paths.csv
+paths: scripts/worst_paths.tcl
+	@mkdir -p $(dir $(PATHS_OUT))
+	@PATHS_DB=$(PATHS_DB) PATHS_SDC=$(PNR_SDC) PATHS_OUT=$(PATHS_OUT) $(ROUTER) scripts/worst_paths.tcl \
+		> $(basename $(PATHS_OUT)).log 2>&1 || { tail -n 20 $(basename $(PATHS_OUT)).log; exit 1; }
+	@grep -E '^(paths|kind):' $(basename $(PATHS_OUT)).log

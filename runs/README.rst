@@ -131,6 +131,24 @@ given. Area is standard-cell area without taps and fill, with its share of the
      - 0
      - 0
      - 10,141 (42.6 %)
+   * - r13
+     - carmine_btb
+     - r12 layout timed with the SRAM check derate
+     - 58.5
+     - 0
+     - 1.9
+     - 0
+     - 0
+     - 9,519 (39.9 %)
+   * - r13
+     - carmine_btb_final
+     - r12 layout timed with the SRAM check derate
+     - 86.3
+     - 0
+     - 1.5
+     - 0
+     - 0
+     - 10,141 (42.6 %)
 
 The records below explain the runs that changed the flow:
 
@@ -157,3 +175,5 @@ The records below explain the runs that changed the flow:
   the release bars from a clean clone, the record runs before it, a second
   draw of DRC windows and mutants, the hand-off views, and a repeat of the
   release from a clean clone as a new user would run it.
+* ``r13_sram_check_derate.rst``: the bank's setup and hold checks derated
+  like its delays, and both release layouts timed again with it.

@@ -1,18 +1,27 @@
 # Hand-off views
 
 # Levels and their layouts
-# Rules are made for both levels, and make views builds the views of LEVEL. The
-# final level's views are also compared with the base level's.
-VIEW_LEVELS := $(TOP) $(FINAL_LEVEL)
+# Rules are made for every level, and make views builds the views of LEVEL. The
+# abstract of a patched level is also compared with those of the levels before
+# it, which must be identical.
+VIEW_LEVELS := $(TOP) $(FINAL_LEVEL) $(FAST_LEVEL)
+VIEW_COMPARED_$(FINAL_LEVEL) := $(TOP)
+VIEW_COMPARED_$(FAST_LEVEL) := $(TOP) $(FINAL_LEVEL)
 VIEW_DESIGN := $(TOP)
 VIEW_SPEF_CORNERS := SS TT FF
 VIEW_MODEL_CORNERS := SS FF
 VIEW_MODES := func shift
 
-# Constraints of each level: the final revision's are the base's joined with its
-# own, as the final level's make writes them under build/
-VIEW_SDC_$(TOP) := constraints
-VIEW_SDC_$(FINAL_LEVEL) := build/$(FINAL_LEVEL)/constraints
+# Constraints of each level and mode
+# The final revision's are the base's joined with its own, as the final level's
+# make writes them under build/. The fast speed grade has a file of its own for
+# each mode at its period.
+VIEW_SDC_func_$(TOP) := constraints/func.sdc
+VIEW_SDC_shift_$(TOP) := constraints/shift.sdc
+VIEW_SDC_func_$(FINAL_LEVEL) := build/$(FINAL_LEVEL)/constraints/func.sdc
+VIEW_SDC_shift_$(FINAL_LEVEL) := build/$(FINAL_LEVEL)/constraints/shift.sdc
+VIEW_SDC_func_$(FAST_LEVEL) := constraints/func_fast.sdc
+VIEW_SDC_shift_$(FAST_LEVEL) := constraints/shift_fast.sdc
 STA ?= sta
 
 VIEW_PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -24,15 +33,15 @@ VIEW_LIBERTY_FF := $(wildcard $(VIEW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_LVT_FF_nld
 
 .PHONY: views views-case views-compare $(addprefix views-,$(VIEW_LEVELS))
 
-views: views-$(LEVEL) $(if $(filter $(LEVEL),$(FINAL_LEVEL)),views-compare)
+views: views-$(LEVEL) $(if $(VIEW_COMPARED_$(LEVEL)),views-compare)
 
 # Run one view script in the router: $(call view_run,LEVEL,LOG,SCRIPT,VARIABLES)
 define view_run
 	@test -n "$(ROUTER)" || { echo "views.mk: ROUTER names no router"; exit 1; }
 	@mkdir -p build/$(1)/views/logs build/$(1)/views/work
 	@echo "views: $(1) $(notdir $(3)) started, log in $(2)"; start=$$(date +%s); \
-	FLOW_HOME=$(FLOW_HOME) PNR_WORK=build/$(1)/views/work PNR_SDC=$(VIEW_SDC_$(1))/func.sdc \
-		PNR_SHIFT_SDC=$(VIEW_SDC_$(1))/shift.sdc VIEW_DIR=build/$(1)/views \
+	FLOW_HOME=$(FLOW_HOME) PNR_WORK=build/$(1)/views/work PNR_SDC=$(VIEW_SDC_func_$(1)) \
+		PNR_SHIFT_SDC=$(VIEW_SDC_shift_$(1)) VIEW_DIR=build/$(1)/views \
 		VIEW_LAYOUT=build/$(1)/final/$(VIEW_DESIGN).odb $(4) \
 		$(ROUTER) -log $(2) $(3) > /dev/null \
 		|| { tail -n 20 $(2); echo "views: $(1) $(notdir $(3)) failed"; exit 1; }; \
@@ -83,7 +92,7 @@ $$(foreach corner,$(VIEW_SPEF_CORNERS),$$(VIEW_DIR_$(1))/$(VIEW_DESIGN)_$$(corne
 	$$(call view_run,$(1),$$(VIEW_DIR_$(1))/logs/parasitics.log,$$<,VIEW_CORNERS="$(VIEW_SPEF_CORNERS)")
 
 $$(foreach mode,$(VIEW_MODES),$$(VIEW_DIR_$(1))/$(VIEW_DESIGN)_$$(mode).sdc) &: flow/views/constraints.tcl \
-		$$(VIEW_DIR_$(1))/$(VIEW_DESIGN)_SS.spef $$(VIEW_SDC_$(1))/func.sdc $$(VIEW_SDC_$(1))/shift.sdc flow/load.tcl
+		$$(VIEW_DIR_$(1))/$(VIEW_DESIGN)_SS.spef $(VIEW_SDC_func_$(1)) $(VIEW_SDC_shift_$(1)) flow/load.tcl
 	$$(call view_run,$(1),$$(VIEW_DIR_$(1))/logs/constraints.log,$$<,VIEW_SPEF=$$(VIEW_DIR_$(1))/$(VIEW_DESIGN)_SS.spef)
 
 # The functional mode at SS is also timed on the extracted wires. The shift
@@ -102,7 +111,7 @@ $$(VIEW_DIR_$(1))/constraints.checked: $$(foreach mode,$(VIEW_MODES),$$(VIEW_DIR
 	@touch $$@
 
 # The timing models read the functional constraints without their drivers
-$$(VIEW_DIR_$(1))/work/func_undriven.sdc: $$(VIEW_SDC_$(1))/func.sdc
+$$(VIEW_DIR_$(1))/work/func_undriven.sdc: $(VIEW_SDC_func_$(1))
 	@mkdir -p $$(@D)
 	sed '/^[[:space:]]*set_driving_cell/d' $$< > $$@
 	@! grep -n set_driving_cell $$@ || { echo "views: $$@ still sets a driving cell"; exit 1; }
@@ -115,23 +124,27 @@ endef
 
 $(foreach level,$(VIEW_LEVELS),$(eval $(call view_rules,$(level))))
 
-# Outline, pins and obstructions must agree between the revisions
-VIEW_FIRST := $(TOP)
-views-compare: $(foreach level,$(VIEW_LEVELS),build/$(level)/views/$(VIEW_DESIGN).lef)
-	$(PYTHON) scripts/compare_abstracts.py $^
+# Outline, pins and obstructions must agree with each level before this one
+view_lef = build/$(1)/views/$(VIEW_DESIGN).lef
+views-compare: $(call view_lef,$(LEVEL)) $(foreach level,$(VIEW_COMPARED_$(LEVEL)),$(call view_lef,$(level)))
+	@test -n "$(VIEW_COMPARED_$(LEVEL))" || { echo "views-compare: $(LEVEL) is compared with no other level"; exit 1; }
+	@for level in $(VIEW_COMPARED_$(LEVEL)); do \
+		$(PYTHON) scripts/compare_abstracts.py build/$$level/views/$(VIEW_DESIGN).lef $< || exit 1; \
+	done
 
 # Show that each view check fails on a faulty copy of the first level's views
-CASE_VIEWS := build/$(VIEW_FIRST)/views
+CASE_LEVEL := $(TOP)
+CASE_VIEWS := build/$(CASE_LEVEL)/views
 CASE_VIEW_DIR := $(CASE_VIEWS)/cases
 # Each entry is a faulty copy and the check that must fail on it, with @ for a space.
 ABSTRACT_FAULTS := pin_layer:signal@pins pin_shifted:signal@pins supply_layer:supply@pin@VDD \
 	keepout_open:keep-out bank_open:banks outline:outline
-views-case: views-$(VIEW_FIRST)
+views-case: views-$(CASE_LEVEL)
 	@rm -rf $(CASE_VIEW_DIR) && mkdir -p $(CASE_VIEW_DIR)
 	@$(PYTHON) tests/cases/abstract_faults.py $(CASE_VIEWS)/$(VIEW_DESIGN).lef $(CASE_VIEW_DIR)
 	@for fault in $(ABSTRACT_FAULTS); do \
 		fault=$$(echo $$fault | tr @ ' '); name=$${fault%%:*}; check=$${fault#*:}; \
-		if $(PYTHON) scripts/check_abstract.py $(CASE_VIEW_DIR)/$$name.lef build/$(VIEW_FIRST)/final/$(VIEW_DESIGN).def \
+		if $(PYTHON) scripts/check_abstract.py $(CASE_VIEW_DIR)/$$name.lef build/$(CASE_LEVEL)/final/$(VIEW_DESIGN).def \
 				$(VIEW_PLATFORM)/lef/$(VIEW_SRAM).lef $(VIEW_SRAM) > $(CASE_VIEW_DIR)/$$name.log 2>&1; then \
 			cat $(CASE_VIEW_DIR)/$$name.log; echo "views-case: the abstract check passed $$name.lef"; exit 1; \
 		fi; \

@@ -132,8 +132,8 @@ views-compare: $(call view_lef,$(LEVEL)) $(foreach level,$(VIEW_COMPARED_$(LEVEL
 		$(PYTHON) scripts/compare_abstracts.py build/$$level/views/$(VIEW_DESIGN).lef $< || exit 1; \
 	done
 
-# Show that each view check fails on a faulty copy of the first level's views
-CASE_LEVEL := $(TOP)
+# Show that each view check fails on a faulty copy of the views of LEVEL
+CASE_LEVEL := $(LEVEL)
 CASE_VIEWS := build/$(CASE_LEVEL)/views
 CASE_VIEW_DIR := $(CASE_VIEWS)/cases
 # Each entry is a faulty copy and the check that must fail on it, with @ for a space.

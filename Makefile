@@ -245,9 +245,9 @@ compare-floorplans-case:
 		{ echo "compare-floorplans-case: the comparison did not fail on bank 3 alone"; exit 1; }
 	@echo "compare-floorplans-case: the comparison failed on the moved bank, as it must"
 
-# Every check of a landing, for both revisions side by side
+# Every check of a landing, for the three levels side by side
 ci:
-	@MAKE="$(MAKE)" BASE_LEVEL=$(TOP) FINAL_LEVEL=$(FINAL_LEVEL) bash scripts/ci.sh
+	@MAKE="$(MAKE)" BASE_LEVEL=$(TOP) FINAL_LEVEL=$(FINAL_LEVEL) FAST_LEVEL=$(FAST_LEVEL) bash scripts/ci.sh
 
 # Whole sign-off of the levels in SIGNOFF_LEVELS (all three by default) side
 # by side, on the streamed layouts after the ECO, each with its own checks,

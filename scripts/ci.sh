@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
-# Landing checks of both revisions
+# Landing checks of every level
 set -u
 
 make_command=${MAKE:-make}
 base=${BASE_LEVEL:-carmine_btb}
 final=${FINAL_LEVEL:-carmine_btb_final}
+fast=${FAST_LEVEL:-carmine_btb_fast}
 log_dir=build/ci
 rm -rf "$log_dir"
 mkdir -p "$log_dir"
@@ -31,77 +32,102 @@ skip() {
 }
 
 # Run steps of one level in order, and count the rest as not run after a failure
-# chain PREFIX LEVEL TARGET...
+# chain PREFIX LEVEL TARGET... leaves the failed step's name in chain_failed.
 chain() {
-    local prefix=$1 level=$2 failed=""
+    local prefix=$1 level=$2
     shift 2
+    chain_failed=""
     for target in "$@"; do
-        if [ -n "$failed" ]; then
-            skip "$prefix-$target" "$failed"
+        if [ -n "$chain_failed" ]; then
+            skip "$prefix-$target" "$chain_failed"
         elif ! step "$prefix-$target" "$level" "$target"; then
-            failed="$prefix-$target"
+            chain_failed="$prefix-$target"
         fi
     done
-    [ -z "$failed" ]
+    [ -z "$chain_failed" ]
 }
 
-# Copy and patch the final sources once, before the final level's steps start side by side
+# Run the checks of a placed layout, each whether or not the one before passed
+# placed_checks PREFIX LEVEL
+placed_checks() {
+    local prefix=$1 level=$2 status=0
+    for target in equivalence early check-floorplan; do
+        step "$prefix-$target" "$level" "$target" || status=1
+    done
+    return $status
+}
+
+# Lane of one level: layout, the checks on it, then the bench
+# lane PREFIX LEVEL READY BENCH_TARGETS...
+# READY is the marker file that the base lane writes once the base floorplan is
+# built, or empty in the base lane itself. The bench runs whatever became of the
+# layout, since it reads only the sources.
+lane() {
+    local prefix=$1 level=$2 ready=$3 cause="" status=0
+    shift 3
+    if [ -z "$ready" ]; then
+        chain "$prefix" "$level" synth base-floorplan || cause=$chain_failed
+        if [ -z "$cause" ]; then touch "$log_dir/base-floorplan.ready"; fi
+        touch "$log_dir/base-floorplan.done"
+    else
+        chain "$prefix" "$level" synth || cause=$chain_failed
+        while [ ! -f "$log_dir/base-floorplan.done" ]; do sleep 5; done
+        if [ -z "$cause" ] && [ ! -f "$ready" ]; then cause="the base floorplan"; fi
+    fi
+    if [ -z "$cause" ] && ! step "$prefix-place" "$level" place; then
+        cause="$prefix-place"
+    elif [ -n "$cause" ]; then
+        skip "$prefix-place" "$cause"
+    fi
+    if [ -z "$cause" ]; then
+        placed_checks "$prefix" "$level" || status=1
+    else
+        for target in equivalence early check-floorplan; do skip "$prefix-$target" "$cause"; done
+        status=1
+    fi
+    chain "$prefix" "$level" "$@" || status=1
+    return $status
+}
+
+# Copy and patch the sources of the final revision and the fast speed grade
+# once, before their lanes start side by side
 chain final "$final" copy
-copied=$?
+final_copied=$?
+chain fast "$fast" copy
+fast_copied=$?
 
-# Run the benches beside synthesis, with the final revision's broken copies after its
-# bench, and the base floorplan that the final layout starts from
-chain base "$base" bench &
-base_bench=$!
-if [ $copied -eq 0 ]; then
-    chain final "$final" bench bench-broken &
+# Run the three levels side by side, one lane each. The final revision and the
+# fast speed grade place on the base floorplan, which the base lane writes first.
+ready="$log_dir/base-floorplan.ready"
+lane base "$base" "" bench &
+base_lane=$!
+if [ $final_copied -eq 0 ]; then
+    lane final "$final" "$ready" bench bench-broken &
 else
-    { skip final-bench final-copy; skip final-bench-broken final-copy; } &
+    for target in synth place equivalence early check-floorplan bench bench-broken; do
+        skip "final-$target" final-copy
+    done &
 fi
-final_bench=$!
-chain base "$base" synth base-floorplan &
-base_front=$!
-if [ $copied -eq 0 ]; then
-    chain final "$final" synth &
+final_lane=$!
+if [ $fast_copied -eq 0 ]; then
+    lane fast "$fast" "$ready" bench &
 else
-    skip final-synth final-copy &
+    for target in synth place equivalence early check-floorplan bench; do skip "fast-$target" fast-copy; done &
 fi
-final_front=$!
-wait $base_front
-base_ready=$?
-wait $final_front
-final_ready=$?
+fast_lane=$!
+wait $base_lane $final_lane $fast_lane
 
-# Place both levels side by side, each with equivalence, early sign-off and floorplan check
-layout_steps="place equivalence early check-floorplan"
-if [ $base_ready -eq 0 ]; then
-    chain base "$base" $layout_steps &
-else
-    for target in $layout_steps; do skip "base-$target" "base synthesis or floorplan"; done &
-fi
-base_layout=$!
-if [ $base_ready -eq 0 ] && [ $final_ready -eq 0 ]; then
-    chain final "$final" $layout_steps &
-else
-    for target in $layout_steps; do skip "final-$target" "synthesis or the base floorplan"; done &
-fi
-final_layout=$!
-wait $base_layout
-base_placed=$?
-wait $final_layout
-final_placed=$?
-wait $base_bench $final_bench
-
-# Report the utilization of both placed layouts side by side
-for name in base final; do
+# Report the utilization of the placed layouts side by side
+for name in base final fast; do
     if [ -f "$log_dir/$name-check-floorplan.log" ]; then
         line=$(grep -m 1 'check_floorplan: [A-Z]* utilization' "$log_dir/$name-check-floorplan.log")
         echo "ci: $name ${line#check_floorplan: }"
     fi
 done
 
-# Compare the frozen floorplan of the two placed layouts, and show the comparison failing
-if grep -q '^ci: base-place passed' "$log_dir/results" && grep -q '^ci: final-place passed' "$log_dir/results"; then
+# Compare the frozen floorplan of the placed layouts, and show the comparison failing
+placed=$(grep -c '^ci: \(base\|final\|fast\)-place passed' "$log_dir/results")
+if [ "$placed" -eq 3 ]; then
     step compare-floorplans "$base" compare-floorplans
     step compare-floorplans-case "$base" compare-floorplans-case
 else

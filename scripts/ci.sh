@@ -57,14 +57,16 @@ placed_checks() {
     return $status
 }
 
-# Lane of one level: layout, the checks on it, then the bench
+# Lane of one level: the bench beside the layout and the checks on it
 # lane PREFIX LEVEL READY BENCH_TARGETS...
 # READY is the marker file that the base lane writes once the base floorplan is
-# built, or empty in the base lane itself. The bench runs whatever became of the
-# layout, since it reads only the sources.
+# built, or empty in the base lane itself. The bench reads only the sources, so
+# it starts at once and runs whatever becomes of the layout.
 lane() {
-    local prefix=$1 level=$2 ready=$3 cause="" status=0
+    local prefix=$1 level=$2 ready=$3 cause="" status=0 bench
     shift 3
+    chain "$prefix" "$level" "$@" &
+    bench=$!
     if [ -z "$ready" ]; then
         chain "$prefix" "$level" synth base-floorplan || cause=$chain_failed
         if [ -z "$cause" ]; then touch "$log_dir/base-floorplan.ready"; fi
@@ -85,7 +87,7 @@ lane() {
         for target in equivalence early check-floorplan; do skip "$prefix-$target" "$cause"; done
         status=1
     fi
-    chain "$prefix" "$level" "$@" || status=1
+    wait $bench || status=1
     return $status
 }
 

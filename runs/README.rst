@@ -149,6 +149,15 @@ given. Area is standard-cell area without taps and fill, with its share of the
      - 0
      - 0
      - 10,141 (42.6 %)
+   * - r14
+     - carmine_btb_fast
+     - ECO and GDS
+     - 9.5
+     - 0
+     - 7.7
+     - 0
+     - 0 (router)
+     - 10,446 (43.8 %)
 
 The records below explain the runs that changed the flow:
 
@@ -177,3 +186,6 @@ The records below explain the runs that changed the flow:
   release from a clean clone as a new user would run it.
 * ``r13_sram_check_derate.rst``: the bank's setup and hold checks derated
   like its delays, and both release layouts timed again with it.
+* ``r14_fast_first_layout.rst``: the first layout of the fast speed grade from
+  the final revision's RTL, its worst paths by unit and kind after placement,
+  the closure plan drawn from them and the routed result.

@@ -13,7 +13,9 @@ the chip, closed at 933 MHz (1.071 ns) at the SS corner (0.63 V, 100 C) with
 
 Two revisions are built from one floorplan. The base revision leaves the context
 pins unused and is the fallback for the first stepping. The final revision adds
-per-context isolation on the frozen base floorplan.
+per-context isolation on the frozen base floorplan. A fast speed grade of the
+final revision runs at 1066.7 MHz on the same floorplan (see `Fast speed
+grade`_).
 
 What can be seen at the ports and in the ring registers, cycle by cycle, is
 given in the interface specification (``doc/interface.rst``). This plan refers
@@ -489,6 +491,64 @@ lookup still shows its entry as it stood in the lookup cycle. This takes the
 select of the 54 field bits among all entries off the input path, which missed
 the period after placement in the first layout of the final revision (run
 r11).
+
+Fast speed grade
+----------------
+
+The fast speed grade (level ``carmine_btb_fast``) is the final revision with
+``core_clk`` at 1066.7 MHz, one eighth of the 8,533 MT/s data rate of the
+memory controller, timed at 0.9375 ns. Its function, pins, floorplan and grid
+are the final revision's, and only the standard cells are placed and routed
+again from the base database. Its RTL is the final revision's patched once
+more by a patch of its own, which may restructure logic, move it across a
+register inside a unit or duplicate registers where a path calls for it. The
+fetch unit's budgets keep their share of the period. The branch unit keeps,
+on top of that, the 140 ps of its wire across the core, which does not scale.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 46
+
+   * - Path
+     - Outside (ps)
+     - Inside (ps)
+     - Derivation
+   * - ``lookup_*`` to the queue, hash and L0 registers
+     - 394
+     - about 452
+     - 937.5 - 394 - 30 = 513.5, less setup and derate
+   * - Issue, queue and holding register to the bank pins
+     -
+     - 852.5 in all
+     - 937.5 - 30 - 55, of which clock to output, wire and derate as at
+       1.071 ns
+   * - SRAM read to group register
+     -
+     - about 668 after the access
+     - 937.5 - 30 - 240
+   * - Registers to ``pred_*`` and ``lookup_ready``
+     - 377
+     - about 530
+     - 937.5 - 377 - 30
+   * - ``train_*`` in and ``train_ready`` out
+     - 534
+     - about 373
+     - 937.5 - 534 - 30; 534 = 394 + 140
+   * - ``ring_*`` in and out, scan shift
+     - 4,500
+     - unchanged
+     - the ring and shift clocks do not change
+
+The crossing, reset and chain-end bounds are one core period, 937.5 ps. The
+grade has the same 48 % utilization limit as the revisions, so its headroom is
+5.4 points above the final revision's 42.6 %, about 1,300 um2 or 13 % of the
+final revision's cell area, and the floorplan check holds it there. Power
+rises with the clock by about 14 % for the logic and the banks alike (4.0 mW
+for each bank), and the drop with it, against the same 3 % for each rail.
+
+Its first layout (run r14) used the final revision's RTL unchanged. It placed
+at -4.0 ps in the write buffer's read pick, and the tree stage's repair closed
+it, so the grade's patch changes only the clock of its design list.
 
 Known weaknesses
 ----------------

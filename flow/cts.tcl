@@ -106,12 +106,48 @@ puts [format "cts: after the tree, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 write_db $work_dir/5_1_tree.odb
 
+# Trace the scan_en tree from its port through its buffers
+proc scan_enable_tree {} {
+    set nets [list [[$::block findBTerm scan_en] getNet]]
+    set buffers {}
+    set widest 0
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        set net [lindex $nets $index]
+        set widest [expr {max($widest, [llength [$net getITerms]] - ($index ? 1 : 0))}]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^(BUFx|INVx|HB\d+x|CKINVDCx)} [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return [list $buffers [lrange $nets 1 end] $widest]
+}
+
+# Keep the scan_en tree of placement through the repairs
+# Setup repair takes out buffers that carry no timed path, and both modes hold
+# scan_en constant, so it joined the leaves of the tree into nets of up to 67
+# loads. The tree's buffers and the nets they drive are marked dont_touch, and
+# the mark stays in the database for the routing and ECO repairs.
+lassign [scan_enable_tree] buffers nets widest
+set_dont_touch [get_cells [lmap inst $buffers {$inst getName}]]
+set_dont_touch [get_nets [lmap net $nets {$net getName}]]
+puts "cts: scan_en tree of [llength $buffers] buffers kept from the repairs, widest net $widest loads"
+
 # Repair setup, then hold at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
+
+# Check the scan_en tree against the placement limit
+lassign [scan_enable_tree] buffers nets widest
+puts "cts: scan_en tree after the repairs, [llength $buffers] buffers, widest net $widest loads (limit $scan_enable_fanout)"
+if {$widest > $scan_enable_fanout} {
+    error "a net of the scan_en tree drives $widest loads after the repairs, over the limit of $scan_enable_fanout"
+}
 
 # Report timing, skew and clock slew at each corner
 estimate_parasitics -placement

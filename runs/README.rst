@@ -131,6 +131,24 @@ given. Area is standard-cell area without taps and fill, with its share of the
      - 0
      - 0
      - 10,141 (42.6 %)
+   * - r15
+     - carmine_btb
+     - ECO and GDS, ``scan_en`` tree kept through the repairs
+     - 56.1
+     - 0
+     - 8.1 (also in shift mode)
+     - 0
+     - 0 (router)
+     - 9,626 (40.4 %)
+   * - r15
+     - carmine_btb_final
+     - ECO and GDS, ``scan_en`` tree kept through the repairs
+     - 65.4
+     - 0
+     - 7.6 (also in shift mode)
+     - 0
+     - 0 (router)
+     - 10,164 (42.7 %)
 
 The records below explain the runs that changed the flow:
 
@@ -156,3 +174,6 @@ The records below explain the runs that changed the flow:
 * ``r12_release.rst``: release 1.0, the whole sign-off of both revisions with
   the release bars from a clean clone, the record runs before it, a second
   draw of DRC windows and mutants, and the hand-off views.
+* ``r15_scan_enable_tree.rst``: the ``scan_en`` tree that the tree stage's
+  setup repair took apart, and the dont_touch mark that keeps it in both
+  revisions.

@@ -158,6 +158,24 @@ given. Area is standard-cell area without taps and fill, with its share of the
      - 0
      - 0 (router)
      - 10,446 (43.8 %)
+   * - r15
+     - carmine_btb
+     - ECO and GDS, ``scan_en`` tree kept through the repairs
+     - 56.1
+     - 0
+     - 8.1 (also in shift mode)
+     - 0
+     - 0 (router)
+     - 9,626 (40.4 %)
+   * - r15
+     - carmine_btb_final
+     - ECO and GDS, ``scan_en`` tree kept through the repairs
+     - 65.4
+     - 0
+     - 7.6 (also in shift mode)
+     - 0
+     - 0 (router)
+     - 10,164 (42.7 %)
 
 The records below explain the runs that changed the flow:
 
@@ -189,3 +207,6 @@ The records below explain the runs that changed the flow:
 * ``r14_fast_first_layout.rst``: the first layout of the fast speed grade from
   the final revision's RTL, its worst paths by unit and kind after placement,
   the closure plan drawn from them and the routed result.
+* ``r15_scan_enable_tree.rst``: the ``scan_en`` tree that the tree stage's
+  setup repair took apart, and the dont_touch mark that keeps it in both
+  revisions.

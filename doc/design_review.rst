@@ -11,7 +11,10 @@ specification were then fixed. DR-1 to DR-15 come from those reads.
 DR-16 to DR-18 were found later by reading the fixed plan against the final
 revision and the L0 write. DR-19 to DR-29 come from one more independent read
 of the final revision's specification, made after it was written in full, in
-the same way as the first reads. A test or run written in the last column is what
+the same way as the first reads. DR-F1 to DR-F5 come from a read of the fast
+speed grade's plan against the requirements, the limits and the released
+constraints and runs, which looked for failures against the budgets, at the
+limits and at mode changes. A test or run written in the last column is what
 must show the fix. Where that test is not written yet, the row says so.
 
 .. list-table::
@@ -286,6 +289,53 @@ must show the fix. Where that test is not written yet, the row says so.
      - Not changed. The specification states it, and isolation covers what is
        seen, not capacity.
      - documented, not tested
+   * - DR-F1
+     - serious
+     - The SRAM's 10 % derate was set on its delays only, so its setup and hold
+       checks of 50 ps each were timed underated. At 0.9375 ns the bank issue
+       path was held to 857.5 ps where 852.5 ps are meant, and hold into the
+       1,104 bank pins to 58 ps where 63 ps are meant.
+     - The setup and hold checks of the SRAM are derated by 10 % too (early and
+       late, since the timer applies the late factor to setup and the early
+       one to hold), in the constraints of every level.
+     - run r13 (both release layouts timed again: hold at the bank pins +1.9
+       and +1.5 ps at FF, setup +145.2 and +175.6 ps at SS); run r16 (fast
+       grade: +92.1 ps setup at SS and +15.9 ps hold at FF on the bank pins)
+   * - DR-F2
+     - minor
+     - Fourteen ``set_max_delay`` bounds are written as 1,071 ps. Read
+       unchanged by the fast grade, the walk and configuration crossings would
+       keep a bound longer than its period.
+     - The fast grade has constraints of its own, with every crossing, reset
+       and chain-end bound at 937.5 ps, and its limits hold every bound to one
+       period.
+     - sign-off sdc check of the fast grade, run r16 (``max_delays_ns`` 0.9375)
+   * - DR-F3
+     - minor
+     - The plan offered 57 % of the placeable area as free for upsizing, where
+       the specification's 48 % leaves 5.4 points above the final revision's
+       42.6 %, about 1,300 um2.
+     - The plan states the real headroom, and the floorplan check holds the
+       fast grade to 48 %.
+     - floorplan check of the fast grade, run r14 (43.8 %)
+   * - DR-F4
+     - minor
+     - Scaling the branch unit's 590 ps with the clock (517 ps) also shrinks the
+       140 ps of wire across the core, which does not scale, and hands up to
+       17 ps to the chip.
+     - ``train_*`` in and out get 394 + 140 = 534 ps.
+     - sign-off sdc and slack checks of the fast grade, run r16 (``train_ready``
+       +147.1 ps at SS)
+   * - DR-F5
+     - minor
+     - The locked bench runner passes the 933 MHz period, so ``make bench`` runs
+       the fast RTL at a core-to-ring ratio of 9.33 to 1, not 10.67 to 1.
+     - No change to the runner. The sign-off bench runs at the period of the
+       level's design list, and the ring crossings are handshakes that do not
+       depend on the ratio, so the fast grade's bench figures come from
+       sign-off.
+     - sign-off bench of the fast grade, run r16 (16 of 16 items, 1.99 lookups
+       per cycle; the power check's workload ran ``core_clk`` at 0.938 ns)
 
 The reads also worked the following cases through and found them sound:
 

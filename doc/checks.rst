@@ -36,9 +36,10 @@ limit, but not the SRAM pins. The project runs these scripts from
      - ``make compare-floorplans-case``
 
 Each failing-case target passes only when its check fails on the bad input,
-and on the expected item. Outputs go to ``build/checks/``, and to
+and on the expected item. Outputs go to ``build/checks/``, to
 ``build/checks-final/`` for the final revision, whose checks you run with
-``LEVEL=carmine_btb_final`` or as ``make final-own-checks``.
+``LEVEL=carmine_btb_final`` or as ``make final-own-checks``, and to
+``build/checks-fast/`` for the fast speed grade (``make fast-own-checks``).
 
 The checks read the final layout (``build/carmine_btb/final/``) once it
 exists, and the placed layout (``build/pnr_work/4_place.*``) until then. You
@@ -419,10 +420,12 @@ non-zero when any item differs:
    * - grid
      - the special wires of each layer, and the vias of each cut layer
 
-``make compare-floorplans`` compares the placed layouts
-(``build/pnr_work/4_place.def`` and ``build/pnr_final/4_place.def``), and the
-final layouts of ``build/carmine_btb/final/`` and
-``build/carmine_btb_final/final/`` when both exist. The stage that builds the
+``make compare-floorplans`` compares the base revision's placed layout
+(``build/pnr_work/4_place.def``) with those of the final revision
+(``build/pnr_final/4_place.def``) and the fast speed grade
+(``build/pnr_fast/4_place.def``), and the final layouts under
+``build/LEVEL/final/`` when both exist. ``COMPARED_LEVELS`` narrows it to one
+of the two. The stage that builds the
 final revision's floorplan runs the same script against the base floorplan
 database. ``make compare-floorplans-case`` moves bank 3 of the final placed
 layout east by one site (``tests/cases/moved_bank.tcl``) and passes only when

@@ -106,25 +106,6 @@ puts [format "cts: after the tree, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 write_db $work_dir/5_1_tree.odb
 
-# Trace the scan_en tree from its port through its buffers
-proc scan_enable_tree {} {
-    set nets [list [[$::block findBTerm scan_en] getNet]]
-    set buffers {}
-    set widest 0
-    for {set index 0} {$index < [llength $nets]} {incr index} {
-        set net [lindex $nets $index]
-        set widest [expr {max($widest, [llength [$net getITerms]] - ($index ? 1 : 0))}]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [regexp {^(BUFx|INVx|HB\d+x|CKINVDCx)} [[$inst getMaster] getName]]} {
-                lappend buffers $inst
-                lappend nets [[$inst findITerm Y] getNet]
-            }
-        }
-    }
-    return [list $buffers [lrange $nets 1 end] $widest]
-}
-
 # Keep the scan_en tree of placement through the repairs
 # Setup repair takes out buffers that carry no timed path, and both modes hold
 # scan_en constant, so it joined the leaves of the tree into nets of up to 67

@@ -56,6 +56,75 @@ report_corners "routed layout"
 set before [net_pins]
 remove_fillers
 global_route -start_incremental
+
+# Time the scan_en tree with its case analysis lifted or set again
+# Both modes hold scan_en constant, so the timer propagates no slew along the
+# tree and the repairs never see it, while sign-off checks the slew of every
+# pin.
+proc scan_enable_case {held} {
+    foreach {mode value} {func 0 shift 1} {
+        set_mode $mode
+        if {$held} {
+            set_case_analysis $value [get_ports scan_en]
+        } else {
+            unset_case_analysis [get_ports scan_en]
+        }
+    }
+    set_mode func
+}
+
+proc net_slew {net} {
+    set slew 0.0
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    return $slew
+}
+
+proc scan_enable_worst_slew {} {
+    set worst 0.0
+    foreach net [lindex [scan_enable_tree] 1] {
+        set worst [expr {max($worst, [net_slew $net])}]
+    }
+    return $worst
+}
+
+# Upsize the scan_en tree's buffers until the tree's slew meets the target
+set scan_enable_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12}
+set scan_enable_target [expr {$scan_enable_slew_share * $scan_enable_slew_limit}]
+scan_enable_case 0
+set upsized 0
+for {set round 1} {$round <= 4} {incr round} {
+    set changed 0
+    foreach inst [lindex [scan_enable_tree] 0] {
+        set slew [net_slew [[$inst findITerm Y] getNet]]
+        if {$slew <= $scan_enable_target} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUFx\d+f?)_(ASAP7_75t_\w+)$} $master -> size flavour]} {
+            puts "eco: scan_en tree cell [$inst getName] ($master) has $slew ps of slew and is no buffer to upsize"
+            continue
+        }
+        set next [lindex $scan_enable_sizes [expr {[lsearch $scan_enable_sizes $size] + 1}]]
+        if {$next eq ""} {
+            puts "eco: scan_en tree buffer [$inst getName] is already $master, with $slew ps of slew"
+            continue
+        }
+        $inst setDoNotTouch 0
+        $inst swapMaster [[ord::get_db] findMaster ${next}_$flavour]
+        $inst setDoNotTouch 1
+        incr changed
+    }
+    incr upsized $changed
+    if {$changed == 0} {
+        break
+    }
+}
+puts [format "eco: scan_en tree, %d buffers upsized, worst slew %.1f ps on the old routes (target %.1f ps)" \
+    $upsized [scan_enable_worst_slew] $scan_enable_target]
+scan_enable_case 1
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
@@ -98,3 +167,12 @@ check_placement -verbose
 write_db $work_dir/7_eco.odb
 source $flow_dir/write_final.tcl
 report_corners "after the ECO"
+
+# Check the scan_en tree's slew on the new routes
+scan_enable_case 0
+set worst [scan_enable_worst_slew]
+scan_enable_case 1
+puts [format "eco: scan_en tree after the ECO, worst slew %.1f ps (limit %.1f ps)" $worst $scan_enable_slew_limit]
+if {$worst > $scan_enable_slew_limit} {
+    error "the scan_en tree has $worst ps of slew after the ECO, over the limit of $scan_enable_slew_limit ps"
+}

@@ -74,6 +74,25 @@ proc set_layers {} {
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
+# Trace the scan_en tree from its port through its buffers
+proc scan_enable_tree {} {
+    set nets [list [[$::block findBTerm scan_en] getNet]]
+    set buffers {}
+    set widest 0
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        set net [lindex $nets $index]
+        set widest [expr {max($widest, [llength [$net getITerms]] - ($index ? 1 : 0))}]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^(BUFx|INVx|HB\d+x|CKINVDCx)} [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return [list $buffers [lrange $nets 1 end] $widest]
+}
+
 # Count the overflowing gcell edges in a congestion report
 # The router writes the report only when some edge overflows, so a stale copy is
 # removed before each route, and a missing report counts as none only with routes.

@@ -11,3 +11,7 @@ foreach flavor {L SL} {
 }
 set physical_cells {TAPCELL_ASAP7_75t_* DECAP* FILLER*}
 set extraction_rules $platform_dir/rcx_patterns.rules
+
+# scan_en tree slew after the ECO, against the slow corner's limit of the cells' inputs
+set scan_enable_slew_limit 320.0
+set scan_enable_slew_share 0.85

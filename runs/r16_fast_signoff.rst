@@ -25,13 +25,50 @@ of clock gates and scan flops in the crossbar and the write buffer, and the
 inputs of ``rebuffer*`` cells that the tree stage's setup repair had put on
 the tree. The repair removes buffers that no timed path uses, and both modes
 hold ``scan_en`` constant, so it took the placement stage's tree apart and
-rebuilt parts of it with small buffers whose slew at SS, on the sign-off
-extraction, reached 384 ps against 320 ps. The flow's own check after the ECO
-found no slew violation, on its own extraction. Run r15 found the same cause
-for the 67-load net of both revisions and keeps the tree out of the repairs
-with a dont_touch mark. The fast grade's layout runs the same tree stage, so
-the fix applies to it as well. The layout was built again with it for the
-release (run r17).
+rebuilt parts of it with small buffers. Run r15 found the same cause for the
+67-load net of both revisions and keeps the tree out of the repairs with a
+dont_touch mark.
+
+The layout built again with that mark still failed, in a record run of the
+electrical check, on 38 tree pins:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 1765 s
+           fail slew/func/SS: 38 pins over; worst clockgate$_3/SE 0.3771 ns (at most 0.32), clockgate$_5/SE 0.3744 ns (at most 0.32)
+
+The net behind them is a leaf of the placement stage's tree, a BUFx2 driving
+24 loads, two of them clock gates 40 and 80 um away, with 30 fF of wire. The
+flow's own reports found no slew violation, because the timer propagates no
+slew along a net that the case analysis holds constant, so no repair ever saw
+the tree. With the case analysis lifted, the flow's own extraction gave 394 ps
+at ``clockgate$_3/SE``, close to sign-off's 377 ps.
+
+The ECO stage now lifts the case analysis on ``scan_en``, upsizes each tree
+buffer whose net has more than 85 % of the 320 ps limit (272 ps), sets the
+case analysis again, and after routing checks the tree on the new routes
+against the limit itself. The check stopped the stage, as it must, on a copy
+of the flow with the limit set to 100 ps (``the scan_en tree has 282.312958 ps
+of slew after the ECO, over the limit of 100.0 ps``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - buffers upsized
+     - worst tree slew after the ECO, flow extraction
+   * - ``carmine_btb``
+     - 0
+     - 267.9 ps
+   * - ``carmine_btb_final``
+     - 1
+     - 253.2 ps
+   * - ``carmine_btb_fast``
+     - 13
+     - 266.8 ps
+
+Setup and hold after the ECO were unchanged on all three levels (fast grade
++9.8 ps at SS and +7.2 ps at FF).
 
 The record check fails on any level without rows in ``runs/signoff.csv``. The
 fast grade's figures are recorded in a run of their own before the release.
@@ -107,7 +144,7 @@ Own checks
 ----------
 
 The own checks ran after the sign-off on the layout then in the build folder,
-which the rebuild of r17 had already replaced. Their figures (SLVT 12.89 % of
+which the rebuild with the fix of run r15 had already replaced. Their figures (SLVT 12.89 % of
 67,751 cells, scan shift through all 16 chains, the four-state runs) belong to
 that layout and are not counted here.
 

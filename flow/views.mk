@@ -190,7 +190,7 @@ PICTURE_INPUTS := $(FINAL_DEF) scripts/layout_picture.tcl scripts/layout_picture
 doc-picture: $(PICTURE_PNG)
 
 $(PICTURE_DIR)/inputs.sha256: FORCE
-	@test -s $(FINAL_DEF) || { echo "doc-picture: $(FINAL_DEF) is missing; make $(if $(LEVEL_SUFFIX),final-)gds builds it"; exit 1; }
+	@test -s $(FINAL_DEF) || { echo "doc-picture: $(FINAL_DEF) is missing; make $(patsubst -%,%-,$(LEVEL_SUFFIX))gds builds it"; exit 1; }
 	@mkdir -p $(@D)
 	@new=$$(mktemp $@.XXXXXX); { sha256sum $(PICTURE_INPUTS); echo '$(PICTURE_TITLE)'; } > $$new; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "doc-picture: inputs changed"; fi

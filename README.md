@@ -5,7 +5,8 @@ carmine-btb is the branch target buffer of an application core. It answers two
 256x128 SRAM banks, learns from the branch unit through a 16-entry write buffer
 that uses the banks' idle cycles, and predicts one request ahead from a
 32-entry L0 in flip-flops. It is one flat block in ASAP7, timed at 933 MHz
-(1.071 ns) at the slow corner (SS, 0.63 V, 100 C) with 5 % OCV.
+(1.071 ns) at the slow corner (SS, 0.63 V, 100 C) with 5 % OCV, and in a fast
+speed grade at 1066.7 MHz (0.9375 ns).
 
 ![Final revision, routed layout, release 1.0](doc/layout_carmine_btb_final.png)
 
@@ -18,14 +19,18 @@ revision is `doc/layout_carmine_btb.png`.
 
 ## Revisions
 
-Both revisions have one outline, one set of pins, one bank placement, one
-keep-out and one power grid. The final revision is built from the base
-revision's floorplan database and places and routes only its standard cells.
+All levels have one outline, one set of pins, one bank placement, one keep-out
+and one power grid. The final revision and the fast speed grade are built from
+the base revision's floorplan database and place and route only their standard
+cells. The fast speed grade is the final revision at the clock of an
+LPDDR5X-8533 memory controller, with the final revision's function cycle for
+cycle at every port and ring register.
 
 | Level | Content | Sources | Sign-off |
 |---|---|---|---|
 | `carmine_btb` | base revision, the fallback of the first stepping; the context fields are unused | `rtl/`, `model/`, `tb/`, `tests/` | `signoff/carmine_btb.toml` |
 | `carmine_btb_final` | final revision: contexts isolated by a 4-bit hash, the walker and its ring registers WALK_CONTEXT and WALK_CONTROL, STATUS revision 2 | the base sources with `eco/carmine_btb_final.patch` applied by make | `signoff/carmine_btb_final.toml` |
+| `carmine_btb_fast` | fast speed grade of the final revision, `core_clk` at 1066.7 MHz, port budgets of 394, 377 and 534 ps | the final revision's sources with `eco/carmine_btb_fast.patch` (its design list's clock) applied by make; constraints `constraints/func_fast.sdc` and `shift_fast.sdc` | `signoff/carmine_btb_fast.toml` |
 
 ## Release 1.0
 
@@ -133,18 +138,22 @@ The test command, which the continuous integration runs, is
 
     make ci
 
-It runs, for both levels side by side, the sign-off command's design, bench,
-coverage and mutant checks, synthesis, the layout through global placement,
-equivalence of the placed netlist to the RTL, the early sign-off on the placed
-layout and the floorplan check, and then compares the two placed floorplans
-(about 12 minutes on a clean clone). Each make target builds the base revision,
-and `make final-TARGET` (or `LEVEL=carmine_btb_final`) the final one. `make`
-builds through placement and `make gds` through the final layout and GDS.
-`make signoff` builds both levels and runs the whole sign-off of each side by
-side, with the own checks of `doc/checks.rst` and the comparison of the layouts
-(about 90 minutes). `SIGNOFF_FLAGS` passes flags such as `--release` to the
-sign-off runs. `make views` and `make final-views` write the hand-off views of
-`doc/integration.rst`, `make mutant-proofs` runs the equivalence proofs of the
+It runs, for the three levels side by side, the sign-off command's design,
+bench, coverage and mutant checks, synthesis, the layout through global
+placement, equivalence of the placed netlist to the RTL, the early sign-off on
+the placed layout and the floorplan check, and then compares the final
+revision's and the fast speed grade's placed floorplans with the base's (about
+20 minutes on a clean clone). Each make target builds the base revision,
+`make final-TARGET` (or `LEVEL=carmine_btb_final`) the final one and `make
+fast-TARGET` (or `LEVEL=carmine_btb_fast`) the fast speed grade. `make` builds
+through placement and `make gds` through the final layout and GDS. `make
+signoff` builds the three levels and runs the whole sign-off of each side by
+side, with the own checks of `doc/checks.rst` and the comparison of the
+layouts (about 90 minutes). `SIGNOFF_FLAGS` passes flags such as `--release`
+to the sign-off runs, and `SIGNOFF_LEVELS` narrows them to some levels. `make
+views`, `make final-views` and `make fast-views` write the hand-off views of
+`doc/integration.rst`. `make paths` sorts the worst paths of a layout stage by
+unit and kind. `make mutant-proofs` runs the equivalence proofs of the
 surviving mutants (about an hour, outside CI), and `make model` runs the Murphi
 protocol models (outside CI; it needs the Debian package `rumur`).
 

@@ -26,7 +26,8 @@ Clocks and resets
 ============= ==== ============================================================
 Port          Dir  Description
 ============= ==== ============================================================
-core_clk      in   933 MHz (1.071 ns), clocks everything but the ring node
+core_clk      in   933 MHz (1.071 ns), 1066.7 MHz (0.9375 ns) in the fast
+                   speed grade, clocks everything but the ring node
 ring_clk      in   100 MHz, asynchronous to core_clk, clocks the ring node
 core_rst_n    in   Core reset, active low, asserted asynchronously, at least
                    four ring_clk cycles long
@@ -473,7 +474,9 @@ Final revision
 
 The final revision isolates contexts from each other by a hash of their
 context fields. Everything above holds for it, with the changes in this
-section. STATUS reads revision 2.
+section. STATUS reads revision 2. The fast speed grade is the final revision
+at 1066.7 MHz, and every rule of this section and the ones above holds for it
+cycle for cycle.
 
 Context hash
 ~~~~~~~~~~~~

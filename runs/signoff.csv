@@ -2,33 +2,50 @@ name,figure,value
 carmine_btb,bench_cycles,13841
 carmine_btb,bench_l0_bubbles,0
 carmine_btb,bench_lookups_per_cycle,2
-carmine_btb,cell_area_um2,9519.05
+carmine_btb,cell_area_um2,9625.72
 carmine_btb,core_area_um2,36276.8
 carmine_btb,die_area_um2,37986.5
 carmine_btb,excepted_endpoints,224
 carmine_btb,exceptions,22
-carmine_btb,hold_slack_ns,0.006875
+carmine_btb,hold_slack_ns,0.008017
 carmine_btb,max_delays_ns,1.071
 carmine_btb,period_ns,1.071
-carmine_btb,power_mw,63.7227
-carmine_btb,setup_slack_ns,0.058546
-carmine_btb,synth_cells,46081
+carmine_btb,power_mw,62.8861
+carmine_btb,setup_slack_ns,0.056523
+carmine_btb,synth_cells,46056
 carmine_btb,timed_endpoints,46874
-carmine_btb,wire_length_um,701285
+carmine_btb,wire_length_um,732987
 carmine_btb_final,bench_cycles,13841
 carmine_btb_final,bench_l0_bubbles,0
 carmine_btb_final,bench_lookups_per_cycle,2
-carmine_btb_final,cell_area_um2,10140.6
+carmine_btb_final,cell_area_um2,10164.5
 carmine_btb_final,core_area_um2,36276.8
 carmine_btb_final,die_area_um2,37986.5
 carmine_btb_final,excepted_endpoints,248
 carmine_btb_final,exceptions,30
-carmine_btb_final,hold_slack_ns,0.005902
+carmine_btb_final,hold_slack_ns,0.006629
 carmine_btb_final,max_delays_ns,1.071
 carmine_btb_final,period_ns,1.071
-carmine_btb_final,power_mw,64.3051
-carmine_btb_final,setup_slack_ns,0.086291
-carmine_btb_final,synth_cells,49199
+carmine_btb_final,power_mw,64.0163
+carmine_btb_final,setup_slack_ns,0.075918
+carmine_btb_final,synth_cells,49058
 carmine_btb_final,timed_endpoints,48654
-carmine_btb_final,utilization_pct,42.5505
-carmine_btb_final,wire_length_um,794133
+carmine_btb_final,utilization_pct,42.6506
+carmine_btb_final,wire_length_um,759138
+carmine_btb_fast,bench_cycles,13848
+carmine_btb_fast,bench_l0_bubbles,0
+carmine_btb_fast,bench_lookups_per_cycle,1.99
+carmine_btb_fast,cell_area_um2,10472.4
+carmine_btb_fast,core_area_um2,36276.8
+carmine_btb_fast,die_area_um2,37986.5
+carmine_btb_fast,excepted_endpoints,248
+carmine_btb_fast,exceptions,30
+carmine_btb_fast,hold_slack_ns,0.007148
+carmine_btb_fast,max_delays_ns,0.9375
+carmine_btb_fast,period_ns,0.9375
+carmine_btb_fast,power_mw,73.1219
+carmine_btb_fast,setup_slack_ns,0.009031
+carmine_btb_fast,synth_cells,49714
+carmine_btb_fast,timed_endpoints,48654
+carmine_btb_fast,utilization_pct,43.9426
+carmine_btb_fast,wire_length_um,897407

@@ -464,6 +464,36 @@ The synthesized cells are the sign-off size check's count. The placed and
 routed cells and the area leave out taps, fill and decaps, and utilization is
 that area over the 23,832 um2 of core less banks and keep-out.
 
+Release 1.1 (run r17) laid both revisions out again with the SRAM's checks
+derated and the ``scan_en`` tree kept through the repairs, and added the fast
+speed grade, whose growth over the final revision buys the faster cells that
+the shorter period needs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure, r17
+     - Base
+     - Final
+     - Fast speed grade
+   * - Standard cells, synthesized
+     - 46,056
+     - 49,058
+     - 49,714
+   * - Standard cells, placed and routed
+     - 60,264
+     - 63,474
+     - 67,751
+   * - Standard-cell area
+     - 9,626 um2
+     - 10,165 um2
+     - 10,472 um2
+   * - Utilization
+     - 40.4 %
+     - 42.7 %
+     - 43.9 %
+
 Final revision
 --------------
 
@@ -553,17 +583,22 @@ it, so the grade's patch changes only the clock of its design list.
 Known weaknesses
 ----------------
 
-* The routed base measures 39.9 % and the routed final revision 42.6 % (the
-  layouts of release 1.0, run r12), under the 48 % for which the outline was
-  sized. The margin came from fewer hold buffers once the scan chains were
+* The routed base measures 40.4 % and the routed final revision 42.7 % (the
+  layouts of release 1.1, run r17, against 39.9 % and 42.6 % in release 1.0),
+  under the 48 % for which the outline was sized. The margin came from fewer hold buffers once the scan chains were
   stitched by clock leaf (run r08), and the final revision adds about 6.5 % of
   cell area to the base rather than 8 %.
+* The fast speed grade closes with little setup margin: +9.0 ps at SS on the
+  L0 lookup from ``lookup_addr_*``, the path that the final revision's L0
+  select was registered for (run r11). A slower fetch unit than its 394 ps
+  budget takes that margin first.
 * The north band, at about two thirds cells, is where the second crossbar level
   and the write-buffer forwarding compete for wire.
 * The SRAM views are typical only (0.7 V, 25 C). Every timing figure through a
   bank, the hold check into the banks at FF and the SRAM power are estimates.
   The slack figures of release 1.0 (run r12) were timed with the SRAM's setup
-  and hold checks at 50 ps, before the 10 % derate of those checks.
+  and hold checks at 50 ps, before the 10 % derate of those checks, and those
+  of release 1.1 (run r17) with it.
 * A request without a bank conflict of its own can still take seven cycles.
   When a request waits because both its blocks fall on the held block's bank,
   the request behind it, with its blocks on two other banks, is answered seven

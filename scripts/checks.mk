@@ -90,8 +90,9 @@ vt-share-bad:
 	@echo "vt-share-bad: the check failed on 40 % SLVT, as it must"
 
 # clock insertion and skew at each corner, one corner a session
+# The bar is a share of the level's own period, so the level's constraints are read.
 CLOCK_CORNERS := SS TT FF
-CLOCK_SDC ?= constraints/func.sdc
+CLOCK_SDC ?= $(FUNC_SDC)
 clock_run = mkdir -p $(2) && CLOCK_DEF=$(CHECKED_DEF) CLOCK_SDC=$(CLOCK_SDC) CLOCK_CORNER=$(1) \
 	CLOCK_RESULT=$(2)/$(1).txt $(3) $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	-log $(2)/$(1).log scripts/clock_report.tcl > /dev/null 2>&1; status=$$?; \

@@ -176,6 +176,42 @@ given. Area is standard-cell area without taps and fill, with its share of the
      - 0
      - 0 (router)
      - 10,164 (42.7 %)
+   * - r16
+     - carmine_btb_fast
+     - whole sign-off of r14, SIGNOFF FAIL (electrical, record)
+     - 9.3
+     - 0
+     - 6.9
+     - 0
+     - 0
+     - 10,446 (43.8 %)
+   * - r17
+     - carmine_btb
+     - release sign-off, SIGNOFF PASS
+     - 56.5
+     - 0
+     - 8.0
+     - 0
+     - 0
+     - 9,626 (40.4 %)
+   * - r17
+     - carmine_btb_final
+     - release sign-off, SIGNOFF PASS
+     - 75.9
+     - 0
+     - 6.6
+     - 0
+     - 0
+     - 10,165 (42.7 %)
+   * - r17
+     - carmine_btb_fast
+     - release sign-off, SIGNOFF PASS
+     - 9.0
+     - 0
+     - 7.1
+     - 0
+     - 0
+     - 10,472 (43.9 %)
 
 The records below explain the runs that changed the flow:
 
@@ -210,3 +246,8 @@ The records below explain the runs that changed the flow:
 * ``r15_scan_enable_tree.rst``: the ``scan_en`` tree that the tree stage's
   setup repair took apart, and the dont_touch mark that keeps it in both
   revisions.
+* ``r16_fast_signoff.rst``: the fast speed grade's first whole sign-off, its
+  slew failure on the ``scan_en`` tree and the ECO step that upsizes the tree.
+* ``r17_release.rst``: release 1.1, the whole sign-off of the three levels
+  with the release bars from a clean clone, the record runs before it and the
+  hand-off views.

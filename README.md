@@ -8,14 +8,15 @@ that uses the banks' idle cycles, and predicts one request ahead from a
 (1.071 ns) at the slow corner (SS, 0.63 V, 100 C) with 5 % OCV, and in a fast
 speed grade at 1066.7 MHz (0.9375 ns).
 
-![Final revision, routed layout, release 1.0](doc/layout_carmine_btb_final.png)
+![Final revision, routed layout, release 1.1](doc/layout_carmine_btb_final.png)
 
 The banks stand along the south edge as four face-to-face pairs with their read
 data toward the north. The write buffer sits at the centre gap next to the
 training pins, and the lookup pipeline, crossbar, compare stage and L0 fill the
 north band under the lookup and prediction pins. The keep-out of the thermal
-sensor lies in the east half of the north band. The picture of the base
-revision is `doc/layout_carmine_btb.png`.
+sensor lies in the east half of the north band. The pictures of the base
+revision and the fast speed grade are `doc/layout_carmine_btb.png` and
+`doc/layout_carmine_btb_fast.png`.
 
 ## Revisions
 
@@ -31,6 +32,25 @@ cycle at every port and ring register.
 | `carmine_btb` | base revision, the fallback of the first stepping; the context fields are unused | `rtl/`, `model/`, `tb/`, `tests/` | `signoff/carmine_btb.toml` |
 | `carmine_btb_final` | final revision: contexts isolated by a 4-bit hash, the walker and its ring registers WALK_CONTEXT and WALK_CONTROL, STATUS revision 2 | the base sources with `eco/carmine_btb_final.patch` applied by make | `signoff/carmine_btb_final.toml` |
 | `carmine_btb_fast` | fast speed grade of the final revision, `core_clk` at 1066.7 MHz, port budgets of 394, 377 and 534 ps | the final revision's sources with `eco/carmine_btb_fast.patch` (its design list's clock) applied by make; constraints `constraints/func_fast.sdc` and `shift_fast.sdc` | `signoff/carmine_btb_fast.toml` |
+
+## Release 1.1
+
+Release 1.1 adds the fast speed grade and lays both revisions out again with
+the SRAM's setup and hold checks derated by 10 % (run r13) and the `scan_en`
+tree kept through the repairs and upsized for slew (runs r15 and r16). In a
+clean clone at c4b172e, the three levels were built to GDS from empty and `make
+signoff SIGNOFF_FLAGS=--release` ran the whole sign-off of each side by side
+with the release bars, the own checks and the comparison of the frozen
+floorplans, in 96 minutes (run r17, `runs/r17_release.rst`). The figures of
+`runs/signoff.csv` were recorded before it, in runs of their own. The views of
+the three levels were built and checked in the same clone.
+
+    SIGNOFF PASS carmine_btb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS carmine_btb_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS carmine_btb_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The fast speed grade closed with the final revision's RTL unchanged, so its
+patch changes only its design list's clock (run r14).
 
 ## Release 1.0
 
@@ -57,62 +77,73 @@ same slack, power and area figures, in 82 minutes (run r12, step 8).
 
 ## Targets and results
 
-The figures come from the release run r12 unless another run is named. Figures
+The figures come from the release run r17 unless another run is named. Figures
 that rest on the SRAM's typical-only view (timing through a bank, hold into the
-banks, SRAM power and the drop it draws) are estimates. The slack figures were
-timed before the SRAM's setup and hold checks were derated by 10 % (commit
-5ff768b).
+banks, SRAM power and the drop it draws) are estimates.
 
-| Target | Limit | `carmine_btb` | `carmine_btb_final` | Source |
-|---|---|---|---|---|
-| Setup at SS, func | slack >= 0 at 1.071 ns | +58.5 ps | +86.3 ps | sign-off slack |
-| Setup at TT and FF, func | slack >= 0 | +207.1, +269.4 ps | +232.7, +283.3 ps | sign-off slack |
-| Hold at SS, TT, FF, func | slack >= 0 | +20.6, +11.8, +6.9 ps | +23.4, +12.5, +5.9 ps | sign-off slack |
-| Hold at SS, TT, FF, shift (100 MHz) | slack >= 0 | +20.6, +11.8, +6.9 ps | +23.4, +12.5, +5.9 ps | sign-off slack |
-| Port budgets (450, 430, 590 ps; ring 4.5 ns) | as constrained | met | met | sign-off sdc, constrained, slack |
-| Clock slew at TT | <= 60 ps | 33.6 ps | 33.8 ps | sign-off clocks |
-| Port-register skew, core_clk | <= 53.6 ps | 25.6 ps | 23.1 ps | sign-off clocks |
-| SRAM clock pins from the mean, SS | <= 53.6 ps | 23.4 ps | 6.9 ps | `make clock-report` |
-| Static IR drop per rail at SS | <= 3 % | 1.25 % VDD, 0.85 % VSS | 1.23 % VDD, 0.85 % VSS | sign-off ir (estimate) |
-| Power, sustained workload | none | 63.7 mW | 64.3 mW | sign-off power (estimate) |
-| Sustained lookups per cycle | >= 1.8 | 2.000 | 2.000, with context switches | bench `workload` |
-| Lookup latency, conflict-free | <= 6 cycles | 5 cycles | 5 cycles | every bench run, each request |
-| Utilization (floorplan check) | about 44 % (base), 48 % (final) | 39.9 %, not met | 42.6 %, not met | `doc/integration.rst` |
-| SLVT share | <= 25 % of cells | 7.17 % | 3.99 % | `make vt-share` |
-| Synthesized cells | planned 46,000 (base), 50,000 (final); at most 69,000 | 46,081 | 49,199 | sign-off size |
-| Die area | <= 37,990 um2 | 37,986.5 um2 | 37,986.5 um2 | sign-off goals |
-| Lines and branches covered | >= 90 % | 100 %, 100 % (590 lines, 232 branches) | 100 %, 100 % (679 lines, 274 branches) | sign-off coverage |
-| Mutants caught, all and control, draw 1 | >= 85 %, >= 70 % | 93.3 %, 95 % | 93.3 %, 95 % | sign-off mutants |
-| Mutants caught, draw 2 (`--seed 2`) | >= 85 %, >= 70 % | 100 %, 100 % | 100 %, 100 % | run r12 |
-| DRC, second draw of windows (`--seed 2`) | none | 0 | 0 | run r12 |
-| Router DRC, DRC, LVS | none | 0, 0, clean | 0, 0, clean | sign-off routing, drc, lvs |
-| Signals on M1 to M7 only | M8 and M9 power | met | met | sign-off routing |
-| Frozen floorplan against the base | unchanged | | 0 of 34 items differ; sign-off frozen passes | `make compare-floorplans`, sign-off frozen |
+| Target | Limit | `carmine_btb` | `carmine_btb_final` | `carmine_btb_fast` | Source |
+|---|---|---|---|---|---|
+| Setup at SS, func | slack >= 0 at the level's period (1.071, 1.071, 0.9375 ns) | +56.5 ps | +75.9 ps | +9.0 ps | sign-off slack |
+| Setup at TT and FF, func | slack >= 0 | +200.7, +278.1 ps | +218.5, +276.3 ps | +136.5, +186.2 ps | sign-off slack |
+| Hold at SS, TT, FF, func and shift | slack >= 0 | +26.5, +14.8, +8.0 ps | +26.4, +12.8, +6.6 ps | +21.2, +12.5, +7.1 ps | sign-off slack |
+| Bank pins, setup at SS and hold at FF, checks derated to 55 ps | slack >= 0 | +139.8, +17.7 ps | +167.9, +9.2 ps | +136.7, +10.6 ps | sign-off slack, run r17 |
+| Port budgets (450, 430, 590 ps; fast grade 394, 377, 534 ps; ring 4.5 ns) | as constrained | met | met | met | sign-off sdc, constrained, slack |
+| Bounds of one core period | <= period | 1.071 ns | 1.071 ns | 0.9375 ns | sign-off sdc |
+| Clock slew at TT | <= 60 ps | 37.1 ps | 33.1 ps | 33.1 ps | sign-off clocks |
+| Port-register skew, core_clk | <= 5 % of the period | 22.9 ps | 20.3 ps | 21.9 ps (46.9 allowed) | sign-off clocks |
+| SRAM clock pins from the mean, SS | <= 5 % of the period | 8.7 ps | 6.7 ps | 4.6 ps | `make clock-report` |
+| Static IR drop per rail at SS | <= 3 % | 1.02 % VDD, 0.70 % VSS | 1.25 % VDD, 0.85 % VSS | 1.18 % VDD, 0.99 % VSS | sign-off ir (estimate) |
+| Power, sustained workload | none | 62.9 mW | 64.0 mW | 73.1 mW (+14.2 %) | sign-off power (estimate) |
+| Sustained lookups per cycle | >= 1.8 | 2.00 | 2.00, with context switches | 1.99 at 0.9375 ns | sign-off bench |
+| Lookup latency, conflict-free | <= 6 cycles | 5 cycles | 5 cycles | 5 cycles | every bench run, each request |
+| Utilization (floorplan check) | about 44 % (base), 48 % (final and fast) | 40.4 %, not met | 42.7 %, not met | 43.9 %, within the limit | `doc/integration.rst` |
+| SLVT share | <= 25 % of cells | 2.72 % | 1.07 % | 12.89 % | `make vt-share` |
+| Synthesized cells | planned 46,000 (base), 50,000 (final, fast) | 46,056 | 49,058 | 49,714 | sign-off size |
+| Die area | <= 37,990 um2 | 37,986.5 um2 | 37,986.5 um2 | 37,986.5 um2 | sign-off goals |
+| Lines and branches covered | >= 90 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | sign-off coverage |
+| Mutants caught, all and control | >= 85 %, >= 70 % | 93.3 %, 90 % | 93.3 %, 95 % | 93.3 %, 95 % | sign-off mutants |
+| Router DRC, DRC on 80 windows, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean | sign-off routing, drc, lvs |
+| Signals on M1 to M7 only | M8 and M9 power | met | met | met | sign-off routing |
+| Frozen floorplan against the base | unchanged | | 0 of 34 items differ; sign-off frozen passes | 0 of 34 items differ; sign-off frozen passes | `make compare-floorplans`, sign-off frozen |
+
+Release 1.0 (run r12) gave the two revisions +58.5 and +86.3 ps of setup and
++6.9 and +5.9 ps of hold, before the SRAM's checks were derated, and 39.9 % and
+42.6 % utilization.
 
 ## Status
 
-Closed: both revisions at SIGNOFF PASS in the release run, with the own checks
-of `doc/checks.rst` and the floorplan comparison passing, and the hand-off
-views of both levels built and checked in the release clone. The runs table
-and the records of each run that decided something are in `runs/`.
+Closed: the three levels at SIGNOFF PASS in the release run of release 1.1,
+with the own checks of `doc/checks.rst` and the floorplan comparison of both
+frozen levels against the base passing, and the hand-off views of the three
+levels built and checked in the release clone. The fast speed grade is signed
+off as a drop-in for the released floorplan. The `scan_en` tree keeps the
+placement stage's limit of 24 loads a net to the final layout (run r15), and
+its slew is repaired in the ECO (run r16). The runs table and the records of
+each run that decided something are in `runs/`.
 
 Open, and not signed off by any run:
 
-* Utilization is below its target in both revisions (run r12). The final
-  revision is at 42.6 % against the specification's 48 %, and the base at
-  39.9 % against about 44 %. The outline was fixed at RTL freeze from the area
-  of r06, whose layout held 13,233 hold buffers. Stitching the scan chains by
-  clock leaf in r08 brought them down to 4,487, and the final revision came in
-  at about 6.5 % more cell area than the base, against the 8 % of the plan. The
-  outline is frozen, and no logic is added to reach a size. The item is listed
-  in `tb/pending` under the key `utilization`.
-* DRC ran on 80 of the die's 400 windows in each sign-off run, and on a second
-  draw of 80 windows with `--seed 2`. Windows in neither draw were never
-  checked.
-* Two mutants of the base revision's draw 1 (the idle flag of the response unit
-  and the reset term of the east group's lane A clock gate) are argued to change
-  no output but were not proved: the equivalence tool gave no answer within its
-  budget (run r10). `make mutant-proofs` fails on them for that reason.
+* Utilization is below its target in both revisions. The final revision is at
+  42.7 % against the specification's 48 %, and the base at 40.4 % against
+  about 44 % (run r17; 42.6 % and 39.9 % in run r12). The outline was fixed at
+  RTL freeze from the area of r06, whose layout held 13,233 hold buffers.
+  Stitching the scan chains by clock leaf in r08 brought them down to 4,487,
+  and the final revision came in at about 6.5 % more cell area than the base,
+  against the 8 % of the plan. The outline is frozen, and no logic is added to
+  reach a size. The item is listed in `tb/pending` under the key
+  `utilization`.
+* The fast speed grade has +9.0 ps of setup at SS, on the L0 lookup from
+  `lookup_addr_*`, and its written functional SDC, read alone without the
+  sign-off constraints' driving cells, keeps +1.1 ps (`doc/integration.rst`).
+* DRC ran on 80 of the die's 400 windows in each sign-off run. Release 1.0
+  added a second draw with `--seed 2` for the two revisions, and release 1.1
+  none. Windows outside the draws were never checked.
+* Two mutants of the base revision (the idle flag of the response unit and the
+  reset term of the east group's lane A clock gate) are argued to change no
+  output but were not proved: the equivalence tool gave no answer within its
+  budget (run r10). `make mutant-proofs` fails on them for that reason. The
+  final revision's and the fast grade's survivors, the same changes, were not
+  proved on their own RTL.
 * The SRAM views are typical only, so every figure through a bank is an
   estimate, and the drop analysis assumes the bump positions of
   `doc/integration.rst`.
@@ -120,14 +151,13 @@ Open, and not signed off by any run:
   at the block's ports.
 * The LEF abstract blocks every layer over the whole die, the keep-out
   included, so the integrator takes the keep-out from `doc/integration.rst`.
-* The `scan_en` buffer tree ends with a net of 67 loads after the repairs of
-  the later stages, against the placement stage's limit of 24. Shift timing is
-  met at every corner.
 * 483 scan hops of the base revision are still short of the hold margin after
   the tree and take hold buffers. They lie in the write buffer's twice-gated
   clock branches (run r08).
-* The timing models were not read path by path or in a chip-level timer, and
-  the faulty-copy checks of the views ran on the base revision's views only.
+* The timing models were not read path by path or in a chip-level timer.
+* The fast speed grade's own clock report of the release run used the 1.071 ns
+  bar (53.6 ps). It passed the 0.9375 ns bar (46.9 ps) after the make target
+  was fixed, on the same layout built again (run r17).
 
 The project's open items for the sign-off command are listed in `tb/pending`,
 which is locked with the testbench. No `signoff/pending` is kept.

@@ -37,8 +37,8 @@ cycle at every port and ring register.
 
 Release 1.1 adds the fast speed grade and lays both revisions out again with
 the SRAM's setup and hold checks derated by 10 % (run r13) and the `scan_en`
-tree kept through the repairs and upsized for slew (runs r15 and r16). In a
-clean clone at c4b172e, the three levels were built to GDS from empty and `make
+tree kept through the repairs and upsized for slew (runs r15 and r16).
+Release 1.1 is commit c4b172e. In a clean clone of it, the three levels were built to GDS from empty and `make
 signoff SIGNOFF_FLAGS=--release` ran the whole sign-off of each side by side
 with the release bars, the own checks and the comparison of the frozen
 floorplans, in 96 minutes (run r17, `runs/r17_release.rst`). The figures of

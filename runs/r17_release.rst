@@ -147,3 +147,25 @@ DRC ran on 80 of the die's 400 windows in each level's run, a draw that no
 second seed widened for this release. The own checks and the views ran on the
 release build. The fast grade's survivors of the mutant check were not proved
 on its own RTL (run r16).
+
+Repeat of the release run
+-------------------------
+
+The release run was repeated from a clean clone of 8d1ac12 (the commit that
+names release 1.1 in the README), with the locked files beside it and an
+empty build folder, as a new user would run it:
+``make signoff SIGNOFF_FLAGS=--release``. It built the three levels from
+empty and took 115 minutes of wall time at 15 cores, builds included.
+
+- ``carmine_btb``, ``carmine_btb_final`` and ``carmine_btb_fast``: SIGNOFF
+  PASS with the release bars, 29, 30 and 30 checks passed, the lock check
+  among them; own checks 4 of 4 on each level.
+- Floorplan comparison: 0 of 34 items differ for both frozen levels, placed
+  and final.
+- The fast grade's clock report passed within its 46.9 ps bar.
+- Every figure equalled the README's: setup at SS +56.5, +75.9 and +9.0 ps;
+  hold at FF +8.0, +6.6 and +7.1 ps; power 62.9, 64.0 and 73.1 mW; cell area
+  9,625.7, 10,164.5 and 10,472.4 um2.
+
+The release therefore builds and signs off from its commit alone, with the same
+figures.

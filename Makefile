@@ -3,7 +3,9 @@
 TOP := carmine_btb
 FINAL_LEVEL := carmine_btb_final
 FAST_LEVEL := carmine_btb_fast
-LEVELS := $(TOP) $(FINAL_LEVEL) $(FAST_LEVEL)
+COMPACT_LEVEL := carmine_btb_compact
+COMPACT_FINAL_LEVEL := carmine_btb_compact_final
+LEVELS := $(TOP) $(FINAL_LEVEL) $(FAST_LEVEL) $(COMPACT_LEVEL) $(COMPACT_FINAL_LEVEL)
 LEVEL ?= $(TOP)
 BUILD := build/$(LEVEL)
 THREADS := 4
@@ -12,14 +14,16 @@ SIGNOFF ?= signoff
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place equivalence early check-floorplan bench model ci signoff signoff-level copy \
+.PHONY: all synth floorplan place equivalence early check-floorplan check-floorplan-routed bench model ci signoff signoff-level copy \
 	compare-floorplans compare-floorplans-case clean FORCE
 
 # Each level is built with LEVEL set to its name: the base revision
 # (carmine_btb, the default), the final one (carmine_btb_final, also through
-# the final-TARGET names below) or the final one's fast speed grade
-# (carmine_btb_fast, also through fast-TARGET). The top module is carmine_btb
-# in all three.
+# the final-TARGET names below), the final one's fast speed grade
+# (carmine_btb_fast, also through fast-TARGET), and the compact derivative's
+# base and final revisions in the smaller outline (carmine_btb_compact and
+# carmine_btb_compact_final, through compact-TARGET and compact-final-TARGET).
+# The top module is carmine_btb in all five.
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL is $(LEVEL), not one of $(LEVELS))
 endif
@@ -29,13 +33,41 @@ endif
 # the ones before it.
 PATCHES_$(FINAL_LEVEL) := eco/$(FINAL_LEVEL).patch
 PATCHES_$(FAST_LEVEL) := eco/$(FINAL_LEVEL).patch eco/$(FAST_LEVEL).patch
-PATCHED_LEVELS := $(FINAL_LEVEL) $(FAST_LEVEL)
+PATCHES_$(COMPACT_FINAL_LEVEL) := eco/$(FINAL_LEVEL).patch
+PATCHED_LEVELS := $(FINAL_LEVEL) $(FAST_LEVEL) $(COMPACT_FINAL_LEVEL)
 PATCHED := $(filter $(LEVEL),$(PATCHED_LEVELS))
+
+# Level whose floorplan database a patched level starts from, and whose
+# floorplan it keeps
+BASE_OF_$(FINAL_LEVEL) := $(TOP)
+BASE_OF_$(FAST_LEVEL) := $(TOP)
+BASE_OF_$(COMPACT_FINAL_LEVEL) := $(COMPACT_LEVEL)
+BASE_LEVEL := $(or $(BASE_OF_$(LEVEL)),$(LEVEL))
+
+# The compact levels read the released revisions' sources and design lists
+# unchanged, so they take their netlists from those levels' synthesis.
+SYNTH_LEVEL_$(COMPACT_LEVEL) := $(TOP)
+SYNTH_LEVEL_$(COMPACT_FINAL_LEVEL) := $(FINAL_LEVEL)
+SYNTH_LEVEL := $(or $(SYNTH_LEVEL_$(LEVEL)),$(LEVEL))
+
+# Floorplan figures: the released outline in flow/settings/floorplan.tcl, with
+# the compact outline's figures read over them for the compact levels. Every
+# layout script and check reads the file named here.
+FLOORPLAN_SETTINGS_$(COMPACT_LEVEL) := flow/settings/floorplan_compact.tcl
+FLOORPLAN_SETTINGS_$(COMPACT_FINAL_LEVEL) := flow/settings/floorplan_compact.tcl
+export FLOORPLAN_SETTINGS := $(FLOORPLAN_SETTINGS_$(LEVEL))
+
+# Supply feed points of each outline, which the grid stage writes and the
+# sign-off configurations repeat
+POWER_SOURCES := flow/power_sources$(if $(FLOORPLAN_SETTINGS),_compact).toml
 
 # layout work folder of each level
 PNR_WORK_$(TOP) := build/pnr_work
 PNR_WORK_$(FINAL_LEVEL) := build/pnr_final
 PNR_WORK_$(FAST_LEVEL) := build/pnr_fast
+PNR_WORK_$(COMPACT_LEVEL) := build/pnr_compact
+PNR_WORK_$(COMPACT_FINAL_LEVEL) := build/pnr_compact_final
+PNR_BASE := build/$(BASE_LEVEL)/base
 
 # Content stamp of a stage: $(call content_stamp,STAGE,FILES,TEXT)
 # The stamp is rewritten only when the hash of its files and text changes, so
@@ -93,8 +125,9 @@ endif
 # constraints. Synthesis and the layout read one file a mode, so the two are
 # joined under build/, and the copy is rewritten only when its content changes.
 # The fast speed grade has constraints of its own at its period, one file a
-# mode.
-ifeq ($(LEVEL),$(FINAL_LEVEL))
+# mode. The compact levels read the released revisions' constraints, which
+# name no position in the outline.
+ifneq ($(filter $(LEVEL),$(FINAL_LEVEL) $(COMPACT_FINAL_LEVEL)),)
 FUNC_SDC := $(BUILD)/constraints/func.sdc
 SHIFT_SDC := $(BUILD)/constraints/shift.sdc
 
@@ -115,9 +148,15 @@ include tools/tools.mk
 all: place
 
 # synthesis
-SYNTH_DIR := $(BUILD)/synth
+SYNTH_DIR := build/$(SYNTH_LEVEL)/synth
 SYNTH_RUN := $(SYNTH_DIR)/run
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+PNR_NETLIST := $(SYNTH_NETLIST)
+ifneq ($(SYNTH_LEVEL),$(LEVEL))
+# A compact level's netlist is its released level's, brought up to date there
+$(SYNTH_DIR)/synth.done: FORCE
+	@$(MAKE) --no-print-directory LEVEL=$(SYNTH_LEVEL) synth
+else
 SYNTH_INPUTS := $(RTL_LIST) $(RTL_FILES) $(foreach dir,$(RTL_INCLUDES),$(wildcard $(dir)/*)) \
 	$(FUNC_SDC) tools/synth.tcl tools/tools.mk
 $(eval $(call content_stamp,synth,$(SYNTH_INPUTS),$(SYNTHESIS_VERSION) $(THREADS)))
@@ -133,6 +172,7 @@ $(SYNTH_DIR)/synth.done: $(SYNTH_DIR)/inputs.sha256 $(if $(wildcard $(SYNTH_NETL
 		cp $(SYNTH_RUN)/$(TOP).v $(SYNTH_NETLIST); echo "synthesis: new netlist $(SYNTH_NETLIST)"; \
 	fi
 	@touch $@
+endif
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.done ;
 
@@ -158,15 +198,19 @@ equivalence: $(PLACE_NETLIST) $(SYNTH_NETLIST)
 
 # Sign-off configuration and result folders of the level
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
-LEVEL_SUFFIX := $(if $(filter $(LEVEL),$(FINAL_LEVEL)),-final)$(if $(filter $(LEVEL),$(FAST_LEVEL)),-fast)
+LEVEL_SUFFIX := $(if $(filter $(LEVEL),$(TOP)),,-$(subst _,-,$(patsubst $(TOP)_%,%,$(LEVEL))))
 
 # constraints and taps on the placed design
 early: $(PLACE_DEF) $(DESIGN_JSON)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACE_DEF) $(if $(LEVEL_SUFFIX),--out build/signoff$(LEVEL_SUFFIX)-early)
 
-# floorplan and scan targets on the placed design
+# floorplan and scan targets on the placed design, and on the routed one
 check-floorplan: $(PLACE_DEF)
-	CHECK_DEF=$(PLACE_DEF) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+	CHECK_DEF=$(PLACE_DEF) CHECK_LEVEL=$(LEVEL) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+check-floorplan-routed:
+	@test -s $(FINAL_DEF) || { echo "check-floorplan-routed: $(FINAL_DEF) is missing"; exit 1; }
+	CHECK_DEF=$(FINAL_DEF) CHECK_LEVEL=$(LEVEL) CHECK_ROUTED=1 $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
 # testbench, design checks, coverage and mutants on the RTL
 bench: $(DESIGN_JSON)
@@ -177,29 +221,31 @@ bench: $(DESIGN_JSON)
 model:
 	$(MAKE) -C murphi
 
-# Build a target of the final revision or the fast speed grade: make
-# final-TARGET or fast-TARGET. The layout targets first bring the base
-# floorplan up to date, from which both start. Note that final-picture is the
-# base revision's own.
+# Build a target of another level: make final-TARGET, fast-TARGET,
+# compact-TARGET or compact-final-TARGET. For a patched level, the layout
+# targets first bring up to date the base floorplan that it starts from. Note
+# that final-picture is the base revision's own.
 SOURCE_TARGETS := copy synth bench bench-broken clean
 define level_targets
 $(1)-%:
-	@case " $$(SOURCE_TARGETS) " in *" $$* "*) ;; \
-		*) $$(MAKE) --no-print-directory LEVEL=$$(TOP) base-floorplan ;; esac
+	@$(if $(BASE_OF_$(2)),case " $$(SOURCE_TARGETS) " in *" $$* "*) ;; \
+		*) $$(MAKE) --no-print-directory LEVEL=$(BASE_OF_$(2)) base-floorplan ;; esac)
 	@$$(MAKE) --no-print-directory LEVEL=$(2) $$*
 endef
 $(eval $(call level_targets,final,$(FINAL_LEVEL)))
 $(eval $(call level_targets,fast,$(FAST_LEVEL)))
+$(eval $(call level_targets,compact,$(COMPACT_LEVEL)))
+$(eval $(call level_targets,compact-final,$(COMPACT_FINAL_LEVEL)))
 
 ifneq ($(PATCHED),)
 copy: $(BUILD)/design.mk
 endif
 
-# Compare the frozen floorplan of the base revision's placed layout with that of
-# each level in COMPARED_LEVELS, and their final layouts once both exist
+# Compare the frozen floorplan of each level in COMPARED_LEVELS with that of the
+# level it starts from, placed and, once both exist, final
 placed_layout = $(PNR_WORK_$(1))/4_place.def
 final_layout = build/$(1)/final/$(TOP).def
-COMPARED_LEVELS ?= $(FINAL_LEVEL) $(FAST_LEVEL)
+COMPARED_LEVELS ?= $(PATCHED_LEVELS)
 COMPARE_DIR := build/compare
 compare_run = COMPARE_BASE=$(1) COMPARE_FINAL=$(2) $(OPENROAD) -exit -no_init -log $(COMPARE_DIR)/$(3).log \
 	scripts/compare_floorplans.tcl > /dev/null; status=$$?; grep '^compare: [PF]' $(COMPARE_DIR)/$(3).log; \
@@ -207,25 +253,24 @@ compare_run = COMPARE_BASE=$(1) COMPARE_FINAL=$(2) $(OPENROAD) -exit -no_init -l
 
 compare-floorplans:
 	@mkdir -p $(COMPARE_DIR)
-	@for file in $(call placed_layout,$(TOP)) $(foreach level,$(COMPARED_LEVELS),$(call placed_layout,$(level))); do \
-		test -f $$file || { echo "compare-floorplans: $$file is missing; make place, final-place and fast-place write it"; exit 1; }; \
+	@$(foreach level,$(COMPARED_LEVELS),test -n "$(BASE_OF_$(level))" || \
+		{ echo "compare-floorplans: $(level) is no frozen level"; exit 1; }; )
+	@for file in $(foreach level,$(COMPARED_LEVELS),$(call placed_layout,$(BASE_OF_$(level))) $(call placed_layout,$(level))); do \
+		test -f $$file || { echo "compare-floorplans: $$file is missing; make place and the level-TARGET place targets write it"; exit 1; }; \
 	done
-	@failed=""; \
-	for level in $(COMPARED_LEVELS); do \
-		case $$level in \
-			$(FINAL_LEVEL)) name=final; placed=$(call placed_layout,$(FINAL_LEVEL)) ;; \
-			$(FAST_LEVEL)) name=fast; placed=$(call placed_layout,$(FAST_LEVEL)) ;; \
-			*) echo "compare-floorplans: $$level is no frozen level"; exit 1 ;; \
-		esac; \
-		echo "compare-floorplans: placed layouts of $(TOP) and $$level"; \
-		$(call compare_run,$(call placed_layout,$(TOP)),$$placed,placed_$$name); \
+	@placed_of() { case $$1 in $(foreach level,$(LEVELS),$(level)) echo $(call placed_layout,$(level)) ;;) esac; }; \
+	failed=""; \
+	for pair in $(foreach level,$(COMPARED_LEVELS),$(BASE_OF_$(level)):$(level)); do \
+		base=$${pair%%:*}; level=$${pair#*:}; name=$${level#$(TOP)_}; \
+		echo "compare-floorplans: placed layouts of $$base and $$level"; \
+		$(call compare_run,$$(placed_of $$base),$$(placed_of $$level),placed_$$name); \
 		[ $$status -eq 0 ] || failed=1; \
-		if [ -f $(call final_layout,$(TOP)) ] && [ -f build/$$level/final/$(TOP).def ]; then \
-			echo "compare-floorplans: final layouts of $(TOP) and $$level"; \
-			$(call compare_run,$(call final_layout,$(TOP)),build/$$level/final/$(TOP).def,final_$$name); \
+		if [ -f build/$$base/final/$(TOP).def ] && [ -f build/$$level/final/$(TOP).def ]; then \
+			echo "compare-floorplans: final layouts of $$base and $$level"; \
+			$(call compare_run,build/$$base/final/$(TOP).def,build/$$level/final/$(TOP).def,final_$$name); \
 			[ $$status -eq 0 ] || failed=1; \
 		else \
-			echo "compare-floorplans: the final layouts of $(TOP) and $$level were not compared, since one is not built"; \
+			echo "compare-floorplans: the final layouts of $$base and $$level were not compared, since one is not built"; \
 		fi; \
 	done; \
 	[ -z "$$failed" ]
@@ -245,14 +290,15 @@ compare-floorplans-case:
 		{ echo "compare-floorplans-case: the comparison did not fail on bank 3 alone"; exit 1; }
 	@echo "compare-floorplans-case: the comparison failed on the moved bank, as it must"
 
-# Every check of a landing, for the three levels side by side
+# Every check of a landing, for the five levels side by side
 ci:
-	@MAKE="$(MAKE)" BASE_LEVEL=$(TOP) FINAL_LEVEL=$(FINAL_LEVEL) FAST_LEVEL=$(FAST_LEVEL) bash scripts/ci.sh
+	@MAKE="$(MAKE)" BASE_LEVEL=$(TOP) FINAL_LEVEL=$(FINAL_LEVEL) FAST_LEVEL=$(FAST_LEVEL) \
+		COMPACT_LEVEL=$(COMPACT_LEVEL) COMPACT_FINAL_LEVEL=$(COMPACT_FINAL_LEVEL) bash scripts/ci.sh
 
-# Whole sign-off of the levels in SIGNOFF_LEVELS (all three by default) side
+# Whole sign-off of the levels in SIGNOFF_LEVELS (all five by default) side
 # by side, on the streamed layouts after the ECO, each with its own checks,
-# then the comparison of the layouts. The base floorplan that the final
-# revision and the fast speed grade start from is built first. Each level's
+# then the comparison of the layouts. The base floorplans that the patched
+# levels start from are built first. Each level's
 # output goes to build/signoff-logs/LEVEL.log and is printed when it ends.
 # SIGNOFF_FLAGS is passed to each sign-off run (for example --record or
 # --release). With SIGNOFF_DRY=1 the builds, sign-off runs and checks are
@@ -260,11 +306,14 @@ ci:
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS ?= $(LEVELS)
 SIGNOFF_LOGS := build/signoff-logs
+SIGNOFF_BASES := $(sort $(foreach level,$(SIGNOFF_LEVELS),$(or $(BASE_OF_$(level)),$(level))))
 dry_run = $(if $(SIGNOFF_DRY),echo "signoff-dry:")
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	$(dry_run) $(MAKE) --no-print-directory LEVEL=$(TOP) base-floorplan || status=1; \
+	for base in $(SIGNOFF_BASES); do \
+		$(dry_run) $(MAKE) --no-print-directory LEVEL=$$base base-floorplan || status=1; \
+	done; \
 	jobs=""; \
 	for level in $(SIGNOFF_LEVELS); do \
 		$(MAKE) --no-print-directory LEVEL=$$level signoff-level > $(SIGNOFF_LOGS)/$$level.log 2>&1 & \
@@ -279,11 +328,11 @@ signoff:
 
 POWER_SOURCES_MATCH = import sys, tomllib; \
 	read = lambda path: tomllib.load(open(path, "rb"))["power"]["sources"]; \
-	sys.exit(read("$(SIGNOFF_CONFIG)") != read("flow/power_sources.toml"))
+	sys.exit(read("$(SIGNOFF_CONFIG)") != read("$(POWER_SOURCES)"))
 signoff-level:
 	@$(dry_run) $(MAKE) --no-print-directory LEVEL=$(LEVEL) gds
 	@$(PYTHON) -c '$(POWER_SOURCES_MATCH)' || \
-		{ echo "signoff: the [power] sources of $(SIGNOFF_CONFIG) differ from flow/power_sources.toml"; exit 1; }
+		{ echo "signoff: the [power] sources of $(SIGNOFF_CONFIG) differ from $(POWER_SOURCES)"; exit 1; }
 	@status=0; \
 	$(dry_run) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(dry_run) $(MAKE) --no-print-directory LEVEL=$(LEVEL) own-checks || status=1; \

@@ -8,7 +8,6 @@ PNR_NETLIST ?= $(BUILD)/synth/$(TOP).v
 PNR_SDC ?= $(FUNC_SDC)
 PNR_SHIFT_SDC ?= $(SHIFT_SDC)
 PNR_FINAL ?= $(BUILD)/final
-PNR_BASE ?= build/$(TOP)/base
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
@@ -19,7 +18,7 @@ FINAL_DEF := $(PNR_FINAL)/carmine_btb.def
 FINAL_GDS := $(PNR_FINAL)/carmine_btb.gds
 export CHECK_DEF ?= $(PLACE_DEF)
 
-PNR_SETTINGS := flow/load.tcl flow/settings/common.tcl flow/settings/floorplan.tcl
+PNR_SETTINGS := flow/load.tcl flow/settings/common.tcl flow/settings/floorplan.tcl $(FLOORPLAN_SETTINGS)
 PNR_ENV = PNR_WORK=$(PNR_WORK) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_SHIFT_SDC=$(PNR_SHIFT_SDC) \
 	PNR_FINAL=$(PNR_FINAL) PNR_BASE=$(PNR_BASE)
 # Run one stage script: $(call pnr_run,LOG,SCRIPT)

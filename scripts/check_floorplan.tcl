@@ -224,8 +224,14 @@ foreach bterm [$block getBTerms] {
 }
 result [expr {![dict size $shapes]}] "keep-out M1 to M5 shapes" \
     "[dict size $shapes] nets with shapes inside[examples [dict keys $shapes]]"
-result [expr {!$routed_nets}] "placed layout" \
-    "$routed_nets nets with signal wires, which this check does not read (a placed DEF has none)"
+# A placed layout is read unless CHECK_ROUTED is set, and a routed one only then
+set routed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED) eq "1"}]
+if {$routed} {
+    result [expr {$routed_nets > 0}] "routed layout" "$routed_nets nets with signal wires"
+} else {
+    result [expr {!$routed_nets}] "placed layout" \
+        "$routed_nets nets with signal wires, which this check does not read (a placed DEF has none)"
+}
 
 # Measure utilization as the plan defines it, and the density of the north band
 set macro_area 0.0
@@ -246,8 +252,20 @@ foreach inst $cells {
 }
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area - $keepout_area)}]
 result [expr {$utilization <= $utilization_limit}] utilization [format \
-    "%.1f %% (%.0f um2 of cells in %.0f um2 of core less banks and keep-out; target %.0f %%, limit %.0f %%)" \
-    $utilization $cell_area [expr {$core_area - $macro_area - $keepout_area}] $utilization_target $utilization_limit]
+    "%.2f %% (%.1f um2 of cells in %.1f um2 of core less banks (%.1f um2) and keep-out (%.1f um2);\
+    target %.1f %%, limit %.1f %%)" $utilization $cell_area [expr {$core_area - $macro_area - $keepout_area}] \
+    $macro_area $keepout_area $utilization_target $utilization_limit]
+
+# A level's routed layout may be held to a window that its outline was sized for
+set level [expr {[info exists ::env(CHECK_LEVEL)] ? $::env(CHECK_LEVEL) : ""}]
+if {$routed && [dict exists $utilization_windows $level]} {
+    lassign [dict get $utilization_windows $level] low high
+    result [expr {$utilization >= $low && $utilization <= $high}] "utilization window" \
+        [format "%.2f %% of the routed %s, window %.1f to %.1f %%" $utilization $level $low $high]
+} elseif {$routed} {
+    puts [format "check_floorplan: utilization of the routed %s is %.2f %%, reported against no window" \
+        [expr {$level eq "" ? "layout" : $level}] $utilization]
+}
 set band_density [expr {100.0 * $band_cells / $band_area}]
 result [expr {$band_density <= $north_band_limit}] "north band density" [format \
     "%.1f %% (%.0f um2 of cells in %.0f um2 above the banks less keep-out; limit %.0f %%)" \

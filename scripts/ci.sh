@@ -6,6 +6,8 @@ make_command=${MAKE:-make}
 base=${BASE_LEVEL:-carmine_btb}
 final=${FINAL_LEVEL:-carmine_btb_final}
 fast=${FAST_LEVEL:-carmine_btb_fast}
+compact=${COMPACT_LEVEL:-carmine_btb_compact}
+compact_final=${COMPACT_FINAL_LEVEL:-carmine_btb_compact_final}
 log_dir=build/ci
 rm -rf "$log_dir"
 mkdir -p "$log_dir"
@@ -68,11 +70,16 @@ lane() {
     chain "$prefix" "$level" "$@" &
     bench=$!
     if [ -z "$ready" ]; then
-        chain "$prefix" "$level" synth base-floorplan || cause=$chain_failed
+        chain "$prefix" "$level" synth || cause=$chain_failed
+        if [ -z "$cause" ]; then touch "$log_dir/$prefix-synth.ready"; fi
+        touch "$log_dir/$prefix-synth.done"
+        if [ -z "$cause" ]; then chain "$prefix" "$level" base-floorplan || cause=$chain_failed; fi
         if [ -z "$cause" ]; then touch "$log_dir/base-floorplan.ready"; fi
         touch "$log_dir/base-floorplan.done"
     else
         chain "$prefix" "$level" synth || cause=$chain_failed
+        if [ -z "$cause" ]; then touch "$log_dir/$prefix-synth.ready"; fi
+        touch "$log_dir/$prefix-synth.done"
         while [ ! -f "$log_dir/base-floorplan.done" ]; do sleep 5; done
         if [ -z "$cause" ] && [ ! -f "$ready" ]; then cause="the base floorplan"; fi
     fi
@@ -91,12 +98,52 @@ lane() {
     return $status
 }
 
+# Wait for a marker of another lane: await NAME, true once NAME.ready exists
+await() {
+    while [ ! -f "$log_dir/$1.done" ]; do sleep 5; done
+    [ -f "$log_dir/$1.ready" ]
+}
+
+# Lane of a compact level: the layout of a released level's netlist in the
+# compact outline, through placement and the checks on it
+# compact_lane PREFIX LEVEL SYNTH_PREFIX [BASE_PREFIX]
+# The netlist comes from the released level's lane (SYNTH_PREFIX), whose
+# synthesis reads the same sources and design list, and the compact final
+# revision places on the compact base floorplan that BASE_PREFIX writes. The
+# bench of the released level covers the compact level's sources.
+compact_lane() {
+    local prefix=$1 level=$2 synth=$3 base_prefix=${4:-} cause="" status=0
+    if ! await "$synth-synth"; then
+        cause="$synth-synth"
+    elif [ -n "$base_prefix" ] && ! await "$base_prefix-base-floorplan"; then
+        cause="$base_prefix-base-floorplan"
+    elif [ -z "$base_prefix" ]; then
+        chain "$prefix" "$level" base-floorplan || cause=$chain_failed
+        if [ -z "$cause" ]; then touch "$log_dir/$prefix-base-floorplan.ready"; fi
+    fi
+    [ -n "$base_prefix" ] || touch "$log_dir/$prefix-base-floorplan.done"
+    if [ -z "$cause" ] && ! step "$prefix-place" "$level" place; then
+        cause="$prefix-place"
+    elif [ -n "$cause" ]; then
+        skip "$prefix-place" "$cause"
+    fi
+    if [ -z "$cause" ]; then
+        placed_checks "$prefix" "$level" || status=1
+    else
+        for target in equivalence early check-floorplan; do skip "$prefix-$target" "$cause"; done
+        status=1
+    fi
+    return $status
+}
+
 # Copy and patch the sources of the final revision and the fast speed grade
 # once, before their lanes start side by side
 chain final "$final" copy
 final_copied=$?
 chain fast "$fast" copy
 fast_copied=$?
+chain compact-final "$compact_final" copy
+compact_final_copied=$?
 
 # Run the three levels side by side, one lane each. The final revision and the
 # fast speed grade place on the base floorplan, which the base lane writes first.
@@ -106,6 +153,7 @@ base_lane=$!
 if [ $final_copied -eq 0 ]; then
     lane final "$final" "$ready" bench bench-broken &
 else
+    touch "$log_dir/final-synth.done"
     for target in synth place equivalence early check-floorplan bench bench-broken; do
         skip "final-$target" final-copy
     done &
@@ -117,10 +165,18 @@ else
     for target in synth place equivalence early check-floorplan bench; do skip "fast-$target" fast-copy; done &
 fi
 fast_lane=$!
-wait $base_lane $final_lane $fast_lane
+compact_lane compact "$compact" base &
+compact_lane=$!
+if [ $compact_final_copied -eq 0 ]; then
+    compact_lane compact-final "$compact_final" final compact &
+else
+    for target in place equivalence early check-floorplan; do skip "compact-final-$target" compact-final-copy; done &
+fi
+compact_final_lane=$!
+wait $base_lane $final_lane $fast_lane $compact_lane $compact_final_lane
 
 # Report the utilization of the placed layouts side by side
-for name in base final fast; do
+for name in base final fast compact compact-final; do
     if [ -f "$log_dir/$name-check-floorplan.log" ]; then
         line=$(grep -m 1 'check_floorplan: [A-Z]* utilization' "$log_dir/$name-check-floorplan.log")
         echo "ci: $name ${line#check_floorplan: }"
@@ -128,8 +184,8 @@ for name in base final fast; do
 done
 
 # Compare the frozen floorplan of the placed layouts, and show the comparison failing
-placed=$(grep -c '^ci: \(base\|final\|fast\)-place passed' "$log_dir/results")
-if [ "$placed" -eq 3 ]; then
+placed=$(grep -c '^ci: \(base\|final\|fast\|compact\|compact-final\)-place passed' "$log_dir/results")
+if [ "$placed" -eq 5 ]; then
     step compare-floorplans "$base" compare-floorplans
     step compare-floorplans-case "$base" compare-floorplans-case
 else

@@ -4,9 +4,14 @@
 # Rules are made for every level, and make views builds the views of LEVEL. The
 # abstract of a patched level is also compared with those of the levels before
 # it, which must be identical.
-VIEW_LEVELS := $(TOP) $(FINAL_LEVEL) $(FAST_LEVEL)
+VIEW_LEVELS := $(TOP) $(FINAL_LEVEL) $(FAST_LEVEL) $(COMPACT_LEVEL) $(COMPACT_FINAL_LEVEL)
 VIEW_COMPARED_$(FINAL_LEVEL) := $(TOP)
 VIEW_COMPARED_$(FAST_LEVEL) := $(TOP) $(FINAL_LEVEL)
+VIEW_COMPARED_$(COMPACT_FINAL_LEVEL) := $(COMPACT_LEVEL)
+# The compact levels' abstract must differ from the released one in outline and
+# pin positions alone
+VIEW_MOVED_$(COMPACT_LEVEL) := $(TOP)
+VIEW_MOVED_$(COMPACT_FINAL_LEVEL) := $(TOP)
 VIEW_DESIGN := $(TOP)
 VIEW_SPEF_CORNERS := SS TT FF
 VIEW_MODEL_CORNERS := SS FF
@@ -22,6 +27,10 @@ VIEW_SDC_func_$(FINAL_LEVEL) := build/$(FINAL_LEVEL)/constraints/func.sdc
 VIEW_SDC_shift_$(FINAL_LEVEL) := build/$(FINAL_LEVEL)/constraints/shift.sdc
 VIEW_SDC_func_$(FAST_LEVEL) := constraints/func_fast.sdc
 VIEW_SDC_shift_$(FAST_LEVEL) := constraints/shift_fast.sdc
+VIEW_SDC_func_$(COMPACT_LEVEL) := constraints/func.sdc
+VIEW_SDC_shift_$(COMPACT_LEVEL) := constraints/shift.sdc
+VIEW_SDC_func_$(COMPACT_FINAL_LEVEL) := build/$(COMPACT_FINAL_LEVEL)/constraints/func.sdc
+VIEW_SDC_shift_$(COMPACT_FINAL_LEVEL) := build/$(COMPACT_FINAL_LEVEL)/constraints/shift.sdc
 STA ?= sta
 
 VIEW_PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -31,16 +40,16 @@ VIEW_LIBERTY_SS := $(wildcard $(VIEW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nld
 VIEW_LIBERTY_FF := $(wildcard $(VIEW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_LVT_FF_nldm_2*.lib*) \
 	$(wildcard $(VIEW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_SLVT_FF_nldm_2*.lib*) $(VIEW_PLATFORM)/lib/NLDM/$(VIEW_SRAM).lib
 
-.PHONY: views views-case views-compare $(addprefix views-,$(VIEW_LEVELS))
+.PHONY: views views-case views-compare views-moved $(addprefix views-,$(VIEW_LEVELS))
 
-views: views-$(LEVEL) $(if $(VIEW_COMPARED_$(LEVEL)),views-compare)
+views: views-$(LEVEL) $(if $(VIEW_COMPARED_$(LEVEL)),views-compare) $(if $(VIEW_MOVED_$(LEVEL)),views-moved)
 
 # Run one view script in the router: $(call view_run,LEVEL,LOG,SCRIPT,VARIABLES)
 define view_run
 	@test -n "$(ROUTER)" || { echo "views.mk: ROUTER names no router"; exit 1; }
 	@mkdir -p build/$(1)/views/logs build/$(1)/views/work
 	@echo "views: $(1) $(notdir $(3)) started, log in $(2)"; start=$$(date +%s); \
-	FLOW_HOME=$(FLOW_HOME) PNR_WORK=build/$(1)/views/work PNR_SDC=$(VIEW_SDC_func_$(1)) \
+	FLOW_HOME=$(FLOW_HOME) FLOORPLAN_SETTINGS=$(FLOORPLAN_SETTINGS_$(1)) PNR_WORK=build/$(1)/views/work PNR_SDC=$(VIEW_SDC_func_$(1)) \
 		PNR_SHIFT_SDC=$(VIEW_SDC_shift_$(1)) VIEW_DIR=build/$(1)/views \
 		VIEW_LAYOUT=build/$(1)/final/$(VIEW_DESIGN).odb $(4) \
 		$(ROUTER) -log $(2) $(3) > /dev/null \
@@ -130,6 +139,14 @@ views-compare: $(call view_lef,$(LEVEL)) $(foreach level,$(VIEW_COMPARED_$(LEVEL
 	@test -n "$(VIEW_COMPARED_$(LEVEL))" || { echo "views-compare: $(LEVEL) is compared with no other level"; exit 1; }
 	@for level in $(VIEW_COMPARED_$(LEVEL)); do \
 		$(PYTHON) scripts/compare_abstracts.py build/$$level/views/$(VIEW_DESIGN).lef $< || exit 1; \
+	done
+
+# The compact abstract against the released one: another outline and other pin
+# positions, and nothing else different
+views-moved: $(call view_lef,$(LEVEL)) $(foreach level,$(VIEW_MOVED_$(LEVEL)),$(call view_lef,$(level)))
+	@test -n "$(VIEW_MOVED_$(LEVEL))" || { echo "views-moved: $(LEVEL) has the released outline"; exit 1; }
+	@for level in $(VIEW_MOVED_$(LEVEL)); do \
+		$(PYTHON) scripts/compare_abstracts.py --moved build/$$level/views/$(VIEW_DESIGN).lef $< || exit 1; \
 	done
 
 # Show that each view check fails on a faulty copy of the views of LEVEL

@@ -89,86 +89,115 @@ proc scan_enable_worst_slew {} {
     return $worst
 }
 
-# Upsize the scan_en tree's buffers until the tree's slew meets the target
+# Upsize the scan_en tree's buffers until the tree's slew meets the target on
+# the routes as they stand, and return how many were upsized
 set scan_enable_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12}
 set scan_enable_target [expr {$scan_enable_slew_share * $scan_enable_slew_limit}]
-scan_enable_case 0
-set upsized 0
-for {set round 1} {$round <= 4} {incr round} {
-    set changed 0
-    foreach inst [lindex [scan_enable_tree] 0] {
-        set slew [net_slew [[$inst findITerm Y] getNet]]
-        if {$slew <= $scan_enable_target} {
-            continue
+proc scan_enable_upsize {} {
+    scan_enable_case 0
+    set upsized 0
+    for {set round 1} {$round <= 4} {incr round} {
+        set changed 0
+        foreach inst [lindex [scan_enable_tree] 0] {
+            set slew [net_slew [[$inst findITerm Y] getNet]]
+            if {$slew <= $::scan_enable_target} {
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(BUFx\d+f?)_(ASAP7_75t_\w+)$} $master -> size flavour]} {
+                puts "eco: scan_en tree cell [$inst getName] ($master) has $slew ps of slew and is no buffer to upsize"
+                continue
+            }
+            set next [lindex $::scan_enable_sizes [expr {[lsearch $::scan_enable_sizes $size] + 1}]]
+            if {$next eq ""} {
+                puts "eco: scan_en tree buffer [$inst getName] is already $master, with $slew ps of slew"
+                continue
+            }
+            $inst setDoNotTouch 0
+            $inst swapMaster [[ord::get_db] findMaster ${next}_$flavour]
+            $inst setDoNotTouch 1
+            incr changed
         }
-        set master [[$inst getMaster] getName]
-        if {![regexp {^(BUFx\d+f?)_(ASAP7_75t_\w+)$} $master -> size flavour]} {
-            puts "eco: scan_en tree cell [$inst getName] ($master) has $slew ps of slew and is no buffer to upsize"
-            continue
+        incr upsized $changed
+        if {$changed == 0} {
+            break
         }
-        set next [lindex $scan_enable_sizes [expr {[lsearch $scan_enable_sizes $size] + 1}]]
-        if {$next eq ""} {
-            puts "eco: scan_en tree buffer [$inst getName] is already $master, with $slew ps of slew"
-            continue
-        }
-        $inst setDoNotTouch 0
-        $inst swapMaster [[ord::get_db] findMaster ${next}_$flavour]
-        $inst setDoNotTouch 1
-        incr changed
     }
-    incr upsized $changed
-    if {$changed == 0} {
-        break
-    }
+    puts [format "eco: scan_en tree, %d buffers upsized, worst slew %.1f ps on the routes before (target %.1f ps)" \
+        $upsized [scan_enable_worst_slew] $::scan_enable_target]
+    scan_enable_case 1
+    return $upsized
 }
-puts [format "eco: scan_en tree, %d buffers upsized, worst slew %.1f ps on the old routes (target %.1f ps)" \
-    $upsized [scan_enable_worst_slew] $scan_enable_target]
-scan_enable_case 1
 
+# Unroute every net whose pins changed or moved since BEFORE, route them again,
+# and fill the rows
+proc route_changed {before} {
+    set after [net_pins]
+    set unrouted 0
+    dict for {name terms} $after {
+        if {![dict exists $before $name] || [dict get $before $name] ne $terms} {
+            set net [$::block findNet $name]
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            incr unrouted
+        }
+    }
+    puts "eco: $unrouted nets changed and are routed again"
+    file delete $::work_dir/reports/eco_congestion.rpt
+    global_route -end_incremental -congestion_report_file $::work_dir/reports/eco_congestion.rpt
+    set overflow [overflow_count $::work_dir/reports/eco_congestion.rpt]
+    puts "eco: global route overflow on $overflow gcell edges"
+    if {$overflow > 0} {
+        error "the ECO left global-route overflow on $overflow gcell edges"
+    }
+    detailed_route -output_drc $::work_dir/reports/route_drc.rpt \
+        -bottom_routing_layer $::route_bottom_layer -top_routing_layer $::route_top_layer \
+        -droute_end_iter $::route_end_iterations -save_guide_updates -verbose 1
+    set antennas [check_antennas -report_file $::work_dir/reports/eco_antenna.rpt]
+    puts "eco: $antennas antenna violations"
+    filler_placement $::fill_cells
+    global_connect
+    check_placement -verbose
+}
+
+scan_enable_upsize
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
+route_changed $before
 
-# Unroute every net whose pins changed or moved, so that the router takes it again
-set after [net_pins]
-set unrouted 0
-dict for {name terms} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $terms} {
-        set net [$block findNet $name]
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        incr unrouted
+# Check the scan_en tree's slew on the new routes
+# Moved and upsized buffers take new routes, which can be longer than the
+# old ones that the sizes were chosen on. The tree is sized again on the new
+# routes while it is over the target, and the last round is held to the limit.
+for {set round 1} {1} {incr round} {
+    read_extraction 7_round$round
+    scan_enable_case 0
+    set worst [scan_enable_worst_slew]
+    scan_enable_case 1
+    puts [format "eco: scan_en tree after ECO round %d, worst slew %.1f ps (target %.1f ps, limit %.1f ps)" \
+        $round $worst $scan_enable_target $scan_enable_slew_limit]
+    if {$worst <= $scan_enable_target || $round == $scan_enable_rounds} {
+        break
+    }
+    set before [net_pins]
+    remove_fillers
+    global_route -start_incremental
+    set upsized [scan_enable_upsize]
+    detailed_placement
+    route_changed $before
+    if {!$upsized} {
+        break
     }
 }
-puts "eco: $unrouted nets changed and are routed again"
-file delete $work_dir/reports/eco_congestion.rpt
-global_route -end_incremental -congestion_report_file $work_dir/reports/eco_congestion.rpt
-set overflow [overflow_count $work_dir/reports/eco_congestion.rpt]
-puts "eco: global route overflow on $overflow gcell edges"
-if {$overflow > 0} {
-    error "the ECO left global-route overflow on $overflow gcell edges"
-}
-
-# Route the changed nets
-detailed_route -output_drc $work_dir/reports/route_drc.rpt \
-    -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-    -droute_end_iter $route_end_iterations -save_guide_updates -verbose 1
-set antennas [check_antennas -report_file $work_dir/reports/eco_antenna.rpt]
-puts "eco: $antennas antenna violations"
-
-# Fill the rows again
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
 
 write_db $work_dir/7_eco.odb
 source $flow_dir/write_final.tcl
 report_corners "after the ECO"
 
-# Check the scan_en tree's slew on the new routes
 scan_enable_case 0
 set worst [scan_enable_worst_slew]
 scan_enable_case 1

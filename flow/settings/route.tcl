@@ -15,3 +15,5 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 # scan_en tree slew after the ECO, against the slow corner's limit of the cells' inputs
 set scan_enable_slew_limit 320.0
 set scan_enable_slew_share 0.85
+# rounds of sizing on the ECO's own routes, the last one held to the limit
+set scan_enable_rounds 3

@@ -57,7 +57,8 @@ VIEW_FILES_$(1) := $$(addprefix $$(VIEW_DIR_$(1))/$(VIEW_DESIGN),.gds .lef .v _p
 	$(foreach corner,$(VIEW_SPEF_CORNERS),_$(corner).spef) $(foreach corner,$(VIEW_MODEL_CORNERS),_$(corner).lib) \
 	$(foreach mode,$(VIEW_MODES),_$(mode).sdc))
 
-views-$(1): $$(VIEW_FILES_$(1)) $$(VIEW_DIR_$(1))/abstract.checked $$(VIEW_DIR_$(1))/constraints.checked
+views-$(1): $$(VIEW_FILES_$(1)) $$(VIEW_DIR_$(1))/abstract.checked $$(VIEW_DIR_$(1))/constraints.checked \
+		$(foreach corner,$(VIEW_MODEL_CORNERS),$$(VIEW_DIR_$(1))/model_$(corner).checked)
 	@cd $$(VIEW_DIR_$(1)) && ls -l $$(notdir $$(VIEW_FILES_$(1))) | awk '{ printf "views: $(1) %-28s %12d bytes\n", $$$$9, $$$$5 }'
 
 # The layout is stamped by the hash of its files, and the stamp is rewritten
@@ -120,9 +121,50 @@ $$(VIEW_DIR_$(1))/$(VIEW_DESIGN)_%.lib: flow/views/timing_model.tcl $$(VIEW_DIR_
 		$$(VIEW_DIR_$(1))/work/func_undriven.sdc flow/load.tcl flow/settings/common.tcl
 	$$(call view_run,$(1),$$(VIEW_DIR_$(1))/logs/timing_model_$$*.log,$$<,VIEW_CORNER=$$* \
 		VIEW_SPEF=$$(VIEW_DIR_$(1))/$(VIEW_DESIGN)_$$*.spef VIEW_SDC=$$(VIEW_DIR_$(1))/work/func_undriven.sdc)
+
+# The model and the routed netlist are each timed as the one instance of a chip
+# top, under the same top constraints, and compared port by port.
+$$(VIEW_DIR_$(1))/model_%.checked: $$(VIEW_DIR_$(1))/$(VIEW_DESIGN)_%.lib $$(VIEW_DIR_$(1))/$(VIEW_DESIGN)_%.spef \
+		$$(VIEW_DIR_$(1))/$(VIEW_DESIGN).v $$(VIEW_DIR_$(1))/$(VIEW_DESIGN).lef $$(VIEW_DIR_$(1))/$(VIEW_DESIGN)_func.sdc \
+		flow/views/model_check.tcl scripts/check_model.py flow/load.tcl flow/settings/common.tcl
+	$$(call view_run,$(1),$$(VIEW_DIR_$(1))/logs/model_check_$$*_model.log,flow/views/model_check.tcl,VIEW_CORNER=$$* \
+		CHECK_VIEW=model CHECK_MODEL=$$< CHECK_OUT=$$(VIEW_DIR_$(1))/work/model_check_$$*/model.tsv)
+	$$(call view_run,$(1),$$(VIEW_DIR_$(1))/logs/model_check_$$*_netlist.log,flow/views/model_check.tcl,VIEW_CORNER=$$* \
+		CHECK_VIEW=netlist CHECK_OUT=$$(VIEW_DIR_$(1))/work/model_check_$$*/netlist.tsv)
+	@$$(PYTHON) scripts/check_model.py $$(VIEW_DIR_$(1))/work/model_check_$$*/model.tsv \
+		$$(VIEW_DIR_$(1))/work/model_check_$$*/netlist.tsv $$(VIEW_DIR_$(1))/model_check_$$*.tsv $(1) $$* \
+		> $$(VIEW_DIR_$(1))/logs/check_model_$$*.log 2>&1; \
+		status=$$$$?; cat $$(VIEW_DIR_$(1))/logs/check_model_$$*.log; exit $$$$status
+	@touch $$@
 endef
 
 $(foreach level,$(VIEW_LEVELS),$(eval $(call view_rules,$(level))))
+
+# Show that the model check fails on faulty copies of the SS model of LEVEL
+# Each entry is a faulty copy and the arc it must fail on, with @ for a space.
+MODEL_CASE_VIEWS := build/$(LEVEL)/views
+MODEL_CASE_DIR := $(MODEL_CASE_VIEWS)/model_cases
+MODEL_FAULTS := output_faster:pred_hit_0@clock_to_output_max setup_lower:lookup_valid@setup \
+	hold_dropped:train_valid@hold
+.PHONY: models-case
+models-case: $(MODEL_CASE_VIEWS)/model_SS.checked
+	@rm -rf $(MODEL_CASE_DIR) && mkdir -p $(MODEL_CASE_DIR)
+	@$(PYTHON) tests/cases/model_faults.py $(MODEL_CASE_VIEWS)/$(VIEW_DESIGN)_SS.lib $(MODEL_CASE_DIR)
+	@for fault in $(MODEL_FAULTS); do \
+		name=$${fault%%:*}; arc=$$(echo $${fault#*:} | tr @ ' '); \
+		FLOW_HOME=$(FLOW_HOME) PNR_WORK=$(MODEL_CASE_DIR)/work VIEW_DIR=$(MODEL_CASE_VIEWS) VIEW_CORNER=SS \
+			CHECK_VIEW=model CHECK_MODEL=$(MODEL_CASE_DIR)/$$name.lib CHECK_OUT=$(MODEL_CASE_DIR)/$$name/model.tsv \
+			$(ROUTER) -log $(MODEL_CASE_DIR)/$$name.timer.log flow/views/model_check.tcl > /dev/null \
+			|| { tail -n 20 $(MODEL_CASE_DIR)/$$name.timer.log; echo "models-case: timing $$name.lib failed"; exit 1; }; \
+		if $(PYTHON) scripts/check_model.py $(MODEL_CASE_DIR)/$$name/model.tsv \
+				$(MODEL_CASE_VIEWS)/work/model_check_SS/netlist.tsv $(MODEL_CASE_DIR)/$$name/model_check_SS.tsv \
+				$(LEVEL) SS > $(MODEL_CASE_DIR)/$$name.log 2>&1; then \
+			cat $(MODEL_CASE_DIR)/$$name.log; echo "models-case: the model check passed $$name.lib"; exit 1; \
+		fi; \
+		grep "^check_model: FAIL .*: $$arc " $(MODEL_CASE_DIR)/$$name.log || \
+			{ cat $(MODEL_CASE_DIR)/$$name.log; echo "models-case: $$name.lib did not fail on $$arc"; exit 1; }; \
+		echo "models-case: $$name.lib fails the model check on $$arc, as it must"; \
+	done
 
 # Outline, pins and obstructions must agree with each level before this one
 view_lef = build/$(1)/views/$(VIEW_DESIGN).lef

@@ -251,3 +251,6 @@ The records below explain the runs that changed the flow:
 * ``r17_release.rst``: release 1.1, the whole sign-off of the three levels
   with the release bars from a clean clone, the record runs before it and the
   hand-off views.
+* ``r18_timing_models.rst``: the timing models of release 1.1 against the
+  routed netlists in a chip-level timer, arc by arc at SS and FF. It reads the
+  release layouts and builds none, so it has no row above.

@@ -154,7 +154,12 @@ Open, and not signed off by any run:
 * 483 scan hops of the base revision are still short of the hold margin after
   the tree and take hold buffers. They lie in the write buffer's twice-gated
   clock branches (run r08).
-* The timing models were not read path by path or in a chip-level timer.
+* The timing models were checked in a chip-level timer against the routed
+  netlists, arc by arc at SS and FF (run r18): every level is within the 2 ps
+  bar, the closest the setup of the scan inputs with long port wires at 1.87 to
+  1.98 ps optimism. That holds at the check's 20 ps input transition only. At
+  80 ps the same arcs are up to 5.8 ps optimistic, and the models' pin
+  capacitances are not compared (`doc/integration.rst`).
 * The fast speed grade's own clock report of the release run used the 1.071 ns
   bar (53.6 ps). It passed the 0.9375 ns bar (46.9 ps) after the make target
   was fixed, on the same layout built again (run r17).

@@ -138,7 +138,7 @@ CASE_VIEWS := build/$(CASE_LEVEL)/views
 CASE_VIEW_DIR := $(CASE_VIEWS)/cases
 # Each entry is a faulty copy and the check that must fail on it, with @ for a space.
 ABSTRACT_FAULTS := pin_layer:signal@pins pin_shifted:signal@pins supply_layer:supply@pin@VDD \
-	keepout_open:keep-out bank_open:banks outline:outline
+	keepout_blocked:keep-out keepout_over:over@the@keep-out keepout_gap:around@the@keep-out bank_open:banks outline:outline
 views-case: views-$(CASE_LEVEL)
 	@rm -rf $(CASE_VIEW_DIR) && mkdir -p $(CASE_VIEW_DIR)
 	@$(PYTHON) tests/cases/abstract_faults.py $(CASE_VIEWS)/$(VIEW_DESIGN).lef $(CASE_VIEW_DIR)

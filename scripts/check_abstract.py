@@ -6,6 +6,7 @@ import sys
 from lef_shapes import covered_share, read_def_outline, read_lef_macro
 
 KEEPOUT_LAYERS = ["M1", "M2", "M3", "M4", "M5"]
+COVER_LAYERS = ["M6", "M7"]
 SUPPLY_LAYERS = {"M8", "M9"}
 TOLERANCE = 0.0015
 
@@ -77,18 +78,38 @@ for name, use in (("VDD", "POWER"), ("VSS", "GROUND")):
     result(pin["use"] == use and pin_layers and set(pin_layers) <= SUPPLY_LAYERS, "supply pin " + name,
            "use {}, {} shapes on {}".format(pin["use"], len(pin["shapes"]), " ".join(pin_layers) or "no layer"))
 
-# Check that the keep-out is blocked on M1 to M5
+# Check that the keep-out is open on M1 to M5 and blocked above
+# The blockage around the keep-out is checked in four rectangles, and again in
+# bands of one database unit along its edges, where a thin gap would be lost
+# in the area of a larger rectangle.
 keepouts = {box for layer in KEEPOUT_LAYERS for box in layout["blockages"].get(layer, [])}
 if len(keepouts) != 1:
-    result(False, "keep-out", "the layout holds {} routing blockage boxes on M1 to M5, not one".format(len(keepouts)))
+    for name in ("keep-out", "around the keep-out", "over the keep-out"):
+        result(False, name, "the layout holds {} routing blockage boxes on M1 to M5, not one".format(len(keepouts)))
 else:
     box = keepouts.pop()
-    shares = {layer: covered_share(box, macro["obstructions"].get(layer, [])) for layer in KEEPOUT_LAYERS}
-    open_layers = [layer for layer, share in shares.items() if share < 1 - 1e-6]
-    result(not open_layers, "keep-out",
-           "({:.3f}, {:.3f}) to ({:.3f}, {:.3f}) um, blocked on {}{}".format(
-               *box, " ".join(layer for layer in KEEPOUT_LAYERS if layer not in open_layers) or "no layer",
-               "; open on " + " ".join(open_layers) if open_layers else ""))
+    x0, y0, x1, y1 = box
+    step = 1 / layout["units"]
+    blocked = [layer for layer in KEEPOUT_LAYERS if covered_share(box, macro["obstructions"].get(layer, [])) > 0]
+    result(not blocked, "keep-out",
+           "({:.3f}, {:.3f}) to ({:.3f}, {:.3f}) um, open on {}{}".format(
+               *box, " ".join(layer for layer in KEEPOUT_LAYERS if layer not in blocked) or "no layer",
+               "; blocked on " + " ".join(blocked) if blocked else ""))
+
+    surround = [(0, 0, die_size[0], y0), (0, y1, die_size[0], die_size[1]), (0, y0, x0, y1), (x1, y0, die_size[0], y1),
+                (x0 - step, y0, x0, y1), (x1, y0, x1 + step, y1), (x0, y0 - step, x1, y0), (x0, y1, x1, y1 + step)]
+    gaps = [layer for layer in KEEPOUT_LAYERS
+            if any(covered_share(part, macro["obstructions"].get(layer, [])) < 1 - 1e-9
+                   for part in surround if 0 <= part[0] < part[2] <= die_size[0] and 0 <= part[1] < part[3] <= die_size[1])]
+    result(not gaps, "around the keep-out",
+           "rest of the die blocked up to the keep-out's edges on {}{}".format(
+               " ".join(layer for layer in KEEPOUT_LAYERS if layer not in gaps) or "no layer",
+               "; open on " + " ".join(gaps) if gaps else ""))
+
+    uncovered = [layer for layer in COVER_LAYERS if covered_share(box, macro["obstructions"].get(layer, [])) < 1 - 1e-9]
+    result(not uncovered, "over the keep-out",
+           "blocked on {}{}".format(" ".join(layer for layer in COVER_LAYERS if layer not in uncovered) or "no layer",
+                                    "; open on " + " ".join(uncovered) if uncovered else ""))
 
 # Check that every bank is blocked on the layers of its own view
 sram_layers = sorted(sram["obstructions"])

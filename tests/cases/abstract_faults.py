@@ -40,11 +40,25 @@ write("pin_shifted", good[:block.start()] + shifted + good[block.end():])
 block = pin_block(good, "VDD")
 write("supply_layer", good[:block.start()] + block.group(0).replace("LAYER M9", "LAYER M7") + good[block.end():])
 
-# Drop the M3 obstruction, which opens the keep-out on M3
-write("keepout_open", re.sub(r"    LAYER M3 ;\n     RECT [^\n]*\n", "", good, count=1))
+# Block M3 over the whole die, keep-out included
+size = re.search(r"SIZE (\S+) BY (\S+) ;", good)
+write("keepout_blocked", re.sub(r"(    LAYER M3 ;\n)(     RECT [^\n]*\n)+",
+                                lambda m: "{}     RECT  0 0 {} {} ;\n".format(m.group(1), *size.groups()), good, count=1))
+
+# Give M6 the rectangles of M5, which opens the keep-out on M6
+m5 = re.search(r"    LAYER M5 ;\n((?:     RECT [^\n]*\n)+)", good)
+write("keepout_over", re.sub(r"(    LAYER M6 ;\n)(     RECT [^\n]*\n)+", lambda m: m.group(1) + m5.group(1), good, count=1))
+
+# Start the M4 rectangle east of the keep-out 0.018 um further east
+m4 = re.search(r"    LAYER M4 ;\n((?:     RECT [^\n]*\n)+)", good)
+east = [line for line in m4.group(1).splitlines(True) if float(line.split()[1]) > 0]
+if len(east) != 1:
+    sys.exit("abstract_faults: M4 holds {} rectangles that start east of x = 0, not one".format(len(east)))
+moved = re.sub(r"RECT\s+(\S+)", lambda m: "RECT  {:.3f}".format(float(m.group(1)) + 0.018), east[0], count=1)
+write("keepout_gap", good[:m4.start(1)] + m4.group(1).replace(east[0], moved) + good[m4.end(1):])
 
 # Start the M1 obstruction east of bank 0
-write("bank_open", re.sub(r"(    LAYER M1 ;\n     RECT  )0 ", r"\g<1>20 ", good, count=1))
+write("bank_open", re.sub(r"(    LAYER M1 ;\n     RECT  )0(\.0*)? ", r"\g<1>20 ", good, count=1))
 
 # Make the outline one row taller
 write("outline", re.sub(r"SIZE (\S+) BY (\S+) ;",

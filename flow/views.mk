@@ -132,6 +132,21 @@ views-compare: $(call view_lef,$(LEVEL)) $(foreach level,$(VIEW_COMPARED_$(LEVEL
 		$(PYTHON) scripts/compare_abstracts.py build/$$level/views/$(VIEW_DESIGN).lef $< || exit 1; \
 	done
 
+# Free tracks between the keep-out and the nearest die edge in the routed
+# layout of LEVEL, with the abstract's layers over the keep-out
+ACCESS_DIR := build/$(LEVEL)/views
+ACCESS_DEF := build/$(LEVEL)/final/$(VIEW_DESIGN).def
+.PHONY: keepout-access
+keepout-access: $(ACCESS_DIR)/$(VIEW_DESIGN).lef scripts/keepout_access.tcl flow/settings/common.tcl
+	@test -s $(ACCESS_DEF) || { echo "keepout-access: $(ACCESS_DEF) is missing"; exit 1; }
+	@mkdir -p $(ACCESS_DIR)/logs && rm -f $(ACCESS_DIR)/keepout_access.tsv
+	@echo "keepout-access: $(LEVEL) started, log in $(ACCESS_DIR)/logs/keepout_access.log"
+	@FLOW_HOME=$(FLOW_HOME) ACCESS_LEVEL=$(LEVEL) ACCESS_DEF=$(ACCESS_DEF) ACCESS_LEF=$< \
+		ACCESS_TABLE=$(ACCESS_DIR)/keepout_access.tsv $(OPENROAD) -exit -no_init \
+		-log $(ACCESS_DIR)/logs/keepout_access.log scripts/keepout_access.tcl > /dev/null; status=$$?; \
+		grep '^keepout_access:' $(ACCESS_DIR)/logs/keepout_access.log; \
+		if [ $$status -ne 0 ]; then tail -n 5 $(ACCESS_DIR)/logs/keepout_access.log; echo "keepout-access: $(LEVEL) failed"; exit 1; fi
+
 # Show that each view check fails on a faulty copy of the views of LEVEL
 CASE_LEVEL := $(LEVEL)
 CASE_VIEWS := build/$(CASE_LEVEL)/views

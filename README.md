@@ -149,8 +149,11 @@ Open, and not signed off by any run:
   `doc/integration.rst`.
 * Review finding DR-20 binds the fetch unit outside the block and is not tested
   at the block's ports.
-* The LEF abstract blocks every layer over the whole die, the keep-out
-  included, so the integrator takes the keep-out from `doc/integration.rst`.
+* The LEF abstract opens the keep-out on M1 to M5 and blocks M6 and M7 over
+  it, but it blocks the rest of the die on M1 to M5 too, so the chip's router
+  has no way into the keep-out. The free tracks toward the north edge are
+  measured by `make keepout-access` (`doc/integration.rst`), and no channel
+  is opened.
 * 483 scan hops of the base revision are still short of the hold margin after
   the tree and take hold buffers. They lie in the write buffer's twice-gated
   clock branches (run r08).
@@ -182,10 +185,12 @@ side, with the own checks of `doc/checks.rst` and the comparison of the
 layouts (about 90 minutes). `SIGNOFF_FLAGS` passes flags such as `--release`
 to the sign-off runs, and `SIGNOFF_LEVELS` narrows them to some levels. `make
 views`, `make final-views` and `make fast-views` write the hand-off views of
-`doc/integration.rst`. `make paths` sorts the worst paths of a layout stage by
-unit and kind. `make mutant-proofs` runs the equivalence proofs of the
-surviving mutants (about an hour, outside CI), and `make model` runs the Murphi
-protocol models (outside CI; it needs the Debian package `rumur`).
+`doc/integration.rst`, and `make keepout-access` counts the free tracks
+between the keep-out and the nearest die edge. `make paths` sorts the worst
+paths of a layout stage by unit and kind. `make mutant-proofs` runs the
+equivalence proofs of the surviving mutants (about an hour, outside CI), and
+`make model` runs the Murphi protocol models (outside CI; it needs the Debian
+package `rumur`).
 
 You need the installed `signoff` command, which is the project's sign-off, the
 ASAP7 platform under `$FLOW_HOME`, Verilator, Yosys, OpenROAD and KLayout, and

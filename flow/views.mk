@@ -191,13 +191,28 @@ views-moved: $(call view_lef,$(LEVEL)) $(foreach level,$(VIEW_MOVED_$(LEVEL)),$(
 		$(PYTHON) scripts/compare_abstracts.py --moved build/$$level/views/$(VIEW_DESIGN).lef $< || exit 1; \
 	done
 
+# Free tracks between the keep-out and the nearest die edge in the routed
+# layout of LEVEL, with the abstract's layers over the keep-out
+ACCESS_DIR := build/$(LEVEL)/views
+ACCESS_DEF := build/$(LEVEL)/final/$(VIEW_DESIGN).def
+.PHONY: keepout-access
+keepout-access: $(ACCESS_DIR)/$(VIEW_DESIGN).lef scripts/keepout_access.tcl flow/settings/common.tcl
+	@test -s $(ACCESS_DEF) || { echo "keepout-access: $(ACCESS_DEF) is missing"; exit 1; }
+	@mkdir -p $(ACCESS_DIR)/logs && rm -f $(ACCESS_DIR)/keepout_access.tsv
+	@echo "keepout-access: $(LEVEL) started, log in $(ACCESS_DIR)/logs/keepout_access.log"
+	@FLOW_HOME=$(FLOW_HOME) ACCESS_LEVEL=$(LEVEL) ACCESS_DEF=$(ACCESS_DEF) ACCESS_LEF=$< \
+		ACCESS_TABLE=$(ACCESS_DIR)/keepout_access.tsv $(OPENROAD) -exit -no_init \
+		-log $(ACCESS_DIR)/logs/keepout_access.log scripts/keepout_access.tcl > /dev/null; status=$$?; \
+		grep '^keepout_access:' $(ACCESS_DIR)/logs/keepout_access.log; \
+		if [ $$status -ne 0 ]; then tail -n 5 $(ACCESS_DIR)/logs/keepout_access.log; echo "keepout-access: $(LEVEL) failed"; exit 1; fi
+
 # Show that each view check fails on a faulty copy of the views of LEVEL
 CASE_LEVEL := $(LEVEL)
 CASE_VIEWS := build/$(CASE_LEVEL)/views
 CASE_VIEW_DIR := $(CASE_VIEWS)/cases
 # Each entry is a faulty copy and the check that must fail on it, with @ for a space.
 ABSTRACT_FAULTS := pin_layer:signal@pins pin_shifted:signal@pins supply_layer:supply@pin@VDD \
-	keepout_open:keep-out bank_open:banks outline:outline
+	keepout_blocked:keep-out keepout_over:over@the@keep-out keepout_gap:around@the@keep-out bank_open:banks outline:outline
 views-case: views-$(CASE_LEVEL)
 	@rm -rf $(CASE_VIEW_DIR) && mkdir -p $(CASE_VIEW_DIR)
 	@$(PYTHON) tests/cases/abstract_faults.py $(CASE_VIEWS)/$(VIEW_DESIGN).lef $(CASE_VIEW_DIR)

@@ -247,6 +247,7 @@ placed_layout = $(PNR_WORK_$(1))/4_place.def
 final_layout = build/$(1)/final/$(TOP).def
 COMPARED_LEVELS ?= $(PATCHED_LEVELS)
 COMPARE_DIR := build/compare
+rparen := )
 compare_run = COMPARE_BASE=$(1) COMPARE_FINAL=$(2) $(OPENROAD) -exit -no_init -log $(COMPARE_DIR)/$(3).log \
 	scripts/compare_floorplans.tcl > /dev/null; status=$$?; grep '^compare: [PF]' $(COMPARE_DIR)/$(3).log; \
 	grep '^compare: .* items differ' $(COMPARE_DIR)/$(3).log || echo "compare: $(3) did not finish"
@@ -258,7 +259,7 @@ compare-floorplans:
 	@for file in $(foreach level,$(COMPARED_LEVELS),$(call placed_layout,$(BASE_OF_$(level))) $(call placed_layout,$(level))); do \
 		test -f $$file || { echo "compare-floorplans: $$file is missing; make place and the level-TARGET place targets write it"; exit 1; }; \
 	done
-	@placed_of() { case $$1 in $(foreach level,$(LEVELS),$(level)) echo $(call placed_layout,$(level)) ;;) esac; }; \
+	@placed_of() { case $$1 in $(foreach level,$(LEVELS),$(level)$(rparen) echo $(call placed_layout,$(level)) ;;) esac; }; \
 	failed=""; \
 	for pair in $(foreach level,$(COMPARED_LEVELS),$(BASE_OF_$(level)):$(level)); do \
 		base=$${pair%%:*}; level=$${pair#*:}; name=$${level#$(TOP)_}; \

@@ -289,10 +289,13 @@ define draw_picture
 endef
 
 # Floorplan tables of the integration notes, from the base floorplan database
-# and the final layouts of TABLES_LEVELS. TABLES_RUN names the layout run.
+# of LEVEL's outline and the final layouts of TABLES_LEVELS. TABLES_RUN names
+# the layout run.
 TABLES_LEVELS ?= $(TOP)
 TABLES_RUN ?= the layout at commit $(shell git describe --always --dirty 2>/dev/null)
 TABLES_DIR := build/tables
+# The compact outline's tables go to regions of their own
+TABLES_PREFIX := $(if $(FLOORPLAN_SETTINGS),compact)
 integration-tables: base-floorplan scripts/integration_tables.tcl
 	@mkdir -p $(TABLES_DIR)
 	@for level in $(TABLES_LEVELS); do \
@@ -302,7 +305,7 @@ integration-tables: base-floorplan scripts/integration_tables.tcl
 		grep '^integration_tables:' $(TABLES_DIR)/$$level.log; \
 		if [ $$status -ne 0 ]; then tail -n 5 $(TABLES_DIR)/$$level.log; exit 1; fi; \
 	done
-	@TABLES_MODE=floorplan TABLES_DEF=$(PNR_BASE)/base_floorplan.def TABLES_DOC=doc/integration.rst \
+	@TABLES_MODE=floorplan TABLES_DEF=$(PNR_BASE)/base_floorplan.def TABLES_DOC=doc/integration.rst TABLES_PREFIX=$(TABLES_PREFIX) \
 		TABLES_RUN='$(TABLES_RUN)' TABLES_USE="$(foreach level,$(TABLES_LEVELS),$(TABLES_DIR)/$(level).tsv)" \
 		$(OPENROAD) -exit -no_init -log $(TABLES_DIR)/floorplan.log scripts/integration_tables.tcl > /dev/null; \
 		status=$$?; grep '^integration_tables:' $(TABLES_DIR)/floorplan.log; \

@@ -14,7 +14,10 @@ of the final revision's specification, made after it was written in full, in
 the same way as the first reads. DR-F1 to DR-F5 come from a read of the fast
 speed grade's plan against the requirements, the limits and the released
 constraints and runs, which looked for failures against the budgets, at the
-limits and at mode changes. A test or run written in the last column is what
+limits and at mode changes. DR-C1 to DR-C4 come from a read of the compact
+derivative's plan against the requirements, the limits, the released floorplan
+settings, pin table and release figures, which looked for failures in sizing,
+budgets and hand-off. A test or run written in the last column is what
 must show the fix. Where that test is not written yet, the row says so.
 
 .. list-table::
@@ -336,6 +339,53 @@ must show the fix. Where that test is not written yet, the row says so.
        sign-off.
      - sign-off bench of the fast grade, run r16 (16 of 16 items, 1.99 lookups
        per cycle; the power check's workload ran ``core_clk`` at 0.938 ns)
+   * - DR-C1
+     - serious
+     - The outline was sized at exactly 48 % under a die limit of 35,300 um2.
+       A core of 144.8 um is 536.3 rows: 536 rows give 48.03 % and fail, 537
+       rows give 47.89 % with 24 um2 of cell growth left (the final revision
+       grew 23.5 um2 between two runs on one floorplan), and 47 % needs a die
+       of about 35,650 um2, over that limit at any aspect from 1.5 to 1.65.
+     - The window is 47 % to 48 %, with the outline sized at about 47.5 % and
+       rounded up to whole sites and rows; the die limit is 35,700 um2, 47 % at
+       the released cell area. The outline was sized from a trial layout of the
+       compact final revision, which measured 47.91 %, and sized again at
+       47.5 % from the trial's cell area.
+     - floorplan check of the compact final revision's routed layout (47.38 %
+       in the window, run r20); sign-off goals on die_area_um2 and
+       utilization_pct, run r21
+   * - DR-C2
+     - serious
+     - The released utilization goal subtracts 12,444.8 um2, which holds the
+       released keep-out of 1,209 um2. With the compact keep-out of about
+       1,120 um2 the same formula reads about 0.2 points high and fails a
+       layout that measures 47.9 %.
+     - The compact levels' goals subtract the banks and the compact keep-out
+       (12,368.0 um2), and the floorplan check reads both areas from the
+       placed or routed layout.
+     - the floorplan check and the sign-off goal give the same figure on the
+       same layouts, run r21
+   * - DR-C3
+     - serious
+     - The derivative held only the final revision. If the context scheme is
+       not accepted for the next chip, its eight slots fit no signed-off base
+       revision, since the only one is the released 245.106 x 154.98 um.
+     - The derivative carries both revisions: ``carmine_btb_compact`` with the
+       new floorplan, and ``carmine_btb_compact_final`` built from its floorplan
+       database with the outline, pins, banks, keep-out and grid frozen.
+     - sign-off of both compact levels with the frozen check of the compact
+       final revision against the compact base floorplan, and the floorplan
+       comparison of the two (0 of 34 items differ, placed and final), runs
+       r20 and r21
+   * - DR-C4
+     - minor
+     - The sizing table gave 35,170 um2 for 235.92 x 149.12 um, which is
+       35,180 um2, and in whole rows the die is larger again.
+     - The plan derives the outline from site and row counts, as the floorplan
+       settings do.
+     - the plan's table and ``flow/settings/floorplan_compact.tcl`` give the
+       same outline as the floorplan stage's log (233.010 x 145.800 um core,
+       237.330 x 150.120 um die), run r20
 
 The reads also worked the following cases through and found them sound:
 

@@ -580,6 +580,117 @@ Its first layout (run r14) used the final revision's RTL unchanged. It placed
 at -4.0 ps in the write buffer's read pick, and the tree stage's repair closed
 it, so the grade's patch changes only the clock of its design list.
 
+Compact derivative
+------------------
+
+Both released revisions measure below their utilization targets, because the
+released outline was fixed at base RTL freeze from a layout that still held
+about 13,000 hold buffers. That outline stays frozen. For the next chip, which
+places eight instances, both revisions also come in an outline sized for the
+final revision at 47 % to 48 %: ``carmine_btb_compact`` (base) and
+``carmine_btb_compact_final`` (final). Both carry the released RTL, design
+lists, constraints and budgets unchanged, at 933 MHz, and take their netlists
+from the released levels' synthesis. The compact final revision starts from the
+compact base's floorplan database and keeps its outline, pins, banks, keep-out
+and grid. No constraint names a place in the outline: the port budgets, clocks,
+derates, bounds and case analysis are the same in either outline, so the
+constraints needed no change for any level.
+
+**Sizing.** The outline is derived in the released way: the core width is the
+bank row rounded up to whole sites, and the core height is the banks and the
+north band rounded up to whole rows, with the keep-out a sixth of the width by
+a fifth of the height. The first outline came from release 1.1's routed cell
+area of the final revision (10,164.5 um2) at 47.5 %: 4,304 sites by 538 rows,
+a die of 35,411 um2. Its trial layout of the compact final revision (run r19)
+routed clean with 10,253.5 um2 of cells, 89 um2 more than in the released
+outline, which measured 47.91 %: inside the window, but 19 um2 from its top. The
+outline was therefore sized again from the trial's cell area at 47.5 %, which
+needs 186 um2 more placeable area. Two rows and eleven sites give 213 um2
+(channels two sites wider, the centre gap three), for 47.46 % at the trial's
+cell area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 34 32
+
+   * - Dimension
+     - Compact, from sites and rows
+     - Released
+   * - Pair channel
+     - 326 sites = 17.604 um
+     - 19 um (351.9 sites)
+   * - Centre gap
+     - 533 sites = 28.782 um
+     - 31 um (574.1 sites)
+   * - Bank row
+     - 8 x 16.72 + 4 x 17.604 + 28.782 = 232.958 um
+     - 240.76 um
+   * - Core width
+     - 4,315 sites = 233.010 um
+     - 4,459 sites = 240.786 um
+   * - North band
+     - 540 rows less the banks = 61.80 um
+     - 66.5 um
+   * - Core height
+     - 540 rows of 0.27 um = 145.800 um
+     - 558 rows = 150.660 um
+   * - Aspect ratio
+     - 233.010 / 145.800 = 1.598
+     - 1.598
+   * - Die, 2.16 um margin
+     - 237.330 x 150.120 um = 35,628.0 um2 (limit 35,700)
+     - 245.106 x 154.980 um = 37,986.5 um2
+   * - Core area
+     - 33,972.9 um2
+     - 36,276.8 um2
+   * - Banks
+     - 8 x 16.72 x 84 um = 11,235.8 um2
+     - the same
+   * - Keep-out
+     - 719 sites x 108 rows = 38.826 x 29.160 um = 1,132.2 um2
+     - 40.122 x 30.132 um = 1,209.0 um2
+   * - Placeable area
+     - 21,604.9 um2
+     - 23,832.0 um2
+   * - Utilization at the trial's cell area
+     - 10,253.5 / 21,604.9 = 47.46 %
+     - 42.7 % (final, r17)
+
+``flow/settings/floorplan_compact.tcl`` holds the three counts (326 and 533
+sites, 540 rows), and the released formulas in ``flow/settings/floorplan.tcl``
+turn them into the figures above, so the plan and the settings give the same
+outline. The floorplan check reads both areas from the layout. The compact
+levels' sign-off goals subtract the banks and the compact keep-out
+(12,368.0 um2), not the released 12,444.8 um2, and the check and the goal give
+the same figure on the same layout. The floorplan check holds the compact
+final revision's routed layout to 47 % to 48 %, and reports the compact base.
+
+**Topology.** The released topology is kept: the banks as four face-to-face
+pairs on the south edge, the group registers at the north end of each pair
+channel, the write buffer and the ``train_*`` pins at the centre gap, the L0
+under the ``pred_l0_*`` and ``lookup_*`` pins west of the centre, the crossbar
+and the compare stage in the centre and east of the north band, and the
+keep-out 40 um east of the core's centre in the band above the banks. Every
+part of the plan that is given as a share of the outline scales with it, and
+the figures that depend on the new edges are derived again by the released
+scripts: the pins keep their edges, order and pitches, with the north pins from
+20 um as before (22.188 to 137.100 um) and the south pins in the centre gap
+(105.372 to 125.532 um); the west edge's fence and the pair channels' group
+fences come from the new channel positions. The 106 training pins take
+20.2 um of the gap's 26.6 um inside the halos. The channels and the north band
+lose about 7 % of their width and height, where the crossbar and the
+write-buffer forwarding compete for wire; the trial and both compact layouts
+routed globally without overflow.
+
+**Grid.** The grid keeps the released layers, widths and pitches, and is laid
+out again by the released grid stage for the new outline. The chip's bumps
+over the compact die, 12 for each net at the same 40 um pitch, are the
+sign-off's feed points (``flow/power_sources_compact.toml``), against the same
+3 % for each rail and 3.5 mW for each SRAM.
+
+**Saving.** The compact die is 2,358.5 um2 (6.2 %) smaller than the released
+one, and the chip's eight instances save 18,868 um2.
+
 Known weaknesses
 ----------------
 
@@ -588,6 +699,13 @@ Known weaknesses
   under the 48 % for which the outline was sized. The margin came from fewer hold buffers once the scan chains were
   stitched by clock leaf (run r08), and the final revision adds about 6.5 % of
   cell area to the base rather than 8 %.
+* The compact base revision did not place as the plan has it: its L0 came to
+  lie in the north-west corner over a westward band of the write buffer, and
+  its global route was 19 % longer than the released base's (run r20). It
+  closed after the tree stage's repairs, with about 4,700 more cells than the
+  released base and 46.5 % utilization against the plan's about 45 %. A box
+  that held the L0 in place during global placement made the wire longer
+  still and was not kept.
 * The fast speed grade closes with little setup margin: +9.0 ps at SS on the
   L0 lookup from ``lookup_addr_*``, the path that the final revision's L0
   select was registered for (run r11). A slower fetch unit than its 394 ps

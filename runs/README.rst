@@ -9,7 +9,8 @@ both in the functional mode unless noted. Placement figures are on estimated
 wires, routed figures on extracted wires. Overflow is in overflowing gcell
 edges of the last global route, except where the router's track total is
 given. Area is standard-cell area without taps and fill, with its share of the
-23,832 um2 of core less banks and keep-out.
+23,832 um2 of core less banks and keep-out, or of the compact outline's where
+the row gives it.
 
 .. list-table::
    :header-rows: 1
@@ -213,6 +214,43 @@ given. Area is standard-cell area without taps and fill, with its share of the
      - 0
      - 10,472 (43.9 %)
 
+   * - r19
+     - carmine_btb_compact
+     - ECO, stopped by its tree slew check (first compact outline)
+     - 28.7 (routed)
+     - 0
+     - 4.6 (routed)
+     - 0
+     - 0 (router)
+     - not measured
+   * - r19
+     - carmine_btb_compact_final
+     - ECO and GDS (first compact outline)
+     - 69.8
+     - 0
+     - 7.6
+     - 0
+     - 0 (router)
+     - 10,254 (47.9 % of 21,400)
+   * - r20
+     - carmine_btb_compact
+     - ECO and GDS
+     - 22.1
+     - 0
+     - 6.8
+     - 0
+     - 0 (router)
+     - 10,042 (46.5 % of 21,605)
+   * - r20
+     - carmine_btb_compact_final
+     - ECO and GDS
+     - 30.7
+     - 0
+     - 8.5
+     - 0
+     - 0 (router)
+     - 10,237 (47.4 % of 21,605)
+
 The records below explain the runs that changed the flow:
 
 * ``r02_fenced_write_buffer.rst``: the write buffer fence and the congestion
@@ -254,3 +292,9 @@ The records below explain the runs that changed the flow:
 * ``r18_timing_models.rst``: the timing models of release 1.1 against the
   routed netlists in a chip-level timer, arc by arc at SS and FF. It reads the
   release layouts and builds none, so it has no row above.
+* ``r19_compact_trial.rst``: the trial layouts of the compact levels in the
+  first compact outline, which sized the outline again, and the ECO's tree
+  slew over its limit on the ECO's own routes.
+* ``r20_compact_layouts.rst``: both compact levels in their outline, their
+  paths after placement, the compact base's placement and the L0 box that
+  was tried and rejected.

@@ -14,7 +14,7 @@ SIGNOFF ?= signoff
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place equivalence early check-floorplan check-floorplan-routed bench model ci signoff signoff-level copy \
+.PHONY: all synth floorplan place equivalence early check-floorplan check-floorplan-routed check-floorplan-routed-case bench model ci signoff signoff-level copy \
 	compare-floorplans compare-floorplans-case clean FORCE
 
 # Each level is built with LEVEL set to its name: the base revision
@@ -211,6 +211,22 @@ check-floorplan: $(PLACE_DEF)
 check-floorplan-routed:
 	@test -s $(FINAL_DEF) || { echo "check-floorplan-routed: $(FINAL_DEF) is missing"; exit 1; }
 	CHECK_DEF=$(FINAL_DEF) CHECK_LEVEL=$(LEVEL) CHECK_ROUTED=1 $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+# Show that the routed check fails on a layout outside the compact final
+# revision's window: the compact base's routed layout, held to that window
+WINDOW_CASE_DEF := build/$(COMPACT_LEVEL)/final/$(TOP).def
+check-floorplan-routed-case:
+	@test -s $(WINDOW_CASE_DEF) || { echo "check-floorplan-routed-case: $(WINDOW_CASE_DEF) is missing"; exit 1; }
+	@mkdir -p build/compare
+	@if CHECK_DEF=$(WINDOW_CASE_DEF) CHECK_LEVEL=$(COMPACT_FINAL_LEVEL) CHECK_ROUTED=1 FLOORPLAN_SETTINGS=$(FLOORPLAN_SETTINGS_$(COMPACT_LEVEL)) \
+			$(OPENROAD) -exit -no_init -log build/compare/window_case.log scripts/check_floorplan.tcl > /dev/null; then \
+		echo "check-floorplan-routed-case: the check passed a layout outside the window"; exit 1; \
+	fi
+	@grep '^check_floorplan: FAIL' build/compare/window_case.log
+	@test "$$(grep -c '^check_floorplan: FAIL' build/compare/window_case.log)" -eq 1 && \
+		grep -q '^check_floorplan: FAIL utilization window' build/compare/window_case.log || \
+		{ echo "check-floorplan-routed-case: the check did not fail on the window alone"; exit 1; }
+	@echo "check-floorplan-routed-case: the check failed on the utilization window, as it must"
 
 # testbench, design checks, coverage and mutants on the RTL
 bench: $(DESIGN_JSON)

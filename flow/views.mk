@@ -40,7 +40,7 @@ VIEW_LIBERTY_SS := $(wildcard $(VIEW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nld
 VIEW_LIBERTY_FF := $(wildcard $(VIEW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_LVT_FF_nldm_2*.lib*) \
 	$(wildcard $(VIEW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_SLVT_FF_nldm_2*.lib*) $(VIEW_PLATFORM)/lib/NLDM/$(VIEW_SRAM).lib
 
-.PHONY: views views-case views-compare views-moved $(addprefix views-,$(VIEW_LEVELS))
+.PHONY: views views-case views-compare views-moved views-moved-case $(addprefix views-,$(VIEW_LEVELS))
 
 views: views-$(LEVEL) $(if $(VIEW_COMPARED_$(LEVEL)),views-compare) $(if $(VIEW_MOVED_$(LEVEL)),views-moved)
 
@@ -205,6 +205,16 @@ keepout-access: $(ACCESS_DIR)/$(VIEW_DESIGN).lef scripts/keepout_access.tcl flow
 		-log $(ACCESS_DIR)/logs/keepout_access.log scripts/keepout_access.tcl > /dev/null; status=$$?; \
 		grep '^keepout_access:' $(ACCESS_DIR)/logs/keepout_access.log; \
 		if [ $$status -ne 0 ]; then tail -n 5 $(ACCESS_DIR)/logs/keepout_access.log; echo "keepout-access: $(LEVEL) failed"; exit 1; fi
+
+# Show that the comparison of outlines fails on two abstracts of one outline
+views-moved-case: $(call view_lef,$(LEVEL))
+	@if $(PYTHON) scripts/compare_abstracts.py --moved $< $< > build/$(LEVEL)/views/logs/moved_case.log 2>&1; then \
+		cat build/$(LEVEL)/views/logs/moved_case.log; echo "views-moved-case: the comparison passed one outline twice"; exit 1; \
+	fi
+	@grep -q "^compare_abstracts: differs in size: both" build/$(LEVEL)/views/logs/moved_case.log || \
+		{ cat build/$(LEVEL)/views/logs/moved_case.log; echo "views-moved-case: the comparison did not fail on the size"; exit 1; }
+	@grep "^compare_abstracts: differs" build/$(LEVEL)/views/logs/moved_case.log
+	@echo "views-moved-case: the comparison of outlines fails on one outline twice, as it must"
 
 # Show that each view check fails on a faulty copy of the views of LEVEL
 CASE_LEVEL := $(LEVEL)

@@ -32,14 +32,26 @@ limit, but not the SRAM pins. The project runs these scripts from
      - the four checks above
      -
    * - ``make compare-floorplans``
-     - frozen floorplan of the final revision against the base
+     - frozen floorplan of each patched level against the level it starts
+       from: the final revision and the fast speed grade against the base, the
+       compact final revision against the compact base
      - ``make compare-floorplans-case``
+   * - ``make check-floorplan-routed``
+     - the floorplan check on a level's routed DEF, with the compact final
+       revision's utilization held to 47 % to 48 %
+     - ``make check-floorplan-routed-case``
+   * - ``make LEVEL=carmine_btb_compact views-moved``
+     - the compact abstract against the released one: another outline and other
+       pin positions, and nothing else different
+     - ``make LEVEL=carmine_btb_compact views-moved-case``
 
 Each failing-case target passes only when its check fails on the bad input,
 and on the expected item. Outputs go to ``build/checks/``, to
 ``build/checks-final/`` for the final revision, whose checks you run with
-``LEVEL=carmine_btb_final`` or as ``make final-own-checks``, and to
-``build/checks-fast/`` for the fast speed grade (``make fast-own-checks``).
+``LEVEL=carmine_btb_final`` or as ``make final-own-checks``, to
+``build/checks-fast/`` for the fast speed grade (``make fast-own-checks``),
+and to ``build/checks-compact/`` and ``build/checks-compact-final/`` for the
+compact levels (``make compact-own-checks``, ``make compact-final-own-checks``).
 
 The checks read the final layout (``build/carmine_btb/final/``) once it
 exists, and the placed layout (``build/pnr_work/4_place.*``) until then. You

@@ -61,7 +61,9 @@ endef
 # Views of one level: $(call view_rules,LEVEL)
 define view_rules
 VIEW_DIR_$(1) := build/$(1)/views
-VIEW_LAYOUT_$(1) := $(addprefix build/$(1)/final/$(VIEW_DESIGN).,odb def v gds) build/$(1)/synth/$(VIEW_DESIGN).v
+# A compact level's netlist is its released level's synthesis
+VIEW_SYNTH_$(1) := build/$(or $(SYNTH_LEVEL_$(1)),$(1))/synth/$(VIEW_DESIGN).v
+VIEW_LAYOUT_$(1) := $(addprefix build/$(1)/final/$(VIEW_DESIGN).,odb def v gds) $$(VIEW_SYNTH_$(1))
 VIEW_FILES_$(1) := $$(addprefix $$(VIEW_DIR_$(1))/$(VIEW_DESIGN),.gds .lef .v _physical.v _synth.v \
 	$(foreach corner,$(VIEW_SPEF_CORNERS),_$(corner).spef) $(foreach corner,$(VIEW_MODEL_CORNERS),_$(corner).lib) \
 	$(foreach mode,$(VIEW_MODES),_$(mode).sdc))
@@ -85,7 +87,7 @@ $$(VIEW_DIR_$(1))/$(VIEW_DESIGN).gds: $$(VIEW_DIR_$(1))/layout.stamp
 	cp build/$(1)/final/$(VIEW_DESIGN).gds $$@
 
 $$(VIEW_DIR_$(1))/$(VIEW_DESIGN)_synth.v: $$(VIEW_DIR_$(1))/layout.stamp
-	cp build/$(1)/synth/$(VIEW_DESIGN).v $$@
+	cp $$(VIEW_SYNTH_$(1)) $$@
 
 $$(addprefix $$(VIEW_DIR_$(1))/$(VIEW_DESIGN),.lef .v _physical.v) &: flow/views/abstract.tcl \
 		$$(VIEW_DIR_$(1))/layout.stamp flow/load.tcl flow/settings/common.tcl flow/settings/route.tcl

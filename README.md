@@ -20,18 +20,24 @@ revision and the fast speed grade are `doc/layout_carmine_btb.png` and
 
 ## Revisions
 
-All levels have one outline, one set of pins, one bank placement, one keep-out
-and one power grid. The final revision and the fast speed grade are built from
-the base revision's floorplan database and place and route only their standard
-cells. The fast speed grade is the final revision at the clock of an
-LPDDR5X-8533 memory controller, with the final revision's function cycle for
-cycle at every port and ring register.
+The three released levels have one outline, one set of pins, one bank
+placement, one keep-out and one power grid. The final revision and the fast
+speed grade are built from the base revision's floorplan database and place and
+route only their standard cells. The fast speed grade is the final revision at
+the clock of an LPDDR5X-8533 memory controller, with the final revision's
+function cycle for cycle at every port and ring register. The compact
+derivative carries both revisions in a smaller outline for the next chip, with
+the released RTL, constraints and clock: the compact final revision is built
+from the compact base's floorplan database as the final revision is from the
+base's.
 
 | Level | Content | Sources | Sign-off |
 |---|---|---|---|
 | `carmine_btb` | base revision, the fallback of the first stepping; the context fields are unused | `rtl/`, `model/`, `tb/`, `tests/` | `signoff/carmine_btb.toml` |
 | `carmine_btb_final` | final revision: contexts isolated by a 4-bit hash, the walker and its ring registers WALK_CONTEXT and WALK_CONTROL, STATUS revision 2 | the base sources with `eco/carmine_btb_final.patch` applied by make | `signoff/carmine_btb_final.toml` |
 | `carmine_btb_fast` | fast speed grade of the final revision, `core_clk` at 1066.7 MHz, port budgets of 394, 377 and 534 ps | the final revision's sources with `eco/carmine_btb_fast.patch` (its design list's clock) applied by make; constraints `constraints/func_fast.sdc` and `shift_fast.sdc` | `signoff/carmine_btb_fast.toml` |
+| `carmine_btb_compact` | the base revision in the compact outline, 237.330 x 150.120 um | the base revision's sources, design list, constraints and netlist; floorplan figures in `flow/settings/floorplan_compact.tcl` | `signoff/carmine_btb_compact.toml` |
+| `carmine_btb_compact_final` | the final revision in the compact outline, on the compact base's floorplan | the final revision's patched sources, constraints and netlist | `signoff/carmine_btb_compact_final.toml` |
 
 ## Release 1.1
 
@@ -176,22 +182,40 @@ The test command, which the continuous integration runs, is
 
     make ci
 
-It runs, for the three levels side by side, the sign-off command's design,
-bench, coverage and mutant checks, synthesis, the layout through global
-placement, equivalence of the placed netlist to the RTL, the early sign-off on
-the placed layout and the floorplan check, and then compares the final
-revision's and the fast speed grade's placed floorplans with the base's (about
-20 minutes on a clean clone). Each make target builds the base revision,
-`make final-TARGET` (or `LEVEL=carmine_btb_final`) the final one and `make
-fast-TARGET` (or `LEVEL=carmine_btb_fast`) the fast speed grade. `make` builds
-through placement and `make gds` through the final layout and GDS. `make
-signoff` builds the three levels and runs the whole sign-off of each side by
-side, with the own checks of `doc/checks.rst` and the comparison of the
-layouts (about 90 minutes). `SIGNOFF_FLAGS` passes flags such as `--release`
-to the sign-off runs, and `SIGNOFF_LEVELS` narrows them to some levels. `make
-views`, `make final-views` and `make fast-views` write the hand-off views of
-`doc/integration.rst`, and `make keepout-access` counts the free tracks
-between the keep-out and the nearest die edge. `make paths` sorts the worst
+It runs the five levels side by side. For the three released levels it runs
+the sign-off command's design, bench, coverage and mutant checks, synthesis,
+the layout through global placement, equivalence of the placed netlist to the
+RTL, the early sign-off on the placed layout and the floorplan check. The two
+compact levels read the same sources, design lists and constraints as the base
+and final revisions, so their bench and synthesis are those steps of the base
+and final lanes (the compact levels place the released levels' netlists), and
+CI runs for each of them the layout through global placement, equivalence, the
+early sign-off and the floorplan check. It then compares each patched level's
+placed floorplan with the one it starts from: the final revision and the fast
+speed grade with the base, the compact final revision with the compact base
+(about 20 minutes on a clean clone).
+
+| CI step | `carmine_btb` | `carmine_btb_final` | `carmine_btb_fast` | `carmine_btb_compact` | `carmine_btb_compact_final` |
+|---|---|---|---|---|---|
+| lock, design, bench, coverage, mutants | base-bench | final-bench, final-bench-broken | fast-bench | base-bench | final-bench |
+| synthesis | base-synth | final-synth | fast-synth | base-synth | final-synth |
+| floorplan database | base-base-floorplan | | | compact-base-floorplan | |
+| placement, equivalence, early sign-off, floorplan check | base-* | final-* | fast-* | compact-* | compact-final-* |
+| frozen comparison | | compare-floorplans | compare-floorplans | | compare-floorplans |
+
+Each make target builds the base revision, `make final-TARGET` (or
+`LEVEL=carmine_btb_final`) the final one, `make fast-TARGET` (or
+`LEVEL=carmine_btb_fast`) the fast speed grade, and `make compact-TARGET` and
+`make compact-final-TARGET` the compact levels. `make` builds through
+placement and `make gds` through the final layout and GDS. `make signoff`
+builds the five levels and runs the whole sign-off of each side by side, with
+the own checks of `doc/checks.rst` and the comparison of the layouts.
+`SIGNOFF_FLAGS` passes flags such as `--release` to the sign-off runs, and
+`SIGNOFF_LEVELS` narrows them to some levels. `make views` (and the
+`final-`, `fast-`, `compact-` and `compact-final-` forms) writes the hand-off
+views of `doc/integration.rst`, with the check of the timing models in a
+chip-level timer, and `make keepout-access` counts the free tracks between
+the keep-out and the nearest die edge. `make paths` sorts the worst
 paths of a layout stage by unit and kind. `make mutant-proofs` runs the
 equivalence proofs of the surviving mutants (about an hour, outside CI), and
 `make model` runs the Murphi protocol models (outside CI; it needs the Debian

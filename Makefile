@@ -318,11 +318,14 @@ ci:
 # levels start from are built first. Each level's
 # output goes to build/signoff-logs/LEVEL.log and is printed when it ends.
 # SIGNOFF_FLAGS is passed to each sign-off run (for example --record or
-# --release). With SIGNOFF_DRY=1 the builds, sign-off runs and checks are
-# printed, not run.
+# --release), and SIGNOFF_PARALLEL levels run at a time. With SIGNOFF_DRY=1
+# the builds, sign-off runs and checks are printed, not run.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS ?= $(LEVELS)
 SIGNOFF_LOGS := build/signoff-logs
+# Levels signed off at once: each run holds up to about 12 GB at four threads,
+# so more than three at a time do not fit in 47 GB
+SIGNOFF_PARALLEL ?= 3
 SIGNOFF_BASES := $(sort $(foreach level,$(SIGNOFF_LEVELS),$(or $(BASE_OF_$(level)),$(level))))
 dry_run = $(if $(SIGNOFF_DRY),echo "signoff-dry:")
 signoff:
@@ -331,12 +334,9 @@ signoff:
 	for base in $(SIGNOFF_BASES); do \
 		$(dry_run) $(MAKE) --no-print-directory LEVEL=$$base base-floorplan || status=1; \
 	done; \
-	jobs=""; \
-	for level in $(SIGNOFF_LEVELS); do \
-		$(MAKE) --no-print-directory LEVEL=$$level signoff-level > $(SIGNOFF_LOGS)/$$level.log 2>&1 & \
-		jobs="$$jobs $$!"; \
-	done; \
-	for job in $$jobs; do wait $$job || status=1; done; \
+	printf '%s\n' $(SIGNOFF_LEVELS) | xargs -P $(SIGNOFF_PARALLEL) -I LEVEL_NAME \
+		sh -c '$(MAKE) --no-print-directory LEVEL=LEVEL_NAME signoff-level > $(SIGNOFF_LOGS)/LEVEL_NAME.log 2>&1' \
+		|| status=1; \
 	for level in $(SIGNOFF_LEVELS); do sed "s/^/$$level| /" $(SIGNOFF_LOGS)/$$level.log; done; \
 	$(dry_run) $(MAKE) --no-print-directory compare-floorplans \
 		COMPARED_LEVELS="$(filter $(PATCHED_LEVELS),$(SIGNOFF_LEVELS))" || status=1; \

@@ -7,6 +7,7 @@ from lef_shapes import read_lef_macro
 # With --moved, the two abstracts are of different outlines: they must differ
 # in size and pin positions and agree in everything else that does not depend
 # on the outline (pin names, directions, uses and layers, obstructed layers).
+# The supply pins are straps, whose number follows the outline.
 moved = "--moved" in sys.argv[1:]
 paths = [arg for arg in sys.argv[1:] if arg != "--moved"]
 if len(paths) != 2:
@@ -61,7 +62,7 @@ if moved:
         for key in ("direction", "use"):
             if a[key] != b[key]:
                 kept.append("pin {} {}: {} against {}".format(name, key, a[key], b[key]))
-        if sorted(layer for layer, _ in a["shapes"]) != sorted(layer for layer, _ in b["shapes"]):
+        if sorted({layer for layer, _ in a["shapes"]}) != sorted({layer for layer, _ in b["shapes"]}):
             kept.append("pin {} layers".format(name))
         if sorted(a["shapes"]) != sorted(b["shapes"]):
             moved_pins += 1

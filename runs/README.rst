@@ -298,3 +298,6 @@ The records below explain the runs that changed the flow:
 * ``r20_compact_layouts.rst``: both compact levels in their outline, their
   paths after placement, the compact base's placement and the L0 box that
   was tried and rejected.
+* ``r21_compact_signoff.rst``: the whole sign-off of both compact levels with
+  ``--record``, and the compact final revision against the released one. It
+  signs off the layouts of r20, so it has no row above.

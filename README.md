@@ -83,34 +83,40 @@ same slack, power and area figures, in 82 minutes (run r12, step 8).
 
 ## Targets and results
 
-The figures come from the release run r17 unless another run is named. Figures
-that rest on the SRAM's typical-only view (timing through a bank, hold into the
-banks, SRAM power and the drop it draws) are estimates.
+The figures of the three released levels come from the release run r17, and
+those of the compact levels from their sign-off run r21, unless another run is
+named. Figures that rest on the SRAM's typical-only view (timing through a
+bank, hold into the banks, SRAM power and the drop it draws) are estimates.
 
-| Target | Limit | `carmine_btb` | `carmine_btb_final` | `carmine_btb_fast` | Source |
-|---|---|---|---|---|---|
-| Setup at SS, func | slack >= 0 at the level's period (1.071, 1.071, 0.9375 ns) | +56.5 ps | +75.9 ps | +9.0 ps | sign-off slack |
-| Setup at TT and FF, func | slack >= 0 | +200.7, +278.1 ps | +218.5, +276.3 ps | +136.5, +186.2 ps | sign-off slack |
-| Hold at SS, TT, FF, func and shift | slack >= 0 | +26.5, +14.8, +8.0 ps | +26.4, +12.8, +6.6 ps | +21.2, +12.5, +7.1 ps | sign-off slack |
-| Bank pins, setup at SS and hold at FF, checks derated to 55 ps | slack >= 0 | +139.8, +17.7 ps | +167.9, +9.2 ps | +136.7, +10.6 ps | sign-off slack, run r17 |
-| Port budgets (450, 430, 590 ps; fast grade 394, 377, 534 ps; ring 4.5 ns) | as constrained | met | met | met | sign-off sdc, constrained, slack |
-| Bounds of one core period | <= period | 1.071 ns | 1.071 ns | 0.9375 ns | sign-off sdc |
-| Clock slew at TT | <= 60 ps | 37.1 ps | 33.1 ps | 33.1 ps | sign-off clocks |
-| Port-register skew, core_clk | <= 5 % of the period | 22.9 ps | 20.3 ps | 21.9 ps (46.9 allowed) | sign-off clocks |
-| SRAM clock pins from the mean, SS | <= 5 % of the period | 8.7 ps | 6.7 ps | 4.6 ps | `make clock-report` |
-| Static IR drop per rail at SS | <= 3 % | 1.02 % VDD, 0.70 % VSS | 1.25 % VDD, 0.85 % VSS | 1.18 % VDD, 0.99 % VSS | sign-off ir (estimate) |
-| Power, sustained workload | none | 62.9 mW | 64.0 mW | 73.1 mW (+14.2 %) | sign-off power (estimate) |
-| Sustained lookups per cycle | >= 1.8 | 2.00 | 2.00, with context switches | 1.99 at 0.9375 ns | sign-off bench |
-| Lookup latency, conflict-free | <= 6 cycles | 5 cycles | 5 cycles | 5 cycles | every bench run, each request |
-| Utilization (floorplan check) | about 44 % (base), 48 % (final and fast) | 40.4 %, not met | 42.7 %, not met | 43.9 %, within the limit | `doc/integration.rst` |
-| SLVT share | <= 25 % of cells | 2.72 % | 1.07 % | 12.89 % | `make vt-share` |
-| Synthesized cells | planned 46,000 (base), 50,000 (final, fast) | 46,056 | 49,058 | 49,714 | sign-off size |
-| Die area | <= 37,990 um2 | 37,986.5 um2 | 37,986.5 um2 | 37,986.5 um2 | sign-off goals |
-| Lines and branches covered | >= 90 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | sign-off coverage |
-| Mutants caught, all and control | >= 85 %, >= 70 % | 93.3 %, 90 % | 93.3 %, 95 % | 93.3 %, 95 % | sign-off mutants |
-| Router DRC, DRC on 80 windows, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean | sign-off routing, drc, lvs |
-| Signals on M1 to M7 only | M8 and M9 power | met | met | met | sign-off routing |
-| Frozen floorplan against the base | unchanged | | 0 of 34 items differ; sign-off frozen passes | 0 of 34 items differ; sign-off frozen passes | `make compare-floorplans`, sign-off frozen |
+| Target | Limit | `carmine_btb` | `carmine_btb_final` | `carmine_btb_fast` | `carmine_btb_compact` | `carmine_btb_compact_final` | Source |
+|---|---|---|---|---|---|---|---|
+| Setup at SS, func | slack >= 0 at the level's period (1.071 ns; fast 0.9375 ns) | +56.5 ps | +75.9 ps | +9.0 ps | +33.9 ps | +34.2 ps | sign-off slack |
+| Setup at TT and FF, func | slack >= 0 | +200.7, +278.1 ps | +218.5, +276.3 ps | +136.5, +186.2 ps | +183.4, +257.9 ps | +195.7, +269.7 ps | sign-off slack |
+| Hold at SS, TT, FF, func and shift | slack >= 0 | +26.5, +14.8, +8.0 ps | +26.4, +12.8, +6.6 ps | +21.2, +12.5, +7.1 ps | +24.1, +12.8, +6.3 ps | +25.8, +15.4, +8.4 ps | sign-off slack |
+| Bank pins, setup at SS and hold at FF, checks derated to 55 ps | slack >= 0 | +139.8, +17.7 ps | +167.9, +9.2 ps | +136.7, +10.6 ps | +129.7, +12.7 ps | +138.0, +13.5 ps | sign-off slack, runs r17 and r21 |
+| Port budgets (450, 430, 590 ps; fast grade 394, 377, 534 ps; ring 4.5 ns) | as constrained | met | met | met | met | met | sign-off sdc, constrained, slack |
+| Bounds of one core period | <= period | 1.071 ns | 1.071 ns | 0.9375 ns | 1.071 ns | 1.071 ns | sign-off sdc |
+| Clock slew at TT | <= 60 ps | 37.1 ps | 33.1 ps | 33.1 ps | 35.6 ps | 34.4 ps | sign-off clocks |
+| Port-register skew, core_clk | <= 5 % of the period | 22.9 ps | 20.3 ps | 21.9 ps (46.9 allowed) | 29.3 ps | 23.3 ps | sign-off clocks |
+| SRAM clock pins from the mean, SS | <= 5 % of the period | 8.7 ps | 6.7 ps | 4.6 ps | 8.6 ps | 6.1 ps | `make clock-report` |
+| Static IR drop per rail at SS | <= 3 % | 1.02 % VDD, 0.70 % VSS | 1.25 % VDD, 0.85 % VSS | 1.18 % VDD, 0.99 % VSS | 1.09 % VDD, 1.21 % VSS | 1.25 % VDD, 1.33 % VSS | sign-off ir (estimate) |
+| Power, sustained workload | none | 62.9 mW | 64.0 mW | 73.1 mW (+14.2 %) | 64.2 mW | 64.4 mW | sign-off power (estimate) |
+| Sustained lookups per cycle | >= 1.8 | 2.00 | 2.00, with context switches | 1.99 at 0.9375 ns | 2.00 | 2.00, with context switches | sign-off bench |
+| Lookup latency, conflict-free | <= 6 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | every bench run, each request |
+| Utilization (floorplan check) | about 44 % (base), 48 % (final and fast); compact final 47 % to 48 % | 40.4 %, not met | 42.7 %, not met | 43.9 %, within the limit | 46.5 %, within the limit | 47.4 %, met | `doc/integration.rst` |
+| SLVT share | <= 25 % of cells | 2.72 % | 1.07 % | 12.89 % | 5.39 % | 3.77 % | `make vt-share` |
+| Synthesized cells | planned 46,000 (base), 50,000 (final, fast) | 46,056 | 49,058 | 49,714 | 46,056 (the base's netlist) | 49,058 (the final's netlist) | sign-off size |
+| Die area | <= 37,990 um2; compact <= 35,700 um2 | 37,986.5 um2 | 37,986.5 um2 | 37,986.5 um2 | 35,628.0 um2 | 35,628.0 um2 | sign-off goals |
+| Lines and branches covered | >= 90 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | sign-off coverage |
+| Mutants caught, all and control | >= 85 %, >= 70 % | 93.3 %, 90 % | 93.3 %, 95 % | 93.3 %, 95 % | 93.3 %, 90 % | 93.3 %, 95 % | sign-off mutants |
+| Router DRC, DRC on 80 windows, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | sign-off routing, drc, lvs |
+| Signals on M1 to M7 only | M8 and M9 power | met | met | met | met | met | sign-off routing |
+| Frozen floorplan against its base | unchanged | | 0 of 34 items differ; sign-off frozen passes | 0 of 34 items differ; sign-off frozen passes | | 0 of 34 items differ against the compact base; sign-off frozen passes | `make compare-floorplans`, sign-off frozen |
+
+The compact outline saves 2,358.5 um2 (6.2 %) of die for each instance
+against the released one, and 18,868 um2 for the chip's eight instances. The
+compact final revision gives up 42 ps of setup margin at SS for it, and routes
+5.5 % more wire at 0.5 % more power (run r21).
 
 Release 1.0 (run r12) gave the two revisions +58.5 and +86.3 ps of setup and
 +6.9 and +5.9 ps of hold, before the SRAM's checks were derated, and 39.9 % and

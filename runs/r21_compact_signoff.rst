@@ -33,6 +33,9 @@ Figures
    * - hold at SS, TT, FF (func and shift)
      - +24.1, +12.8, +6.3 ps
      - +25.8, +15.4, +8.4 ps
+   * - bank pins (1,104), setup at SS / hold at FF, checks derated to 55 ps
+     - +129.7 / +12.7 ps
+     - +138.0 / +13.5 ps
    * - port-register skew, core_clk, worst corner
      - 29.3 ps (53.6 ps allowed)
      - 23.3 ps

@@ -16,7 +16,9 @@ training pins, and the lookup pipeline, crossbar, compare stage and L0 fill the
 north band under the lookup and prediction pins. The keep-out of the thermal
 sensor lies in the east half of the north band. The pictures of the base
 revision and the fast speed grade are `doc/layout_carmine_btb.png` and
-`doc/layout_carmine_btb_fast.png`.
+`doc/layout_carmine_btb_fast.png`, and those of the compact derivative
+`doc/layout_carmine_btb_compact.png` and
+`doc/layout_carmine_btb_compact_final.png`.
 
 ## Revisions
 

@@ -244,8 +244,8 @@ model:
 SOURCE_TARGETS := copy synth bench bench-broken clean
 define level_targets
 $(1)-%:
-	@$(if $(BASE_OF_$(2)),case " $$(SOURCE_TARGETS) " in *" $$* "*) ;; \
-		*) $$(MAKE) --no-print-directory LEVEL=$(BASE_OF_$(2)) base-floorplan ;; esac)
+	@case " $$(SOURCE_TARGETS) " in *" $$* "*) ;; \
+		*) $(if $(BASE_OF_$(2)),$$(MAKE) --no-print-directory LEVEL=$(BASE_OF_$(2)) base-floorplan,true) ;; esac
 	@$$(MAKE) --no-print-directory LEVEL=$(2) $$*
 endef
 $(eval $(call level_targets,final,$(FINAL_LEVEL)))

@@ -301,3 +301,5 @@ The records below explain the runs that changed the flow:
 * ``r21_compact_signoff.rst``: the whole sign-off of both compact levels with
   ``--record``, and the compact final revision against the released one. It
   signs off the layouts of r20, so it has no row above.
+* ``r22_release.rst``: release 1.2, the whole sign-off of the five levels with
+  the release bars from a clean clone, and the hand-off views of the five.

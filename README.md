@@ -41,6 +41,26 @@ base's.
 | `carmine_btb_compact` | the base revision in the compact outline, 237.330 x 150.120 um | the base revision's sources, design list, constraints and netlist; floorplan figures in `flow/settings/floorplan_compact.tcl` | `signoff/carmine_btb_compact.toml` |
 | `carmine_btb_compact_final` | the final revision in the compact outline, on the compact base's floorplan | the final revision's patched sources, constraints and netlist | `signoff/carmine_btb_compact_final.toml` |
 
+## Release 1.2
+
+Release 1.2 adds the compact derivative, both revisions in a smaller outline
+sized for the final revision at 47 % to 48 % (runs r19 to r21), opens the
+keep-out in every level's abstract, and checks every level's timing models in
+a chip-level timer (run r18). The released levels keep release 1.1's layouts.
+Release 1.2 is commit 649e053. In a clean clone of it with an empty `HOME`,
+`make signoff SIGNOFF_FLAGS=--release` built the five levels to GDS from
+empty and ran the whole sign-off of each with the release bars, three levels
+at a time, with the own checks and the comparison of the frozen floorplans,
+in 208 minutes (run r22, `runs/r22_release.rst`). The figures of
+`runs/signoff.csv` were recorded before it, in runs of their own. The views
+of the five levels were built and checked in the same clone.
+
+    SIGNOFF PASS carmine_btb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS carmine_btb_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS carmine_btb_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS carmine_btb_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS carmine_btb_compact_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 ## Release 1.1
 
 Release 1.1 adds the fast speed grade and lays both revisions out again with
@@ -126,11 +146,15 @@ Release 1.0 (run r12) gave the two revisions +58.5 and +86.3 ps of setup and
 
 ## Status
 
-Closed: the three levels at SIGNOFF PASS in the release run of release 1.1,
-with the own checks of `doc/checks.rst` and the floorplan comparison of both
-frozen levels against the base passing, and the hand-off views of the three
-levels built and checked in the release clone. The fast speed grade is signed
-off as a drop-in for the released floorplan. The `scan_en` tree keeps the
+Closed: the five levels at SIGNOFF PASS in the release run of release 1.2,
+with the own checks of `doc/checks.rst` and the floorplan comparison of the
+three frozen levels against their bases passing, and the hand-off views of the
+five levels built and checked in the release clone. The fast speed grade is
+signed off as a drop-in for the released floorplan. The compact derivative's
+final revision measures 47.4 % utilization, inside the 47 % to 48 % window
+that its outline was sized for, in a die of 35,628.0 um2 (limit 35,700 um2),
+and the compact base 46.5 %. The abstract now opens the keep-out on M1 to M5,
+and the timing models were checked in a chip-level timer (run r18). The `scan_en` tree keeps the
 placement stage's limit of 24 loads a net to the final layout (run r15), and
 its slew is repaired in the ECO (run r16). The runs table and the records of
 each run that decided something are in `runs/`.
@@ -145,19 +169,28 @@ Open, and not signed off by any run:
   and the final revision came in at about 6.5 % more cell area than the base,
   against the 8 % of the plan. The outline is frozen, and no logic is added to
   reach a size. The item is listed in `tb/pending` under the key
-  `utilization`.
+  `utilization`. The compact derivative meets it (47.4 %, run r21).
+* The compact base did not place as the plan has it: its L0 lies in the
+  north-west corner over a westward band of the write buffer, and its routed
+  wire is 21 % longer than the released base's (run r20). It closed with
+  +33.9 ps at SS, at 46.5 % utilization against the plan's about 45 %. A box
+  that held the L0 in place during global placement made the wire longer
+  still and was not kept.
+* The compact final revision has 42 ps less setup margin at SS than the
+  released one (+34.2 against +75.9 ps), spread over the lookup, issue,
+  crossbar and forwarding paths (run r21).
 * The fast speed grade has +9.0 ps of setup at SS, on the L0 lookup from
   `lookup_addr_*`, and its written functional SDC, read alone without the
   sign-off constraints' driving cells, keeps +1.1 ps (`doc/integration.rst`).
 * DRC ran on 80 of the die's 400 windows in each sign-off run. Release 1.0
-  added a second draw with `--seed 2` for the two revisions, and release 1.1
-  none. Windows outside the draws were never checked.
+  added a second draw with `--seed 2` for the two revisions, and releases 1.1
+  and 1.2 none. Windows outside the draws were never checked.
 * Two mutants of the base revision (the idle flag of the response unit and the
   reset term of the east group's lane A clock gate) are argued to change no
   output but were not proved: the equivalence tool gave no answer within its
   budget (run r10). `make mutant-proofs` fails on them for that reason. The
-  final revision's and the fast grade's survivors, the same changes, were not
-  proved on their own RTL.
+  final revision's, the fast grade's and the compact levels' survivors, the
+  same changes, were not proved on their own RTL.
 * The SRAM views are typical only, so every figure through a bank is an
   estimate, and the drop analysis assumes the bump positions of
   `doc/integration.rst`.
@@ -177,9 +210,10 @@ Open, and not signed off by any run:
   1.98 ps optimism. That holds at the check's 20 ps input transition only. At
   80 ps the same arcs are up to 5.8 ps optimistic, and the models' pin
   capacitances are not compared (`doc/integration.rst`).
-* The fast speed grade's own clock report of the release run used the 1.071 ns
-  bar (53.6 ps). It passed the 0.9375 ns bar (46.9 ps) after the make target
-  was fixed, on the same layout built again (run r17).
+* `make final-views` and `make fast-views` stopped with a shell syntax error
+  at the release commit 649e053, so the release's views were made with `make
+  views LEVEL=...`, which runs the same rules. The level targets were fixed
+  after the release (edc1936).
 
 The project's open items for the sign-off command are listed in `tb/pending`,
 which is locked with the testbench. No `signoff/pending` is kept.

@@ -57,6 +57,11 @@ FLOORPLAN_SETTINGS_$(COMPACT_LEVEL) := flow/settings/floorplan_compact.tcl
 FLOORPLAN_SETTINGS_$(COMPACT_FINAL_LEVEL) := flow/settings/floorplan_compact.tcl
 export FLOORPLAN_SETTINGS := $(FLOORPLAN_SETTINGS_$(LEVEL))
 
+# Spare-cell groups: the final revision's layout has them, placed and fixed
+# ahead of global placement (flow/spares.tcl), with the settings named here
+SPARE_SETTINGS_$(FINAL_LEVEL) := flow/settings/spares.tcl
+export SPARE_SETTINGS := $(SPARE_SETTINGS_$(LEVEL))
+
 # Supply feed points of each outline, which the grid stage writes and the
 # sign-off configurations repeat
 POWER_SOURCES := flow/power_sources$(if $(FLOORPLAN_SETTINGS),_compact).toml

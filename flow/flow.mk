@@ -18,7 +18,7 @@ FINAL_DEF := $(PNR_FINAL)/carmine_btb.def
 FINAL_GDS := $(PNR_FINAL)/carmine_btb.gds
 export CHECK_DEF ?= $(PLACE_DEF)
 
-PNR_SETTINGS := flow/load.tcl flow/settings/common.tcl flow/settings/floorplan.tcl $(FLOORPLAN_SETTINGS)
+PNR_SETTINGS := flow/load.tcl flow/settings/common.tcl flow/settings/floorplan.tcl $(FLOORPLAN_SETTINGS) $(SPARE_SETTINGS)
 PNR_ENV = PNR_WORK=$(PNR_WORK) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_SHIFT_SDC=$(PNR_SHIFT_SDC) \
 	PNR_FINAL=$(PNR_FINAL) PNR_BASE=$(PNR_BASE)
 # Run one stage script: $(call pnr_run,LOG,SCRIPT)
@@ -28,7 +28,7 @@ define pnr_run
 	@echo "flow: $(notdir $(1)) started, log in $(1).log"; start=$$(date +%s); \
 	$(PNR_ENV) $(ROUTER) -log $(1).log $(2) > /dev/null \
 		|| { tail -n 20 $(1).log; echo "flow: $(notdir $(1)) failed"; exit 1; }; \
-	grep -E '^(floorplan|scan|pdn|base|place|ir|congestion|cts|route|eco):' $(1).log || true; \
+	grep -E '^(floorplan|scan|pdn|base|place|spares|ir|congestion|cts|route|eco):' $(1).log || true; \
 	echo "flow: $(notdir $(1)) took $$(( $$(date +%s) - start )) s"
 endef
 
@@ -69,7 +69,7 @@ $(PNR_WORK)/2_scan.odb: flow/scan_swap.tcl $(PNR_WORK)/1_floorplan.odb $(PNR_SET
 	$(call pnr_run,$(basename $@),$<)
 
 $(PNR_WORK)/4_place.odb $(PLACE_DEF) $(PLACE_NETLIST) &: flow/place.tcl $(PNR_WORK)/3_pdn.odb \
-		flow/scan_stitch.tcl flow/settings/place.tcl $(PNR_SETTINGS) $(PNR_SDC)
+		flow/scan_stitch.tcl flow/settings/place.tcl $(if $(SPARE_SETTINGS),flow/spares.tcl) $(PNR_SETTINGS) $(PNR_SDC)
 	$(call pnr_run,$(basename $@),$<)
 
 # The final revision starts from this database: outline, pins, banks, keep-out,

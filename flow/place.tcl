@@ -11,6 +11,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
+# Spare-cell groups, placed and fixed first where the level has them
+if {[info exists ::env(SPARE_SETTINGS)] && $::env(SPARE_SETTINGS) ne ""} {
+    source $::env(SPARE_SETTINGS)
+    source $flow_dir/spares.tcl
+}
+
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {

@@ -44,8 +44,14 @@ proc clock_source {iterm} {
 # Sort the scan flops by clock
 set core_flops {}
 set ring_flops {}
+# Spare flip-flops stay out of the chains
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[info exists spare_prefix] && [string match ${spare_prefix}* [$inst getName]]} {
+        incr spare_flops
         continue
     }
     set box [$inst getBBox]
@@ -56,7 +62,7 @@ foreach inst [$block getInsts] {
         default {error "scan flop [$inst getName] is on an unknown clock"}
     }
 }
-puts "scan: [llength $core_flops] flops on core_clk, [llength $ring_flops] on ring_clk"
+puts "scan: [llength $core_flops] flops on core_clk, [llength $ring_flops] on ring_clk, $spare_flops spare flops left out"
 
 # Order flops in columns, up one column and down the next
 proc snake_order {flops column_width} {

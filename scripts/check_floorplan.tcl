@@ -4,6 +4,8 @@ set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/settings/common.tcl
 source $flow_dir/settings/floorplan.tcl
 source $flow_dir/settings/place.tcl
+source $flow_dir/settings/spares.tcl
+set spares_expected [expr {[info exists ::env(SPARE_SETTINGS)] && $::env(SPARE_SETTINGS) ne ""}]
 
 set failures 0
 set checks 0
@@ -243,14 +245,21 @@ set keepout_area [area_um2 $kx0 $ky0 $kx1 $ky1]
 set core_area [area_um2 [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 set band_area [expr {[area_um2 [$core xMin] $bank_top [$core xMax] [$core yMax]] - $keepout_area}]
 set cell_area 0.0
+set spare_area 0.0
 set band_cells 0.0
 foreach inst $cells {
     set box [$inst getBBox]
     set area [area_um2 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     set cell_area [expr {$cell_area + $area}]
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+    }
     set band_cells [expr {$band_cells + [overlap $box [$core xMin] $bank_top [$core xMax] [$core yMax]]}]
 }
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area - $keepout_area)}]
+set spare_share [expr {100.0 * $spare_area / ($core_area - $macro_area - $keepout_area)}]
+puts [format "check_floorplan: utilization %.2f %% with the spare cells, %.2f %% without them (%.1f um2 of spares)" \
+    $utilization [expr {$utilization - $spare_share}] $spare_area]
 result [expr {$utilization <= $utilization_limit}] utilization [format \
     "%.2f %% (%.1f um2 of cells in %.1f um2 of core less banks (%.1f um2) and keep-out (%.1f um2);\
     target %.1f %%, limit %.1f %%)" $utilization $cell_area [expr {$core_area - $macro_area - $keepout_area}] \
@@ -444,11 +453,19 @@ proc clock_source {iterm} {
 }
 
 set scan_flops [dict create]
+set spare_flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[string match ${spare_prefix}* [$inst getName]] && [[$inst findITerm CLK] getNet] ne "NULL" &&
+            [string match ${spare_prefix}* [[[$inst findITerm CLK] getNet] getName]]} {
+            lappend spare_flops $inst
+            continue
+        }
         dict set scan_flops $inst 0
     }
 }
+puts "check_floorplan: [llength $spare_flops] spare flip-flops with a tied clock, counted apart from the chains"
+
 set chain_count [expr {$scan_chains_core + $scan_chains_ring}]
 set chains {}
 set chain_faults {}
@@ -553,6 +570,126 @@ foreach inst [$block getInsts] {
 set ok [expr {$reached == [dict size $scan_flops] && $gates_reached == $gates && $widest <= $scan_enable_fanout}]
 result $ok "scan enable tree" "reaches $reached of [dict size $scan_flops] scan flops and $gates_reached of $gates\
     clock gates through $buffers buffers, widest net $widest loads (limit $scan_enable_fanout)"
+
+# Check the spare-cell groups: complete, fixed, tied low where unused, clear of
+# the banks' halos, the keep-out and the pin strips, and near every row
+set spare_groups [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp "^${spare_prefix}g(\\d+)_(\\w+)\$" [$inst getName] -> group kind]} {
+        dict set spare_groups $group $kind $inst
+    }
+}
+if {!$spares_expected} {
+    result [expr {![dict size $spare_groups]}] "spare cells" "[dict size $spare_groups] groups, and the level has none"
+} else {
+    set kinds [dict create]
+    foreach cells $spare_rows {
+        foreach cell $cells {
+            dict set kinds {*}$cell
+        }
+    }
+    set faults {}
+    set used {}
+    set spare_count 0
+    set halo [expr {round($macro_halo * $dbu)}]
+    set zones [list [list keep-out $kx0 $ky0 $kx1 $ky1]]
+    foreach inst [dict values $banks] {
+        set box [$inst getBBox]
+        lappend zones [list "[$inst getName] halo" [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+    set strip [expr {round($spare_pin_strip * $dbu)}]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend zones [list "pin strip of [$bterm getName]" [expr {[$box xMin] - $strip}] \
+                    [expr {[$box yMin] - $strip}] [expr {[$box xMax] + $strip}] [expr {[$box yMax] + $strip}]]
+            }
+        }
+    }
+    set centres {}
+    dict for {group cells} $spare_groups {
+        set tie_net [$block findNet ${spare_prefix}g${group}_lo]
+        set gx 0.0
+        set gy 0.0
+        dict for {kind master_name} $kinds {
+            if {![dict exists $cells $kind] || [[[dict get $cells $kind] getMaster] getName] ne $master_name} {
+                lappend faults "group $group lacks its $kind ($master_name)"
+            }
+        }
+        dict for {kind inst} $cells {
+            incr spare_count
+            set box [$inst getBBox]
+            set gx [expr {$gx + ([$box xMin] + [$box xMax]) / 2.0 / [dict size $cells]}]
+            set gy [expr {$gy + ([$box yMin] + [$box yMax]) / 2.0 / [dict size $cells]}]
+            if {![$inst isFixed]} {
+                lappend faults "[$inst getName] is [$inst getPlacementStatus]"
+            }
+            foreach zone $zones {
+                lassign $zone label x0 y0 x1 y1
+                if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+                    lappend faults "[$inst getName] in the $label"
+                }
+            }
+            # An unused spare has its output open and every input tied low
+            set loads 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {[$iterm isOutputSignal] && $net ne "NULL" && $net ne $tie_net} {
+                    incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+                }
+            }
+            if {$loads} {
+                lappend used [$inst getName]
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK} || [$iterm isOutputSignal]} {
+                    continue
+                }
+                if {$tie_net eq "NULL" || [$iterm getNet] ne $tie_net} {
+                    lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is not tied low"
+                }
+            }
+        }
+        lappend centres [list $gx $gy]
+    }
+
+    # Reach: the furthest sampled point on the rows from the nearest group's centre
+    set furthest 0.0
+    set furthest_at {0 0}
+    set row_index 0
+    foreach row [$block getRows] {
+        if {[incr row_index] % 4} {
+            continue
+        }
+        set box [$row getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        for {set x [expr {[$box xMin] + $dbu / 2}]} {$x < [$box xMax]} {incr x [expr {2 * $dbu}]} {
+            set nearest 1e12
+            foreach centre $centres {
+                lassign $centre cx cy
+                set distance [expr {hypot($x - $cx, $y - $cy)}]
+                if {$distance < $nearest} {
+                    set nearest $distance
+                }
+            }
+            if {$nearest > $furthest} {
+                set furthest $nearest
+                set furthest_at [list [microns $x] [microns $y]]
+            }
+        }
+    }
+    set furthest [microns $furthest]
+    set ok [expr {[dict size $spare_groups] > 0 && ![llength $faults] && $furthest <= $spare_reach + 1.0}]
+    result $ok "spare cells" [format "%d groups, %d cells, %.1f um2, %d used (%s), every row point within %.1f um\
+        of a group (furthest at (%.1f, %.1f) um; reach %.1f um)%s" [dict size $spare_groups] $spare_count \
+        $spare_area [llength $used] [expr {[llength $used] ? [join [lrange $used 0 5] {, }] : "none"}] \
+        $furthest {*}$furthest_at $spare_reach [examples $faults]]
+}
 
 puts "check_floorplan: $failures of $checks checks failed"
 exit [expr {$failures ? 1 : 0}]

@@ -14,3 +14,8 @@ set scan_latency_window 4.0
 set setup_margin 10
 set hold_margin 3
 set hold_buffer_percent 40
+
+# The level's spare-cell settings, read over these
+if {[info exists ::env(SPARE_SETTINGS)] && $::env(SPARE_SETTINGS) ne ""} {
+    source $::env(SPARE_SETTINGS)
+}

@@ -32,7 +32,7 @@ define pnr_run
 	echo "flow: $(notdir $(1)) took $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: floorplan powergrid base-floorplan place cts route eco gds check-floorplan-case layout-picture final-picture ir-estimate congestion paths
+.PHONY: floorplan powergrid base-floorplan place cts route eco gds check-floorplan-case check-floorplan-spares-case layout-picture final-picture ir-estimate congestion paths
 
 floorplan: $(PNR_WORK)/1_floorplan.odb
 powergrid: $(PNR_WORK)/3_pdn.odb
@@ -140,6 +140,27 @@ check-floorplan-case: $(PLACE_DEF)
 		grep -q "FAIL pin edges: .* 1 east; 1 misplaced (lookup_valid on east)" $(CASE_DIR)/fails_new.txt || \
 		{ echo "check-floorplan-case: the edit did not add exactly the east pin failure"; exit 1; }
 	@echo "check-floorplan-case: the check failed on the east pin, as it must"
+
+# Show that the floorplan check fails on a spare input cut from its tie, and on
+# nothing else that the unedited layout passes
+check-floorplan-spares-case: $(PLACE_DEF)
+	@test -n "$(SPARE_SETTINGS)" || { echo "check-floorplan-spares-case: $(LEVEL) has no spare cells"; exit 1; }
+	@mkdir -p $(CASE_DIR)
+	CHECK_DEF=$< CASE_DEF=$(CASE_DIR)/spare_untied.def $(OPENROAD) -exit -no_init tests/cases/spare_untied.tcl
+	@CHECK_DEF=$< $(OPENROAD) -exit -no_init -log $(CASE_DIR)/check_unedited.log scripts/check_floorplan.tcl \
+		> /dev/null || true
+	@if CHECK_DEF=$(CASE_DIR)/spare_untied.def $(OPENROAD) -exit -no_init \
+			-log $(CASE_DIR)/check_spare_untied.log scripts/check_floorplan.tcl > /dev/null; then \
+		echo "check-floorplan-spares-case: the check passed an untied spare input"; exit 1; \
+	fi
+	@grep '^check_floorplan: FAIL' $(CASE_DIR)/check_unedited.log | sort > $(CASE_DIR)/fails_unedited.txt || true
+	@grep '^check_floorplan: FAIL' $(CASE_DIR)/check_spare_untied.log | sort > $(CASE_DIR)/fails_spare_untied.txt || true
+	@comm -13 $(CASE_DIR)/fails_unedited.txt $(CASE_DIR)/fails_spare_untied.txt > $(CASE_DIR)/fails_new.txt
+	@cat $(CASE_DIR)/fails_new.txt
+	@test "$$(wc -l < $(CASE_DIR)/fails_new.txt)" -eq 1 && \
+		grep -q "FAIL spare cells: .*g3_nand2_0/A is not tied low" $(CASE_DIR)/fails_new.txt || \
+		{ echo "check-floorplan-spares-case: the edit did not add exactly the spare failure"; exit 1; }
+	@echo "check-floorplan-spares-case: the check failed on the untied spare input, as it must"
 
 # Draw the final layout as it stands, without building it
 final-picture:

@@ -180,6 +180,7 @@ synth: $(SYNTH_NETLIST)
 
 # floorplan and placement
 -include flow/flow.mk
+-include flow/eco_trial.mk
 PLACE_DIR ?= $(BUILD)/place
 PLACE_DEF ?= $(PLACE_DIR)/$(TOP).def
 PLACE_NETLIST ?= $(PLACE_DIR)/$(TOP).v

@@ -44,6 +44,10 @@ limit, but not the SRAM pins. The project runs these scripts from
      - the compact abstract against the released one: another outline and other
        pin positions, and nothing else different
      - ``make LEVEL=carmine_btb_compact views-moved-case``
+   * - ``make LEVEL=carmine_btb_final eco-trial``
+     - the wires of a metal-only ECO against its start: the nets whose wiring
+       differs must be exactly the nets that the edits touched
+     - ``make LEVEL=carmine_btb_final compare-wires-case``
 
 Each failing-case target passes only when its check fails on the bad input,
 and on the expected item. Outputs go to ``build/checks/``, to
@@ -443,3 +447,15 @@ database. ``make compare-floorplans-case`` moves bank 3 of the final placed
 layout east by one site (``tests/cases/moved_bank.tcl``) and passes only when
 the comparison fails on that bank alone.
 
+Wire comparison
+---------------
+
+``scripts/compare_wires.py`` reads the special and regular nets of two routed
+DEFs, turns each net's wiring into its segments, vias and patches with
+absolute points, and compares the sorted lists net by net, so that a DEF
+written in another order still compares equal. ``make eco-trial`` runs it on
+the metal-only ECO trial of ``flow/README.rst``, with the touched nets as the
+expected set. ``make compare-wires-case`` moves one straight segment of the
+first untouched net of the trial's result by one M2 track
+(``tests/cases/moved_wire.py``) and passes only when the comparison fails on
+that net alone (run r23).

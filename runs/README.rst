@@ -303,3 +303,7 @@ The records below explain the runs that changed the flow:
   signs off the layouts of r20, so it has no row above.
 * ``r22_release.rst``: release 1.2, the whole sign-off of the five levels with
   the release bars from a clean clone, and the hand-off views of the five.
+* ``r23_eco_route_trial.rst``: the metal-only ECO route on a copy of the
+  final revision's routed layout, with a logically neutral edit of 28 nets,
+  every other wire held, and the nets rerouted compared with the touched
+  ones. It builds no level's layout, so it has no row above.

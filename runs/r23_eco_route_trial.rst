@@ -6,7 +6,8 @@ spare cells and of the nets that the change touches, and their wires on M1 to
 M7. This run tries the route of such an ECO on a copy of the final revision's
 routed database of release 1.2 (``7_eco.odb``, 158,568 cells with fill, 64,832
 nets, no spare cells), with a logically neutral edit, before the spare-cell
-layout exists. It was run with ``make LEVEL=carmine_btb_final eco-trial``,
+layout exists. It was run at commit ef7ff1c with
+``make LEVEL=carmine_btb_final eco-trial``,
 ``ECO_TRIAL_START`` and ``ECO_TRIAL_START_DEF`` pointed at the copies, with 4
 threads.
 

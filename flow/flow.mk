@@ -158,3 +158,17 @@ paths: scripts/worst_paths.tcl
 	@PATHS_DB=$(PATHS_DB) PATHS_SDC=$(PNR_SDC) PATHS_OUT=$(PATHS_OUT) $(ROUTER) scripts/worst_paths.tcl \
 		> $(basename $(PATHS_OUT)).log 2>&1 || { tail -n 20 $(basename $(PATHS_OUT)).log; exit 1; }
 	@grep -E '^(paths|kind):' $(basename $(PATHS_OUT)).log
+
+# Find the mask point of the first metal-only ECO on the final revision's
+# routed layout, and the factors of its STATUS edit, by query
+ECO1_DB ?= $(PNR_WORK)/7_eco.odb
+ECO1_WORK ?= $(BUILD)/eco1
+.PHONY: eco1-map
+eco1-map: flow/eco1_report.tcl flow/eco1_map.tcl
+	@test -f $(ECO1_DB) || { echo "eco1-map: $(ECO1_DB) is missing"; exit 1; }
+	@mkdir -p $(ECO1_WORK)
+	@echo "eco1-map: reading $(ECO1_DB), log in $(ECO1_WORK)/map.log"
+	@ECO1_DB=$(ECO1_DB) PNR_WORK=$(ECO1_WORK) $(ROUTER) -log $(ECO1_WORK)/map.log flow/eco1_report.tcl > /dev/null \
+		|| { tail -n 20 $(ECO1_WORK)/map.log; echo "eco1-map: failed"; exit 1; }
+	@grep '^eco1:' $(ECO1_WORK)/map.log > $(ECO1_WORK)/map.txt
+	@grep -E '^eco1: (== |[0-9]+ |root |block flag net|REVISION|for STATUS)' $(ECO1_WORK)/map.txt

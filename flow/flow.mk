@@ -172,3 +172,15 @@ eco1-map: flow/eco1_report.tcl flow/eco1_map.tcl
 		|| { tail -n 20 $(ECO1_WORK)/map.log; echo "eco1-map: failed"; exit 1; }
 	@grep '^eco1:' $(ECO1_WORK)/map.log > $(ECO1_WORK)/map.txt
 	@grep -E '^eco1: (== |[0-9]+ |root |block flag net|REVISION|for STATUS)' $(ECO1_WORK)/map.txt
+
+# Map the first ECO on a scratch copy with trial spare groups and time it on
+# estimated wires; ECO1_BUFFER_AT=fanout puts the mask buffer at the gates
+ECO1_SPEF ?= $(PNR_WORK)/carmine_btb.spef
+.PHONY: eco1-trial
+eco1-trial: flow/eco1_trial.tcl flow/eco1_map.tcl $(ECO1_WORK)/map.txt
+	@test -f $(ECO1_SPEF) || { echo "eco1-trial: $(ECO1_SPEF) is missing"; exit 1; }
+	@echo "eco1-trial: scratch copy of $(ECO1_DB), log in $(ECO1_WORK)/trial.log"
+	@ECO1_DB=$(ECO1_DB) ECO1_SPEF=$(ECO1_SPEF) ECO1_MAP=$(ECO1_WORK)/map.txt PNR_SDC=$(PNR_SDC) PNR_WORK=$(ECO1_WORK) \
+		$(ROUTER) -log $(ECO1_WORK)/trial.log flow/eco1_trial.tcl > /dev/null \
+		|| { tail -n 20 $(ECO1_WORK)/trial.log; echo "eco1-trial: failed"; exit 1; }
+	@grep -E '^eco1: ' $(ECO1_WORK)/trial.log

@@ -423,6 +423,9 @@ foreach entry $gates {
     }
 }
 puts "eco1: [llength $gates] prediction ports checked against register & rst_n & ~match, $failures fail"
+if {$failures} {
+    error "eco1: the mapped mask is wrong at $failures ports"
+}
 
 # The STATUS bit follows its old function outside STATUS reads and is 1 in them
 lassign [eco1::cone $new_data 20] support
@@ -440,6 +443,9 @@ for {set vector 0} {$vector < 512} {incr vector} {
     }
 }
 puts "eco1: out_data_q\[4\] D checked against D | STATUS read over 512 vectors, $failures fail"
+if {$failures} {
+    error "eco1: the mapped STATUS bit is wrong in $failures vectors"
+}
 
 # Time the change on estimated wires
 estimate_parasitics -placement

@@ -184,3 +184,52 @@ eco1-trial: flow/eco1_trial.tcl flow/eco1_map.tcl $(ECO1_WORK)/map.txt
 		$(ROUTER) -log $(ECO1_WORK)/trial.log flow/eco1_trial.tcl > /dev/null \
 		|| { tail -n 20 $(ECO1_WORK)/trial.log; echo "eco1-trial: failed"; exit 1; }
 	@grep -E '^eco1: ' $(ECO1_WORK)/trial.log
+
+# Apply the registered match to a routed database with spare groups, check
+# the edit by function against the database before it, and time it with
+# estimated parasitics on the touched nets
+ECO1_CHAINS ?= $(PNR_WORK)/scan_chains_tree.txt
+ECO1_EDIT ?= $(ECO1_WORK)/edit
+ECO1_EDIT_SCRIPTS := flow/eco1_apply.tcl flow/eco1_edit.tcl flow/eco1_map.tcl
+ECO1_EDIT_ENV = PNR_SDC=$(PNR_SDC) PNR_SHIFT_SDC=$(PNR_SHIFT_SDC)
+.PHONY: eco1-edit eco1-edit-bad
+eco1-edit: $(ECO1_EDIT_SCRIPTS) flow/eco1_check.tcl flow/eco1_timing.tcl scripts/spef_without_nets.py $(PNR_SDC) $(PNR_SHIFT_SDC)
+	@for input in $(ECO1_DB) $(ECO1_CHAINS) $(ECO1_SPEF); do \
+		test -f $$input || { echo "eco1-edit: $$input is missing"; exit 1; }; done
+	@mkdir -p $(ECO1_EDIT)
+	@echo "eco1-edit: editing $(ECO1_DB), log in $(ECO1_EDIT)/apply.log"
+	@ECO1_DB=$(ECO1_DB) ECO1_CHAINS=$(ECO1_CHAINS) PNR_WORK=$(ECO1_EDIT) \
+		$(ROUTER) -log $(ECO1_EDIT)/apply.log flow/eco1_apply.tcl > /dev/null \
+		|| { tail -n 20 $(ECO1_EDIT)/apply.log; echo "eco1-edit: the edit failed"; exit 1; }
+	@grep '^eco1: ' $(ECO1_EDIT)/apply.log
+	@echo "eco1-edit: recording the reference from $(ECO1_DB)"
+	@ECO1_CHECK_MODE=reference ECO1_CHECK_DB=$(ECO1_DB) ECO1_CHECK_REFERENCE=$(ECO1_EDIT)/reference.txt PNR_WORK=$(ECO1_EDIT) \
+		$(ROUTER) -log $(ECO1_EDIT)/reference.log flow/eco1_check.tcl > /dev/null \
+		|| { tail -n 20 $(ECO1_EDIT)/reference.log; echo "eco1-edit: the reference failed"; exit 1; }
+	@echo "eco1-edit: checking the edited database by function"
+	@ECO1_CHECK_MODE=edited ECO1_CHECK_DB=$(ECO1_EDIT)/eco1.odb ECO1_CHECK_REFERENCE=$(ECO1_EDIT)/reference.txt \
+		ECO1_CHAINS=$(ECO1_EDIT)/scan_chains_eco1.txt PNR_WORK=$(ECO1_EDIT) \
+		$(ROUTER) -log $(ECO1_EDIT)/check.log flow/eco1_check.tcl > /dev/null \
+		|| { grep '^eco1: ' $(ECO1_EDIT)/check.log | head -n 20; tail -n 3 $(ECO1_EDIT)/check.log; echo "eco1-edit: the check failed"; exit 1; }
+	@grep '^eco1: ' $(ECO1_EDIT)/check.log
+	@echo "eco1-edit: timing with estimated parasitics on the touched nets"
+	@$(PYTHON) scripts/spef_without_nets.py $(ECO1_SPEF) $(ECO1_EDIT)/touched_nets.txt $(ECO1_EDIT)/untouched.spef
+	@ECO1_TIMING_DB=$(ECO1_EDIT)/eco1.odb ECO1_TIMING_SPEF=$(ECO1_EDIT)/untouched.spef PNR_WORK=$(ECO1_EDIT) $(ECO1_EDIT_ENV) \
+		$(ROUTER) -log $(ECO1_EDIT)/timing.log flow/eco1_timing.tcl > /dev/null \
+		|| { tail -n 20 $(ECO1_EDIT)/timing.log; echo "eco1-edit: timing failed"; exit 1; }
+	@grep '^eco1: ' $(ECO1_EDIT)/timing.log
+
+# Break the edit on purpose and see the function check fail
+eco1-edit-bad: $(ECO1_EDIT_SCRIPTS) flow/eco1_check.tcl
+	@test -f $(ECO1_EDIT)/reference.txt || { echo "eco1-edit-bad: run make eco1-edit first"; exit 1; }
+	@mkdir -p $(ECO1_EDIT)_bad
+	@ECO1_BREAK=1 ECO1_DB=$(ECO1_DB) ECO1_CHAINS=$(ECO1_CHAINS) PNR_WORK=$(ECO1_EDIT)_bad \
+		$(ROUTER) -log $(ECO1_EDIT)_bad/apply.log flow/eco1_apply.tcl > /dev/null \
+		|| { tail -n 20 $(ECO1_EDIT)_bad/apply.log; echo "eco1-edit-bad: the edit failed"; exit 1; }
+	@grep '^eco1: BROKEN' $(ECO1_EDIT)_bad/apply.log
+	@if ECO1_CHECK_MODE=edited ECO1_CHECK_DB=$(ECO1_EDIT)_bad/eco1.odb ECO1_CHECK_REFERENCE=$(ECO1_EDIT)/reference.txt \
+		ECO1_CHAINS=$(ECO1_EDIT)_bad/scan_chains_eco1.txt PNR_WORK=$(ECO1_EDIT)_bad \
+		$(ROUTER) -log $(ECO1_EDIT)_bad/check.log flow/eco1_check.tcl > /dev/null; then \
+		echo "eco1-edit-bad: the check passed a broken edit"; exit 1; fi
+	@grep -E '^eco1: (FAIL|.* fail|check of)' $(ECO1_EDIT)_bad/check.log | head -n 6
+	@echo "eco1-edit-bad: the check failed on the broken edit, as it must"

@@ -83,6 +83,109 @@ long wire is driven by the OAI22 and the flag path is worse, -151.4 ps. The
 combinational mask therefore does not fit, and the match must be taken one
 cycle earlier into spare flip-flops, as the plan's fallback says.
 
+Registered match on the trial spare-cell layout
+-----------------------------------------------
+
+The match is then taken one cycle earlier into a spare flip-flop, on the
+trial layout of the final revision with spare groups (its routed database
+after the timing ECO stage, a copy). You run it with ``make
+LEVEL=carmine_btb_final eco1-edit ECO1_DB=... ECO1_SPEF=... ECO1_CHAINS=...``,
+which applies the edit, checks it by function and times it.
+
+On that layout the query finds 4 roots over 98 gates and 10 gates on mixed
+nets. Two roots are inverters whose input carries ``rst_n``, so the mask has
+both polarities: a spare NAND2 forms ``~(rst_n & ~match_q)``, a spare BUFx2
+drives the 11 pins on ``~rst_n`` and a spare inverter the 3 pins on ``rst_n``.
+The D nets of ``response_hash[3:0]`` were proved equal to ``next_hash`` over
+all 1024 values of their 10 registers. The compare taps ``next_hash`` ahead of
+the buffers on those nets (hold buffers among them), because it arrives
+about 900 ps into the cycle.
+
+.. code-block:: text
+
+   eco1: match flop spare_g29_dff at (104.6, 142.4): CLK on leaf clknet_leaf_82_core_clk (0.7 um, 85 core_clk leaves), SE on net8453 (0.7 um, 20 loads before)
+   eco1: scan chain 7: u_l0.fill_payload_q\[42\]$_DFFE_PP_ -> spare_g29_dff -> u_wbuf.g_entry\[9\].hash\[1\]$_DFFE_PP_, detour 0.0 um (749 flops, 1569 links through repeaters passed over)
+   eco1: 16 spares used
+   eco1: 40 nets touched
+
+.. list-table:: Spares used
+   :header-rows: 1
+
+   * - group
+     - cells
+     - function
+   * - 29
+     - dff, nand2_0, buf, inv_0
+     - match flop and mask
+   * - 4, 5
+     - xor2, xnor2, nand2, nor2, buf
+     - compare, block gating and the buffer to the flop
+   * - 13
+     - nand2_0, inv_0, oai22
+     - STATUS bit 4
+
+The function check compares the edited database with the one before it. The
+match flop's D equals ``block & (next_hash == hash_q)`` over 1024 vectors (542
+of them matches), all 108 prediction ports equal ``register & rst_n &
+~match_q`` over all 8 values, the other 84 output ports keep their cone and
+function, STATUS[7:4] reads 3, 16 cell pins moved and each now hangs on a
+spare's output, and the 11,264 links of the new chain list follow the netlist.
+``make eco1-edit-bad`` moves one root to the wrong mask polarity, and the
+check then fails at that root's ports.
+
+Timing uses placement-estimated parasitics on the 40 touched nets and the
+extraction on every other net. "Before" is the same database unedited with
+its extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - before
+     - after, SS
+     - after, FF
+   * - ``match_q`` to ``pred_*``, setup
+     - none
+     - +209.2 ps
+     - +402.0 ps
+   * - compare into ``match_q`` D, setup
+     - none
+     - +52.4 ps
+     - +509.0 ps
+   * - core reset to ``pred_*``, setup
+     - +232.2 ps (SS)
+     - +54.5 ps
+     - +297.8 ps
+   * - response register to ``pred_*``, setup
+     - +299.2 ps (SS)
+     - +299.2 ps
+     - +452.5 ps
+   * - hold at ``match_q`` D
+     - none
+     - +195.8 ps
+     - +95.4 ps
+   * - hold at ``match_q`` SI, shift mode
+     - none
+     - +85.8 ps
+     - +38.2 ps
+   * - hold at G's SI, shift mode
+     - none
+     - +16.5 ps
+     - +9.7 ps
+   * - worst setup of core_clk
+     - +57.2 ps (SS)
+     - +26.2 ps
+     - +264.9 ps
+   * - worst hold
+     - +12.3 ps (FF)
+     - +16.5 ps
+     - +9.7 ps
+
+The first mapping, with the block gating next to the flag's driver and a
+NOR2xp33 driving the wire to the flop, missed the compare path by 192.3 ps.
+Tapping ``next_hash`` ahead of the buffers, placing the gating with the
+compare and a spare BUFx2 on the wire brought it to +52.4 ps.
+
 Open
 ----
 
@@ -90,7 +193,21 @@ Open
   of the spare-cell layout, whose placement will differ.
 * The figures after the change are on estimated wires. No incremental route
   or extraction was run.
-* The registered match was not mapped or timed.
+* The registered match was mapped and timed on the trial spare-cell layout
+  only, on estimated wires. No incremental route, extraction or sign-off run
+  was made on the edited database.
+* The worst setup path at SS after the edit, +26.2 ps, runs from
+  ``hash_q[3]`` to ``u_wbuf.read_index[1]``. Its QN net gained the compare's
+  XOR and is timed on an estimated wire (+57.2 ps before). A spare buffer on
+  the tap would isolate it, and this was not tried.
+* The core reset path to ``pred_*`` lost 177.7 ps (+54.5 ps at SS), because
+  ``rst_n`` is taken from the mixed net of ``pred_hit_0`` deep in the tree.
+* Hold at G in the shift mode is +9.7 ps at FF, below the margin of about
+  10 ps kept for the ECO. The edited database and its chain list did not go
+  through the scan shift simulation.
+* 1569 chain links pass through repeaters and were not offered to the splice.
+* The spare flop's SE net has no estimated parasitics in the functional
+  scenes, where scan_en is constant.
 * The route-stage report of this layout gives the response register path
   +313.3 ps, not the +113.9 ps that the plan quotes for release 1.1.
 * Neither script has been seen to fail on a bad database.

@@ -134,8 +134,8 @@ spare's output, and the 11,264 links of the new chain list follow the netlist.
 check then fails at that root's ports.
 
 Timing uses placement-estimated parasitics on the 40 touched nets and the
-extraction on every other net. "Before" is the same database unedited with
-its extraction.
+extraction on every other net. "Before" is the same script on the unedited
+database with its whole extraction.
 
 .. list-table::
    :header-rows: 1

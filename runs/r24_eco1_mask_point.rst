@@ -1,4 +1,4 @@
-r23: mask point and spare mapping of the first ECO
+r24: mask point and spare mapping of the first ECO
 ==================================================
 
 The first metal-only ECO drives the reset input of the prediction output

@@ -90,6 +90,10 @@ route: $(PNR_WORK)/6_route.odb
 eco: $(PNR_WORK)/7_eco.odb
 gds: $(FINAL_GDS)
 
+# Database that the final views are written from: the ECO stage's, or for a
+# metal-only ECO level the edit's stage on its start level's routed database
+LAYOUT_DB := $(PNR_WORK)/7_eco.odb
+
 $(PNR_WORK)/5_cts.odb: flow/cts.tcl $(PNR_WORK)/4_place.odb flow/scan_order.tcl flow/settings/cts.tcl \
 		flow/settings/place.tcl $(PNR_SETTINGS) $(PNR_SDC) $(PNR_SHIFT_SDC)
 	$(call pnr_run,$(basename $@),$<)
@@ -104,11 +108,57 @@ $(PNR_WORK)/7_eco.odb: flow/eco.tcl $(PNR_WORK)/6_route.odb flow/write_final.tcl
 	$(call pnr_run,$(basename $@),$<)
 
 # Stream the final DEF with the cells' own layouts
-$(FINAL_GDS): flow/stream_gds.py $(PNR_WORK)/7_eco.odb flow/settings/common.tcl
+$(FINAL_GDS): flow/stream_gds.py $(LAYOUT_DB) flow/settings/common.tcl
 	@echo "gds: streaming $(FINAL_DEF)"
 	@FLOW_HOME=$(FLOW_HOME) $(KLAYOUT) -zz -r $< -rd def_=$(FINAL_DEF) -rd gds=$@ -rd settings=flow/settings/common.tcl \
 		> $(PNR_WORK)/gds.log 2>&1 || { tail -n 20 $(PNR_WORK)/gds.log; echo "gds: failed"; exit 1; }
 	@grep '^gds:' $(PNR_WORK)/gds.log
+
+# Metal-only ECO level
+# The edits of ECO_EDITS are made on the start level's routed database by
+# reconnecting spare cells, the touched nets alone are routed with every other
+# wire held, and the stage's database is checked by function against the
+# start, and wire by wire: the nets whose wires differ must be the touched ones.
+# The count of touched nets must equal the sign-off goal on nets_rerouted.
+ifneq ($(ECO_START_LEVEL),)
+ECO_START_WORK := $(PNR_WORK_$(ECO_START_LEVEL))
+ECO_START_DB := $(ECO_START_WORK)/7_eco.odb
+ECO_START_DEF := build/$(ECO_START_LEVEL)/final/$(TOP).def
+ECO_STAGE := 8_eco
+LAYOUT_DB := $(PNR_WORK)/$(ECO_STAGE).odb
+ECO_TOUCHED := $(PNR_WORK)/$(ECO_STAGE)_touched.txt
+ECO_GOAL = $(shell $(PYTHON) -c 'import sys, tomllib; goals = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")).get("goal", []); \
+	print(" ".join(str(goal.get("max")) for goal in goals if goal.get("figure") == "nets_rerouted"))' 2>/dev/null)
+
+# The start level's layout, brought up to date in its own make
+$(ECO_START_DB) $(ECO_START_DEF) $(ECO_START_WORK)/scan_chains_tree.txt: FORCE
+	@$(MAKE) --no-print-directory LEVEL=$(ECO_START_LEVEL) gds
+
+$(LAYOUT_DB) $(FINAL_DEF) $(ECO_TOUCHED) &: flow/eco_stage.tcl flow/eco_route.tcl flow/settings/eco.tcl $(ECO_EDITS) \
+		$(ECO_START_DB) $(ECO_START_DEF) $(PNR_SETTINGS) $(PNR_SDC) $(PNR_SHIFT_SDC) $(SIGNOFF_CONFIG) \
+		scripts/compare_wires.py
+	@test -n "$(ECO_GOAL)" || { echo "eco: $(SIGNOFF_CONFIG) has no goal on nets_rerouted"; exit 1; }
+	@mkdir -p $(PNR_WORK)
+	@echo "flow: $(ECO_STAGE) started on $(ECO_START_DB), log in $(PNR_WORK)/$(ECO_STAGE).log"; start=$$(date +%s); \
+	$(PNR_ENV) ECO_START=$(ECO_START_DB) ECO_EDITS=$(firstword $(ECO_EDITS)) ECO_STAGE=$(ECO_STAGE) \
+		ECO_CHAINS=$(ECO_START_WORK)/scan_chains_tree.txt ECO_TOUCHED_GOAL=$(ECO_GOAL) \
+		$(ROUTER) -log $(PNR_WORK)/$(ECO_STAGE).log flow/eco_stage.tcl > /dev/null \
+		|| { grep -E '^eco' $(PNR_WORK)/$(ECO_STAGE).log | tail -n 30; tail -n 5 $(PNR_WORK)/$(ECO_STAGE).log; \
+			rm -f $(LAYOUT_DB); echo "flow: $(ECO_STAGE) failed"; exit 1; }; \
+	grep -E '^(eco1|eco_route): [^dc]' $(PNR_WORK)/$(ECO_STAGE).log; \
+	echo "flow: $(ECO_STAGE) took $$(( $$(date +%s) - start )) s"
+	@echo "eco: checking the edit by function against $(ECO_START_DB)"
+	@ECO1_CHECK_MODE=reference ECO1_CHECK_DB=$(ECO_START_DB) ECO1_CHECK_REFERENCE=$(PNR_WORK)/reference.txt \
+		PNR_WORK=$(PNR_WORK) $(ROUTER) -log $(PNR_WORK)/check_reference.log flow/eco1_check.tcl > /dev/null \
+		|| { tail -n 20 $(PNR_WORK)/check_reference.log; rm -f $(LAYOUT_DB); echo "eco: the reference failed"; exit 1; }
+	@ECO1_CHECK_MODE=edited ECO1_CHECK_DB=$(LAYOUT_DB) ECO1_CHECK_REFERENCE=$(PNR_WORK)/reference.txt \
+		ECO1_CHAINS=$(PNR_WORK)/scan_chains_tree.txt PNR_WORK=$(PNR_WORK) \
+		$(ROUTER) -log $(PNR_WORK)/check_edited.log flow/eco1_check.tcl > /dev/null \
+		|| { grep '^eco1: ' $(PNR_WORK)/check_edited.log | head -n 20; rm -f $(LAYOUT_DB); echo "eco: the function check failed"; exit 1; }
+	@grep -E '^eco1: .*(fail|passed|check)' $(PNR_WORK)/check_edited.log | tail -n 8
+	@$(PYTHON) scripts/compare_wires.py $(ECO_START_DEF) $(FINAL_DEF) --expect $(ECO_TOUCHED) \
+		--list $(PNR_WORK)/rerouted.txt || { rm -f $(LAYOUT_DB); exit 1; }
+endif
 
 # Estimate the static drop of the grid from the bumps, without a workload
 ir-estimate: flow/ir_estimate.tcl $(PNR_WORK)/4_place.odb flow/settings/pdn.tcl

@@ -691,6 +691,76 @@ sign-off's feed points (``flow/power_sources_compact.toml``), against the same
 **Saving.** The compact die is 2,358.5 um2 (6.2 %) smaller than the released
 one, and the chip's eight instances save 18,868 um2.
 
+Spare cells and the first metal-only ECO
+----------------------------------------
+
+The final revision carries the context scheme, and a late change to it must be
+possible in metal alone once the chip's base layers are made. Its layout
+therefore holds generic spare-cell groups, fixed before any change is mapped,
+and its first change is a metal-only ECO on its routed database, the level
+``carmine_btb_final_eco1``.
+
+**Groups.** Each group is two NAND2 (``NAND2xp5``), two NOR2 (``NOR2xp33``),
+two inverters (``INVx1``), an XOR2 and an XNOR2 (``xp5``), an AOI22 and an
+OAI22 (``xp5``), a ``BUFx2`` and a scan flip-flop (``SDFHx1``), all LVT, and a
+``TIELOx1`` that ties every input low, the flip-flop's clock, data, scan input
+and scan enable included. Outputs are open. The group is 1.239 um2 and stands
+on two rows, the tie and the small gates on the lower one.
+
+**Grid.** Any cell of the block should be within about 14 um of a group. The
+standard-cell area is cut into the regions that the floorplan database gives:
+the north band above the banks' halos, and each channel between two banks
+clear of their halos. Each region gets the regular grid with the fewest points
+whose half diagonal is within a reach of 14.5 um, so that every point of the
+region is within the reach of a grid point. Points in the keep-out or in a
+4 um strip along the pins are dropped, and each group is placed on the rows
+nearest its point, clear of the taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 16 16 16
+
+   * - Region
+     - Size (um)
+     - Grid
+     - Pitch (um)
+     - Groups
+   * - North band
+     - 240.79 x 65.56
+     - 13 x 3
+     - 18.52 x 21.85
+     - 37 (2 in the keep-out dropped)
+   * - Each pair channel (4)
+     - 16.84 x 85.10
+     - 1 x 4
+     - 16.84 x 21.28
+     - 4 each, 16
+   * - Centre gap
+     - 28.84 x 85.10
+     - 2 x 4
+     - 14.42 x 21.28
+     - 8
+   * - Block
+     -
+     -
+     -
+     - 61 groups, 793 cells, 75.6 um2
+
+The groups come to 0.74 % of the final revision's cell area and 1.6 % of its
+49,058 synthesized cells. The floorplan check finds every sampled point on
+the rows within 14.8 um of a group's centre (run r25).
+
+**Flow.** The groups are created in the placement stage after the scan swap,
+placed and fixed before global placement, and carry the prefix ``spare_``.
+The scan stitch leaves their flip-flops out, and the tree builder never sees
+them, since their clocks are tied. The logic cells and the tie nets are
+``dont_touch``, which keeps them through the repairs and buffer removal; the
+flip-flops are not, as the tree builder refuses a ``dont_touch`` register.
+The floorplan check counts the spare flip-flops apart from the chains and
+gives utilization with and without the groups. The spares are not counted
+toward closing the utilization target. The spare-cell layout repairs hold
+to 10 ps rather than 3, a margin kept for the ECO, which may add no buffer.
+
 Known weaknesses
 ----------------
 

@@ -5,7 +5,10 @@ FINAL_LEVEL := carmine_btb_final
 FAST_LEVEL := carmine_btb_fast
 COMPACT_LEVEL := carmine_btb_compact
 COMPACT_FINAL_LEVEL := carmine_btb_compact_final
+ECO_LEVEL := carmine_btb_final_eco1
 LEVELS := $(TOP) $(FINAL_LEVEL) $(FAST_LEVEL) $(COMPACT_LEVEL) $(COMPACT_FINAL_LEVEL)
+# levels whose sources build here and whose layout is made elsewhere
+SOURCE_LEVELS := $(ECO_LEVEL)
 LEVEL ?= $(TOP)
 BUILD := build/$(LEVEL)
 THREADS := 4
@@ -23,18 +26,21 @@ SIGNOFF ?= signoff
 # (carmine_btb_fast, also through fast-TARGET), and the compact derivative's
 # base and final revisions in the smaller outline (carmine_btb_compact and
 # carmine_btb_compact_final, through compact-TARGET and compact-final-TARGET).
-# The top module is carmine_btb in all five.
-ifeq ($(filter $(LEVEL),$(LEVELS)),)
-$(error LEVEL is $(LEVEL), not one of $(LEVELS))
+# The final revision's first ECO stepping (carmine_btb_final_eco1, through
+# final-eco1-TARGET) builds its sources here: the copy, synthesis and the bench.
+# The top module is carmine_btb in all six.
+ifeq ($(filter $(LEVEL),$(LEVELS) $(SOURCE_LEVELS)),)
+$(error LEVEL is $(LEVEL), not one of $(LEVELS) $(SOURCE_LEVELS))
 endif
 
 # The final revision and the fast speed grade are patched copies of the base
 # sources on the base revision's frozen floorplan. Each patch applies on top of
-# the ones before it.
+# the ones before it. The ECO stepping's patch applies on the final revision's.
 PATCHES_$(FINAL_LEVEL) := eco/$(FINAL_LEVEL).patch
 PATCHES_$(FAST_LEVEL) := eco/$(FINAL_LEVEL).patch eco/$(FAST_LEVEL).patch
 PATCHES_$(COMPACT_FINAL_LEVEL) := eco/$(FINAL_LEVEL).patch
-PATCHED_LEVELS := $(FINAL_LEVEL) $(FAST_LEVEL) $(COMPACT_FINAL_LEVEL)
+PATCHES_$(ECO_LEVEL) := eco/$(FINAL_LEVEL).patch eco/$(ECO_LEVEL).patch
+PATCHED_LEVELS := $(FINAL_LEVEL) $(FAST_LEVEL) $(COMPACT_FINAL_LEVEL) $(ECO_LEVEL)
 PATCHED := $(filter $(LEVEL),$(PATCHED_LEVELS))
 
 # Level whose floorplan database a patched level starts from, and whose
@@ -42,6 +48,7 @@ PATCHED := $(filter $(LEVEL),$(PATCHED_LEVELS))
 BASE_OF_$(FINAL_LEVEL) := $(TOP)
 BASE_OF_$(FAST_LEVEL) := $(TOP)
 BASE_OF_$(COMPACT_FINAL_LEVEL) := $(COMPACT_LEVEL)
+BASE_OF_$(ECO_LEVEL) := $(TOP)
 BASE_LEVEL := $(or $(BASE_OF_$(LEVEL)),$(LEVEL))
 
 # The compact levels read the released revisions' sources and design lists
@@ -126,8 +133,8 @@ endif
 # joined under build/, and the copy is rewritten only when its content changes.
 # The fast speed grade has constraints of its own at its period, one file a
 # mode. The compact levels read the released revisions' constraints, which
-# name no position in the outline.
-ifneq ($(filter $(LEVEL),$(FINAL_LEVEL) $(COMPACT_FINAL_LEVEL)),)
+# name no position in the outline, and the ECO stepping the final revision's.
+ifneq ($(filter $(LEVEL),$(FINAL_LEVEL) $(COMPACT_FINAL_LEVEL) $(ECO_LEVEL)),)
 FUNC_SDC := $(BUILD)/constraints/func.sdc
 SHIFT_SDC := $(BUILD)/constraints/shift.sdc
 
@@ -252,6 +259,7 @@ $(eval $(call level_targets,final,$(FINAL_LEVEL)))
 $(eval $(call level_targets,fast,$(FAST_LEVEL)))
 $(eval $(call level_targets,compact,$(COMPACT_LEVEL)))
 $(eval $(call level_targets,compact-final,$(COMPACT_FINAL_LEVEL)))
+$(eval $(call level_targets,final-eco1,$(ECO_LEVEL)))
 
 ifneq ($(PATCHED),)
 copy: $(BUILD)/design.mk
@@ -261,7 +269,8 @@ endif
 # level it starts from, placed and, once both exist, final
 placed_layout = $(PNR_WORK_$(1))/4_place.def
 final_layout = build/$(1)/final/$(TOP).def
-COMPARED_LEVELS ?= $(PATCHED_LEVELS)
+FLOORPLAN_LEVELS := $(filter-out $(SOURCE_LEVELS),$(PATCHED_LEVELS))
+COMPARED_LEVELS ?= $(FLOORPLAN_LEVELS)
 COMPARE_DIR := build/compare
 rparen := )
 compare_run = COMPARE_BASE=$(1) COMPARE_FINAL=$(2) $(OPENROAD) -exit -no_init -log $(COMPARE_DIR)/$(3).log \
@@ -307,10 +316,11 @@ compare-floorplans-case:
 		{ echo "compare-floorplans-case: the comparison did not fail on bank 3 alone"; exit 1; }
 	@echo "compare-floorplans-case: the comparison failed on the moved bank, as it must"
 
-# Every check of a landing, for the five levels side by side
+# Every check of a landing, for the five levels and the ECO stepping's sources side by side
 ci:
 	@MAKE="$(MAKE)" BASE_LEVEL=$(TOP) FINAL_LEVEL=$(FINAL_LEVEL) FAST_LEVEL=$(FAST_LEVEL) \
-		COMPACT_LEVEL=$(COMPACT_LEVEL) COMPACT_FINAL_LEVEL=$(COMPACT_FINAL_LEVEL) bash scripts/ci.sh
+		COMPACT_LEVEL=$(COMPACT_LEVEL) COMPACT_FINAL_LEVEL=$(COMPACT_FINAL_LEVEL) ECO_LEVEL=$(ECO_LEVEL) \
+		bash scripts/ci.sh
 
 # Whole sign-off of the levels in SIGNOFF_LEVELS (all five by default) side
 # by side, on the streamed layouts after the ECO, each with its own checks,
@@ -339,7 +349,7 @@ signoff:
 		|| status=1; \
 	for level in $(SIGNOFF_LEVELS); do sed "s/^/$$level| /" $(SIGNOFF_LOGS)/$$level.log; done; \
 	$(dry_run) $(MAKE) --no-print-directory compare-floorplans \
-		COMPARED_LEVELS="$(filter $(PATCHED_LEVELS),$(SIGNOFF_LEVELS))" || status=1; \
+		COMPARED_LEVELS="$(filter $(FLOORPLAN_LEVELS),$(SIGNOFF_LEVELS))" || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAILED"; elif [ -z "$(SIGNOFF_DRY)" ]; then echo "signoff: $(SIGNOFF_LEVELS) passed"; fi; \
 	exit $$status
 

@@ -8,6 +8,7 @@ final=${FINAL_LEVEL:-carmine_btb_final}
 fast=${FAST_LEVEL:-carmine_btb_fast}
 compact=${COMPACT_LEVEL:-carmine_btb_compact}
 compact_final=${COMPACT_FINAL_LEVEL:-carmine_btb_compact_final}
+eco=${ECO_LEVEL:-carmine_btb_final_eco1}
 log_dir=build/ci
 rm -rf "$log_dir"
 mkdir -p "$log_dir"
@@ -136,14 +137,16 @@ compact_lane() {
     return $status
 }
 
-# Copy and patch the sources of the final revision and the fast speed grade
-# once, before their lanes start side by side
+# Copy and patch the sources of the patched levels once each, before their
+# lanes start side by side
 chain final "$final" copy
 final_copied=$?
 chain fast "$fast" copy
 fast_copied=$?
 chain compact-final "$compact_final" copy
 compact_final_copied=$?
+chain final-eco1 "$eco" copy
+eco_copied=$?
 
 # Run the three levels side by side, one lane each. The final revision and the
 # fast speed grade place on the base floorplan, which the base lane writes first.
@@ -173,7 +176,16 @@ else
     for target in place equivalence early check-floorplan; do skip "compact-final-$target" compact-final-copy; done &
 fi
 compact_final_lane=$!
-wait $base_lane $final_lane $fast_lane $compact_lane $compact_final_lane
+
+# The ECO stepping's sources: its bench alone, since its layout is made from the
+# final revision's routed layout and not in this run
+if [ $eco_copied -eq 0 ]; then
+    chain final-eco1 "$eco" bench &
+else
+    skip final-eco1-bench final-eco1-copy &
+fi
+eco_lane=$!
+wait $base_lane $final_lane $fast_lane $compact_lane $compact_final_lane $eco_lane
 
 # Report the utilization of the placed layouts side by side
 for name in base final fast compact compact-final; do

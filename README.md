@@ -40,6 +40,7 @@ base's.
 | `carmine_btb_fast` | fast speed grade of the final revision, `core_clk` at 1066.7 MHz, port budgets of 394, 377 and 534 ps | the final revision's sources with `eco/carmine_btb_fast.patch` (its design list's clock) applied by make; constraints `constraints/func_fast.sdc` and `shift_fast.sdc` | `signoff/carmine_btb_fast.toml` |
 | `carmine_btb_compact` | the base revision in the compact outline, 237.330 x 150.120 um | the base revision's sources, design list, constraints and netlist; floorplan figures in `flow/settings/floorplan_compact.tcl` | `signoff/carmine_btb_compact.toml` |
 | `carmine_btb_compact_final` | the final revision in the compact outline, on the compact base's floorplan | the final revision's patched sources, constraints and netlist | `signoff/carmine_btb_compact_final.toml` |
+| `carmine_btb_final_eco1` | first ECO stepping of the final revision, made in metal on its routed layout: during a walk the walked context hash's responses are shown as misses, STATUS revision 3 | the final revision's sources with `eco/carmine_btb_final_eco1.patch` applied by make after the final revision's; the final revision's constraints | `signoff/carmine_btb_final_eco1.toml` |
 
 ## Release 1.2
 
@@ -235,7 +236,9 @@ CI runs for each of them the layout through global placement, equivalence, the
 early sign-off and the floorplan check. It then compares each patched level's
 placed floorplan with the one it starts from: the final revision and the fast
 speed grade with the base, the compact final revision with the compact base
-(about 20 minutes on a clean clone).
+(about 20 minutes on a clean clone). Beside them it runs the ECO stepping's
+design, bench, coverage and mutant checks on its patched sources
+(final-eco1-bench).
 
 | CI step | `carmine_btb` | `carmine_btb_final` | `carmine_btb_fast` | `carmine_btb_compact` | `carmine_btb_compact_final` |
 |---|---|---|---|---|---|
@@ -248,7 +251,10 @@ speed grade with the base, the compact final revision with the compact base
 Each make target builds the base revision, `make final-TARGET` (or
 `LEVEL=carmine_btb_final`) the final one, `make fast-TARGET` (or
 `LEVEL=carmine_btb_fast`) the fast speed grade, and `make compact-TARGET` and
-`make compact-final-TARGET` the compact levels. `make` builds through
+`make compact-final-TARGET` the compact levels. `make final-eco1-TARGET` (or
+`LEVEL=carmine_btb_final_eco1`) builds the ECO stepping's sources with the
+targets copy, synth, bench and bench-broken; it has no layout targets in this
+tree. `make` builds through
 placement and `make gds` through the final layout and GDS. `make signoff`
 builds the five levels and runs the whole sign-off of each side by side, with
 the own checks of `doc/checks.rst` and the comparison of the layouts.

@@ -6,8 +6,9 @@ FAST_LEVEL := carmine_btb_fast
 COMPACT_LEVEL := carmine_btb_compact
 COMPACT_FINAL_LEVEL := carmine_btb_compact_final
 ECO_LEVEL := carmine_btb_final_eco1
-LEVELS := $(TOP) $(FINAL_LEVEL) $(FAST_LEVEL) $(COMPACT_LEVEL) $(COMPACT_FINAL_LEVEL)
-# levels whose sources build here and whose layout is made elsewhere
+LEVELS := $(TOP) $(FINAL_LEVEL) $(FAST_LEVEL) $(COMPACT_LEVEL) $(COMPACT_FINAL_LEVEL) $(ECO_LEVEL)
+# levels whose layout is a metal-only ECO on another level's routed layout,
+# with no floorplan or placement of their own
 SOURCE_LEVELS := $(ECO_LEVEL)
 LEVEL ?= $(TOP)
 BUILD := build/$(LEVEL)
@@ -29,8 +30,8 @@ SIGNOFF ?= signoff
 # The final revision's first ECO stepping (carmine_btb_final_eco1, through
 # final-eco1-TARGET) builds its sources here: the copy, synthesis and the bench.
 # The top module is carmine_btb in all six.
-ifeq ($(filter $(LEVEL),$(LEVELS) $(SOURCE_LEVELS)),)
-$(error LEVEL is $(LEVEL), not one of $(LEVELS) $(SOURCE_LEVELS))
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL is $(LEVEL), not one of $(LEVELS))
 endif
 
 # The final revision and the fast speed grade are patched copies of the base
@@ -65,9 +66,18 @@ FLOORPLAN_SETTINGS_$(COMPACT_FINAL_LEVEL) := flow/settings/floorplan_compact.tcl
 export FLOORPLAN_SETTINGS := $(FLOORPLAN_SETTINGS_$(LEVEL))
 
 # Spare-cell groups: the final revision's layout has them, placed and fixed
-# ahead of global placement (flow/spares.tcl), with the settings named here
+# ahead of global placement (flow/spares.tcl), with the settings named here,
+# and the ECO stepping keeps them
 SPARE_SETTINGS_$(FINAL_LEVEL) := flow/settings/spares.tcl
+SPARE_SETTINGS_$(ECO_LEVEL) := flow/settings/spares.tcl
 export SPARE_SETTINGS := $(SPARE_SETTINGS_$(LEVEL))
+
+# The ECO stepping's layout is its edits on the final revision's routed
+# layout, made in metal alone by the ECO stage (flow/flow.mk)
+ECO_OF_$(ECO_LEVEL) := $(FINAL_LEVEL)
+ECO_EDITS_$(ECO_LEVEL) := flow/eco1.tcl flow/eco1_map.tcl flow/eco1_edit.tcl flow/eco1_check.tcl
+ECO_START_LEVEL := $(ECO_OF_$(LEVEL))
+ECO_EDITS := $(ECO_EDITS_$(LEVEL))
 
 # Supply feed points of each outline, which the grid stage writes and the
 # sign-off configurations repeat
@@ -79,6 +89,7 @@ PNR_WORK_$(FINAL_LEVEL) := build/pnr_final
 PNR_WORK_$(FAST_LEVEL) := build/pnr_fast
 PNR_WORK_$(COMPACT_LEVEL) := build/pnr_compact
 PNR_WORK_$(COMPACT_FINAL_LEVEL) := build/pnr_compact_final
+PNR_WORK_$(ECO_LEVEL) := build/pnr_final_eco1
 PNR_BASE := build/$(BASE_LEVEL)/base
 
 # Content stamp of a stage: $(call content_stamp,STAGE,FILES,TEXT)
@@ -328,10 +339,11 @@ ci:
 		COMPACT_LEVEL=$(COMPACT_LEVEL) COMPACT_FINAL_LEVEL=$(COMPACT_FINAL_LEVEL) ECO_LEVEL=$(ECO_LEVEL) \
 		bash scripts/ci.sh
 
-# Whole sign-off of the levels in SIGNOFF_LEVELS (all five by default) side
+# Whole sign-off of the levels in SIGNOFF_LEVELS (all six by default) side
 # by side, on the streamed layouts after the ECO, each with its own checks,
 # then the comparison of the layouts. The base floorplans that the patched
-# levels start from are built first. Each level's
+# levels start from are built first, and then the layouts that a metal-only
+# ECO level starts from, so that no two makes build one layout. Each level's
 # output goes to build/signoff-logs/LEVEL.log and is printed when it ends.
 # SIGNOFF_FLAGS is passed to each sign-off run (for example --record or
 # --release), and SIGNOFF_PARALLEL levels run at a time. With SIGNOFF_DRY=1
@@ -343,12 +355,16 @@ SIGNOFF_LOGS := build/signoff-logs
 # so more than three at a time do not fit in 47 GB
 SIGNOFF_PARALLEL ?= 3
 SIGNOFF_BASES := $(sort $(foreach level,$(SIGNOFF_LEVELS),$(or $(BASE_OF_$(level)),$(level))))
+SIGNOFF_ECO_STARTS := $(sort $(foreach level,$(SIGNOFF_LEVELS),$(ECO_OF_$(level))))
 dry_run = $(if $(SIGNOFF_DRY),echo "signoff-dry:")
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
 	for base in $(SIGNOFF_BASES); do \
 		$(dry_run) $(MAKE) --no-print-directory LEVEL=$$base base-floorplan || status=1; \
+	done; \
+	for start in $(SIGNOFF_ECO_STARTS); do \
+		$(dry_run) $(MAKE) --no-print-directory LEVEL=$$start gds || status=1; \
 	done; \
 	printf '%s\n' $(SIGNOFF_LEVELS) | xargs -P $(SIGNOFF_PARALLEL) -I LEVEL_NAME \
 		sh -c '$(MAKE) --no-print-directory LEVEL=LEVEL_NAME signoff-level > $(SIGNOFF_LOGS)/LEVEL_NAME.log 2>&1' \

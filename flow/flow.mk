@@ -18,6 +18,10 @@ FINAL_DEF := $(PNR_FINAL)/carmine_btb.def
 FINAL_GDS := $(PNR_FINAL)/carmine_btb.gds
 export CHECK_DEF ?= $(PLACE_DEF)
 
+# Database that the final views are written from: the ECO stage's, or for a
+# metal-only ECO level the edit's stage on its start level's routed database
+LAYOUT_DB := $(PNR_WORK)/$(if $(ECO_START_LEVEL),8_eco,7_eco).odb
+
 PNR_SETTINGS := flow/load.tcl flow/settings/common.tcl flow/settings/floorplan.tcl $(FLOORPLAN_SETTINGS) $(SPARE_SETTINGS)
 PNR_ENV = PNR_WORK=$(PNR_WORK) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_SHIFT_SDC=$(PNR_SHIFT_SDC) \
 	PNR_FINAL=$(PNR_FINAL) PNR_BASE=$(PNR_BASE)
@@ -38,7 +42,12 @@ floorplan: $(PNR_WORK)/1_floorplan.odb
 powergrid: $(PNR_WORK)/3_pdn.odb
 place: $(PLACE_DEF) $(PLACE_NETLIST)
 
-ifneq ($(PATCHED),)
+ifneq ($(ECO_START_LEVEL),)
+# A metal-only ECO level has no floorplan or placement of its own
+$(PNR_WORK)/1_floorplan.odb:
+	@echo "flow: $(LEVEL) is a metal-only ECO on the routed layout of $(ECO_START_LEVEL), and has no floorplan of its own"
+	@exit 1
+else ifneq ($(PATCHED),)
 # Take the frozen floorplan and grid from the base floorplan database, and
 # compare the result with it item by item
 $(PNR_WORK)/1_floorplan.odb: flow/final_floorplan.tcl $(PNR_BASE)/base_floorplan.def $(PNR_SETTINGS) \
@@ -90,9 +99,6 @@ route: $(PNR_WORK)/6_route.odb
 eco: $(PNR_WORK)/7_eco.odb
 gds: $(FINAL_GDS)
 
-# Database that the final views are written from: the ECO stage's, or for a
-# metal-only ECO level the edit's stage on its start level's routed database
-LAYOUT_DB := $(PNR_WORK)/7_eco.odb
 
 $(PNR_WORK)/5_cts.odb: flow/cts.tcl $(PNR_WORK)/4_place.odb flow/scan_order.tcl flow/settings/cts.tcl \
 		flow/settings/place.tcl $(PNR_SETTINGS) $(PNR_SDC) $(PNR_SHIFT_SDC)
@@ -125,10 +131,9 @@ ECO_START_WORK := $(PNR_WORK_$(ECO_START_LEVEL))
 ECO_START_DB := $(ECO_START_WORK)/7_eco.odb
 ECO_START_DEF := build/$(ECO_START_LEVEL)/final/$(TOP).def
 ECO_STAGE := 8_eco
-LAYOUT_DB := $(PNR_WORK)/$(ECO_STAGE).odb
 ECO_TOUCHED := $(PNR_WORK)/$(ECO_STAGE)_touched.txt
 ECO_GOAL = $(shell $(PYTHON) -c 'import sys, tomllib; goals = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")).get("goal", []); \
-	print(" ".join(str(goal.get("max")) for goal in goals if goal.get("figure") == "nets_rerouted"))' 2>/dev/null)
+	print(" ".join(str(goal["max"]) for goal in goals if goal.get("figure") == "nets_rerouted" and goal.get("min") == goal.get("max")))' 2>/dev/null)
 
 # The start level's layout, brought up to date in its own make
 $(ECO_START_DB) $(ECO_START_DEF) $(ECO_START_WORK)/scan_chains_tree.txt: FORCE
@@ -137,7 +142,7 @@ $(ECO_START_DB) $(ECO_START_DEF) $(ECO_START_WORK)/scan_chains_tree.txt: FORCE
 $(LAYOUT_DB) $(FINAL_DEF) $(ECO_TOUCHED) &: flow/eco_stage.tcl flow/eco_route.tcl flow/settings/eco.tcl $(ECO_EDITS) \
 		$(ECO_START_DB) $(ECO_START_DEF) $(PNR_SETTINGS) $(PNR_SDC) $(PNR_SHIFT_SDC) $(SIGNOFF_CONFIG) \
 		scripts/compare_wires.py
-	@test -n "$(ECO_GOAL)" || { echo "eco: $(SIGNOFF_CONFIG) has no goal on nets_rerouted"; exit 1; }
+	@test "$(words $(ECO_GOAL))" -eq 1 || { echo "eco: $(SIGNOFF_CONFIG) has no goal of one count (min = max) on nets_rerouted"; exit 1; }
 	@mkdir -p $(PNR_WORK)
 	@echo "flow: $(ECO_STAGE) started on $(ECO_START_DB), log in $(PNR_WORK)/$(ECO_STAGE).log"; start=$$(date +%s); \
 	$(PNR_ENV) ECO_START=$(ECO_START_DB) ECO_EDITS=$(firstword $(ECO_EDITS)) ECO_STAGE=$(ECO_STAGE) \

@@ -4,10 +4,11 @@
 # Rules are made for every level, and make views builds the views of LEVEL. The
 # abstract of a patched level is also compared with those of the levels before
 # it, which must be identical.
-VIEW_LEVELS := $(TOP) $(FINAL_LEVEL) $(FAST_LEVEL) $(COMPACT_LEVEL) $(COMPACT_FINAL_LEVEL)
+VIEW_LEVELS := $(TOP) $(FINAL_LEVEL) $(FAST_LEVEL) $(COMPACT_LEVEL) $(COMPACT_FINAL_LEVEL) $(ECO_LEVEL)
 VIEW_COMPARED_$(FINAL_LEVEL) := $(TOP)
 VIEW_COMPARED_$(FAST_LEVEL) := $(TOP) $(FINAL_LEVEL)
 VIEW_COMPARED_$(COMPACT_FINAL_LEVEL) := $(COMPACT_LEVEL)
+VIEW_COMPARED_$(ECO_LEVEL) := $(TOP) $(FINAL_LEVEL)
 # The compact levels' abstract must differ from the released one in outline and
 # pin positions alone
 VIEW_MOVED_$(COMPACT_LEVEL) := $(TOP)
@@ -31,6 +32,8 @@ VIEW_SDC_func_$(COMPACT_LEVEL) := constraints/func.sdc
 VIEW_SDC_shift_$(COMPACT_LEVEL) := constraints/shift.sdc
 VIEW_SDC_func_$(COMPACT_FINAL_LEVEL) := build/$(COMPACT_FINAL_LEVEL)/constraints/func.sdc
 VIEW_SDC_shift_$(COMPACT_FINAL_LEVEL) := build/$(COMPACT_FINAL_LEVEL)/constraints/shift.sdc
+VIEW_SDC_func_$(ECO_LEVEL) := build/$(ECO_LEVEL)/constraints/func.sdc
+VIEW_SDC_shift_$(ECO_LEVEL) := build/$(ECO_LEVEL)/constraints/shift.sdc
 STA ?= sta
 
 VIEW_PLATFORM := $(FLOW_HOME)/platforms/asap7

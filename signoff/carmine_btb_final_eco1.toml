@@ -230,9 +230,20 @@ scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain"
 
-# The ECO's own targets: no cell added, removed, moved or resized, and no more
-# nets rerouted than the change touches. The count is fixed by the ECO stage
-# before its route, and max = 0 stands until then.
+# the final revision's own targets, which the stepping keeps: about 50,000
+# synthesized cells, and 48 % of the core less the banks and the keep-out
+[[goal]]
+figure = "synth_cells"
+max = 50000
+
+[[goal]]
+figure = "utilization_pct"
+value = "cell_area_um2 / (core_area_um2 - 12444.8) * 100"
+max = 48
+
+# the stepping's own targets: no cell added, removed, moved or resized, and
+# exactly the nets that the change touches routed again, a count that the ECO
+# stage fixes before its route and holds to this goal
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -251,4 +262,5 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+min = 40
+max = 40

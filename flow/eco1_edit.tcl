@@ -447,8 +447,9 @@ proc eco1::write_chains {path chains} {
 }
 
 # Find the chain link F -> G of a core_clk chain that costs the least detour
-# through POINT, among links where G's SI sits on F's QN net
-proc eco1::nearest_link {chains point} {
+# through POINT, among links where G's SI sits on F's QN net and, when LEAF is
+# given, F is clocked from LEAF
+proc eco1::nearest_link {chains point {leaf ""}} {
     set clock_net [[$::block findBTerm core_clk] getNet]
     set best ""
     set best_cost 0
@@ -468,6 +469,9 @@ proc eco1::nearest_link {chains point} {
                 incr skipped
                 continue
             }
+            if {$leaf ne "" && [[$from findITerm CLK] getNet] ne $leaf} {
+                continue
+            }
             set a [centre $from]
             set b [centre $to]
             set cost [expr {[distance $a $point] + [distance $point $b] - [distance $a $b]}]
@@ -478,7 +482,7 @@ proc eco1::nearest_link {chains point} {
         }
     }
     if {$best eq ""} {
-        error "eco1: no direct link in a core_clk chain"
+        error "eco1: no direct link in a core_clk chain[expr {$leaf eq "" ? "" : " from leaf [$leaf getName]"}]"
     }
     return [concat $best [list $best_cost $skipped]]
 }
@@ -500,6 +504,128 @@ proc eco1::trace_back_clock {net} {
         }
     }
     error "eco1: clock trace of [$net getName] too deep"
+}
+
+# Timing
+
+# Latest arrival at a pin, from the timer with the layout's constraints
+# The choice of the match flop's clock leaf depends on it, so a pin without
+# an arrival stops the edit.
+proc eco1::arrival {iterm} {
+    set pin [get_pins -quiet [pin_name $iterm]]
+    if {![llength $pin]} {
+        set pin [get_pins -quiet [string map {\\ \\\\} [pin_name $iterm]]]
+    }
+    if {![llength $pin]} {
+        error "eco1: the timer has no pin [pin_name $iterm]"
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || [string match *INF* $arrival]} {
+        error "eco1: the timer has no arrival at [pin_name $iterm]; the edit needs the constraints with the clock tree"
+    }
+    return $arrival
+}
+
+# Arrival of a clock net at its register clock pins, the latest of them
+proc eco1::clock_arrival {net} {
+    set latest ""
+    foreach iterm [loads $net] {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+            set arrival [arrival $iterm]
+            if {$latest eq "" || $arrival > $latest} {
+                set latest $arrival
+            }
+        }
+    }
+    if {$latest eq ""} {
+        error "eco1: clock net [$net getName] has no register clock pin"
+    }
+    return $latest
+}
+
+# Spare groups
+
+# Return the free spares of KIND in GROUP
+proc eco1::group_spares {group kind} {
+    variable spare_cache
+    variable taken
+    if {![info exists spare_cache]} {
+        set spare_cache [spares]
+    }
+    set result {}
+    dict for {suffix insts} $spare_cache {
+        if {[regsub {_\d+$} $suffix {}] ne $kind} {
+            continue
+        }
+        foreach inst $insts {
+            if {[string match spare_g${group}_* [$inst getName]] && [$inst getName] ni $taken && [spare_free $inst]} {
+                lappend result $inst
+            }
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $result]
+}
+
+# Find the group nearest POINT that holds every spare of NEEDS, a dict of kind
+# to count, still free
+proc eco1::nearest_group {needs point} {
+    variable spare_cache
+    if {![info exists spare_cache]} {
+        set spare_cache [spares]
+    }
+    set best ""
+    set best_distance 0
+    foreach inst [dict get $spare_cache dff] {
+        regexp {^spare_g(\d+)_} [$inst getName] -> group
+        set complete 1
+        dict for {kind count} $needs {
+            if {[llength [group_spares $group $kind]] < $count} {
+                set complete 0
+                break
+            }
+        }
+        if {!$complete} {
+            continue
+        }
+        set distance [distance [centre $inst] $point]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $group
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "eco1: no spare group holds [dict keys $needs]"
+    }
+    return $best
+}
+
+# Take the first free spare of KIND in GROUP, wire it and list it
+proc eco1::take_group_spare {group kind point label function pins} {
+    variable taken
+    variable used
+    set inst [lindex [group_spares $group $kind] 0]
+    if {$inst eq ""} {
+        error "eco1: group $group has no free $kind"
+    }
+    lappend taken [$inst getName]
+    wire_spare $inst $pins
+    lappend used [list $group [$inst getName] [master_of $inst] $function [distance [centre $inst] $point] $label]
+    return $inst
+}
+
+# Walk register taps
+
+# Return the nets of the buffer tree of a register output with their
+# inversion against the register's value, nearest POINT first
+proc eco1::register_taps {register point} {
+    set output [output_iterm $register]
+    set start [expr {[[$output getMTerm] getName] eq "QN"}]
+    set taps {}
+    dict for {name inverted} [buffer_tree [$output getNet]] {
+        set net [$::block findNet $name]
+        lappend taps [list $net [expr {$start ^ $inverted}] [net_distance $net $point]]
+    }
+    return [lsort -real -index 2 $taps]
 }
 
 # The change
@@ -543,59 +669,146 @@ proc eco1::apply_registered_match {chains_in chains_out} {
     set next_nets [next_hash_nets $hash_names]
     lappend lines "D of response_hash\[3:0\] proved equal to next_hash over all 1024 values of its 10 registers: [lmap net $next_nets {$net getName}]"
     set walk_hash [register_bits u_walk.hash_q]
-    set hash_outputs {}
+
+    # Tap each hash_q bit on the net of its buffer tree nearest its next_hash
+    # driver
+    # A tap on the register's own output loads its weakest driver, which
+    # slowed hash_q[3] to read_index by 49 ps in the first route.
+    set next_taps {}
+    set walk_taps {}
     foreach bit {0 1 2 3} {
-        set output [output_iterm [dict get $walk_hash $bit]]
-        lappend hash_outputs [list [$output getNet] [expr {[[$output getMTerm] getName] eq "QN"}]]
+        lassign [trace_back [lindex $next_nets $bit]] next_net next_inverted
+        set here [centre [[driver $next_net] getInst]]
+        lappend next_taps [list $next_net $next_inverted [arrival [driver $next_net]]]
+        lappend walk_taps [register_taps [dict get $walk_hash $bit] $here]
     }
 
-    # Pick the spare flop nearest the roots
-    set root_cells [lmap input $roots {$input getInst}]
-    set root_point [centroid $root_cells]
-    set flop [take_spare dff $root_point "reset roots" "match_q" {}]
-    set flop_point [centre $flop]
+    # Keep an even count of bits whose taps differ in polarity, so that two
+    # XOR2 and two XNOR2 spares serve the compare
+    set chosen [lmap taps $walk_taps {lindex $taps 0}]
+    set odd 0
+    foreach bit {0 1 2 3} {
+        set odd [expr {$odd ^ [lindex $next_taps $bit 1] ^ [lindex $chosen $bit 1]}]
+    }
+    if {$odd} {
+        set best ""
+        foreach bit {0 1 2 3} {
+            set first [lindex $chosen $bit]
+            foreach tap [lindex $walk_taps $bit] {
+                if {[lindex $tap 1] != [lindex $first 1]} {
+                    set cost [expr {[lindex $tap 2] - [lindex $first 2]}]
+                    if {$best eq "" || $cost < [lindex $best 1]} {
+                        set best [list $bit $cost $tap]
+                    }
+                    break
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "eco1: no hash_q tap of the other polarity"
+        }
+        lset chosen [lindex $best 0] [lindex $best 2]
+    }
 
-    # Compare the hashes
+    # The latest pair of next_hash bits that leaves two XOR2 and two XNOR2
+    # takes the shorter branch (equal, NAND2), the other two the longer one
+    # (differ, NOR2, then NAND2 with the block flag)
+    set pairs {}
+    foreach {a b} {0 1 0 2 0 3 1 2 1 3 2 3} {
+        lappend pairs [list $a $b [expr {[lindex $next_taps $a 2] + [lindex $next_taps $b 2]}]]
+    }
+    set short_bits ""
+    foreach pair [lsort -real -decreasing -index 2 $pairs] {
+        set trial [lrange $pair 0 1]
+        set kinds [dict create]
+        set xors 0
+        foreach bit {0 1 2 3} {
+            set polarity [expr {[lindex $next_taps $bit 1] ^ [lindex $chosen $bit 1]}]
+            set equal [expr {$bit in $trial}]
+            dict set kinds $bit [expr {$equal == $polarity ? "xor2" : "xnor2"}]
+            incr xors [expr {$equal == $polarity}]
+        }
+        if {$xors == 2} {
+            set short_bits $trial
+            break
+        }
+    }
+    if {$short_bits eq ""} {
+        error "eco1: no split of the hash bits fits two XOR2 and two XNOR2"
+    }
+
+    # Compare the hashes next to the next_hash drivers
     # XOR of a true and a complemented bit is equality, XNOR is difference.
     # next_hash is taken ahead of the buffers on the D nets (hold buffers
     # among them), because it arrives late in the cycle.
     set bit_nets {}
     set bit_cells {}
     foreach bit {0 1 2 3} {
-        lassign [trace_back [lindex $next_nets $bit]] next_net next_inverted
-        lassign [lindex $hash_outputs $bit] walk_net walk_inverted
-        set want [expr {$bit < 2 ? "equal" : "differ"}]
-        set kind [expr {($want eq "equal") == ($walk_inverted ^ $next_inverted) ? "xor2" : "xnor2"}]
+        lassign [lindex $next_taps $bit] next_net next_inverted next_arrival
+        lassign [lindex $chosen $bit] walk_net walk_inverted walk_distance
+        set want [expr {$bit in $short_bits ? "equal" : "differ"}]
         set net [new_net eco1_hash_${want}_$bit]
-        set here [centroid [list [[driver $next_net] getInst] [dict get $walk_hash $bit]]]
-        lappend bit_cells [take_spare $kind $here "next_hash\[$bit\] and hash_q\[$bit\]" "hash bit $bit $want" \
+        set here [centre [[driver $next_net] getInst]]
+        lappend bit_cells [take_spare [dict get $kinds $bit] $here "next_hash\[$bit\]" "hash bit $bit $want" \
             [list A $next_net B $walk_net Y $net]]
         lappend bit_nets $net
-        lappend lines "next_hash\[$bit\] taken from [$next_net getName]"
+        lappend lines "next_hash\[$bit\] taken from [$next_net getName] (arrival [format %.1f $next_arrival] ps),\
+            hash_q\[$bit\] from [$walk_net getName] ([format %.1f $walk_distance] um)"
+    }
+    set long_bits [lmap bit {0 1 2 3} {expr {$bit in $short_bits ? [continue] : $bit}}]
+    set short_nets [lmap bit $short_bits {lindex $bit_nets $bit}]
+    set long_nets [lmap bit $long_bits {lindex $bit_nets $bit}]
+
+    # Gate the equality with the block flag, and register it, in one group
+    # next to the compare, whose inputs come last
+    set compare_point [centroid $bit_cells]
+    set group [nearest_group [dict create nand2 2 nor2 2 dff 1 buf 1] $compare_point]
+    set short_differ [new_net eco1_hash_short_differ]
+    take_group_spare $group nand2 $compare_point "hash compare" "bits $short_bits differ" \
+        [list A [lindex $short_nets 0] B [lindex $short_nets 1] Y $short_differ]
+    set long_equal [new_net eco1_hash_long_equal]
+    take_group_spare $group nor2 $compare_point "hash compare" "bits $long_bits equal" \
+        [list A [lindex $long_nets 0] B [lindex $long_nets 1] Y $long_equal]
+    set blocked_n [new_net eco1_blocked_long_n]
+    take_group_spare $group nand2 $compare_point "hash compare" "~(block & long bits equal)" \
+        [list A $block_net B $long_equal Y $blocked_n]
+    set match [new_net eco1_match]
+    take_group_spare $group nor2 $compare_point "hash compare" "match" [list A $blocked_n B $short_differ Y $match]
+    set flop [take_group_spare $group dff $compare_point "hash compare" "match_q" {}]
+    set flop_point [centre $flop]
+
+    # Clock the match flop from the leaf within reach whose arrival is
+    # nearest that of the registers that launch next_hash
+    # That leaf's skew lends the compare the launch's own clock delay, where
+    # the nearest leaf may be a short one that arrives 40 ps earlier.
+    set launch 0
+    foreach name [dict values $hash_names] {
+        set launch [expr {max($launch, [arrival [[$::block findInst $name] findITerm CLK]])}]
+    }
+    set leaves [core_clock_leaves]
+    set reach 15.0
+    set clock_net ""
+    foreach net $leaves {
+        set distance [net_distance $net $flop_point]
+        if {$distance > $reach} {
+            continue
+        }
+        set gap [expr {abs([clock_arrival $net] - $launch)}]
+        if {$clock_net eq "" || $gap < $clock_gap} {
+            set clock_net $net
+            set clock_gap $gap
+            set clock_distance $distance
+        }
+    }
+    if {$clock_net eq ""} {
+        error "eco1: no core_clk leaf within $reach um of [place_text $flop]"
     }
 
-    # Gate the equality with the block flag near the compare, whose inputs come last
-    set compare_point [centroid $bit_cells]
-    set low_differ [new_net eco1_hash_low_differ]
-    take_spare nand2 $compare_point "hash compare" "bits 1:0 differ" [list A [lindex $bit_nets 0] B [lindex $bit_nets 1] Y $low_differ]
-    set high_equal [new_net eco1_hash_high_equal]
-    take_spare nor2 $compare_point "hash compare" "bits 3:2 equal" [list A [lindex $bit_nets 2] B [lindex $bit_nets 3] Y $high_equal]
-    set blocked_n [new_net eco1_blocked_high_n]
-    take_spare nand2 $compare_point "hash compare" "~(block & bits 3:2 equal)" [list A $block_net B $high_equal Y $blocked_n]
-    set match_local [new_net eco1_match_local]
-    take_spare nor2 $compare_point "hash compare" "match" [list A $blocked_n B $low_differ Y $match_local]
-
-    # Drive the long wire to the flop with a spare buffer
-    set match [new_net eco1_match]
-    take_spare buf $compare_point "hash compare" "match to the flop" [list A $match_local Y $match]
-
-    # Clock, scan enable and data of the match flop
-    set leaves [core_clock_leaves]
-    lassign [nearest_net $leaves $flop_point] clock_net clock_distance
+    # Scan enable and chain splice, at a link whose F shares the clock leaf
     set enables [scan_enable_nets 24]
     lassign [nearest_net $enables $flop_point] enable_net enable_distance
     set chains [read_chains $chains_in]
-    lassign [nearest_link $chains $flop_point] chain index from to detour skipped
+    lassign [nearest_link $chains $flop_point $clock_net] chain index from to detour skipped
     set match_n [new_net eco1_match_n]
     set chain_in [[$from findITerm QN] getNet]
     wire_spare $flop [list CLK $clock_net SE $enable_net SI $chain_in D $match QN $match_n]
@@ -603,10 +816,16 @@ proc eco1::apply_registered_match {chains_in chains_out} {
     dict set chains $chain [linsert [dict get $chains $chain] [expr {$index + 1}] [$flop getName]]
     write_chains $chains_out $chains
     lappend lines "match flop [$flop getName] at [place_text $flop]: CLK on leaf [$clock_net getName] ([format %.1f $clock_distance] um,\
+        arrival [format %.1f [clock_arrival $clock_net]] ps against [format %.1f $launch] ps at the launching registers,\
         [llength $leaves] core_clk leaves), SE on [$enable_net getName] ([format %.1f $enable_distance] um,\
         [llength [loads $enable_net]] loads before)"
     lappend lines "scan chain $chain: [$from getName] -> [$flop getName] -> [$to getName], detour [format %.1f $detour] um\
         ([expr {[llength [dict get $chains $chain]]}] flops, $skipped links through repeaters passed over)"
+
+    # Drive match_q's long wire to the mask gate with the group's buffer
+    set root_cells [lmap input $roots {$input getInst}]
+    set match_far [new_net eco1_match_n_buffered]
+    take_group_spare $group buf $compare_point "match flop" "match_q to the mask" [list A $match_n Y $match_far]
 
     # Take rst_n from the nearest reset net that carries it and is not below a root
     set below [dict get $point below]
@@ -636,7 +855,7 @@ proc eco1::apply_registered_match {chains_in chains_out} {
         }
     }
     set fanout_point [centroid [concat $root_cells [lmap entry $singles {dict get $entry gate}]]]
-    set nand [take_spare nand2 $fanout_point "reset roots and gates" "~(rst_n & ~match_q)" [list B $match_n Y $mask_set]]
+    set nand [take_spare nand2 $fanout_point "reset roots and gates" "~(rst_n & ~match_q)" [list B $match_far Y $mask_set]]
     lassign [nearest_net $reset_candidates [centre $nand]] reset_net reset_distance
     wire_spare $nand [list A $reset_net]
     lappend lines "rst_n taken from [$reset_net getName], [format %.1f $reset_distance] um from [$nand getName]"

@@ -7,6 +7,11 @@ read_db [stage_input ECO1_DB]
 read_timing
 set block [ord::get_db_block]
 
+# Time the database as it stands, for the match flop's clock leaf
+set ::clock_tree_built 1
+read_sdc [stage_input PNR_SDC]
+read_spef [stage_input ECO1_SPEF]
+
 # Record every cell before the edit
 proc cell_snapshot {} {
     set cells [dict create]

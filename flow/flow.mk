@@ -269,7 +269,7 @@ eco1-edit: $(ECO1_EDIT_SCRIPTS) flow/eco1_check.tcl flow/eco1_timing.tcl scripts
 		test -f $$input || { echo "eco1-edit: $$input is missing"; exit 1; }; done
 	@mkdir -p $(ECO1_EDIT)
 	@echo "eco1-edit: editing $(ECO1_DB), log in $(ECO1_EDIT)/apply.log"
-	@ECO1_DB=$(ECO1_DB) ECO1_CHAINS=$(ECO1_CHAINS) PNR_WORK=$(ECO1_EDIT) \
+	@ECO1_DB=$(ECO1_DB) ECO1_CHAINS=$(ECO1_CHAINS) ECO1_SPEF=$(ECO1_SPEF) PNR_WORK=$(ECO1_EDIT) $(ECO1_EDIT_ENV) \
 		$(ROUTER) -log $(ECO1_EDIT)/apply.log flow/eco1_apply.tcl > /dev/null \
 		|| { tail -n 20 $(ECO1_EDIT)/apply.log; echo "eco1-edit: the edit failed"; exit 1; }
 	@grep '^eco1: ' $(ECO1_EDIT)/apply.log
@@ -294,7 +294,7 @@ eco1-edit: $(ECO1_EDIT_SCRIPTS) flow/eco1_check.tcl flow/eco1_timing.tcl scripts
 eco1-edit-bad: $(ECO1_EDIT_SCRIPTS) flow/eco1_check.tcl
 	@test -f $(ECO1_EDIT)/reference.txt || { echo "eco1-edit-bad: run make eco1-edit first"; exit 1; }
 	@mkdir -p $(ECO1_EDIT)_bad
-	@ECO1_BREAK=1 ECO1_DB=$(ECO1_DB) ECO1_CHAINS=$(ECO1_CHAINS) PNR_WORK=$(ECO1_EDIT)_bad \
+	@ECO1_BREAK=1 ECO1_DB=$(ECO1_DB) ECO1_CHAINS=$(ECO1_CHAINS) ECO1_SPEF=$(ECO1_SPEF) PNR_WORK=$(ECO1_EDIT)_bad $(ECO1_EDIT_ENV) \
 		$(ROUTER) -log $(ECO1_EDIT)_bad/apply.log flow/eco1_apply.tcl > /dev/null \
 		|| { tail -n 20 $(ECO1_EDIT)_bad/apply.log; echo "eco1-edit-bad: the edit failed"; exit 1; }
 	@grep '^eco1: BROKEN' $(ECO1_EDIT)_bad/apply.log

@@ -307,3 +307,7 @@ The records below explain the runs that changed the flow:
   final revision's routed layout, with a logically neutral edit of 28 nets,
   every other wire held, and the nets rerouted compared with the touched
   ones. It builds no level's layout, so it has no row above.
+* ``r25_eco1_timing.rst``: the first ECO's timing closed on the routed
+  spare-cell layout, by a compare in one spare group and the match flop's
+  clock leaf chosen by arrival, before and after the incremental route. It
+  builds no level's layout, so it has no row above.

@@ -748,7 +748,7 @@ nearest its point, clear of the taps.
 
 The groups come to 0.74 % of the final revision's cell area and 1.6 % of its
 49,058 synthesized cells. The floorplan check finds every sampled point on
-the rows within 14.8 um of a group's centre (run r25).
+the rows within 14.8 um of a group's centre (run r26).
 
 **Flow.** The groups are created in the placement stage after the scan swap,
 placed and fixed before global placement, and carry the prefix ``spare_``.

@@ -195,7 +195,8 @@ Address Name               Access Reset   Fields
 3       TAG_SEED_LOW       RW     0x00    Tag seed [7:0]
 4       TAG_SEED_HIGH      RW     0x00    Tag seed [15:8]
 5       STATUS             RO     --      [7:4] revision (1 for the base, 2
-                                          for the final revision), [0] reload
+                                          for the final revision, 3 for its
+                                          first ECO stepping), [0] reload
                                           request from the core
 6       WALK_CONTEXT       RW     0x00    Final revision: context whose entries
                                           the next walk clears
@@ -599,7 +600,7 @@ master writes the walk again after a ring reset.
 The walker uses only the banks' idle cycles, so it takes no lookup bandwidth.
 During a walk, a lookup of the walked context can find an entry in a row that
 is not yet cleared; the order of lookups and walker writes on one row follows
-the rules above.
+the rules above. The ECO stepping below shows such a response as a miss.
 
 Isolation is by the context hash, so contexts whose fields have the same hash
 (0x12 and 0x21, for example) share entries, and a walk clears both. Contexts
@@ -638,4 +639,94 @@ A walk and a ring reset                       The walk goes on, and
                                               apply starts a sweep (seeds that
                                               were not zero), which ends it
 A start while a walk runs                     Ignored
+============================================= =================================
+
+ECO stepping of the final revision
+----------------------------------
+
+The first ECO stepping of the final revision (level ``carmine_btb_final_eco1``)
+changes one rule: while a walk runs, no response of the walked context shows a
+hit. The change is made in metal on the final revision's layout. Everything
+else of the final revision holds for it cycle for cycle, with STATUS[7:4]
+reading 3, so that software can tell the two steppings apart.
+
+Responses during a walk
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The walk blocks updates from cycle *c* + 1, the walk register's first cycle, to
+its end at *w* + 6 (*c* and *w* as in the walker's section above). In every
+cycle of that window, a response whose request's context hash equals the walk
+register is shown with both blocks as misses: ``pred_hit_0`` and
+``pred_hit_1`` are 0, and every offset, type and target bit of both blocks is
+0. This holds whether the entry came from a bank or from write-buffer
+forwarding. ``pred_valid`` is unchanged, so the response still answers its
+request. Every response of another hash, and every response while no walk
+runs, is shown as in the final revision.
+
+The rule is judged for each response in the cycle in which it is shown, not in
+the cycles in which its blocks were compared. A request whose two blocks pass
+through the holding register on either side of a boundary therefore follows
+the cycle of its response alone.
+
+=================== ========================================================
+Cycle shown         Response of the walked hash
+=================== ========================================================
+up to *c*           As in the final revision
+*c* + 1 to *w* + 6  Both blocks misses, every field 0
+*w* + 7 and later   As in the final revision
+=================== ========================================================
+
+A walk ended by a clear sweep ends in the apply cycle, which comes after a
+drain, so no response is shown near that end. A core reset drops the walk, and
+responses after the reset are shown as in the final revision.
+
+The mask does not change what the core learns. The L0 is written from the
+response before the mask, and during a walk every L0 write of the walked hash
+is an invalidation anyway. Latency and throughput are those of the final
+revision, because a masked block is a miss in its normal cycle and not a
+stall.
+
+L0 outputs
+~~~~~~~~~~
+
+The L0 outputs are not masked. The walker invalidates the walked hash's L0
+entries at the end of *c* + 1, so ``pred_l0_*`` can still predict from an
+entry of the walked context in *c* + 1 (for a request accepted in *c*) and in
+*c* + 2 (for one accepted in *c* + 1). From *c* + 3 to the walk's end no L0
+entry of the walked hash exists, since its fills are blocked. If the fetch unit
+must not follow the walked context at all, it must ignore an L0 answer of that
+context in those two cycles.
+
+Cases where requests meet, ECO stepping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final revision's table holds with these rows added.
+
+============================================= =================================
+Case                                          Outcome
+============================================= =================================
+A lookup of the walked hash that finds an     Both blocks misses, every field
+entry in a bank row not yet cleared, shown    0, ``pred_valid`` as before
+from *c* + 1 to *w* + 6
+A lookup of the walked hash that finds an     The same, up to *w* + 6
+update kept after the last row write in the
+write buffer
+Responses of the walked hash in *c* and       The first as before, the second
+*c* + 1                                       masked
+Responses of the walked hash in *w* + 6 and   The first masked, the second as
+*w* + 7                                       before
+A request of the walked hash whose blocks     Judged by the cycle in which its
+pass through the holding register across a    response is shown
+boundary
+A lookup in a context sharing the walked      Masked as the walked context
+hash (0x12 while 0x21 is walked)
+A lookup of another hash during the walk      As in the final revision
+A core reset during the walk                  The walk is dropped, and no
+                                              response is masked after the
+                                              reset
+A ring reset during the walk                  The walk goes on and so does the
+                                              mask, unless the reset values'
+                                              apply starts a sweep
+An L0 answer of the walked context in         Shown, since the L0 outputs are
+*c* + 1 or *c* + 2                            not masked
 ============================================= =================================

@@ -712,6 +712,172 @@ the difference between the two simulators. The row builder now uses constant
 part-selects. Keep in mind that a variable part-select into a wider vector can
 break the mutant check in the same way.
 
+ECO stepping
+------------
+
+The first ECO stepping of the final revision (level ``carmine_btb_final_eco1``)
+carries its changes to the reference model, the bench and the runs in
+``eco/carmine_btb_final_eco1.patch``, beside the RTL. Make applies that patch
+after the final revision's to a copy of the sources, and ``make
+final-eco1-bench`` and ``make final-eco1-bench-broken`` run on the copy. The
+final revision's own files stay as they are.
+
+Making the patch
+~~~~~~~~~~~~~~~~
+
+You edit a copy of the final revision's patched sources and let
+``scripts/eco_patch.sh`` write the patch from it:
+
+1. Run ``make final-copy``, which writes the final revision's patched sources
+   to ``build/carmine_btb_final/src``.
+2. Copy that folder to a work folder, and apply the current patch inside it
+   with ``patch -p1 < eco/carmine_btb_final_eco1.patch``.
+3. Edit the work folder and run its tests.
+4. Run ``scripts/eco_patch.sh build/carmine_btb_final/src WORK
+   eco/carmine_btb_final_eco1.patch``. It keeps the patch's leading paragraph
+   and writes ``diff -ruN`` of the two folders after it, without dates.
+5. Run ``make final-eco1-copy`` and check with ``diff -r`` that
+   ``build/carmine_btb_final_eco1/src`` equals the work folder.
+
+Model and bench
+~~~~~~~~~~~~~~~
+
+The model shows both blocks of a response as misses, with every field 0, when
+the request's hash equals the walk register in a cycle of the walk. Its walk
+flag is the one that already blocks the walked hash's L0 fills, which is high
+from *c* + 1 to *w* + 6. STATUS reads revision 3. The model keeps each
+response's hits before the mask and whether each hit came from the write
+buffer, and counts the cases that the ECO test requires.
+
+The bench compares every output with the model as before. It adds one rule
+that reads the model's walk flag and walk register, because the window cannot
+be seen at the ports: while the walk runs, a response of the walked hash shows
+no field of either block. It also logs each response with its cycle in the
+model's numbering, its hash, the hits shown and the hits before the mask, so
+that a test can look at the responses of exact cycles around *c* and *w*.
+
+The ECO test runs after the walker tests in the walker run
+(``+test=walker,eco``), because the twelve runs of ``design.json`` are the
+most that the sign-off command takes. ``+test=eco`` runs it alone, in about
+19,600 cycles. Contexts A (0x21, hash 3), its alias 0x12 and B (0x94) are
+those of the final revision's tests, and 0x02, 0x01, 0x07 and 0x0b give hashes
+that differ from A's in one bit each.
+
+============== ================================================================
+Part           What it does and checks
+============== ================================================================
+STATUS         STATUS[7:4] must read 3, at the start and after a ring reset.
+Walk start     Four walks of A, each started under a request in every cycle
+               that lasts until *c* + 12 and until the ring node has seen the
+               busy flag. Every block of these requests holds a trained branch.
+               The requests are pairs on two banks, then same-bank pairs whose
+               block 1 passes through the holding register, so that every
+               response straddles two compare cycles, and then both kinds again
+               with requests that take A, its alias, B and the four one-bit
+               neighbours in turn. The responses in *c* - 1 and *c* must show
+               their hits. From *c* + 1 to *c* + 3 a response of hash 3 must show
+               every field 0, and any other its hits. Each walk is ended by a
+               core reset, after which A's retrained branches must hit.
+Ring reset     A ring reset 40 cycles into a full walk of A. The walk must go
+               on, and six requests each of A and its alias must see misses
+               where the model finds 12 bank hits, while B's requests hit.
+Walk end       Two full walks of A beside lookups of A and B in 30 % of cycles.
+               An update of A is accepted at *r* + 2, where *r* is the read of
+               the last row, so that it is kept after the last row write
+               (*w* = *r* + 3) and forwarded to blocks issued from *w* + 2. Same-
+               bank pairs of an untrained block and the updated branch's block
+               are presented from *w* and from *w* + 1 in the two walks, one
+               response every two cycles, so that one walk shows a response in
+               *w* + 6 and the other in *w* + 7. Every response of A from
+               *w* + 1 to *w* + 6 must show every field 0, and every one from
+               *w* + 7 on must show block 1's hit.
+Cases          The run must reach a walk dropped by a core reset, a hit of the
+               walked hash shown in *c*, a masked hit in *c* + 1 and in *w* + 6,
+               a hit shown in *w* + 7, and masked hits from a bank row and from
+               write-buffer forwarding.
+============== ================================================================
+
+Final revision's tests on the ECO stepping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final revision's tests run on the ECO stepping with their code unchanged.
+Where the specification changed, they expect the new outputs through the
+model. To find those tests, the final revision's bench and model were run on
+the ECO stepping's RTL: workload, conflicts, forward, backpressure, core_reset
+and l0 passed, and the six runs below stopped at their first difference. The
+counts of masked hits come from the ECO stepping's model in its own runs of
+the same tests. The tests isolation, l0_switch, walker_row_collision and
+walker_drain_sweep mask responses of the walked hash that hold no hit, so
+their outputs did not change.
+
+=============== =============================================================
+Test            What changed
+=============== =============================================================
+ring_reset      Reads of STATUS return 0x30, not 0x20
+config          Reads of STATUS, and its walks, started by the writes to
+                addresses 6 and 7, mask responses that hold no hit
+random (seed 1) Reads of STATUS, and 264 bank hits of the walked hash masked
+                in its random walks
+random (seed 2) Reads of STATUS
+l0_walk         72 bank hits of A masked during A's walk (the lookups of A's
+                keys while the walk runs)
+walk_full       624 bank hits and one forwarded hit masked, among them the
+                tail probe's response in *w* + 6, which now shows a miss while
+                the L0 still invalidates its key
+walk_start      15 forwarded hits masked, from the 17th update of the walked
+                context accepted around the start
+walk_meets      488 bank hits of the walked context masked
+=============== =============================================================
+
+Broken copies of the ECO stepping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch adds nine broken copies of the mask, each of which the ECO test must
+fail. ``make final-eco1-bench-broken`` runs them with the final revision's
+eleven.
+
+=================================== ========================================== ======
+Patch                               Fault                                      Cycle
+=================================== ========================================== ======
+``bench_eco_mask_without_block``    Match without the walk's block flag        371
+``bench_eco_mask_hit_only``         Hits masked, offsets, types and targets    426
+                                    on the reset alone
+``bench_eco_mask_block_0_only``     Block 1 left out of the mask               426
+``bench_eco_mask_late``             Mask from *c* + 2                          426
+``bench_eco_mask_early_end``        Mask ended with the walker's rows, before  10,956
+                                    *w* + 6
+``bench_eco_mask_hash_bit_2``       Hash bit 2 left out of the compare         1,467
+``bench_eco_mask_valid``            ``pred_valid`` taken into the mask         426
+``bench_eco_mask_l0``               ``pred_l0_hit`` taken into the mask        426
+``bench_eco_status_revision``       STATUS left at revision 2                  330
+=================================== ========================================== ======
+
+The target fails on the ECO stepping, because walk_start no longer catches
+``bench_walk_start_snapshot``. That copy drops the entries freed by the walk's
+clear from the snapshot of blocks issued in *c* + 1. Only blocks of the walked
+hash take those entries, their responses are shown from *c* + 5 inside the
+window, and every L0 write of the walked hash during the walk is an
+invalidation, so the fault changes no output of the ECO stepping. It stays in
+the list as a miss. This is an argument, not a proof: no equivalence proof of
+that copy against the ECO stepping was run.
+
+Results
+~~~~~~~
+
+``make final-eco1-bench``, which runs the sign-off command's lock, design,
+bench, coverage and mutant checks on the ECO stepping's copy, passed every
+check at commit 294cd0a of the patch. The twelve runs took 6.1 s of
+simulation, the walker run with the ECO test 1.7 s and 57,582 cycles, and the
+workload run measured ``FIGURE lookups_per_cycle 2.000``, the same as the
+final revision's. Lines and branches were all covered, as on the final
+revision. The draw of mutants was the final revision's draw 1, because no
+mutant fell on the mask or the revision field: 28 of 30 were caught over all
+modules and 19 of 20 in control logic, with the three survivors of that draw
+in the final revision (above). The nine broken copies therefore stand for the
+mutants of the mask, and ``make final-eco1-bench-broken`` caught all nine. The
+final revision's ``make final-bench`` passed the same checks, with the same
+figures, in the same session.
+
 Not covered
 -----------
 
@@ -743,3 +909,12 @@ Not covered
   ``+period_ns`` but keeps the ring clock at 10 ns.
 * The write buffer's search pointer is seen only through the order of writes,
   so a wrong pointer that happens to give the same order goes unseen.
+* In the ECO stepping no test checks that an L0 answer of the walked context is
+  still shown in *c* + 1 or *c* + 2. The L0 is the final revision's and is
+  compared with the model in every cycle.
+* The four-state run of the ECO stepping starts no walk. The walk register has
+  no reset, and the block flag that gates the match is reset, so no unknown
+  reaches the prediction outputs, but no run shows it with a walk.
+* The ECO stepping's broken copies run in the simulator of ``tools/README.rst``
+  only, as the final revision's do, and ``bench_walk_start_snapshot`` is not
+  caught on that level (above).

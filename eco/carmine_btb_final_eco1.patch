@@ -97,7 +97,7 @@ diff -ruN a/model/btb_ref_model.sv b/model/btb_ref_model.sv
 +        response_hits = {shown.result[1].hit, shown.result[0].hit};
 +        response_forwarded = shown.forwarded;
 +
-+        // ECO stepping: the walked hash shows both blocks as misses in every cycle of the walk
++        // show the walked hash's blocks as misses while the walk runs
 +        response_masked = walk_running && shown.hash == walk_hash;
 +        if (response_masked) begin
 +          next.pred_hit_0 = 0;
@@ -248,7 +248,7 @@ diff -ruN a/tb/carmine_btb_tb.sv b/tb/carmine_btb_tb.sv
        if (pred_hit_1 === 1'b1 && !trained_targets.exists({outstanding[0].hash, pred_target_1[37:2]}))
          fail($sformatf("block 1 shows target %h, which no update of context hash %h carried",
                         pred_target_1, outstanding[0].hash));
-+      // ECO stepping: no field of a block of the walked hash while the walk blocks updates
++      // no field of the walked hash's blocks while the walk runs
 +      if (model.walk_running && outstanding[0].hash == model.walk_hash
 +          && {pred_hit_0, pred_offset_0, pred_type_0, pred_target_0,
 +              pred_hit_1, pred_offset_1, pred_type_1, pred_target_1} !== '0)
@@ -257,11 +257,11 @@ diff -ruN a/tb/carmine_btb_tb.sv b/tb/carmine_btb_tb.sv
        void'(outstanding.pop_front());
        responses_seen++;
      end
-@@ -2859,6 +2891,216 @@
+@@ -2859,6 +2891,217 @@
      bench_context = '0;
    endtask
  
-+  // ECO stepping: the walked hash answered with misses from c + 1 to w + 6
++  // ECO stepping's test
 +
 +  // contexts whose hash differs from A's (3) in one bit each
 +  localparam logic [7:0] CONTEXT_NEAR [4] = '{8'h02, 8'h01, 8'h07, 8'h0b};
@@ -277,7 +277,7 @@ diff -ruN a/tb/carmine_btb_tb.sv b/tb/carmine_btb_tb.sv
 +    fail($sformatf("no response was shown in cycle %0d of the model", cycle));
 +  endtask
 +
-+  // Block 0 of a walked-hash response is a miss in the walk and a hit outside it, with every field 0 for a miss.
++  // A response of the walked hash in the walk shows every field 0, and any other its hits before the mask.
 +  task automatic check_shown(longint cycle, logic [3:0] walked, bit in_walk);
 +    shown_t entry;
 +    shown_in(cycle, entry);
@@ -290,7 +290,8 @@ diff -ruN a/tb/carmine_btb_tb.sv b/tb/carmine_btb_tb.sv
 +    end
 +  endtask
 +
-+  // six blocks of a context on banks 1 to 6 and six partners, on the same bank for a held pair or three banks on
++  // six trained blocks of a context on banks 1 to 6, each with a trained partner on its own bank (a held pair)
++  // or three banks on
 +  task automatic eco_train(logic [7:0] context_field, int row, bit straddle, output logic [41:0] first [6],
 +                           output logic [41:0] second [6]);
 +    bench_context = context_field;
@@ -355,8 +356,8 @@ diff -ruN a/tb/carmine_btb_tb.sv b/tb/carmine_btb_tb.sv
 +    bench_context = '0;
 +  endtask
 +
-+  // A full walk of A beside lookups of A and B, its end under a stream of same-bank pairs of A from w + offset. With ring_reset
-+  // set, a ring reset in the walk's first rows leaves it running, and A and its alias still see misses.
++  // A full walk of A beside lookups of A and B, with its end under same-bank pairs of A from w + offset. With
++  // ring_reset set, a ring reset in the walk's first rows leaves it running, and A and its alias still see misses.
 +  task automatic eco_end_round(int offset, bit ring_reset);
 +    logic [41:0] first_a [6];
 +    logic [41:0] second_a [6];
@@ -418,7 +419,7 @@ diff -ruN a/tb/carmine_btb_tb.sv b/tb/carmine_btb_tb.sv
 +    if (read_cycle < 0) fail("the walker's last row is not in flight");
 +    if (update_queue.size() != 0) fail("an update is still waiting at the walk's last row");
 +
-+    // A's branch in kept, trained just after the last row write, and pairs of held and kept on bank 2
++    // train a branch of A in kept just after the last row write, and present pairs of held and kept on bank 2
 +    shift = cyc - model.cycle;
 +    bench_context = CONTEXT_A;
 +    held = block(2, 202 + 4 * offset, 151);
@@ -474,7 +475,7 @@ diff -ruN a/tb/carmine_btb_tb.sv b/tb/carmine_btb_tb.sv
    // run
  
    initial begin
-@@ -2899,6 +3141,7 @@
+@@ -2899,6 +3142,7 @@
            "walk_full": test_walk_full();
            "walk_meets": test_walk_meets();
            "walk_start": test_walk_start();

@@ -249,6 +249,15 @@ model:
 # targets first bring up to date the base floorplan that it starts from. Note
 # that final-picture is the base revision's own.
 SOURCE_TARGETS := copy synth bench bench-broken clean
+
+# The ECO stepping's layout is made from the final revision's routed layout by
+# a stage that this tree does not hold. Stop its other targets here, because
+# the layout rules would otherwise run with no work folder.
+ifneq ($(filter $(LEVEL),$(SOURCE_LEVELS)),)
+ifneq ($(filter-out $(SOURCE_TARGETS) xprop-sim,$(or $(MAKECMDGOALS),all)),)
+$(error $(LEVEL) builds only the targets $(SOURCE_TARGETS) xprop-sim in this tree, not $(filter-out $(SOURCE_TARGETS) xprop-sim,$(or $(MAKECMDGOALS),all)))
+endif
+endif
 define level_targets
 $(1)-%:
 	@case " $$(SOURCE_TARGETS) " in *" $$* "*) ;; \

@@ -878,6 +878,12 @@ mutants of the mask, and ``make final-eco1-bench-broken`` caught all nine. The
 final revision's ``make final-bench`` passed the same checks, with the same
 figures, in the same session.
 
+The simulator of ``tools/README.rst``, which runs in four states, gave the same
+verdicts and cycle counts for all twelve runs. There the walk register, which
+has no reset, is unknown until the first walk, and the bench compares every
+output with ``!==``, so an unknown reaching a prediction output through the
+mask would have failed a run.
+
 Not covered
 -----------
 
@@ -912,9 +918,10 @@ Not covered
 * In the ECO stepping no test checks that an L0 answer of the walked context is
   still shown in *c* + 1 or *c* + 2. The L0 is the final revision's and is
   compared with the model in every cycle.
-* The four-state run of the ECO stepping starts no walk. The walk register has
-  no reset, and the block flag that gates the match is reset, so no unknown
-  reaches the prediction outputs, but no run shows it with a walk.
+* The four-state check of ``doc/checks.rst`` starts no walk. On the ECO
+  stepping it passed on the RTL and on the synthesized netlist, and the bench
+  runs with walks in the four-state simulator below, but no check of its own
+  looks for an unknown output during a walk.
 * The ECO stepping's broken copies run in the simulator of ``tools/README.rst``
   only, as the final revision's do, and ``bench_walk_start_snapshot`` is not
   caught on that level (above).

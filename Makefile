@@ -245,19 +245,10 @@ model:
 	$(MAKE) -C murphi
 
 # Build a target of another level: make final-TARGET, fast-TARGET,
-# compact-TARGET or compact-final-TARGET. For a patched level, the layout
-# targets first bring up to date the base floorplan that it starts from. Note
-# that final-picture is the base revision's own.
+# compact-TARGET, compact-final-TARGET or final-eco1-TARGET. For a patched
+# level, the layout targets first bring up to date the base floorplan that it
+# starts from. Note that final-picture is the base revision's own.
 SOURCE_TARGETS := copy synth bench bench-broken clean
-
-# The ECO stepping's layout is made from the final revision's routed layout by
-# a stage that this tree does not hold. Stop its other targets here, because
-# the layout rules would otherwise run with no work folder.
-ifneq ($(filter $(LEVEL),$(SOURCE_LEVELS)),)
-ifneq ($(filter-out $(SOURCE_TARGETS) xprop-sim,$(or $(MAKECMDGOALS),all)),)
-$(error $(LEVEL) builds only the targets $(SOURCE_TARGETS) xprop-sim in this tree, not $(filter-out $(SOURCE_TARGETS) xprop-sim,$(or $(MAKECMDGOALS),all)))
-endif
-endif
 define level_targets
 $(1)-%:
 	@case " $$(SOURCE_TARGETS) " in *" $$* "*) ;; \
@@ -269,6 +260,15 @@ $(eval $(call level_targets,fast,$(FAST_LEVEL)))
 $(eval $(call level_targets,compact,$(COMPACT_LEVEL)))
 $(eval $(call level_targets,compact-final,$(COMPACT_FINAL_LEVEL)))
 $(eval $(call level_targets,final-eco1,$(ECO_LEVEL)))
+
+# The ECO stepping's layout is made from the final revision's routed layout by
+# a stage that this tree does not hold. Stop its other targets here, because
+# the layout rules would otherwise run with no work folder.
+ifneq ($(filter $(LEVEL),$(SOURCE_LEVELS)),)
+ifneq ($(filter-out $(SOURCE_TARGETS) xprop-sim,$(or $(MAKECMDGOALS),all)),)
+$(error $(LEVEL) builds only the targets $(SOURCE_TARGETS) xprop-sim in this tree, not $(filter-out $(SOURCE_TARGETS) xprop-sim,$(or $(MAKECMDGOALS),all)))
+endif
+endif
 
 ifneq ($(PATCHED),)
 copy: $(BUILD)/design.mk

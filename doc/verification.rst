@@ -824,8 +824,9 @@ l0_walk         72 bank hits of A masked during A's walk (the lookups of A's
 walk_full       624 bank hits and one forwarded hit masked, among them the
                 tail probe's response in *w* + 6, which now shows a miss while
                 the L0 still invalidates its key
-walk_start      15 forwarded hits masked, from the 17th update of the walked
-                context accepted around the start
+walk_start      15 forwarded hits masked, from lookups of the walked
+                context's buffered entries issued before the walk's clear and
+                shown after *c*
 walk_meets      488 bank hits of the walked context masked
 =============== =============================================================
 
@@ -920,7 +921,7 @@ Not covered
   compared with the model in every cycle.
 * The four-state check of ``doc/checks.rst`` starts no walk. On the ECO
   stepping it passed on the RTL and on the synthesized netlist, and the bench
-  runs with walks in the four-state simulator below, but no check of its own
+  runs with walks in the four-state simulator (above), but no check of its own
   looks for an unknown output during a walk.
 * The ECO stepping's broken copies run in the simulator of ``tools/README.rst``
   only, as the final revision's do, and ``bench_walk_start_snapshot`` is not

@@ -867,15 +867,17 @@ Results
 
 ``make final-eco1-bench``, which runs the sign-off command's lock, design,
 bench, coverage and mutant checks on the ECO stepping's copy, passed every
-check at commit 294cd0a of the patch. The twelve runs took 6.1 s of
-simulation, the walker run with the ECO test 1.7 s and 57,582 cycles, and the
+check at commit 430fe99 of the patch. The twelve runs took 5.6 s of
+simulation, the walker run with the ECO test 1.5 s and 57,582 cycles, and the
 workload run measured ``FIGURE lookups_per_cycle 2.000``, the same as the
 final revision's. Lines and branches were all covered, as on the final
 revision. The draw of mutants was the final revision's draw 1, because no
 mutant fell on the mask or the revision field: 28 of 30 were caught over all
 modules and 19 of 20 in control logic, with the three survivors of that draw
 in the final revision (above). The nine broken copies therefore stand for the
-mutants of the mask, and ``make final-eco1-bench-broken`` caught all nine. The
+mutants of the mask. ``make final-eco1-bench-broken`` at the same commit
+caught all nine, at the cycles of the table, and the final revision's copies
+but the one above. The
 final revision's ``make final-bench`` passed the same checks, with the same
 figures, in the same session.
 

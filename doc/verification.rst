@@ -784,9 +784,9 @@ Ring reset     A ring reset 40 cycles into a full walk of A. The walk must go
 Walk end       Two full walks of A beside lookups of A and B in 30 % of cycles.
                An update of A is accepted at *r* + 2, where *r* is the read of
                the last row, so that it is kept after the last row write
-               (*w* = *r* + 3) and forwarded to blocks issued from *w* + 2. Same-
-               bank pairs of an untrained block and the updated branch's block
-               are presented from *w* and from *w* + 1 in the two walks, one
+               (*w* = *r* + 3) and forwarded to blocks issued from *w* + 2.
+               Same-bank pairs of an untrained block and the updated branch's
+               block are presented from *w* and from *w* + 1 in the two walks, one
                response every two cycles, so that one walk shows a response in
                *w* + 6 and the other in *w* + 7. Every response of A from
                *w* + 1 to *w* + 6 must show every field 0, and every one from

@@ -859,8 +859,11 @@ clear from the snapshot of blocks issued in *c* + 1. Only blocks of the walked
 hash take those entries, their responses are shown from *c* + 5 inside the
 window, and every L0 write of the walked hash during the walk is an
 invalidation, so the fault changes no output of the ECO stepping. It stays in
-the list as a miss. This is an argument, not a proof: no equivalence proof of
-that copy against the ECO stepping was run.
+the list as a miss. This is an argument, not a proof. A proof of that copy
+against the ECO stepping's RTL, made by hand in the way of ``make
+mutant-proofs`` (whose target copies the base RTL), ended with no answer after
+1,462 s. It found no relation between the registers of the two copies and no
+input sequence on which they differ.
 
 Results
 ~~~~~~~

@@ -278,15 +278,6 @@ $(eval $(call level_targets,compact,$(COMPACT_LEVEL)))
 $(eval $(call level_targets,compact-final,$(COMPACT_FINAL_LEVEL)))
 $(eval $(call level_targets,final-eco1,$(ECO_LEVEL)))
 
-# The ECO stepping's layout is made from the final revision's routed layout by
-# a stage that this tree does not hold. Stop its other targets here, because
-# the layout rules would otherwise run with no work folder.
-ifneq ($(filter $(LEVEL),$(SOURCE_LEVELS)),)
-ifneq ($(filter-out $(SOURCE_TARGETS) xprop-sim,$(or $(MAKECMDGOALS),all)),)
-$(error $(LEVEL) builds only the targets $(SOURCE_TARGETS) xprop-sim in this tree, not $(filter-out $(SOURCE_TARGETS) xprop-sim,$(or $(MAKECMDGOALS),all)))
-endif
-endif
-
 ifneq ($(PATCHED),)
 copy: $(BUILD)/design.mk
 endif

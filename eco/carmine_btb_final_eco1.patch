@@ -1,9 +1,9 @@
-First ECO stepping of the final revision: while a walk blocks updates, a response of the walked
-context hash shows both blocks as misses, through one mask term on the prediction outputs, and
-STATUS reads revision 3. It carries the reference model's rule, the eco test in the walker run
-and its broken copies. Make applies it after eco/carmine_btb_final.patch to a copy of the
-sources under build/. scripts/eco_patch.sh writes it from an edited copy of the final
-revision's patched sources.
+First ECO stepping of the final revision: a response of the walked context hash shows both
+blocks as misses when the walk blocked updates in the cycle before it is shown, through a match
+register and one mask term on the prediction outputs, and STATUS reads revision 3. It carries
+the reference model's rule, the eco test in the walker run and its broken copies. Make applies
+it after eco/carmine_btb_final.patch to a copy of the sources under build/. scripts/eco_patch.sh
+writes it from an edited copy of the final revision's patched sources.
 
 diff -ruN a/design.json b/design.json
 --- a/design.json
@@ -37,7 +37,17 @@ diff -ruN a/model/btb_ref_model.sv b/model/btb_ref_model.sv
    localparam int REQUEST_SLOTS = 16;
    localparam int WALK_ROWS = BANKS * ROWS;
    localparam int WALK_TAIL = 6;
-@@ -186,6 +187,13 @@
+@@ -165,6 +166,9 @@
+     bit          walk_running;
+     logic [3:0]  walk_hash;
+     int          walk_next_row;
++    // walk flag and walk register of the cycle before, which the registered match takes
++    bit          mask_block;
++    logic [3:0]  mask_hash;
+     walk_row_t   walk_rows [2];
+     bit          walk_clear_due;
+     bit          walk_written_all;
+@@ -186,6 +190,13 @@
      bit          response_valid;
      int          response_id;
  
@@ -51,7 +61,16 @@ diff -ruN a/model/btb_ref_model.sv b/model/btb_ref_model.sv
      // training
      update_t     input_reg;
      update_t     match_reg;
-@@ -361,6 +369,10 @@
+@@ -344,6 +355,8 @@
+       walk_busy = 0;
+       walk_running = 0;
+       walk_hash = '0;
++      mask_block = 0;
++      mask_hash = '0;
+       walk_next_row = 0;
+       walk_rows[0] = '0;
+       walk_rows[1] = '0;
+@@ -361,6 +374,10 @@
        response_ids.delete();
        response_valid = 0;
        response_id = 0;
@@ -62,7 +81,7 @@ diff -ruN a/model/btb_ref_model.sv b/model/btb_ref_model.sv
        next_id = 0;
        input_reg = '0;
        match_reg = '0;
-@@ -491,6 +503,7 @@
+@@ -491,6 +508,7 @@
              result.offset = slot[3:0];
              result.kind = entry.kind;
              result.target = {addr[41:32], entry.target};
@@ -70,7 +89,7 @@ diff -ruN a/model/btb_ref_model.sv b/model/btb_ref_model.sv
              note_case("hit_from_buffer");
              return result;
            end
-@@ -517,8 +530,10 @@
+@@ -517,8 +535,10 @@
      function void issue(int id, int block);
        lookup_request_t request;
        request = requests[id % REQUEST_SLOTS];
@@ -81,15 +100,16 @@ diff -ruN a/model/btb_ref_model.sv b/model/btb_ref_model.sv
        request.done[block] = 1;
        if (walk_running && walk_hash == request.hash) note_case("walked_context_lookup_in_walk");
        if (last_write_cycle == cycle - 1 && last_write_bank == int'(request.bank[block])
-@@ -1080,6 +1095,7 @@
-         walk_written_all = 0;
-         walk_start_cycle = cycle;
-         note_case("walk_started");
-+        if (response_valid && response_hits != 0 && response_hash == walk_hash) note_case("eco_hit_in_start_cycle");
-       end else if (walk_running && walk_written_all && cycle == walk_last_write + WALK_TAIL) begin
-         walk_running = 0;
-         note_case("walk_finished");
-@@ -1137,6 +1153,31 @@
+@@ -710,6 +730,8 @@
+       walk_busy_fall = walk_busy && !walk_running && !walk_seen;
+       walked_hash = walk_hash;
+       walk_l0_block = walk_running;
++      mask_block = walk_running;
++      mask_hash = walk_hash;
+       walk_drop = walk_running && !walk_written_all;
+       if (walk_seen && !walk_take && !walk_busy && (pending || sweep_active)) note_case("walk_start_waits");
+       if (walk_running && pending) note_case("walk_paused_by_drain");
+@@ -1137,6 +1159,34 @@
          next.pred_offset_1 = shown.result[1].offset;
          next.pred_type_1 = shown.result[1].kind;
          next.pred_target_1 = shown.result[1].target;
@@ -97,8 +117,9 @@ diff -ruN a/model/btb_ref_model.sv b/model/btb_ref_model.sv
 +        response_hits = {shown.result[1].hit, shown.result[0].hit};
 +        response_forwarded = shown.forwarded;
 +
-+        // show the walked hash's blocks as misses while the walk runs
-+        response_masked = walk_running && shown.hash == walk_hash;
++        // Show the walked hash's blocks as misses when the walk blocked updates in
++        // the cycle before the response is shown, as the registered match does.
++        response_masked = mask_block && shown.hash == mask_hash;
 +        if (response_masked) begin
 +          next.pred_hit_0 = 0;
 +          next.pred_offset_0 = '0;
@@ -111,11 +132,13 @@ diff -ruN a/model/btb_ref_model.sv b/model/btb_ref_model.sv
 +          note_case("eco_masked");
 +          if (response_forwarded != 0) note_case("eco_masked_forwarded_hit");
 +          if ((response_hits & ~response_forwarded) != 0) note_case("eco_masked_bank_hit");
-+          if (response_hits != 0 && cycle == walk_start_cycle) note_case("eco_masked_first_cycle");
-+          if (response_hits != 0 && walk_written_all && cycle == walk_last_write + WALK_TAIL - 1)
++          if (response_hits != 0 && cycle == walk_start_cycle + 1) note_case("eco_masked_first_cycle");
++          if (response_hits != 0 && walk_written_all && cycle == walk_last_write + WALK_TAIL)
 +            note_case("eco_masked_last_cycle");
++        end else if (response_hits != 0 && shown.hash == walk_hash && walk_running && cycle == walk_start_cycle) begin
++          note_case("eco_hit_in_first_cycle");
 +        end else if (response_hits != 0 && shown.hash == walk_hash && walk_written_all
-+                     && cycle == walk_last_write + WALK_TAIL) begin
++                     && cycle == walk_last_write + WALK_TAIL + 1) begin
 +          note_case("eco_hit_after_end");
 +        end
        end
@@ -128,7 +151,7 @@ diff -ruN a/rtl/btb_response.sv b/rtl/btb_response.sv
    input  result_t lane_result [2],
    output logic pred_valid,
    output result_t pred [2],
-+  output logic [3:0] pred_hash,
++  output logic [3:0] pred_next_hash,
    output logic write_valid,
    output logic [41:0] write_key,
    output logic [3:0] write_key_hash,
@@ -136,7 +159,7 @@ diff -ruN a/rtl/btb_response.sv b/rtl/btb_response.sv
    assign write_type = pred[0].hit ? pred[0].kind : pred[1].kind;
    assign write_target = pred[0].hit ? pred[0].target : pred[1].target;
  
-+  assign pred_hash = response_hash;
++  assign pred_next_hash = next_hash;
 +
    assign idle = !half_valid && !pred_valid;
  
@@ -160,8 +183,8 @@ diff -ruN a/rtl/carmine_btb.sv b/rtl/carmine_btb.sv
    result_t lane_result [2];
    logic response_valid;
    result_t response [2];
-+  logic [3:0] response_hash;
-+  logic walk_match;
++  logic [3:0] response_next_hash;
++  logic walk_match_q;
 +  logic pred_mask_n;
    logic l0_write_valid;
    logic [41:0] l0_write_key;
@@ -170,19 +193,24 @@ diff -ruN a/rtl/carmine_btb.sv b/rtl/carmine_btb.sv
      .lane_result(lane_result),
      .pred_valid(response_valid),
      .pred(response),
-+    .pred_hash(response_hash),
++    .pred_next_hash(response_next_hash),
      .write_valid(l0_write_valid),
      .write_key(l0_write_key),
      .write_key_hash(l0_write_key_hash),
-@@ -505,17 +509,24 @@
+@@ -505,17 +509,29 @@
      .idle(response_idle)
    );
  
 +  // mask the walked context's responses
++  // The match is registered from the response registers' input, so a response
++  // is masked when the walk blocked updates in the cycle before it is shown.
 +  // The walk register has no reset, so the walk's block flag gates the match
-+  // ahead of the mask, and no unknown reaches the outputs after reset.
-+  assign walk_match = walk_block && (response_hash == walk_hash);
-+  assign pred_mask_n = rst_n && !walk_match;
++  // ahead of the register, and no unknown reaches the outputs after reset.
++  always_ff @(posedge core_clk) begin
++    walk_match_q <= walk_block && (response_next_hash == walk_hash);
++  end
++
++  assign pred_mask_n = rst_n && !walk_match_q;
 +
    // Every prediction output takes the synchronized reset, so all of them are
 -  // 0 from the moment core_rst_n is asserted, as pred_valid is.
@@ -248,16 +276,16 @@ diff -ruN a/tb/carmine_btb_tb.sv b/tb/carmine_btb_tb.sv
        if (pred_hit_1 === 1'b1 && !trained_targets.exists({outstanding[0].hash, pred_target_1[37:2]}))
          fail($sformatf("block 1 shows target %h, which no update of context hash %h carried",
                         pred_target_1, outstanding[0].hash));
-+      // no field of the walked hash's blocks while the walk runs
-+      if (model.walk_running && outstanding[0].hash == model.walk_hash
++      // no field of the walked hash's blocks in the cycle after one that blocked updates
++      if (model.mask_block && outstanding[0].hash == model.mask_hash
 +          && {pred_hit_0, pred_offset_0, pred_type_0, pred_target_0,
 +              pred_hit_1, pred_offset_1, pred_type_1, pred_target_1} !== '0)
-+        fail($sformatf("a response of the walked hash %h shows a block during the walk", model.walk_hash));
++        fail($sformatf("a response of the walked hash %h shows a block during the walk", model.mask_hash));
 +      log_response(outstanding[0].hash);
        void'(outstanding.pop_front());
        responses_seen++;
      end
-@@ -2859,6 +2891,217 @@
+@@ -2859,6 +2891,218 @@
      bench_context = '0;
    endtask
  
@@ -339,9 +367,10 @@ diff -ruN a/tb/carmine_btb_tb.sv b/tb/carmine_btb_tb.sv
 +    $display("cycle %0d: walk of A started in model cycle %0d under %0d requests", cyc, start, n);
 +    check_shown(start - 1, hash_of(CONTEXT_A), 0);
 +    check_shown(start, hash_of(CONTEXT_A), 0);
-+    check_shown(start + 1, hash_of(CONTEXT_A), 1);
++    check_shown(start + 1, hash_of(CONTEXT_A), 0);
 +    check_shown(start + 2, hash_of(CONTEXT_A), 1);
 +    check_shown(start + 3, hash_of(CONTEXT_A), 1);
++    check_shown(start + 4, hash_of(CONTEXT_A), 1);
 +
 +    // end the walk with a core reset, after which A's branches hit again
 +    core_reset_pulse(0.4, 43.0);
@@ -433,17 +462,17 @@ diff -ruN a/tb/carmine_btb_tb.sv b/tb/carmine_btb_tb.sv
 +    $display("cycle %0d: last row written in model cycle %0d, pairs from cycle %0d", cyc, last,
 +             read_cycle + 3 + offset);
 +
-+    // Block 1 hits from w + 6 on, shown only from w + 7.
++    // Block 1 hits from w + 6 on, shown only from w + 8.
 +    foreach (shown_log[i]) begin
 +      entry = shown_log[i];
 +      if (entry.hash != hash_of(CONTEXT_A) || entry.cycle <= last) continue;
-+      if (entry.cycle <= last + 6 && !entry.fields_zero)
++      if (entry.cycle <= last + 7 && !entry.fields_zero)
 +        fail($sformatf("the walked hash's response in cycle %0d, w + %0d, shows a block", entry.cycle,
 +                       entry.cycle - last));
-+      if (entry.cycle > last + 6 && entry.hits != 2'b10)
++      if (entry.cycle > last + 7 && entry.hits != 2'b10)
 +        fail($sformatf("the walked hash's response in cycle %0d, w + %0d, shows hits %b, not 10", entry.cycle,
 +                       entry.cycle - last, entry.hits));
-+      if (entry.cycle == last + 6 || entry.cycle == last + 7)
++      if (entry.cycle >= last + 6 && entry.cycle <= last + 8)
 +        $display("cycle %0d: response in w + %0d, hits %b shown as %b", cyc, entry.cycle - last,
 +                 entry.unmasked_hits, entry.hits);
 +    end
@@ -461,7 +490,7 @@ diff -ruN a/tb/carmine_btb_tb.sv b/tb/carmine_btb_tb.sv
 +    eco_start_round(0, 1);
 +    eco_start_round(1, 1);
 +    expect_case("walk_dropped_by_core_reset");
-+    expect_case("eco_hit_in_start_cycle");
++    expect_case("eco_hit_in_first_cycle");
 +    expect_case("eco_masked_first_cycle");
 +    eco_end_round(0, 1);
 +    eco_end_round(1, 0);
@@ -475,7 +504,7 @@ diff -ruN a/tb/carmine_btb_tb.sv b/tb/carmine_btb_tb.sv
    // run
  
    initial begin
-@@ -2899,6 +3142,7 @@
+@@ -2899,6 +3143,7 @@
            "walk_full": test_walk_full();
            "walk_meets": test_walk_meets();
            "walk_start": test_walk_start();
@@ -498,7 +527,7 @@ diff -ruN a/tb/run_bench.sh b/tb/run_bench.sh
 diff -ruN a/tb/run_broken.sh b/tb/run_broken.sh
 --- a/tb/run_broken.sh
 +++ b/tb/run_broken.sh
-@@ -21,6 +21,15 @@
+@@ -21,6 +21,16 @@
    "bench_walk_start_snapshot walk_start"
    "bench_walk_meets_drain walk_meets"
    "bench_workload_lookup_index workload"
@@ -510,6 +539,7 @@ diff -ruN a/tb/run_broken.sh b/tb/run_broken.sh
 +  "bench_eco_mask_hash_bit_2 eco"
 +  "bench_eco_mask_valid eco"
 +  "bench_eco_mask_l0 eco"
++  "bench_eco_mask_combinational eco"
 +  "bench_eco_status_revision eco"
  )
  
@@ -522,7 +552,7 @@ diff -ruN a/tests/cases/bench_eco_mask_block_0_only.patch b/tests/cases/bench_ec
 +
 +--- a/rtl/carmine_btb.sv
 ++++ b/rtl/carmine_btb.sv
-+@@ -523,10 +523,10 @@
++@@ -528,10 +528,10 @@
 +   assign pred_offset_0 = response[0].offset & {4{pred_mask_n}};
 +   assign pred_type_0 = response[0].kind & {3{pred_mask_n}};
 +   assign pred_target_0 = response[0].target & {46{pred_mask_n}};
@@ -537,40 +567,71 @@ diff -ruN a/tests/cases/bench_eco_mask_block_0_only.patch b/tests/cases/bench_ec
 + 
 +   assign pred_l0_valid = l0_valid && rst_n;
 +   assign pred_l0_hit = l0_hit && rst_n;
+diff -ruN a/tests/cases/bench_eco_mask_combinational.patch b/tests/cases/bench_eco_mask_combinational.patch
+--- a/tests/cases/bench_eco_mask_combinational.patch
++++ b/tests/cases/bench_eco_mask_combinational.patch
+@@ -0,0 +1,26 @@
++Match not registered, the shown response's hash compared in its own cycle (c + 1 to w + 6), a bad input for the ECO test
++
++--- a/rtl/btb_response.sv
+++++ b/rtl/btb_response.sv
++@@ -132,7 +132,7 @@
++   assign write_type = pred[0].hit ? pred[0].kind : pred[1].kind;
++   assign write_target = pred[0].hit ? pred[0].target : pred[1].target;
++ 
++-  assign pred_next_hash = next_hash;
+++  assign pred_next_hash = response_hash;
++ 
++   assign idle = !half_valid && !pred_valid;
++ 
++--- a/rtl/carmine_btb.sv
+++++ b/rtl/carmine_btb.sv
++@@ -514,9 +514,7 @@
++   // is masked when the walk blocked updates in the cycle before it is shown.
++   // The walk register has no reset, so the walk's block flag gates the match
++   // ahead of the register, and no unknown reaches the outputs after reset.
++-  always_ff @(posedge core_clk) begin
++-    walk_match_q <= walk_block && (response_next_hash == walk_hash);
++-  end
+++  assign walk_match_q = walk_block && (response_next_hash == walk_hash);
++ 
++   assign pred_mask_n = rst_n && !walk_match_q;
++ 
 diff -ruN a/tests/cases/bench_eco_mask_early_end.patch b/tests/cases/bench_eco_mask_early_end.patch
 --- a/tests/cases/bench_eco_mask_early_end.patch
 +++ b/tests/cases/bench_eco_mask_early_end.patch
 @@ -0,0 +1,13 @@
-+Mask ended with the walker's rows, before w + 6, a bad input for the ECO test
++Mask ended with the walker's rows, before w + 7, a bad input for the ECO test
 +
 +--- a/rtl/carmine_btb.sv
 ++++ b/rtl/carmine_btb.sv
-+@@ -512,7 +512,7 @@
-+   // mask the walked context's responses
++@@ -515,7 +515,7 @@
 +   // The walk register has no reset, so the walk's block flag gates the match
-+   // ahead of the mask, and no unknown reaches the outputs after reset.
-+-  assign walk_match = walk_block && (response_hash == walk_hash);
-++  assign walk_match = (walk_clear || walk_rows_running) && (response_hash == walk_hash);
-+   assign pred_mask_n = rst_n && !walk_match;
++   // ahead of the register, and no unknown reaches the outputs after reset.
++   always_ff @(posedge core_clk) begin
++-    walk_match_q <= walk_block && (response_next_hash == walk_hash);
+++    walk_match_q <= (walk_clear || walk_rows_running) && (response_next_hash == walk_hash);
++   end
 + 
-+   // Every prediction output takes the synchronized reset, so all of them are
++   assign pred_mask_n = rst_n && !walk_match_q;
 diff -ruN a/tests/cases/bench_eco_mask_hash_bit_2.patch b/tests/cases/bench_eco_mask_hash_bit_2.patch
 --- a/tests/cases/bench_eco_mask_hash_bit_2.patch
 +++ b/tests/cases/bench_eco_mask_hash_bit_2.patch
-@@ -0,0 +1,13 @@
+@@ -0,0 +1,14 @@
 +Hash bit 2 left out of the mask's compare, a bad input for the ECO test
 +
 +--- a/rtl/carmine_btb.sv
 ++++ b/rtl/carmine_btb.sv
-+@@ -512,7 +512,7 @@
-+   // mask the walked context's responses
++@@ -515,7 +515,8 @@
 +   // The walk register has no reset, so the walk's block flag gates the match
-+   // ahead of the mask, and no unknown reaches the outputs after reset.
-+-  assign walk_match = walk_block && (response_hash == walk_hash);
-++  assign walk_match = walk_block && (response_hash[3] == walk_hash[3]) && (response_hash[1:0] == walk_hash[1:0]);
-+   assign pred_mask_n = rst_n && !walk_match;
++   // ahead of the register, and no unknown reaches the outputs after reset.
++   always_ff @(posedge core_clk) begin
++-    walk_match_q <= walk_block && (response_next_hash == walk_hash);
+++    walk_match_q <= walk_block && (response_next_hash[3] == walk_hash[3])
+++                    && (response_next_hash[1:0] == walk_hash[1:0]);
++   end
 + 
-+   // Every prediction output takes the synchronized reset, so all of them are
++   assign pred_mask_n = rst_n && !walk_match_q;
 diff -ruN a/tests/cases/bench_eco_mask_hit_only.patch b/tests/cases/bench_eco_mask_hit_only.patch
 --- a/tests/cases/bench_eco_mask_hit_only.patch
 +++ b/tests/cases/bench_eco_mask_hit_only.patch
@@ -579,7 +640,7 @@ diff -ruN a/tests/cases/bench_eco_mask_hit_only.patch b/tests/cases/bench_eco_ma
 +
 +--- a/rtl/carmine_btb.sv
 ++++ b/rtl/carmine_btb.sv
-+@@ -520,13 +520,13 @@
++@@ -525,13 +525,13 @@
 +   // fields also take the mask, and pred_valid does not.
 +   assign pred_valid = response_valid && rst_n;
 +   assign pred_hit_0 = response[0].hit && pred_mask_n;
@@ -607,7 +668,7 @@ diff -ruN a/tests/cases/bench_eco_mask_l0.patch b/tests/cases/bench_eco_mask_l0.
 +
 +--- a/rtl/carmine_btb.sv
 ++++ b/rtl/carmine_btb.sv
-+@@ -529,7 +529,7 @@
++@@ -534,7 +534,7 @@
 +   assign pred_target_1 = response[1].target & {46{pred_mask_n}};
 + 
 +   assign pred_l0_valid = l0_valid && rst_n;
@@ -620,19 +681,19 @@ diff -ruN a/tests/cases/bench_eco_mask_late.patch b/tests/cases/bench_eco_mask_l
 --- a/tests/cases/bench_eco_mask_late.patch
 +++ b/tests/cases/bench_eco_mask_late.patch
 @@ -0,0 +1,13 @@
-+Mask from c + 2, one cycle late, a bad input for the ECO test
++Mask from c + 3, one cycle late, a bad input for the ECO test
 +
 +--- a/rtl/carmine_btb.sv
 ++++ b/rtl/carmine_btb.sv
-+@@ -512,7 +512,7 @@
-+   // mask the walked context's responses
++@@ -515,7 +515,7 @@
 +   // The walk register has no reset, so the walk's block flag gates the match
-+   // ahead of the mask, and no unknown reaches the outputs after reset.
-+-  assign walk_match = walk_block && (response_hash == walk_hash);
-++  assign walk_match = walk_block && !walk_clear && (response_hash == walk_hash);
-+   assign pred_mask_n = rst_n && !walk_match;
++   // ahead of the register, and no unknown reaches the outputs after reset.
++   always_ff @(posedge core_clk) begin
++-    walk_match_q <= walk_block && (response_next_hash == walk_hash);
+++    walk_match_q <= walk_block && !walk_clear && (response_next_hash == walk_hash);
++   end
 + 
-+   // Every prediction output takes the synchronized reset, so all of them are
++   assign pred_mask_n = rst_n && !walk_match_q;
 diff -ruN a/tests/cases/bench_eco_mask_valid.patch b/tests/cases/bench_eco_mask_valid.patch
 --- a/tests/cases/bench_eco_mask_valid.patch
 +++ b/tests/cases/bench_eco_mask_valid.patch
@@ -641,7 +702,7 @@ diff -ruN a/tests/cases/bench_eco_mask_valid.patch b/tests/cases/bench_eco_mask_
 +
 +--- a/rtl/carmine_btb.sv
 ++++ b/rtl/carmine_btb.sv
-+@@ -518,7 +518,7 @@
++@@ -523,7 +523,7 @@
 +   // Every prediction output takes the synchronized reset, so all of them are
 +   // 0 from the moment core_rst_n is asserted, as pred_valid is. The block
 +   // fields also take the mask, and pred_valid does not.
@@ -658,15 +719,15 @@ diff -ruN a/tests/cases/bench_eco_mask_without_block.patch b/tests/cases/bench_e
 +
 +--- a/rtl/carmine_btb.sv
 ++++ b/rtl/carmine_btb.sv
-+@@ -512,7 +512,7 @@
-+   // mask the walked context's responses
++@@ -515,7 +515,7 @@
 +   // The walk register has no reset, so the walk's block flag gates the match
-+   // ahead of the mask, and no unknown reaches the outputs after reset.
-+-  assign walk_match = walk_block && (response_hash == walk_hash);
-++  assign walk_match = response_hash == walk_hash;
-+   assign pred_mask_n = rst_n && !walk_match;
++   // ahead of the register, and no unknown reaches the outputs after reset.
++   always_ff @(posedge core_clk) begin
++-    walk_match_q <= walk_block && (response_next_hash == walk_hash);
+++    walk_match_q <= response_next_hash == walk_hash;
++   end
 + 
-+   // Every prediction output takes the synchronized reset, so all of them are
++   assign pred_mask_n = rst_n && !walk_match_q;
 diff -ruN a/tests/cases/bench_eco_status_revision.patch b/tests/cases/bench_eco_status_revision.patch
 --- a/tests/cases/bench_eco_status_revision.patch
 +++ b/tests/cases/bench_eco_status_revision.patch

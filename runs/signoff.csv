@@ -69,17 +69,17 @@ carmine_btb_fast,wire_length_um,897407
 carmine_btb_final,bench_cycles,13841
 carmine_btb_final,bench_l0_bubbles,0
 carmine_btb_final,bench_lookups_per_cycle,2
-carmine_btb_final,cell_area_um2,10164.5
+carmine_btb_final,cell_area_um2,10255.7
 carmine_btb_final,core_area_um2,36276.8
 carmine_btb_final,die_area_um2,37986.5
 carmine_btb_final,excepted_endpoints,248
 carmine_btb_final,exceptions,30
-carmine_btb_final,hold_slack_ns,0.006629
+carmine_btb_final,hold_slack_ns,0.012044
 carmine_btb_final,max_delays_ns,1.071
 carmine_btb_final,period_ns,1.071
-carmine_btb_final,power_mw,64.0163
-carmine_btb_final,setup_slack_ns,0.075918
+carmine_btb_final,power_mw,63.6906
+carmine_btb_final,setup_slack_ns,0.057495
 carmine_btb_final,synth_cells,49058
 carmine_btb_final,timed_endpoints,48654
-carmine_btb_final,utilization_pct,42.6506
-carmine_btb_final,wire_length_um,759138
+carmine_btb_final,utilization_pct,43.0335
+carmine_btb_final,wire_length_um,774796

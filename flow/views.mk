@@ -273,7 +273,9 @@ views-case: views-$(CASE_LEVEL)
 PICTURE_DIR := $(BUILD)/picture
 PICTURE_PNG := doc/layout_$(LEVEL).png
 PICTURE_TITLE := $(LEVEL) final layout
-PICTURE_INPUTS := $(FINAL_DEF) scripts/layout_picture.tcl scripts/layout_picture.py flow/settings/common.tcl
+# A metal-only ECO level's picture shows the wires of its touched nets.
+PICTURE_NETS := $(if $(ECO_START_LEVEL),$(PNR_WORK_$(LEVEL))/8_eco_touched.txt)
+PICTURE_INPUTS := $(FINAL_DEF) $(PICTURE_NETS) scripts/layout_picture.tcl scripts/layout_picture.py flow/settings/common.tcl
 .PHONY: doc-picture integration-tables
 
 doc-picture: $(PICTURE_PNG)
@@ -291,7 +293,7 @@ $(PICTURE_PNG): $(PICTURE_DIR)/inputs.sha256
 define draw_picture
 	@mkdir -p $(3)
 	@echo "picture: reading $(1), log in $(3)/shapes.log"
-	@PICTURE_DEF=$(1) PICTURE_SHAPES=$(3)/shapes.txt $(OPENROAD) -exit -no_init \
+	@PICTURE_DEF=$(1) PICTURE_SHAPES=$(3)/shapes.txt PICTURE_NETS=$(PICTURE_NETS) $(OPENROAD) -exit -no_init \
 		-log $(3)/shapes.log scripts/layout_picture.tcl > /dev/null \
 		|| { tail -n 20 $(3)/shapes.log; echo "picture: reading the layout failed"; exit 1; }
 	@grep '^layout_picture:' $(3)/shapes.log

@@ -25,6 +25,8 @@ UNITS = [
     ("response", "#8c564b", "compare stage, response"),
     ("control", "#e377c2", "control, ring node, resets"),
     ("clock", "#000000", "clock tree"),
+    ("spare", "#17becf", "spare cells"),
+    ("spare_used", "#ff00ff", "spare cells in use"),
     ("none", "#bdbdbd", "no unit found"),
 ]
 PIN_GROUPS = [
@@ -49,6 +51,7 @@ die = core = None
 banks = []
 keepouts = []
 pins = []
+wires = []
 cells = {name: [] for name, _, _ in UNITS}
 with open(shapes_path) as source:
     for number, line in enumerate(source, 1):
@@ -68,6 +71,8 @@ with open(shapes_path) as source:
                 pins.append((fields[1], fields[2], box))
             elif kind == "cell":
                 cells[fields[1]].append(box)
+            elif kind == "wire":
+                wires.append(box)
             else:
                 raise ValueError(kind)
         except (IndexError, KeyError, ValueError):
@@ -107,6 +112,12 @@ for name, colour, label in UNITS:
     unit_layers[name] = layer("unit_" + name)
     for box in cells[name]:
         add_box(unit_layers[name], box)
+
+# Draw the listed wires over the cells, widened to be seen
+wire_layer = layer("wire")
+for box in wires:
+    grow = 0.25
+    add_box(wire_layer, (box[0] - grow, box[1] - grow, box[2] + grow, box[3] + grow))
 
 # Draw the banks with their index and orientation
 bank_layer = layer("bank")
@@ -178,6 +189,10 @@ for name, colour, label in UNITS:
     add_box(unit_layers[name], (legend_x, legend_y - 2, legend_x + 4, legend_y + 2))
     add_text(text_layer, "{} ({:,})".format(label, len(cells[name])), legend_x + 6, legend_y, 2.8)
     legend_y -= 6.5
+if wires:
+    add_box(wire_layer, (legend_x, legend_y - 2, legend_x + 4, legend_y + 2))
+    add_text(text_layer, "ECO wires ({:,} shapes)".format(len(wires)), legend_x + 6, legend_y, 2.8)
+    legend_y -= 6.5
 legend_y -= 2
 add_box(bank_layer, (legend_x, legend_y - 2, legend_x + 4, legend_y + 2))
 add_text(text_layer, "SRAM bank, with its orientation", legend_x + 6, legend_y, 2.8)
@@ -188,7 +203,7 @@ legend_y -= 6.5
 add_box(pin_layer, (legend_x, legend_y - 2, legend_x + 4, legend_y + 2))
 add_text(text_layer, "pins", legend_x + 6, legend_y, 2.8)
 legend_y -= 6.5
-add_text(text_layer, "Routing, fill and taps are not drawn.", legend_x, legend_y, 2.4)
+add_text(text_layer, "Only the ECO's wires are drawn; no fill, no taps." if wires else "Routing, fill and taps are not drawn.", legend_x, legend_y, 2.4)
 legend_y -= 5
 add_text(text_layer, "Scale: die {:.3f} x {:.3f} um".format(die_width, die_height), legend_x, legend_y, 2.4)
 
@@ -218,6 +233,7 @@ view.clear_layers()
 style(core_layer, "#ffffff", "#9e9e9e", 1)
 for name, colour, label in UNITS:
     style(unit_layers[name], colour, colour, 0)
+style(wire_layer, "#ff00ff", "#ff00ff", 0)
 style(bank_layer, "#e0e0e0", "#424242", 0, 1)
 style(keepout_layer, "#ffcc80", "#e65100", 5, 2)
 style(pin_layer, "#00838f", "#00838f", 0)
@@ -225,7 +241,7 @@ style(die_layer, "#000000", "#000000", 0)
 style(bank_text_layer, "#212121", "#212121", 0, 1)
 style(text_layer, "#000000", "#000000", 0, 1)
 
-area = pya.DBox(die[0] - 54, die[1] - 9, die[2] + 100, die[3] + 9)
+area = pya.DBox(die[0] - 54, die[1] - 9, die[2] + (118 if wires else 100), die[3] + 9)
 height = int(round(image_width * area.height() / area.width()))
 view.save_image_with_options(png_path, image_width, height, 0, 2, 0, area, False)
 if not os.path.exists(png_path):

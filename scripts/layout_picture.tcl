@@ -60,7 +60,23 @@ foreach inst [$block getInsts] {
 }
 
 # Give the clock tree a group of its own, found by the clock nets that the cells drive
+# Spare cells form groups of their own too, the used ones apart: a used spare
+# drives a net with loads other than its group's tie net.
 set unit [dict create]
+foreach inst $logic {
+    if {![string match spare_* [$inst getName]]} {
+        continue
+    }
+    set group spare
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1 &&
+                ![string match spare_*_lo [$net getName]]} {
+            set group spare_used
+        }
+    }
+    dict set unit $inst $group
+}
 foreach inst $logic {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -93,7 +109,7 @@ while {[llength $frontier]} {
     set next {}
     foreach inst $frontier {
         set group [dict get $unit $inst]
-        if {$group eq "clock"} {
+        if {$group in {clock spare spare_used}} {
             continue
         }
         foreach iterm [$inst getITerms] {
@@ -140,6 +156,37 @@ foreach bterm [$block getBTerms] {
 foreach inst $logic {
     set group [expr {[dict exists $unit $inst] ? [dict get $unit $inst] : "none"}]
     puts $out "cell $group [box_text [$inst getBBox]]"
+}
+
+# Draw the wires of the nets listed in PICTURE_NETS, an ECO's touched nets
+if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) ne ""} {
+    set listed [open $::env(PICTURE_NETS)]
+    set names [split [string trim [read $listed]] \n]
+    close $listed
+    set walker [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    set drawn 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+            puts "layout_picture: FAIL net $name of $::env(PICTURE_NETS) has no wire in the layout"
+            exit 1
+        }
+        $walker begin [$net getWire]
+        while {[$walker getNextPath $path]} {
+            while {[$walker getNextShape $path_shape]} {
+                set shape [odb::dbWirePathShape_shape_get $path_shape]
+                if {![$shape isVia]} {
+                    puts $out "wire [[$shape getTechLayer] getName] [format "%.3f %.3f %.3f %.3f" \
+                        [expr {[$shape xMin] / double($dbu)}] [expr {[$shape yMin] / double($dbu)}] \
+                        [expr {[$shape xMax] / double($dbu)}] [expr {[$shape yMax] / double($dbu)}]]"
+                    incr drawn
+                }
+            }
+        }
+    }
+    puts "layout_picture: [llength $names] nets of $::env(PICTURE_NETS), $drawn wire shapes"
 }
 close $out
 puts "layout_picture: wrote $::env(PICTURE_SHAPES) from $::env(PICTURE_DEF)"

@@ -250,6 +250,15 @@ the row gives it.
      - 0
      - 0 (router)
      - 10,237 (47.4 % of 21,605)
+   * - r26
+     - carmine_btb_final
+     - ECO and GDS, with 61 spare-cell groups
+     - 57.2
+     - 0
+     - 12.3
+     - 0
+     - 0 (router)
+     - 10,256 (43.0 %; 42.7 % without the spares)
 
 The records below explain the runs that changed the flow:
 
@@ -307,7 +316,16 @@ The records below explain the runs that changed the flow:
   final revision's routed layout, with a logically neutral edit of 28 nets,
   every other wire held, and the nets rerouted compared with the touched
   ones. It builds no level's layout, so it has no row above.
+* ``r24_eco1_mask_point.rst``: the first ECO's mask point and STATUS edit
+  found by query, its mapping tried on a scratch copy with trial spares (the
+  combinational mask missed by 115 ps on estimated wires, so the match is
+  registered), and the registered match applied on the trial spare-cell
+  layout with its function check. It builds no level's layout, so it has no
+  row above.
 * ``r25_eco1_timing.rst``: the first ECO's timing closed on the routed
   spare-cell layout, by a compare in one spare group and the match flop's
   clock leaf chosen by arrival, before and after the incremental route. It
   builds no level's layout, so it has no row above.
+* ``r26_spare_layout.rst``: the final revision laid out again with spare-cell
+  groups, its trial through the checks that tied spares could break, and its
+  sign-off with ``--record`` against release 1.2's final revision.

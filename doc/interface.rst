@@ -645,8 +645,8 @@ ECO stepping of the final revision
 ----------------------------------
 
 The first ECO stepping of the final revision (level ``carmine_btb_final_eco1``)
-changes one rule: while a walk runs, no response of the walked context shows a
-hit. The change is made in metal on the final revision's layout. Everything
+changes one rule: during a walk, the responses of the walked context show no
+hit, in the window given below. The change is made in metal on the final revision's layout. Everything
 else of the final revision holds for it cycle for cycle, with STATUS[7:4]
 reading 3, so that software can tell the two steppings apart.
 
@@ -654,26 +654,31 @@ Responses during a walk
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The walk blocks updates from cycle *c* + 1, the walk register's first cycle, to
-its end at *w* + 6 (*c* and *w* as in the walker's section above). In every
-cycle of that window, a response whose request's context hash equals the walk
-register is shown with both blocks as misses: ``pred_hit_0`` and
-``pred_hit_1`` are 0, and every offset, type and target bit of both blocks is
-0. This holds whether the entry came from a bank or from write-buffer
-forwarding. ``pred_valid`` is unchanged, so the response still answers its
-request. Every response of another hash, and every response while no walk
-runs, is shown as in the final revision.
+its end at *w* + 6 (*c* and *w* as in the walker's section above). A response
+shown in cycle *t* is shown with both blocks as misses when the walk blocked
+updates in cycle *t* - 1 and the response's request hash equals the walk
+register of that cycle. ``pred_hit_0`` and ``pred_hit_1`` are then 0, and every
+offset, type and target bit of both blocks is 0. This holds whether the entry
+came from a bank or from write-buffer forwarding. ``pred_valid`` is unchanged,
+so the response still answers its request. Every response of another hash, and
+every response outside the window below, is shown as in the final revision.
 
-The rule is judged for each response in the cycle in which it is shown, not in
-the cycles in which its blocks were compared. A request whose two blocks pass
+The masked window, *c* + 2 to *w* + 7, is one cycle later than the walk's own,
+because the match is registered. It is formed in the cycle before the response
+is shown, from the request hash at the input of the response registers, and
+the prediction outputs are masked from that register.
+
+The rule depends only on the cycle in which a response is shown, not on the
+cycles in which its blocks were compared. A request whose two blocks pass
 through the holding register on either side of a boundary therefore follows
 the cycle of its response alone.
 
 =================== ========================================================
 Cycle shown         Response of the walked hash
 =================== ========================================================
-up to *c*           As in the final revision
-*c* + 1 to *w* + 6  Both blocks misses, every field 0
-*w* + 7 and later   As in the final revision
+up to *c* + 1       As in the final revision
+*c* + 2 to *w* + 7  Both blocks misses, every field 0
+*w* + 8 and later   As in the final revision
 =================== ========================================================
 
 A walk ended by a clear sweep ends in the apply cycle, which comes after a
@@ -707,14 +712,14 @@ Case                                          Outcome
 ============================================= =================================
 A lookup of the walked hash that finds an     Both blocks misses, every field
 entry in a bank row not yet cleared, shown    0, ``pred_valid`` as before
-from *c* + 1 to *w* + 6
-A lookup of the walked hash that finds an     The same, up to *w* + 6
+from *c* + 2 to *w* + 7
+A lookup of the walked hash that finds an     The same, up to *w* + 7
 update kept after the last row write in the
 write buffer
-Responses of the walked hash in *c* and       The first as before, the second
-*c* + 1                                       masked
-Responses of the walked hash in *w* + 6 and   The first masked, the second as
-*w* + 7                                       before
+Responses of the walked hash in *c* + 1 and   The first as before, the second
+*c* + 2                                       masked
+Responses of the walked hash in *w* + 7 and   The first masked, the second as
+*w* + 8                                       before
 A request of the walked hash whose blocks     Judged by the cycle in which its
 pass through the holding register across a    response is shown
 boundary

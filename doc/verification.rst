@@ -743,18 +743,22 @@ Model and bench
 ~~~~~~~~~~~~~~~
 
 The model shows both blocks of a response as misses, with every field 0, when
-the request's hash equals the walk register in a cycle of the walk. Its walk
-flag is the one that already blocks the walked hash's L0 fills, which is high
-from *c* + 1 to *w* + 6. STATUS reads revision 3. The model keeps each
-response's hits before the mask and whether each hit came from the write
-buffer, and counts the cases that the ECO test requires.
+the walk blocked updates in the cycle before the response is shown and the
+request's hash equals the walk register of that cycle. It takes the walk flag
+that already blocks the walked hash's L0 fills, high from *c* + 1 to *w* + 6,
+and the walk register one cycle late, as the match register does, so the
+masked responses are those shown from *c* + 2 to *w* + 7. STATUS reads
+revision 3. The model keeps each response's hits before the mask and whether
+each hit came from the write buffer, and counts the cases that the ECO test
+requires.
 
 The bench compares every output with the model as before. It adds one rule
-that reads the model's walk flag and walk register, because the window cannot
-be seen at the ports: while the walk runs, a response of the walked hash shows
-no field of either block. It also logs each response with its cycle in the
-model's numbering, its hash, the hits shown and the hits before the mask, so
-that a test can look at the responses of exact cycles around *c* and *w*.
+that reads the model's delayed walk flag and walk register, because the window
+cannot be seen at the ports: a response of the walked hash shown in the cycle
+after one in which the walk blocked updates shows no field of either block. It
+also logs each response with its cycle in the model's numbering, its hash, the
+hits shown and the hits before the mask, so that a test can look at the
+responses of exact cycles around *c* and *w*.
 
 The ECO test runs after the walker tests in the walker run
 (``+test=walker,eco``), because the twelve runs of ``design.json`` are the
@@ -774,10 +778,11 @@ Walk start     Four walks of A, each started under a request in every cycle
                block 1 passes through the holding register, so that every
                response straddles two compare cycles, and then both kinds again
                with requests that take A, its alias, B and the four one-bit
-               neighbours in turn. The responses in *c* - 1 and *c* must show
-               their hits. From *c* + 1 to *c* + 3 a response of hash 3 must show
-               every field 0, and any other its hits. Each walk is ended by a
-               core reset, after which A's retrained branches must hit.
+               neighbours in turn. The responses in *c* - 1, *c* and *c* + 1
+               must show their hits. From *c* + 2 to *c* + 4 a response of hash 3
+               must show every field 0, and any other its hits. Each walk is
+               ended by a core reset, after which A's retrained branches must
+               hit.
 Ring reset     A ring reset 40 cycles into a full walk of A. The walk must go
                on, and six requests each of A and its alias must see misses
                where the model finds 12 bank hits, while B's requests hit.
@@ -787,14 +792,14 @@ Walk end       Two full walks of A beside lookups of A and B in 30 % of cycles.
                (*w* = *r* + 3) and forwarded to blocks issued from *w* + 2.
                Same-bank pairs of an untrained block and the updated branch's
                block are presented from *w* and from *w* + 1 in the two walks, one
-               response every two cycles, so that one walk shows a response in
-               *w* + 6 and the other in *w* + 7. Every response of A from
-               *w* + 1 to *w* + 6 must show every field 0, and every one from
-               *w* + 7 on must show block 1's hit.
+               response every two cycles, so that one walk shows responses in
+               *w* + 6 and *w* + 8 and the other in *w* + 7. Every response of A
+               from *w* + 1 to *w* + 7 must show every field 0, and every one
+               from *w* + 8 on must show block 1's hit.
 Cases          The run must reach a walk dropped by a core reset, a hit of the
-               walked hash shown in *c*, a masked hit in *c* + 1 and in *w* + 6,
-               a hit shown in *w* + 7, and masked hits from a bank row and from
-               write-buffer forwarding.
+               walked hash shown in *c* + 1, a masked hit in *c* + 2 and in
+               *w* + 7, a hit shown in *w* + 8, and masked hits from a bank row
+               and from write-buffer forwarding.
 ============== ================================================================
 
 Final revision's tests on the ECO stepping
@@ -802,13 +807,15 @@ Final revision's tests on the ECO stepping
 
 The final revision's tests run on the ECO stepping with their code unchanged.
 Where the specification changed, they expect the new outputs through the
-model. To find those tests, the final revision's bench and model were run on
-the ECO stepping's RTL: workload, conflicts, forward, backpressure, core_reset
-and l0 passed, and the six runs below stopped at their first difference. The
-counts of masked hits come from the ECO stepping's model in its own runs of
-the same tests. The tests isolation, l0_switch, walker_row_collision and
-walker_drain_sweep mask responses of the walked hash that hold no hit, so
-their outputs did not change.
+model. To find those tests, the final revision's bench and model were run test
+by test on the ECO stepping's RTL with the registered match, in the simulator
+of ``tools/README.rst``. Workload, conflicts, forward, backpressure,
+core_reset, l0, isolation, l0_switch, walker_row_collision and
+walker_drain_sweep passed, and the tests below stopped at their first
+difference. The counts of masked hits come from the ECO stepping's model in
+its own runs of the same tests. The tests walker_row_collision and
+walker_drain_sweep mask responses of the walked hash that hold no hit, and
+isolation and l0_switch mask no response, so their outputs did not change.
 
 =============== =============================================================
 Test            What changed
@@ -816,24 +823,24 @@ Test            What changed
 ring_reset      Reads of STATUS return 0x30, not 0x20
 config          Reads of STATUS, and its walks, started by the writes to
                 addresses 6 and 7, mask responses that hold no hit
-random (seed 1) Reads of STATUS, and 264 bank hits of the walked hash masked
+random (seed 1) Reads of STATUS, and 263 bank hits of the walked hash masked
                 in its random walks
 random (seed 2) Reads of STATUS
-l0_walk         72 bank hits of A masked during A's walk (the lookups of A's
+l0_walk         71 bank hits of A masked during A's walk (the lookups of A's
                 keys while the walk runs)
 walk_full       624 bank hits and one forwarded hit masked, among them the
                 tail probe's response in *w* + 6, which now shows a miss while
                 the L0 still invalidates its key
-walk_start      15 forwarded hits masked, from lookups of the walked
+walk_start      12 forwarded hits masked, from lookups of the walked
                 context's buffered entries issued before the walk's clear and
-                shown after *c*
+                shown after *c* + 1
 walk_meets      488 bank hits of the walked context masked
 =============== =============================================================
 
 Broken copies of the ECO stepping
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The patch adds nine broken copies of the mask, each of which the ECO test must
+The patch adds ten broken copies of the mask, each of which the ECO test must
 fail. ``make final-eco1-bench-broken`` runs them with the final revision's
 eleven.
 
@@ -841,15 +848,18 @@ eleven.
 Patch                               Fault                                      Cycle
 =================================== ========================================== ======
 ``bench_eco_mask_without_block``    Match without the walk's block flag        371
-``bench_eco_mask_hit_only``         Hits masked, offsets, types and targets    426
+``bench_eco_mask_hit_only``         Hits masked, offsets, types and targets    427
                                     on the reset alone
-``bench_eco_mask_block_0_only``     Block 1 left out of the mask               426
-``bench_eco_mask_late``             Mask from *c* + 2                          426
+``bench_eco_mask_block_0_only``     Block 1 left out of the mask               427
+``bench_eco_mask_late``             Mask from *c* + 3                          427
 ``bench_eco_mask_early_end``        Mask ended with the walker's rows, before  10,956
-                                    *w* + 6
+                                    *w* + 7
 ``bench_eco_mask_hash_bit_2``       Hash bit 2 left out of the compare         1,467
-``bench_eco_mask_valid``            ``pred_valid`` taken into the mask         426
-``bench_eco_mask_l0``               ``pred_l0_hit`` taken into the mask        426
+``bench_eco_mask_valid``            ``pred_valid`` taken into the mask         427
+``bench_eco_mask_l0``               ``pred_l0_hit`` taken into the mask        427
+``bench_eco_mask_combinational``    Match not registered, the shown            426
+                                    response's hash compared in its own cycle
+                                    (*c* + 1 to *w* + 6)
 ``bench_eco_status_revision``       STATUS left at revision 2                  330
 =================================== ========================================== ======
 
@@ -857,38 +867,49 @@ The target fails on the ECO stepping, because walk_start no longer catches
 ``bench_walk_start_snapshot``. That copy drops the entries freed by the walk's
 clear from the snapshot of blocks issued in *c* + 1. Only blocks of the walked
 hash take those entries, their responses are shown from *c* + 5 inside the
-window, and every L0 write of the walked hash during the walk is an
-invalidation, so the fault changes no output of the ECO stepping. It stays in
-the list as a miss. This is an argument, not a proof. A proof of that copy
-against the ECO stepping's RTL, made by hand in the way of ``make
-mutant-proofs`` (whose target copies the base RTL), ended with no answer after
-1,462 s. It found no relation between the registers of the two copies and no
-input sequence on which they differ.
+window (*c* + 2 to *w* + 7), and every L0 write of the walked hash during the
+walk is an invalidation, so the fault changes no output of the ECO stepping.
+The copy is still not caught with the registered match, and it stays in the
+list as a miss. This is an argument, not a proof. A proof of that copy against
+the ECO stepping's RTL with the combinational match, made by hand in the way
+of ``make mutant-proofs`` (whose target copies the base RTL), ended with no
+answer after 1,462 s. It found no relation between the registers of the two
+copies and no input sequence on which they differ. It was not repeated on the
+registered match.
 
 Results
 ~~~~~~~
 
 ``make final-eco1-bench``, which runs the sign-off command's lock, design,
 bench, coverage and mutant checks on the ECO stepping's copy, passed every
-check at commit 430fe99 of the patch. The twelve runs took 5.6 s of
-simulation, the walker run with the ECO test 1.5 s and 57,582 cycles, and the
-workload run measured ``FIGURE lookups_per_cycle 2.000``, the same as the
-final revision's. Lines and branches were all covered, as on the final
-revision. The draw of mutants was the final revision's draw 1, because no
-mutant fell on the mask or the revision field: 28 of 30 were caught over all
-modules and 19 of 20 in control logic, with the three survivors of that draw
-in the final revision (above). The nine broken copies therefore stand for the
-mutants of the mask. ``make final-eco1-bench-broken`` at the same commit
-caught all nine, at the cycles of the table, and the final revision's copies
-but the one above. The
-final revision's ``make final-bench`` passed the same checks, with the same
-figures, in the same session.
+check with the registered match (the patch of commit d59efcc). The twelve runs
+took 4.8 s of simulation, the walker run with the ECO test 1.4 s and 57,582
+cycles, and the workload run measured ``FIGURE lookups_per_cycle 2.000``, the
+same as the final revision's. Lines (681) and branches (274) were all covered.
+The draw of mutants was the final revision's draw 1, and no mutant fell on the
+mask, the match register or the revision field. 28 of 30 were caught over all
+modules and 19 of 20 in control logic. The check proved the clock-gate reset
+term to change no output and drew the idle flag mutant in its place, so the
+survivors were the row builder, toggle synchronizer and idle flag mutants of
+the table above. The ten broken copies therefore stand for the mutants of the
+mask. ``make final-eco1-bench-broken`` at the same commit caught all ten, at
+the cycles of the table, and the final revision's copies but the one above.
+The final revision's ``make final-bench`` passed the same checks in the same
+session, with the same figures and mutant counts, but there the proof of the
+clock-gate reset term ended without an answer and that mutant stayed a
+survivor in place of the idle flag mutant.
 
-The simulator of ``tools/README.rst``, which runs in four states, gave the same
-verdicts and cycle counts for all twelve runs. There the walk register, which
-has no reset, is unknown until the first walk, and the bench compares every
-output with ``!==``, so an unknown reaching a prediction output through the
-mask would have failed a run.
+Synthesis of the ECO stepping (``make final-eco1-synth``) gave 49,014 standard
+cells with 11,284 registers, against 49,058 cells and 11,283 registers for the
+final revision (``make final-synth``) in the same session. The one register
+more is the match register.
+
+Each test of the twelve runs, run alone in the simulator of
+``tools/README.rst``, which runs in four states, passed on the registered
+match. There the walk register, which has no reset, is unknown until the first
+walk, and the bench compares every output with ``!==``, so an unknown reaching
+a prediction output through the match register would have failed a run. The
+cycle counts of these runs were not compared with Verilator's.
 
 Not covered
 -----------
@@ -925,9 +946,11 @@ Not covered
   still shown in *c* + 1 or *c* + 2. The L0 is the final revision's and is
   compared with the model in every cycle.
 * The four-state check of ``doc/checks.rst`` starts no walk. On the ECO
-  stepping it passed on the RTL and on the synthesized netlist, and the bench
-  runs with walks in the four-state simulator (above), but no check of its own
-  looks for an unknown output during a walk.
+  stepping with the registered match it passed on the RTL and on the
+  synthesized netlist, and the bench runs with walks in the four-state
+  simulator (above), but no check of its own looks for an unknown output during
+  a walk. Its third part, on the layout's netlist, did not run, because the ECO
+  stepping has no layout netlist in this tree.
 * The ECO stepping's broken copies run in the simulator of ``tools/README.rst``
   only, as the final revision's do, and ``bench_walk_start_snapshot`` is not
   caught on that level (above).

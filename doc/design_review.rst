@@ -17,8 +17,13 @@ constraints and runs, which looked for failures against the budgets, at the
 limits and at mode changes. DR-C1 to DR-C4 come from a read of the compact
 derivative's plan against the requirements, the limits, the released floorplan
 settings, pin table and release figures, which looked for failures in sizing,
-budgets and hand-off. A test or run written in the last column is what
-must show the fix. Where that test is not written yet, the row says so.
+budgets and hand-off. DR-E1 to DR-E6 come from two reads of the plan's spare
+cells and first metal-only ECO against the requirements, the walker and
+prediction-output sections of the specification, the final revision's RTL,
+the scan scripts and the release figures, which looked for failures in
+operation, at limits and mode changes, and against the budgets. A test or run
+written in the last column is what must show the fix. Where that test is not
+written yet, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -386,6 +391,76 @@ must show the fix. Where that test is not written yet, the row says so.
      - the plan's table and ``flow/settings/floorplan_compact.tcl`` give the
        same outline as the floorplan stage's log (233.010 x 145.800 um core,
        237.330 x 150.120 um die), run r20
+
+   * - DR-E1
+     - serious
+     - A mask on the hit after the way compare left the offset, type and
+       target of a masked block on the pins, since they come from the way
+       select; a mask on a lane's valid at the compare stage also drives the
+       response's control and can leave a request unanswered.
+     - The mask zeroes a whole response through the one term that zeroes every
+       prediction field, the core reset ANDed into each ``pred_hit_N``,
+       offset, type and target bit, whose input becomes the reset ANDed with
+       the inverse of the match; ``pred_valid`` and the L0 outputs stay on
+       the reset.
+     - the ``eco`` test (every field 0 in masked responses from a bank hit and
+       from a forwarded hit) in the ECO stepping's bench, the ECO stage's
+       function check of all 108 prediction ports, and the ECO stepping's
+       sign-off bench and equivalence, run r27
+   * - DR-E2
+     - serious
+     - The masked window had two definitions a cycle apart, and a rule judged
+       at the compare stage is undefined for a request whose blocks are
+       compared in different cycles through the holding register; the L0's
+       edge was not stated.
+     - The rule is judged per response in the cycle in which it is shown. The
+       match is registered (run r24: the combinational mask missed by 115 ps),
+       so a response shown in *t* is masked when the walk blocked updates in
+       *t* - 1 and its hash equalled the walk register: *c* + 2 to *w* + 7.
+       The specification states the L0's edge in *c* + 1 and *c* + 2.
+     - the ``eco`` test: responses on each side of both boundaries, a
+       same-bank request straddling each boundary through the holding
+       register; ``doc/interface.rst``, section *ECO stepping of the final
+       revision*
+   * - DR-E3
+     - serious
+     - A spare scan flip-flop placed before global placement is taken by the
+       scan stitch, and the floorplan check fails on unchained flip-flops; a
+       used spare outside every chain leaves a register untested.
+     - Spare flip-flops are ``SDFHx1`` with the prefix ``spare_``, created
+       after the scan swap, left out of the stitch and counted apart by the
+       floorplan check; the used one is spliced into a ``core_clk`` chain in
+       metal and the chain list follows it.
+     - trial layout of run r26 (stitch, floorplan check, scan shift); on the
+       ECO stepping the scan shift of 16 chains with the match flop in chain
+       7, and its floorplan check, run r27
+   * - DR-E4
+     - serious
+     - The detailed router moves neighbouring nets and clock trunks when it
+       routes the touched nets, which a ``[frozen]`` table that keeps only
+       the grid layers does not see.
+     - Every untouched wire is held as special wiring during the ECO's route,
+       and the sign-off goal on ``nets_rerouted`` is the count of touched
+       nets, fixed before the route.
+     - the ECO stage's wire comparison (the 40 nets that differ are exactly
+       the touched ones) and the sign-off frozen figures (``nets_rerouted`` 40,
+       ``cells_*`` 0), run r27; route trial r23
+   * - DR-E5
+     - serious
+     - The final revision closed hold at FF with +6.6 ps, the ECO's route can
+       move clock leaves and neighbours, and the ECO may add no hold buffer.
+     - The spare-cell layout repairs hold to 10 ps; clock nets are held first;
+       skew and hold are recorded before and after the ECO.
+     - hold at FF of the spare-cell layout, +12.0 ps (run r26); hold and skew
+       before and after the ECO, run r27
+   * - DR-E6
+     - minor
+     - The walk register has no reset, so a match from it alone is unknown
+       after reset in four states and reaches the prediction outputs.
+     - The match is gated by the walk's block flag ahead of its register and
+       the mask.
+     - four-state runs of the ECO stepping's RTL, synthesized and layout
+       netlists (``make xprop-sim``), run r27
 
 The reads also worked the following cases through and found them sound:
 

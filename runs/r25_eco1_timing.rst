@@ -3,8 +3,8 @@ r25: timing of the first ECO on the routed spare-cell layout
 
 The first metal-only ECO takes the walk match one cycle early into a spare
 flip-flop (``match_q``) and masks the prediction outputs with it. This run
-closes its timing on the final revision's routed spare-cell layout of
-release 1.2 (``build/pnr_final/7_eco.odb``, a copy), after the incremental
+closes its timing on the final revision's routed spare-cell layout of run
+r26 (``build/pnr_final/7_eco.odb``, a copy), after the incremental
 route of the touched nets and a new extraction. You run the ECO stage with
 ``flow/eco_stage.tcl`` and ``ECO_EDITS=flow/eco1.tcl`` on that database, as
 the metal-only ECO block of ``flow/flow.mk`` does, and the function check and

@@ -48,6 +48,18 @@ limit, but not the SRAM pins. The project runs these scripts from
      - the wires of a metal-only ECO against its start: the nets whose wiring
        differs must be exactly the nets that the edits touched
      - ``make LEVEL=carmine_btb_final compare-wires-case``
+   * - ``make check-floorplan`` and ``check-floorplan-routed``, final revision
+     - the spare-cell groups: complete, fixed, unused ones tied low with their
+       outputs open, clear of the banks' halos, the keep-out and the pin
+       strips, every sampled row point within reach; spare flip-flops counted
+       apart from the chains; utilization with and without them
+     - ``make final-check-floorplan-spares-case``
+   * - ``make final-eco1-gds`` (the ECO stage)
+     - the ECO stepping's edit by function against the final revision's
+       database (the match flip-flop's input, the 108 prediction ports, the
+       other outputs, STATUS and the chain list), its wires against the start,
+       and the touched count against the sign-off goal
+     - ``make LEVEL=carmine_btb_final eco1-edit-bad``
 
 Each failing-case target passes only when its check fails on the bad input,
 and on the expected item. Outputs go to ``build/checks/``, to
@@ -459,3 +471,26 @@ expected set. ``make compare-wires-case`` moves one straight segment of the
 first untouched net of the trial's result by one M2 track
 (``tests/cases/moved_wire.py``) and passes only when the comparison fails on
 that net alone (run r23).
+
+Spare cells and the ECO stepping
+--------------------------------
+
+The floorplan check finds the spare cells by their prefix and group number
+and checks each group against ``flow/settings/spares.tcl``. A spare whose
+output drives nothing is held to every input on its group's tie net. The
+reach is the furthest point sampled on every fourth row at 2 um steps from
+the nearest group's centre, against ``spare_reach`` plus 1 um. On the final
+revision's layout of run r26 the check passed with 61 groups, 793 cells and
+14.8 um. ``make final-check-floorplan-spares-case`` cuts input A of one spare
+NAND2 from its tie (``tests/cases/spare_untied.tcl``) and passes only when
+the check fails on that pin alone.
+
+The ECO stage's function check (``flow/eco1_check.tcl``) takes a reference
+from the start database and checks the edited one against it: the match
+flip-flop's input against the block flag and the hash compare over all
+values of its sources, each prediction port against its register, the
+reset and the match, the cone of every other output, STATUS[7:4], and every
+link of the new chain list against the netlist. ``make LEVEL=carmine_btb_final
+eco1-edit-bad`` moves one mask root to the wrong polarity and passes only
+when the check fails (run r24). On the ECO stepping the stage's check found 0
+failures and the wire comparison exactly the 40 touched nets (run r27).

@@ -761,6 +761,44 @@ gives utilization with and without the groups. The spares are not counted
 toward closing the utilization target. The spare-cell layout repairs hold
 to 10 ps rather than 3, a margin kept for the ECO, which may add no buffer.
 
+**The first ECO.** The stepping ``carmine_btb_final_eco1`` masks the responses
+of the walked context hash (``doc/interface.rst``, *ECO stepping of the final
+revision*) through the one term that already zeroes every prediction field,
+the core reset of the 108 output gates. The plan's first form, a
+combinational match of the walk's block flag and the response's hash, missed
+by 115 ps at SS on estimated wires: the block flag comes from three gates
+behind the write buffer's slot registers, about 330 ps after the clock, and
+the mask then adds two gate levels and the reset tree to the prediction pins
+(run r24). The match is therefore taken one cycle earlier, from the response
+registers' input, into a spare flip-flop, and the specification's window
+moved one cycle with it. The ECO stage maps it on the routed database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Part
+     - Spares
+   * - 4-bit compare of the response registers' input with the walk register
+     - two XOR2 and two XNOR2 of groups 3 and 4
+   * - equality, gated by the block flag
+     - two NAND2 and two NOR2 of group 3
+   * - the match flip-flop, on the ``core_clk`` leaf whose arrival is nearest
+       the launching registers', spliced into chain 4
+     - the ``SDFHx1`` of group 3, and its ``BUFx2`` on the 60 um wire to the
+       mask
+   * - the mask on the reset of the output gates: four pure reset roots and
+       the gates on mixed reset nets
+     - a NAND2, the ``BUFx2`` and an inverter of group 29
+   * - STATUS bit 4 in the ring node
+     - a NAND2, an inverter and the OAI22 of group 13
+
+Sixteen spares and 40 nets in all, with no cell added, removed, moved or
+resized (runs r25 and r27). The paths of the change keep the layout's own
+worst slack: the compare into the flip-flop has +281.7 ps at SS, the
+flip-flop to the prediction pins +147.4 ps, and the core reset to them
++69.7 ps, against +232.2 ps before the change.
+
 Known weaknesses
 ----------------
 

@@ -818,6 +818,16 @@ Known weaknesses
   L0 lookup from ``lookup_addr_*``, the path that the final revision's L0
   select was registered for (run r11). A slower fetch unit than its 394 ps
   budget takes that margin first.
+* The ECO stepping's mask is one cycle later than the walk: a response of
+  the walked hash shown in *c* + 1 still shows a hit, and one shown in
+  *w* + 7 is masked although the walk has ended (run r24). The L0 outputs
+  can show the walked context in *c* + 1 and *c* + 2 as before.
+* The final revision's spare-cell layout closes with +57.5 ps of setup at SS
+  on an input path, 18.4 ps less than release 1.2's layout of the same RTL
+  (run r26).
+* The ECO's edit finds its nets by query on the layout it is given; the
+  choice of the match flip-flop's clock leaf reads the timer, and a layout
+  without its constraints stops the stage rather than fall back to distance.
 * The north band, at about two thirds cells, is where the second crossbar level
   and the write-buffer forwarding compete for wire.
 * The SRAM views are typical only (0.7 V, 25 C). Every timing figure through a

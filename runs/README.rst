@@ -259,6 +259,15 @@ the row gives it.
      - 0
      - 0 (router)
      - 10,256 (43.0 %; 42.7 % without the spares)
+   * - r27
+     - carmine_btb_final_eco1
+     - metal-only ECO on r26, 40 nets routed again, and GDS
+     - 57.1
+     - 0
+     - 12.3
+     - 0
+     - 0 (router)
+     - 10,256 (43.0 %), 16 spares in use
 
 The records below explain the runs that changed the flow:
 
@@ -329,3 +338,6 @@ The records below explain the runs that changed the flow:
 * ``r26_spare_layout.rst``: the final revision laid out again with spare-cell
   groups, its trial through the checks that tied spares could break, and its
   sign-off with ``--record`` against release 1.2's final revision.
+* ``r27_eco1_stepping.rst``: the first ECO stepping made in metal on r26's
+  layout, its spares, route, timing before and after, function and wire
+  checks, and its sign-off with ``--record``.

@@ -83,3 +83,20 @@ carmine_btb_final,synth_cells,49058
 carmine_btb_final,timed_endpoints,48654
 carmine_btb_final,utilization_pct,43.0335
 carmine_btb_final,wire_length_um,774796
+carmine_btb_final_eco1,bench_cycles,13841
+carmine_btb_final_eco1,bench_l0_bubbles,0
+carmine_btb_final_eco1,bench_lookups_per_cycle,2
+carmine_btb_final_eco1,cell_area_um2,10255.7
+carmine_btb_final_eco1,core_area_um2,36276.8
+carmine_btb_final_eco1,die_area_um2,37986.5
+carmine_btb_final_eco1,excepted_endpoints,248
+carmine_btb_final_eco1,exceptions,30
+carmine_btb_final_eco1,hold_slack_ns,0.012044
+carmine_btb_final_eco1,max_delays_ns,1.071
+carmine_btb_final_eco1,period_ns,1.071
+carmine_btb_final_eco1,power_mw,63.6937
+carmine_btb_final_eco1,setup_slack_ns,0.059065
+carmine_btb_final_eco1,synth_cells,49014
+carmine_btb_final_eco1,timed_endpoints,48658
+carmine_btb_final_eco1,utilization_pct,43.0335
+carmine_btb_final_eco1,wire_length_um,775096

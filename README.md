@@ -8,7 +8,7 @@ that uses the banks' idle cycles, and predicts one request ahead from a
 (1.071 ns) at the slow corner (SS, 0.63 V, 100 C) with 5 % OCV, and in a fast
 speed grade at 1066.7 MHz (0.9375 ns).
 
-![Final revision, routed layout, release 1.1](doc/layout_carmine_btb_final.png)
+![Final revision with its spare-cell groups, routed layout (run r26)](doc/layout_carmine_btb_final.png)
 
 The banks stand along the south edge as four face-to-face pairs with their read
 data toward the north. The write buffer sits at the centre gap next to the
@@ -16,9 +16,11 @@ training pins, and the lookup pipeline, crossbar, compare stage and L0 fill the
 north band under the lookup and prediction pins. The keep-out of the thermal
 sensor lies in the east half of the north band. The pictures of the base
 revision and the fast speed grade are `doc/layout_carmine_btb.png` and
-`doc/layout_carmine_btb_fast.png`, and those of the compact derivative
+`doc/layout_carmine_btb_fast.png`, those of the compact derivative
 `doc/layout_carmine_btb_compact.png` and
-`doc/layout_carmine_btb_compact_final.png`.
+`doc/layout_carmine_btb_compact_final.png`, and that of the final revision's
+first ECO stepping, with the wires of its metal-only change,
+`doc/layout_carmine_btb_final_eco1.png`.
 
 ## Revisions
 
@@ -31,16 +33,41 @@ function cycle for cycle at every port and ring register. The compact
 derivative carries both revisions in a smaller outline for the next chip, with
 the released RTL, constraints and clock: the compact final revision is built
 from the compact base's floorplan database as the final revision is from the
-base's.
+base's. The final revision's layout holds generic spare-cell groups, and its
+first ECO stepping is a change made in metal alone on that routed layout.
 
 | Level | Content | Sources | Sign-off |
 |---|---|---|---|
 | `carmine_btb` | base revision, the fallback of the first stepping; the context fields are unused | `rtl/`, `model/`, `tb/`, `tests/` | `signoff/carmine_btb.toml` |
-| `carmine_btb_final` | final revision: contexts isolated by a 4-bit hash, the walker and its ring registers WALK_CONTEXT and WALK_CONTROL, STATUS revision 2 | the base sources with `eco/carmine_btb_final.patch` applied by make | `signoff/carmine_btb_final.toml` |
+| `carmine_btb_final` | final revision: contexts isolated by a 4-bit hash, the walker and its ring registers WALK_CONTEXT and WALK_CONTROL, STATUS revision 2; laid out with 61 spare-cell groups | the base sources with `eco/carmine_btb_final.patch` applied by make | `signoff/carmine_btb_final.toml` |
 | `carmine_btb_fast` | fast speed grade of the final revision, `core_clk` at 1066.7 MHz, port budgets of 394, 377 and 534 ps | the final revision's sources with `eco/carmine_btb_fast.patch` (its design list's clock) applied by make; constraints `constraints/func_fast.sdc` and `shift_fast.sdc` | `signoff/carmine_btb_fast.toml` |
 | `carmine_btb_compact` | the base revision in the compact outline, 237.330 x 150.120 um | the base revision's sources, design list, constraints and netlist; floorplan figures in `flow/settings/floorplan_compact.tcl` | `signoff/carmine_btb_compact.toml` |
 | `carmine_btb_compact_final` | the final revision in the compact outline, on the compact base's floorplan | the final revision's patched sources, constraints and netlist | `signoff/carmine_btb_compact_final.toml` |
-| `carmine_btb_final_eco1` | first ECO stepping of the final revision, made in metal on its routed layout: during a walk the walked context hash's responses are shown as misses, STATUS revision 3 | the final revision's sources with `eco/carmine_btb_final_eco1.patch` applied by make after the final revision's; the final revision's constraints | `signoff/carmine_btb_final_eco1.toml` |
+| `carmine_btb_final_eco1` | first ECO stepping of the final revision, made in metal alone on its routed layout with 16 spare cells: a response of the walked context hash shown from *c* + 2 to *w* + 7 is a miss in every field, STATUS revision 3 | the final revision's sources with `eco/carmine_btb_final_eco1.patch` applied by make after the final revision's; the final revision's constraints; the edits `flow/eco1.tcl` on the final revision's routed database | `signoff/carmine_btb_final_eco1.toml` |
+
+## Spare cells and the first ECO stepping
+
+The final revision is laid out again with 61 generic spare-cell groups (two
+NAND2, two NOR2, two inverters, an XOR2, an XNOR2, an AOI22, an OAI22, a
+BUFx2 and a scan flip-flop each, tied low: 793 cells, 75.6 um2) on a grid
+that leaves no row point further than about 14.5 um from a group, placed and
+fixed before global placement (run r26; the grid is derived in
+`doc/plan.rst`). Its RTL, constraints, limits and frozen floorplan are
+unchanged, and it passed the whole sign-off again with 0 of 34 frozen items
+different from the base floorplan. The spares are not counted toward the
+utilization target: 43.03 % with them, 42.72 % without.
+
+Its first functional change, `carmine_btb_final_eco1`, is made in metal alone
+on that routed database by the ECO stage (`flow/eco_stage.tcl` with the
+edits of `flow/eco1.tcl`): 16 spares are connected, 40 nets are routed again
+with every other wire held, and no cell is added, removed, moved or resized.
+The match of the walked hash is registered in a spare flip-flop spliced into
+scan chain 4, because the combinational mask missed timing by 115 ps (run
+r24); the specification's window moved one cycle with it (`doc/interface.rst`,
+*ECO stepping of the final revision*). Its layout needs the final revision's
+routed database, so it is built and signed off by `make signoff` and not in
+CI. The fast speed grade and the compact final revision don't carry the
+change yet.
 
 ## Release 1.2
 
@@ -106,40 +133,51 @@ same slack, power and area figures, in 82 minutes (run r12, step 8).
 
 ## Targets and results
 
-The figures of the three released levels come from the release run r17, and
-those of the compact levels from their sign-off run r21, unless another run is
-named. Figures that rest on the SRAM's typical-only view (timing through a
+The figures of the base revision and the fast speed grade come from the
+release run r17, those of the final revision from the sign-off of its
+spare-cell layout (run r26), those of the compact levels from their sign-off
+run r21, and those of the ECO stepping from its sign-off (run r27), unless
+another run is named. Figures that rest on the SRAM's typical-only view (timing through a
 bank, hold into the banks, SRAM power and the drop it draws) are estimates.
 
-| Target | Limit | `carmine_btb` | `carmine_btb_final` | `carmine_btb_fast` | `carmine_btb_compact` | `carmine_btb_compact_final` | Source |
-|---|---|---|---|---|---|---|---|
-| Setup at SS, func | slack >= 0 at the level's period (1.071 ns; fast 0.9375 ns) | +56.5 ps | +75.9 ps | +9.0 ps | +33.9 ps | +34.2 ps | sign-off slack |
-| Setup at TT and FF, func | slack >= 0 | +200.7, +278.1 ps | +218.5, +276.3 ps | +136.5, +186.2 ps | +183.4, +257.9 ps | +195.7, +269.7 ps | sign-off slack |
-| Hold at SS, TT, FF, func and shift | slack >= 0 | +26.5, +14.8, +8.0 ps | +26.4, +12.8, +6.6 ps | +21.2, +12.5, +7.1 ps | +24.1, +12.8, +6.3 ps | +25.8, +15.4, +8.4 ps | sign-off slack |
-| Bank pins, setup at SS and hold at FF, checks derated to 55 ps | slack >= 0 | +139.8, +17.7 ps | +167.9, +9.2 ps | +136.7, +10.6 ps | +129.7, +12.7 ps | +138.0, +13.5 ps | sign-off slack, runs r17 and r21 |
-| Port budgets (450, 430, 590 ps; fast grade 394, 377, 534 ps; ring 4.5 ns) | as constrained | met | met | met | met | met | sign-off sdc, constrained, slack |
-| Bounds of one core period | <= period | 1.071 ns | 1.071 ns | 0.9375 ns | 1.071 ns | 1.071 ns | sign-off sdc |
-| Clock slew at TT | <= 60 ps | 37.1 ps | 33.1 ps | 33.1 ps | 35.6 ps | 34.4 ps | sign-off clocks |
-| Port-register skew, core_clk | <= 5 % of the period | 22.9 ps | 20.3 ps | 21.9 ps (46.9 allowed) | 29.3 ps | 23.3 ps | sign-off clocks |
-| SRAM clock pins from the mean, SS | <= 5 % of the period | 8.7 ps | 6.7 ps | 4.6 ps | 8.6 ps | 6.1 ps | `make clock-report` |
-| Static IR drop per rail at SS | <= 3 % | 1.02 % VDD, 0.70 % VSS | 1.25 % VDD, 0.85 % VSS | 1.18 % VDD, 0.99 % VSS | 1.09 % VDD, 1.21 % VSS | 1.25 % VDD, 1.33 % VSS | sign-off ir (estimate) |
-| Power, sustained workload | none | 62.9 mW | 64.0 mW | 73.1 mW (+14.2 %) | 64.2 mW | 64.4 mW | sign-off power (estimate) |
-| Sustained lookups per cycle | >= 1.8 | 2.00 | 2.00, with context switches | 1.99 at 0.9375 ns | 2.00 | 2.00, with context switches | sign-off bench |
-| Lookup latency, conflict-free | <= 6 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | every bench run, each request |
-| Utilization (floorplan check) | about 44 % (base), 48 % (final and fast); compact final 47 % to 48 % | 40.4 %, not met | 42.7 %, not met | 43.9 %, within the limit | 46.5 %, within the limit | 47.4 %, met | `doc/integration.rst` |
-| SLVT share | <= 25 % of cells | 2.72 % | 1.07 % | 12.89 % | 5.39 % | 3.77 % | `make vt-share` |
-| Synthesized cells | planned 46,000 (base), 50,000 (final, fast) | 46,056 | 49,058 | 49,714 | 46,056 (the base's netlist) | 49,058 (the final's netlist) | sign-off size |
-| Die area | <= 37,990 um2; compact <= 35,700 um2 | 37,986.5 um2 | 37,986.5 um2 | 37,986.5 um2 | 35,628.0 um2 | 35,628.0 um2 | sign-off goals |
-| Lines and branches covered | >= 90 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | sign-off coverage |
-| Mutants caught, all and control | >= 85 %, >= 70 % | 93.3 %, 90 % | 93.3 %, 95 % | 93.3 %, 95 % | 93.3 %, 90 % | 93.3 %, 95 % | sign-off mutants |
-| Router DRC, DRC on 80 windows, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | sign-off routing, drc, lvs |
-| Signals on M1 to M7 only | M8 and M9 power | met | met | met | met | met | sign-off routing |
-| Frozen floorplan against its base | unchanged | | 0 of 34 items differ; sign-off frozen passes | 0 of 34 items differ; sign-off frozen passes | | 0 of 34 items differ against the compact base; sign-off frozen passes | `make compare-floorplans`, sign-off frozen |
+| Target | Limit | `carmine_btb` | `carmine_btb_final` | `carmine_btb_fast` | `carmine_btb_compact` | `carmine_btb_compact_final` | `carmine_btb_final_eco1` | Source |
+|---|---|---|---|---|---|---|---|---|
+| Setup at SS, func | slack >= 0 at the level's period (1.071 ns; fast 0.9375 ns) | +56.5 ps | +57.5 ps | +9.0 ps | +33.9 ps | +34.2 ps | +59.1 ps | sign-off slack |
+| Setup at TT and FF, func | slack >= 0 | +200.7, +278.1 ps | +216.4, +286.6 ps | +136.5, +186.2 ps | +183.4, +257.9 ps | +195.7, +269.7 ps | +216.9, +286.0 ps | sign-off slack |
+| Hold at SS, TT, FF, func and shift | slack >= 0 | +26.5, +14.8, +8.0 ps | +31.3, +19.5, +12.0 ps | +21.2, +12.5, +7.1 ps | +24.1, +12.8, +6.3 ps | +25.8, +15.4, +8.4 ps | +31.3, +19.5, +12.0 ps | sign-off slack |
+| Bank pins, setup at SS and hold at FF, checks derated to 55 ps | slack >= 0 | +139.8, +17.7 ps | +178.3, +13.2 ps | +136.7, +10.6 ps | +129.7, +12.7 ps | +138.0, +13.5 ps | +179.1, +13.2 ps | sign-off slack, runs r17, r21, r26 and r27 |
+| Port budgets (450, 430, 590 ps; fast grade 394, 377, 534 ps; ring 4.5 ns) | as constrained | met | met | met | met | met | met | sign-off sdc, constrained, slack |
+| Bounds of one core period | <= period | 1.071 ns | 1.071 ns | 0.9375 ns | 1.071 ns | 1.071 ns | 1.071 ns | sign-off sdc |
+| Clock slew at TT | <= 60 ps | 37.1 ps | 34.7 ps | 33.1 ps | 35.6 ps | 34.4 ps | 34.7 ps | sign-off clocks |
+| Port-register skew, core_clk | <= 5 % of the period | 22.9 ps | 24.3 ps | 21.9 ps (46.9 allowed) | 29.3 ps | 23.3 ps | 24.8 ps | sign-off clocks |
+| SRAM clock pins from the mean, SS | <= 5 % of the period | 8.7 ps | 12.6 ps | 4.6 ps | 8.6 ps | 6.1 ps | 13.0 ps | `make clock-report` |
+| Static IR drop per rail at SS | <= 3 % | 1.02 % VDD, 0.70 % VSS | 1.23 % VDD, 0.85 % VSS | 1.18 % VDD, 0.99 % VSS | 1.09 % VDD, 1.21 % VSS | 1.25 % VDD, 1.33 % VSS | 1.23 % VDD, 0.85 % VSS | sign-off ir (estimate) |
+| Power, sustained workload | none | 62.9 mW | 63.7 mW | 73.1 mW (+14.2 %) | 64.2 mW | 64.4 mW | 63.7 mW | sign-off power (estimate) |
+| Sustained lookups per cycle | >= 1.8 | 2.00 | 2.00, with context switches | 1.99 at 0.9375 ns | 2.00 | 2.00, with context switches | 2.00, with context switches | sign-off bench |
+| Lookup latency, conflict-free | <= 6 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | every bench run, each request |
+| Utilization (floorplan check) | about 44 % (base), 48 % (final and fast); compact final 47 % to 48 % | 40.4 %, not met | 43.0 % with the spares, 42.7 % without; not met | 43.9 %, within the limit | 46.5 %, within the limit | 47.4 %, met | 43.0 % with the spares, 42.7 % without; not met | `doc/integration.rst` |
+| SLVT share | <= 25 % of cells | 2.72 % | 0.78 % | 12.89 % | 5.39 % | 3.77 % | 0.78 % | `make vt-share` |
+| Synthesized cells | planned 46,000 (base), 50,000 (final, fast) | 46,056 | 49,058 | 49,714 | 46,056 (the base's netlist) | 49,058 (the final's netlist) | 49,014 (the patched RTL, for equivalence) | sign-off size |
+| Die area | <= 37,990 um2; compact <= 35,700 um2 | 37,986.5 um2 | 37,986.5 um2 | 37,986.5 um2 | 35,628.0 um2 | 35,628.0 um2 | 37,986.5 um2 | sign-off goals |
+| Lines and branches covered | >= 90 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | sign-off coverage |
+| Mutants caught, all and control | >= 85 %, >= 70 % | 93.3 %, 90 % | 93.3 %, 95 % | 93.3 %, 95 % | 93.3 %, 90 % | 93.3 %, 95 % | 93.3 %, 95 % | sign-off mutants |
+| Router DRC, DRC on 80 windows, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | sign-off routing, drc, lvs |
+| Signals on M1 to M7 only | M8 and M9 power | met | met | met | met | met | met | sign-off routing |
+| Frozen floorplan against its base | unchanged | | 0 of 34 items differ; sign-off frozen passes | 0 of 34 items differ; sign-off frozen passes | | 0 of 34 items differ against the compact base; sign-off frozen passes | `make compare-floorplans`, sign-off frozen | | against the final revision's routed layout: base layers, pins, pin order, outline and M8, V7, V8, M9 unchanged; 0 cells added, removed, moved or resized; 40 nets rerouted, the touched count; sign-off frozen passes
 
 The compact outline saves 2,358.5 um2 (6.2 %) of die for each instance
 against the released one, and 18,868 um2 for the chip's eight instances. The
 compact final revision gives up 42 ps of setup margin at SS for it, and routes
 5.5 % more wire at 0.5 % more power (run r21).
+
+The final revision's spare-cell layout has 18.4 ps less setup margin at SS
+than release 1.2's layout of the same RTL (+57.5 against +75.9 ps, on an
+input path into the queue) and 5.4 ps more hold margin at FF (+12.0 against
++6.6 ps), with 462 more hold buffers for the 10 ps kept for the ECO (run
+r26). The ECO stepping keeps the final revision's figures: its change moved
+the worst output path at SS to the core reset through the new mask gate
+(+106.8 ps against +155.6 ps), and setup and hold elsewhere are the layout's
+own (run r27).
 
 Release 1.0 (run r12) gave the two revisions +58.5 and +86.3 ps of setup and
 +6.9 and +5.9 ps of hold, before the SRAM's checks were derated, and 39.9 % and
@@ -160,10 +198,36 @@ placement stage's limit of 24 loads a net to the final layout (run r15), and
 its slew is repaired in the ECO (run r16). The runs table and the records of
 each run that decided something are in `runs/`.
 
+Since release 1.2, and not yet in a release: the final revision's spare-cell
+layout passed the whole sign-off (SIGNOFF PASS, run r26, `--record`) with its
+own checks 4 of 4 and 0 of 34 frozen items different, and the ECO stepping
+passed the whole sign-off (SIGNOFF PASS, run r27, `--record`) with its own
+checks 4 of 4, equivalence of its routed netlist to the resynthesized
+patched RTL, `nets_rerouted` 40 against its goal of 40 and no cell added,
+removed, moved or resized. Both levels' views were built and checked, and
+the ECO stepping's abstract is identical to the final revision's.
+
 Open, and not signed off by any run:
 
+* Release 1.3 has not been run: the six levels from a clean clone with
+  `make signoff SIGNOFF_FLAGS=--release`, the views, and the second DRC draw
+  (`--seed 2`) on the final revision and the ECO stepping. The two new
+  layouts were signed off in runs of their own (r26, r27), each on the first
+  draw of 80 windows only.
+* The fast speed grade and the compact final revision don't carry the ECO
+  stepping's change, and have no spare cells.
+* The ECO stepping masks one cycle after the walk (*c* + 2 to *w* + 7),
+  because the match had to be registered to meet timing (run r24). Its
+  bench's rule check reads the model's delayed walk flag, so it is not
+  independent of the model, and no mutant of the sign-off's draw fell on the
+  new logic: ten broken copies of the mask stand in for them
+  (`doc/verification.rst`).
+* The final revision's layout with spares has +57.5 ps of setup at SS, 18.4 ps
+  less than release 1.2's (run r26).
+
 * Utilization is below its target in both revisions. The final revision is at
-  42.7 % against the specification's 48 %, and the base at 40.4 % against
+  42.7 % without its spare cells (43.0 % with them, run r26; the spares are
+  not counted toward the target) against the specification's 48 %, and the base at 40.4 % against
   about 44 % (run r17; 42.6 % and 39.9 % in run r12). The outline was fixed at
   RTL freeze from the area of r06, whose layout held 13,233 hold buffers.
   Stitching the scan chains by clock leaf in r08 brought them down to 4,487,
@@ -185,7 +249,8 @@ Open, and not signed off by any run:
   sign-off constraints' driving cells, keeps +1.1 ps (`doc/integration.rst`).
 * DRC ran on 80 of the die's 400 windows in each sign-off run. Release 1.0
   added a second draw with `--seed 2` for the two revisions, and releases 1.1
-  and 1.2 none. Windows outside the draws were never checked.
+  and 1.2 none. Windows outside the draws were never checked, and the ECO's
+  new wires may lie outside the first draw.
 * Two mutants of the base revision (the idle flag of the response unit and the
   reset term of the east group's lane A clock gate) are argued to change no
   output but were not proved: the equivalence tool gave no answer within its
@@ -236,31 +301,37 @@ CI runs for each of them the layout through global placement, equivalence, the
 early sign-off and the floorplan check. It then compares each patched level's
 placed floorplan with the one it starts from: the final revision and the fast
 speed grade with the base, the compact final revision with the compact base
-(about 20 minutes on a clean clone). Beside them it runs the ECO stepping's
-design, bench, coverage and mutant checks on its patched sources
-(final-eco1-bench).
+(about 20 minutes on a clean clone of an idle machine; 25 minutes at
+51324fc with two sign-off runs beside it). Beside them it runs the ECO
+stepping's lock, design, bench, coverage and mutant checks on its patched
+sources (final-eco1-bench). The final revision's lane places the spare-cell
+groups, so its early sign-off and floorplan check see them. The ECO
+stepping's layout needs the final revision's routed database, so it is built
+and signed off by `make signoff`, not in CI.
 
-| CI step | `carmine_btb` | `carmine_btb_final` | `carmine_btb_fast` | `carmine_btb_compact` | `carmine_btb_compact_final` |
-|---|---|---|---|---|---|
-| lock, design, bench, coverage, mutants | base-bench | final-bench, final-bench-broken | fast-bench | base-bench | final-bench |
-| synthesis | base-synth | final-synth | fast-synth | base-synth | final-synth |
-| floorplan database | base-base-floorplan | | | compact-base-floorplan | |
-| placement, equivalence, early sign-off, floorplan check | base-* | final-* | fast-* | compact-* | compact-final-* |
-| frozen comparison | | compare-floorplans | compare-floorplans | | compare-floorplans |
+| CI step | `carmine_btb` | `carmine_btb_final` | `carmine_btb_fast` | `carmine_btb_compact` | `carmine_btb_compact_final` | `carmine_btb_final_eco1` |
+|---|---|---|---|---|---|---|
+| lock, design, bench, coverage, mutants | base-bench | final-bench, final-bench-broken | fast-bench | base-bench | final-bench | final-eco1-bench |
+| synthesis | base-synth | final-synth | fast-synth | base-synth | final-synth | |
+| floorplan database | base-base-floorplan | | | compact-base-floorplan | | |
+| placement, equivalence, early sign-off, floorplan check | base-* | final-* (with the spares) | fast-* | compact-* | compact-final-* | |
+| frozen comparison | | compare-floorplans | compare-floorplans | | compare-floorplans | |
 
 Each make target builds the base revision, `make final-TARGET` (or
 `LEVEL=carmine_btb_final`) the final one, `make fast-TARGET` (or
 `LEVEL=carmine_btb_fast`) the fast speed grade, and `make compact-TARGET` and
 `make compact-final-TARGET` the compact levels. `make final-eco1-TARGET` (or
-`LEVEL=carmine_btb_final_eco1`) builds the ECO stepping's sources with the
-targets copy, synth, bench and bench-broken; it has no layout targets in this
-tree. `make` builds through
+`LEVEL=carmine_btb_final_eco1`) builds the ECO stepping: copy, synth, bench
+and bench-broken on its sources, and `gds`, which runs the metal-only ECO
+stage on the final revision's routed layout (it has no floorplan or
+placement of its own). `make` builds through
 placement and `make gds` through the final layout and GDS. `make signoff`
-builds the five levels and runs the whole sign-off of each side by side, with
+builds the six levels and runs the whole sign-off of each side by side, three
+at a time, the ECO stepping's start layout first, with
 the own checks of `doc/checks.rst` and the comparison of the layouts.
 `SIGNOFF_FLAGS` passes flags such as `--release` to the sign-off runs, and
 `SIGNOFF_LEVELS` narrows them to some levels. `make views` (and the
-`final-`, `fast-`, `compact-` and `compact-final-` forms) writes the hand-off
+`final-`, `fast-`, `compact-`, `compact-final-` and `final-eco1-` forms) writes the hand-off
 views of `doc/integration.rst`, with the check of the timing models in a
 chip-level timer, and `make keepout-access` counts the free tracks between
 the keep-out and the nearest die edge. `make paths` sorts the worst

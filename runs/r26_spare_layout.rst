@@ -126,6 +126,10 @@ rose to +12.0 ps, above the 10 ps kept for the ECO. The own checks passed on
 the layout: scan shift of 16 chains, the four-state runs, 0.78 % SLVT and
 the clock report at SS, TT and FF.
 
+A second DRC draw (``--only drc --seed 2``, its own ``--out``) on this
+layout at commit c4e9636 passed: 80 more windows, 0 violations (run r27
+gives the pair).
+
 Open
 ----
 

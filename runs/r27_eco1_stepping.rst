@@ -228,15 +228,19 @@ the views and CI runs. Its figures are in ``runs/signoff.csv``.
    * - bench, coverage, mutants
      - 2.00 lookups per cycle; 100 %, 100 %; 93.3 %, 95 %
      - 2.00 lookups per cycle; 100 %, 100 %; 93.3 %, 95 %
-   * - DRC on 80 windows (first draw), LVS
-     - 0, clean
-     - 0, clean
+   * - DRC, first draw and second draw (``--seed 2``) of 80 windows; LVS
+     - 0, 0; clean
+     - 0, 0; clean
 
 The mask path's figures above come from the flow's constraints in a session
 of the router; the sign-off's own worst output path is the core reset through
 the mask gate at +106.8 ps. The first draw of DRC windows is the same
-in both runs; the ECO's new wires were not all inside it, and no second draw
-was run.
+in both runs. A second draw, ``signoff run ... --only drc --seed 2`` with its
+own ``--out``, ran on this layout and on the final revision's at commit
+c4e9636: PASS on both, 80 windows each, 0 violations, in 43 minutes each (the
+16 rules that stock blocks break too hold 92,461 markers in both, not judged).
+The two draws together cover at most 160 of the die's 400 windows; whether
+every new wire of the ECO lies in one of them was not checked.
 
 Own checks
 ----------

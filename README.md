@@ -161,7 +161,7 @@ bank, hold into the banks, SRAM power and the drop it draws) are estimates.
 | Die area | <= 37,990 um2; compact <= 35,700 um2 | 37,986.5 um2 | 37,986.5 um2 | 37,986.5 um2 | 35,628.0 um2 | 35,628.0 um2 | 37,986.5 um2 | sign-off goals |
 | Lines and branches covered | >= 90 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | sign-off coverage |
 | Mutants caught, all and control | >= 85 %, >= 70 % | 93.3 %, 90 % | 93.3 %, 95 % | 93.3 %, 95 % | 93.3 %, 90 % | 93.3 %, 95 % | 93.3 %, 95 % | sign-off mutants |
-| Router DRC, DRC on 80 windows, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | sign-off routing, drc, lvs |
+| Router DRC, DRC on 80 windows, LVS | none | 0, 0, clean | 0, 0 (and 0 on a second draw, r27), clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0 (and 0 on a second draw), clean | sign-off routing, drc, lvs |
 | Signals on M1 to M7 only | M8 and M9 power | met | met | met | met | met | met | sign-off routing |
 | Frozen floorplan against its base | unchanged | | 0 of 34 items differ; sign-off frozen passes | 0 of 34 items differ; sign-off frozen passes | | 0 of 34 items differ against the compact base; sign-off frozen passes | `make compare-floorplans`, sign-off frozen | | against the final revision's routed layout: base layers, pins, pin order, outline and M8, V7, V8, M9 unchanged; 0 cells added, removed, moved or resized; 40 nets rerouted, the touched count; sign-off frozen passes
 
@@ -211,9 +211,9 @@ Open, and not signed off by any run:
 
 * Release 1.3 has not been run: the six levels from a clean clone with
   `make signoff SIGNOFF_FLAGS=--release`, the views, and the second DRC draw
-  (`--seed 2`) on the final revision and the ECO stepping. The two new
-  layouts were signed off in runs of their own (r26, r27), each on the first
-  draw of 80 windows only.
+  in the release. The two new layouts were signed off in runs of their own
+  (r26, r27), and a second DRC draw (`--seed 2`) passed on both outside a
+  release (run r27).
 * The fast speed grade and the compact final revision don't carry the ECO
   stepping's change, and have no spare cells.
 * The ECO stepping masks one cycle after the walk (*c* + 2 to *w* + 7),
@@ -249,8 +249,9 @@ Open, and not signed off by any run:
   sign-off constraints' driving cells, keeps +1.1 ps (`doc/integration.rst`).
 * DRC ran on 80 of the die's 400 windows in each sign-off run. Release 1.0
   added a second draw with `--seed 2` for the two revisions, and releases 1.1
-  and 1.2 none. Windows outside the draws were never checked, and the ECO's
-  new wires may lie outside the first draw.
+  and 1.2 none; the final revision's spare-cell layout and the ECO stepping
+  passed a second draw outside a release (run r27). Windows outside the draws
+  were never checked, and the ECO's new wires may lie outside both.
 * Two mutants of the base revision (the idle flag of the response unit and the
   reset term of the east group's lane A clock gate) are argued to change no
   output but were not proved: the equivalence tool gave no answer within its

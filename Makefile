@@ -378,8 +378,10 @@ signoff:
 POWER_SOURCES_MATCH = import sys, tomllib; \
 	read = lambda path: tomllib.load(open(path, "rb"))["power"]["sources"]; \
 	sys.exit(read("$(SIGNOFF_CONFIG)") != read("$(POWER_SOURCES)"))
+# The synthesized netlist is built too: a metal-only ECO level's layout does
+# not need it, but its sign-off and four-state check read it.
 signoff-level:
-	@$(dry_run) $(MAKE) --no-print-directory LEVEL=$(LEVEL) gds
+	@$(dry_run) $(MAKE) --no-print-directory LEVEL=$(LEVEL) gds synth
 	@$(PYTHON) -c '$(POWER_SOURCES_MATCH)' || \
 		{ echo "signoff: the [power] sources of $(SIGNOFF_CONFIG) differ from $(POWER_SOURCES)"; exit 1; }
 	@status=0; \

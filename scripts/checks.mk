@@ -58,7 +58,7 @@ scan-sim-bad: $(CELL_MODELS)
 	@echo "scan-sim-bad: the check failed on chain 3, as it must"
 
 # four states from X on the RTL, the synthesized netlist and the layout netlist
-xprop-sim: $(CELL_MODELS)
+xprop-sim: $(CELL_MODELS) $(SYNTH_NETLIST)
 	$(CHECK_ENV) scripts/xprop.sh rtl $(CHECKS_DIR)/xprop/rtl $(RTL_FILES)
 	$(CHECK_ENV) scripts/xprop.sh gates $(CHECKS_DIR)/xprop/synth $(SYNTH_NETLIST)
 	$(CHECK_ENV) scripts/xprop.sh gates $(CHECKS_DIR)/xprop/layout $(CHECKED_NETLIST)

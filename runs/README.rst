@@ -341,3 +341,8 @@ The records below explain the runs that changed the flow:
 * ``r27_eco1_stepping.rst``: the first ECO stepping made in metal on r26's
   layout, its spares, route, timing before and after, function and wire
   checks, and its sign-off with ``--record``.
+* ``r28_release.rst``: release 1.3, the whole sign-off of the six levels with
+  the release bars from a clean clone, the ECO stepping's missing reference
+  netlist and its sign-off again after the fix, the second DRC draw on the
+  final revision and the ECO stepping, and the hand-off views of the six. Its
+  layouts are those of the runs above, so it has no row.

@@ -69,6 +69,34 @@ routed database, so it is built and signed off by `make signoff` and not in
 CI. The fast speed grade and the compact final revision don't carry the
 change yet.
 
+## Release 1.3
+
+Release 1.3 adds the final revision's layout with 61 spare-cell groups
+(run r26) and its first ECO stepping, `carmine_btb_final_eco1`, made in metal
+alone on that layout (run r27). The other four levels keep release 1.2's
+layouts. In a clean clone of ca4fcf9 with an empty `HOME`, `make signoff
+SIGNOFF_FLAGS=--release` built the six levels to GDS from empty and ran the
+whole sign-off of each with the release bars, three levels at a time, in 221
+minutes. The five levels of release 1.2 passed, with their own checks 4 of 4
+and 0 of 34 frozen items different for each frozen level, placed and final.
+The ECO stepping failed: a clean build had no synthesized netlist of its
+patched RTL, which its sign-off reads as the reference of equivalence, since
+its layout starts from the final revision's routed database and never
+synthesizes. Commit 33b3667 makes each level's sign-off build that netlist,
+and the ECO stepping's whole sign-off ran again with the release bars in the
+same clone at 33b3667: SIGNOFF PASS, 30 checks, own checks 4 of 4. Release 1.3 is commit 33b3667; its
+five other levels were signed off at ca4fcf9, whose inputs to them are the
+same. A second DRC draw (`--seed 2`) passed on the final revision's and the
+ECO stepping's release layouts, and the views of the six levels were built
+and checked in the same clone (run r28, `runs/r28_release.rst`).
+
+    SIGNOFF PASS carmine_btb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS carmine_btb_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS carmine_btb_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS carmine_btb_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS carmine_btb_compact_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS carmine_btb_final_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 ## Release 1.2
 
 Release 1.2 adds the compact derivative, both revisions in a smaller outline
@@ -137,7 +165,8 @@ The figures of the base revision and the fast speed grade come from the
 release run r17, those of the final revision from the sign-off of its
 spare-cell layout (run r26), those of the compact levels from their sign-off
 run r21, and those of the ECO stepping from its sign-off (run r27), unless
-another run is named. Figures that rest on the SRAM's typical-only view (timing through a
+another run is named. The release run r28 found every figure of the six
+levels again in its record check. Figures that rest on the SRAM's typical-only view (timing through a
 bank, hold into the banks, SRAM power and the drop it draws) are estimates.
 
 | Target | Limit | `carmine_btb` | `carmine_btb_final` | `carmine_btb_fast` | `carmine_btb_compact` | `carmine_btb_compact_final` | `carmine_btb_final_eco1` | Source |
@@ -161,7 +190,7 @@ bank, hold into the banks, SRAM power and the drop it draws) are estimates.
 | Die area | <= 37,990 um2; compact <= 35,700 um2 | 37,986.5 um2 | 37,986.5 um2 | 37,986.5 um2 | 35,628.0 um2 | 35,628.0 um2 | 37,986.5 um2 | sign-off goals |
 | Lines and branches covered | >= 90 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | sign-off coverage |
 | Mutants caught, all and control | >= 85 %, >= 70 % | 93.3 %, 90 % | 93.3 %, 95 % | 93.3 %, 95 % | 93.3 %, 90 % | 93.3 %, 95 % | 93.3 %, 95 % | sign-off mutants |
-| Router DRC, DRC on 80 windows, LVS | none | 0, 0, clean | 0, 0 (and 0 on a second draw, r27), clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0 (and 0 on a second draw), clean | sign-off routing, drc, lvs |
+| Router DRC, DRC on 80 windows, LVS | none | 0, 0, clean | 0, 0 (and 0 on a second draw in r27 and in r28), clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0 (and 0 on a second draw in r27 and in r28), clean | sign-off routing, drc, lvs |
 | Signals on M1 to M7 only | M8 and M9 power | met | met | met | met | met | met | sign-off routing |
 | Frozen floorplan against its base | unchanged | | 0 of 34 items differ; sign-off frozen passes | 0 of 34 items differ; sign-off frozen passes | | 0 of 34 items differ against the compact base; sign-off frozen passes | `make compare-floorplans`, sign-off frozen | | against the final revision's routed layout: base layers, pins, pin order, outline and M8, V7, V8, M9 unchanged; 0 cells added, removed, moved or resized; 40 nets rerouted, the touched count; sign-off frozen passes
 
@@ -185,10 +214,10 @@ Release 1.0 (run r12) gave the two revisions +58.5 and +86.3 ps of setup and
 
 ## Status
 
-Closed: the five levels at SIGNOFF PASS in the release run of release 1.2,
-with the own checks of `doc/checks.rst` and the floorplan comparison of the
-three frozen levels against their bases passing, and the hand-off views of the
-five levels built and checked in the release clone. The fast speed grade is
+Closed: the six levels at SIGNOFF PASS with the release bars in release 1.3
+(run r28), with the own checks of `doc/checks.rst` and the floorplan
+comparison of the three frozen levels against their bases passing, and the
+hand-off views of the six levels built and checked in the release clone. The fast speed grade is
 signed off as a drop-in for the released floorplan. The compact derivative's
 final revision measures 47.4 % utilization, inside the 47 % to 48 % window
 that its outline was sized for, in a die of 35,628.0 um2 (limit 35,700 um2),
@@ -198,22 +227,21 @@ placement stage's limit of 24 loads a net to the final layout (run r15), and
 its slew is repaired in the ECO (run r16). The runs table and the records of
 each run that decided something are in `runs/`.
 
-Since release 1.2, and not yet in a release: the final revision's spare-cell
-layout passed the whole sign-off (SIGNOFF PASS, run r26, `--record`) with its
-own checks 4 of 4 and 0 of 34 frozen items different, and the ECO stepping
-passed the whole sign-off (SIGNOFF PASS, run r27, `--record`) with its own
-checks 4 of 4, equivalence of its routed netlist to the resynthesized
-patched RTL, `nets_rerouted` 40 against its goal of 40 and no cell added,
-removed, moved or resized. Both levels' views were built and checked, and
-the ECO stepping's abstract is identical to the final revision's.
+Release 1.3 added the final revision's spare-cell layout, which passed the
+whole sign-off with its own checks 4 of 4 and 0 of 34 frozen items different
+(run r26, `--record`), and the ECO stepping, which passed it with its own
+checks 4 of 4, equivalence of its routed netlist to the resynthesized patched
+RTL, `nets_rerouted` 40 against its goal of 40 and no cell added, removed,
+moved or resized (run r27, `--record`). The ECO stepping's abstract is
+identical to the final revision's.
 
 Open, and not signed off by any run:
 
-* Release 1.3 has not been run: the six levels from a clean clone with
-  `make signoff SIGNOFF_FLAGS=--release`, the views, and the second DRC draw
-  in the release. The two new layouts were signed off in runs of their own
-  (r26, r27), and a second DRC draw (`--seed 2`) passed on both outside a
-  release (run r27).
+* Release 1.3 is not one command at one commit. In the clean clone of
+  ca4fcf9 the ECO stepping's sign-off found no synthesized netlist, so it was
+  signed off again at 33b3667, which builds it, on the same build; the five
+  other levels were signed off at ca4fcf9 and not again at 33b3667 (run
+  r28). A run of all six levels from a clean clone of 33b3667 was not made.
 * The fast speed grade and the compact final revision don't carry the ECO
   stepping's change, and have no spare cells.
 * The ECO stepping masks one cycle after the walk (*c* + 2 to *w* + 7),
@@ -248,10 +276,10 @@ Open, and not signed off by any run:
   `lookup_addr_*`, and its written functional SDC, read alone without the
   sign-off constraints' driving cells, keeps +1.1 ps (`doc/integration.rst`).
 * DRC ran on 80 of the die's 400 windows in each sign-off run. Release 1.0
-  added a second draw with `--seed 2` for the two revisions, and releases 1.1
-  and 1.2 none; the final revision's spare-cell layout and the ECO stepping
-  passed a second draw outside a release (run r27). Windows outside the draws
-  were never checked, and the ECO's new wires may lie outside both.
+  added a second draw with `--seed 2` for the two revisions, releases 1.1
+  and 1.2 none, and release 1.3 one for the final revision and the ECO
+  stepping (run r28). Windows outside the draws were never checked, and the
+  ECO's new wires may lie outside both.
 * Two mutants of the base revision (the idle flag of the response unit and the
   reset term of the east group's lane A clock gate) are argued to change no
   output but were not proved: the equivalence tool gave no answer within its
@@ -277,10 +305,6 @@ Open, and not signed off by any run:
   1.98 ps optimism. That holds at the check's 20 ps input transition only. At
   80 ps the same arcs are up to 5.8 ps optimistic, and the models' pin
   capacitances are not compared (`doc/integration.rst`).
-* `make final-views` and `make fast-views` stopped with a shell syntax error
-  at the release commit 649e053, so the release's views were made with `make
-  views LEVEL=...`, which runs the same rules. The level targets were fixed
-  after the release (edc1936).
 
 The project's open items for the sign-off command are listed in `tb/pending`,
 which is locked with the testbench. No `signoff/pending` is kept.
@@ -327,8 +351,10 @@ and bench-broken on its sources, and `gds`, which runs the metal-only ECO
 stage on the final revision's routed layout (it has no floorplan or
 placement of its own). `make` builds through
 placement and `make gds` through the final layout and GDS. `make signoff`
-builds the six levels and runs the whole sign-off of each side by side, three
-at a time, the ECO stepping's start layout first, with
+builds the six levels, each with its synthesized netlist (the ECO
+stepping's is the reference of its equivalence, though its layout does not
+need it), and runs the whole sign-off of each side by side, three at a time,
+the ECO stepping's start layout first, with
 the own checks of `doc/checks.rst` and the comparison of the layouts.
 `SIGNOFF_FLAGS` passes flags such as `--release` to the sign-off runs, and
 `SIGNOFF_LEVELS` narrows them to some levels. `make views` (and the

@@ -346,3 +346,8 @@ The records below explain the runs that changed the flow:
   netlist and its sign-off again after the fix, the second DRC draw on the
   final revision and the ECO stepping, and the hand-off views of the six. Its
   layouts are those of the runs above, so it has no row.
+* ``r29_release.rst``: release 1.3 again as one command from a clean clone of
+  its commit, the six levels at SIGNOFF PASS with the release bars, the
+  second DRC draw, a third draw (``--seed 3``) on the final revision and the
+  ECO stepping, and the hand-off views of the six. Its layouts are those of
+  the runs above, so it has no row.

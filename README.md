@@ -71,24 +71,23 @@ change yet.
 
 ## Release 1.3
 
-Release 1.3 adds the final revision's layout with 61 spare-cell groups
-(run r26) and its first ECO stepping, `carmine_btb_final_eco1`, made in metal
-alone on that layout (run r27). The other four levels keep release 1.2's
-layouts. In a clean clone of ca4fcf9 with an empty `HOME`, `make signoff
-SIGNOFF_FLAGS=--release` built the six levels to GDS from empty and ran the
-whole sign-off of each with the release bars, three levels at a time, in 221
-minutes. The five levels of release 1.2 passed, with their own checks 4 of 4
-and 0 of 34 frozen items different for each frozen level, placed and final.
-The ECO stepping failed: a clean build had no synthesized netlist of its
-patched RTL, which its sign-off reads as the reference of equivalence, since
-its layout starts from the final revision's routed database and never
-synthesizes. Commit 33b3667 makes each level's sign-off build that netlist,
-and the ECO stepping's whole sign-off ran again with the release bars in the
-same clone at 33b3667: SIGNOFF PASS, 30 checks, own checks 4 of 4. Release 1.3 is commit 33b3667; its
-five other levels were signed off at ca4fcf9, whose inputs to them are the
-same. A second DRC draw (`--seed 2`) passed on the final revision's and the
-ECO stepping's release layouts, and the views of the six levels were built
-and checked in the same clone (run r28, `runs/r28_release.rst`).
+Release 1.3 is commit 33b3667. It adds the final revision's layout with 61
+spare-cell groups (run r26) and its first ECO stepping,
+`carmine_btb_final_eco1`, made in metal alone on that layout (run r27). The
+other four levels keep release 1.2's layouts. In a clean clone of 33b3667
+with an empty `HOME`, `make signoff SIGNOFF_FLAGS=--release` built the six
+levels to GDS from empty and ran the whole sign-off of each with the release
+bars, three levels at a time, in 187 minutes (run r29). All six passed, with
+their own checks 4 of 4 and 0 of 34 frozen items different for each frozen
+level, placed and final. A second and a third DRC draw (`--seed 2`, `--seed
+3`) passed on the final revision's and the ECO stepping's release layouts, and the views of the six
+levels were built and checked in the same clone.
+
+A first release run from ca4fcf9 (run r28) passed the five levels of release
+1.2 but failed the ECO stepping: a clean build had no synthesized netlist of
+its patched RTL, which its sign-off reads as the reference of equivalence,
+since its layout starts from the final revision's routed database and never
+synthesizes. Commit 33b3667 makes each level's sign-off build that netlist.
 
     SIGNOFF PASS carmine_btb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS carmine_btb_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
@@ -165,8 +164,8 @@ The figures of the base revision and the fast speed grade come from the
 release run r17, those of the final revision from the sign-off of its
 spare-cell layout (run r26), those of the compact levels from their sign-off
 run r21, and those of the ECO stepping from its sign-off (run r27), unless
-another run is named. The release run r28 found every figure of the six
-levels again in its record check. Figures that rest on the SRAM's typical-only view (timing through a
+another run is named. The release runs r28 and r29 found every figure of the
+six levels again in their record checks. Figures that rest on the SRAM's typical-only view (timing through a
 bank, hold into the banks, SRAM power and the drop it draws) are estimates.
 
 | Target | Limit | `carmine_btb` | `carmine_btb_final` | `carmine_btb_fast` | `carmine_btb_compact` | `carmine_btb_compact_final` | `carmine_btb_final_eco1` | Source |
@@ -190,7 +189,7 @@ bank, hold into the banks, SRAM power and the drop it draws) are estimates.
 | Die area | <= 37,990 um2; compact <= 35,700 um2 | 37,986.5 um2 | 37,986.5 um2 | 37,986.5 um2 | 35,628.0 um2 | 35,628.0 um2 | 37,986.5 um2 | sign-off goals |
 | Lines and branches covered | >= 90 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | sign-off coverage |
 | Mutants caught, all and control | >= 85 %, >= 70 % | 93.3 %, 90 % | 93.3 %, 95 % | 93.3 %, 95 % | 93.3 %, 90 % | 93.3 %, 95 % | 93.3 %, 95 % | sign-off mutants |
-| Router DRC, DRC on 80 windows, LVS | none | 0, 0, clean | 0, 0 (and 0 on a second draw in r27 and in r28), clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0 (and 0 on a second draw in r27 and in r28), clean | sign-off routing, drc, lvs |
+| Router DRC, DRC on 80 windows, LVS | none | 0, 0, clean | 0, 0 (and 0 on a second draw in r27, r28 and r29, and on a third in r29), clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0 (and 0 on a second draw in r27, r28 and r29, and on a third in r29), clean | sign-off routing, drc, lvs |
 | Signals on M1 to M7 only | M8 and M9 power | met | met | met | met | met | met | sign-off routing |
 | Frozen floorplan against its base | unchanged | | 0 of 34 items differ; sign-off frozen passes | 0 of 34 items differ; sign-off frozen passes | | 0 of 34 items differ against the compact base; sign-off frozen passes | `make compare-floorplans`, sign-off frozen | | against the final revision's routed layout: base layers, pins, pin order, outline and M8, V7, V8, M9 unchanged; 0 cells added, removed, moved or resized; 40 nets rerouted, the touched count; sign-off frozen passes
 
@@ -214,8 +213,8 @@ Release 1.0 (run r12) gave the two revisions +58.5 and +86.3 ps of setup and
 
 ## Status
 
-Closed: the six levels at SIGNOFF PASS with the release bars in release 1.3
-(run r28), with the own checks of `doc/checks.rst` and the floorplan
+Closed: the six levels at SIGNOFF PASS with the release bars in release 1.3,
+in one command from a clean clone of its commit (run r29), with the own checks of `doc/checks.rst` and the floorplan
 comparison of the three frozen levels against their bases passing, and the
 hand-off views of the six levels built and checked in the release clone. The fast speed grade is
 signed off as a drop-in for the released floorplan. The compact derivative's
@@ -237,11 +236,6 @@ identical to the final revision's.
 
 Open, and not signed off by any run:
 
-* Release 1.3 is not one command at one commit. In the clean clone of
-  ca4fcf9 the ECO stepping's sign-off found no synthesized netlist, so it was
-  signed off again at 33b3667, which builds it, on the same build; the five
-  other levels were signed off at ca4fcf9 and not again at 33b3667 (run
-  r28). A run of all six levels from a clean clone of 33b3667 was not made.
 * The fast speed grade and the compact final revision don't carry the ECO
   stepping's change, and have no spare cells.
 * The ECO stepping masks one cycle after the walk (*c* + 2 to *w* + 7),
@@ -277,9 +271,11 @@ Open, and not signed off by any run:
   sign-off constraints' driving cells, keeps +1.1 ps (`doc/integration.rst`).
 * DRC ran on 80 of the die's 400 windows in each sign-off run. Release 1.0
   added a second draw with `--seed 2` for the two revisions, releases 1.1
-  and 1.2 none, and release 1.3 one for the final revision and the ECO
-  stepping (run r28). Windows outside the draws were never checked, and the
-  ECO's new wires may lie outside both.
+  and 1.2 none, and release 1.3 a second and a third (`--seed 3`) for the final
+  revision and the ECO stepping (runs r28 and r29). Windows outside the
+  draws were never checked. The third draw reached some of the ECO's new
+  wires (its unjudged stock-rule markers differ there from the final
+  revision's); whether all of them lie in a checked window was not measured.
 * Two mutants of the base revision (the idle flag of the response unit and the
   reset term of the east group's lane A clock gate) are argued to change no
   output but were not proved: the equivalence tool gave no answer within its

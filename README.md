@@ -77,7 +77,7 @@ spare-cell groups (run r26) and its first ECO stepping,
 other four levels keep release 1.2's layouts. In a clean clone of 33b3667
 with an empty `HOME`, `make signoff SIGNOFF_FLAGS=--release` built the six
 levels to GDS from empty and ran the whole sign-off of each with the release
-bars, three levels at a time, in 187 minutes (run r29). All six passed, with
+bars, three levels at a time, in 187 minutes (run r29, `runs/r29_release.rst`). All six passed, with
 their own checks 4 of 4 and 0 of 34 frozen items different for each frozen
 level, placed and final. A second and a third DRC draw (`--seed 2`, `--seed
 3`) passed on the final revision's and the ECO stepping's release layouts, and the views of the six

@@ -7,8 +7,10 @@ synthesized netlist that its sign-off reads, on the same build. This run made
 the whole release again as one command at one commit: a clean clone of
 33b3667 with an empty ``build/`` and an empty ``HOME``, the six levels built
 to GDS and signed off with the release bars, then the second DRC draw, a
-third, and the hand-off views. Its logs were kept on the build machine's cache disk;
-the excerpts below are copied from them.
+third, and the hand-off views. Its logs were kept on the build machine's
+cache disk; the excerpts below are copied from them. CI then passed on a
+clean clone of 49fe4e5, which adds only documents to 33b3667, with an empty
+``HOME``: 36 steps in 1,179 s.
 
 Runs
 ----
@@ -123,20 +125,35 @@ the record check of each level compared its figures with the rows of
 ``runs/signoff.csv`` and passed. The ECO stepping's final DEF is byte for
 byte that of run r27 (SHA-256 beginning 823c3f74).
 
-Third DRC draw
---------------
+Where the DRC draws met the ECO's wires
+---------------------------------------
 
-Seeds 1 and 2 check 80 windows each of the two layouts; a third draw
-(``--seed 3``) was added to cover more of the die. Each draw also lists the
-markers of the rules that the stock cells break too, which the sign-off does
-not judge. In the seed 3 windows the ECO stepping's list differs from the
-final revision's in 25 markers: 15 only in the ECO stepping (11 of
-V5.M6.AUX.2, 4 of M4.S.5) and 10 only in the final revision (all of
-V5.M6.AUX.2), between x = 4 and 100 um and y = 77 and 153 um. Those are the
-only differences, and only the ECO's wires differ between the two layouts,
-so the third draw reached some of the ECO's new wires. No judged rule
-flagged in any of the three draws. In the seed 2 windows the two lists are
-the same length (92,461 markers).
+The sign-off's own draw and the second draw check 80 windows each of the two
+layouts; a third draw (``--seed 3``) was added to cover more of the die. Each
+draw also lists the markers of the rules that the stock cells break too,
+which the sign-off does not judge. The two layouts differ only in the ECO's
+40 touched nets, and in every draw the two lists of unjudged markers differ
+in the same windows, all in V5.M6.AUX.2 and M4.S.5, between x = 4 and 100 um
+and y = 72 and 153 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Markers only in the final revision
+     - Markers only in the ECO stepping
+   * - the sign-off's own (release run, step 1)
+     - 9
+     - 10
+   * - ``--seed 2`` (step 2)
+     - 7
+     - 7
+   * - ``--seed 3`` (step 4)
+     - 10
+     - 15
+
+So each draw reached some of the ECO's new wires. No judged rule flagged in
+any of them.
 
 Not checked
 -----------
@@ -144,5 +161,6 @@ Not checked
 DRC ran on 80 of the die's 400 windows in each level's run, and on 80 more
 in each of the second and third draws for the final revision and the ECO
 stepping. Windows outside the draws were never checked, and whether every
-new wire of the ECO lies in a checked window was not measured; the third
-draw's markers show only that some do.
+new wire of the ECO lies in a checked window was not measured; the
+markers show only that some do. The overlap of the three draws was not
+measured either.

@@ -273,9 +273,9 @@ Open, and not signed off by any run:
   added a second draw with `--seed 2` for the two revisions, releases 1.1
   and 1.2 none, and release 1.3 a second and a third (`--seed 3`) for the final
   revision and the ECO stepping (runs r28 and r29). Windows outside the
-  draws were never checked. The third draw reached some of the ECO's new
-  wires (its unjudged stock-rule markers differ there from the final
-  revision's); whether all of them lie in a checked window was not measured.
+  draws were never checked. Each draw reached some of the ECO's new wires
+  (its unjudged stock-rule markers differ there from the final revision's,
+  run r29); whether all of them lie in a checked window was not measured.
 * Two mutants of the base revision (the idle flag of the response unit and the
   reset term of the east group's lane A clock gate) are argued to change no
   output but were not proved: the equivalence tool gave no answer within its

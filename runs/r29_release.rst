@@ -134,7 +134,7 @@ draw also lists the markers of the rules that the stock cells break too,
 which the sign-off does not judge. The two layouts differ only in the ECO's
 40 touched nets, and in every draw the two lists of unjudged markers differ
 in the same windows, all in V5.M6.AUX.2 and M4.S.5, between x = 4 and 100 um
-and y = 72 and 153 um:
+and y = 77 and 153 um:
 
 .. list-table::
    :header-rows: 1

@@ -200,24 +200,40 @@ Address Name               Access Reset   Fields
                                           request from the core
 6       WALK_CONTEXT       RW     0x00    Final revision: context whose entries
                                           the next walk clears
-7       WALK_CONTROL       RW     0x00    Final revision: [0] start on a write
-                                          of 1, reads 1 while a walk runs
+7       WALK_CONTROL       RW     0x00    Final revision: [0] a write with bit 0
+                                          set starts a walk, reads 1 while a
+                                          walk runs
 ======= ================== ====== ======= ======================================
 
-Unused bits of CONTROL read 0. In the base revision addresses 6 and 7 read 0.
+Unused bits of every register read 0 (CONTROL[7:2], STATUS[3:1] and
+WALK_CONTROL[7:1]). In the base revision addresses 6 and 7 read 0.
 
 Every write to addresses 0 to 4 changes the configuration toggle at the same
 ``ring_clk`` edge. The core synchronizes the toggle in two ``core_clk`` stages
-and, at each change it sees, captures all five registers at once. Frames are at
-least two ``ring_clk`` cycles apart, so the registers hold still for far longer
-than the capture takes. The captured configuration is applied as below.
+and, at each change it sees, captures all five registers at once. Frames can
+follow each other without an idle cycle. Two writes are then at least two
+``ring_clk`` cycles apart, far longer than the capture takes, so the registers
+hold still while they are captured. The captured configuration is applied as
+below.
 
-The ring reset clears the toggle, which is a change when it was set, and after
-``ring_rst_n`` is released the node changes the toggle once more, so the core
-takes the reset values. After ``core_rst_n`` is released the core raises its
-reload request, the node changes the toggle when it sees the request rise, and
-the core drops the request when it captures. During its own reset the core
-follows the toggle without capturing.
+The toggle, the reload request and, in the final revision, the walk request and
+the walker's busy flag each cross between the clocks through a two-stage
+synchronizer. A change at an edge of one clock is seen after the second
+edge of the other clock and acted on at the third, or at the fourth when the
+first stage resolves late. The core therefore captures a toggle change at the
+third ``core_clk`` edge after it, and takes a walk request at the third at the
+earliest. The node changes the toggle at the third ``ring_clk`` edge after the
+reload request rises, and WALK_CONTROL[0] follows the busy flag from the second.
+
+The ring reset clears the toggle, which is a change when it was set. The node
+leaves reset at the second ``ring_clk`` edge after ``ring_rst_n`` rises and
+changes the toggle at the next edge, so the core takes the reset values. A
+reload request that the node already sees at that edge is answered by that one
+change. After ``core_rst_n`` is released the core raises its reload request,
+the node changes the toggle when it sees the request rise, and the core drops
+the request when it captures. A write to addresses 0 to 4 and a reload rise
+that the node sees at the same ``ring_clk`` edge change the toggle once. During
+its own reset the core follows the toggle without capturing.
 
 Scan ports
 ----------
@@ -330,7 +346,8 @@ cycles:
    not the row of a reading or holding entry, while fewer than two entries are
    reading or holding. The offer is granted when no lane uses its bank in that
    cycle and no granted write does. A granted entry becomes reading and the
-   pointer moves to the entry after it.
+   pointer moves to the entry after it. The pointer is 0 after a core reset and
+   keeps its place across an apply.
 2. Hold. A read granted in cycle *r* returns the row as it is in cycle *r* at
    the end of cycle *r* + 2, and the entry is holding from *r* + 3.
 3. Write. In each cycle the buffer offers one write, for the holding entry whose
@@ -389,7 +406,8 @@ In the cycle in which a request's response is shown, the L0 is written with
 the key of the request accepted before it, unless this request is the first
 since the last clear. If the response has a hit, the entry with that key is
 overwritten, or else a new entry is taken: the lowest-numbered invalid one, or
-else the one under the replacement pointer, which then moves on by one. If the
+else the one under the replacement pointer, which then moves on by one. The
+pointer is at entry 0 after a core reset and after every clear. If the
 response has no hit, an entry with that key is invalidated. Nothing is written
 while ``btb_enable`` or ``l0_enable`` is clear. The key is looked up and written
 in the same cycle, so there is never more than one entry per key. A write is
@@ -401,9 +419,10 @@ buffer's.
 Clear sweep and configuration
 -----------------------------
 
-When the core leaves reset, it writes zero rows into all eight banks in
-parallel, one row a cycle, for 256 cycles, and clears the L0. Both ready outputs
-are low until the sweep ends.
+When the core leaves reset, it clears the L0 and starts a clear sweep, which
+writes zero rows into all eight banks in parallel. The sweep writes one row in
+each of the 256 cycles after the core leaves reset, or after the apply that
+starts it, so both ready outputs can be high from the 257th cycle.
 
 A captured configuration is applied once the core is drained. From the cycle
 after the capture, ``lookup_ready`` and ``train_ready`` are low. The core

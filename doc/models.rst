@@ -162,8 +162,10 @@ These are modelled as stated here. Each one needs a sentence in the interface.
    writes.
 #. When a walk starts, every buffered entry of the walked context is dropped,
    reading and holding entries too, and a row return for a dropped entry is
-   discarded. While the walk runs, updates of that context that leave the input
-   register are dropped.
+   discarded. An update of that context that leaves the input register (the
+   block's match register) in any cycle from the one after the start up to the
+   walker's last row write, or up to the walk's end when a sweep ends it, is
+   dropped.
 #. While a walk runs, lookups of the walked context may see its branches
    cleared or not, row by row. The model does not check their view.
 #. During a drain the walker starts no new read. The drain waits for its open

@@ -36,10 +36,13 @@ endif
 
 # The final revision and the fast speed grade are patched copies of the base
 # sources on the base revision's frozen floorplan. Each patch applies on top of
-# the ones before it. The ECO stepping's patch applies on the final revision's.
+# the ones before it. The final revision's RTL is frozen, so the ring reset's
+# clear of WALK_CONTEXT is a patch of its own for the fast speed grade and the
+# compact final revision, and part of the ECO stepping's patch, which applies
+# on the final revision's.
 PATCHES_$(FINAL_LEVEL) := eco/$(FINAL_LEVEL).patch
-PATCHES_$(FAST_LEVEL) := eco/$(FINAL_LEVEL).patch eco/$(FAST_LEVEL).patch
-PATCHES_$(COMPACT_FINAL_LEVEL) := eco/$(FINAL_LEVEL).patch
+PATCHES_$(FAST_LEVEL) := eco/$(FINAL_LEVEL).patch eco/walk_context_clear.patch eco/$(FAST_LEVEL).patch
+PATCHES_$(COMPACT_FINAL_LEVEL) := eco/$(FINAL_LEVEL).patch eco/walk_context_clear.patch
 PATCHES_$(ECO_LEVEL) := eco/$(FINAL_LEVEL).patch eco/$(ECO_LEVEL).patch
 PATCHED_LEVELS := $(FINAL_LEVEL) $(FAST_LEVEL) $(COMPACT_FINAL_LEVEL) $(ECO_LEVEL)
 PATCHED := $(filter $(LEVEL),$(PATCHED_LEVELS))
@@ -52,10 +55,9 @@ BASE_OF_$(COMPACT_FINAL_LEVEL) := $(COMPACT_LEVEL)
 BASE_OF_$(ECO_LEVEL) := $(TOP)
 BASE_LEVEL := $(or $(BASE_OF_$(LEVEL)),$(LEVEL))
 
-# The compact levels read the released revisions' sources and design lists
-# unchanged, so they take their netlists from those levels' synthesis.
+# The compact base reads the base revision's sources and design list unchanged,
+# so it takes its netlist from that level's synthesis.
 SYNTH_LEVEL_$(COMPACT_LEVEL) := $(TOP)
-SYNTH_LEVEL_$(COMPACT_FINAL_LEVEL) := $(FINAL_LEVEL)
 SYNTH_LEVEL := $(or $(SYNTH_LEVEL_$(LEVEL)),$(LEVEL))
 
 # Floorplan figures: the released outline in flow/settings/floorplan.tcl, with

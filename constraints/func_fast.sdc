@@ -106,8 +106,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_cells u_ring.u_reload_
 # The walk start request enters u_walk.u_request_sync, a two-stage synchronizer.
 # WALK_CONTEXT holds still from the start write until the busy flag has fallen,
 # and u_walk.hash_q loads its hash only in the cycle that the synchronized
-# request is taken. Bound both to one core period so the context settles before
-# the request is seen.
+# request is taken. A ring reset clears the context a ring_clk cycle after the
+# request, by when the core has seen the request fall. Bound both to one core
+# period so the context settles before the request is seen.
 set_max_delay -ignore_clock_latency 937.5 -from [get_clocks ring_clk] -to [get_cells {u_walk.u_request_sync.* u_walk.hash_q*}]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_cells {u_walk.u_request_sync.* u_walk.hash_q*}]
 

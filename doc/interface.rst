@@ -495,8 +495,9 @@ Final revision
 The final revision isolates contexts from each other by a hash of their
 context fields. Everything above holds for it, with the changes in this
 section. STATUS reads revision 2. The fast speed grade is the final revision
-at 1066.7 MHz, and every rule of this section and the ones above holds for it
-cycle for cycle.
+at 1066.7 MHz, with the ring reset's clear of WALK_CONTEXT given under
+*Walker*, and every rule of this section and the ones above holds for it cycle
+for cycle.
 
 Context hash
 ~~~~~~~~~~~~
@@ -557,8 +558,9 @@ its busy flag is low, and no drain and no clear sweep is running. A drain runs
 from the cycle after a capture up to its apply. At the end of cycle *c* the
 core sets its busy flag and copies the hash of WALK_CONTEXT into its walk
 register. WALK_CONTEXT is held data: it cannot change from the start write
-until the busy flag has fallen, so the copy needs no synchronizer. Everything
-below uses the walk register, from cycle *c* + 1 on.
+until the busy flag has fallen, or until a ring reset clears it as described
+below, so the copy needs no synchronizer. Everything below uses the walk
+register, from cycle *c* + 1 on.
 
 At the end of cycle *c* + 1:
 
@@ -611,10 +613,21 @@ unless the apply starts a clear sweep, which ends the walk.
 
 A core reset clears the busy flag and drops the walk. If the ring node had not
 yet seen the busy flag, its request is still high, and the core takes it again
-after the clear sweep. A ring reset clears the request and WALK_CONTEXT and
-leaves a running walk to go on. A start still waiting in the core when the ring
-reset comes can be lost or taken with WALK_CONTEXT's reset value, so the ring
-master writes the walk again after a ring reset.
+after the clear sweep. A ring reset leaves a running walk to go on. It clears
+the request at the node's first ``ring_clk`` edge in reset and WALK_CONTEXT at
+the second, by when the core has seen the request fall. A start still waiting
+in the core when the ring reset comes is taken with the WALK_CONTEXT that was
+written if the core takes it at or before the second ``core_clk`` edge after
+the node's first edge in reset (the third when the synchronizer's first stage
+resolves late). Otherwise it is lost. The ring master therefore writes the walk
+again after a ring reset, and the write is ignored if the walk was taken.
+
+In the final revision, the node clears WALK_CONTEXT at the same edge as the
+request. A start taken in the window above can then copy a context that is
+still changing, which gives any of the 16 hashes or a metastable walk register.
+This is an open fault of the final revision, whose RTL is frozen. Its first ECO
+stepping, the fast speed grade and the compact final revision clear
+WALK_CONTEXT as described above.
 
 The walker uses only the banks' idle cycles, so it takes no lookup bandwidth.
 During a walk, a lookup of the walked context can find an entry in a row that
@@ -657,6 +670,13 @@ A walk and a ring reset                       The walk goes on, and
                                               flag, unless the reset values'
                                               apply starts a sweep (seeds that
                                               were not zero), which ends it
+A start waiting in the core and a ring reset  Taken with the written
+                                              WALK_CONTEXT up to the second
+                                              ``core_clk`` edge after the
+                                              node's first edge in reset (the
+                                              third if the synchronizer
+                                              resolves late), else lost (final
+                                              revision: see *Walker*)
 A start while a walk runs                     Ignored
 ============================================= =================================
 
@@ -664,10 +684,12 @@ ECO stepping of the final revision
 ----------------------------------
 
 The first ECO stepping of the final revision (level ``carmine_btb_final_eco1``)
-changes one rule: during a walk, the responses of the walked context show no
-hit, in the window given below. The change is made in metal on the final revision's layout. Everything
-else of the final revision holds for it cycle for cycle, with STATUS[7:4]
-reading 3, so that software can tell the two steppings apart.
+changes two rules. During a walk, the responses of the walked context show no
+hit, in the window given below, and a ring reset clears WALK_CONTEXT one
+``ring_clk`` cycle after the walk request, as given under *Walker*. The changes
+are made in metal on the final revision's layout. Everything else of the final
+revision holds for it cycle for cycle, with STATUS[7:4] reading 3, so that
+software can tell the two steppings apart.
 
 Responses during a walk
 ~~~~~~~~~~~~~~~~~~~~~~~

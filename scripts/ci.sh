@@ -105,17 +105,25 @@ await() {
     [ -f "$log_dir/$1.ready" ]
 }
 
-# Lane of a compact level: the layout of a released level's netlist in the
-# compact outline, through placement and the checks on it
+# Lane of a compact level: the layout in the compact outline, through placement
+# and the checks on it
 # compact_lane PREFIX LEVEL SYNTH_PREFIX [BASE_PREFIX]
-# The netlist comes from the released level's lane (SYNTH_PREFIX), whose
-# synthesis reads the same sources and design list, and the compact final
-# revision places on the compact base floorplan that BASE_PREFIX writes. The
-# bench of the released level covers the compact level's sources.
+# The compact base takes its netlist from the base lane (SYNTH_PREFIX), whose
+# synthesis reads the same sources and design list, and its bench covers the
+# compact base's sources. With SYNTH_PREFIX empty, the lane synthesizes its own
+# sources and runs their bench beside the layout. The compact final revision
+# places on the compact base floorplan that BASE_PREFIX writes.
 compact_lane() {
-    local prefix=$1 level=$2 synth=$3 base_prefix=${4:-} cause="" status=0
-    if ! await "$synth-synth"; then
+    local prefix=$1 level=$2 synth=$3 base_prefix=${4:-} cause="" status=0 bench=""
+    if [ -z "$synth" ]; then
+        chain "$prefix" "$level" bench &
+        bench=$!
+        chain "$prefix" "$level" synth || cause=$chain_failed
+    elif ! await "$synth-synth"; then
         cause="$synth-synth"
+    fi
+    if [ -n "$cause" ]; then
+        :
     elif [ -n "$base_prefix" ] && ! await "$base_prefix-base-floorplan"; then
         cause="$base_prefix-base-floorplan"
     elif [ -z "$base_prefix" ]; then
@@ -133,6 +141,9 @@ compact_lane() {
     else
         for target in equivalence early check-floorplan; do skip "$prefix-$target" "$cause"; done
         status=1
+    fi
+    if [ -n "$bench" ]; then
+        wait $bench || status=1
     fi
     return $status
 }
@@ -171,9 +182,11 @@ fast_lane=$!
 compact_lane compact "$compact" base &
 compact_lane=$!
 if [ $compact_final_copied -eq 0 ]; then
-    compact_lane compact-final "$compact_final" final compact &
+    compact_lane compact-final "$compact_final" "" compact &
 else
-    for target in place equivalence early check-floorplan; do skip "compact-final-$target" compact-final-copy; done &
+    for target in bench synth place equivalence early check-floorplan; do
+        skip "compact-final-$target" compact-final-copy
+    done &
 fi
 compact_final_lane=$!
 

@@ -7,7 +7,7 @@ include = "signoff/carmine_btb_compact.limits.toml"
 design = "build/carmine_btb_compact_final/design.json"
 
 [files]
-synth = "build/carmine_btb_final/synth/carmine_btb.v"
+synth = "build/carmine_btb_compact_final/synth/carmine_btb.v"
 def = "build/carmine_btb_compact_final/final/carmine_btb.def"
 gds = "build/carmine_btb_compact_final/final/carmine_btb.gds"
 
@@ -218,7 +218,7 @@ reason = "the walk start request is a level on ring_clk, held until the ring nod
 scheme = "qualified"
 from = ["u_ring.*"]
 to = ["u_walk.*"]
-reason = "WALK_CONTEXT holds still from the start write until the busy flag has fallen, and the walk register loads its hash only in the cycle that the synchronized start request is taken"
+reason = "WALK_CONTEXT holds still from the start write until the busy flag has fallen, and a ring reset clears it one ring_clk cycle after the start request, by when the core has seen the request fall. The walk register loads its hash only in the cycle that the synchronized start request is taken"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -10,7 +10,7 @@ CHECKED_DEF ?= $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(PLACE_DEF))
 # The clock tree stage stitches the chains again, so the final layout has an order of its own
 SCAN_CHAIN_LIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(PLACE_DIR)/scan_chains_tree.txt,$(PLACE_DIR)/scan_chains.txt)
 
-.PHONY: own-checks scan-sim xprop-sim vt-share clock-report \
+.PHONY: own-checks scan-sim xprop-sim vt-share clock-report walk-reset-sim \
 	scan-sim-bad xprop-sim-bad vt-share-bad clock-report-bad clock-report-unrouted-bad bench-broken
 
 own-checks:
@@ -62,6 +62,15 @@ xprop-sim: $(CELL_MODELS) $(SYNTH_NETLIST)
 	$(CHECK_ENV) scripts/xprop.sh rtl $(CHECKS_DIR)/xprop/rtl $(RTL_FILES)
 	$(CHECK_ENV) scripts/xprop.sh gates $(CHECKS_DIR)/xprop/synth $(SYNTH_NETLIST)
 	$(CHECK_ENV) scripts/xprop.sh gates $(CHECKS_DIR)/xprop/layout $(CHECKED_NETLIST)
+
+# Walk start released by the end of a clear sweep around a ring reset, on the
+# level's own sources. The base revision has no walker, so the target fails there.
+WALK_RESET_WALKER = $(filter %btb_walker.sv,$(RTL_FILES))
+walk-reset-sim: THREADS = 2
+walk-reset-sim: $(if $(PATCHED),$(BUILD)/design.mk)
+	@test -n "$(WALK_RESET_WALKER)" || \
+		{ echo "walk-reset-sim: FAIL $(LEVEL) has no walker in $(RTL_LIST), so there is no walk start to test"; exit 1; }
+	$(CHECK_ENV) scripts/walk_reset.sh $(CHECKS_DIR)/walk-reset $(RTL_FILES)
 
 # The half-response valid without its reset must leave controls unknown
 XPROP_BAD_DIR := $(CHECKS_DIR)/xprop-bad

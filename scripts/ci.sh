@@ -111,12 +111,12 @@ await() {
 # The compact base takes its netlist from the base lane (SYNTH_PREFIX), whose
 # synthesis reads the same sources and design list, and its bench covers the
 # compact base's sources. With SYNTH_PREFIX empty, the lane synthesizes its own
-# sources and runs their bench beside the layout. The compact final revision
+# sources and runs their bench and walk reset test beside the layout. The compact final revision
 # places on the compact base floorplan that BASE_PREFIX writes.
 compact_lane() {
     local prefix=$1 level=$2 synth=$3 base_prefix=${4:-} cause="" status=0 bench=""
     if [ -z "$synth" ]; then
-        chain "$prefix" "$level" bench &
+        chain "$prefix" "$level" bench walk-reset-sim &
         bench=$!
         chain "$prefix" "$level" synth || cause=$chain_failed
     elif ! await "$synth-synth"; then
@@ -165,18 +165,18 @@ ready="$log_dir/base-floorplan.ready"
 lane base "$base" "" bench &
 base_lane=$!
 if [ $final_copied -eq 0 ]; then
-    lane final "$final" "$ready" bench bench-broken &
+    lane final "$final" "$ready" bench bench-broken walk-reset-sim-listed &
 else
     touch "$log_dir/final-synth.done"
-    for target in synth place equivalence early check-floorplan bench bench-broken; do
+    for target in synth place equivalence early check-floorplan bench bench-broken walk-reset-sim-listed; do
         skip "final-$target" final-copy
     done &
 fi
 final_lane=$!
 if [ $fast_copied -eq 0 ]; then
-    lane fast "$fast" "$ready" bench &
+    lane fast "$fast" "$ready" bench walk-reset-sim &
 else
-    for target in synth place equivalence early check-floorplan bench; do skip "fast-$target" fast-copy; done &
+    for target in synth place equivalence early check-floorplan bench walk-reset-sim; do skip "fast-$target" fast-copy; done &
 fi
 fast_lane=$!
 compact_lane compact "$compact" base &
@@ -184,18 +184,18 @@ compact_lane=$!
 if [ $compact_final_copied -eq 0 ]; then
     compact_lane compact-final "$compact_final" "" compact &
 else
-    for target in bench synth place equivalence early check-floorplan; do
+    for target in bench walk-reset-sim synth place equivalence early check-floorplan; do
         skip "compact-final-$target" compact-final-copy
     done &
 fi
 compact_final_lane=$!
 
-# The ECO stepping's sources: its bench alone, since its layout is made from the
-# final revision's routed layout and not in this run
+# The ECO stepping's sources: its bench and walk reset test alone, since its
+# layout is made from the final revision's routed layout and not in this run
 if [ $eco_copied -eq 0 ]; then
-    chain final-eco1 "$eco" bench &
+    chain final-eco1 "$eco" bench walk-reset-sim &
 else
-    skip final-eco1-bench final-eco1-copy &
+    for target in bench walk-reset-sim; do skip "final-eco1-$target" final-eco1-copy; done &
 fi
 eco_lane=$!
 wait $base_lane $final_lane $fast_lane $compact_lane $compact_final_lane $eco_lane

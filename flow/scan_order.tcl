@@ -168,16 +168,19 @@ proc nearest_order {flops x y} {
 }
 
 # Keep every chain from ending on a synchronizer
+# Move the synchronizer stages at the end of a chain to its start, in their
+# order, as the first stitch does. A chain that ends on one stage comes out as
+# before, and one that ends on two no longer stops the stage.
 proc end_clear {chain} {
-    set last [expr {[llength $chain] - 1}]
-    while {$last > 0 && [regexp $::scan_sync_pattern [[lindex $chain $last] getName]]} {
-        set chain [lreplace $chain [expr {$last - 1}] $last [lindex $chain $last] [lindex $chain [expr {$last - 1}]]]
-        incr last -1
+    set stages {}
+    while {[llength $chain] && [regexp $::scan_sync_pattern [[lindex $chain end] getName]]} {
+        set stages [linsert $stages 0 [lindex $chain end]]
+        set chain [lrange $chain 0 end-1]
     }
-    if {[regexp $::scan_sync_pattern [[lindex $chain end] getName]]} {
+    if {![llength $chain]} {
         error "a chain holds only synchronizer flops"
     }
-    return $chain
+    return [concat $stages $chain]
 }
 
 # Stitch each chain again in its new order

@@ -2,9 +2,11 @@ Own checks
 ==========
 
 carmine-btb is signed off by the ``signoff`` command, which times, simulates
-and verifies the routed block. Three properties of the block fall outside it:
+and verifies the routed block. Four properties of the block fall outside it:
 that every scan chain shifts, that no control output is unknown after a reset,
-and that SLVT cells stay within their share. A fourth script reports how far
+that SLVT cells stay within their share, and, where there is a walker, that a
+walk start waiting at a ring reset never copies a changing WALK_CONTEXT. A
+further script reports how far
 the clock tree places the port registers and the SRAM clock pins from the mean
 arrival at each corner. The command holds the port registers to the same
 limit, but not the SRAM pins. The project runs these scripts from
@@ -28,8 +30,14 @@ limit, but not the SRAM pins. The project runs these scripts from
    * - ``make clock-report``
      - clock insertion delay and skew at SS, TT and FF
      - ``make clock-report-bad``, ``make clock-report-unrouted-bad``
+   * - ``make walk-reset-sim``
+     - a walk start waiting behind a clear sweep, released around a ring
+       reset, with WALK_CONTEXT unknown at the walker in the core cycle after
+       each change (levels with a walker)
+     - the final revision's own RTL, a listed miss
+       (``make LEVEL=carmine_btb_final walk-reset-sim-listed``)
    * - ``make own-checks``
-     - the four checks above
+     - the four checks above, and the walk reset test where there is a walker
      -
    * - ``make compare-floorplans``
      - frozen floorplan of each patched level against the level it starts
@@ -57,9 +65,11 @@ limit, but not the SRAM pins. The project runs these scripts from
    * - ``make final-eco1-gds`` (the ECO stage)
      - the ECO stepping's edit by function against the final revision's
        database (the match flip-flop's input, the 108 prediction ports, the
-       other outputs, STATUS and the chain list), its wires against the start,
-       and the touched count against the sign-off goal
-     - ``make LEVEL=carmine_btb_final eco1-edit-bad``
+       other outputs, STATUS, WALK_CONTEXT's inputs and the chain list), its
+       wires against the start, and the touched count against the sign-off
+       goal
+     - ``make LEVEL=carmine_btb_final eco1-edit-bad``, and with
+       ``ECO1_BREAK=context`` for WALK_CONTEXT
 
 Each failing-case target passes only when its check fails on the bad input,
 and on the expected item. Outputs go to ``build/checks/``, to
@@ -310,6 +320,38 @@ does not state (Interface of carmine-btb, section Clocks and resets). The
 The runs do not check unknown inputs, a configuration write that changes a
 seed, or timing. Every run uses the SRAM model of ``tb/models/``, which reads
 X while it is not enabled, so that a read path without its valid shows here.
+
+Walk start at a ring reset
+--------------------------
+
+The bench (``tb/walk_reset_tb.sv``, driven by ``scripts/walk_reset.sh``) runs
+the RTL of a level with a walker. Unlike the sign-off bench, it reaches inside
+the block by name. Each of its 104 trials resets both domains, writes
+INDEX_SEED_LOW to start a clear sweep, writes WALK_CONTEXT = 0xA5 and
+WALK_CONTROL = 1 during the sweep, and asserts ``ring_rst_n`` for three
+``ring_clk`` edges so that the sweep ends from 4.875 core cycles before to
+7.875 after the node's first edge in reset, at four phases. Each offset runs
+once with a prompt synchronizer and once with the request synchronizer's first
+stage resolving one edge late. Whenever the node's WALK_CONTEXT register
+changes, the walker's input is driven unknown for one core cycle. The bench
+fails on an unknown start or walk register, on a start whose hash is not that
+of 0xA5, on two starts in a trial, and when no start was taken after the ring
+reset was asserted.
+
+The specification allows a waiting start to be taken or lost, so the bench
+counts both and judges neither. On the fast speed grade, the compact final
+revision and the ECO stepping, all 104 trials pass, with 52 starts taken (40
+after the ring reset was asserted) and 52 lost. The final revision's frozen
+RTL fails it: 8 starts load an unknown walk register and 12 a wrong hash::
+
+  walk_reset: 104 trials, 52 starts taken (40 after the ring reset was asserted), 52 lost, 208 settling windows, 8 unknown loads, 12 wrong hashes, 0 extra starts, 0 bench errors
+
+That miss is listed in ``tb/pending``, and ``walk-reset-sim-listed`` passes
+only while the test fails there on an unknown walk register. The bench models
+the settling window as one core cycle of unknown input. It does not model a
+metastable walk register that lasts longer, and it runs the RTL alone, not the
+netlists. To place the node's first edge in reset against the sweep's end, it
+stretches one low phase of ``ring_clk`` by up to 10 ns while the ring is idle.
 
 SLVT share
 ----------

@@ -217,7 +217,7 @@ reason = "the walk start request is a level on ring_clk, held until the ring nod
 scheme = "qualified"
 from = ["u_ring.*"]
 to = ["u_walk.*"]
-reason = "WALK_CONTEXT holds still from the start write until the busy flag has fallen, and the walk register loads its hash only in the cycle that the synchronized start request is taken"
+reason = "WALK_CONTEXT holds still from the start write until the busy flag has fallen, and a ring reset clears it one ring_clk cycle after the start request, by when the core has seen the request fall. The walk register loads its hash only in the cycle that the synchronized start request is taken"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -262,5 +262,5 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 40
-max = 40
+min = 47
+max = 47

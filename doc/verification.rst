@@ -241,7 +241,10 @@ walker         The walker tests below in one run, about 38,200 cycles.
 
 The runs of ``design.json`` are these twelve, with the random test at seeds 1
 and 2. The tests of the context and walker runs can also be run alone, with
-their own names as ``+test``.
+their own names as ``+test``. A walk start that waits when a ring reset comes
+needs the walker's input driven unknown inside the block, which this bench
+does not reach, so a bench of its own covers it (``make walk-reset-sim``,
+*Walk start at a ring reset* in ``doc/checks.rst``).
 
 ==================== ==================================================================
 Test                 What it does and checks

@@ -29,21 +29,24 @@ placement, one keep-out and one power grid. The final revision and the fast
 speed grade are built from the base revision's floorplan database and place and
 route only their standard cells. The fast speed grade is the final revision at
 the clock of an LPDDR5X-8533 memory controller, with the final revision's
-function cycle for cycle at every port and ring register. The compact
-derivative carries both revisions in a smaller outline for the next chip, with
-the released RTL, constraints and clock: the compact final revision is built
-from the compact base's floorplan database as the final revision is from the
-base's. The final revision's layout holds generic spare-cell groups, and its
-first ECO stepping is a change made in metal alone on that routed layout.
+function cycle for cycle at every port and ring register, except that a ring
+reset clears WALK_CONTEXT one `ring_clk` cycle after the walk request. The
+compact derivative carries both revisions in a smaller outline for the next
+chip, with the released constraints and clock: the compact final revision
+carries the same clear of WALK_CONTEXT and is built from the compact base's
+floorplan database as the final revision is from the base's. The final
+revision's layout holds generic spare-cell groups, and its first ECO stepping
+is a change made in metal alone on that routed layout. The final revision's
+own RTL is frozen and keeps the fault that the clear mends (see *Status*).
 
 | Level | Content | Sources | Sign-off |
 |---|---|---|---|
 | `carmine_btb` | base revision, the fallback of the first stepping; the context fields are unused | `rtl/`, `model/`, `tb/`, `tests/` | `signoff/carmine_btb.toml` |
 | `carmine_btb_final` | final revision: contexts isolated by a 4-bit hash, the walker and its ring registers WALK_CONTEXT and WALK_CONTROL, STATUS revision 2; laid out with 61 spare-cell groups | the base sources with `eco/carmine_btb_final.patch` applied by make | `signoff/carmine_btb_final.toml` |
-| `carmine_btb_fast` | fast speed grade of the final revision, `core_clk` at 1066.7 MHz, port budgets of 394, 377 and 534 ps | the final revision's sources with `eco/carmine_btb_fast.patch` (its design list's clock) applied by make; constraints `constraints/func_fast.sdc` and `shift_fast.sdc` | `signoff/carmine_btb_fast.toml` |
+| `carmine_btb_fast` | fast speed grade of the final revision, `core_clk` at 1066.7 MHz, port budgets of 394, 377 and 534 ps; a ring reset clears WALK_CONTEXT one `ring_clk` cycle after the walk request | the final revision's sources with `eco/walk_context_clear.patch` and `eco/carmine_btb_fast.patch` (its design list's clock) applied by make; constraints `constraints/func_fast.sdc` and `shift_fast.sdc` | `signoff/carmine_btb_fast.toml` |
 | `carmine_btb_compact` | the base revision in the compact outline, 237.330 x 150.120 um | the base revision's sources, design list, constraints and netlist; floorplan figures in `flow/settings/floorplan_compact.tcl` | `signoff/carmine_btb_compact.toml` |
-| `carmine_btb_compact_final` | the final revision in the compact outline, on the compact base's floorplan | the final revision's patched sources, constraints and netlist | `signoff/carmine_btb_compact_final.toml` |
-| `carmine_btb_final_eco1` | first ECO stepping of the final revision, made in metal alone on its routed layout with 16 spare cells: a response of the walked context hash shown from *c* + 2 to *w* + 7 is a miss in every field, STATUS revision 3 | the final revision's sources with `eco/carmine_btb_final_eco1.patch` applied by make after the final revision's; the final revision's constraints; the edits `flow/eco1.tcl` on the final revision's routed database | `signoff/carmine_btb_final_eco1.toml` |
+| `carmine_btb_compact_final` | the final revision in the compact outline, on the compact base's floorplan; a ring reset clears WALK_CONTEXT one `ring_clk` cycle after the walk request | the final revision's sources with `eco/walk_context_clear.patch` applied by make, synthesized on their own; the final revision's constraints | `signoff/carmine_btb_compact_final.toml` |
+| `carmine_btb_final_eco1` | first ECO stepping of the final revision, made in metal alone on its routed layout with 19 spare cells: a response of the walked context hash shown from *c* + 2 to *w* + 7 is a miss in every field, a ring reset clears WALK_CONTEXT one `ring_clk` cycle after the walk request, STATUS revision 3 | the final revision's sources with `eco/carmine_btb_final_eco1.patch` applied by make after the final revision's; the final revision's constraints; the edits `flow/eco1.tcl` on the final revision's routed database | `signoff/carmine_btb_final_eco1.toml` |
 
 ## Spare cells and the first ECO stepping
 
@@ -59,15 +62,17 @@ utilization target: 43.03 % with them, 42.72 % without.
 
 Its first functional change, `carmine_btb_final_eco1`, is made in metal alone
 on that routed database by the ECO stage (`flow/eco_stage.tcl` with the
-edits of `flow/eco1.tcl`): 16 spares are connected, 40 nets are routed again
+edits of `flow/eco1.tcl`): 19 spares are connected, 47 nets are routed again
 with every other wire held, and no cell is added, removed, moved or resized.
 The match of the walked hash is registered in a spare flip-flop spliced into
 scan chain 4, because the combinational mask missed timing by 115 ps (run
 r24); the specification's window moved one cycle with it (`doc/interface.rst`,
-*ECO stepping of the final revision*). Its layout needs the final revision's
+*ECO stepping of the final revision*). Three of the spares hold WALK_CONTEXT
+through the ring reset's first cycle, so that a ring reset clears it one
+`ring_clk` cycle after the walk request. Its layout needs the final revision's
 routed database, so it is built and signed off by `make signoff` and not in
-CI. The fast speed grade and the compact final revision don't carry the
-change yet.
+CI. The fast speed grade and the compact final revision carry the clear of
+WALK_CONTEXT but not the masked responses.
 
 ## Release 1.3
 
@@ -236,8 +241,18 @@ identical to the final revision's.
 
 Open, and not signed off by any run:
 
+* The final revision's own RTL, which is frozen, clears WALK_CONTEXT at the
+  `ring_clk` edge that clears the walk request. A walk start that waits in the
+  core when a ring reset comes, and that the core takes before it sees the
+  request fall, copies the context as it changes: any of the 16 hashes, or a
+  metastable walk register. `make LEVEL=carmine_btb_final walk-reset-sim`
+  fails there (104 trials, 8 unknown walk registers, 12 wrong hashes), and the
+  item is listed in `tb/pending` under `walk_reset`. Its crossing waiver says
+  so. The ECO stepping, the fast speed grade and the compact final revision
+  carry the mend and pass the test. Until a chip takes the stepping, assert
+  `ring_rst_n` only while WALK_CONTROL[0] reads 0 (`doc/integration.rst`).
 * The fast speed grade and the compact final revision don't carry the ECO
-  stepping's change, and have no spare cells.
+  stepping's masked responses, and have no spare cells.
 * The ECO stepping masks one cycle after the walk (*c* + 2 to *w* + 7),
   because the match had to be registered to meet timing (run r24). Its
   bench's rule check reads the model's delayed walk flag, so it is not

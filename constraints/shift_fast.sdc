@@ -19,9 +19,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Hold scan_en high, because this mode only shifts the chains.
-set_case_analysis 1 [get_ports scan_en]
-
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -53,6 +50,10 @@ set ring_inputs [get_ports {ring_in_* scan_in[15]}]
 set ring_outputs [get_ports {ring_out_* scan_out[15]}]
 
 # core_clk ports: every other port and chains 0 to 14
+# scan_en is left free, so that its changes between shift and capture are timed
+# at every SE pin and clock-gate test enable. The tester pulses both clocks on
+# the same edge of its cycle, so scan_en reaches the ring_clk flops from
+# core_clk like any path between the two, with no exception.
 set resets [get_ports {core_rst_n ring_rst_n}]
 set core_inputs [all_inputs -no_clocks]
 foreach port [concat $ring_inputs $resets] {
@@ -90,8 +91,10 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_cells u_cfg.*]
 
 # core_clk to ring_clk
 # The reload request enters u_ring.u_reload_sync, a two-stage synchronizer.
-set_max_delay -ignore_clock_latency 937.5 -from [get_clocks core_clk] -to [get_cells u_ring.u_reload_sync.*]
-set_false_path -hold -from [get_clocks core_clk] -to [get_cells u_ring.u_reload_sync.*]
+# The bound ends at the D pins, because scan_en is a core_clk input too and
+# keeps its setup and hold at the synchronizer's SE pins.
+set_max_delay -ignore_clock_latency 937.5 -from [get_clocks core_clk] -to [get_pins u_ring.u_reload_sync.*/D]
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_ring.u_reload_sync.*/D]
 
 # ring_clk to core_clk
 # The walk start request enters u_walk.u_request_sync, a two-stage synchronizer.
@@ -104,5 +107,5 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_cells {u_walk.u_reques
 
 # core_clk to ring_clk
 # The walk busy flag enters u_ring.u_busy_sync, a two-stage synchronizer.
-set_max_delay -ignore_clock_latency 937.5 -from [get_clocks core_clk] -to [get_cells u_ring.u_busy_sync.*]
-set_false_path -hold -from [get_clocks core_clk] -to [get_cells u_ring.u_busy_sync.*]
+set_max_delay -ignore_clock_latency 937.5 -from [get_clocks core_clk] -to [get_pins u_ring.u_busy_sync.*/D]
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_ring.u_busy_sync.*/D]

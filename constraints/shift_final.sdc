@@ -13,5 +13,5 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_cells {u_walk.u_reques
 
 # core_clk to ring_clk
 # The walk busy flag enters u_ring.u_busy_sync, a two-stage synchronizer.
-set_max_delay -ignore_clock_latency 1071 -from [get_clocks core_clk] -to [get_cells u_ring.u_busy_sync.*]
-set_false_path -hold -from [get_clocks core_clk] -to [get_cells u_ring.u_busy_sync.*]
+set_max_delay -ignore_clock_latency 1071 -from [get_clocks core_clk] -to [get_pins u_ring.u_busy_sync.*/D]
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_ring.u_busy_sync.*/D]

@@ -107,10 +107,13 @@ puts [format "cts: after the tree, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f
 write_db $work_dir/5_1_tree.odb
 
 # Keep the scan_en tree of placement through the repairs
-# Setup repair takes out buffers that carry no timed path, and both modes hold
-# scan_en constant, so it joined the leaves of the tree into nets of up to 67
-# loads. The tree's buffers and the nets they drive are marked dont_touch, and
-# the mark stays in the database for the routing and ECO repairs.
+# Setup repair takes out buffers whose paths have slack to spare. scan_en's
+# paths have over 3 ns of it in the shift mode, and without the mark the repair
+# took out 294 of the tree's 607 buffers and left nets of up to 65 loads, over
+# the flow's fanout limit, which the constraints don't carry. The tree's buffers
+# and the nets they drive are marked dont_touch, and the mark stays in the
+# database for the routing and ECO repairs. Hold at the SE pins then rests on
+# the tree as placed, which the stage reports below.
 lassign [scan_enable_tree] buffers nets widest
 set_dont_touch [get_cells [lmap inst $buffers {$inst getName}]]
 set_dont_touch [get_nets [lmap net $nets {$net getName}]]
@@ -140,6 +143,10 @@ foreach corner $scenes {
         [worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
         [worst_slack -min -corner $corner]]
 }
+
+# Report scan_en at the SE pins and clock-gate test enables
+lassign [scan_enable_slack] setup setup_pin hold hold_pin
+puts [format "cts: scan_en, setup %.1f ps at SS (%s), hold %.1f ps at FF (%s)" $setup $setup_pin $hold $hold_pin]
 
 # Check the clock slew at every register clock pin
 set worst_slew 0.0

@@ -57,22 +57,6 @@ set before [net_pins]
 remove_fillers
 global_route -start_incremental
 
-# Time the scan_en tree with its case analysis lifted or set again
-# Both modes hold scan_en constant, so the timer propagates no slew along the
-# tree and the repairs never see it, while sign-off checks the slew of every
-# pin.
-proc scan_enable_case {held} {
-    foreach {mode value} {func 0 shift 1} {
-        set_mode $mode
-        if {$held} {
-            set_case_analysis $value [get_ports scan_en]
-        } else {
-            unset_case_analysis [get_ports scan_en]
-        }
-    }
-    set_mode func
-}
-
 proc net_slew {net} {
     set slew 0.0
     foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
@@ -91,10 +75,11 @@ proc scan_enable_worst_slew {} {
 
 # Upsize the scan_en tree's buffers until the tree's slew meets the target on
 # the routes as they stand, and return how many were upsized
+# The tree is dont_touch, so the repairs leave its slew to this procedure. The
+# shift mode leaves scan_en free, which gives the tree its slews in the timer.
 set scan_enable_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12}
 set scan_enable_target [expr {$scan_enable_slew_share * $scan_enable_slew_limit}]
 proc scan_enable_upsize {} {
-    scan_enable_case 0
     set upsized 0
     for {set round 1} {$round <= 4} {incr round} {
         set changed 0
@@ -125,7 +110,6 @@ proc scan_enable_upsize {} {
     }
     puts [format "eco: scan_en tree, %d buffers upsized, worst slew %.1f ps on the routes before (target %.1f ps)" \
         $upsized [scan_enable_worst_slew] $::scan_enable_target]
-    scan_enable_case 1
     return $upsized
 }
 
@@ -175,9 +159,7 @@ route_changed $before
 # routes while it is over the target, and the last round is held to the limit.
 for {set round 1} {1} {incr round} {
     read_extraction 7_round$round
-    scan_enable_case 0
     set worst [scan_enable_worst_slew]
-    scan_enable_case 1
     puts [format "eco: scan_en tree after ECO round %d, worst slew %.1f ps (target %.1f ps, limit %.1f ps)" \
         $round $worst $scan_enable_target $scan_enable_slew_limit]
     if {$worst <= $scan_enable_target || $round == $scan_enable_rounds} {
@@ -198,10 +180,18 @@ write_db $work_dir/7_eco.odb
 source $flow_dir/write_final.tcl
 report_corners "after the ECO"
 
-scan_enable_case 0
 set worst [scan_enable_worst_slew]
-scan_enable_case 1
 puts [format "eco: scan_en tree after the ECO, worst slew %.1f ps (limit %.1f ps)" $worst $scan_enable_slew_limit]
 if {$worst > $scan_enable_slew_limit} {
     error "the scan_en tree has $worst ps of slew after the ECO, over the limit of $scan_enable_slew_limit ps"
+}
+
+# Check scan_en at the SE pins and clock-gate test enables
+# The repairs can't pad the dont_touch tree, so a miss here needs the tree
+# itself changed.
+lassign [scan_enable_slack] setup setup_pin hold hold_pin
+puts [format "eco: scan_en after the ECO, setup %.1f ps at SS (%s), hold %.1f ps at FF (%s)" \
+    $setup $setup_pin $hold $hold_pin]
+if {$setup < 0 || $hold < 0} {
+    error "scan_en misses its budget at the SE pins after the ECO"
 }

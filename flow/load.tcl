@@ -93,6 +93,19 @@ proc scan_enable_tree {} {
     return [list $buffers [lrange $nets 1 end] $widest]
 }
 
+# Give the worst setup at SS and hold at FF from scan_en in the shift mode
+proc scan_enable_slack {} {
+    set slack {}
+    foreach {scene side} {shift_slow max shift_fast min} {
+        set paths [find_timing_paths -from [get_ports scan_en] -path_delay $side -corner $scene]
+        if {![llength $paths]} {
+            error "scan_en has no $side path in $scene"
+        }
+        lappend slack [expr {[[lindex $paths 0] slack] * 1e12}] [get_full_name [[lindex $paths 0] pin]]
+    }
+    return $slack
+}
+
 # Count the overflowing gcell edges in a congestion report
 # The router writes the report only when some edge overflows, so a stale copy is
 # removed before each route, and a missing report counts as none only with routes.

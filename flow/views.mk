@@ -159,7 +159,7 @@ $(foreach level,$(VIEW_LEVELS),$(eval $(call view_rules,$(level))))
 MODEL_CASE_VIEWS := build/$(LEVEL)/views
 MODEL_CASE_DIR := $(MODEL_CASE_VIEWS)/model_cases
 MODEL_FAULTS := output_faster:pred_hit_0@clock_to_output_max setup_lower:lookup_valid@setup \
-	hold_dropped:train_valid@hold
+	hold_dropped:train_valid@hold scan_enable_hold_lower:scan_en@hold
 .PHONY: models-case
 models-case: $(MODEL_CASE_VIEWS)/model_SS.checked
 	@rm -rf $(MODEL_CASE_DIR) && mkdir -p $(MODEL_CASE_DIR)

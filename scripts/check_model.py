@@ -6,7 +6,7 @@ import sys
 LIMIT = 2.0
 FIELDS = ["port", "direction", "clock", "arc", "value_ps", "path"]
 ARCS = ["setup", "hold", "clock_to_output_max", "clock_to_output_min"]
-ACCEPTED_UNTIMED = {"no load", "constant"}
+ACCEPTED_UNTIMED = {"no load"}
 
 if len(sys.argv) != 6:
     sys.exit("usage: check_model.py MODEL.tsv NETLIST.tsv TABLE.tsv LEVEL CORNER")
@@ -21,6 +21,8 @@ def fail(message):
 
 
 def group(port):
+    if port == "scan_en":
+        return port
     if port.endswith("_rst_n"):
         return "resets"
     if port.startswith("pred_l0_"):

@@ -80,11 +80,12 @@ while {[gets $stream line] >= 0} {
 close $stream
 
 # Write the top's constraints, the same for both views
-# Clocks, uncertainty, the functional mode's constants, the derates and the
-# loads come from the hand-off constraints, with the hold exceptions that name
-# ports alone. Each port is timed from and to each clock at the top port.
+# Clocks, uncertainty, the derates and the loads come from the hand-off
+# constraints, with the hold exceptions that name ports alone. Each port is
+# timed from and to each clock at the top port.
+# The functional mode's case analysis is left out, so that scan_en is timed
+# into its SE pins and clock-gate test enables in both views.
 set uncertainty [dict create]
-set constants {}
 set stream [open $top_dir/$top.sdc w]
 foreach command $commands {
     set words [regexp -all -inline {\S+} $command]
@@ -97,11 +98,6 @@ foreach command $commands {
             puts $stream $command
             set type [expr {[string match "* -setup *" $command] ? "setup" : "hold"}]
             dict set uncertainty [lindex $words end] $type [lindex $words end-1]
-        }
-        set_case_analysis {
-            puts $stream $command
-            regexp {get_ports \{?([^\}\]]+)\}?\]} $command -> port
-            lappend constants [string trim $port]
         }
         set_false_path {
             if {[string match "* -hold *" $command] && ![regexp {get_(cells|pins|clocks|nets)} $command]} {
@@ -126,7 +122,7 @@ close $stream
 if {[dict size $uncertainty] == 0} {
     error "no clock uncertainty in $handoff_sdc"
 }
-puts "views: model check, $kind at $corner, clocks [dict keys $uncertainty], constant ports $constants"
+puts "views: model check, $kind at $corner, clocks [dict keys $uncertainty], no port held constant"
 
 # Load this corner alone
 switch $corner {
@@ -211,9 +207,7 @@ foreach bit $bits {
     }
     if {$found == 0} {
         set reason untimed
-        if {$name in $constants} {
-            set reason constant
-        } elseif {$kind eq "netlist" && $direction eq "input"} {
+        if {$kind eq "netlist" && $direction eq "input"} {
             set net [get_nets -quiet $instance/$name]
             if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] == 0} {
                 set reason "no load"

@@ -22,6 +22,11 @@ read_spef [stage_input VIEW_SPEF]
 # A driving cell on the clock port would count its delay into every arc.
 set ::clock_tree_built 1
 read_sdc [stage_input VIEW_SDC]
+
+# Free scan_en, which the functional mode holds at 0
+# The model then carries its setup and hold at the SE pins and clock-gate test
+# enables, which a chip's scan timing needs. No functional arc goes through it.
+unset_case_analysis [get_ports scan_en]
 puts [format "views: %s func on extracted wires, setup WNS %.1f ps, hold WNS %.1f ps" $corner \
     [worst_slack -max] [worst_slack -min]]
 

@@ -61,3 +61,12 @@ pin = good[begin:end]
 hold = pin.index("timing_type : hold_rising")
 timing_begin, timing_end = group_span(pin, "timing()", pin.rindex("timing()", 0, hold))
 write("hold_dropped", good[:begin] + pin[:timing_begin] + pin[timing_end:] + good[end:])
+
+# Lower the first hold tables of scan_en by 10 ps
+begin, end = group_span(good, 'pin("scan_en")', cell)
+pin = good[begin:end]
+hold = pin.index("timing_type : hold_rising")
+timing_begin, timing_end = group_span(pin, "timing()", pin.rindex("timing()", 0, hold))
+pin = pin[:timing_begin] + lower_tables(pin[timing_begin:timing_end], ["rise_constraint", "fall_constraint"], 10) \
+    + pin[timing_end:]
+write("scan_enable_hold_lower", good[:begin] + pin + good[end:])

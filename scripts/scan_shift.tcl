@@ -77,7 +77,7 @@ proc trace_back {net} {
         if {[string match SDF* $master]} {
             return [list flop [$inst getName] $inversions $pin]
         }
-        if {[string match INV* $master]} {
+        if {[string match INV* $master] || [string match CKINV* $master]} {
             incr inversions
         } elseif {![string match BUF* $master] && ![string match HB* $master]} {
             return [list error "[$inst getName] ($master) in the path" $inversions]

@@ -268,6 +268,60 @@ the row gives it.
      - 0
      - 0 (router)
      - 10,256 (43.0 %), 16 spares in use
+   * - r30
+     - carmine_btb
+     - ECO and GDS, scan_en timed in shift
+     - 43.7
+     - 0
+     - 8.4
+     - 0
+     - 0 (router)
+     - 9,695 (40.7 %)
+   * - r30
+     - carmine_btb_final
+     - ECO and GDS, scan_en timed in shift
+     - 33.2
+     - 0
+     - 10.6
+     - 0
+     - 0 (router)
+     - 10,231 (42.9 %)
+   * - r30
+     - carmine_btb_fast
+     - ECO and GDS, WALK_CONTEXT clear
+     - 29.4
+     - 0
+     - 9.2
+     - 0
+     - 0 (router)
+     - 10,367 (43.5 %)
+   * - r30
+     - carmine_btb_compact
+     - ECO and GDS, scan_en timed in shift
+     - 10.8
+     - 0
+     - 8.0
+     - 0
+     - 0 (router)
+     - 10,058 (46.6 % of 21,605)
+   * - r30
+     - carmine_btb_compact_final
+     - ECO and GDS, own synthesis with the WALK_CONTEXT clear
+     - 53.1
+     - 0
+     - 7.2
+     - 0
+     - 0 (router)
+     - 10,163 (47.0 % of 21,605)
+   * - r30
+     - carmine_btb_final_eco1
+     - metal-only ECO on r30's final revision, 47 nets routed again, and GDS
+     - 30.1
+     - 0
+     - 10.6
+     - 0
+     - 0 (router)
+     - 10,231 (42.9 %), 19 spares in use
 
 The records below explain the runs that changed the flow:
 
@@ -351,3 +405,6 @@ The records below explain the runs that changed the flow:
   second DRC draw, a third draw (``--seed 3``) on the final revision and the
   ECO stepping, and the hand-off views of the six. Its layouts are those of
   the runs above, so it has no row.
+* ``r30_walk_context_scan_en.rst``: the six levels laid out again from a
+  clean clone with the ring reset's clear of WALK_CONTEXT and ``scan_en``
+  timed in the shift mode, and the whole sign-off of each with ``--record``.

@@ -444,7 +444,8 @@ written yet, the row says so.
        nets, fixed before the route.
      - the ECO stage's wire comparison (the 40 nets that differ are exactly
        the touched ones) and the sign-off frozen figures (``nets_rerouted`` 40,
-       ``cells_*`` 0), run r27; route trial r23
+       ``cells_*`` 0), run r27, and 47 with the WALK_CONTEXT clear in run r30;
+       route trial r23
    * - DR-E5
      - serious
      - The final revision closed hold at FF with +6.6 ps, the ECO's route can

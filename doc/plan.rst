@@ -209,8 +209,9 @@ fall as soon as the reset is asserted.
      - low
      - ``core_clk`` at 933 MHz, ``ring_clk`` at 100 MHz
    * - ``shift``
-     - high
-     - both at 100 MHz
+     - high to shift, low to capture, timed at every SE pin and clock-gate
+       test enable
+     - both at 100 MHz, pulsed on the same edge
 
 Every flip-flop is an ASAP7 ``SDFH`` scan flip-flop, except the stages of the
 two reset synchronizers, which are the only non-scan cells. There are 16 chains.
@@ -792,9 +793,12 @@ moved one cycle with it. The ECO stage maps it on the routed database:
      - a NAND2, the ``BUFx2`` and an inverter of group 29
    * - STATUS bit 4 in the ring node
      - a NAND2, an inverter and the OAI22 of group 13
+   * - WALK_CONTEXT held through the ring reset's first cycle: the registers'
+       shared enable gated by ``~(reset & started_q)``
+     - two NOR2 and an inverter of group 13
 
-Sixteen spares and 40 nets in all, with no cell added, removed, moved or
-resized (runs r25 and r27). The paths of the change keep the layout's own
+Nineteen spares and 47 nets in all, with no cell added, removed, moved or
+resized (run r30; the first sixteen and 40 nets in runs r25 and r27). The paths of the change keep the layout's own
 worst slack: the compare into the flip-flop has +281.7 ps at SS, the
 flip-flop to the prediction pins +147.4 ps, and the core reset to them
 +69.7 ps, against +232.2 ps before the change.

@@ -202,6 +202,10 @@ Level                           Setup, SS     Hold, FF
 ``carmine_btb_compact_final``   +3,312.2 ps   +23.3 ps
 =============================== ============= ============
 
+CI passed on a clean clone of c4f3268 with an empty ``HOME`` (42 steps in
+1,098 s, beside the first hour of step 1), and again on one of 35a788b, which
+holds this record (42 steps in 1,133 s).
+
 Not run or not met
 ------------------
 

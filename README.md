@@ -230,8 +230,8 @@ signed off alone at 2f0bebd, which holds the goal to 1 % over the plan's
 WALK_CONTEXT one `ring_clk` cycle after the walk request in every level built
 from the final revision's RTL but the final revision itself, and `scan_en` is
 timed in the shift mode at every SE pin and clock-gate test enable (at least
-+3,119.8 ps of setup at SS and +23.4 ps of hold at FF), which the hand-off
-views now carry as arcs. The release bars (`--release`) were not run on these
++3,085.7 ps of setup at SS and +23.2 ps of hold at FF by the router's timer
+after the ECO stage), which the hand-off views now carry as arcs. The release bars (`--release`) were not run on these
 layouts; release 1.3 (run r29) is the last release.
 
     SIGNOFF PASS carmine_btb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

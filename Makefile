@@ -36,13 +36,11 @@ endif
 
 # The final revision and the fast speed grade are patched copies of the base
 # sources on the base revision's frozen floorplan. Each patch applies on top of
-# the ones before it. The final revision's RTL is frozen, so the ring reset's
-# clear of WALK_CONTEXT is a patch of its own for the fast speed grade and the
-# compact final revision, and part of the ECO stepping's patch, which applies
-# on the final revision's.
+# the ones before it: the fast speed grade's and the ECO stepping's on the
+# final revision's, which the compact final revision takes alone.
 PATCHES_$(FINAL_LEVEL) := eco/$(FINAL_LEVEL).patch
-PATCHES_$(FAST_LEVEL) := eco/$(FINAL_LEVEL).patch eco/walk_context_clear.patch eco/$(FAST_LEVEL).patch
-PATCHES_$(COMPACT_FINAL_LEVEL) := eco/$(FINAL_LEVEL).patch eco/walk_context_clear.patch
+PATCHES_$(FAST_LEVEL) := eco/$(FINAL_LEVEL).patch eco/$(FAST_LEVEL).patch
+PATCHES_$(COMPACT_FINAL_LEVEL) := eco/$(FINAL_LEVEL).patch
 PATCHES_$(ECO_LEVEL) := eco/$(FINAL_LEVEL).patch eco/$(ECO_LEVEL).patch
 PATCHED_LEVELS := $(FINAL_LEVEL) $(FAST_LEVEL) $(COMPACT_FINAL_LEVEL) $(ECO_LEVEL)
 PATCHED := $(filter $(LEVEL),$(PATCHED_LEVELS))

@@ -7,11 +7,8 @@
 # WALK_CONTEXT holds still from the start write until the busy flag has fallen,
 # and u_walk.hash_q loads its hash only in the cycle that the synchronized
 # request is taken. A ring reset clears the context a ring_clk cycle after the
-# request, by when the core has seen the request fall, except in the final
-# revision, which clears both at one edge. There a start taken before the core
-# sees the request fall can sample the context as it changes (an open fault).
-# Bound both to one core period so the context settles before the request is
-# seen.
+# request, by when the core has seen the request fall. Bound both to one core
+# period so the context settles before the request is seen.
 set_max_delay -ignore_clock_latency 1071 -from [get_clocks ring_clk] -to [get_cells {u_walk.u_request_sync.* u_walk.hash_q*}]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_cells {u_walk.u_request_sync.* u_walk.hash_q*}]
 

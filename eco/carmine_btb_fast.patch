@@ -1,6 +1,5 @@
 # Fast speed grade of the final revision: the core clock at 1066.7 MHz (0.9375 ns).
-# Applied after eco/carmine_btb_final.patch and eco/walk_context_clear.patch to a
-# copy of the base sources.
+# Applied after eco/carmine_btb_final.patch to a copy of the base sources.
 # This patch changes the RTL and the design list only; the testbench, the
 # reference model and the tests of the final revision run on it unchanged.
 

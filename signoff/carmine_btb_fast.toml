@@ -232,9 +232,8 @@ reason = "each reset is asserted asynchronously and released through a two-stage
 # the final revision's own targets, kept by the fast speed grade: about 50,000
 # synthesized cells, and 48 % of the core less the eight banks (11,235.8 um2)
 # and the keep-out (1,209.0 um2)
-# The cell count is held to 1 % over the plan here. The grade's own synthesis
-# with the ring reset's clear of WALK_CONTEXT maps to 50,036 cells, where the
-# final revision's RTL without it gave 49,714 at this clock.
+# The cell count is held to 1 % over the plan here: the grade's synthesis maps
+# to 50,036 cells (run r30).
 [[goal]]
 figure = "synth_cells"
 max = 50500

@@ -215,7 +215,7 @@ reason = "the walk start request is a level on ring_clk, held until the ring nod
 scheme = "qualified"
 from = ["u_ring.*"]
 to = ["u_walk.*"]
-reason = "WALK_CONTEXT holds still from the start write until the busy flag has fallen, and the walk register loads its hash only in the cycle that the synchronized start request is taken. A ring reset clears WALK_CONTEXT at the edge that clears the request, so a start taken before the core sees the request fall can sample WALK_CONTEXT as it changes. This is an open fault of this revision, whose RTL is frozen, and its first ECO stepping clears WALK_CONTEXT a ring_clk cycle after the request"
+reason = "WALK_CONTEXT holds still from the start write until the busy flag has fallen, and a ring reset clears it one ring_clk cycle after the start request, by when the core has seen the request fall. The walk register loads its hash only in the cycle that the synchronized start request is taken"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -265,7 +265,7 @@ model:
 # compact-TARGET, compact-final-TARGET or final-eco1-TARGET. For a patched
 # level, the layout targets first bring up to date the base floorplan that it
 # starts from. Note that final-picture is the base revision's own.
-SOURCE_TARGETS := copy synth bench bench-broken walk-reset-sim walk-reset-sim-listed clean
+SOURCE_TARGETS := copy synth bench bench-broken walk-reset-sim clean
 define level_targets
 $(1)-%:
 	@case " $$(SOURCE_TARGETS) " in *" $$* "*) ;; \

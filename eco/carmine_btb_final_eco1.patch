@@ -1,7 +1,6 @@
 First ECO stepping of the final revision: a response of the walked context hash shows both
 blocks as misses when the walk blocked updates in the cycle before it is shown, through a match
-register and one mask term on the prediction outputs, a ring reset clears WALK_CONTEXT one
-ring_clk cycle after the walk start request, and STATUS reads revision 3. It carries
+register and one mask term on the prediction outputs, and STATUS reads revision 3. It carries
 the reference model's rule, the eco test in the walker run and its broken copies. Make applies
 it after eco/carmine_btb_final.patch to a copy of the sources under build/. scripts/eco_patch.sh
 writes it from an edited copy of the final revision's patched sources.
@@ -82,7 +81,7 @@ diff -ruN a/model/btb_ref_model.sv b/model/btb_ref_model.sv
        next_id = 0;
        input_reg = '0;
        match_reg = '0;
-@@ -491,6 +508,7 @@
+@@ -496,6 +513,7 @@
              result.offset = slot[3:0];
              result.kind = entry.kind;
              result.target = {addr[41:32], entry.target};
@@ -90,7 +89,7 @@ diff -ruN a/model/btb_ref_model.sv b/model/btb_ref_model.sv
              note_case("hit_from_buffer");
              return result;
            end
-@@ -517,8 +535,10 @@
+@@ -522,8 +540,10 @@
      function void issue(int id, int block);
        lookup_request_t request;
        request = requests[id % REQUEST_SLOTS];
@@ -101,7 +100,7 @@ diff -ruN a/model/btb_ref_model.sv b/model/btb_ref_model.sv
        request.done[block] = 1;
        if (walk_running && walk_hash == request.hash) note_case("walked_context_lookup_in_walk");
        if (last_write_cycle == cycle - 1 && last_write_bank == int'(request.bank[block])
-@@ -710,6 +730,8 @@
+@@ -715,6 +735,8 @@
        walk_busy_fall = walk_busy && !walk_running && !walk_seen;
        walked_hash = walk_hash;
        walk_l0_block = walk_running;
@@ -110,7 +109,7 @@ diff -ruN a/model/btb_ref_model.sv b/model/btb_ref_model.sv
        walk_drop = walk_running && !walk_written_all;
        if (walk_seen && !walk_take && !walk_busy && (pending || sweep_active)) note_case("walk_start_waits");
        if (walk_running && pending) note_case("walk_paused_by_drain");
-@@ -1137,6 +1159,34 @@
+@@ -1142,6 +1164,34 @@
          next.pred_offset_1 = shown.result[1].offset;
          next.pred_type_1 = shown.result[1].kind;
          next.pred_target_1 = shown.result[1].target;
@@ -177,34 +176,6 @@ diff -ruN a/rtl/btb_ring_node.sv b/rtl/btb_ring_node.sv
    localparam logic [1:0] CONTROL_RESET = 2'b11;
  
    logic       data_phase_q;
-@@ -189,9 +189,13 @@
-   // write the walk registers, held while a walk is asked for or runs
-   assign walk_write = data_beat & serve_q & serve_write_q & ~walk_status;
- 
-+  // A ring reset clears the context one cycle after the start request, so it
-+  // holds still until the core has seen the request fall.
-   always_ff @(posedge clk) begin
-     if (!rst_n) begin
--      walk_context_q <= 8'h00;
-+      if (!started_q) begin
-+        walk_context_q <= 8'h00;
-+      end
-     end else if (walk_write && serve_address_q == ADDRESS_WALK_CONTEXT) begin
-       walk_context_q <= in_data;
-     end
-diff -ruN a/rtl/btb_walker.sv b/rtl/btb_walker.sv
---- a/rtl/btb_walker.sv
-+++ b/rtl/btb_walker.sv
-@@ -38,7 +38,8 @@
-   assign start = request_seen & ~busy_q & ~drain & ~sweep_active;
- 
-   // The ring holds WALK_CONTEXT from the start write until the busy flag has
--  // fallen, so its hash is copied at the start without a synchronizer.
-+  // fallen, and a ring reset clears it a ring_clk cycle after the request, so
-+  // its hash is copied at the start without a synchronizer.
-   always_ff @(posedge clk) begin
-     if (start) begin
-       hash_q <= btb_context_hash(walk_context);
 diff -ruN a/rtl/carmine_btb.sv b/rtl/carmine_btb.sv
 --- a/rtl/carmine_btb.sv
 +++ b/rtl/carmine_btb.sv

@@ -1,7 +1,7 @@
 # A ring reset clears WALK_CONTEXT one ring_clk cycle after the walk start request,
-# by when the core has seen the request fall. Make applies it after
-# eco/carmine_btb_final.patch for the fast speed grade and the compact final
-# revision. The first ECO stepping carries the same change in its own patch.
+# by when the core has seen the request fall. Not applied by the build or CI:
+# eco/carmine_btb_final.patch carries the same change. It applies after an
+# earlier eco/carmine_btb_final.patch without it, as the README says.
 
 diff -ruN a/rtl/btb_ring_node.sv b/rtl/btb_ring_node.sv
 --- a/rtl/btb_ring_node.sv

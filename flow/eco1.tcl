@@ -2,8 +2,7 @@
 #
 # Sourced by the ECO stage between the start of the incremental route and the
 # route of the touched nets. Responses of the walked context are masked through
-# a registered match, a ring reset clears WALK_CONTEXT a ring_clk cycle after
-# the walk request, and STATUS[7:4] reads 3.
+# a registered match, and STATUS[7:4] reads 3.
 
 source $flow_dir/eco1_map.tcl
 source $flow_dir/eco1_edit.tcl

@@ -31,19 +31,8 @@ foreach line [eco1::apply_registered_match [stage_input ECO1_CHAINS] $chains_out
 }
 
 # Break the edit on purpose for the check's failing case
-# One pin on ~rst_n | match_q, or with ECO1_BREAK=context one WALK_CONTEXT
-# select pin, moves to the net of the other polarity.
-if {[info exists ::env(ECO1_BREAK)] && $::env(ECO1_BREAK) eq "context"} {
-    set wrong [$block findNet eco1_context_enable_n]
-    foreach load [eco1::loads [$block findNet eco1_context_enable]] {
-        if {![string match spare_* [[$load getInst] getName]]} {
-            set pin $load
-            break
-        }
-    }
-    puts "eco1: BROKEN on purpose: [eco1::pin_name $pin] moved to [$wrong getName]"
-    eco1::attach $pin $wrong
-} elseif {[info exists ::env(ECO1_BREAK)] && $::env(ECO1_BREAK) ne ""} {
+# One pin on ~rst_n | match_q moves to the net of the other polarity.
+if {[info exists ::env(ECO1_BREAK)] && $::env(ECO1_BREAK) ne ""} {
     set wrong [$block findNet eco1_mask_clear]
     set pin [eco1::loads [$block findNet eco1_mask_set_buffered]]
     set pin [lindex $pin 0]

@@ -61,26 +61,6 @@ proc status_data_nets {} {
     return $result
 }
 
-# Values of NET over every vector of LEAVES, leaf i taking bit i of the vector
-# WALK_CONTEXT's inputs are checked this way, because the named vectors above
-# leave some of their leaves' combinations out.
-proc truth_table {net leaves} {
-    if {[llength $leaves] > 16} {
-        error "eco1: [$net getName] has [llength $leaves] leaves, too many to try every vector"
-    }
-    set bits ""
-    for {set vector 0} {$vector < (1 << [llength $leaves])} {incr vector} {
-        set state [dict create]
-        set index 0
-        foreach leaf $leaves {
-            dict set state $leaf [expr {($vector >> $index) & 1}]
-            incr index
-        }
-        append bits [eco1::values [list $net] $state]
-    }
-    return $bits
-}
-
 proc is_spare {inst} {
     return [string match spare_g* [$inst getName]]
 }
@@ -98,11 +78,6 @@ if {$mode eq "reference"} {
     foreach net [status_data_nets] bit {4 5 6 7} {
         lassign [eco1::cone $net 20] leaves
         puts $file [list status $bit $leaves [signature $net $leaves $vector_count]]
-    }
-    dict for {bit inst} [eco1::register_bits u_ring.walk_context_q] {
-        set net [[$inst findITerm D] getNet]
-        lassign [eco1::cone $net 20] leaves
-        puts $file [list context $bit $leaves [truth_table $net $leaves]]
     }
     set pins 0
     foreach inst [$block getInsts] {
@@ -126,19 +101,16 @@ if {$mode eq "reference"} {
 set file [open $reference_path]
 set reference_ports {}
 set reference_status [dict create]
-set reference_context [dict create]
 set reference_pins [dict create]
 while {[gets $file line] >= 0} {
     switch [lindex $line 0] {
         port {lappend reference_ports [lrange $line 1 end]}
         status {dict set reference_status [lindex $line 1] [lrange $line 2 end]}
-        context {dict set reference_context [lindex $line 1] [lrange $line 2 end]}
         pin {dict set reference_pins [lindex $line 1] [lindex $line 2]}
     }
 }
 close $file
-if {![llength $reference_ports] || [dict size $reference_status] != 4 || [dict size $reference_context] != 8
-        || ![dict size $reference_pins]} {
+if {![llength $reference_ports] || [dict size $reference_status] != 4 || ![dict size $reference_pins]} {
     error "eco1: the reference $reference_path is incomplete"
 }
 
@@ -288,63 +260,6 @@ puts "eco1: STATUS\[7:4\] reads [lreverse $served] bit by bit while STATUS is se
     $status_failures vectors differ from the reference outside a read"
 if {$nibble ne "3" || $status_failures} {
     fail "STATUS\[7:4\] is wrong"
-}
-
-# WALK_CONTEXT holds while the ring reset is asserted and started_q is set,
-# and is as before otherwise
-lassign [eco1::ring_reset] reset_key
-set started_key [[eco1::one_register u_ring.started_q] getName]
-set context [eco1::register_bits u_ring.walk_context_q]
-set context_failures 0
-set held 0
-if {[dict size $context] != 8} {
-    fail "u_ring.walk_context_q has [dict size $context] registers"
-}
-dict for {bit inst} $context {
-    lassign [dict get $reference_context $bit] old_leaves old_bits
-    set net [[$inst findITerm D] getNet]
-    lassign [eco1::cone $net 20] leaves
-    set expected_leaves [lsort -unique [concat $old_leaves [list $started_key]]]
-    if {$leaves ne $expected_leaves} {
-        fail "WALK_CONTEXT\[$bit\] reads [llength $leaves] leaves, not the [llength $old_leaves] before and started_q"
-        continue
-    }
-    set bits [truth_table $net $leaves]
-    set old_count [llength $old_leaves]
-    set count [llength $leaves]
-    set bit_failures 0
-    for {set vector 0} {$vector < (1 << $count)} {incr vector} {
-        set state [dict create]
-        set index 0
-        foreach leaf $leaves {
-            dict set state $leaf [expr {($vector >> $index) & 1}]
-            incr index
-        }
-        if {![dict get $state $reset_key] && [dict get $state $started_key]} {
-            set want [dict get $state [$inst getName]]
-            incr held
-        } else {
-            set old_vector 0
-            set index 0
-            foreach leaf $old_leaves {
-                incr old_vector [expr {[dict get $state $leaf] << $index}]
-                incr index
-            }
-            set want [string index $old_bits $old_vector]
-        }
-        if {[string index $bits $vector] != $want} {
-            incr bit_failures
-        }
-    }
-    if {$bit_failures} {
-        fail "WALK_CONTEXT\[$bit\] differs in $bit_failures of [expr {1 << $count}] vectors of its $count leaves"
-    }
-    incr context_failures $bit_failures
-}
-puts "eco1: WALK_CONTEXT D of 8 registers over every vector of their leaves, $held vectors held in the ring reset's\
-    first cycle, $context_failures differ"
-if {!$held} {
-    fail "WALK_CONTEXT was never held in the ring reset's first cycle"
 }
 
 # Every cell pin that moved now hangs on a spare's output

@@ -295,21 +295,17 @@ eco1-edit: $(ECO1_EDIT_SCRIPTS) flow/eco1_check.tcl flow/eco1_timing.tcl scripts
 		|| { tail -n 20 $(ECO1_EDIT)/timing.log; echo "eco1-edit: timing failed"; exit 1; }
 	@grep '^eco1: ' $(ECO1_EDIT)/timing.log
 
-# Break the edit on purpose and see the function check fail: one mask root
-# on the wrong polarity, or with ECO1_BREAK=context one WALK_CONTEXT select pin
-ECO1_BREAK ?= mask
+# Break the edit on purpose and see the function check fail
 eco1-edit-bad: $(ECO1_EDIT_SCRIPTS) flow/eco1_check.tcl
 	@test -f $(ECO1_EDIT)/reference.txt || { echo "eco1-edit-bad: run make eco1-edit first"; exit 1; }
-	@mkdir -p $(ECO1_EDIT)_bad_$(ECO1_BREAK)
-	@ECO1_BREAK=$(ECO1_BREAK) ECO1_DB=$(ECO1_DB) ECO1_CHAINS=$(ECO1_CHAINS) ECO1_SPEF=$(ECO1_SPEF) PNR_WORK=$(ECO1_EDIT)_bad_$(ECO1_BREAK) $(ECO1_EDIT_ENV) \
-		$(ROUTER) -log $(ECO1_EDIT)_bad_$(ECO1_BREAK)/apply.log flow/eco1_apply.tcl > /dev/null \
-		|| { tail -n 20 $(ECO1_EDIT)_bad_$(ECO1_BREAK)/apply.log; echo "eco1-edit-bad: the edit failed"; exit 1; }
-	@grep '^eco1: BROKEN' $(ECO1_EDIT)_bad_$(ECO1_BREAK)/apply.log
-	@if ECO1_CHECK_MODE=edited ECO1_CHECK_DB=$(ECO1_EDIT)_bad_$(ECO1_BREAK)/eco1.odb ECO1_CHECK_REFERENCE=$(ECO1_EDIT)/reference.txt \
-		ECO1_CHAINS=$(ECO1_EDIT)_bad_$(ECO1_BREAK)/scan_chains_eco1.txt PNR_WORK=$(ECO1_EDIT)_bad_$(ECO1_BREAK) \
-		$(ROUTER) -log $(ECO1_EDIT)_bad_$(ECO1_BREAK)/check.log flow/eco1_check.tcl > /dev/null; then \
+	@mkdir -p $(ECO1_EDIT)_bad
+	@ECO1_BREAK=1 ECO1_DB=$(ECO1_DB) ECO1_CHAINS=$(ECO1_CHAINS) ECO1_SPEF=$(ECO1_SPEF) PNR_WORK=$(ECO1_EDIT)_bad $(ECO1_EDIT_ENV) \
+		$(ROUTER) -log $(ECO1_EDIT)_bad/apply.log flow/eco1_apply.tcl > /dev/null \
+		|| { tail -n 20 $(ECO1_EDIT)_bad/apply.log; echo "eco1-edit-bad: the edit failed"; exit 1; }
+	@grep '^eco1: BROKEN' $(ECO1_EDIT)_bad/apply.log
+	@if ECO1_CHECK_MODE=edited ECO1_CHECK_DB=$(ECO1_EDIT)_bad/eco1.odb ECO1_CHECK_REFERENCE=$(ECO1_EDIT)/reference.txt \
+		ECO1_CHAINS=$(ECO1_EDIT)_bad/scan_chains_eco1.txt PNR_WORK=$(ECO1_EDIT)_bad \
+		$(ROUTER) -log $(ECO1_EDIT)_bad/check.log flow/eco1_check.tcl > /dev/null; then \
 		echo "eco1-edit-bad: the check passed a broken edit"; exit 1; fi
-	@grep -E '^eco1: (FAIL|.* fail|check of)' $(ECO1_EDIT)_bad_$(ECO1_BREAK)/check.log | head -n 6
-	@grep -q '^eco1: FAIL $(if $(filter context,$(ECO1_BREAK)),WALK_CONTEXT,pred_)' $(ECO1_EDIT)_bad_$(ECO1_BREAK)/check.log || \
-		{ echo "eco1-edit-bad: the check did not fail on the broken $(ECO1_BREAK) edit"; exit 1; }
+	@grep -E '^eco1: (FAIL|.* fail|check of)' $(ECO1_EDIT)_bad/check.log | head -n 6
 	@echo "eco1-edit-bad: the check failed on the broken edit, as it must"

@@ -10,13 +10,12 @@ CHECKED_DEF ?= $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(PLACE_DEF))
 # The clock tree stage stitches the chains again, so the final layout has an order of its own
 SCAN_CHAIN_LIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(PLACE_DIR)/scan_chains_tree.txt,$(PLACE_DIR)/scan_chains.txt)
 
-.PHONY: own-checks scan-sim xprop-sim vt-share clock-report walk-reset-sim walk-reset-sim-listed \
+.PHONY: own-checks scan-sim xprop-sim vt-share clock-report walk-reset-sim \
 	scan-sim-bad xprop-sim-bad vt-share-bad clock-report-bad clock-report-unrouted-bad bench-broken
 
-# Own checks of the level: the walk reset test runs where there is a walker,
-# and on the final revision's frozen RTL as the miss that tb/pending lists
+# Own checks of the level: the walk reset test runs where there is a walker
 OWN_CHECKS := scan-sim xprop-sim vt-share clock-report \
-	$(if $(filter %btb_walker.sv,$(RTL_FILES)),walk-reset-sim$(if $(filter $(LEVEL),$(FINAL_LEVEL)),-listed))
+	$(if $(filter %btb_walker.sv,$(RTL_FILES)),walk-reset-sim)
 own-checks:
 	@failed=0; \
 	for check in $(OWN_CHECKS); do \
@@ -75,20 +74,6 @@ walk-reset-sim: $(if $(PATCHED),$(BUILD)/design.mk)
 	@test -n "$(WALK_RESET_WALKER)" || \
 		{ echo "walk-reset-sim: FAIL $(LEVEL) has no walker in $(RTL_LIST), so there is no walk start to test"; exit 1; }
 	$(CHECK_ENV) scripts/walk_reset.sh $(CHECKS_DIR)/walk-reset $(RTL_FILES)
-
-# Run the walk reset test where it is a listed miss, and pass only while it
-# fails there on an unknown walk register
-walk-reset-sim-listed:
-	@mkdir -p $(CHECKS_DIR)
-	@if $(MAKE) --no-print-directory walk-reset-sim > $(CHECKS_DIR)/walk-reset-listed.log 2>&1; then \
-		grep '^walk_reset: [0-9]* trials' $(CHECKS_DIR)/walk-reset-listed.log; \
-		echo "walk-reset-sim-listed: $(LEVEL) passes the walk reset test, so its row in tb/pending must go"; exit 1; \
-	fi
-	@grep '^walk_reset: [0-9]* trials' $(CHECKS_DIR)/walk-reset-listed.log || \
-		{ tail -n 10 $(CHECKS_DIR)/walk-reset-listed.log; echo "walk-reset-sim-listed: the test did not finish"; exit 1; }
-	@grep -q '^walk_reset: [0-9]* trials, .* [1-9][0-9]* unknown loads' $(CHECKS_DIR)/walk-reset-listed.log || \
-		{ echo "walk-reset-sim-listed: the test failed without an unknown walk register"; exit 1; }
-	@echo "walk-reset-sim-listed: $(LEVEL) fails the walk reset test on an unknown walk register, the miss listed in tb/pending"
 
 # The half-response valid without its reset must leave controls unknown
 XPROP_BAD_DIR := $(CHECKS_DIR)/xprop-bad

@@ -165,10 +165,10 @@ ready="$log_dir/base-floorplan.ready"
 lane base "$base" "" bench &
 base_lane=$!
 if [ $final_copied -eq 0 ]; then
-    lane final "$final" "$ready" bench bench-broken walk-reset-sim-listed &
+    lane final "$final" "$ready" bench bench-broken walk-reset-sim &
 else
     touch "$log_dir/final-synth.done"
-    for target in synth place equivalence early check-floorplan bench bench-broken walk-reset-sim-listed; do
+    for target in synth place equivalence early check-floorplan bench bench-broken walk-reset-sim; do
         skip "final-$target" final-copy
     done &
 fi

@@ -262,5 +262,5 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 47
-max = 47
+min = 40
+max = 40

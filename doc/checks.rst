@@ -34,8 +34,9 @@ limit, but not the SRAM pins. The project runs these scripts from
      - a walk start waiting behind a clear sweep, released around a ring
        reset, with WALK_CONTEXT unknown at the walker in the core cycle after
        each change (levels with a walker)
-     - the final revision's own RTL, a listed miss
-       (``make LEVEL=carmine_btb_final walk-reset-sim-listed``)
+     - no target: ``make LEVEL=carmine_btb_final walk-reset-sim`` at commit
+       d17063e, whose final revision cleared WALK_CONTEXT at the request's
+       edge (see below)
    * - ``make own-checks``
      - the four checks above, and the walk reset test where there is a walker
      -
@@ -65,11 +66,9 @@ limit, but not the SRAM pins. The project runs these scripts from
    * - ``make final-eco1-gds`` (the ECO stage)
      - the ECO stepping's edit by function against the final revision's
        database (the match flip-flop's input, the 108 prediction ports, the
-       other outputs, STATUS, WALK_CONTEXT's inputs and the chain list), its
-       wires against the start, and the touched count against the sign-off
-       goal
-     - ``make LEVEL=carmine_btb_final eco1-edit-bad``, and with
-       ``ECO1_BREAK=context`` for WALK_CONTEXT
+       other outputs, STATUS and the chain list), its wires against the start,
+       and the touched count against the sign-off goal
+     - ``make LEVEL=carmine_btb_final eco1-edit-bad``
 
 Each failing-case target passes only when its check fails on the bad input,
 and on the expected item. Outputs go to ``build/checks/``, to
@@ -339,15 +338,16 @@ of 0xA5, on two starts in a trial, and when no start was taken after the ring
 reset was asserted.
 
 The specification allows a waiting start to be taken or lost, so the bench
-counts both and judges neither. On the fast speed grade, the compact final
-revision and the ECO stepping, all 104 trials pass, with 52 starts taken (40
-after the ring reset was asserted) and 52 lost. The final revision's frozen
-RTL fails it: 8 starts load an unknown walk register and 12 a wrong hash::
+counts both and judges neither. On the final revision, the fast speed grade,
+the compact final revision and the ECO stepping, all 104 trials pass, with 52
+starts taken (40 after the ring reset was asserted) and 52 lost (run r31).
+Sources whose ring node clears WALK_CONTEXT at the same edge as the request,
+as the final revision's did at commit d17063e, fail it: 8 starts load an
+unknown walk register and 12 a wrong hash (run r31)::
 
   walk_reset: 104 trials, 52 starts taken (40 after the ring reset was asserted), 52 lost, 208 settling windows, 8 unknown loads, 12 wrong hashes, 0 extra starts, 0 bench errors
 
-That miss is listed in ``tb/pending``, and ``walk-reset-sim-listed`` passes
-only while the test fails there on an unknown walk register. The bench models
+The bench models
 the settling window as one core cycle of unknown input. It does not model a
 metastable walk register that lasts longer, and it runs the RTL alone, not the
 netlists. To place the node's first edge in reset against the sweep's end, it

@@ -495,9 +495,8 @@ Final revision
 The final revision isolates contexts from each other by a hash of their
 context fields. Everything above holds for it, with the changes in this
 section. STATUS reads revision 2. The fast speed grade is the final revision
-at 1066.7 MHz, with the ring reset's clear of WALK_CONTEXT given under
-*Walker*, and every rule of this section and the ones above holds for it cycle
-for cycle.
+at 1066.7 MHz, and every rule of this section and the ones above holds for it
+cycle for cycle.
 
 Context hash
 ~~~~~~~~~~~~
@@ -622,13 +621,6 @@ the node's first edge in reset (the third when the synchronizer's first stage
 resolves late). Otherwise it is lost. The ring master therefore writes the walk
 again after a ring reset, and the write is ignored if the walk was taken.
 
-In the final revision, the node clears WALK_CONTEXT at the same edge as the
-request. A start taken in the window above can then copy a context that is
-still changing, which gives any of the 16 hashes or a metastable walk register.
-This is an open fault of the final revision, whose RTL is frozen. Its first ECO
-stepping, the fast speed grade and the compact final revision clear
-WALK_CONTEXT as described above.
-
 The walker uses only the banks' idle cycles, so it takes no lookup bandwidth.
 During a walk, a lookup of the walked context can find an entry in a row that
 is not yet cleared; the order of lookups and walker writes on one row follows
@@ -675,8 +667,7 @@ A start waiting in the core and a ring reset  Taken with the written
                                               ``core_clk`` edge after the
                                               node's first edge in reset (the
                                               third if the synchronizer
-                                              resolves late), else lost (final
-                                              revision: see *Walker*)
+                                              resolves late), else lost
 A start while a walk runs                     Ignored
 ============================================= =================================
 
@@ -684,10 +675,9 @@ ECO stepping of the final revision
 ----------------------------------
 
 The first ECO stepping of the final revision (level ``carmine_btb_final_eco1``)
-changes two rules. During a walk, the responses of the walked context show no
-hit, in the window given below, and a ring reset clears WALK_CONTEXT one
-``ring_clk`` cycle after the walk request, as given under *Walker*. The changes
-are made in metal on the final revision's layout. Everything else of the final
+changes one rule. During a walk, the responses of the walked context show no
+hit, in the window given below. The change is made in metal on the final
+revision's layout. Everything else of the final
 revision holds for it cycle for cycle, with STATUS[7:4] reading 3, so that
 software can tell the two steppings apart.
 

@@ -917,9 +917,10 @@ cycle counts of these runs were not compared with Verilator's.
 Not covered
 -----------
 
-* A start still waiting in the core when a ring reset comes is not tested,
-  because the specification lets it be lost or taken with WALK_CONTEXT's reset
-  value. The ring master's rewrite after the ring reset is not modelled.
+* This bench does not test a start still waiting in the core when a ring
+  reset comes; the walk reset bench does (*Walk start at a ring reset* in
+  ``doc/checks.rst``). The ring master's rewrite after the ring reset is not
+  modelled.
 * The fetch unit's rule of DR-20, never to steer with ``pred_l0_*`` across a
   change of context, binds a unit outside the block. The bench's fetch model
   keeps one context.

@@ -262,5 +262,5 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 40
-max = 40
+min = 42
+max = 42

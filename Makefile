@@ -343,7 +343,8 @@ ci:
 # by side, on the streamed layouts after the ECO, each with its own checks,
 # then the comparison of the layouts. The base floorplans that the patched
 # levels start from are built first, and then the layouts that a metal-only
-# ECO level starts from, so that no two makes build one layout. Each level's
+# ECO level starts from, so that no two makes build one layout. The layouts of
+# bases that are compared but not signed off are built after the runs. Each level's
 # output goes to build/signoff-logs/LEVEL.log and is printed when it ends.
 # SIGNOFF_FLAGS is passed to each sign-off run (for example --record or
 # --release), and SIGNOFF_PARALLEL levels run at a time. With SIGNOFF_DRY=1
@@ -356,6 +357,9 @@ SIGNOFF_LOGS := build/signoff-logs
 SIGNOFF_PARALLEL ?= 3
 SIGNOFF_BASES := $(sort $(foreach level,$(SIGNOFF_LEVELS),$(or $(BASE_OF_$(level)),$(level))))
 SIGNOFF_ECO_STARTS := $(sort $(foreach level,$(SIGNOFF_LEVELS),$(ECO_OF_$(level))))
+# Bases that the comparison reads but that are not signed off here: their
+# layouts are built after the sign-off runs
+SIGNOFF_COMPARE_BASES := $(filter-out $(SIGNOFF_LEVELS),$(sort $(foreach level,$(filter $(FLOORPLAN_LEVELS),$(SIGNOFF_LEVELS)),$(BASE_OF_$(level)))))
 dry_run = $(if $(SIGNOFF_DRY),echo "signoff-dry:")
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -370,6 +374,9 @@ signoff:
 		sh -c '$(MAKE) --no-print-directory LEVEL=LEVEL_NAME signoff-level > $(SIGNOFF_LOGS)/LEVEL_NAME.log 2>&1' \
 		|| status=1; \
 	for level in $(SIGNOFF_LEVELS); do sed "s/^/$$level| /" $(SIGNOFF_LOGS)/$$level.log; done; \
+	for base in $(SIGNOFF_COMPARE_BASES); do \
+		$(dry_run) $(MAKE) --no-print-directory LEVEL=$$base gds || status=1; \
+	done; \
 	$(dry_run) $(MAKE) --no-print-directory compare-floorplans \
 		COMPARED_LEVELS="$(filter $(FLOORPLAN_LEVELS),$(SIGNOFF_LEVELS))" || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAILED"; elif [ -z "$(SIGNOFF_DRY)" ]; then echo "signoff: $(SIGNOFF_LEVELS) passed"; fi; \

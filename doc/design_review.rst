@@ -227,11 +227,13 @@ written yet, the row says so.
      - WALK_CONTEXT crossed into the core on every use. A ring reset during a
        walk changed the walked hash in mid-walk.
      - The core copies the hash into its walk register at the end of the taking
-       cycle and uses only the copy. A ring reset clears the request and
-       WALK_CONTEXT and leaves a running walk to go on.
+       cycle and uses only the copy. A ring reset clears the request, then
+       WALK_CONTEXT one ``ring_clk`` edge later, and leaves a running walk to
+       go on.
      - walker run, walk_meets test (a ring reset in mid-walk with WALK_CONTROL
        and WALK_CONTEXT read in the first cycle allowed, while lookups of the
-       walked context are compared with the model)
+       walked context are compared with the model); the walk reset test for a
+       start still waiting when the ring reset comes (``make walk-reset-sim``)
    * - DR-22
      - serious
      - Walker rows could take both read-modify-write slots, and an update stream
@@ -442,10 +444,9 @@ written yet, the row says so.
      - Every untouched wire is held as special wiring during the ECO's route,
        and the sign-off goal on ``nets_rerouted`` is the count of touched
        nets, fixed before the route.
-     - the ECO stage's wire comparison (the 40 nets that differ are exactly
-       the touched ones) and the sign-off frozen figures (``nets_rerouted`` 40,
-       ``cells_*`` 0), run r27, and 47 with the WALK_CONTEXT clear in run r30;
-       route trial r23
+     - the ECO stage's wire comparison (the 42 nets that differ are exactly
+       the touched ones) and the sign-off frozen figures (``nets_rerouted`` 42,
+       ``cells_*`` 0), run r31 (40 on the layout of run r27); route trial r23
    * - DR-E5
      - serious
      - The final revision closed hold at FF with +6.6 ps, the ECO's route can

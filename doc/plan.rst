@@ -748,7 +748,7 @@ nearest its point, clear of the taps.
      - 61 groups, 793 cells, 75.6 um2
 
 The groups come to 0.74 % of the final revision's cell area and 1.6 % of its
-49,058 synthesized cells. The floorplan check finds every sampled point on
+48,978 synthesized cells (run r31). The floorplan check finds every sampled point on
 the rows within 14.8 um of a group's centre (run r26).
 
 **Flow.** The groups are created in the placement stage after the scan swap,
@@ -781,27 +781,25 @@ moved one cycle with it. The ECO stage maps it on the routed database:
    * - Part
      - Spares
    * - 4-bit compare of the response registers' input with the walk register
-     - two XOR2 and two XNOR2 of groups 3 and 4
+     - two XOR2 and two XNOR2 of groups 18 and 19
    * - equality, gated by the block flag
-     - two NAND2 and two NOR2 of group 3
+     - two NAND2 and two NOR2 of group 18
    * - the match flip-flop, on the ``core_clk`` leaf whose arrival is nearest
-       the launching registers', spliced into chain 4
-     - the ``SDFHx1`` of group 3, and its ``BUFx2`` on the 60 um wire to the
-       mask
-   * - the mask on the reset of the output gates: four pure reset roots and
+       the launching registers', spliced into chain 7
+     - the ``SDFHx1`` of group 18, and its ``BUFx2`` on the wire to the mask
+   * - the mask on the reset of the output gates: seven pure reset roots and
        the gates on mixed reset nets
      - a NAND2, the ``BUFx2`` and an inverter of group 29
    * - STATUS bit 4 in the ring node
      - a NAND2, an inverter and the OAI22 of group 13
-   * - WALK_CONTEXT held through the ring reset's first cycle: the registers'
-       shared enable gated by ``~(reset & started_q)``
-     - two NOR2 and an inverter of group 13
 
-Nineteen spares and 47 nets in all, with no cell added, removed, moved or
-resized (run r30; the first sixteen and 40 nets in runs r25 and r27). The paths of the change keep the layout's own
-worst slack: the compare into the flip-flop has +281.7 ps at SS, the
-flip-flop to the prediction pins +147.4 ps, and the core reset to them
-+69.7 ps, against +232.2 ps before the change.
+Sixteen spares and 42 nets in all, with no cell added, removed, moved or
+resized (run r31, on the final revision's layout of that run; the groups are
+the nearest free ones to each part, so they follow the layout). With
+estimated wires on the touched nets (``make LEVEL=carmine_btb_final
+eco1-edit``), the compare into the flip-flop has +258.6 ps at SS, the
+flip-flop to the prediction pins +102.1 ps and the core reset to them
++117.7 ps, while the layout's worst setup at SS stays +56.8 ps.
 
 Known weaknesses
 ----------------

@@ -322,6 +322,24 @@ the row gives it.
      - 0
      - 0 (router)
      - 10,231 (42.9 %), 19 spares in use
+   * - r31
+     - carmine_btb_final
+     - ECO and GDS, WALK_CONTEXT cleared one ring_clk edge after the request
+     - 56.8
+     - 0
+     - 10.6
+     - 0
+     - 0 (router)
+     - 10,245 (43.0 %)
+   * - r31
+     - carmine_btb_final_eco1
+     - metal-only ECO on r31's final revision, 42 nets routed again, and GDS
+     - 56.8
+     - 0
+     - 10.6
+     - 0
+     - 0 (router)
+     - 10,245 (43.0 %), 16 spares in use
 
 The records below explain the runs that changed the flow:
 
@@ -408,3 +426,8 @@ The records below explain the runs that changed the flow:
 * ``r30_walk_context_scan_en.rst``: the six levels laid out again from a
   clean clone with the ring reset's clear of WALK_CONTEXT and ``scan_en``
   timed in the shift mode, and the whole sign-off of each with ``--record``.
+* ``r31_final_walk_context.rst``: the final revision laid out again from its
+  patch that clears WALK_CONTEXT one ``ring_clk`` edge after the walk
+  request, its ECO stepping with the response mask alone, and the whole
+  sign-off with ``--record`` of those two, the fast speed grade and the
+  compact final revision, whose layouts came out as in r30 and have no row.

@@ -69,34 +69,34 @@ carmine_btb_fast,wire_length_um,863492
 carmine_btb_final,bench_cycles,13841
 carmine_btb_final,bench_l0_bubbles,0
 carmine_btb_final,bench_lookups_per_cycle,2
-carmine_btb_final,cell_area_um2,10230.8
+carmine_btb_final,cell_area_um2,10245.1
 carmine_btb_final,core_area_um2,36276.8
 carmine_btb_final,die_area_um2,37986.5
 carmine_btb_final,excepted_endpoints,248
 carmine_btb_final,exceptions,29
-carmine_btb_final,hold_slack_ns,0.010181
+carmine_btb_final,hold_slack_ns,0.010318
 carmine_btb_final,max_delays_ns,1.071
 carmine_btb_final,period_ns,1.071
-carmine_btb_final,power_mw,63.7722
-carmine_btb_final,setup_slack_ns,0.035829
-carmine_btb_final,synth_cells,49058
+carmine_btb_final,power_mw,63.9808
+carmine_btb_final,setup_slack_ns,0.056797
+carmine_btb_final,synth_cells,48978
 carmine_btb_final,timed_endpoints,60400
-carmine_btb_final,utilization_pct,42.9287
-carmine_btb_final,wire_length_um,768253
+carmine_btb_final,utilization_pct,42.9888
+carmine_btb_final,wire_length_um,784165
 carmine_btb_final_eco1,bench_cycles,13841
 carmine_btb_final_eco1,bench_l0_bubbles,0
 carmine_btb_final_eco1,bench_lookups_per_cycle,2
-carmine_btb_final_eco1,cell_area_um2,10230.8
+carmine_btb_final_eco1,cell_area_um2,10245.1
 carmine_btb_final_eco1,core_area_um2,36276.8
 carmine_btb_final_eco1,die_area_um2,37986.5
 carmine_btb_final_eco1,excepted_endpoints,248
 carmine_btb_final_eco1,exceptions,29
-carmine_btb_final_eco1,hold_slack_ns,0.010181
+carmine_btb_final_eco1,hold_slack_ns,0.010318
 carmine_btb_final_eco1,max_delays_ns,1.071
 carmine_btb_final_eco1,period_ns,1.071
-carmine_btb_final_eco1,power_mw,63.7768
-carmine_btb_final_eco1,setup_slack_ns,0.033396
+carmine_btb_final_eco1,power_mw,63.984
+carmine_btb_final_eco1,setup_slack_ns,0.057624
 carmine_btb_final_eco1,synth_cells,49643
 carmine_btb_final_eco1,timed_endpoints,60405
-carmine_btb_final_eco1,utilization_pct,42.9287
-carmine_btb_final_eco1,wire_length_um,768602
+carmine_btb_final_eco1,utilization_pct,42.9888
+carmine_btb_final_eco1,wire_length_um,784557

@@ -8,7 +8,7 @@ that uses the banks' idle cycles, and predicts one request ahead from a
 (1.071 ns) at the slow corner (SS, 0.63 V, 100 C) with 5 % OCV, and in a fast
 speed grade at 1066.7 MHz (0.9375 ns).
 
-![Final revision with its spare-cell groups, routed layout (run r30)](doc/layout_carmine_btb_final.png)
+![Final revision with its spare-cell groups, routed layout (run r31)](doc/layout_carmine_btb_final.png)
 
 The banks stand along the south edge as four face-to-face pairs with their read
 data toward the north. The write buffer sits at the centre gap next to the
@@ -29,50 +29,52 @@ placement, one keep-out and one power grid. The final revision and the fast
 speed grade are built from the base revision's floorplan database and place and
 route only their standard cells. The fast speed grade is the final revision at
 the clock of an LPDDR5X-8533 memory controller, with the final revision's
-function cycle for cycle at every port and ring register, except that a ring
-reset clears WALK_CONTEXT one `ring_clk` cycle after the walk request. The
-compact derivative carries both revisions in a smaller outline for the next
-chip, with the released constraints and clock: the compact final revision
-carries the same clear of WALK_CONTEXT and is built from the compact base's
-floorplan database as the final revision is from the base's. The final
-revision's layout holds generic spare-cell groups, and its first ECO stepping
-is a change made in metal alone on that routed layout. The final revision's
-own RTL is frozen and keeps the fault that the clear mends (see *Status*).
+function cycle for cycle at every port and ring register. The compact
+derivative carries both revisions in a smaller outline for the next chip, with
+the released constraints and clock: the compact final revision is built from
+the compact base's floorplan database as the final revision is from the
+base's. The final revision's layout holds generic spare-cell groups, and its
+first ECO stepping is a change made in metal alone on that routed layout.
 
 | Level | Content | Sources | Sign-off |
 |---|---|---|---|
 | `carmine_btb` | base revision, the fallback of the first stepping; the context fields are unused | `rtl/`, `model/`, `tb/`, `tests/` | `signoff/carmine_btb.toml` |
 | `carmine_btb_final` | final revision: contexts isolated by a 4-bit hash, the walker and its ring registers WALK_CONTEXT and WALK_CONTROL, STATUS revision 2; laid out with 61 spare-cell groups | the base sources with `eco/carmine_btb_final.patch` applied by make | `signoff/carmine_btb_final.toml` |
-| `carmine_btb_fast` | fast speed grade of the final revision, `core_clk` at 1066.7 MHz, port budgets of 394, 377 and 534 ps; a ring reset clears WALK_CONTEXT one `ring_clk` cycle after the walk request | the final revision's sources with `eco/walk_context_clear.patch` and `eco/carmine_btb_fast.patch` (its design list's clock) applied by make; constraints `constraints/func_fast.sdc` and `shift_fast.sdc` | `signoff/carmine_btb_fast.toml` |
+| `carmine_btb_fast` | fast speed grade of the final revision, `core_clk` at 1066.7 MHz, port budgets of 394, 377 and 534 ps | the final revision's sources with `eco/carmine_btb_fast.patch` (its design list's clock) applied by make; constraints `constraints/func_fast.sdc` and `shift_fast.sdc` | `signoff/carmine_btb_fast.toml` |
 | `carmine_btb_compact` | the base revision in the compact outline, 237.330 x 150.120 um | the base revision's sources, design list, constraints and netlist; floorplan figures in `flow/settings/floorplan_compact.tcl` | `signoff/carmine_btb_compact.toml` |
-| `carmine_btb_compact_final` | the final revision in the compact outline, on the compact base's floorplan; a ring reset clears WALK_CONTEXT one `ring_clk` cycle after the walk request | the final revision's sources with `eco/walk_context_clear.patch` applied by make, synthesized on their own; the final revision's constraints | `signoff/carmine_btb_compact_final.toml` |
-| `carmine_btb_final_eco1` | first ECO stepping of the final revision, made in metal alone on its routed layout with 19 spare cells: a response of the walked context hash shown from *c* + 2 to *w* + 7 is a miss in every field, a ring reset clears WALK_CONTEXT one `ring_clk` cycle after the walk request, STATUS revision 3 | the final revision's sources with `eco/carmine_btb_final_eco1.patch` applied by make after the final revision's; the final revision's constraints; the edits `flow/eco1.tcl` on the final revision's routed database | `signoff/carmine_btb_final_eco1.toml` |
+| `carmine_btb_compact_final` | the final revision in the compact outline, on the compact base's floorplan | the final revision's sources, synthesized on their own; the final revision's constraints | `signoff/carmine_btb_compact_final.toml` |
+| `carmine_btb_final_eco1` | first ECO stepping of the final revision, made in metal alone on its routed layout with 16 spare cells: a response of the walked context hash shown from *c* + 2 to *w* + 7 is a miss in every field, STATUS revision 3 | the final revision's sources with `eco/carmine_btb_final_eco1.patch` applied by make after the final revision's; the final revision's constraints; the edits `flow/eco1.tcl` on the final revision's routed database | `signoff/carmine_btb_final_eco1.toml` |
 
 ## Spare cells and the first ECO stepping
 
-The final revision is laid out again with 61 generic spare-cell groups (two
-NAND2, two NOR2, two inverters, an XOR2, an XNOR2, an AOI22, an OAI22, a
-BUFx2 and a scan flip-flop each, tied low: 793 cells, 75.6 um2) on a grid
-that leaves no row point further than about 14.5 um from a group, placed and
-fixed before global placement (run r26; the grid is derived in
-`doc/plan.rst`). Its RTL, constraints, limits and frozen floorplan are
-unchanged, and it passed the whole sign-off again with 0 of 34 frozen items
-different from the base floorplan. The spares are not counted toward the
-utilization target: 43.03 % with them, 42.72 % without.
+The final revision's layout holds 61 generic spare-cell groups (two NAND2,
+two NOR2, two inverters, an XOR2, an XNOR2, an AOI22, an OAI22, a BUFx2 and a
+scan flip-flop each, tied low: 793 cells, 75.6 um2) on a grid that leaves no
+row point further than about 14.5 um from a group, placed and fixed before
+global placement (the grid is derived in `doc/plan.rst`). Its layout of run
+r31 passed the whole sign-off with 0 of 34 frozen items different from the
+base floorplan. The spares are not counted toward the utilization target:
+42.99 % with them, 42.67 % without (run r31).
 
 Its first functional change, `carmine_btb_final_eco1`, is made in metal alone
 on that routed database by the ECO stage (`flow/eco_stage.tcl` with the
-edits of `flow/eco1.tcl`): 19 spares are connected, 47 nets are routed again
+edits of `flow/eco1.tcl`): 16 spares are connected, 42 nets are routed again
 with every other wire held, and no cell is added, removed, moved or resized.
 The match of the walked hash is registered in a spare flip-flop spliced into
 scan chain 4, because the combinational mask missed timing by 115 ps (run
 r24); the specification's window moved one cycle with it (`doc/interface.rst`,
-*ECO stepping of the final revision*). Three of the spares hold WALK_CONTEXT
-through the ring reset's first cycle, so that a ring reset clears it one
-`ring_clk` cycle after the walk request. Its layout needs the final revision's
+*ECO stepping of the final revision*). Its layout needs the final revision's
 routed database, so it is built and signed off by `make signoff` and not in
-CI. The fast speed grade and the compact final revision carry the clear of
-WALK_CONTEXT but not the masked responses.
+CI. The fast speed grade and the compact final revision don't carry the masked
+responses.
+
+Two changes stay in the tree outside the build and CI, because the final
+revision's RTL now carries what they made: `eco/walk_context_clear.patch`,
+which cleared WALK_CONTEXT one `ring_clk` cycle after the walk request in the
+fast speed grade and the compact final revision, and the ECO stepping's metal
+edit of the same clear with three spare cells, `flow/eco1_context_clear.tcl`.
+Both run at commit d17063e, where make applies the patch and the ECO stage
+makes the edit from `flow/eco1_edit.tcl`.
 
 ## Release 1.3
 
@@ -165,51 +167,52 @@ same slack, power and area figures, in 82 minutes (run r12, step 8).
 
 ## Targets and results
 
-The figures of the six levels come from run r30, the whole sign-off with
-`--record` of the layouts built from a clean clone of commit c4f3268 (the fast
-speed grade signed off again at 2f0bebd on the same layout), unless another
-run is named. Figures that rest on the SRAM's typical-only view (timing
+The figures of the base revision and the compact base come from run r30, the
+whole sign-off with `--record` of the layouts built from a clean clone of
+commit c4f3268. Those of the other four levels come from run r31, the whole
+sign-off with `--record` of the final revision, the fast speed grade and the
+compact final revision at 3bd1ca7 and of the ECO stepping at cf2d095, laid out
+from a clean clone; the fast speed grade's and the compact final revision's
+layouts are those of run r30 again. Another run is named where one is. Figures that rest on the SRAM's typical-only view (timing
 through a bank, hold into the banks, SRAM power and the drop it draws) are
 estimates.
 
 | Target | Limit | `carmine_btb` | `carmine_btb_final` | `carmine_btb_fast` | `carmine_btb_compact` | `carmine_btb_compact_final` | `carmine_btb_final_eco1` | Source |
 |---|---|---|---|---|---|---|---|---|
-| Setup at SS, func | slack >= 0 at the level's period (1.071 ns; fast 0.9375 ns) | +43.2 ps | +35.8 ps | +28.9 ps | +21.5 ps | +56.7 ps | +33.4 ps | sign-off slack, run r30 |
-| Setup at TT and FF, func | slack >= 0 | +193.9, +272.4 ps | +198.5, +285.0 ps | +155.1, +201.8 ps | +173.2, +255.2 ps | +209.1, +289.4 ps | +199.9, +285.6 ps | sign-off slack, run r30 |
-| Hold at SS, TT, FF, func and shift | slack >= 0 | +22.9, +12.0, +5.9 ps | +30.8, +17.4, +10.2 ps | +23.1, +14.2, +8.8 ps | +26.0, +14.3, +7.5 ps | +25.6, +12.4, +6.9 ps | +30.9, +17.4, +10.2 ps | sign-off slack, run r30 |
-| Bank pins, setup at SS and hold at FF, checks derated to 55 ps | slack >= 0 | met | met | met | met | met | met | sign-off slack, run r30 (every path; the bank pins were last measured apart in runs r17, r21, r26 and r27) |
-| Port budgets (450, 430, 590 ps; fast grade 394, 377, 534 ps; ring and every port in shift, `scan_en` among them, 4.5 ns) | as constrained | met | met | met | met | met | met | sign-off sdc, constrained, slack, run r30 |
+| Setup at SS, func | slack >= 0 at the level's period (1.071 ns; fast 0.9375 ns) | +43.2 ps | +56.8 ps | +28.9 ps | +21.5 ps | +56.7 ps | +57.6 ps | sign-off slack, runs r30 and r31 |
+| Setup at TT and FF, func | slack >= 0 | +193.9, +272.4 ps | +215.6, +273.0 ps | +155.1, +201.8 ps | +173.2, +255.2 ps | +209.1, +281.0 ps | +215.5, +273.3 ps | sign-off slack, runs r30 and r31 |
+| Hold at SS, TT, FF, func and shift | slack >= 0 | +22.9, +12.0, +5.9 ps | +31.6, +17.4, +10.3 ps | +23.1, +14.2, +8.8 ps | +26.0, +14.3, +7.5 ps | +25.6, +12.4, +6.9 ps | +31.6, +17.4, +10.3 ps | sign-off slack, runs r30 and r31 |
+| Bank pins, setup at SS and hold at FF, checks derated to 55 ps | slack >= 0 | met | met | met | met | met | met | sign-off slack, runs r30 and r31 (every path; the bank pins were last measured apart in runs r17, r21, r26 and r27) |
+| Port budgets (450, 430, 590 ps; fast grade 394, 377, 534 ps; ring and every port in shift, `scan_en` among them, 4.5 ns) | as constrained | met | met | met | met | met | met | sign-off sdc, constrained, slack, runs r30 and r31 |
 | Bounds of one core period | <= period | 1.071 ns | 1.071 ns | 0.9375 ns | 1.071 ns | 1.071 ns | 1.071 ns | sign-off sdc |
-| Clock slew at TT | <= 60 ps | 38.2 ps | 35.9 ps | 33.8 ps | 35.9 ps | 33.6 ps | 35.9 ps | sign-off clocks, run r30 |
-| Port-register skew, core_clk, SS | <= 5 % of the period | 17.3 ps | 25.9 ps | 19.2 ps (46.9 allowed) | 22.0 ps | 21.1 ps | 25.9 ps | sign-off clocks, run r30 |
-| SRAM clock pins from the mean, SS | <= 5 % of the period | 9.5 ps | 14.3 ps | 5.1 ps | 11.7 ps | 9.6 ps | 14.3 ps | `make clock-report`, run r30 |
-| Static IR drop per rail at SS | <= 3 % | 1.02 % VDD, 0.70 % VSS | 1.23 % VDD, 0.85 % VSS | 1.42 % VDD, 0.97 % VSS | 1.02 % VDD, 1.16 % VSS | 1.07 % VDD, 1.34 % VSS | 1.23 % VDD, 0.85 % VSS | sign-off ir (estimate), run r30 |
-| Power, sustained workload | none | 63.0 mW | 63.8 mW | 72.8 mW (+14.1 %) | 64.1 mW | 64.2 mW | 63.8 mW | sign-off power (estimate), run r30 |
+| Clock slew at TT | <= 60 ps | 38.2 ps | 33.3 ps | 33.8 ps | 35.9 ps | 33.6 ps | 34.5 ps | sign-off clocks, runs r30 and r31 |
+| Port-register skew, core_clk, SS | <= 5 % of the period | 17.3 ps | 12.5 ps | 19.2 ps (46.9 allowed) | 22.0 ps | 21.1 ps | 13.0 ps | sign-off clocks, runs r30 and r31 |
+| SRAM clock pins from the mean, SS | <= 5 % of the period | 9.5 ps | 7.7 ps | 5.1 ps | 11.7 ps | 9.6 ps | 7.7 ps | `make clock-report`, runs r30 and r31 |
+| Static IR drop per rail at SS | <= 3 % | 1.02 % VDD, 0.70 % VSS | 1.04 % VDD, 0.84 % VSS | 1.42 % VDD, 0.97 % VSS | 1.02 % VDD, 1.16 % VSS | 1.07 % VDD, 1.34 % VSS | 1.04 % VDD, 0.84 % VSS | sign-off ir (estimate), runs r30 and r31 |
+| Power, sustained workload | none | 63.0 mW | 64.0 mW | 72.8 mW (+13.7 %) | 64.1 mW | 64.2 mW | 64.0 mW | sign-off power (estimate), runs r30 and r31 |
 | Sustained lookups per cycle | >= 1.8 | 2.00 | 2.00, with context switches | 1.99 at 0.9375 ns | 2.00 | 2.00, with context switches | 2.00, with context switches | sign-off bench |
 | Lookup latency, conflict-free | <= 6 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | every bench run, each request |
-| Utilization (floorplan check) | about 44 % (base), 48 % (final and fast); compact final 47 % to 48 % | 40.7 %, not met | 42.9 % with the spares, 42.6 % without; not met | 43.5 %, within the limit | 46.6 %, within the limit | 47.0 %, met | 42.9 % with the spares, 42.6 % without; not met | sign-off goals, run r30 |
-| SLVT share | <= 25 % of cells | 2.99 % | 1.97 % | 13.01 % | 4.25 % | 3.45 % | 1.97 % | `make vt-share`, run r30 |
-| Synthesized cells | planned 46,000 (base), 50,000 (final, fast) | 46,056 | 49,058 | 50,036 (goal widened to 50,500 in r30) | 46,056 (the base's netlist) | 48,978 (its own sources) | 49,643 (the patched RTL, for equivalence) | sign-off size, run r30 |
+| Utilization (floorplan check) | about 44 % (base), 48 % (final and fast); compact final 47 % to 48 % | 40.7 %, not met | 43.0 % with the spares, 42.7 % without; not met | 43.5 %, within the limit | 46.6 %, within the limit | 47.0 %, met | 43.0 % with the spares, 42.7 % without; not met | sign-off goals, runs r30 and r31 |
+| SLVT share | <= 25 % of cells | 2.99 % | 2.57 % | 13.01 % | 4.25 % | 3.45 % | 2.57 % | `make vt-share`, runs r30 and r31 |
+| Synthesized cells | planned 46,000 (base), 50,000 (final, fast) | 46,056 | 48,978 | 50,036 (goal widened to 50,500 in r30) | 46,056 (the base's netlist) | 48,978 (its own sources) | 49,643 (the patched RTL, for equivalence) | sign-off size, runs r30 and r31 |
 | Die area | <= 37,990 um2; compact <= 35,700 um2 | 37,986.5 um2 | 37,986.5 um2 | 37,986.5 um2 | 35,628.0 um2 | 35,628.0 um2 | 37,986.5 um2 | sign-off goals |
 | Lines and branches covered | >= 90 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | sign-off coverage |
-| Mutants caught, all and control | >= 85 %, >= 70 % | 93.3 %, 95 % | 93.3 %, 95 % | 93.3 %, 95 % | 93.3 %, 95 % | 93.3 %, 95 % | 93.3 %, 95 % | sign-off mutants, run r30 |
-| Router DRC, DRC on 80 windows, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | sign-off routing, drc, lvs, run r30 |
+| Mutants caught, all and control | >= 85 %, >= 70 % | 93.3 %, 95 % | 93.3 %, 95 % | 93.3 %, 95 % | 93.3 %, 95 % | 93.3 %, 95 % | 93.3 %, 95 % | sign-off mutants, runs r30 and r31 |
+| Router DRC, DRC on 80 windows, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | sign-off routing, drc, lvs, runs r30 and r31 |
 | Signals on M1 to M7 only | M8 and M9 power | met | met | met | met | met | met | sign-off routing |
-| Frozen floorplan against its base | unchanged | | 0 of 34 items differ; sign-off frozen passes | 0 of 34 items differ; sign-off frozen passes | | 0 of 34 items differ against the compact base; sign-off frozen passes | `make compare-floorplans`, sign-off frozen | | against the final revision's routed layout: base layers, pins, pin order, outline and M8, V7, V8, M9 unchanged; 0 cells added, removed, moved or resized; 47 nets rerouted, the touched count; sign-off frozen passes (run r30)
+| Frozen floorplan against its base | unchanged | | 0 of 34 items differ; sign-off frozen passes | 0 of 34 items differ; sign-off frozen passes | | 0 of 34 items differ against the compact base; sign-off frozen passes | against the final revision's routed layout: base layers, pins, pin order, outline and M8, V7, V8, M9 unchanged; 0 cells added, removed, moved or resized; 42 nets rerouted, the touched count; sign-off frozen passes | `make compare-floorplans`, placed and final, run r31; sign-off frozen, run r31 |
 
 The compact outline saves 2,358.5 um2 (6.2 %) of die for each instance
 against the released one, and 18,868 um2 for the chip's eight instances. The
 compact final revision gives up 42 ps of setup margin at SS for it, and routes
 5.5 % more wire at 0.5 % more power (run r21).
 
-The final revision's spare-cell layout has 18.4 ps less setup margin at SS
-than release 1.2's layout of the same RTL (+57.5 against +75.9 ps, on an
-input path into the queue) and 5.4 ps more hold margin at FF (+12.0 against
-+6.6 ps), with 462 more hold buffers for the 10 ps kept for the ECO (run
-r26). The ECO stepping keeps the final revision's figures: its change moved
-the worst output path at SS to the core reset through the new mask gate
-(+106.8 ps against +155.6 ps), and setup and hold elsewhere are the layout's
-own (run r27).
+The final revision's layout of run r31 has +56.8 ps of setup at SS and +10.3
+ps of hold at FF, with hold repaired to 10 ps rather than 3 for the ECO. The
+ECO stepping keeps them (+57.6 and +10.3 ps). With estimated wires on the
+touched nets, its compare into the match flip-flop, the flip-flop to the
+prediction pins and the core reset to them have +258.6, +102.1 and +117.7 ps
+at SS (`make LEVEL=carmine_btb_final eco1-edit`, run r31).
 
 Release 1.0 (run r12) gave the two revisions +58.5 and +86.3 ps of setup and
 +6.9 and +5.9 ps of hold, before the SRAM's checks were derated, and 39.9 % and
@@ -217,21 +220,23 @@ Release 1.0 (run r12) gave the two revisions +58.5 and +86.3 ps of setup and
 
 ## Status
 
-Closed: the six levels at SIGNOFF PASS in run r30, the whole sign-off with
-`--record` of layouts built from a clean clone of c4f3268 with an empty
-`HOME`, with the own checks of `doc/checks.rst` passing on each (four on the
-levels without a walker, five with the walk reset test on the others) and the
-floorplan comparison of the three frozen levels against their bases at 0 of
-34 items different, placed and final. The fast speed grade's first sign-off in
-that run failed its routing check, whose router was killed for memory, and its
-goal on synthesized cells (50,036 against at most 50,000). It passed once
-signed off alone at 2f0bebd, which holds the goal to 1 % over the plan's
-50,000, on the same layout. Run r30 added two changes: a ring reset clears
-WALK_CONTEXT one `ring_clk` cycle after the walk request in every level built
-from the final revision's RTL but the final revision itself, and `scan_en` is
-timed in the shift mode at every SE pin and clock-gate test enable (at least
-+3,085.7 ps of setup at SS and +23.2 ps of hold at FF by the router's timer
-after the ECO stage), which the hand-off views now carry as arcs. The release bars (`--release`) were not run on these
+Closed: the six levels at SIGNOFF PASS, with the own checks of
+`doc/checks.rst` passing on each (four on the levels without a walker, five
+with the walk reset test on the others) and the floorplan comparison of the
+three frozen levels against their bases at 0 of 34 items different, placed
+and final. The base revision and the compact base passed in run r30, the whole
+sign-off with `--record` of layouts built from a clean clone of c4f3268 with an
+empty `HOME`. The other four levels passed in run r31, the same sign-off of
+layouts built from a clean clone of 3bd1ca7 with an empty `HOME`, the ECO
+stepping at cf2d095, whose goal on rerouted nets is the 42 nets that its edit
+touches on the final revision's new layout. Every level with a walker clears
+WALK_CONTEXT one `ring_clk` cycle after the walk request in a ring reset, the
+final revision in its own RTL. The fast speed grade and the compact final
+revision have the same RTL as in run r30, and their layouts and recorded
+figures came out the same. `scan_en` is timed in the shift mode at every SE pin
+and clock-gate test enable (at least +3,249.5 ps of setup at SS and +23.2 ps
+of hold at FF by the router's timer after the ECO stage), which the hand-off
+views carry as arcs. The release bars (`--release`) were not run on these
 layouts; release 1.3 (run r29) is the last release.
 
     SIGNOFF PASS carmine_btb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -246,24 +251,14 @@ The compact derivative's final revision measures 47.0 % utilization, inside
 the 47 % to 48 % window that its outline was sized for, in a die of 35,628.0
 um2 (limit 35,700 um2), and the compact base 46.6 %. The abstract opens the
 keep-out on M1 to M5, and the timing models were checked in a chip-level timer
-(run r18, and again with the arcs of `scan_en` on run r30's layouts, where
-the fast speed grade's models miss on one arc, see below). The
+(run r18, and again with the arcs of `scan_en` on the layouts of runs r30 and
+r31, where the fast speed grade's models miss on one arc, see below). The
 `scan_en` tree keeps the placement stage's limit of 24 loads a net to the final
 layout (run r15), and its slew is repaired in the ECO (run r16). The runs
 table and the records of each run that decided something are in `runs/`.
 
 Open, and not signed off by any run:
 
-* The final revision's own RTL, which is frozen, clears WALK_CONTEXT at the
-  `ring_clk` edge that clears the walk request. A walk start that waits in the
-  core when a ring reset comes, and that the core takes before it sees the
-  request fall, copies the context as it changes: any of the 16 hashes, or a
-  metastable walk register. `make LEVEL=carmine_btb_final walk-reset-sim`
-  fails there (104 trials, 8 unknown walk registers, 12 wrong hashes), and the
-  item is listed in `tb/pending` under `walk_reset`. Its crossing waiver says
-  so. The ECO stepping, the fast speed grade and the compact final revision
-  carry the mend and pass the test. Until a chip takes the stepping, assert
-  `ring_rst_n` only while WALK_CONTROL[0] reads 0 (`doc/integration.rst`).
 * The fast speed grade and the compact final revision don't carry the ECO
   stepping's masked responses, and have no spare cells.
 * The ECO stepping masks one cycle after the walk (*c* + 2 to *w* + 7),
@@ -272,21 +267,22 @@ Open, and not signed off by any run:
   independent of the model, and no mutant of the sign-off's draw fell on the
   new logic: ten broken copies of the mask stand in for them
   (`doc/verification.rst`).
-* Run r30's layouts, made with `scan_en` timed in the flow's shift scenes,
-  closed with less setup at SS than the release layouts on four levels: the
-  final revision +35.8 ps (+57.5 in run r26), the ECO stepping +33.4, the
-  base +43.2 and the compact base +21.5 ps. The release bars and a second DRC
-  draw were not run on them.
+* Run r30's layouts of the base revision and the compact base, made with
+  `scan_en` timed in the flow's shift scenes, closed with less setup at SS
+  than the release layouts: +43.2 ps (+56.5 in release 1.3) and +21.5 ps
+  (+33.9). The final revision (+56.8 ps, against +57.5 in release 1.3) and the
+  ECO stepping (+57.6 ps, against +59.1) of run r31 are close to theirs. The
+  release bars and a second DRC draw were not run on the layouts of runs r30
+  and r31.
 * The fast speed grade's goal on synthesized cells was widened from 50,000 to
-  50,500 after its own synthesis with the clear of WALK_CONTEXT gave 50,036
-  (run r30).
+  50,500 after its synthesis gave 50,036 (run r30).
 * The ECO stage's function check tries 256 named vectors a signal for its
   ports and STATUS, whose leaf values are correlated from vector to vector, so
-  some combinations are never tried. Its WALK_CONTEXT part tries every vector,
-  and the sign-off's equivalence check covers the whole stepping.
+  some combinations are never tried. The sign-off's equivalence check covers
+  the whole stepping.
 
 * Utilization is below its target in both revisions. The final revision is at
-  42.6 % without its spare cells (42.9 % with them, run r30; the spares are
+  42.7 % without its spare cells (43.0 % with them, run r31; the spares are
   not counted toward the target) against the specification's 48 %, and the base at 40.7 % against
   about 44 % (run r30; 40.4 % in run r17, 42.6 % and 39.9 % in run r12). The outline was fixed at
   RTL freeze from the area of r06, whose layout held 13,233 hold buffers.
@@ -304,17 +300,17 @@ Open, and not signed off by any run:
   still and was not kept.
 * The compact final revision had 42 ps less setup margin at SS than the
   released one in run r21 (+34.2 against +75.9 ps), spread over the lookup,
-  issue, crossbar and forwarding paths. Its own netlist of run r30 closed at
-  +56.7 ps.
-* The fast speed grade has +28.9 ps of setup at SS in run r30 (+9.0 ps in
+  issue, crossbar and forwarding paths. Its own netlist closed at +56.7 ps
+  (runs r30 and r31).
+* The fast speed grade has +28.9 ps of setup at SS in runs r30 and r31 (+9.0 ps in
   run r17, on the L0 lookup from `lookup_addr_*`). Its written functional SDC,
   read alone without the sign-off constraints' driving cells, kept +1.1 ps on
   r17's layout and was not read alone again (`doc/integration.rst`).
 * DRC ran on 80 of the die's 400 windows in each sign-off run. Release 1.0
   added a second draw with `--seed 2` for the two revisions, releases 1.1
   and 1.2 none, and release 1.3 a second and a third (`--seed 3`) for the final
-  revision and the ECO stepping (runs r28 and r29), on layouts that run r30
-  replaced. Run r30 drew 80 windows of each level once. Windows outside the
+  revision and the ECO stepping (runs r28 and r29), on layouts that runs r30
+  and r31 replaced. Runs r30 and r31 drew 80 windows of each level once. Windows outside the
   draws were never checked. Each draw reached some of the ECO's new wires
   (its unjudged stock-rule markers differ there from the final revision's,
   run r29); whether all of them lie in a checked window was not measured.
@@ -342,8 +338,8 @@ Open, and not signed off by any run:
   and 4.59 ps (FF) optimistic against the 2 ps bar. The cause was not found,
   and the item is listed in `tb/pending` under `views_fast_model`.
 * The timing models were checked in a chip-level timer against the routed
-  netlists, arc by arc at SS and FF (run r18, and on run r30's layouts with
-  the arcs of `scan_en`): every level is within the 2 ps bar, the closest the
+  netlists, arc by arc at SS and FF (run r18, and on the layouts of runs r30
+  and r31 with the arcs of `scan_en`): every level but the fast speed grade is within the 2 ps bar, the closest the
   setup of the scan inputs with long port wires at 1.92 to 1.99 ps optimism. That holds at the check's 20 ps input transition only. At
   80 ps the same arcs are up to 5.8 ps optimistic, and the models' pin
   capacitances are not compared (`doc/integration.rst`).
@@ -366,12 +362,11 @@ revision, so its bench and synthesis are those steps of the base lane, and CI
 runs for it the layout through global placement, equivalence, the early
 sign-off and the floorplan check. The compact final revision has its own
 patched sources, so its lane also runs their bench and synthesis. The walk
-reset test runs on every level with a walker, and on the final revision's
-frozen RTL as its listed miss. CI then compares each patched level's placed
+reset test runs on every level with a walker. CI then compares each patched level's placed
 floorplan with the one it starts from: the final revision and the fast speed
-grade with the base, the compact final revision with the compact base (1,098 s
-for 42 steps on a clean clone of c4f3268 with an empty `HOME`, beside the
-first hour of run r30's builds). Beside them it runs the ECO stepping's lock,
+grade with the base, the compact final revision with the compact base (653 s
+for 42 steps on a clean clone of 656b40a with an empty `HOME`, beside run
+r31's first layout). Beside them it runs the ECO stepping's lock,
 design, bench, coverage and mutant checks and its walk reset test on its
 patched sources. The final revision's lane places the spare-cell
 groups, so its early sign-off and floorplan check see them. The ECO
@@ -381,7 +376,7 @@ and signed off by `make signoff`, not in CI.
 | CI step | `carmine_btb` | `carmine_btb_final` | `carmine_btb_fast` | `carmine_btb_compact` | `carmine_btb_compact_final` | `carmine_btb_final_eco1` |
 |---|---|---|---|---|---|---|
 | lock, design, bench, coverage, mutants | base-bench | final-bench, final-bench-broken | fast-bench | base-bench | compact-final-bench | final-eco1-bench |
-| walk start at a ring reset | | final-walk-reset-sim-listed (the listed miss) | fast-walk-reset-sim | | compact-final-walk-reset-sim | final-eco1-walk-reset-sim |
+| walk start at a ring reset | | final-walk-reset-sim | fast-walk-reset-sim | | compact-final-walk-reset-sim | final-eco1-walk-reset-sim |
 | synthesis | base-synth | final-synth | fast-synth | base-synth | compact-final-synth | |
 | floorplan database | base-base-floorplan | | | compact-base-floorplan | | |
 | placement, equivalence, early sign-off, floorplan check | base-* | final-* (with the spares) | fast-* | compact-* | compact-final-* | |

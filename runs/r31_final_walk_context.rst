@@ -162,7 +162,8 @@ chain 7. The 42 nets are the 16 new ones, the tie nets of the four groups and
 stage: +3,249.5 ps of setup at SS and +36.7 ps of hold at FF.
 
 CI passed on a clean clone of 656b40a with an empty ``HOME``: 42 steps in
-653 s, beside the final revision's first layout of step 1.
+653 s, beside the final revision's first layout of step 1; and on one of
+045ab2a, which holds this record: 42 steps in 669 s.
 
 Not run or not met
 ------------------

@@ -364,9 +364,8 @@ sign-off and the floorplan check. The compact final revision has its own
 patched sources, so its lane also runs their bench and synthesis. The walk
 reset test runs on every level with a walker. CI then compares each patched level's placed
 floorplan with the one it starts from: the final revision and the fast speed
-grade with the base, the compact final revision with the compact base (653 s
-for 42 steps on a clean clone of 656b40a with an empty `HOME`, beside run
-r31's first layout). Beside them it runs the ECO stepping's lock,
+grade with the base, the compact final revision with the compact base (669 s
+for 42 steps on a clean clone of 045ab2a with an empty `HOME`). Beside them it runs the ECO stepping's lock,
 design, bench, coverage and mutant checks and its walk reset test on its
 patched sources. The final revision's lane places the spare-cell
 groups, so its early sign-off and floorplan check see them. The ECO
